@@ -1,0 +1,229 @@
+Cunninghamia-MSC interface
+==========================
+
+This is what you see at the ports and registers of ``msc``. The arithmetic,
+the cycle rules and the recovery rules that it refers to are in the
+Cunninghamia-MSC specification.
+
+Ports
+-----
+
+Every output is driven by a register, and every input is captured by a
+register before any decision is taken on it.
+
+======================  =====  ======  =====  ==================================================
+Port                    Dir    Width   Clock  Function
+======================  =====  ======  =====  ==================================================
+clk                     in     1       -      data path clock, 83.3 MHz
+rst_n                   in     1       -      clk domain reset, active low, asynchronous assert
+hclk                    in     1       -      AHB-Lite clock, 50 MHz, asynchronous to clk
+hresetn                 in     1       -      hclk domain reset, active low
+s_tile_tdata            in     32      clk    four source pixels, pixel ``4b + j`` in bits ``8j+7:8j``
+s_tile_tvalid           in     1       clk
+s_tile_tready           out    1       clk
+s_tile_tlast            in     1       clk    last beat of a source tile (beat 1,023)
+s_tile_tuser            in     2       clk    bit 0 first tile, bit 1 overlap tile
+s_ref_tdata             in     32      clk    four reference pixels
+s_ref_tvalid            in     1       clk
+s_ref_tready            out    1       clk
+s_ref_tlast             in     1       clk    last beat of a reference tile (beat 783)
+s_ref_tuser             in     1       clk    first reference of an exposure
+enc_pos                 in     48      clk    encoder position latched at the strobe
+enc_valid               in     1       clk
+enc_ready               out    1       clk
+m_out_tdata             out    16      clk    two mosaic pixels, pixel ``2k`` in bits 7:0
+m_out_tvalid            out    1       clk
+m_out_tready            in     1       clk
+m_out_tlast             out    1       clk    last beat of a mosaic tile (beat 1,567)
+m_out_tuser             out    4       clk    tile index, 0 to 11
+ahb_hsel                in     1       hclk
+ahb_haddr               in     13      hclk   byte address
+ahb_htrans              in     2       hclk
+ahb_hwrite              in     1       hclk
+ahb_hsize               in     3       hclk
+ahb_hburst              in     3       hclk   not used
+ahb_hprot               in     4       hclk   not used
+ahb_hwdata              in     32      hclk
+ahb_hready              in     1       hclk
+ahb_hrdata              out    32      hclk
+ahb_hreadyout           out    1       hclk
+ahb_hresp               out    1       hclk   0 OKAY, 1 ERROR
+ahb_irq                 out    1       hclk   interrupt, active high
+scan_mode               in     1       -      0 in the functional mode
+scan_en                 in     1       -      scan shift enable
+scan_in                 in     9       -      chains 0 to 7 on clk, chain 8 on hclk
+scan_out                out    9       -
+======================  =====  ======  =====  ==================================================
+
+The streams follow AXI4-Stream: a beat transfers in a cycle in which
+``tvalid`` and ``tready`` are both 1. ``tready`` may depend on anything, and
+``tvalid`` must not wait for ``tready``.
+
+Source tiles
+~~~~~~~~~~~~
+
+A source tile is 1,024 beats, 16 a row, rows 0 to 63 in order. Beat ``b``
+carries pixels ``4 (b mod 16)`` to ``4 (b mod 16) + 3`` of row ``b / 16``.
+``s_tile_tlast`` is 1 on beat 1,023 only. ``s_tile_tuser`` is read on beat 0
+of each tile and must be 0 on every other beat:
+
+* bit 0 is 1 on beat 0 of tile 0 of an exposure;
+* bit 1 is 1 on beat 0 of a column-0 tile that overlaps the previous
+  exposure. Each such tile takes one reference tile. On other columns it is
+  ignored.
+
+Each exposure's encoder transfer must come before its first tile.
+
+Reference tiles
+~~~~~~~~~~~~~~~
+
+A reference tile is the previous exposure's mosaic tile at the overlap
+position, 784 beats, 14 a row, rows 0 to 55. ``s_ref_tlast`` is 1 on beat 783
+only. ``s_ref_tuser`` is 1 on beat 0 of the first reference of an exposure and
+0 on every other beat. An exposure takes one reference for each overlap tile,
+in tile order. During an exposure the reference input loads the next
+reference whenever the reference buffer is free: from the start of the
+exposure, and again once the warp of the overlap tile that used the last one
+has issued its last read. An overlap tile's fill waits until its reference
+is complete.
+
+Framing and recovery
+~~~~~~~~~~~~~~~~~~~~
+
+========================================================  ===============================================
+Event                                                     Outcome
+========================================================  ===============================================
+``rst_n`` released                                        both inputs accept and drop all beats until an
+                                                          exposure is active
+exposure waits for tile 0, beat has ``tuser[0] = 0``      beat dropped; one tile error counted for each
+                                                          run of dropped beats
+``s_tile_tlast`` on a beat other than 1,023, or           tile error; exposure aborted
+missing on beat 1,023
+``s_tile_tuser[0] = 1`` on any beat other than beat 0     tile error; exposure aborted; the beat is kept
+of tile 0                                                 as beat 0 of the next exposure's tile 0
+first overlap tile of an exposure, reference beat         beat dropped; one reference error counted for
+has ``s_ref_tuser = 0``                                   each run of dropped beats
+later overlap tile, reference beat 0 has                  reference error; exposure aborted; the beat is
+``s_ref_tuser = 1``                                       kept for the next exposure
+``s_ref_tlast`` misplaced                                 reference error; exposure aborted if active
+exposure ends with a later reference loaded or loading    reference error; that reference is dropped
+after an error                                            tile input drops beats up to one with
+                                                          ``tuser[0] = 1``; reference input drops beats up
+                                                          to one with ``tuser = 1``; each keeps that beat
+========================================================  ===============================================
+
+An aborted exposure sends every tile whose fill had completed, in full, then
+ends. The tile that was filling is dropped. The next exposure has no
+predecessor.
+
+Encoder port
+~~~~~~~~~~~~
+
+``enc_ready`` is 1 while CTRL.ENABLE is 1, no exposure is active, and the clk
+domain is out of reset. A transfer starts an exposure in that cycle. The
+position must be transferred before its exposure's first tile and first
+reference.
+
+Mosaic output
+~~~~~~~~~~~~~
+
+A mosaic tile is 1,568 beats in the order given in the specification.
+``m_out_tlast`` is 1 on beat 1,567 and ``m_out_tuser`` holds the tile index on
+every beat. With ``m_out_tready`` held at 1, the beats of a tile follow the
+cycle rule of the specification. Back-pressure delays beats and never
+changes their content or order.
+
+AHB-Lite
+--------
+
+Transfers
+~~~~~~~~~
+
+The slave takes NONSEQ and SEQ transfers with ``ahb_hsel`` and ``ahb_hready``
+at 1. IDLE and BUSY get a zero-wait OKAY. Every access is a 32-bit word
+(``ahb_hsize = 2``, ``ahb_haddr[1:0] = 0``); each beat of a burst is handled
+as a single transfer. Every access has wait states while the request crosses
+to clk and back, typically 6 to 9 hclk cycles.
+
+An ERROR response takes two cycles (``ahb_hresp = 1`` with ``ahb_hreadyout``
+at 0, then at 1). A write with an ERROR response changes nothing. These
+get an ERROR response:
+
+* a size other than a word, or an unaligned address;
+* an address outside the grid and the register map;
+* a grid write while an exposure is active;
+* any transfer while the clk domain is in reset, or whose request was
+  interrupted by ``rst_n``.
+
+Address map
+~~~~~~~~~~~
+
+=================  ==========================================================
+Byte address       Contents
+=================  ==========================================================
+0x0000 to 0x0CE3   distortion grid, node ``n`` at ``4n``: ``{dy[31:16], dx[15:0]}``
+0x1000 to 0x103F   registers
+=================  ==========================================================
+
+Grid reads are served at any time. A grid write is served only while no
+exposure is active. The grid is not cleared by reset.
+
+Registers
+~~~~~~~~~
+
+=======  ===============  ======  ===========  =============================================================
+Address  Name             Access  Reset        Fields
+=======  ===============  ======  ===========  =============================================================
+0x1000   CTRL             RW      0            bit 0 ENABLE; bit 1 NEW_SEQUENCE (write 1, reads 0);
+                                               bit 2 DONE_IRQ_ENABLE; bit 3 ERROR_IRQ_ENABLE
+0x1004   STATUS           RO      0            bit 0 ACTIVE; bit 1 HAS_PREDECESSOR
+0x1008   DEBLUR           RW      0x0000_0040  c0 in 8:0, c1 in 17:9, c2 in 26:18, signed, 1/64
+0x100C   SCALE            RW      0            15:0, unsigned, 2^-16 (1/32 pixel) per count
+0x1010   STEP             RW      0            15:0, signed, 1/32 pixel
+0x1014   FLAT_THRESHOLD   RW      2304         19:0
+0x1018   CURVE_THRESHOLD  RW      0            19:0
+0x101C   EXPOSURES        RO      0            exposures completed, aborted ones included
+0x1020   FLAT_TILES       RO      0            overlap tiles found flat
+0x1024   ERRORS           RO      0            15:0 tile errors, 31:16 reference errors, each saturating
+0x1028   STALLS           RO      0            stall cycles of the last exposure
+0x102C   CYCLES           RO      0            cycles of the last exposure, start to last beat
+0x1030   OFFSET0          RO      0            tile row 0 offset of the last exposure: y in 31:16, x in 15:0,
+                                               sign-extended, 1/32 pixel
+0x1034   OFFSET1          RO      0            tile row 1
+0x1038   OFFSET2          RO      0            tile row 2
+0x103C   IRQ_STATUS       RW1C    0            bit 0 DONE (exposure ended); bit 1 ERROR (exposure aborted)
+=======  ===============  ======  ===========  =============================================================
+
+Writes to a read-only register are ignored with OKAY. Unused bits read 0.
+``ahb_irq`` is ``(DONE and DONE_IRQ_ENABLE) or (ERROR and ERROR_IRQ_ENABLE)``,
+registered on hclk after a two-stage synchronizer.
+
+DEBLUR, SCALE, STEP, FLAT_THRESHOLD and CURVE_THRESHOLD are latched when an
+exposure starts. A write to them during an exposure is served at once and
+takes effect from the next exposure.
+
+Shared resources
+----------------
+
+===========================================  ===================================================
+Requests that meet                           Outcome
+===========================================  ===================================================
+grid write against a warp read               cannot meet: grid writes get an ERROR response
+                                             while an exposure is active
+grid read over AHB against a warp read       both served; different ports
+grid read over AHB against a centre node     centre node read first; the AHB read waits one
+read                                         cycle and is served
+register write during an exposure            served at once; latched settings take effect at
+                                             the next exposure start
+register read of a counter as it counts      returns the value before or after the update
+fill against correlator on tile port 0       never together: later passes run after the fill,
+                                             and the next fill waits for them
+reference load against correlator            never together: an overlap tile's fill, and so its
+                                             correlation, waits for its complete reference
+reference load against feather               never together: the next reference loads only once
+                                             the overlap tile before has issued its last read
+bridge transfer across ``rst_n``             ERROR response; performed at most once
+bridge transfer across ``hresetn``           performed at most once; the response is lost with
+                                             the reset
+NEW_SEQUENCE during an exposure              applies to the next exposure
+===========================================  ===================================================

@@ -1,0 +1,502 @@
+Cunninghamia-MSC specification
+==============================
+
+Cunninghamia-MSC (block ``msc``) stitches each strobe's exposure into the
+inspection mosaic of a flying camera. It takes 64 x 64 source tiles from the
+frame-store DMA, removes motion blur along the travel axis, registers the
+exposure against the previous one, corrects lens distortion, feathers the
+overlap and writes 56 x 56 mosaic tiles. It is one flat sky130hd block with
+eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
+The chip has one instance.
+
+The ports, registers and bus behaviour are given in the interface
+description (Cunninghamia-MSC interface). This document gives the function,
+the arithmetic, the cycle rules and the physical plan.
+
+Geometry
+--------
+
+The travel axis is x, the direction along a tile row. An exposure is 4 tile
+columns along travel by 3 tile rows across, 224 x 168 output pixels. Tiles
+are numbered in the order in which they are sent, ``tile = 4 * row + column``
+(0 to 11). Column 0 of every tile row is the side that overlaps the previous
+exposure.
+
+Output tile ``(column, row)`` covers mosaic pixels ``X = 56 * column + x`` and
+``Y = 56 * row + y`` with ``x, y`` in 0 to 55. Its source tile covers the same
+area with a margin of 4 pixels on every side, so output pixel ``(x, y)`` lies
+at source pixel ``(x + 4, y + 4)`` before any displacement. Pixels are 8-bit
+unsigned.
+
+Coordinates and offsets are fixed point in 1/32 pixel (5 fraction bits). A
+right shift ``>>>`` is arithmetic (floor), and ``sat(v, lo, hi)`` clamps v to
+the closed range.
+
+Exposure flow
+-------------
+
+An exposure starts in the cycle in which its encoder transfer is accepted
+and ends with the last output beat of its twelfth tile.
+
+1. The predictor takes the encoder position and computes each tile row's
+   predicted offset. The centre grid node of each tile row is read.
+2. Source tiles arrive in order 0 to 11. Each passes the deblur filter and
+   fills one half of the tile buffer (tile ``i`` into half ``i mod 2``).
+3. A column-0 tile marked as overlap tile uses one reference tile, which
+   the reference buffer loads ahead of it. Its fill waits for the complete
+   reference. While it fills, the correlator scores 15 offsets
+   around the prediction and the fit refines the best one. The result becomes
+   that tile row's offset.
+4. The warp engine maps every output pixel of the filled tile through the
+   tile row's offset and the distortion grid, reads the bilinear taps from the
+   tile buffer two pixels a cycle, feathers an overlap tile with its
+   reference, and sends the tile on the output stream.
+
+Tile ``i + 1`` fills while tile ``i`` warps. A fill into a half starts only
+once the warp of the tile before in that half has issued its last read. The
+warp of tile ``i`` starts once its fill (and, for an overlap tile, its
+correlation) is complete and the warp of tile ``i - 1`` has issued its last
+pair. Exposures never overlap: the next encoder transfer is accepted only
+after the current exposure has ended.
+
+Exposure schedule
+~~~~~~~~~~~~~~~~~
+
+A tile needs 1,024 input beats and 1,568 issued pairs, so the warp sets the
+pace.
+
+=============================================================  ===========
+Item (LANES = 15, sink always ready)                            Cycles
+=============================================================  ===========
+Reference of tile 0, loaded before its fill (784 beats)         about 790
+Fill of tile 0                                                  1,024
+Warp of 12 tiles at one pair a cycle                            18,816
+Pipeline fill, drain and tile hand-over, about 30 a tile        360
+Total without conflict stalls                                   about 21,000
+Margin for conflict stalls within 25,000                        about 4,000
+=============================================================  ===========
+
+The references of tiles 4 and 8 load during the warps of the three tiles
+before them, and the fills of tiles 1 to 11 run under the warp of the tile
+before, so they cost nothing. With fewer than 15 lanes, pass
+2 and later read the source tile back on tile-buffer port 0 after its fill,
+about 1,030 cycles each. For tile 0 that pass is fully exposed. For tiles 4
+and 8 the pass and the next fill must both fit under one warp of 1,568
+cycles, so about 490 cycles each are exposed. At 8 lanes the total is about
+23,000 cycles and the stall margin about 2,000. The testbench reports the
+largest exposure of its sustained workload as ``FIGURE exposure_cycles``.
+
+Deblur filter
+-------------
+
+A five-tap symmetric filter along x is applied to every source row. With the
+row's pixels ``p[0]`` to ``p[63]``, and edge pixels replicated
+(``p[-2] = p[-1] = p[0]``, ``p[64] = p[65] = p[63]``)::
+
+    sum(x)  = c0 * p[x] + c1 * (p[x-1] + p[x+1]) + c2 * (p[x-2] + p[x+2])
+    out(x)  = sat((sum(x) + 32) >>> 6, 0, 255)
+
+The coefficients ``c0``, ``c1`` and ``c2`` are signed 9-bit values in 1/64,
+from the DEBLUR register as latched at the start of the exposure. The reset
+values (64, 0, 0) pass pixels unchanged. The filtered tile, ``S[row][col]``,
+is what the tile buffer holds and what the correlator and warp use.
+
+Predictor
+---------
+
+The predictor keeps the position of the previous exposure and the three row
+offsets that the previous exposure used. For an exposure with a
+predecessor::
+
+    d       = sat(signed48(enc_pos - previous_pos), -2^23, 2^23 - 1)
+    delta   = ((d * SCALE + 32768) >>> 16) - STEP
+    pred_x  = sat(previous_offset_x[row] + delta, -256, 255)
+    pred_y  = previous_offset_y[row]
+
+``SCALE`` is unsigned 16-bit and ``STEP`` signed 16-bit (1/32 pixel), both
+from their registers as latched at the start of the exposure. The difference
+is taken modulo 2^48 and read as a signed 48-bit number. Because the
+reference is the previous exposure's output, which was already shifted by
+that exposure's offsets, the prediction starts from those offsets.
+
+An exposure has no predecessor when it is the first after ``rst_n``, when
+CTRL.NEW_SEQUENCE was written since the last exposure started, or when the
+previous exposure was aborted. Such an exposure uses offset 0 for every tile
+row, does not run the correlator, and only stores its position. Its row
+offsets (all 0) become the next exposure's starting point.
+
+Correlator and fit
+------------------
+
+Search centre
+~~~~~~~~~~~~~
+
+Let ``G = (Gx, Gy)`` be the distortion grid node at the centre of the
+overlap tile, node ``(4, 8 * row + 4)``. The correlator compares the
+deblurred source with a mosaic tile that is already corrected, so its best
+match includes the local lens displacement. The search is therefore centred
+on the prediction plus that displacement, and the displacement is taken off
+the result::
+
+    Cx = sat((pred_x + Gx + 16) >>> 5, -5, 5)
+    Cy = sat((pred_y + Gy + 16) >>> 5, -5, 5)
+
+SAD
+~~~
+
+For each of the 15 candidate offsets ``(dx, dy)``, ``dx`` in -2 to 2 and
+``dy`` in -1 to 1, over the central 48 x 48 pixels of the reference
+``R[r][c]`` (``r, c`` in 4 to 51)::
+
+    SAD(dx, dy) = sum |R[r][c] - S[r + 4 + Cy + dy][c + 4 + Cx + dx]|
+
+Every source index lies in 2 to 61. A SAD fits in 20 bits.
+
+Best offset
+~~~~~~~~~~~
+
+The candidates are ranked in this order, from the centre outwards:
+
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+0     1     2     3     4     5     6     7     8     9     10    11    12    13    14
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+0,0   -1,0  1,0   0,-1  0,1   -1,-1 1,-1  -1,1  1,1   -2,0  2,0   -2,-1 2,-1  -2,1  2,1
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The best offset ``(bx, by)`` is the candidate of lowest rank among those with
+the smallest SAD, so ties break towards the centre.
+
+Flat tiles
+~~~~~~~~~~
+
+If ``max(SAD) - min(SAD) <= FLAT_THRESHOLD``, the tile is flat: the tile
+row's offset is the prediction ``(pred_x, pred_y)`` and STATUS counter
+FLAT_TILES counts it. A plain or saturated tile gives 15 equal SADs and is
+always flat.
+
+Parabolic fit
+~~~~~~~~~~~~~
+
+Each axis is fitted on its own through the best candidate and its two
+neighbours on that axis. For x, with ``Sm = SAD(bx - 1, by)``,
+``S0 = SAD(bx, by)`` and ``Sp = SAD(bx + 1, by)``::
+
+    den   = Sm - 2 * S0 + Sp                  (never negative)
+    num   = Sm - Sp                           (|num| <= den)
+    q     = floor((32 * |num| + den) / (2 * den))     (0 to 16)
+    frac  = sign(num) * q
+
+The fit is skipped (``frac = 0``) when the best offset lies at the edge of
+the range on that axis (``bx = -2`` or ``2``; for y, ``by = -1`` or ``1``), or
+when ``den <= CURVE_THRESHOLD``. The y axis uses ``SAD(bx, by - 1)`` and
+``SAD(bx, by + 1)``. The quotient comes from a sequential divider.
+
+Row offset
+~~~~~~~~~~
+
+For a tile row whose overlap tile is not flat::
+
+    offset_x = sat(32 * (Cx + bx) + frac_x - Gx, -256, 255)
+    offset_y = sat(32 * (Cy + by) + frac_y - Gy, -256, 255)
+
+A tile row without an overlap tile, or whose overlap tile is flat, uses
+``(pred_x, pred_y)``. The offsets are 10-bit signed. The three row offsets
+of an exposure are stored for the next one and read back in OFFSET0 to
+OFFSET2.
+
+Lanes and passes
+~~~~~~~~~~~~~~~~
+
+The correlator has ``LANES`` lanes (parameter, 8 to 15, default 15). Pass
+``p`` scores the candidates of rank ``p * LANES`` to ``p * LANES + LANES - 1``.
+Pass 0 takes the deblurred pixels as they are written into the tile buffer.
+Each later pass reads the tile back on tile-buffer port 0, one word a cycle
+in fill order, after the fill. Results do not depend on ``LANES``.
+
+Distortion grid
+---------------
+
+The grid has 33 x 25 nodes, node ``(i, j)`` at mosaic pixel ``(7i, 7j)``.
+Each node holds ``{dy, dx}``, two signed 16-bit displacements in 1/32 pixel.
+Node ``(i, j)`` is grid word ``n = 33j + i`` (AHB address ``4n``). Even node
+rows are stored in grid bank 0 at address ``33 * (j / 2) + i`` (429 words), odd
+rows in grid bank 1 at ``33 * ((j - 1) / 2) + i`` (396 words).
+
+For mosaic pixel ``(X, Y)``, with ``i = X / 7``, ``fx = X mod 7``,
+``j = Y / 7`` and ``fy = Y mod 7``, the weights come from the table
+``W = {0, 9, 18, 27, 37, 46, 55}`` (``W[f] = round(64 f / 7)``)::
+
+    wx = W[fx]      wy = W[fy]
+    A  = (64 - wy) * N(i, j)     + wy * N(i, j + 1)
+    B  = (64 - wy) * N(i + 1, j) + wy * N(i + 1, j + 1)
+    g  = ((64 - wx) * A + wx * B + 2048) >>> 12
+
+separately for the dx and dy components, giving ``gx`` and ``gy``. Every
+node used lies inside the grid, since ``X <= 223`` and ``Y <= 167``.
+
+Warp
+----
+
+Source coordinate
+~~~~~~~~~~~~~~~~~
+
+For output pixel ``(x, y)`` of a tile in tile row ``row``::
+
+    u = sat(32 * (x + 4) + gx + offset_x[row], 0, 2015)
+    v = sat(32 * (y + 4) + gy + offset_y[row], 0, 2015)
+    x0 = u >> 5     ax = u mod 32
+    y0 = v >> 5     ay = v mod 32
+
+so ``x0`` and ``y0`` lie in 0 to 62 and every tap lies inside the tile.
+
+Bilinear interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+With taps ``P00 = S[y0][x0]``, ``P10 = S[y0][x0 + 1]``, ``P01 = S[y0 + 1][x0]``
+and ``P11 = S[y0 + 1][x0 + 1]``::
+
+    top    = P00 * (32 - ax) + P10 * ax
+    bottom = P01 * (32 - ax) + P11 * ax
+    W      = (top * (32 - ay) + bottom * ay + 512) >> 10
+
+Feather
+~~~~~~~
+
+An overlap tile with a reference is blended with the reference pixel at the
+same output position, weighted along travel from the reference at ``x = 0``
+to the warped pixel at ``x = 55``::
+
+    w   = (75 * x) >> 6                            (0 to 64)
+    out = (W * w + R[y][x] * (64 - w) + 32) >> 6
+
+Every other tile sends ``out = W``.
+
+Output order
+~~~~~~~~~~~~
+
+A tile is sent as 1,568 beats, row by row, left to right. Beat ``k`` carries
+pixels ``2k`` and ``2k + 1`` of the tile (``x = 2k mod 56`` and ``x + 1``,
+``y = 2k / 56``), the left one in bits 7:0.
+
+Memories
+--------
+
+All eight macros are sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.54 um),
+both ports clocked by clk. Read data appear about 0.4 ns after the falling
+edge, so every bank output is captured by a register next to its pins, at
+the rising edge after the address edge, with no logic in between. The
+capture registers are clock-gated by the read of the cycle before.
+
+================  ===========================  ==================================================
+Instance          Use                          Organization
+================  ===========================  ==================================================
+tile_bank[0..3]   ping-pong tile buffer        word = 4 pixels along x; bank and address below
+reference_bank[0] reference tile, even rows    14 words a row, address ``14 * (r / 2) + c / 4``
+reference_bank[1] reference tile, odd rows     same
+grid_bank[0]      grid, even node rows         429 words
+grid_bank[1]      grid, odd node rows          396 words
+================  ===========================  ==================================================
+
+Tile buffer mapping
+~~~~~~~~~~~~~~~~~~~
+
+The word at source row ``r`` (0 to 63) and word column ``w`` (0 to 15,
+pixels ``4w`` to ``4w + 3``) of half ``h`` lies in::
+
+    bank    = {r[1] ^ w[0], r[0]}
+    address = {h, r[5:1], w[3:1]}
+
+A pixel's four taps span rows ``y0`` and ``y0 + 1`` and word columns
+``x0 / 4`` and ``(x0 + 1) / 4``. Those are at most four words, and they always
+lie in four different banks. Any three consecutive rows of one word column,
+and any two rows of two adjacent word columns, also lie in different banks.
+
+Port use
+~~~~~~~~
+
+======================  =======================================  ===================================
+Bank                    Port 0 (read and write)                  Port 1 (read)
+======================  =======================================  ===================================
+tile banks              fill writes; correlator passes 2 and on  warp reads
+reference banks         reference load; correlator reads         correlator reads; feather reads
+grid banks              AHB reads and writes; centre node reads  coordinate generator reads
+======================  =======================================  ===================================
+
+Each port has one owner at a time. The correlator uses the reference banks
+only while an overlap tile fills, and the feather only while an overlap tile
+warps. A reference loads only while its overlap tile fills, which the
+sequencing keeps apart from any feather. The AHB bridge and the centre node
+reads share grid port 0, with the centre node reads first.
+
+Issue stage and bank conflicts
+------------------------------
+
+Each cycle the coordinate generator presents one pair of output pixels,
+``2k`` and ``2k + 1`` of the tile, with their registered source coordinates.
+Their taps make up to eight word requests. A pair is in conflict when one
+bank must supply two different words. For two pixels whose first tap rows
+differ by at most one and whose words lie in at most two adjacent word
+columns, this happens exactly when the pair needs five or more different
+words, or the four words ``(r, w)``, ``(r + 1, w)``, ``(r + 1, w + 1)`` and
+``(r + 2, w + 1)``, or their mirror. The four-word case needs pixel 1 to lie
+at least two pixels from pixel 0 across a word-column boundary, which only a
+magnifying grid gives.
+
+Revision A (base)
+~~~~~~~~~~~~~~~~~
+
+A conflicting pair takes two cycles. In the first, every bank reads the word
+of pixel 0, or the word of pixel 1 where pixel 0 does not use that bank. In
+the second, only the banks that still owe pixel 1 a word read. The pair
+leaves the issue stage together, and the sampler keeps the first cycle's
+words for that one cycle.
+
+The stall is a register. With ``conflict(pair entering)`` computed on the
+stage before the issue register::
+
+    stall_next = not stall and conflict(pair entering)
+
+so the second cycle never stalls, and every conflicting pair costs exactly
+one stall cycle. In the stall cycle the stepper, every coordinate-generator
+stage up to and including the issue register, and the four banks' read
+enables and addresses follow the stall register. Stages after the issue
+register advance every cycle with a valid flag, so a stall reaches the
+output as one missing beat at a fixed latency.
+
+Revision B (ECO)
+~~~~~~~~~~~~~~~~
+
+A conflicting pair issues pixel 0 alone. Pixel 1 waits one cycle and becomes
+pixel 0 of the next pair, so the stepper advances by one pixel. A pair never
+spans two rows or two tiles, so a pixel left alone at the end of a row
+issues alone::
+
+    stall_next = stall ? conflict(pixel 1, next pixel) : conflict(pair entering)
+
+Beats still carry pixels ``2k`` and ``2k + 1``, so only the timing differs
+between the revisions.
+
+Output hold
+~~~~~~~~~~~
+
+The output buffer has a credit for every pair in flight. A pair takes its
+credit before its first read, and the issue stage starts a new pair only
+while a credit is free. The hold that this gives is itself a register, it
+takes effect only between pairs, and the stall register and the stepper do
+not load while it is set. The second cycle of a split pair therefore always
+follows its first, whatever the output does, and output back-pressure never
+freezes the stages after the issue register.
+
+Cycle rule
+~~~~~~~~~~
+
+With the sink always ready, the issue stage never holds, and the beats of a
+tile leave at a fixed latency after their last pixel issues. Within a tile:
+
+* revision A: beat ``k`` leaves exactly ``k + c(1) + ... + c(k)`` cycles after
+  beat 0, where ``c(j)`` is 1 for a conflicting pair and 0 otherwise;
+* revision B: beat ``k`` leaves exactly ``t(2k + 1) - t(1)`` cycles after beat 0,
+  where ``t(p)`` is the issue cycle of pixel ``p`` under the rule above.
+
+The stall cycles of a tile are the sum of its ``c(j)`` (revision A), or the
+issue cycles of the tile less 1,568 (revision B). The gap between two tiles
+depends on the pipeline and is not part of the rule.
+
+Streams and recovery
+--------------------
+
+The interface description gives the framing. After ``rst_n``, both stream
+inputs accept and drop every beat until an exposure is active, because a
+position lost in the reset would otherwise pair the waiting tiles with the
+next strobe's position. The tile input then drops beats up to a beat with
+``s_tile_tuser[0] = 1``, which starts tile 0.
+
+A framing error on either stream during an exposure aborts the exposure in
+every unit. The tile being filled is dropped, every tile whose fill has
+completed is warped and sent in full, and the exposure then ends with
+IRQ_STATUS.ERROR set. The fill hold of an overlap tile is released. Both
+inputs then drop beats up to the next first tile and the next first
+reference, which they keep for the next exposure. An aborted exposure leaves
+the next one without a predecessor.
+
+Clocks, resets and modes
+------------------------
+
+=====  =====  ===========  ==========  =================================
+Clock  Port   func         shift       Domain
+=====  =====  ===========  ==========  =================================
+clk    clk    12.0 ns      40.0 ns     data path, all SRAMs, registers
+hclk   hclk   20.0 ns      40.0 ns     AHB-Lite side of the bridge
+=====  =====  ===========  ==========  =================================
+
+The clocks are asynchronous. Setup uncertainty is 0.36 ns on clk and 0.6 ns
+on hclk, hold uncertainty 0.05 ns, in both modes.
+
+Each reset asserts asynchronously and releases through a two-stage reset
+synchronizer in its own domain. The bridge crosses between the domains with
+a four-phase request and acknowledge, each through a two-stage synchronizer,
+and the clk domain's reset state reaches the hclk side through a third.
+
+=======  =====================================================================
+Reset    Alone
+=======  =====================================================================
+rst_n    Clears the whole clk domain: exposure, streams, registers, counters,
+         predecessor. A bridge transfer in progress ends with an ERROR
+         response and is performed at most once. Transfers that start
+         while rst_n is asserted, or within the synchronizer delay after it
+         is released, get an ERROR response.
+hresetn  Clears the hclk side of the bridge. ``ahb_hreadyout`` is 1 and
+         ``ahb_hresp`` OKAY in reset. A transfer whose request reached the
+         clk side is performed once and its result dropped. The clk domain
+         runs on.
+=======  =====================================================================
+
+Minimum reset lengths, which cover the reset synchronizers and the
+handshake that each reset must clear:
+
+=======  ==========================  ==============
+Reset    Minimum                     At 12 and 20 ns
+=======  ==========================  ==============
+rst_n    8 clk and 4 hclk cycles     96 ns
+hresetn  8 clk and 4 hclk cycles     96 ns
+=======  ==========================  ==============
+
+The first access may follow in the first cycle after the reset ends. A
+transfer made then by hclk after ``hresetn`` is served normally; one made
+within four hclk cycles after ``rst_n`` ends may get an ERROR response.
+
+The modes are ``func`` (``scan_mode = 0``, ``scan_en = 0``) and ``shift``
+(``scan_mode = 1``, ``scan_en`` free so that its own paths are timed). In scan
+mode the reset synchronizers are bypassed and every clock gate is enabled.
+Scan chains never mix domains, so no lockup latch is needed.
+
+Units
+-----
+
+=======================  ======================================================================
+Unit (module)            Function
+=======================  ======================================================================
+msc_tile_input           skid buffer on ``s_tile_*``, beat, row and tile counters, framing,
+                         recovery, overlap flag
+msc_deblur               five-tap filter, four pixels a beat, fill writes on tile port 0
+msc_reference_input      skid buffer on ``s_ref_*``, framing, reference loads on port 0
+msc_correlator           SAD lanes, passes, best offset, flat test, sequential fit divider
+msc_source               the source side: the four units above
+msc_predictor            sequential multiplier, row predictions, stored offsets and position
+msc_coordinate           stepper, grid prefetch and interpolation, offsets, clamping,
+                         registered source coordinates
+msc_issue                conflict check, stall register and its copies, bank addresses and
+                         read enables, credits and hold
+msc_sampler              word capture, first-read hold, tap selection, bilinear interpolation
+msc_feather              reference window, blend
+msc_output               pair packing, output buffer, TLAST, tile index
+msc_warp                 the warp engine: the five units above
+msc_bridge_ahb           AHB-Lite slave on hclk, request and acknowledge
+msc_bridge_core          clk side of the bridge
+msc_registers            control, coefficients, scale, status, counters, interrupt
+msc_sequencer            exposure and tile scheduling, ping-pong ownership, aborts
+msc_sram                 SRAM wrapper with its read capture registers
+msc_clock_gate           clock gate wrapper (sky130_fd_sc_hd__sdlclkp)
+msc_sync                 two-stage synchronizer
+msc_reset_sync           reset synchronizer with scan bypass
+=======================  ======================================================================
