@@ -461,9 +461,14 @@ rst_n    8 clk and 4 hclk cycles     96 ns
 hresetn  8 clk and 4 hclk cycles     96 ns
 =======  ==========================  ==============
 
-The first access may follow in the first cycle after the reset ends. A
-transfer made then by hclk after ``hresetn`` is served normally; one made
-within four hclk cycles after ``rst_n`` ends may get an ERROR response.
+A reset ends when its synchronizer releases, at the second rising edge of
+its clock after the port rises. The first access may follow in the first
+cycle after that: a stream beat or encoder transfer after ``rst_n``, an AHB
+transfer after ``hresetn``. An AHB address phase in the two hclk cycles
+before, while ``ahb_hreadyout`` is still held at 1 by the reset, is not
+served. An AHB transfer that starts within four hclk cycles after ``rst_n``
+ends may still get an ERROR response, because the hclk side learns of the
+clk domain's release through a synchronizer.
 
 The modes are ``func`` (``scan_mode = 0``, ``scan_en = 0``) and ``shift``
 (``scan_mode = 1``, ``scan_en`` free so that its own paths are timed). In scan

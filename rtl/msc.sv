@@ -236,7 +236,6 @@ module msc #(
         .rst_n                  (core_rst_n),
         .hclk                   (hclk),
         .hresetn                (bus_rst_n),
-        .raw_rst_n              (rst_n),
         .scan_mode              (scan_mode),
         .enc_pos                (enc_pos),
         .enc_valid              (enc_valid),

@@ -7,7 +7,7 @@ module msc_clock_gate (
     output logic clk_out
 );
 
-    sky130_fd_sc_hd__sdlclkp_2 cell (
+    sky130_fd_sc_hd__sdlclkp_2 gate (
         .CLK  (clk_in),
         .GATE (enable),
         .SCE  (test_enable),

@@ -1,0 +1,268 @@
+// Deblur filter
+
+module msc_deblur (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic [8:0]  deblur_c0,
+    input  logic [8:0]  deblur_c1,
+    input  logic [8:0]  deblur_c2,
+
+    input  logic        beat_valid,
+    input  logic [31:0] beat_data,
+    input  logic [5:0]  beat_row,
+    input  logic [3:0]  beat_column,
+    input  logic        beat_half,
+    input  logic        beat_last,
+
+    output logic        word_strobe,
+    output logic        word_last,
+    output logic [31:0] word_data,
+    output logic        last_written,
+
+    output logic [3:0]  write_enable,
+    output logic [8:0]  write_address
+);
+
+    logic [31:0]        current;
+    logic [15:0]        previous_high;
+    logic [5:0]         current_row;
+    logic               current_half;
+    logic               row_end_pending;
+    logic               row_end_last;
+
+    logic               trigger;
+    logic               trigger_last;
+    logic [7:0]         window [8];
+    logic [5:0]         strobe_row;
+    logic [3:0]         strobe_column;
+    logic               strobe_half;
+
+    logic [8:0]         tap_sum [4][3];
+    logic               added_valid;
+    logic               added_last;
+    logic [1:0]         added_bank;
+    logic [8:0]         added_address;
+
+    logic signed [8:0]  coefficient [3];
+    logic signed [10:0] triple [3];
+    logic [10:0]        multiple [3][4];
+    logic [19:0]        partial [4][15];
+    logic [19:0]        reduced [4][2];
+    logic [19:0]        saved_sum [4];
+    logic [19:0]        saved_carry [4];
+    logic               saved_valid;
+    logic               saved_last;
+    logic [1:0]         saved_bank;
+    logic [8:0]         saved_address;
+
+    logic [10:0]        lower [4];
+    logic [3:0]         low_bits [4];
+    logic               low_carry [4];
+    logic [9:0]         high_sum [4];
+    logic [9:0]         high_carry [4];
+    logic               split_valid;
+    logic               split_last;
+    logic [1:0]         split_bank;
+    logic [8:0]         split_address;
+
+    logic signed [13:0] scaled [4];
+    logic [31:0]        filtered;
+
+    // Word w of a row is ready once beat w + 1 arrives. The last word of a
+    // row replicates pixel 63 and is issued in the cycle after its beat,
+    // which never carries a word of its own because it is beat 0 of a row.
+    assign trigger      = (beat_valid && beat_column != 4'd0) || row_end_pending;
+    assign trigger_last = row_end_pending && row_end_last;
+
+    always_comb begin
+        window[0] = previous_high[7:0];
+        window[1] = previous_high[15:8];
+        window[2] = current[7:0];
+        window[3] = current[15:8];
+        window[4] = current[23:16];
+        window[5] = current[31:24];
+        if (row_end_pending) begin
+            window[6]     = current[31:24];
+            window[7]     = current[31:24];
+            strobe_row    = current_row;
+            strobe_column = 4'd15;
+            strobe_half   = current_half;
+        end else begin
+            window[6]     = beat_data[7:0];
+            window[7]     = beat_data[15:8];
+            strobe_row    = beat_row;
+            strobe_column = beat_column - 4'd1;
+            strobe_half   = beat_half;
+        end
+    end
+
+    // Slide the beat window
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_end_pending <= 1'b0;
+            row_end_last    <= 1'b0;
+        end else begin
+            row_end_pending <= beat_valid && beat_column == 4'd15;
+            row_end_last    <= beat_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (beat_valid) begin
+            current      <= beat_data;
+            current_row  <= beat_row;
+            current_half <= beat_half;
+            if (beat_column == 4'd0) begin
+                previous_high <= {2{beat_data[7:0]}};
+            end else begin
+                previous_high <= current[31:16];
+            end
+        end
+    end
+
+    // Add the symmetric taps
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            added_valid <= 1'b0;
+        end else begin
+            added_valid <= trigger;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            tap_sum[pixel][0] <= {1'b0, window[pixel + 2]};
+            tap_sum[pixel][1] <= {1'b0, window[pixel + 1]} + {1'b0, window[pixel + 3]};
+            tap_sum[pixel][2] <= {1'b0, window[pixel]} + {1'b0, window[pixel + 4]};
+        end
+        added_last    <= trigger_last;
+        added_bank    <= {strobe_row[1] ^ strobe_column[0], strobe_row[0]};
+        added_address <= {strobe_half, strobe_row[5:1], strobe_column[3:1]};
+    end
+
+    // Form the partial products
+    // Each tap sum is split into radix-4 digits that select 0, c, 2c or 3c.
+    // A selected multiple is stored with its sign bit inverted, which adds
+    // 1024 to it, and BIAS removes all of these offsets again together with
+    // the rounding constant 32. Tap 0 is a single pixel and has no fifth digit.
+    localparam int         PARTIALS = 14;
+    localparam logic [19:0] BIAS    = 20'(32 - 1024 * (85 + 341 + 341));
+
+    always_ff @(posedge clk) begin
+        coefficient[0] <= deblur_c0;
+        coefficient[1] <= deblur_c1;
+        coefficient[2] <= deblur_c2;
+        for (int tap = 0; tap < 3; tap++) begin
+            triple[tap] <= 11'(coefficient[tap]) + 11'(coefficient[tap] <<< 1);
+        end
+    end
+
+    always_comb begin
+        for (int tap = 0; tap < 3; tap++) begin
+            multiple[tap][0] = 11'h400;
+            multiple[tap][1] = 11'(coefficient[tap]) ^ 11'h400;
+            multiple[tap][2] = 11'(coefficient[tap] <<< 1) ^ 11'h400;
+            multiple[tap][3] = triple[tap] ^ 11'h400;
+        end
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            for (int digit = 0; digit < 4; digit++) begin
+                partial[pixel][digit]     = 20'(multiple[0][tap_sum[pixel][0][2*digit +: 2]]) << (2 * digit);
+                partial[pixel][digit + 4] = 20'(multiple[1][tap_sum[pixel][1][2*digit +: 2]]) << (2 * digit);
+                partial[pixel][digit + 8] = 20'(multiple[2][tap_sum[pixel][2][2*digit +: 2]]) << (2 * digit);
+            end
+            partial[pixel][12] = 20'(multiple[1][{1'b0, tap_sum[pixel][1][8]}]) << 8;
+            partial[pixel][13] = 20'(multiple[2][{1'b0, tap_sum[pixel][2][8]}]) << 8;
+            partial[pixel][PARTIALS] = BIAS;
+        end
+    end
+
+    // Reduce the partial products to a sum and a carry word
+    for (genvar pixel = 0; pixel < 4; pixel++) begin : reduction
+        msc_carry_save_tree #(
+            .WIDTH  (20),
+            .INPUTS (PARTIALS + 1)
+        ) tree (
+            .operand (partial[pixel]),
+            .sum     (reduced[pixel][0]),
+            .carry   (reduced[pixel][1])
+        );
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            saved_valid <= 1'b0;
+            split_valid <= 1'b0;
+        end else begin
+            saved_valid <= added_valid;
+            split_valid <= saved_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            saved_sum[pixel]   <= reduced[pixel][0];
+            saved_carry[pixel] <= reduced[pixel][1];
+        end
+        saved_last    <= added_last;
+        saved_bank    <= added_bank;
+        saved_address <= added_address;
+    end
+
+    // Add the lower ten bits
+    always_comb begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            lower[pixel] = {1'b0, saved_sum[pixel][9:0]} + {1'b0, saved_carry[pixel][9:0]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            low_bits[pixel]   <= lower[pixel][9:6];
+            low_carry[pixel]  <= lower[pixel][10];
+            high_sum[pixel]   <= saved_sum[pixel][19:10];
+            high_carry[pixel] <= saved_carry[pixel][19:10];
+        end
+        split_last    <= saved_last;
+        split_bank    <= saved_bank;
+        split_address <= saved_address;
+    end
+
+    // Add the upper bits, scale and clamp
+    always_comb begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            scaled[pixel] = {high_sum[pixel] + high_carry[pixel] + 10'(low_carry[pixel]), low_bits[pixel]};
+            if (scaled[pixel] < 0) begin
+                filtered[8*pixel +: 8] = 8'd0;
+            end else if (scaled[pixel] > 14'sd255) begin
+                filtered[8*pixel +: 8] = 8'd255;
+            end else begin
+                filtered[8*pixel +: 8] = scaled[pixel][7:0];
+            end
+        end
+    end
+
+    // Announce each word one cycle after its trigger, three cycles before
+    // its write
+    assign word_strobe = added_valid;
+    assign word_last   = added_last;
+
+    // Write the tile buffer
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_enable <= 4'd0;
+            last_written <= 1'b0;
+        end else begin
+            for (int bank = 0; bank < 4; bank++) begin
+                write_enable[bank] <= split_valid && split_bank == bank[1:0];
+            end
+            last_written <= split_valid && split_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        word_data     <= filtered;
+        write_address <= split_address;
+    end
+
+endmodule

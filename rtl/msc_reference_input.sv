@@ -1,0 +1,244 @@
+// Reference tile input
+
+module msc_reference_input (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic [31:0] s_ref_tdata,
+    input  logic        s_ref_tvalid,
+    output logic        s_ref_tready,
+    input  logic        s_ref_tlast,
+    input  logic        s_ref_tuser,
+
+    input  logic        exposure_active,
+    input  logic        abort,
+    input  logic [1:0]  half_free,
+    input  logic        fill_done,
+    input  logic        fill_done_feather,
+    input  logic        fill_done_half,
+
+    input  logic        reference_taken,
+    input  logic        reference_wanted,
+    output logic        reference_ready,
+    output logic        reference_abort,
+    output logic        reference_error,
+
+    output logic [1:0]  write_enable,
+    output logic [8:0]  write_address,
+    output logic [31:0] write_data
+);
+
+    typedef enum logic [1:0] {
+        DISCARD,
+        RUN,
+        RECOVER
+    } mode_t;
+
+    typedef enum logic [1:0] {
+        FREE,
+        LOADING,
+        READY,
+        USED
+    } buffer_t;
+
+    mode_t       mode;
+    buffer_t     buffer;
+    logic        buffer_first;
+    logic        first_seen;
+    logic        exposure_active_q;
+    logic        drop_run;
+    logic [5:0]  load_row;
+    logic [3:0]  load_word;
+    logic [8:0]  load_address;
+    logic        release_armed;
+    logic        release_half;
+    logic        release_low;
+
+    logic [31:0] head_data;
+    logic        head_valid;
+    logic        head_last;
+    logic        head_first;
+    logic        head_take;
+
+    logic        exposure_start;
+    logic        exposure_end;
+    logic        can_start;
+    logic        start_load;
+    logic        first_drop;
+    logic        later_error;
+    logic        load_beat;
+    logic        load_final;
+    logic        framing_error;
+    logic        end_drop;
+
+    msc_skid_buffer #(
+        .WIDTH (34)
+    ) skid (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_data   ({s_ref_tuser, s_ref_tlast, s_ref_tdata}),
+        .in_valid  (s_ref_tvalid),
+        .in_ready  (s_ref_tready),
+        .out_data  ({head_first, head_last, head_data}),
+        .out_valid (head_valid),
+        .out_ready (head_take)
+    );
+
+    assign exposure_start = exposure_active & ~exposure_active_q;
+    assign exposure_end   = ~exposure_active & exposure_active_q;
+
+    // Classify the head beat
+    assign can_start   = mode == RUN && buffer == FREE && exposure_active && !exposure_start && !abort && head_valid;
+    assign start_load  = can_start && (first_seen ? !head_first : head_first);
+    assign first_drop  = can_start && !first_seen && !head_first;
+    assign later_error = can_start && first_seen && head_first && reference_wanted;
+
+    assign load_beat     = start_load || (mode == RUN && buffer == LOADING && !abort && head_valid);
+    assign load_final    = load_row == 6'd55 && load_word == 4'd13;
+    assign framing_error = load_beat && head_last != load_final;
+
+    assign end_drop = exposure_end && !buffer_first && (buffer == LOADING || buffer == READY);
+
+    always_comb begin
+        case (mode)
+            DISCARD: head_take = !exposure_start;
+            RECOVER: head_take = !exposure_start && !head_first;
+            default: head_take = load_beat || first_drop;
+        endcase
+    end
+
+    assign reference_ready = buffer == READY;
+
+    // Buffer and recovery state
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode              <= DISCARD;
+            buffer            <= FREE;
+            buffer_first      <= 1'b0;
+            first_seen        <= 1'b0;
+            exposure_active_q <= 1'b0;
+            drop_run          <= 1'b0;
+            load_row          <= 6'd0;
+            load_word         <= 4'd0;
+            load_address      <= 9'd0;
+            release_armed     <= 1'b0;
+            release_half      <= 1'b0;
+            release_low       <= 1'b0;
+        end else begin
+            exposure_active_q <= exposure_active;
+
+            // Step through the rows of a load
+            if (load_beat) begin
+                if (load_word == 4'd13) begin
+                    load_word <= 4'd0;
+                    load_row  <= load_row + 6'd1;
+                end else begin
+                    load_word <= load_word + 4'd1;
+                end
+                if (load_word == 4'd13 && !load_row[0]) begin
+                    load_address <= load_address - 9'd13;
+                end else begin
+                    load_address <= load_address + 9'd1;
+                end
+            end else if (buffer != LOADING) begin
+                load_row     <= 6'd0;
+                load_word    <= 4'd0;
+                load_address <= 9'd0;
+            end
+
+            if (start_load) begin
+                buffer       <= LOADING;
+                buffer_first <= head_first;
+                first_seen   <= 1'b1;
+            end
+            if (load_beat && load_final && !framing_error) begin
+                buffer <= READY;
+            end
+
+            // Track runs of dropped beats, as the tile input does
+            if (exposure_start) begin
+                drop_run <= mode == RECOVER && drop_run;
+            end else if (head_valid && head_first && mode != DISCARD) begin
+                drop_run <= 1'b0;
+            end else if (first_drop || (mode == RECOVER && head_take)) begin
+                drop_run <= 1'b1;
+            end
+
+            if (reference_taken) begin
+                buffer <= USED;
+            end
+
+            // Free the buffer once the overlap tile has left its half
+            if (fill_done && fill_done_feather) begin
+                release_armed <= 1'b1;
+                release_half  <= fill_done_half;
+                release_low   <= 1'b0;
+            end else if (release_armed) begin
+                if (!half_free[release_half]) begin
+                    release_low <= 1'b1;
+                end else if (release_low) begin
+                    release_armed <= 1'b0;
+                    if (buffer == USED) begin
+                        buffer <= FREE;
+                    end
+                end
+            end
+
+            // Follow the exposure
+            if (exposure_start) begin
+                mode          <= RUN;
+                first_seen    <= buffer == LOADING || buffer == READY;
+                release_armed <= 1'b0;
+                if (buffer == USED) begin
+                    buffer <= FREE;
+                end
+            end
+            if (exposure_end) begin
+                release_armed <= 1'b0;
+                if (end_drop || buffer == USED) begin
+                    buffer <= FREE;
+                end
+                if (end_drop && buffer == LOADING) begin
+                    mode <= RECOVER;
+                end
+            end
+
+            // Drop the reference and resynchronize after an error
+            if (framing_error || later_error || abort) begin
+                mode <= RECOVER;
+                if (buffer != USED) begin
+                    buffer <= FREE;
+                end
+            end
+        end
+    end
+
+    // Report errors
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reference_error <= 1'b0;
+            reference_abort <= 1'b0;
+        end else begin
+            reference_error <= framing_error || later_error || end_drop || (first_drop && !drop_run);
+            reference_abort <= (framing_error && exposure_active) || later_error;
+        end
+    end
+
+    // Write the reference banks
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_enable <= 2'd0;
+        end else begin
+            write_enable[0] <= load_beat && !framing_error && !load_row[0];
+            write_enable[1] <= load_beat && !framing_error && load_row[0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_beat) begin
+            write_address <= load_address;
+            write_data    <= head_data;
+        end
+    end
+
+endmodule
