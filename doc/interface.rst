@@ -8,8 +8,10 @@ Cunninghamia-MSC specification.
 Ports
 -----
 
-Every output is driven by a register, and every input is captured by a
-register before any decision is taken on it.
+Every output is driven by a register. Every data, valid and control input
+is captured by a register before any decision is taken on it, with one
+exception: ``m_out_tready`` takes part in the output buffer's pop in the
+cycle in which it arrives, as a full-rate stream source needs.
 
 ======================  =====  ======  =====  ==================================================
 Port                    Dir    Width   Clock  Function
@@ -185,7 +187,7 @@ Address  Name             Access  Reset        Fields
 0x101C   EXPOSURES        RO      0            exposures completed, aborted ones included
 0x1020   FLAT_TILES       RO      0            overlap tiles found flat
 0x1024   ERRORS           RO      0            15:0 tile errors, 31:16 reference errors, each saturating
-0x1028   STALLS           RO      0            stall cycles of the last exposure
+0x1028   STALLS           RO      0            stall cycles of the last exposure (cycles with the stall register set)
 0x102C   CYCLES           RO      0            cycles of the last exposure, start to last beat
 0x1030   OFFSET0          RO      0            tile row 0 offset of the last exposure: y in 31:16, x in 15:0,
                                                sign-extended, 1/32 pixel

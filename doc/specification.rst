@@ -398,8 +398,10 @@ tile leave at a fixed latency after their last pixel issues. Within a tile:
 * revision B: beat ``k`` leaves exactly ``t(2k + 1) - t(1)`` cycles after beat 0,
   where ``t(p)`` is the issue cycle of pixel ``p`` under the rule above.
 
-The stall cycles of a tile are the sum of its ``c(j)`` (revision A), or the
-issue cycles of the tile less 1,568 (revision B). The gap between two tiles
+The stall cycles of a tile are the cycles in which the stall register is
+set. In revision A that is the sum of its ``c(j)``. In revision B it is the
+number of pairs that issue pixel 0 alone because of a conflict, so a lone
+pixel at a row end is not counted. STALLS adds them up over the exposure. The gap between two tiles
 depends on the pipeline and is not part of the rule.
 
 Streams and recovery

@@ -277,7 +277,6 @@ module msc_coordinate (
 
     assign read_issue = read_active && column_reserved != 3'(RING);
 
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             column_reserved <= 3'd0;
@@ -336,9 +335,9 @@ module msc_coordinate (
     assign grid_port1_enable = {2{grid_read}};
 
     // Carry each read's row weight and row parity to its data
-    logic [2:0]      read_code [3];
-    logic [2:0]      return_valid;
-    logic [2:0]      node_code;
+    logic [2:0] read_code [3];
+    logic [2:0] return_valid;
+    logic [2:0] node_code;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -384,11 +383,11 @@ module msc_coordinate (
     );
 
     always_ff @(posedge node_clock) begin
-        top_x            <= node_top[15:0];
-        top_y            <= node_top[31:16];
-        step_x           <= 17'(signed'(node_bottom[15:0])) - 17'(signed'(node_top[15:0]));
-        step_y           <= 17'(signed'(node_bottom[31:16])) - 17'(signed'(node_top[31:16]));
-        node_code        <= read_code[2];
+        top_x     <= node_top[15:0];
+        top_y     <= node_top[31:16];
+        step_x    <= 17'(signed'(node_bottom[15:0])) - 17'(signed'(node_top[15:0]));
+        step_y    <= 17'(signed'(node_bottom[31:16])) - 17'(signed'(node_top[31:16]));
+        node_code <= read_code[2];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -44,7 +44,7 @@ module msc_correlator #(
 
     localparam bit TWO_PASSES = LANES < 15;
 
-    // Candidate offsets in rank order
+    // List the candidates in rank order
     localparam int RANK_DX [15] = '{0, -1, 1, 0, 0, -1, 1, -1, 1, -2, 2, -2, 2, -2, 2};
     localparam int RANK_DY [15] = '{0, 0, 0, -1, 1, -1, -1, 1, 1, 0, 0, -1, -1, 1, 1};
 
@@ -313,8 +313,8 @@ module msc_correlator #(
     end
 
     // Issue the reference and read-back reads
-    // The three reference rows of a source word are consecutive. Two of them
-    // share a bank, and the third row of that pair is read on port 1.
+    // The three reference rows of a source word are consecutive, so two of
+    // them share a bank. The upper row of that bank is read on port 1.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reference_port0_enable <= 2'd0;

@@ -23,23 +23,30 @@ module msc_correlator_fit (
     output logic [9:0]        offset_y
 );
 
-    typedef enum logic [3:0] {
+    typedef enum logic [4:0] {
         IDLE,
         SCAN,
         SPREAD,
         FLAT_TEST,
         FETCH_MINUS,
         FETCH_PLUS,
-        TERMS,
-        PREPARE,
+        NUMERATOR,
+        LOWER,
+        DENOMINATOR,
+        MAGNITUDE,
+        CHECK,
         DIVIDE,
+        SELECT,
         ROUND,
-        OFFSET
+        TERM,
+        OFFSET,
+        LIMIT
     } state_t;
 
     state_t             state;
     logic [3:0]         index;
     logic               axis;
+    logic [1:0]         phase;
 
     logic [19:0]        value;
     logic [3:0]         value_rank;
@@ -47,27 +54,34 @@ module msc_correlator_fit (
     logic [19:0]        minimum;
     logic [19:0]        maximum;
     logic [3:0]         best;
+    logic [19:0]        minus;
 
-    logic signed [21:0] denominator;
-    logic signed [22:0] remainder;
-    logic [5:0]         quotient;
+    logic [23:0]        operand_a;
+    logic [23:0]        operand_b;
+    logic               carry_in;
+    logic [6:0]         slice_sum;
+    logic               slice_carry;
+    logic [23:0]        result;
+    logic [23:0]        denominator;
+    logic [23:0]        remainder;
     logic               negative;
     logic               skip;
+    logic [5:0]         quotient;
     logic signed [5:0]  fraction;
 
+    logic               arithmetic;
     logic signed [2:0]  best_x;
     logic signed [1:0]  best_y;
     logic [3:0]         rank_minus;
     logic [3:0]         rank_plus;
     logic               axis_edge;
+    logic               shallow;
     logic [3:0]         select;
-    logic signed [23:0] difference;
     logic [4:0]         rounded;
     logic signed [4:0]  whole;
-    logic signed [16:0] shifted;
     logic [9:0]         limited;
 
-    // Rank of a candidate offset
+    // Look up the rank of a candidate offset
     function automatic logic [3:0] rank_of(input logic signed [3:0] dx, input logic signed [2:0] dy);
         logic [3:0] rank;
         case ({dx, dy})
@@ -88,6 +102,16 @@ module msc_correlator_fit (
             default:          rank = 4'd14;
         endcase
         return rank;
+    endfunction
+
+    // Compare 20-bit values in groups of five bits
+    function automatic logic less_than(input logic [19:0] a, input logic [19:0] b);
+        logic less;
+        less = 1'b0;
+        for (int group = 0; group < 4; group++) begin
+            less = a[5*group +: 5] < b[5*group +: 5] || (a[5*group +: 5] == b[5*group +: 5] && less);
+        end
+        return less;
     endfunction
 
     // Decode the best rank into its offset
@@ -132,11 +156,64 @@ module msc_correlator_fit (
         endcase
     end
 
-    assign difference = 24'(remainder) - 24'(denominator);
-    assign rounded    = 5'((quotient + 6'd1) >> 1);
-    assign whole      = axis ? 5'(centre_y) + 5'(best_y) : 5'(centre_x) + 5'(best_x);
-    assign shifted    = 17'($signed({whole, 5'd0})) + 17'(fraction) - 17'($signed(axis ? grid_y : grid_x));
-    assign limited    = shifted < -17'sd256 ? 10'h300 : shifted > 17'sd255 ? 10'h0ff : shifted[9:0];
+    // Choose the adder operands of each step
+    always_comb begin
+        operand_a = remainder;
+        operand_b = ~denominator;
+        carry_in  = 1'b1;
+        case (state)
+            SPREAD: begin
+                operand_a = 24'(maximum);
+                operand_b = ~24'(minimum);
+            end
+            NUMERATOR: begin
+                operand_a = 24'(minus);
+                operand_b = ~24'(value);
+            end
+            LOWER: begin
+                operand_a = 24'(minus);
+                operand_b = ~24'({minimum, 1'b0});
+            end
+            DENOMINATOR: begin
+                operand_a = result;
+                operand_b = 24'(value);
+                carry_in  = 1'b0;
+            end
+            MAGNITUDE: begin
+                operand_a = 24'd0;
+                operand_b = negative ? ~remainder : remainder;
+                carry_in  = negative;
+            end
+            OFFSET: begin
+                operand_b = ~24'($signed(axis ? grid_y : grid_x));
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // Add six bits per cycle
+    // Every sum of the fit takes four cycles, to keep the carry chains short.
+    // An operand may be the result itself, because each slice is read before
+    // it is replaced.
+    assign arithmetic = state == SPREAD || state == NUMERATOR || state == LOWER || state == DENOMINATOR
+                     || state == MAGNITUDE || state == DIVIDE || state == OFFSET;
+    assign slice_sum  = {1'b0, operand_a[6*phase +: 6]} + {1'b0, operand_b[6*phase +: 6]}
+                      + 7'(phase == 2'd0 ? carry_in : slice_carry);
+
+    always_ff @(posedge clk) begin
+        if (arithmetic) begin
+            result[6*phase +: 6] <= slice_sum[5:0];
+            slice_carry          <= slice_sum[6];
+        end
+    end
+
+    // Skip the division at the edge of the range or on a shallow curve
+    assign shallow = axis_edge || (denominator[23:20] == 4'd0 && !less_than(curve_threshold, denominator[19:0]));
+
+    assign rounded = 5'((quotient + 6'd1) >> 1);
+    assign whole   = axis ? 5'(centre_y) + 5'(best_y) : 5'(centre_x) + 5'(best_x);
+    assign limited = $signed(result) < -24'sd256 ? 10'h300 : $signed(result) > 24'sd255 ? 10'h0ff : result[9:0];
 
     // Sequence the scan, the flat test and the two axis fits
     always_ff @(posedge clk or negedge rst_n) begin
@@ -144,12 +221,14 @@ module msc_correlator_fit (
             state       <= IDLE;
             index       <= 4'd0;
             axis        <= 1'b0;
+            phase       <= 2'd0;
             value_valid <= 1'b0;
             done        <= 1'b0;
             flat        <= 1'b0;
         end else begin
             done        <= 1'b0;
             value_valid <= 1'b0;
+            phase       <= arithmetic ? phase + 2'd1 : 2'd0;
             case (state)
                 IDLE: begin
                     index <= 4'd0;
@@ -166,12 +245,9 @@ module msc_correlator_fit (
                         index       <= index + 4'd1;
                     end
                 end
-                SPREAD: begin
-                    state <= FLAT_TEST;
-                end
                 FLAT_TEST: begin
-                    flat <= value <= flat_threshold;
-                    if (value <= flat_threshold) begin
+                    flat <= !less_than(flat_threshold, result[19:0]);
+                    if (!less_than(flat_threshold, result[19:0])) begin
                         done  <= 1'b1;
                         state <= IDLE;
                     end else begin
@@ -182,25 +258,23 @@ module msc_correlator_fit (
                     state <= FETCH_PLUS;
                 end
                 FETCH_PLUS: begin
-                    state <= TERMS;
+                    state <= NUMERATOR;
                 end
-                TERMS: begin
-                    state <= PREPARE;
-                end
-                PREPARE: begin
+                CHECK: begin
                     index <= 4'd0;
-                    state <= DIVIDE;
+                    state <= shallow ? ROUND : DIVIDE;
                 end
-                DIVIDE: begin
+                SELECT: begin
                     index <= index + 4'd1;
-                    if (index == 4'd5) begin
-                        state <= ROUND;
-                    end
+                    state <= index == 4'd5 ? ROUND : DIVIDE;
                 end
                 ROUND: begin
+                    state <= TERM;
+                end
+                TERM: begin
                     state <= OFFSET;
                 end
-                OFFSET: begin
+                LIMIT: begin
                     axis <= 1'b1;
                     if (axis) begin
                         done  <= 1'b1;
@@ -210,20 +284,31 @@ module msc_correlator_fit (
                     end
                 end
                 default: begin
-                    state <= IDLE;
+                    if (phase == 2'd3) begin
+                        case (state)
+                            SPREAD:      state <= FLAT_TEST;
+                            NUMERATOR:   state <= LOWER;
+                            LOWER:       state <= DENOMINATOR;
+                            DENOMINATOR: state <= MAGNITUDE;
+                            MAGNITUDE:   state <= CHECK;
+                            DIVIDE:      state <= SELECT;
+                            OFFSET:      state <= LIMIT;
+                            default:     state <= IDLE;
+                        endcase
+                    end
                 end
             endcase
             if (abort) begin
                 state <= IDLE;
+                phase <= 2'd0;
                 done  <= 1'b0;
             end
         end
     end
 
-    // Compute the values of each step
-    // The remainder register holds Sm - Sp until the division starts, and
-    // the denominator collects Sm - 2 * S0 + Sp over two cycles. The
-    // remainder stays below twice the denominator, which needs 23 bits.
+    // Keep the values of each step
+    // The remainder holds Sm - Sp until its magnitude is taken, then the
+    // division remainder, then the unclamped offset term.
     always_ff @(posedge clk) begin
         case (state)
             SCAN: begin
@@ -231,9 +316,6 @@ module msc_correlator_fit (
                     value      <= sad[select];
                     value_rank <= index;
                 end
-            end
-            SPREAD: begin
-                value <= maximum - minimum;
             end
             FLAT_TEST: begin
                 offset_x <= prediction_x;
@@ -243,28 +325,36 @@ module msc_correlator_fit (
                 value <= sad[select];
             end
             FETCH_PLUS: begin
-                value       <= sad[select];
-                denominator <= 22'(value) - 22'({minimum, 1'b0});
-                remainder   <= 23'(value);
+                minus <= value;
+                value <= sad[select];
             end
-            TERMS: begin
-                denominator <= denominator + 22'(value);
-                remainder   <= remainder - 23'(value);
+            LOWER: begin
+                if (phase == 2'd0) begin
+                    remainder <= result;
+                    negative  <= result[23];
+                end
             end
-            PREPARE: begin
-                negative  <= remainder < 0;
-                remainder <= remainder < 0 ? -remainder : remainder;
-                skip      <= axis_edge || denominator <= 22'(curve_threshold);
+            MAGNITUDE: begin
+                if (phase == 2'd0) begin
+                    denominator <= result;
+                end
+            end
+            CHECK: begin
+                remainder <= result;
+                skip      <= shallow;
                 quotient  <= 6'd0;
             end
-            DIVIDE: begin
-                remainder <= (difference < 0 ? remainder : 23'(difference)) <<< 1;
-                quotient  <= {quotient[4:0], difference >= 0};
+            SELECT: begin
+                remainder <= (result[23] ? remainder : result) << 1;
+                quotient  <= {quotient[4:0], !result[23]};
             end
             ROUND: begin
                 fraction <= skip ? 6'sd0 : negative ? -$signed({1'b0, rounded}) : $signed({1'b0, rounded});
             end
-            OFFSET: begin
+            TERM: begin
+                remainder <= 24'($signed(11'($signed({whole, 5'd0})) + 11'(fraction)));
+            end
+            LIMIT: begin
                 if (axis) begin
                     offset_y <= limited;
                 end else begin
@@ -281,11 +371,11 @@ module msc_correlator_fit (
     // replaces the best one, so ties resolve towards the centre.
     always_ff @(posedge clk) begin
         if (value_valid) begin
-            if (value_rank == 4'd0 || value < minimum) begin
+            if (value_rank == 4'd0 || less_than(value, minimum)) begin
                 minimum <= value;
                 best    <= value_rank;
             end
-            if (value_rank == 4'd0 || value > maximum) begin
+            if (value_rank == 4'd0 || less_than(maximum, value)) begin
                 maximum <= value;
             end
         end

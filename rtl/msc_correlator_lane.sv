@@ -13,14 +13,14 @@ module msc_correlator_lane (
     output logic [19:0] sad
 );
 
-    logic       lane_clk;
-    logic [8:0] difference [4];
-    logic [7:0] magnitude [4];
-    logic [3:0] borrow;
-    logic [9:0] pair [2];
-    logic [9:0] total;
+    logic        lane_clk;
+    logic [8:0]  difference [4];
+    logic [7:0]  magnitude [4];
+    logic [3:0]  borrow;
+    logic [9:0]  pair [2];
+    logic [9:0]  total;
     logic [10:0] lower;
-    logic       lower_carry;
+    logic        lower_carry;
 
     msc_clock_gate gate (
         .clk_in      (clk),
@@ -54,9 +54,8 @@ module msc_correlator_lane (
     end
 
     // Accumulate
-    // The upper ten bits take the carry of the lower ten one cycle later,
-    // which keeps each carry chain at ten bits. The SAD is complete one
-    // cycle after the last total.
+    // The upper ten bits take the carry of the lower ten one cycle later, to
+    // keep each carry chain at ten bits.
     assign lower = {1'b0, sad[9:0]} + {1'b0, total};
 
     always_ff @(posedge lane_clk) begin

@@ -34,9 +34,9 @@ module msc_deblur (
     logic               trigger;
     logic               trigger_last;
     logic [7:0]         window [8];
-    logic [5:0]         strobe_row;
-    logic [3:0]         strobe_column;
-    logic               strobe_half;
+    logic [5:0]         trigger_row;
+    logic [3:0]         trigger_column;
+    logic               trigger_half;
 
     logic [8:0]         tap_sum [4][3];
     logic               added_valid;
@@ -49,12 +49,12 @@ module msc_deblur (
     logic [10:0]        multiple [3][4];
     logic [19:0]        partial [4][15];
     logic [19:0]        reduced [4][2];
-    logic [19:0]        saved_sum [4];
-    logic [19:0]        saved_carry [4];
-    logic               saved_valid;
-    logic               saved_last;
-    logic [1:0]         saved_bank;
-    logic [8:0]         saved_address;
+    logic [19:0]        tree_sum [4];
+    logic [19:0]        tree_carry [4];
+    logic               tree_valid;
+    logic               tree_last;
+    logic [1:0]         tree_bank;
+    logic [8:0]         tree_address;
 
     logic [10:0]        lower [4];
     logic [3:0]         low_bits [4];
@@ -69,9 +69,10 @@ module msc_deblur (
     logic signed [13:0] scaled [4];
     logic [31:0]        filtered;
 
+    // Trigger the next word
     // Word w of a row is ready once beat w + 1 arrives. The last word of a
-    // row replicates pixel 63 and is issued in the cycle after its beat,
-    // which never carries a word of its own because it is beat 0 of a row.
+    // row is issued in the cycle after its beat, which is free because beat 0
+    // of a row never completes a word.
     assign trigger      = (beat_valid && beat_column != 4'd0) || row_end_pending;
     assign trigger_last = row_end_pending && row_end_last;
 
@@ -85,15 +86,15 @@ module msc_deblur (
         if (row_end_pending) begin
             window[6]     = current[31:24];
             window[7]     = current[31:24];
-            strobe_row    = current_row;
-            strobe_column = 4'd15;
-            strobe_half   = current_half;
+            trigger_row    = current_row;
+            trigger_column = 4'd15;
+            trigger_half   = current_half;
         end else begin
             window[6]     = beat_data[7:0];
             window[7]     = beat_data[15:8];
-            strobe_row    = beat_row;
-            strobe_column = beat_column - 4'd1;
-            strobe_half   = beat_half;
+            trigger_row    = beat_row;
+            trigger_column = beat_column - 4'd1;
+            trigger_half   = beat_half;
         end
     end
 
@@ -137,15 +138,14 @@ module msc_deblur (
             tap_sum[pixel][2] <= {1'b0, window[pixel]} + {1'b0, window[pixel + 4]};
         end
         added_last    <= trigger_last;
-        added_bank    <= {strobe_row[1] ^ strobe_column[0], strobe_row[0]};
-        added_address <= {strobe_half, strobe_row[5:1], strobe_column[3:1]};
+        added_bank    <= {trigger_row[1] ^ trigger_column[0], trigger_row[0]};
+        added_address <= {trigger_half, trigger_row[5:1], trigger_column[3:1]};
     end
 
     // Form the partial products
     // Each tap sum is split into radix-4 digits that select 0, c, 2c or 3c.
-    // A selected multiple is stored with its sign bit inverted, which adds
-    // 1024 to it, and BIAS removes all of these offsets again together with
-    // the rounding constant 32. Tap 0 is a single pixel and has no fifth digit.
+    // The multiples carry an inverted sign bit, which adds 1024 to each, and
+    // BIAS takes these offsets back off along with the rounding constant.
     localparam int         PARTIALS = 14;
     localparam logic [19:0] BIAS    = 20'(32 - 1024 * (85 + 341 + 341));
 
@@ -191,28 +191,28 @@ module msc_deblur (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            saved_valid <= 1'b0;
+            tree_valid <= 1'b0;
             split_valid <= 1'b0;
         end else begin
-            saved_valid <= added_valid;
-            split_valid <= saved_valid;
+            tree_valid <= added_valid;
+            split_valid <= tree_valid;
         end
     end
 
     always_ff @(posedge clk) begin
         for (int pixel = 0; pixel < 4; pixel++) begin
-            saved_sum[pixel]   <= reduced[pixel][0];
-            saved_carry[pixel] <= reduced[pixel][1];
+            tree_sum[pixel]   <= reduced[pixel][0];
+            tree_carry[pixel] <= reduced[pixel][1];
         end
-        saved_last    <= added_last;
-        saved_bank    <= added_bank;
-        saved_address <= added_address;
+        tree_last    <= added_last;
+        tree_bank    <= added_bank;
+        tree_address <= added_address;
     end
 
     // Add the lower ten bits
     always_comb begin
         for (int pixel = 0; pixel < 4; pixel++) begin
-            lower[pixel] = {1'b0, saved_sum[pixel][9:0]} + {1'b0, saved_carry[pixel][9:0]};
+            lower[pixel] = {1'b0, tree_sum[pixel][9:0]} + {1'b0, tree_carry[pixel][9:0]};
         end
     end
 
@@ -220,12 +220,12 @@ module msc_deblur (
         for (int pixel = 0; pixel < 4; pixel++) begin
             low_bits[pixel]   <= lower[pixel][9:6];
             low_carry[pixel]  <= lower[pixel][10];
-            high_sum[pixel]   <= saved_sum[pixel][19:10];
-            high_carry[pixel] <= saved_carry[pixel][19:10];
+            high_sum[pixel]   <= tree_sum[pixel][19:10];
+            high_carry[pixel] <= tree_carry[pixel][19:10];
         end
-        split_last    <= saved_last;
-        split_bank    <= saved_bank;
-        split_address <= saved_address;
+        split_last    <= tree_last;
+        split_bank    <= tree_bank;
+        split_address <= tree_address;
     end
 
     // Add the upper bits, scale and clamp
@@ -242,8 +242,7 @@ module msc_deblur (
         end
     end
 
-    // Announce each word one cycle after its trigger, three cycles before
-    // its write
+    // Announce each word three cycles before its write
     assign word_strobe = added_valid;
     assign word_last   = added_last;
 

@@ -109,7 +109,7 @@ module msc_reference_input (
 
     assign reference_ready = buffer == READY;
 
-    // Buffer and recovery state
+    // Track the buffer and the recovery
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mode              <= DISCARD;

@@ -140,7 +140,7 @@ module msc_tile_input (
 
     assign tile_complete = tile_pending && (tile_correlate ? correlation_done : last_written);
 
-    // Exposure and tile state
+    // Track the exposure and its tiles
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mode              <= DISCARD;

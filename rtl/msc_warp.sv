@@ -35,8 +35,8 @@ module msc_warp (
     output logic [3:0]       m_out_tuser
 );
 
-    // Pairs in flight from the issue register to the output buffer, with
-    // the sink always ready, stay below this depth, so the hold never sets.
+    // Size the buffer one entry above the pairs in flight between the issue
+    // register and the buffer, so the hold never sets while the sink is ready.
     localparam int OUTPUT_DEPTH = 9;
 
     // Coordinate generator to issue stage
