@@ -150,7 +150,8 @@ For each of the 15 candidate offsets ``(dx, dy)``, ``dx`` in -2 to 2 and
 
     SAD(dx, dy) = sum |R[r][c] - S[r + 4 + Cy + dy][c + 4 + Cx + dx]|
 
-Every source index lies in 2 to 61. A SAD fits in 20 bits.
+Every source row index lies in 2 to 61 and every column index in 1 to 62.
+A SAD fits in 20 bits.
 
 Best offset
 ~~~~~~~~~~~

@@ -416,12 +416,24 @@ module msc_correlator #(
             localparam int SECOND_DX  = RANK_DX[lane + LANES];
             localparam int SECOND_ROW = RANK_DY[lane + LANES] + 1;
 
+            (* keep *) logic second;
             logic        saved_clk;
             logic [19:0] saved;
 
-            assign reference = pass ? span[SECOND_ROW][8 * (2 - SECOND_DX) +: 32] : span[FIRST_ROW][8 * (2 - FIRST_DX) +: 32];
+            // Copy the pass for each lane
+            // The copies keep the fanout of the candidate select low. They
+            // settle long before the first word of a pass reaches the lane.
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    second <= 1'b0;
+                end else begin
+                    second <= pass;
+                end
+            end
+
+            assign reference = second ? span[SECOND_ROW][8 * (2 - SECOND_DX) +: 32] : span[FIRST_ROW][8 * (2 - FIRST_DX) +: 32];
             assign mask      = {4{stage_valid[4]}}
-                             & (pass ? span_flags[SECOND_ROW][(2 - SECOND_DX) +: 4] : span_flags[FIRST_ROW][(2 - FIRST_DX) +: 4]);
+                             & (second ? span_flags[SECOND_ROW][(2 - SECOND_DX) +: 4] : span_flags[FIRST_ROW][(2 - FIRST_DX) +: 4]);
 
             // Keep the first-pass SAD while the lane scores its second candidate
             msc_clock_gate saved_gate (

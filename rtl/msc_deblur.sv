@@ -24,6 +24,9 @@ module msc_deblur (
     output logic [8:0]  write_address
 );
 
+    localparam int          PARTIALS = 14;
+    localparam logic [19:0] BIAS     = 20'(32 - 1024 * (85 + 341 + 341));
+
     logic [31:0]        current;
     logic [15:0]        previous_high;
     logic [5:0]         current_row;
@@ -146,9 +149,7 @@ module msc_deblur (
     // Each tap sum is split into radix-4 digits that select 0, c, 2c or 3c.
     // The multiples carry an inverted sign bit, which adds 1024 to each, and
     // BIAS takes these offsets back off along with the rounding constant.
-    localparam int         PARTIALS = 14;
-    localparam logic [19:0] BIAS    = 20'(32 - 1024 * (85 + 341 + 341));
-
+    // The centre tap is a single pixel and has no fifth digit.
     always_ff @(posedge clk) begin
         coefficient[0] <= deblur_c0;
         coefficient[1] <= deblur_c1;
@@ -191,10 +192,10 @@ module msc_deblur (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tree_valid <= 1'b0;
+            tree_valid  <= 1'b0;
             split_valid <= 1'b0;
         end else begin
-            tree_valid <= added_valid;
+            tree_valid  <= added_valid;
             split_valid <= tree_valid;
         end
     end

@@ -15,41 +15,63 @@ module msc_skid_buffer #(
     input  logic             out_ready
 );
 
-    logic [WIDTH-1:0] spare_data;
-    logic             spare_valid;
-    logic             in_fire;
-    logic             head_free;
+    logic [WIDTH-1:0] capture_data;
+    logic             capture_valid;
+    logic             capture_ready;
+    logic [WIDTH-1:0] entry [3];
+    logic [1:0]       read_pointer;
+    logic [1:0]       write_pointer;
+    logic [1:0]       count;
+    logic [1:0]       count_next;
+    logic             push;
+    logic             pop;
 
-    assign in_fire   = in_valid & in_ready;
-    assign head_free = out_ready | ~out_valid;
-
-    // Track the head and spare entries
+    // Capture the stream ports
+    // The beat is registered before anything depends on it, so a beat that
+    // is sent while tready is high reaches the entries one cycle later.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid   <= 1'b0;
-            spare_valid <= 1'b0;
-            in_ready    <= 1'b0;
+            capture_valid <= 1'b0;
+            capture_ready <= 1'b0;
         end else begin
-            if (head_free) begin
-                out_valid   <= spare_valid | in_fire;
-                spare_valid <= 1'b0;
-                in_ready    <= 1'b1;
-            end else if (in_fire) begin
-                spare_valid <= 1'b1;
-                in_ready    <= 1'b0;
-            end else begin
-                in_ready    <= ~spare_valid;
-            end
+            capture_valid <= in_valid;
+            capture_ready <= in_ready;
         end
     end
 
-    // Move the beats
     always_ff @(posedge clk) begin
-        if (head_free) begin
-            out_data <= spare_valid ? spare_data : in_data;
+        capture_data <= in_data;
+    end
+
+    assign push       = capture_valid & capture_ready;
+    assign pop        = out_valid & out_ready;
+    assign count_next = count + 2'(push) - 2'(pop);
+    assign out_valid  = count != 2'd0;
+    assign out_data   = entry[read_pointer];
+
+    // Keep three entries and lower tready early enough to hold every beat
+    // that can still arrive
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer  <= 2'd0;
+            write_pointer <= 2'd0;
+            count         <= 2'd0;
+            in_ready      <= 1'b0;
+        end else begin
+            if (push) begin
+                write_pointer <= write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
+            end
+            count    <= count_next;
+            in_ready <= 3'(count_next) + 3'(in_ready) <= 3'd2;
         end
-        if (!head_free && in_fire) begin
-            spare_data <= in_data;
+    end
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            entry[write_pointer] <= capture_data;
         end
     end
 
