@@ -64,7 +64,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=backpressure +seed=1",
+      "+test=flat",
+      "+test=prediction",
+      "+test=first",
+      "+test=framing",
+      "+test=resets",
+      "+test=bridge",
+      "+test=ahb",
+      "+test=random +seed=7",
+      "+test=random +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,7 +87,10 @@ in tile order. During an exposure the reference input loads the next
 reference whenever the reference buffer is free: from the start of the
 exposure, and again once the warp of the overlap tile that used the last one
 has issued its last read. An overlap tile's fill waits until its reference
-is complete.
+is complete. A beat with ``s_ref_tuser = 1`` offered while the buffer is
+free after the first overlap tile is held, not loaded: it is the next
+exposure's first reference unless a later overlap tile of this exposure
+comes to wait for a reference, which is then a framing error.
 
 Framing and recovery
 ~~~~~~~~~~~~~~~~~~~~
@@ -105,8 +108,8 @@ missing on beat 1,023
 of tile 0                                                 as beat 0 of the next exposure's tile 0
 first overlap tile of an exposure, reference beat         beat dropped; one reference error counted for
 has ``s_ref_tuser = 0``                                   each run of dropped beats
-later overlap tile, reference beat 0 has                  reference error; exposure aborted; the beat is
-``s_ref_tuser = 1``                                       kept for the next exposure
+later overlap tile waits for its reference, and the       reference error; exposure aborted; the beat is
+reference beat 0 offered has ``s_ref_tuser = 1``          kept for the next exposure
 ``s_ref_tlast`` misplaced                                 reference error; exposure aborted if active
 exposure ends with a later reference loaded or loading    reference error; that reference is dropped
 after an error                                            tile input drops beats up to one with
