@@ -69,8 +69,8 @@ module msc_correlator #(
     logic [9:0]         prediction_y;
     logic [15:0]        grid_x;
     logic [15:0]        grid_y;
-    logic [4:0]         centre_low_x;
-    logic [4:0]         centre_low_y;
+    logic [5:0]         centre_low_x;
+    logic [5:0]         centre_low_y;
     logic [6:0]         centre_grid_x;
     logic [6:0]         centre_grid_y;
     logic               centre_negative_x;
@@ -145,17 +145,19 @@ module msc_correlator #(
 
     // Compute the search centre
     // The sum prediction + grid + 16 is formed in two parts, the lower nine
-    // bits first, to keep the carry chains short. Its value settles long
-    // before the first source row that meets the reference.
+    // bits first, to keep the carry chains short. The lower sum reaches 1,038,
+    // so its quotient needs six bits and carries up to two into the upper
+    // part. Its value settles long before the first source row that meets
+    // the reference.
     always_ff @(posedge clk) begin
-        centre_low_x      <= 5'(({1'b0, prediction_x[8:0]} + {1'b0, grid_x[8:0]} + 10'd16) >> 5);
-        centre_low_y      <= 5'(({1'b0, prediction_y[8:0]} + {1'b0, grid_y[8:0]} + 10'd16) >> 5);
+        centre_low_x      <= 6'(({2'b0, prediction_x[8:0]} + {2'b0, grid_x[8:0]} + 11'd16) >> 5);
+        centre_low_y      <= 6'(({2'b0, prediction_y[8:0]} + {2'b0, grid_y[8:0]} + 11'd16) >> 5);
         centre_grid_x     <= grid_x[15:9];
         centre_grid_y     <= grid_y[15:9];
         centre_negative_x <= prediction_x[9];
         centre_negative_y <= prediction_y[9];
-        centre_coarse_x   <= {8'($signed(centre_grid_x)) - 8'(centre_negative_x) + 8'(centre_low_x[4]), centre_low_x[3:0]};
-        centre_coarse_y   <= {8'($signed(centre_grid_y)) - 8'(centre_negative_y) + 8'(centre_low_y[4]), centre_low_y[3:0]};
+        centre_coarse_x   <= {8'($signed(centre_grid_x)) - 8'(centre_negative_x) + 8'(centre_low_x[5:4]), centre_low_x[3:0]};
+        centre_coarse_y   <= {8'($signed(centre_grid_y)) - 8'(centre_negative_y) + 8'(centre_low_y[5:4]), centre_low_y[3:0]};
         centre_x          <= centre_coarse_x < -12'sd5 ? -4'sd5 : centre_coarse_x > 12'sd5 ? 4'sd5 : 4'(centre_coarse_x);
         centre_y          <= centre_coarse_y < -12'sd5 ? -4'sd5 : centre_coarse_y > 12'sd5 ? 4'sd5 : 4'(centre_coarse_y);
     end
