@@ -181,7 +181,7 @@ Address  Name             Access  Reset        Fields
 =======  ===============  ======  ===========  =============================================================
 0x1000   CTRL             RW      0            bit 0 ENABLE; bit 1 NEW_SEQUENCE (write 1, reads 0);
                                                bit 2 DONE_IRQ_ENABLE; bit 3 ERROR_IRQ_ENABLE
-0x1004   STATUS           RO      0            bit 0 ACTIVE; bit 1 HAS_PREDECESSOR
+0x1004   STATUS           RO      0            bit 0 ACTIVE; bit 1 HAS_PREDECESSOR (see below)
 0x1008   DEBLUR           RW      0x0000_0040  c0 in 8:0, c1 in 17:9, c2 in 26:18, signed, 1/64
 0x100C   SCALE            RW      0            15:0, unsigned, 2^-16 (1/32 pixel) per count
 0x1010   STEP             RW      0            15:0, signed, 1/32 pixel
@@ -200,6 +200,10 @@ Address  Name             Access  Reset        Fields
 =======  ===============  ======  ===========  =============================================================
 
 Writes to a read-only register are ignored with OKAY. Unused bits read 0.
+STATUS.HAS_PREDECESSOR is 1 when an exposure started now would have a
+predecessor. It is 0 while an exposure is active, and after ``rst_n``, a
+write of NEW_SEQUENCE or an aborted exposure. An exposure that ends normally
+sets it, unless NEW_SEQUENCE was written since that exposure started.
 ``ahb_irq`` is ``(DONE and DONE_IRQ_ENABLE) or (ERROR and ERROR_IRQ_ENABLE)``,
 registered on hclk after a two-stage synchronizer.
 

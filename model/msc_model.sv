@@ -470,6 +470,19 @@ package msc_model;
             return sum;
         endfunction
 
+        // Find the overlap tile left waiting when only the first references arrive
+        // A later first reference is held rather than loaded, so the abort comes only when
+        // this tile's fill waits, and every tile before it is sent.
+        function int starved_tile(int references);
+            int used = 0;
+            for (int tile = 0; tile < TILES; tile++) begin
+                if (!feathered(tile)) continue;
+                if (used == references) return tile;
+                used++;
+            end
+            return TILES;
+        endfunction
+
         function void evaluate(distortion_grid grid, predictor_state previous);
             flat_tiles = 0;
             for (int tile = 0; tile < tiles; tile++)

@@ -85,6 +85,7 @@ module msc_control (
     // Exposure events and settings
     logic             ctrl_enable;
     logic             new_sequence;
+    logic             next_predecessor;
     logic             encoder_transfer;
     logic             exposure_finish;
     logic             finish_aborted;
@@ -162,7 +163,7 @@ module msc_control (
         .exposure_active     (exposure_active),
         .exposure_finish     (exposure_finish),
         .finish_aborted      (finish_aborted),
-        .has_predecessor     (has_predecessor),
+        .next_predecessor    (next_predecessor),
         .stored_offset_x     (stored_offset_x),
         .stored_offset_y     (stored_offset_y),
         .stall_cycle         (stall_cycle),
@@ -198,6 +199,7 @@ module msc_control (
         .centre_address    (centre_address),
         .centre_read_data  (grid_port0_read_data[0]),
         .has_predecessor   (has_predecessor),
+        .next_predecessor  (next_predecessor),
         .parameters_valid  (parameters_valid),
         .row_prediction_x  (row_prediction_x),
         .row_prediction_y  (row_prediction_y),

@@ -21,6 +21,7 @@ module msc_predictor (
     input  logic [31:0]      centre_read_data,
 
     output logic             has_predecessor,
+    output logic             next_predecessor,
     output logic             parameters_valid,
     output logic [2:0][9:0]  row_prediction_x,
     output logic [2:0][9:0]  row_prediction_y,
@@ -325,6 +326,9 @@ module msc_predictor (
             end
         end
     end
+
+    // Tell whether an exposure started now would have a predecessor
+    assign next_predecessor = predecessor_ready & ~sequence_restart;
 
     // Flag the parameters
     // The centre node reads end long before the arithmetic, so the last

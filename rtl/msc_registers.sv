@@ -14,7 +14,7 @@ module msc_registers (
     input  logic            exposure_active,
     input  logic            exposure_finish,
     input  logic            finish_aborted,
-    input  logic            has_predecessor,
+    input  logic            next_predecessor,
     input  logic [2:0][9:0] stored_offset_x,
     input  logic [2:0][9:0] stored_offset_y,
     input  logic            stall_cycle,
@@ -291,7 +291,7 @@ module msc_registers (
     always_comb begin
         case (register_index)
             CTRL:            register_read_data = {28'd0, error_irq_enable, done_irq_enable, 1'b0, ctrl_enable};
-            STATUS:          register_read_data = {30'd0, has_predecessor, exposure_active};
+            STATUS:          register_read_data = {30'd0, next_predecessor & ~exposure_active, exposure_active};
             DEBLUR:          register_read_data = {5'd0, deblur_setting};
             SCALE:           register_read_data = {16'd0, scale_setting};
             STEP:            register_read_data = {16'd0, step_setting};

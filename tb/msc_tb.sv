@@ -48,43 +48,47 @@ module msc_tb;
     realtime minimum_reset = 96.0;
     logic    clk     = 0;
     logic    hclk    = 0;
-    logic    rst_n   = 0;
-    logic    hresetn = 0;
+    logic    rst_n /*verilator public_flat_rw*/   = 0;
+    logic    hresetn /*verilator public_flat_rw*/ = 0;
     longint  cycle   = 0;
 
-    logic [31:0] s_tile_tdata  = '0;
-    logic        s_tile_tvalid = 0;
+    // Stimulus
+    // The driver procedures are class methods, and Verilator does not wake
+    // the logic that reads a variable written from a class method. Marking
+    // every driven input public_flat_rw makes those writes visible.
+    logic [31:0] s_tile_tdata /*verilator public_flat_rw*/  = '0;
+    logic        s_tile_tvalid /*verilator public_flat_rw*/ = 0;
     logic        s_tile_tready;
-    logic        s_tile_tlast  = 0;
-    logic [1:0]  s_tile_tuser  = '0;
-    logic [31:0] s_ref_tdata   = '0;
-    logic        s_ref_tvalid  = 0;
+    logic        s_tile_tlast /*verilator public_flat_rw*/  = 0;
+    logic [1:0]  s_tile_tuser /*verilator public_flat_rw*/  = '0;
+    logic [31:0] s_ref_tdata /*verilator public_flat_rw*/   = '0;
+    logic        s_ref_tvalid /*verilator public_flat_rw*/  = 0;
     logic        s_ref_tready;
-    logic        s_ref_tlast   = 0;
-    logic        s_ref_tuser   = 0;
-    logic [47:0] enc_pos       = '0;
-    logic        enc_valid     = 0;
+    logic        s_ref_tlast /*verilator public_flat_rw*/   = 0;
+    logic        s_ref_tuser /*verilator public_flat_rw*/   = 0;
+    logic [47:0] enc_pos /*verilator public_flat_rw*/       = '0;
+    logic        enc_valid /*verilator public_flat_rw*/     = 0;
     logic        enc_ready;
     logic [15:0] m_out_tdata;
     logic        m_out_tvalid;
-    logic        m_out_tready  = 1;
+    logic        m_out_tready /*verilator public_flat_rw*/  = 1;
     logic        m_out_tlast;
     logic [3:0]  m_out_tuser;
-    logic        ahb_hsel      = 0;
-    logic [12:0] ahb_haddr     = '0;
-    logic [1:0]  ahb_htrans    = IDLE;
-    logic        ahb_hwrite    = 0;
-    logic [2:0]  ahb_hsize     = 3'd2;
-    logic [2:0]  ahb_hburst    = '0;
-    logic [3:0]  ahb_hprot     = 4'b0011;
-    logic [31:0] ahb_hwdata    = '0;
+    logic        ahb_hsel /*verilator public_flat_rw*/      = 0;
+    logic [12:0] ahb_haddr /*verilator public_flat_rw*/     = '0;
+    logic [1:0]  ahb_htrans /*verilator public_flat_rw*/    = IDLE;
+    logic        ahb_hwrite /*verilator public_flat_rw*/    = 0;
+    logic [2:0]  ahb_hsize /*verilator public_flat_rw*/     = 3'd2;
+    logic [2:0]  ahb_hburst /*verilator public_flat_rw*/    = '0;
+    logic [3:0]  ahb_hprot /*verilator public_flat_rw*/     = 4'b0011;
+    logic [31:0] ahb_hwdata /*verilator public_flat_rw*/    = '0;
     logic        ahb_hready;
     logic [31:0] ahb_hrdata;
     logic        ahb_hreadyout;
     logic        ahb_hresp;
     logic        ahb_irq;
     logic [8:0]  scan_out;
-    logic        bus_stretch   = 0;
+    logic        bus_stretch /*verilator public_flat_rw*/   = 0;
 
     // Return the slave's own ready unless another slave is emulated
     assign ahb_hready = ahb_hreadyout && !bus_stretch;
@@ -147,7 +151,6 @@ module msc_tb;
         int sent = TILES;
         bit aborted;
         bit timing = 1;
-        bit check_irq = 1;
         int tile_errors;
         int reference_errors;
         stream_job tile_jobs [$];
@@ -915,6 +918,16 @@ module msc_tb;
             encoder_transfer(plan.model.position, plan.accept_cycle);
             sequence_break = 0;
             exposure_in_flight = plan.sent > 0;
+
+            // Read STATUS early in every exposure that sends a tile, so it is still active
+            if (plan.sent > 0) begin
+                logic [31:0] value;
+                read_word(STATUS, value);
+                if (value !== {30'b0, plan.model.has_predecessor, 1'b1})
+                    fail($sformatf("exposure %0d: STATUS reads 0x%0h during the exposure, expected ACTIVE with HAS_PREDECESSOR %0d",
+                                   plan.number, value, plan.model.has_predecessor));
+                checks++;
+            end
         endtask
 
         task automatic wait_tiles(exposure_plan plan, int count, int budget);
@@ -975,17 +988,19 @@ module msc_tb;
                 for (int row = 0; row < 3; row++)
                     expect_word(OFFSET0 + 13'(4 * row), {16'(plan.model.offset_y[row]), 16'(plan.model.offset_x[row])}, what);
             end
-            read_word(IRQ_STATUS, value);
-            if (plan.check_irq && plan.aborted && !value[1])
-                fail($sformatf("%s: IRQ_STATUS reads 0x%0h, ERROR not set", what, value));
-            if (plan.check_irq && !plan.aborted && value != 32'h1)
-                fail($sformatf("%s: IRQ_STATUS reads 0x%0h, expected DONE alone", what, value));
+            // Expect DONE on every end and ERROR on an abort alone
+            expect_word(IRQ_STATUS, plan.aborted ? 32'h3 : 32'h1, what);
             write_word(IRQ_STATUS, 32'h3);
             expect_word(IRQ_STATUS, 32'h0, {what, ", IRQ_STATUS cleared"});
+
+            // Leave HAS_PREDECESSOR unchecked after NEW_SEQUENCE, which may clear it at once or at the next start
             read_word(STATUS, value);
             if (value[0]) fail($sformatf("%s: STATUS.ACTIVE still set", what));
-            if (!plan.aborted && plan.model.has_predecessor && !sequence_break && !value[1])
-                fail($sformatf("%s: STATUS.HAS_PREDECESSOR is 0", what));
+            if (plan.aborted && value[1])
+                fail($sformatf("%s: STATUS.HAS_PREDECESSOR is 1 after an abort", what));
+            if (!plan.aborted && !sequence_break && !value[1])
+                fail($sformatf("%s: STATUS.HAS_PREDECESSOR is 0 after a complete exposure", what));
+            checks++;
         endtask
 
         // Run one exposure that needs nothing but checking
@@ -1333,9 +1348,33 @@ module msc_tb;
                 plan.timing = 0;
                 start_exposure(plan);
                 foreach (expected[index]) plan_pauses(expected[index], lead);
+                if (number == 1) long_sink_hold(plan, 3, 700, 6000);
                 finish_exposure(plan);
             end
             sink_random_percent = 0;
+        endtask
+
+        // Hold m_out_tready at 0 for a long stretch inside a tile
+        // The hold outlasts a fill, so the tile input must stall while the sink waits.
+        task automatic long_sink_hold(exposure_plan plan, int tile, int beat, int length);
+            int stalled = 0;
+            while (plan.received < tile || sink_tile == null || sink_beat < beat) begin
+                @(posedge clk);
+                if (plan.received > tile) fail($sformatf("exposure %0d: tile %0d passed before the long hold", plan.number, tile));
+            end
+
+            // Set the hold after the sink has taken this cycle's beat
+            #(HOLD / 2.0);
+            sink_hold = length;
+            $display("exposure %0d: sink held for %0d cycles at beat %0d of tile %0d", plan.number, length, sink_beat, tile);
+            repeat (length) begin
+                @(posedge clk);
+                stalled += int'(s_tile_tvalid && !s_tile_tready);
+            end
+            $display("exposure %0d: tile input stalled for %0d cycles of the hold", plan.number, stalled);
+            if (stalled < length / 2) fail($sformatf("exposure %0d: tile input stalled for only %0d cycles of a %0d-cycle hold",
+                                                     plan.number, stalled, length));
+            checks++;
         endtask
 
         // Flat tiles, search range edges and thresholds
@@ -1500,7 +1539,6 @@ module msc_tb;
             plan.reference_jobs.push_front(junk_stream(45, plan.reference_jobs[0].gate));
             plan.reference_jobs.push_back(reference_stream(scene_reference(900.0, 30.0), 0, plan.reference_jobs[0].gate));
             plan.reference_errors = 2;
-            plan.check_irq = 0;
             run_exposure(plan);
 
             // End tile 5 early
@@ -1570,17 +1608,17 @@ module msc_tb;
             run_exposure(plan);
             wait_sources_idle(20000, "after the early reference TLAST");
 
-            // Leave out the reference of tile 8, so the next exposure's first reference takes its place and is kept
+            // Leave out the reference of tile 8, so the next exposure's first reference is held until tile 8 waits for it
             plan = new_plan(48'h20_7000);
             fill_scene(plan, 1176.0, moved, lift, 0);
             for (int row = 0; row < 3; row++) begin
                 plan.model.overlap[4 * row] = 1;
                 plan.model.reference[4 * row] = scene_reference(1176.0, 56.0 * row);
             end
-            plan.model.tiles = 6;
+            plan.model.tiles = plan.model.starved_tile(2);
             prepare(plan);
             void'(plan.reference_jobs.pop_back());
-            plan.sent = 6;
+            plan.sent = plan.model.tiles;
             plan.aborted = 1;
             plan.reference_errors = 1;
 
@@ -1598,6 +1636,19 @@ module msc_tb;
                 next.tile_jobs.push_back(tile_stream(next.model.raw[tile], tile == 0, next.model.overlap[tile], plan.tile_jobs[0].gate + 1));
             run_exposure(plan);
             wait_tile_source_idle(20000, "after the missing reference");
+            run_exposure(next);
+
+            // Offer the next exposure's references while only tile 0 of this one overlaps, so its first one is held
+            plan = new_plan(48'h20_8400);
+            fill_scene(plan, 2016.0, moved, lift, 0);
+            plan.model.overlap[0] = 1;
+            plan.model.reference[0] = scene_reference(2016.0, 0.0);
+            prepare(plan);
+            for (int row = 0; row < 3; row++)
+                plan.reference_jobs.push_back(reference_stream(scene_reference(2184.0, 56.0 * row), row == 0, plan.reference_jobs[0].gate));
+            run_exposure(plan);
+            next = scene_exposure(48'h20_8800, 2184.0, moved, lift, 1);
+            next.reference_jobs.delete();
             run_exposure(next);
 
             // Pulse rst_n alone in the middle of tile 5
@@ -1656,6 +1707,23 @@ module msc_tb;
                 expect_word(SCALE, 32'h0, {what, ", first write after rst_n refused"});
             end
             $display("%s: first access after rst_n got %s", what, status == AHB_OKAY ? "OKAY" : "ERROR");
+        endtask
+
+        // Offer a beat on both streams in the first cycle after the rst_n synchronizer releases
+        // The tile beat carries the first-tile flag, which must be dropped like any beat
+        // before an exposure, so a kept beat would corrupt the first exposure.
+        task automatic first_beats_after_core_reset();
+            wait_release(1);
+            drive_beat(0, 32'hC3C3_C3C3, 2'b11, 0, 1);
+            drive_beat(1, 32'h3C3C_3C3C, 2'b01, 0, 1);
+            @(posedge clk);
+            if (s_tile_tready !== 1 || s_ref_tready !== 1)
+                fail($sformatf("first cycle after rst_n: s_tile_tready %0d, s_ref_tready %0d, both must accept", s_tile_tready, s_ref_tready));
+            #(HOLD);
+            drive_beat(0, '0, '0, 0, 0);
+            drive_beat(1, '0, '0, 0, 0);
+            checks++;
+            $display("first cycle after rst_n: both stream inputs accepted a beat");
         endtask
 
         // Check the registers after a mid-run rst_n, program them again and let the sources run dry
@@ -2086,9 +2154,12 @@ module msc_tb;
         join_none
 
         #(2.0 * minimum_reset);
+        @(posedge clk);
+        #(HOLD);
         rst_n = 1;
         hresetn = 1;
         started = 1;
+        environment.first_beats_after_core_reset();
         repeat (8) @(posedge hclk);
 
         case (test)
