@@ -465,9 +465,13 @@ hresetn  8 clk and 4 hclk cycles     96 ns
 =======  ==========================  ==============
 
 A reset ends when its synchronizer releases, at the second rising edge of
-its clock after the port rises. The first access may follow in the first
-cycle after that: a stream beat or encoder transfer after ``rst_n``, an AHB
-transfer after ``hresetn``. An AHB address phase in the two hclk cycles
+its clock after the port rises. The first access may be offered in the
+first cycle after that: a stream beat or encoder transfer after ``rst_n``,
+an AHB transfer after ``hresetn``. The ready outputs are registers that the
+reset clears, so ``s_tile_tready``, ``s_ref_tready`` and ``enc_ready`` are 0
+in the first cycle after the release and a beat offered then is taken in a
+later cycle. The AHB slave serves a transfer offered in the first cycle
+with its usual wait states. An AHB address phase in the two hclk cycles
 before, while ``ahb_hreadyout`` is still held at 1 by the reset, is not
 served. An AHB transfer that starts within four hclk cycles after ``rst_n``
 ends may still get an ERROR response, because the hclk side learns of the
