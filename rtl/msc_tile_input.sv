@@ -75,6 +75,7 @@ module msc_tile_input (
     logic        body_error;
     logic        framing_error;
     logic        first_drop;
+    logic        first_misplaced;
     logic        tile_accept;
     logic        body_take;
     logic        external_abort;
@@ -116,13 +117,16 @@ module msc_tile_input (
     assign tile_accept = boundary && head_valid && !start_error && !first_drop && resources_ready && !external_abort;
     assign body_take   = in_tile && head_valid && !body_error;
 
+    // Keep a beat for the next exposure only when its first flag is the error
+    assign first_misplaced = head_user[0] && !(boundary && mode == WAIT_FIRST);
+
     // Take, drop or hold the head beat
     always_comb begin
         case (mode)
             DISCARD: head_take = !exposure_start;
             RECOVER: head_take = !exposure_start && !head_user[0];
             WAIT_FIRST, RUN: head_take = first_drop || tile_accept || body_take
-                                      || (framing_error && !head_user[0]);
+                                      || (framing_error && !first_misplaced);
             default: head_take = 1'b0;
         endcase
     end

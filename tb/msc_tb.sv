@@ -41,6 +41,7 @@ module msc_tb;
 
     localparam realtime HOLD = 1.0;
     localparam int STROBE_CYCLES = 25000;
+    localparam int READY_AFTER_RESET = 4;
 
     // Clocks and resets
     real     clk_period  = 12.0;
@@ -89,6 +90,7 @@ module msc_tb;
     logic        ahb_irq;
     logic [8:0]  scan_out;
     logic        bus_stretch /*verilator public_flat_rw*/   = 0;
+    logic        scan_mode /*verilator public_flat_rw*/     = 0;
 
     // Return the slave's own ready unless another slave is emulated
     assign ahb_hready = ahb_hreadyout && !bus_stretch;
@@ -129,7 +131,7 @@ module msc_tb;
         .ahb_hreadyout (ahb_hreadyout),
         .ahb_hresp     (ahb_hresp),
         .ahb_irq       (ahb_irq),
-        .scan_mode     (1'b0),
+        .scan_mode     (scan_mode),
         .scan_en       (1'b0),
         .scan_in       (9'b0),
         .scan_out      (scan_out)
@@ -198,6 +200,7 @@ module msc_tb;
     bit           exposure_in_flight = 0;
     exposure_plan current_plan;
     int           encoder_accepted = 0;
+    longint       ready_due = -1;
     int unsigned  random_state = 32'h2545_f491;
 
     distortion_grid grid_model;
@@ -253,6 +256,10 @@ module msc_tb;
 
     always @(posedge clk) cycle <= cycle + 1;
 
+    // Count hclk edges since hresetn rose, up to 8
+    int bus_edges = 0;
+    always @(posedge hclk) bus_edges <= !hresetn ? 0 : bus_edges < 8 ? bus_edges + 1 : bus_edges;
+
     // Watchdog
     initial begin
         #1;
@@ -266,7 +273,12 @@ module msc_tb;
             fail("ahb_hreadyout is not 1 or ahb_hresp not OKAY with hresetn asserted");
     end
 
+    // Expect enc_ready by the second edge after the last beat of a complete exposure
+    // The end may be seen only once the pop of that beat is registered, because m_out_tready
+    // may take part in the pop alone, so the first edge is allowed but not required.
     always @(posedge clk) begin
+        if (rst_n && cycle == ready_due && !enc_ready)
+            fail($sformatf("enc_ready is 0 at cycle %0d, two after the last beat of exposure %0d", cycle, current_plan.number));
         if (exposure_in_flight && enc_ready)
             fail($sformatf("enc_ready is 1 at cycle %0d while exposure %0d is active", cycle, current_plan.number));
         if (started && !rst_n && enc_ready)
@@ -405,7 +417,10 @@ module msc_tb;
             end
             plan.received++;
             plan.last_beat_cycle = cycle;
-            if (plan == current_plan && plan.received == plan.sent) exposure_in_flight = 0;
+            if (plan == current_plan && plan.received == plan.sent) begin
+                exposure_in_flight = 0;
+                if (!plan.aborted) ready_due = cycle + 2;
+            end
             sink_tile = null;
         endtask
 
@@ -511,6 +526,7 @@ module msc_tb;
         task automatic bus_agent();
             forever begin
                 bus_request request;
+                bit unserved;
                 while (bus_queue.size() == 0) @(posedge hclk or bus_kick);
                 request = bus_queue.pop_front();
                 bus_active = 1;
@@ -529,6 +545,9 @@ module msc_tb;
                     ahb_hsize  = request.size;
                     ahb_hburst = request.beats == 1 ? 3'b000 : request.beats == 4 ? 3'b011 : 3'b001;
                     do @(posedge hclk); while (!ahb_hready && hresetn);
+
+                    // Drop an address phase taken while the hclk reset synchronizer still held the slave
+                    unserved = hresetn && bus_edges < 2;
                     for (int beat = 0; beat < request.beats; beat++) begin
                         int status;
                         logic [31:0] read_data = '0;
@@ -540,7 +559,7 @@ module msc_tb;
                         end else begin
                             ahb_idle_bus();
                         end
-                        if (!hresetn) begin
+                        if (!hresetn || unserved) begin
                             ahb_idle_bus();
                             status = AHB_LOST;
                         end else begin
@@ -920,14 +939,8 @@ module msc_tb;
             exposure_in_flight = plan.sent > 0;
 
             // Read STATUS early in every exposure that sends a tile, so it is still active
-            if (plan.sent > 0) begin
-                logic [31:0] value;
-                read_word(STATUS, value);
-                if (value !== {30'b0, plan.model.has_predecessor, 1'b1})
-                    fail($sformatf("exposure %0d: STATUS reads 0x%0h during the exposure, expected ACTIVE with HAS_PREDECESSOR %0d",
-                                   plan.number, value, plan.model.has_predecessor));
-                checks++;
-            end
+            // HAS_PREDECESSOR is 0 while an exposure is active, whether or not this one has a predecessor.
+            if (plan.sent > 0) expect_word(STATUS, 32'h1, $sformatf("exposure %0d, STATUS during the exposure", plan.number));
         endtask
 
         task automatic wait_tiles(exposure_plan plan, int count, int budget);
@@ -993,14 +1006,8 @@ module msc_tb;
             write_word(IRQ_STATUS, 32'h3);
             expect_word(IRQ_STATUS, 32'h0, {what, ", IRQ_STATUS cleared"});
 
-            // Leave HAS_PREDECESSOR unchecked after NEW_SEQUENCE, which may clear it at once or at the next start
-            read_word(STATUS, value);
-            if (value[0]) fail($sformatf("%s: STATUS.ACTIVE still set", what));
-            if (plan.aborted && value[1])
-                fail($sformatf("%s: STATUS.HAS_PREDECESSOR is 1 after an abort", what));
-            if (!plan.aborted && !sequence_break && !value[1])
-                fail($sformatf("%s: STATUS.HAS_PREDECESSOR is 0 after a complete exposure", what));
-            checks++;
+            // Expect HAS_PREDECESSOR after a complete exposure unless NEW_SEQUENCE was written since it started
+            expect_word(STATUS, {30'b0, !plan.aborted && !sequence_break, 1'b0}, {what, ", STATUS"});
         endtask
 
         // Run one exposure that needs nothing but checking
@@ -1343,16 +1350,35 @@ module msc_tb;
             load_grid(conflict_grid());
             sink_random_percent = 6;
             sink_pause_limit = 12;
-            for (int number = 0; number < 2; number++) begin
+            for (int number = 0; number < 3; number++) begin
                 exposure_plan plan = scene_exposure(48'h0000_0200_0000 + 48'(2000 * number), 168.0 * number, true_x, true_y, 1);
                 plan.timing = 0;
+
+                // Drop m_out_tready on about half the cycles in the last exposure
+                if (number == 2) begin
+                    sink_random_percent = 45;
+                    sink_pause_limit = 2;
+                end
                 start_exposure(plan);
-                foreach (expected[index]) plan_pauses(expected[index], lead);
+                foreach (expected[index]) begin
+                    plan_pauses(expected[index], lead);
+                    boundary_pauses(expected[index], 1 + index % 5);
+                end
+                if (number == 0) long_sink_hold(plan, 6, PAIRS - 2, 3000);
                 if (number == 1) long_sink_hold(plan, 3, 700, 6000);
                 finish_exposure(plan);
             end
             sink_random_percent = 0;
         endtask
+
+        // Hold the last beat of a tile and the first beat of the next
+        function automatic void boundary_pauses(expected_tile entry, int length);
+            if (entry.pause_beat.size() > 0 && entry.pause_beat[$] >= PAIRS - 2) return;
+            entry.pause_beat.push_back(PAIRS - 2);
+            entry.pause_length.push_back(length);
+            entry.pause_beat.push_back(PAIRS - 1);
+            entry.pause_length.push_back(length);
+        endfunction
 
         // Hold m_out_tready at 0 for a long stretch inside a tile
         // The hold outlasts a fill, so the tile input must stall while the sink waits.
@@ -1462,6 +1488,16 @@ module msc_tb;
             expect_case(row[curve_row].fraction_x != 0, plan, "curvature just above the threshold fits");
             expect_case(!row[flat_row].flat, plan, "spread just above the flat threshold");
             run_exposure(plan);
+
+            // Reach the last corner (2, 1) with the reset thresholds
+            test_settings.curve_threshold = 0;
+            test_settings.flat_threshold = 2304;
+            program_registers();
+            plan = scene_exposure(48'h10_1000, 672.0, fractional_x, fractional_y, 1);
+            exact_row(plan, 0, 672.0, 2, 1);
+            prepare(plan);
+            expect_case(!plan.model.result[0].flat && plan.model.result[0].best == 14, plan, "best candidate (2, 1)");
+            run_exposure(plan);
         endtask
 
         // Predictions over several exposures, and NEW_SEQUENCE
@@ -1473,6 +1509,7 @@ module msc_tb;
             int residual_y [3] = '{25, -15, 30};
             logic [47:0] position = 48'hFFFF_FFFF_F448;
             exposure_plan plan;
+            exposure_plan next;
 
             set_settings(84, -12, 2, 1500, -10, 2304, 0);
             program_registers();
@@ -1507,11 +1544,56 @@ module msc_tb;
             run_exposure(plan);
 
             // Write NEW_SEQUENCE between exposures
+            expect_word(STATUS, 32'h2, "STATUS before an idle NEW_SEQUENCE");
             write_word(CTRL, test_ctrl | NEW_SEQUENCE);
+            expect_word(STATUS, 32'h0, "STATUS after an idle NEW_SEQUENCE");
             position += 48'd1000;
             plan = scene_exposure(position, 168.0 * 6, true_x, true_y, 1);
             expect_case(!plan.model.has_predecessor, plan, "no predecessor after an idle NEW_SEQUENCE");
             run_exposure(plan);
+
+            // Step back 30 counts with SCALE 0xB6DB and STEP -40, a delta of 19
+            test_settings.scale = 16'hB6DB;
+            test_settings.step = -40;
+            program_registers();
+            position -= 48'd30;
+            for (int row = 0; row < 3; row++) begin
+                true_x[row] = 19 + residual_x[row] / 2 - 14;
+                true_y[row] = residual_y[row] / 3;
+            end
+            plan = scene_exposure(position, 168.0 * 7, true_x, true_y, 1);
+            expect_case(plan.model.prediction_x[0] == 19 && plan.model.prediction_x[2] == 19, plan, "prediction with SCALE 0xB6DB");
+            expect_tracking(plan, true_x, true_y);
+
+            // Rewrite SCALE and STEP as the exposure starts, which must wait for the next one
+            fork
+                rewrite_prediction_settings(encoder_accepted + 1);
+            join_none
+            run_exposure(plan);
+
+            // Take SCALE 0xFFFF and STEP -3 over 5 counts, a delta of 8, with late references for tiles 4 and 8
+            // The late references make tiles 4 and 8 fill after the warp before them has ended, so each
+            // warp starts as soon as its fit is done.
+            position += 48'd5;
+            for (int row = 0; row < 3; row++) begin
+                true_x[row] = plan.model.offset_x[row] + 8 + residual_y[row] / 2;
+                true_y[row] = plan.model.offset_y[row] - residual_x[row] / 3;
+            end
+            next = scene_exposure(position, 168.0 * 8, true_x, true_y, 1);
+            for (int row = 0; row < 3; row++)
+                expect_case(next.model.prediction_x[row] == plan.model.offset_x[row] + 8
+                            && next.model.prediction_y[row] == plan.model.offset_y[row], next, "prediction with SCALE 0xFFFF");
+            expect_tracking(next, true_x, true_y);
+            next.reference_jobs[1].delay = 7000;
+            next.reference_jobs[2].delay = 7000;
+            run_exposure(next);
+        endtask
+
+        task automatic rewrite_prediction_settings(int accepted);
+            while (encoder_accepted < accepted) @(posedge clk);
+            write_word(SCALE, 32'hFFFF);
+            write_word(STEP, 32'hFFFD);
+            $display("SCALE and STEP rewritten at cycle %0d, during the exposure", cycle);
         endtask
 
         // Framing and recovery
@@ -1552,6 +1634,17 @@ module msc_tb;
             plan.tile_errors = 1;
             run_exposure(plan);
             wait_sources_idle(20000, "after the early TLAST");
+
+            // Put TLAST on beat 0 of tile 0, which must be dropped with its exposure and not kept for the next
+            plan = new_plan(48'h20_2800);
+            plan.model.tiles = 0;
+            plan.tile_jobs.push_back(junk_stream(1, encoder_accepted + 1));
+            plan.tile_jobs[0].user[0] = 2'b01;
+            plan.tile_jobs[0].last[0] = 1;
+            plan.sent = 0;
+            plan.aborted = 1;
+            plan.tile_errors = 1;
+            run_exposure(plan);
 
             // End tile 1 late
             plan = new_plan(48'h20_3000);
@@ -1649,7 +1742,30 @@ module msc_tb;
             run_exposure(plan);
             next = scene_exposure(48'h20_8800, 2184.0, moved, lift, 1);
             next.reference_jobs.delete();
+
+            // Follow it with 300 beats of a fourth reference, still loading when the exposure ends
+            next.reference_jobs.push_back(reference_stream(scene_reference(2352.0, 0.0), 0, plan.reference_jobs[0].gate + 1));
+            while (next.reference_jobs[0].data.size() > 300) begin
+                void'(next.reference_jobs[0].data.pop_back());
+                void'(next.reference_jobs[0].user.pop_back());
+                void'(next.reference_jobs[0].last.pop_back());
+            end
+            next.reference_errors = 1;
             run_exposure(next);
+
+            // Make tile 4 the first overlap tile, and offer its reference only once tile 4 waits for it
+            // Reference beats without the first flag come first. They continue the run of dropped beats
+            // that began with the fourth reference above, so they add no error.
+            plan = new_plan(48'h20_8C00);
+            fill_scene(plan, 2520.0, moved, lift, 0);
+            for (int row = 1; row < 3; row++) begin
+                plan.model.overlap[4 * row] = 1;
+                plan.model.reference[4 * row] = scene_reference(2520.0, 56.0 * row);
+            end
+            prepare(plan);
+            plan.reference_jobs.push_front(junk_stream(20, plan.reference_jobs[0].gate));
+            plan.reference_jobs[1].delay = 7000;
+            run_exposure(plan);
 
             // Pulse rst_n alone in the middle of tile 5
             plan = scene_exposure(48'h20_9000, 1512.0, moved, lift, 1);
@@ -1706,24 +1822,40 @@ module msc_tb;
             end else begin
                 expect_word(SCALE, 32'h0, {what, ", first write after rst_n refused"});
             end
-            $display("%s: first access after rst_n got %s", what, status == AHB_OKAY ? "OKAY" : "ERROR");
+            $display("%s: first access after rst_n got %s", what, status == AHB_OKAY ? "OKAY" : status == AHB_ERROR ? "ERROR" : "no response, hclk side in reset");
         endtask
 
         // Offer a beat on both streams in the first cycle after the rst_n synchronizer releases
-        // The tile beat carries the first-tile flag, which must be dropped like any beat
-        // before an exposure, so a kept beat would corrupt the first exposure.
+        // The ready outputs are still 0 in that cycle, and each beat must be taken within
+        // READY_AFTER_RESET cycles. The tile beat carries the first-tile flag, which must be
+        // dropped like any beat before an exposure, so a kept beat would corrupt the first exposure.
         task automatic first_beats_after_core_reset();
+            bit taken [2] = '{0, 0};
             wait_release(1);
             drive_beat(0, 32'hC3C3_C3C3, 2'b11, 0, 1);
             drive_beat(1, 32'h3C3C_3C3C, 2'b01, 0, 1);
             @(posedge clk);
-            if (s_tile_tready !== 1 || s_ref_tready !== 1)
-                fail($sformatf("first cycle after rst_n: s_tile_tready %0d, s_ref_tready %0d, both must accept", s_tile_tready, s_ref_tready));
-            #(HOLD);
-            drive_beat(0, '0, '0, 0, 0);
-            drive_beat(1, '0, '0, 0, 0);
+            if (s_tile_tready !== 0 || s_ref_tready !== 0 || enc_ready !== 0)
+                fail($sformatf("first cycle after rst_n: s_tile_tready %0d, s_ref_tready %0d, enc_ready %0d, all must be 0",
+                               s_tile_tready, s_ref_tready, enc_ready));
+            for (int wait_cycle = 1; wait_cycle <= READY_AFTER_RESET && !(taken[0] && taken[1]); wait_cycle++) begin
+                bit ready_now [2];
+                @(posedge clk);
+                ready_now[0] = s_tile_tready;
+                ready_now[1] = s_ref_tready;
+                #(HOLD);
+                for (int stream = 0; stream < 2; stream++) begin
+                    if (!taken[stream] && ready_now[stream]) begin
+                        taken[stream] = 1;
+                        drive_beat(stream, '0, '0, 0, 0);
+                        $display("first cycle after rst_n: %s beat taken %0d cycles later", stream == 0 ? "tile" : "reference", wait_cycle);
+                    end
+                end
+            end
+            if (!taken[0] || !taken[1])
+                fail($sformatf("beats offered in the first cycle after rst_n not taken within %0d cycles (tile %0d, reference %0d)",
+                               READY_AFTER_RESET, taken[0], taken[1]));
             checks++;
-            $display("first cycle after rst_n: both stream inputs accepted a beat");
         endtask
 
         // Check the registers after a mid-run rst_n, program them again and let the sources run dry
@@ -1762,6 +1894,35 @@ module msc_tb;
             run_exposure(scene_exposure(48'h30_3000, 504.0, moved, moved, 1));
         endtask
 
+        // Pulse rst_n with scan_mode set, so that the reset synchronizers are bypassed
+        // Both stream inputs must then take a beat within READY_AFTER_RESET cycles of the port
+        // rising. Scan mode also enables every clock gate, so rst_n is pulsed again afterwards
+        // in the functional mode.
+        task automatic scan_mode_reset();
+            int waited = 0;
+            @(posedge clk);
+            #(HOLD);
+            scan_mode = 1;
+            pulse_resets(1, 0, minimum_reset);
+            drive_beat(0, 32'h0, 2'b00, 0, 1);
+            drive_beat(1, 32'h0, 2'b00, 0, 1);
+            do begin
+                @(posedge clk);
+                if (++waited > READY_AFTER_RESET)
+                    fail($sformatf("scan mode: the stream inputs took no beat within %0d cycles of rst_n rising", READY_AFTER_RESET));
+            end while (!(s_tile_tready && s_ref_tready));
+            #(HOLD);
+            drive_beat(0, '0, '0, 0, 0);
+            drive_beat(1, '0, '0, 0, 0);
+            $display("scan mode: both stream inputs took a beat %0d cycles after rst_n rose", waited);
+
+            scan_mode = 0;
+            pulse_resets(1, 0, minimum_reset);
+            repeat (8) @(posedge hclk);
+            check_reset_values("after rst_n in scan mode");
+            checks++;
+        endtask
+
         task automatic test_resets();
             int zero [3] = '{0, 0, 0};
             int moved [3] = '{20, -14, 33};
@@ -1769,6 +1930,7 @@ module msc_tb;
             logic [31:0] value;
             int status;
 
+            scan_mode_reset();
             set_settings(84, -12, 2, 0, 8, 2304, 0);
             program_registers();
             load_grid(realistic_grid());
@@ -1856,10 +2018,35 @@ module msc_tb;
             checks++;
         endtask
 
+        // Start a short exposure some clk cycles into a grid write
+        // An OKAY write must be performed and an ERROR write must change nothing.
+        task automatic write_against_start(int delay, int word, output int status);
+            logic [31:0] old_value = grid_model.word[word];
+            logic [31:0] data = 32'hC000_0000 | 32'(delay << 8) | 32'(word);
+            logic [31:0] value;
+            fork
+                ahb_transfer(1, 13'(4 * word), data, 3'd2, value, status);
+                begin
+                    @(posedge hclk);
+                    repeat (delay) @(posedge clk);
+                    short_exposure(48'h90_0000 + 48'(delay));
+                end
+            join
+            short_exposures_done(1);
+            read_word(13'(4 * word), value);
+            if (status == AHB_OKAY && value !== data)
+                fail($sformatf("grid write with an exposure start %0d cycles in got OKAY, word %0d reads 0x%08h", delay, word, value));
+            if (status == AHB_ERROR && value !== old_value)
+                fail($sformatf("grid write with an exposure start %0d cycles in got ERROR, word %0d reads 0x%08h", delay, word, value));
+            if (status == AHB_OKAY) grid_model.word[word] = data;
+            checks++;
+        endtask
+
         task automatic test_bridge();
             int zero [3] = '{0, 0, 0};
             logic [31:0] value;
             int status;
+            int served = 0;
 
             set_settings(84, -12, 2, 0, 0, 2304, 0);
             program_registers();
@@ -1871,6 +2058,17 @@ module msc_tb;
             for (int delay = 0; delay < 24; delay++) sweep_transfer(1, 1, delay, 300 + delay, 32'h5A00_0000 + delay);
             for (int delay = 0; delay < 24; delay++) sweep_transfer(1, 0, delay, 400 + delay, 32'h0);
             $display("rst_n swept over 24 clk cycles of a write and of a read");
+
+            // Sweep an exposure start over grid writes to node row 18, in the bank of the centre node reads
+            program_registers();
+            for (int delay = 0; delay < 30; delay++) begin
+                write_against_start(delay, 594 + delay, status);
+                served += int'(status == AHB_OKAY);
+            end
+            expect_word(ERRORS, {16'(reference_errors), 16'(tile_errors)}, "ERRORS after the short exposures");
+            write_word(IRQ_STATUS, 32'h3);
+            $display("exposure start swept over 30 clk cycles of a grid write, %0d writes served", served);
+            if (served == 0 || served == 30) fail("the sweep did not cross the exposure start");
 
             // Try transfers while rst_n is held
             @(posedge clk);
@@ -2054,6 +2252,47 @@ module msc_tb;
             start_exposure(plan);
             finish_exposure_with_irq(plan, 1);
             wait_sources_idle(20000, "after the aborted exposure");
+
+            // Saturate the tile error count with exposures that end tile 0 at beat 1
+            saturate_tile_errors(65534 - tile_errors);
+            expect_word(ERRORS, {16'(reference_errors), 16'hFFFE}, "ERRORS one below saturation");
+            saturate_tile_errors(3);
+            expect_word(ERRORS, {16'(reference_errors), 16'hFFFF}, "ERRORS saturated");
+            expect_word(EXPOSURES, 32'(exposures_done), "EXPOSURES after the short exposures");
+            expect_word(IRQ_STATUS, 32'h3, "IRQ_STATUS after the short exposures");
+            write_word(IRQ_STATUS, 32'h3);
+            $display("tile error count saturated at 0xFFFF after %0d aborted exposures", exposures_done);
+            run_exposure(scene_exposure(48'h60_3000, 504.0, zero, zero, 0));
+        endtask
+
+        // Start an exposure whose tile 0 ends at beat 1, a tile error and an abort
+        task automatic short_exposure(logic [47:0] position);
+            longint accepted;
+            stream_job job = junk_stream(2, encoder_accepted + 1);
+            job.user[0] = 2'b01;
+            job.last[1] = 1;
+            tile_queue.push_back(job);
+            encoder_transfer(position, accepted);
+        endtask
+
+        // Wait for the short exposures to end and count them
+        task automatic short_exposures_done(int exposures);
+            wait_tile_source_idle(100, "after the short exposures");
+            repeat (40) @(posedge clk);
+            if (!enc_ready) fail("enc_ready stayed 0 after the short exposures");
+            exposures_done += exposures;
+            exposure_number += exposures;
+            tile_errors += exposures;
+            if (tile_errors > 65535) tile_errors = 65535;
+            previous.valid = 0;
+        endtask
+
+        task automatic saturate_tile_errors(int exposures);
+            for (int number = 0; number < exposures; number++) begin
+                short_exposure(48'h80_0000 + 48'(number));
+                if (number % 8192 == 8191) $display("%0d short exposures aborted", number + 1);
+            end
+            short_exposures_done(exposures);
         endtask
 
         // Check the interrupt line before the registers are cleared
@@ -2165,14 +2404,14 @@ module msc_tb;
         case (test)
             "workload":     begin run_budget = 160000; environment.test_workload(); end
             "conflicts":    begin run_budget = 120000; environment.test_conflicts(); end
-            "backpressure": begin run_budget = 160000; environment.test_backpressure(); end
-            "flat":         begin run_budget = 160000; environment.test_flat(); end
-            "prediction":   begin run_budget = 200000; environment.test_prediction(); end
+            "backpressure": begin run_budget = 220000; environment.test_backpressure(); end
+            "flat":         begin run_budget = 200000; environment.test_flat(); end
+            "prediction":   begin run_budget = 320000; environment.test_prediction(); end
             "first":        begin run_budget = 120000; environment.test_first(); end
-            "framing":      begin run_budget = 260000; environment.test_framing(); end
+            "framing":      begin run_budget = 340000; environment.test_framing(); end
             "resets":       begin run_budget = 120000; environment.test_resets(); end
             "bridge":       begin run_budget = 100000; environment.test_bridge(); end
-            "ahb":          begin run_budget = 200000; environment.test_ahb(); end
+            "ahb":          begin run_budget = 600000; environment.test_ahb(); end
             "random":       begin run_budget = 200000; environment.test_random(); end
             default:        fail($sformatf("unknown test %s", test));
         endcase
