@@ -1,7 +1,7 @@
 // Cunninghamia-MSC top
 
 module msc #(
-    parameter int LANES = 15
+    parameter int LANES = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,
