@@ -201,10 +201,18 @@ module msc_correlator_fit (
     assign slice_sum  = {1'b0, operand_a[6*phase +: 6]} + {1'b0, operand_b[6*phase +: 6]}
                       + 7'(phase == 2'd0 ? carry_in : slice_carry);
 
+    // Write the slice of this phase
+    // Keep the base of the written slice constant. Yosys writes a store to
+    // result[6*phase +: 6] back out as a part-select with a negative base,
+    // which Verilator misreads, so only the lowest slice would be updated.
     always_ff @(posedge clk) begin
         if (arithmetic) begin
-            result[6*phase +: 6] <= slice_sum[5:0];
-            slice_carry          <= slice_sum[6];
+            for (int slice = 0; slice < 4; slice++) begin
+                if (phase == 2'(slice)) begin
+                    result[6*slice +: 6] <= slice_sum[5:0];
+                end
+            end
+            slice_carry <= slice_sum[6];
         end
     end
 
