@@ -512,3 +512,89 @@ msc_clock_gate           clock gate wrapper (sky130_fd_sc_hd__sdlclkp)
 msc_sync                 two-stage synchronizer
 msc_reset_sync           reset synchronizer with scan bypass
 =======================  ======================================================================
+
+Floorplan
+---------
+
+The core is sized for 48% utilization, counting standard cells, taps and
+macros over the core area, at width : height = 1.25 : 1. The eight macros
+take 8 x 284,540 = 2.28 mm2. With about 0.40 mm2 of cells and taps after
+synthesis and scan, the core is about 5.6 mm2, or 2,650 x 2,120 um. The
+floorplan script computes the size from the synthesized netlist, so the
+figures follow the RTL.
+
+=======================  =====================================================
+Item                     Placement
+=======================  =====================================================
+tile_bank[0..3]          2 x 2 block at the centre, R0 (south-west), MY
+                         (south-east), MX (north-west), R180 (north-east), so
+                         that every port 1 faces the cross-shaped channel
+reference_bank[0..1]     west corners, port 0 facing the core, beside the
+                         input skid buffers, deblur filter and correlator
+grid_bank[0..1]          north edge next to the west corner, near the AHB and
+                         encoder pins, port 1 facing the tile block
+issue stage, sampler     the central channel between the tile banks
+feather, output          the east end of the central channel
+=======================  =====================================================
+
+Channels between macros are 100 um (60 um at least), a macro edge with pins
+keeps 40 um to the core edge, and every macro has a 10 um halo. The tile
+banks' port-1 address bits 8 and 7 lie on the port-0 edge, so their routes
+use the outer channels. Soft blockages keep logic out of the channel mouths
+between the grid and reference banks and at both ends of the central
+channel. Each SRAM's top edge lies 0.8 um above a multiple of 6.9 um.
+
+========================  ============  =================================
+Port group                Edge          Reason
+========================  ============  =================================
+``s_tile_*``, ``s_ref_*``  west          beside the input side
+``m_out_*``               east          beside the output stage
+``ahb_*``, ``enc_*``      north         beside the grid banks and control
+clocks and resets         north         centre of the control side
+``scan_*``                south         free edge
+========================  ============  =================================
+
+Power grid
+----------
+
+The grid has met1 rails on every row, met4 vertical straps and met5
+horizontal straps, both at a pitch of 108.8 um. The met5 straps cross every
+macro and drop onto its met4 rings. Signals use met1 to met4 only.
+
+Each SRAM is analysed at about 10.6 mW: 4.6 mW from its Liberty (13.8 pJ a
+clock edge on each port at 83.3 MHz) plus the 6 mW that the limits add. With
+the whole block at about 0.2 W and the grid fed only at the ends of its met5
+straps, the first placed database gave a static drop of 2.7% on each rail
+(run ``keep_size``), so the met5 straps were widened from 3.2 to 4.8 um to
+leave margin for the clock tree.
+
+Clock tree
+----------
+
+The clk tree starts from a trunk at the die centre, in the central channel
+where the issue stage and the read capture registers of all four tile banks
+sit. The SRAM clock pins are balanced with the flops, and the registers on
+port paths are kept within 3% of the period (or 500 ps) of the mean arrival
+that the port budgets count from. hclk has its own small tree on the north
+side. Every clock gate is a sky130_fd_sc_hd__sdlclkp cell whose test enable
+is ``scan_mode``.
+
+Scan
+----
+
+Every flop is replaced by its scan twin after the floorplan, and the chains
+are stitched by location after global placement. There are nine chains:
+eight on clk of equal length (727 or 728 flops at 15 lanes) and one on hclk
+(88 flops). No chain mixes clocks or ends on a synchronizer's first stage.
+At 25 MHz a chain of 728 flops shifts in 29 us.
+
+Sizing
+------
+
+At 15 lanes the first synthesis gave 55,416 cells (1,356 of them buffers and
+ties) against the planned 38,000, so ``LANES`` is 8, the value that comes
+nearest. The second correlator pass raises the largest exposure of the
+sustained workload from 21,179 to 22,764 cycles, within the 25,000 of a
+strobe period. Revision B adds about 125 cells to the warp engine (a
+leftover pixel register, the lane shifts and the packer), within the ECO's
+150.

@@ -1,0 +1,134 @@
+# msc physical flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+FLOW_DIR := $(abspath flow)
+export FLOW_DIR BUILD_DIR FLOW_HOME
+
+ORFS_WORK = $(BUILD_DIR)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+STAMPS = $(BUILD_DIR)/stamps
+LOGS = $(BUILD_DIR)/logs
+OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
+COMMON_TCL = flow/setup.tcl flow/reports.tcl
+FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard constraints/msc_func.sdc)
+
+STAGES = floorplan pdn scan global_place detail_place
+
+.PHONY: all synth place $(STAGES) summary clean FORCE
+all: place
+
+synth: $(BUILD_DIR)/synth/msc.v
+$(foreach stage,$(STAGES),$(eval $(stage): $(BUILD_DIR)/$(stage)/msc.odb $(BUILD_DIR)/reports/$(stage)/$(stage).png))
+place: $(STAGES) $(BUILD_DIR)/reports/detail_place/checks.done
+
+# Run-time views
+$(SRAM_LIB): $(SRAM_LIB_SOURCE)
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(CLOCKS_SDC):
+	mkdir -p $(@D)
+	printf '%s\n' 'create_clock -name clk -period 12.0 [get_ports clk]' \
+	  'create_clock -name hclk -period 20.0 [get_ports hclk]' \
+	  'set_clock_groups -asynchronous -group clk -group hclk' > $@
+
+# Stage inputs
+# A stage hashes its files, its own settings and the stamp of the stage
+# before it, so a change reruns that stage and everything after it.
+SETTINGS_synth = DESIGN_NAME SLOW_LIB_FILES SYNTH_% ABC_% ADDER_MAP_FILE
+SETTINGS_floorplan = CORNERS SLOW_LIB_FILES FAST_LIB_FILES OCV_DERATE SRAM_DERATE MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER CORE_% MACRO_% SRAM_TOP_% TAP_% PIN_LAYER_%
+SETTINGS_pdn = PDN_%
+SETTINGS_scan =
+SETTINGS_global_place = PLACE_% GPL_% SCAN_%
+SETTINGS_detail_place = SETUP_% DPL_%
+SETTINGS_place_checks = IR_%
+settings = $(foreach name,$(sort $(filter $(SETTINGS_$(1)),$(.VARIABLES))),$(name)=$($(name)))
+
+INPUTS_synth = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(CLOCKS_SDC) $(SRAM_LIB)
+INPUTS_floorplan = $(STAMPS)/synth.hash $(COMMON_TCL) $(FLOW_SDC_FILES) flow/floorplan.tcl flow/pins.tcl
+INPUTS_pdn = $(STAMPS)/floorplan.hash $(COMMON_TCL) flow/pdn.tcl
+INPUTS_scan = $(STAMPS)/pdn.hash $(COMMON_TCL) flow/scan.tcl
+INPUTS_global_place = $(STAMPS)/scan.hash $(COMMON_TCL) flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl
+INPUTS_detail_place = $(STAMPS)/global_place.hash $(COMMON_TCL) flow/detail_place.tcl flow/scan_stitch.tcl
+INPUTS_place_checks = $(STAMPS)/detail_place.hash flow/setup.tcl flow/place_checks.tcl
+$(foreach stage,$(STAGES),$(eval INPUTS_$(stage)_picture = $(STAMPS)/$(stage).hash flow/picture.tcl))
+
+$(STAMPS)/synth.hash: FORCE $(CLOCKS_SDC) $(SRAM_LIB)
+$(STAMPS)/floorplan.hash: FORCE $(BUILD_DIR)/synth/msc.v
+$(STAMPS)/pdn.hash: FORCE $(BUILD_DIR)/floorplan/msc.odb
+$(STAMPS)/scan.hash: FORCE $(BUILD_DIR)/pdn/msc.odb
+$(STAMPS)/global_place.hash: FORCE $(BUILD_DIR)/scan/msc.odb
+$(STAMPS)/detail_place.hash: FORCE $(BUILD_DIR)/global_place/msc.odb
+$(STAMPS)/place_checks.hash: FORCE $(BUILD_DIR)/detail_place/msc.odb
+$(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage)_picture.hash: FORCE $(BUILD_DIR)/$(stage)/msc.odb))
+
+$(STAMPS)/%.hash:
+	@flow/stamp.sh $@ "$(call settings,$*)" $(INPUTS_$*)
+
+# Synthesis
+$(BUILD_DIR)/synth/msc.v: $(STAMPS)/synth.hash
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(LOGS) $(BUILD_DIR)/reports/synth
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	  RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SLOW_LIB_FILES)" synth 2>&1 | tee $(LOGS)/synth.log
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/reports/synth/
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Physical stages
+define stage_rule
+$(BUILD_DIR)/$(1)/msc.odb: $(STAMPS)/$(1).hash
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+
+$(BUILD_DIR)/reports/$(1)/$(1).png: $(STAMPS)/$(1)_picture.hash
+	STAGE=$(1) $(PICTURE) flow/picture.tcl > $(LOGS)/$(1)_picture.log 2>&1
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+
+# Checks on the placed block
+$(BUILD_DIR)/reports/detail_place/checks.done: $(STAMPS)/place_checks.hash
+	$(OPENROAD) flow/place_checks.tcl 2>&1 | tee $(LOGS)/place_checks.log
+	touch $@
+
+summary:
+	@python3 flow/summary.py $(BUILD_DIR)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+# Continuous integration
+# The flow runs through global placement, where the gate holds the database
+# to its constraints, macros and supplies before the sign-off and project
+# checks read it.
+SIGNOFF_CI = build/signoff/ci
+SIGNOFF_EARLY = build/signoff/ci-early
+CI_DB = $(BUILD_DIR)/global_place/msc.odb
+
+.PHONY: ci ci-signoff ci-gate ci-checks
+ci: ci-signoff ci-gate ci-checks
+
+ci-signoff:
+	signoff run signoff/msc.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)
+
+ci-gate: global_place
+	CI_STAGE=global_place $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
+	signoff run signoff/msc.toml --early $(CI_DB) --out $(SIGNOFF_EARLY)
+
+ci-checks: ci-gate
+	openroad -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	openroad -no_splash -no_init -exit tests/cases/macro_turned.tcl 2>&1 | tee $(LOGS)/macro_turned.log
+	CHECK_DB=$(CI_DB) scripts/scan_shift.sh
+	CHECK_DB=$(CI_DB) scripts/scan_shift.sh --cut-chain 3
+	CHECK_DB=$(CI_DB) scripts/four_state.sh
+	CHECK_DB=$(CI_DB) scripts/four_state.sh --cut-reset

@@ -1,0 +1,41 @@
+# Session setup
+
+set_thread_count $::env(NUM_CORES)
+
+# Read Liberty by corner
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc stage_db { stage } {
+  return $::env(BUILD_DIR)/$stage/msc.odb
+}
+
+proc load_timing { } {
+  read_sdc $::env(FLOW_SDC)
+
+  # Apply OCV derates
+  set ocv $::env(OCV_DERATE)
+  set_timing_derate -early [expr { 1.0 - $ocv }]
+  set_timing_derate -late [expr { 1.0 + $ocv }]
+
+  # The SRAM has only a typical view, so it gets a wider derate at both corners.
+  set sram [get_lib_cells */$::env(SRAM_NAME)]
+  set_timing_derate -cell_delay -early [expr { 1.0 - $::env(SRAM_DERATE) }] $sram
+  set_timing_derate -cell_delay -late [expr { 1.0 + $::env(SRAM_DERATE) }] $sram
+
+  # Keep probe and low-power cells out of repair
+  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc save_stage { stage } {
+  file mkdir $::env(BUILD_DIR)/$stage
+  write_db [stage_db $stage]
+  puts "Saved [stage_db $stage]"
+}

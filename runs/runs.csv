@@ -1,0 +1,5 @@
+run,rtl,stage,cells,utilization_pct,cell_area_um2,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,overflow,drc,note
+standin_bringup,standin,global_place,,,,,,,,,stitching failed after placement
+first_real_placement,real,detail_place,71652,50.55,525246,0.044,0.000,0.107,,0,database lost in the IR step
+constant_logic,real,detail_place,77578,50.93,561079,0.137,0.000,0.055,0,0,constant logic and SRAM pin loads found
+keep_size,real,detail_place,66197,50.67,510356,0.015,0.000,0.059,0,0,capture registers moved; edge-fed IR 2.75%
