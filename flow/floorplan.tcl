@@ -81,12 +81,20 @@ foreach key {tile,0 tile,1 tile,2 tile,3 reference,0 reference,1 grid,0 grid,1} 
 # Place one bank on the site grid
 # Its top edge goes 0.8 um above a multiple of 6.9 um, where the router
 # reached the SRAM pins cleanly on this kit.
-proc place_sram { inst x y orient } {
+# A bank against the north or south edge channel rounds away from that edge,
+# so that the snap never narrows the channel.
+proc place_sram { inst x y orient { snap nearest } } {
   global core_x0 site_width sram_height dbu
   set grid $::env(SRAM_TOP_GRID)
   set offset $::env(SRAM_TOP_OFFSET)
   set x [expr { $core_x0 + round(($x - $core_x0) / $site_width) * $site_width }]
-  set top [expr { round(($y + $sram_height - $offset) / $grid) * $grid + $offset }]
+  set lines [expr { ($y + $sram_height - $offset) / $grid }]
+  switch $snap {
+    down { set lines [expr { floor($lines) }] }
+    up { set lines [expr { ceil($lines) }] }
+    default { set lines [expr { round($lines) }] }
+  }
+  set top [expr { $lines * $grid + $offset }]
   set y [expr { $top - $sram_height }]
   $inst setOrient $orient
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
@@ -112,14 +120,14 @@ place_sram $bank(tile,3) $tile_x1 $tile_y1 R180
 # Place the reference banks in the west corners, port 0 inwards
 set west_x [expr { $core_x0 + $edge }]
 set north_y [expr { $core_y1 - $edge - $sram_height }]
-place_sram $bank(reference,0) $west_x [expr { $core_y0 + $edge }] R180
-place_sram $bank(reference,1) $west_x $north_y MY
+place_sram $bank(reference,0) $west_x [expr { $core_y0 + $edge }] R180 up
+place_sram $bank(reference,1) $west_x $north_y MY down
 
 # Place the grid banks on the north side, port 1 facing the tile block
 set grid_x0 [expr { $west_x + $sram_width + $channel }]
 set grid_x1 [expr { $grid_x0 + $sram_width + $channel }]
-place_sram $bank(grid,0) $grid_x0 $north_y MX
-place_sram $bank(grid,1) $grid_x1 $north_y R180
+place_sram $bank(grid,0) $grid_x0 $north_y MX down
+place_sram $bank(grid,1) $grid_x1 $north_y R180 down
 
 # Check channels between macros and to the core edge
 # An edge gap must either be closed or leave a row of at least the tap
