@@ -119,7 +119,7 @@ CI_DB = $(BUILD_DIR)/global_place/msc.odb
 ci: ci-signoff ci-gate ci-checks
 
 ci-signoff:
-	signoff run signoff/msc.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)
+	signoff run signoff/msc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
 
 ci-gate: global_place
 	CI_STAGE=global_place $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log

@@ -38,13 +38,15 @@ else
 fi
 
 # Leave CTRL.ENABLE without reset for the negative case
+# Synthesis may flatten the register file into its parent, so the pattern
+# takes either separator before the register name.
 bench_netlist=$NETLIST
 if [ "$cut_reset" -eq 1 ]; then
     require_tools python3
     require_files scripts/netlist_trace.py
     bench_netlist=$WORK/msc_cut.v
     python3 scripts/netlist_trace.py cut "$NETLIST" "$bench_netlist" \
-        --instance '*registers/ctrl_enable$*' --pin RESET_B \
+        --instance '*registers[./]ctrl_enable$*' --pin RESET_B \
         || fail "could not cut the reset of CTRL.ENABLE"
 fi
 
