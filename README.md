@@ -18,11 +18,43 @@ output stage to the east.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures at ss_100C_1v60 with 5% derates (10% on the SRAM) are from the
+placed database with ideal clocks and placement parasitics: no clock tree,
+routing or sign-off run has been made yet, so they are estimates. The SRAM
+has only a typical Liberty view, so every figure that includes it is an
+estimate too.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | WNS +0.023 ns (register paths +0.49 ns), TNS 0 | runs/lanes_8.rst |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.055 ns (ideal clocks) | runs/lanes_8.rst |
+| hclk, scan shift | 20 ns, 40 ns | met at placement | runs/lanes_8.rst |
+| exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,765) | bench `+test=workload` |
+| instances | about 38,000 | 48,223 synthesized at LANES = 8 (55,416 at 15) | runs/lanes_8.rst |
+| correlator lanes | 8 to 15 | 8 | runs/lanes_8.rst |
+| outline | 1.25 : 1, 48% utilization | 2628.0 x 2099.8 um core (1.252), 48.00% at the floorplan, 50.66% placed | runs/lanes_8.rst |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 1.01% VPWR, 1.05% VGND (placed, straps fed at their ends) | runs/lanes_8.rst |
+| signal layers | met1 to met4 | met1 to met4 (flow setting, floorplan check) | CI |
+| scan | full scan, chains by domain | 8 chains of 667 flops on clk, 1 of 88 on hclk | CI |
+| ECO budget | at most 150 added cells | 125 cells added by the revision-B patch (rehearsal) | eco/revision_b.patch |
+| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | CI |
+| mutants | 26 of 30, 14 of 20 control | passed | CI |
+| sign-off | SIGNOFF PASS | not run: no routed database | |
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. The RTL, the reference model and the
+testbench are complete for revision A and pass every run of the bench, with
+coverage and mutants, in CI. The flow runs to a legal detailed placement
+that meets timing with ideal clocks. Clock tree, routing, GDS, the whole
+sign-off run and the revision-B ECO are still to come, and so is RTL freeze.
+The revision-B patch exists in eco/. Applied to a copy with the
+testbench's revision switched to B, it passes every run of the bench, with
+a largest exposure of 22,765 cycles; it has no sign-off configuration yet.
+
+Known weaknesses: the reference-bank to feather path crosses the die and
+has the smallest register margin (runs/lanes_8.rst); a CI run takes about
+30 minutes, over the 20 that CI aims at, mostly in global placement.
 
 ## Running it
 
@@ -36,7 +68,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/msc.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/msc.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement (failing on an unconstrained endpoint, an
 unmatched constraint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan check
