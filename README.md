@@ -29,7 +29,7 @@ estimate too.
 | clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | WNS +0.023 ns (register paths +0.49 ns), TNS 0 | runs/lanes_8.rst |
 | hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.055 ns (ideal clocks) | runs/lanes_8.rst |
 | hclk, scan shift | 20 ns, 40 ns | met at placement | runs/lanes_8.rst |
-| exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,765) | bench `+test=workload` |
+| exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | bench `+test=workload` |
 | instances | about 38,000 | 48,223 synthesized at LANES = 8 (55,416 at 15) | runs/lanes_8.rst |
 | correlator lanes | 8 to 15 | 8 | runs/lanes_8.rst |
 | outline | 1.25 : 1, 48% utilization | 2628.0 x 2099.8 um core (1.252), 48.00% at the floorplan, 50.66% placed | runs/lanes_8.rst |
@@ -50,7 +50,7 @@ that meets timing with ideal clocks. Clock tree, routing, GDS, the whole
 sign-off run and the revision-B ECO are still to come, and so is RTL freeze.
 The revision-B patch exists in eco/. Applied to a copy with the
 testbench's revision switched to B, it passes every run of the bench, with
-a largest exposure of 22,765 cycles; it has no sign-off configuration yet.
+a largest exposure of 22,746 cycles; it has no sign-off configuration yet.
 
 Known weaknesses: the reference-bank to feather path crosses the die and
 has the smallest register margin (runs/lanes_8.rst); a CI run takes about
