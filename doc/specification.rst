@@ -518,10 +518,12 @@ Floorplan
 
 The core is sized for 48% utilization, counting standard cells, taps and
 macros over the core area, at width : height = 1.25 : 1. The eight macros
-take 8 x 284,540 = 2.28 mm2. With about 0.40 mm2 of cells and taps after
-synthesis and scan, the core is about 5.6 mm2, or 2,650 x 2,120 um. The
-floorplan script computes the size from the synthesized netlist, so the
-figures follow the RTL.
+take 8 x 284,540 = 2.28 mm2. With 0.32 mm2 of synthesized cells and
+0.05 mm2 of taps at eight lanes, the core is (2.28 + 0.37) / 0.48 = 5.52 mm2,
+or 2,628 x 2,100 um. The floorplan script computes the size from the
+synthesized netlist, so the figures follow the RTL. Scan, repair and
+placement buffers bring the placed utilization to about 51%, and the clock
+tree and hold repair will add more.
 
 =======================  =====================================================
 Item                     Placement
@@ -566,7 +568,8 @@ clock edge on each port at 83.3 MHz) plus the 6 mW that the limits add. With
 the whole block at about 0.2 W and the grid fed only at the ends of its met5
 straps, the first placed database gave a static drop of 2.7% on each rail
 (run ``keep_size``), so the met5 straps were widened from 3.2 to 4.8 um to
-leave margin for the clock tree.
+leave margin for the clock tree. The placed database at eight lanes then
+gave 1.01% on VPWR and 1.05% on VGND (run ``lanes_8``).
 
 Clock tree
 ----------
@@ -584,9 +587,9 @@ Scan
 
 Every flop is replaced by its scan twin after the floorplan, and the chains
 are stitched by location after global placement. There are nine chains:
-eight on clk of equal length (727 or 728 flops at 15 lanes) and one on hclk
-(88 flops). No chain mixes clocks or ends on a synchronizer's first stage.
-At 25 MHz a chain of 728 flops shifts in 29 us.
+eight on clk of 667 flops each and one on hclk of 88 flops, 5,424 flops in
+all. No chain mixes clocks or ends on a synchronizer's first stage. At
+25 MHz a chain of 667 flops shifts in 27 us.
 
 Sizing
 ------
