@@ -158,11 +158,25 @@ Best offset
 
 The candidates are ranked in this order, from the centre outwards:
 
-====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-0     1     2     3     4     5     6     7     8     9     10    11    12    13    14
-====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-0,0   -1,0  1,0   0,-1  0,1   -1,-1 1,-1  -1,1  1,1   -2,0  2,0   -2,-1 2,-1  -2,1  2,1
-====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+====  ====  ====
+Rank  dx    dy
+====  ====  ====
+0     0     0
+1     -1    0
+2     1     0
+3     0     -1
+4     0     1
+5     -1    -1
+6     1     -1
+7     -1    1
+8     1     1
+9     -2    0
+10    2     0
+11    -2    -1
+12    2     -1
+13    -2    1
+14    2     1
+====  ====  ====
 
 The best offset ``(bx, by)`` is the candidate of lowest rank among those with
 the smallest SAD, so ties break towards the centre.
@@ -288,15 +302,15 @@ edge, so every bank output is captured by a register next to its pins, at
 the rising edge after the address edge, with no logic in between. The
 capture registers are clock-gated by the read of the cycle before.
 
-================  ===========================  ==================================================
-Instance          Use                          Organization
-================  ===========================  ==================================================
-tile_bank[0..3]   ping-pong tile buffer        word = 4 pixels along x; bank and address below
-reference_bank[0] reference tile, even rows    14 words a row, address ``14 * (r / 2) + c / 4``
-reference_bank[1] reference tile, odd rows     same
-grid_bank[0]      grid, even node rows         429 words
-grid_bank[1]      grid, odd node rows          396 words
-================  ===========================  ==================================================
+==================  ===========================  ==================================================
+Instance            Use                          Organization
+==================  ===========================  ==================================================
+tile_bank[0..3]     ping-pong tile buffer        word = 4 pixels along x; bank and address below
+reference_bank[0]   reference tile, even rows    14 words a row, address ``14 * (r / 2) + c / 4``
+reference_bank[1]   reference tile, odd rows     same
+grid_bank[0]        grid, even node rows         429 words
+grid_bank[1]        grid, odd node rows          396 words
+==================  ===========================  ==================================================
 
 Tile buffer mapping
 ~~~~~~~~~~~~~~~~~~~
@@ -546,15 +560,15 @@ use the outer channels. Soft blockages keep logic out of the channel mouths
 between the grid and reference banks and at both ends of the central
 channel. Each SRAM's top edge lies 0.8 um above a multiple of 6.9 um.
 
-========================  ============  =================================
-Port group                Edge          Reason
-========================  ============  =================================
-``s_tile_*``, ``s_ref_*``  west          beside the input side
-``m_out_*``               east          beside the output stage
-``ahb_*``, ``enc_*``      north         beside the grid banks and control
-clocks and resets         north         centre of the control side
-``scan_*``                south         free edge
-========================  ============  =================================
+==========================  ============  =================================
+Port group                  Edge          Reason
+==========================  ============  =================================
+``s_tile_*``, ``s_ref_*``   west          beside the input side
+``m_out_*``                 east          beside the output stage
+``ahb_*``, ``enc_*``        north         beside the grid banks and control
+clocks and resets           north         centre of the control side
+``scan_*``                  south         free edge
+==========================  ============  =================================
 
 Power grid
 ----------
