@@ -27,9 +27,21 @@ The 6.9 um snap of each SRAM's top edge rounded to the nearest line, so the
 channel came out 0.1 um short. Banks on the north channel now round down and
 the bank on the south channel rounds up.
 
-=====================  ==========  ===========
-Item                   First run   After fix
-=====================  ==========  ===========
-supply pins on no net  43,100      see runs.csv
-north edge channel     39.9 um     see runs.csv
-=====================  ==========  ===========
+The four-state check's negative case also failed there, because it looked
+for the CTRL.ENABLE register under a ``/`` that synthesis no longer keeps
+once small modules are flattened. Its pattern now takes either separator.
+
+The next run of ``.ci/run`` on a clean checkout, with an empty HOME, passed
+in 27 minutes: lock, design, bench, coverage and mutants, the gate, the
+early sign-off (lock, exceptions, constrained, sdc and placement), the
+floorplan check (36 passed) and its negative case, and the scan and reset
+checks with theirs.
+
+=======================  ==========  ===========
+Item                     First run   After fix
+=======================  ==========  ===========
+supply pins on no net    43,100      0
+north edge channel       39.9 um     at least 40 um (check passes)
+floorplan check          1 miss      36 passed
+make ci                  failed      passed, 27 minutes
+=======================  ==========  ===========
