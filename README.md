@@ -28,7 +28,8 @@ estimate too.
 |---|---|---|---|
 | clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | WNS +0.023 ns (register paths +0.49 ns), TNS 0 | runs/lanes_8.rst |
 | hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.055 ns (ideal clocks) | runs/lanes_8.rst |
-| hclk, scan shift | 20 ns, 40 ns | met at placement | runs/lanes_8.rst |
+| hclk | 20 ns, setup uncertainty 0.6 ns | met at placement (flow SDC, func periods with scan_mode free) | runs/lanes_8.rst |
+| scan shift | 25 MHz | not yet timed on the layout; the early sign-off reads the shift SDC | CI |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | bench `+test=workload` |
 | instances | about 38,000 | 48,223 synthesized at LANES = 8 (55,416 at 15) | runs/lanes_8.rst |
 | correlator lanes | 8 to 15 | 8 | runs/lanes_8.rst |
@@ -36,7 +37,7 @@ estimate too.
 | static IR drop | at most 3% per rail, SRAM at 6 mW more | 1.01% VPWR, 1.05% VGND (placed, straps fed at their ends) | runs/lanes_8.rst |
 | signal layers | met1 to met4 | met1 to met4 (flow setting, floorplan check) | CI |
 | scan | full scan, chains by domain | 8 chains of 667 flops on clk, 1 of 88 on hclk | CI |
-| ECO budget | at most 150 added cells | 125 cells added by the revision-B patch (rehearsal) | eco/revision_b.patch |
+| ECO budget | at most 150 added cells | about 125 cells added by the revision-B patch, counted in a resynthesis of the warp engine | eco/revision_b.patch |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | CI |
 | mutants | 26 of 30, 14 of 20 control | passed | CI |
 | sign-off | SIGNOFF PASS | not run: no routed database | |
