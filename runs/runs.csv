@@ -4,3 +4,4 @@ first_real_placement,real,detail_place,71652,50.55,525246,0.044,0.000,0.107,,0,d
 constant_logic,real,detail_place,77578,50.93,561079,0.137,0.000,0.055,0,0,constant logic and SRAM pin loads found
 keep_size,real,detail_place,66197,50.67,510356,0.015,0.000,0.059,0,0,capture registers moved; edge-fed IR 2.75%
 lanes_8,real,detail_place,58728,50.66,468073,0.023,0.000,0.055,0,0,LANES 8; reg-to-reg +0.49; edge-fed IR 1.01% VPWR 1.05% VGND
+repeat,real,detail_place,58728,50.66,468073,0.023,0.000,0.055,,0,detail_place of lanes_8 rerun; placement identical
