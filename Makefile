@@ -19,14 +19,17 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
 COMMON_TCL = flow/setup.tcl flow/reports.tcl
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard constraints/msc_func.sdc)
 
-STAGES = floorplan pdn scan global_place detail_place
+STAGES_PLACE = floorplan pdn scan global_place detail_place
+STAGES_ROUTE = spares cts route eco_fix final
+STAGES = $(STAGES_PLACE) $(STAGES_ROUTE)
 
-.PHONY: all synth place $(STAGES) summary clean FORCE
-all: place
+.PHONY: all synth place gds $(STAGES) summary clean FORCE
+all: gds
 
 synth: $(BUILD_DIR)/synth/msc.v
 $(foreach stage,$(STAGES),$(eval $(stage): $(BUILD_DIR)/$(stage)/msc.odb $(BUILD_DIR)/reports/$(stage)/$(stage).png))
-place: $(STAGES) $(BUILD_DIR)/reports/detail_place/checks.done
+place: $(STAGES_PLACE) $(BUILD_DIR)/reports/detail_place/checks.done
+gds: final $(BUILD_DIR)/final/msc.gds
 
 # Run-time views
 $(SRAM_LIB): $(SRAM_LIB_SOURCE)
@@ -50,6 +53,11 @@ SETTINGS_scan =
 SETTINGS_global_place = PLACE_% GPL_% SCAN_%
 SETTINGS_detail_place = SETUP_% DPL_%
 SETTINGS_place_checks = IR_%
+SETTINGS_spares = SPARE_%
+SETTINGS_cts = CTS_% HOLD_% MIN_CLOCK_ROUTING_LAYER
+SETTINGS_route = GRT_% ROUTE_% DRT_% DECAP_% ANTENNA_% DIODE_CELL FILL_CELLS SRAM_ANTENNA_% EXTRACT_%
+SETTINGS_eco_fix = ECO_%
+SETTINGS_final =
 settings = $(foreach name,$(sort $(filter $(SETTINGS_$(1)),$(.VARIABLES))),$(name)=$($(name)))
 
 INPUTS_synth = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(CLOCKS_SDC) $(SRAM_LIB)
@@ -59,6 +67,11 @@ INPUTS_scan = $(STAMPS)/pdn.hash $(COMMON_TCL) flow/scan.tcl
 INPUTS_global_place = $(STAMPS)/scan.hash $(COMMON_TCL) flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl
 INPUTS_detail_place = $(STAMPS)/global_place.hash $(COMMON_TCL) flow/detail_place.tcl flow/scan_stitch.tcl
 INPUTS_place_checks = $(STAMPS)/detail_place.hash flow/setup.tcl flow/place_checks.tcl
+INPUTS_spares = $(STAMPS)/detail_place.hash $(COMMON_TCL) flow/spares.tcl flow/scan_stitch.tcl
+INPUTS_cts = $(STAMPS)/spares.hash $(COMMON_TCL) flow/cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/flow_exceptions.sdc
+INPUTS_route = $(STAMPS)/cts.hash $(COMMON_TCL) flow/route.tcl flow/extract.tcl flow/flow_exceptions.sdc
+INPUTS_eco_fix = $(STAMPS)/route.hash $(COMMON_TCL) flow/eco_fix.tcl flow/extract.tcl flow/flow_exceptions.sdc
+INPUTS_final = $(STAMPS)/eco_fix.hash $(COMMON_TCL) flow/final.tcl flow/extract.tcl flow/flow_exceptions.sdc
 $(foreach stage,$(STAGES),$(eval INPUTS_$(stage)_picture = $(STAMPS)/$(stage).hash flow/picture.tcl))
 
 $(STAMPS)/synth.hash: FORCE $(CLOCKS_SDC) $(SRAM_LIB)
@@ -68,6 +81,12 @@ $(STAMPS)/scan.hash: FORCE $(BUILD_DIR)/pdn/msc.odb
 $(STAMPS)/global_place.hash: FORCE $(BUILD_DIR)/scan/msc.odb
 $(STAMPS)/detail_place.hash: FORCE $(BUILD_DIR)/global_place/msc.odb
 $(STAMPS)/place_checks.hash: FORCE $(BUILD_DIR)/detail_place/msc.odb
+$(STAMPS)/spares.hash: FORCE $(BUILD_DIR)/detail_place/msc.odb
+$(STAMPS)/cts.hash: FORCE $(BUILD_DIR)/spares/msc.odb
+$(STAMPS)/route.hash: FORCE $(BUILD_DIR)/cts/msc.odb
+$(STAMPS)/eco_fix.hash: FORCE $(BUILD_DIR)/route/msc.odb
+$(STAMPS)/final.hash: FORCE $(BUILD_DIR)/eco_fix/msc.odb
+$(STAMPS)/gds.hash: FORCE $(BUILD_DIR)/final/msc.odb $(SRAM_LEF_COPY)
 $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage)_picture.hash: FORCE $(BUILD_DIR)/$(stage)/msc.odb))
 
 $(STAMPS)/%.hash:
@@ -93,6 +112,77 @@ $(BUILD_DIR)/reports/$(1)/$(1).png: $(STAMPS)/$(1)_picture.hash
 	STAGE=$(1) $(PICTURE) flow/picture.tcl > $(LOGS)/$(1)_picture.log 2>&1
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+
+# GDS
+# The layer file finds its LEFs relative to the DEF, so it is written into
+# the DEF's folder. The stream has the top cell's pins on datatype 16 only,
+# and the pin shapes are copied to the drawing datatype for DRC.
+SETTINGS_gds = SRAM_ANTENNA_%
+INPUTS_gds = $(STAMPS)/final.hash flow/copy_pins.py $(SRAM_LEF_COPY)
+KLAYOUT = QT_QPA_PLATFORM=offscreen klayout -zz
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+
+# The SRAM LEF copy gives every signal input a gate area, as the route stage
+# does in the database. The clock pins are left out there and here, because
+# the database takes them as clock pins, not signal pins.
+$(SRAM_LEF_COPY): $(SRAM_LEF)
+	mkdir -p $(@D)
+	awk '/^ *PIN /{ pin = ($$2 !~ /^clk/) } pin && /DIRECTION INPUT/{ print; print "      ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;"; next } /^ *END /{ pin = 0 } { print }' $< > $@
+
+$(BUILD_DIR)/final/msc.gds: $(STAMPS)/gds.hash
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/$(PLATFORM).lyt \
+	  --output $(BUILD_DIR)/final/klayout.lyt --reference-dir $(BUILD_DIR)/final \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_COPY)
+	$(KLAYOUT) -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/final/msc.def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(ADDITIONAL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(BUILD_DIR)/final/msc_stream.gds -rd tech_file=$(BUILD_DIR)/final/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	! grep -q 'ERROR\|WARN.*\(via\|VIA\)' $(LOGS)/gds.log
+	$(KLAYOUT) -rd in_gds=$(BUILD_DIR)/final/msc_stream.gds -rd out_gds=$@ -rd top=$(DESIGN_NAME) \
+	  -r flow/copy_pins.py 2>&1 | tee -a $(LOGS)/gds.log
+	rm $(BUILD_DIR)/final/msc_stream.gds
+
+# Project figures
+.PHONY: clock-report utilization
+clock-report: final
+	$(OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(LOGS)/clock_tree.log
+
+utilization: final
+	UTILIZATION_DBS="$(BUILD_DIR)/floorplan/msc.odb $(BUILD_DIR)/final/msc.odb" \
+	  $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(LOGS)/utilization.log
+
+# Hand-off views
+# Each Liberty view and each mode's SDC is written in a session of its own.
+VIEWS = $(BUILD_DIR)/views
+.PHONY: views
+views: gds
+	mkdir -p $(VIEWS)
+	cp $(BUILD_DIR)/final/msc.gds $(VIEWS)/msc.gds
+	cp $(BUILD_DIR)/final/parasitics/slow.spef $(VIEWS)/msc_slow.spef
+	cp $(BUILD_DIR)/final/parasitics/fast.spef $(VIEWS)/msc_fast.spef
+	VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_abstract.log
+	for mode in func shift; do \
+	  VIEW=sdc SDC_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_sdc_$$mode.log; \
+	done
+	for corner in slow fast; do \
+	  VIEW=liberty CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_liberty_$$corner.log; \
+	done
+	ls -l $(VIEWS)
+
+# Sign-off
+# The whole run records its figures in runs/signoff.csv. The project's own
+# checks then read the same final database.
+SIGNOFF_FULL = build/signoff/msc
+FINAL_DB = $(BUILD_DIR)/final/msc.odb
+.PHONY: signoff signoff-run project-checks
+signoff: signoff-run project-checks
+
+signoff-run: gds
+	signoff run signoff/msc.toml --record --out $(SIGNOFF_FULL) 2>&1 | tee $(LOGS)/signoff.log
+
+project-checks: gds clock-report utilization
+	CHECK_DB=$(FINAL_DB) scripts/scan_shift.sh
+	CHECK_DB=$(FINAL_DB) scripts/four_state.sh
 
 # Checks on the placed block
 $(BUILD_DIR)/reports/detail_place/checks.done: $(STAMPS)/place_checks.hash
@@ -121,7 +211,7 @@ ci: ci-signoff ci-gate ci-checks
 ci-signoff:
 	signoff run signoff/msc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
 
-ci-gate: global_place
+ci-gate: global_place $(SRAM_LEF_COPY)
 	CI_STAGE=global_place $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
 	signoff run signoff/msc.toml --early $(CI_DB) --out $(SIGNOFF_EARLY)
 

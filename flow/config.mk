@@ -27,12 +27,15 @@ SRAM_LIB_SOURCE = $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 export SRAM_NAME
 export SRAM_LIB = $(BUILD_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 export SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export SRAM_LEF_COPY = $(BUILD_DIR)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_LEFS = $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
 # Corners and derates
 export CORNERS = slow fast
+export EXTRACT_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export EXTRACT_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 export OCV_DERATE = 0.05
@@ -91,6 +94,65 @@ export DPL_SLEW_MARGIN = 20
 export DPL_CAP_MARGIN = 20
 export DPL_TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.0
+
+# Spare cells
+# Each region gets the same set, placed in the least dense window near the
+# median of its cells.
+export SPARE_CELLS = mux2_1 4 nand2_1 4 nor2_1 4 a21oi_1 3 inv_2 3 sdfrtp_1 2
+export SPARE_REGIONS = issue warp?issue* coordinate warp?coordinate* output warp?output_buffer*
+export SPARE_BIN = 10
+export SPARE_RADIUS = 250
+export SPARE_PITCH = 10
+export SPARE_PADDING = 4
+
+# Clock tree
+export CTS_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+# A clkbuf_16 drives about 1 mm of met3 (0.2 pF) with a sharp edge, so the
+# trunk needs few stages.
+export CTS_TRUNK_SPACING = 1100
+export CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 60
+export MIN_CLOCK_ROUTING_LAYER = met3
+
+# Clock wires longer than the trunk's spacing get a buffer, and setup is
+# repaired after the tree with a margin for what global routing takes.
+export CTS_MAX_WIRE_LENGTH = 1100
+export CTS_SETUP_MARGIN = 0.10
+
+# Branch balancing: delay cells with their delay at the slow corner in front
+# of a leaf buffer, as timed in the tree. The tree's slow edges make them
+# about a quarter slower than the Liberty tables give for a sharp input.
+export CTS_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc_hd__clkdlybuf4s25_1 0.47 \
+  sky130_fd_sc_hd__clkdlybuf4s18_1 0.35 sky130_fd_sc_hd__clkbuf_2 0.20
+export CTS_BALANCE_SPLIT_CELL = sky130_fd_sc_hd__clkbuf_4
+export CTS_BALANCE_TOLERANCE = 0.10
+export CTS_BALANCE_ROUNDS = 8
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+# No tracks are held back. A reserve of 45% on met1 and 35% on met2 left
+# 3,936 overflows, and 25% on both still overflowed, all along the SRAM pin
+# edges, where the router then spilled over the macros. Global routing must
+# end without overflow, and detailed routing starts only within these limits
+# of timing met.
+export GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
+export ROUTE_SETUP_LIMIT = -0.05
+export ROUTE_HOLD_LIMIT = -0.02
+export DRT_END_ITERATION = 30
+export SRAM_ANTENNA_GATE_AREA = 0.06
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_RATIO_MARGIN = 30
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# Decap cells with their capacitance in pF, from the gate area of each cell
+# at 8.4 fF/um2, and the total to place.
+export DECAP_CELLS = sky130_fd_sc_hd__decap_12 0.056 sky130_fd_sc_hd__decap_8 0.034 \
+  sky130_fd_sc_hd__decap_6 0.024 sky130_fd_sc_hd__decap_4 0.0125 sky130_fd_sc_hd__decap_3 0.007
+export DECAP_TARGET_PF = 500
 
 # IR drop on the placed block
 export IR_CORNER = fast

@@ -234,9 +234,10 @@ proc check_scan_chains { } {
     incr seen $length
   }
 
+  # Count every scan flop but the spares, which belong to no chain
   set flops 0
   foreach inst [$block getInsts] {
-    if { [is_scan_flop $inst] } {
+    if { [is_scan_flop $inst] && ![string match spare_* [$inst getName]] } {
       incr flops
     }
   }

@@ -39,3 +39,43 @@ proc save_stage { stage } {
   write_db [stage_db $stage]
   puts "Saved [stage_db $stage]"
 }
+
+# Find instances that share a name with a net
+# A Verilog netlist cannot declare a wire and a cell of one name, so such a
+# pair stops every netlist reader downstream.
+proc check_names { block } {
+  array set nets {}
+  foreach net [$block getNets] {
+    set nets([$net getName]) 1
+  }
+  set clashes 0
+  foreach inst [$block getInsts] {
+    if { [info exists nets([$inst getName])] } {
+      puts "Instance and net share the name [$inst getName]"
+      incr clashes
+    }
+  }
+  if { $clashes } {
+    utl::error FLW 72 "$clashes instances share a name with a net"
+  }
+  puts "No instance shares a name with a net"
+}
+
+# List the masters without signal pins
+proc physical_masters { } {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if { [$mterm getSigType] ni {POWER GROUND} } {
+          incr signal_pins
+        }
+      }
+      if { $signal_pins == 0 } {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  return $physical
+}

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["floorplan", "pdn", "scan", "global_place", "detail_place"]
+STAGES = ["floorplan", "pdn", "scan", "global_place", "detail_place", "spares", "cts", "route", "eco_fix", "final"]
 FIELDS = ["run", "rtl", "stage", "cells", "utilization_pct", "cell_area_um2", "setup_wns_slow_ns",
           "setup_tns_slow_ns", "hold_wns_fast_ns", "overflow", "drc", "note"]
 
@@ -25,6 +25,12 @@ def read_overflow(report):
         return ""
     totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", report.read_text(), re.M)
     return totals[-1] if totals else ""
+
+
+def read_drc(report):
+    if not report.exists():
+        return ""
+    return str(len(re.findall(r"violation type:", report.read_text())))
 
 
 def read_synth_cells(report):
@@ -61,9 +67,17 @@ def main():
         print("no stage finished")
         return 1
 
-    overflow = read_overflow(reports / "detail_place" / "global_route.txt") if reached == "detail_place" else ""
+    routed = reached in ("route", "eco_fix", "final")
+    if routed:
+        overflow = read_overflow(reports / "route" / "global_route_log.txt")
+        drc = read_drc(reports / "route" / "drc.rpt")
+    else:
+        overflow = read_overflow(reports / "detail_place" / "global_route.txt") if reached == "detail_place" else ""
+        drc = "0" if reached == "detail_place" else ""
     if overflow:
         print(f"global route overflow {overflow}")
+    if drc:
+        print(f"router violations {drc}")
 
     if args.record:
         values = rows[-1][1]
@@ -78,7 +92,7 @@ def main():
             "setup_tns_slow_ns": values["setup_tns_slow_ns"],
             "hold_wns_fast_ns": values["hold_wns_fast_ns"],
             "overflow": overflow,
-            "drc": "0" if reached == "detail_place" else "",
+            "drc": drc,
             "note": args.note,
         }
         table = Path(__file__).resolve().parent.parent / "runs" / "runs.csv"

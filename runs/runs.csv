@@ -5,3 +5,6 @@ constant_logic,real,detail_place,77578,50.93,561079,0.137,0.000,0.055,0,0,consta
 keep_size,real,detail_place,66197,50.67,510356,0.015,0.000,0.059,0,0,capture registers moved; edge-fed IR 2.75%
 lanes_8,real,detail_place,58728,50.66,468073,0.023,0.000,0.055,0,0,LANES 8; reg-to-reg +0.49; edge-fed IR 1.01% VPWR 1.05% VGND
 repeat,real,detail_place,58728,50.66,468073,0.023,0.000,0.055,,0,detail_place of lanes_8 rerun; placement identical
+clock_tree,real,cts,61256,51.29,502632,0.007,0.000,0.043,,,balanced trunk-fed tree; 914 delay cells; 240 slew on stretched enable nets
+global_route_reserve,real,route,61256,,,,,,3936,,track reserve 0.45/0.35/0.10/0.10; stopped at GRT-0116
+global_route_timing,real,route,61256,,,-0.108,-0.286,0.009,0,,no track reserve; stopped at the timing gate; 198 clock-net slew violations

@@ -9,6 +9,10 @@ gds = "build/msc/final/msc.gds"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+# The kit's LEF states no antenna values. The flow's copy gives every input
+# pin a gate area, which the routed database carries, so the antenna check
+# sees a gate behind each net that ends on the macro.
+lef = "build/msc/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"

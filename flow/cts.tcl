@@ -1,0 +1,207 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+read_db [stage_db spares]
+load_timing
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the centre of the tile block's channel
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [regexp {tile_bank\\?\[(\d)\\?\]} [$inst getName] - index] } {
+    set tile($index) [$inst getBBox]
+  }
+}
+set centre_x [expr { ([$tile(0) xMax] + [$tile(1) xMin]) / 2 }]
+set centre_y [expr { ([$tile(0) yMax] + [$tile(2) yMin]) / 2 }]
+puts [format "Trunk end at (%.1f, %.1f)" [expr { double($centre_x) / $dbu }] [expr { double($centre_y) / $dbu }]]
+
+# Lay the clk trunk from the pin to the centre
+# The buffers follow the pin's column down to the centre row and then the
+# row across. The first one sits at the pin and the last one at the centre,
+# with at most CTS_TRUNK_SPACING of wire between them.
+set clock_net [[$block findBTerm clk] getNet]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set down [expr { abs($pin_y - $centre_y) }]
+set length [expr { $down + abs($pin_x - $centre_x) }]
+set count [expr { int(ceil(double($length) / $dbu / $::env(CTS_TRUNK_SPACING))) + 1 }]
+set trunk_master [$db findMaster $::env(CTS_TRUNK_BUFFER)]
+set loads {}
+foreach iterm [$clock_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend loads $iterm
+  }
+}
+set net $clock_net
+for { set i 1 } { $i <= $count } { incr i } {
+  set step [expr { $length * ($i - 1) / ($count - 1) }]
+  if { $step <= $down } {
+    set x $pin_x
+    set y [expr { $pin_y + ($centre_y > $pin_y ? $step : -$step) }]
+  } else {
+    set x [expr { $pin_x + ($centre_x > $pin_x ? 1 : -1) * ($step - $down) }]
+    set y $centre_y
+  }
+  set buffer [odb::dbInst_create $block $trunk_master clk_trunk_buffer_$i]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block clk_trunk_$i]
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr { $x - [$trunk_master getWidth] / 2 }] [expr { $y - [$trunk_master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+}
+set trunk_net $net
+puts "Laid the clk trunk with $count buffers over [expr { $length / $dbu }] um"
+
+# Split the trunk end into a flop tree and a gate tree
+# The clock gates and SRAM clock pins get a tree of their own, so that a
+# delay added in front of a leaf of free flops never shifts a gated branch.
+set roots {}
+foreach kind {flops gates} {
+  set buffer [odb::dbInst_create $block $trunk_master clk_${kind}_root]
+  [$buffer findITerm A] connect $trunk_net
+  set root_net($kind) [odb::dbNet_create $block clk_$kind]
+  [$buffer findITerm X] connect $root_net($kind)
+  $buffer setLocation [expr { $centre_x - [$trunk_master getWidth] / 2 }] [expr { $centre_y - [$trunk_master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  lappend roots $buffer
+}
+array set moved {flops 0 gates 0}
+foreach iterm $loads {
+  set master [[$iterm getInst] getMaster]
+  set kind [expr { [$master isBlock] || [string match *sdlclkp* [$master getName]] ? "gates" : "flops" }]
+  $iterm disconnect
+  $iterm connect $root_net($kind)
+  incr moved($kind)
+}
+puts "Moved $moved(flops) flop and $moved(gates) gate and SRAM clock pins to the trunk end"
+global_connect
+
+# Move each clock gate to the centre of its registers and size it up
+# Placement leaves some gates far from the registers that they clock, and an
+# sdlclkp_2 driving that wire gave 1.8 ns of delay and a 2.2 ns edge.
+set gate_master [$db findMaster $::env(CTS_GATE_CELL)]
+set gates 0
+foreach inst [$block getInsts] {
+  if { ![string match *sdlclkp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  $inst swapMaster $gate_master
+  if { $sinks } {
+    $inst setLocation [expr { $sum_x / $sinks }] [expr { $sum_y / $sinks }]
+  }
+  incr gates
+}
+puts "Moved and resized $gates clock gates"
+
+# Legalize the trunk and gates, and fix the trunk in place
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -instances [get_cells spare_*] -left $::env(SPARE_PADDING) -right $::env(SPARE_PADDING)
+detailed_placement
+for { set i 1 } { $i <= $count } { incr i } {
+  [$block findInst clk_trunk_buffer_$i] setPlacementStatus FIRM
+}
+foreach buffer $roots {
+  $buffer setPlacementStatus FIRM
+}
+
+# Build the trees
+# The trees get no non-default rule, because a rule on a clock net stopped
+# repair_timing (ODB-0445) and later global routing (GRT-0183). The builder's
+# own latency balancing is left off, because it raised gated branches and
+# SRAM pins by chains of up to nine buffers.
+set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -no_insertion_delay \
+  -repair_clock_nets
+
+# Buffer the long clock wires
+# The gate tree has few sinks spread over the die, and one of its nets ran
+# 2 mm to SRAM clock pins with a 1.0 ns edge on the global routes. The limit
+# equals the trunk spacing, so the trunk keeps its three buffers.
+repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+
+# Time the built tree
+set ::clock_tree_built 1
+load_timing
+read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
+estimate_parasitics -placement
+set dir $::env(BUILD_DIR)/reports/cts
+file mkdir $dir
+report_clock_skew -setup -scenes slow > $dir/clock_skew_unbalanced.txt
+
+# Balance the branches
+foreach clock {clk hclk} {
+  puts "Added [balance_clock $clock] delay cells to $clock"
+}
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Read the SDC again, so that the port budgets count from the mean arrival
+# of the balanced tree
+load_timing
+read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
+estimate_parasitics -placement
+puts [format "Before repair: setup WNS %.3f ns, hold WNS %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Repair the enable nets that the gate moves stretched
+repair_design -slew_margin $::env(DPL_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup and hold with propagated clocks
+# The setup margin covers what global routing takes from the placement
+# estimate.
+repair_timing -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns $::env(DPL_TNS_END_PERCENT)
+
+# Legalize the repair
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check that every clock gate keeps its test enable on scan_mode
+set gates 0
+foreach inst [$block getInsts] {
+  if { [string match *sdlclkp* [[$inst getMaster] getName]] } {
+    incr gates
+    set enable [source_port [$inst findITerm SCE]]
+    if { $enable != "scan_mode" } {
+      utl::error FLW 40 "Clock gate [$inst getName] has its test enable on '$enable'"
+    }
+  }
+}
+puts "Clock gates checked: $gates with the test enable on scan_mode"
+
+global_connect
+check_scan_chains
+check_power_grid -net VPWR
+check_power_grid -net VGND
+
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow > $dir/clock_skew.txt
+report_clock_skew -hold -scenes fast >> $dir/clock_skew.txt
+save_stage cts
+report_stage cts

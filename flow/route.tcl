@@ -1,0 +1,151 @@
+# Routing
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/extract.tcl
+
+read_db [stage_db cts]
+set ::clock_tree_built 1
+load_timing
+read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dir $::env(BUILD_DIR)/reports/route
+file mkdir $dir $::env(BUILD_DIR)/route
+
+# Give the SRAM signal inputs a gate area
+# The SRAM LEF states no antenna values, so without them check_antennas and
+# the repair see no gate behind a net that ends on the macro. The figure is
+# the one in the LEF copy that sign-off reads. The database takes clk0 and
+# clk1 as clock pins, and they keep no gate area.
+set inputs 0
+foreach mterm [[$db findMaster $::env(SRAM_NAME)] getMTerms] {
+  if { [$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" && ![$mterm hasDefaultAntennaModel] } {
+    [$mterm createDefaultAntennaModel] addGateAreaEntry $::env(SRAM_ANTENNA_GATE_AREA)
+    incr inputs
+  }
+}
+puts "Gave $inputs SRAM input pins a gate area of $::env(SRAM_ANTENNA_GATE_AREA) um2"
+
+# Set the routing layers and the track reserve of each layer
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -instances [get_cells spare_*] -left $::env(SPARE_PADDING) -right $::env(SPARE_PADDING)
+
+# Route globally
+# Overflow stops the stage here, with the congestion report and the database
+# kept for a look.
+set command "global_route -congestion_iterations 30 -congestion_report_file $dir/congestion.rpt -verbose"
+if { [catch { tee -file $dir/global_route_log.txt $command } message] } {
+  write_db $::env(BUILD_DIR)/route/msc_congested.odb
+  utl::error FLW 50 "Global routing left overflow: $message"
+}
+
+# Repair slew and capacitance on the global routes
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(DPL_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $dir/congestion_repair_design.rpt
+
+# Repair setup and hold on the global routes
+estimate_parasitics -global_routing
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns $::env(DPL_TNS_END_PERCENT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $dir/congestion_repair_timing.rpt
+
+# Repair antennas on the global routes
+repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+
+# Repair setup again after the hold buffers and diodes, then hold
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DPL_TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $dir/congestion_repair_setup.rpt
+estimate_parasitics -global_routing
+
+# Stop unless timing is nearly met
+set setup_wns [sta::worst_slack -max -corner slow]
+set hold_wns [sta::worst_slack -min -corner fast]
+set summary [open $dir/global_route.txt w]
+puts $summary [format "setup_wns_slow_ns %.3f" $setup_wns]
+puts $summary [format "setup_tns_slow_ns %.3f" [sta::total_negative_slack -max -corner slow]]
+puts $summary [format "hold_wns_fast_ns %.3f" $hold_wns]
+puts $summary "slew_violations [sta::max_slew_violation_count]"
+puts $summary "cap_violations [sta::max_capacitance_violation_count]"
+close $summary
+puts [exec cat $dir/global_route.txt]
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+  -format full_clock > $dir/global_route_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
+  -format full_clock > $dir/global_route_hold_fast.txt
+write_db $::env(BUILD_DIR)/route/msc_global.odb
+if { $setup_wns < $::env(ROUTE_SETUP_LIMIT) || $hold_wns < $::env(ROUTE_HOLD_LIMIT) } {
+  utl::error FLW 51 [format "Timing at global route (setup %.3f ns, hold %.3f ns) is too far off to route" \
+    $setup_wns $hold_wns]
+}
+
+# Add decap where the grid drops most
+# Decap goes in before detailed routing, because cells added to a routed
+# block can break spacing to its wires.
+set corner $::env(IR_CORNER)
+set_pdnsim_net_voltage -net VPWR -voltage 1.8 -corner $corner
+analyze_power_grid -net VPWR -corner $corner
+# insert_decap ignores placement padding, so legalization moves the few
+# decaps that it put beside a tie cell or a spare.
+insert_decap -target_cap $::env(DECAP_TARGET_PF) -cells $::env(DECAP_CELLS) -net VPWR
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Route in detail
+# Cap the search rounds
+# The first full route stalled at 30 shorts in the correlator's fit logic
+# from round 20 on, at about 1.5 minutes a round. What is left goes to the
+# ECO stage, which routes those nets again from scratch.
+set drt_options [list -output_drc $dir/drc.rpt -drc_report_iter_step 10 -verbose 1]
+file delete -force $dir/drc.rpt
+detailed_route {*}$drt_options -droute_end_iter $::env(DRT_END_ITERATION)
+
+# Repair antennas left by the detailed routes
+for { set round 1 } { $round <= $::env(ANTENNA_ITERATIONS) } { incr round } {
+  if { ![check_antennas] } {
+    break
+  }
+  puts "Antenna repair after detailed routing, round $round"
+  if { ![repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
+    break
+  }
+  detailed_route {*}$drt_options
+}
+check_antennas -report_file $dir/antennas.txt
+
+# Leave an empty marker report when the router left none, since the ECO
+# stage reads it
+if { ![file exists $dir/drc.rpt] } {
+  close [open $dir/drc.rpt w]
+}
+
+# Fill the rows
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_power_grid -net VPWR
+check_power_grid -net VGND
+
+# Save before extraction, which drops the router's patches
+save_stage route
+write_def $::env(BUILD_DIR)/route/msc.def
+
+extract_corners $::env(BUILD_DIR)/route/parasitics
+report_stage route
