@@ -72,7 +72,22 @@ foreach name $marker_nets {
 }
 puts "The router left markers on [llength $marker_nets] nets, [llength $rerouted] of them signal nets"
 
-if { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && [llength $rerouted] == 0 } {
+# Find spare flops with an open clock pin
+# The spare stage connects only pins of signal type, so the flops' clock
+# pins were left open. Each is tied to its own spare's low net below, since
+# a floating clock input draws current.
+set open_clocks {}
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && [[$inst getMaster] isSequential] } {
+    set clock_pin [$inst findITerm CLK]
+    if { [$clock_pin getNet] == "NULL" } {
+      lappend open_clocks $clock_pin
+    }
+  }
+}
+puts "[llength $open_clocks] spare flops have an open clock pin"
+
+if { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && [llength $rerouted] == 0 && [llength $open_clocks] == 0 } {
   puts "Nothing to fix, the routed block is kept as it is"
   save_stage eco_fix
   report_stage eco_fix
@@ -112,6 +127,16 @@ global_route -start_incremental
 repair_design -slew_margin $::env(DPL_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns $::env(DPL_TNS_END_PERCENT)
+
+# Tie the open spare clock pins low
+foreach clock_pin $open_clocks {
+  set name [[$clock_pin getInst] getName]
+  set low [$block findNet ${name}_lo]
+  if { $low == "NULL" } {
+    utl::error FLW 57 "Spare $name has no low net"
+  }
+  $clock_pin connect $low
+}
 
 # Free the resized cells and legalize the new ones
 set resized 0
