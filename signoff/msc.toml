@@ -1,5 +1,8 @@
 include = "signoff/msc.limits.toml"
 design = "design.json"
+# The block has about 61,000 cells and eight SRAMs, so every tool gets three
+# times its usual time.
+patience = 3
 
 [files]
 synth = "build/msc/synth/msc.v"

@@ -75,10 +75,21 @@ unmatched constraint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan check
 with its negative case, and the scan shift and four-state reset checks.
 
-`make` rebuilds every stage from the committed files; `make place` stops at
-detailed placement. Stages rerun when the content of their inputs changes.
-`build/` is the build folder; make it a link to a folder under `/var/cache`
-if you want results to outlive the checkout.
+`make` rebuilds every stage from the committed files up to the GDS;
+`make place` stops at detailed placement. Stages rerun when the content of
+their inputs changes. `build/` is the build folder; make it a link to a
+folder under `/var/cache` if you want results to outlive the checkout.
+
+`make signoff` builds the GDS, runs the whole
+`signoff run signoff/msc.toml --record` (figures into runs/signoff.csv),
+and then the project's own checks on the final database: the clock-tree
+figures (`make clock-report`), utilization at the floorplan and at the end
+(`make utilization`), the scan shift through every chain and the four-state
+reset simulation. A whole run takes several hours on 8 threads, most of it
+in detailed routing. `make views` writes the hand-off views into
+`build/msc/views`: GDS, abstract LEF, one Liberty file for each corner
+(each from a session of its own), netlist, SPEF for each corner and the SDC
+of each mode.
 
 ## Documents
 
