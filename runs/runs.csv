@@ -8,3 +8,5 @@ repeat,real,detail_place,58728,50.66,468073,0.023,0.000,0.055,,0,detail_place of
 clock_tree,real,cts,61256,51.29,502632,0.007,0.000,0.043,,,balanced trunk-fed tree; 914 delay cells; 240 slew on stretched enable nets
 global_route_reserve,real,route,61256,,,,,,3936,,track reserve 0.45/0.35/0.10/0.10; stopped at GRT-0116
 global_route_timing,real,route,61256,,,-0.108,-0.286,0.009,0,,no track reserve; stopped at the timing gate; 198 clock-net slew violations
+clock_tree_names,real,cts,61236,51.30,503066,0.099,0.000,0.032,,,trunk buffers renamed; 29 slew violations left
+route_capped,real,route,,,,-0.005,-0.005,0.051,0,,global route figures; detailed route 7 markers; antenna rounds stopped at 967 markers

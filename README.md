@@ -18,44 +18,61 @@ output stage to the east.
 
 ## Targets and results
 
-Figures at ss_100C_1v60 with 5% derates (10% on the SRAM) are from the
-placed database with ideal clocks and placement parasitics: no clock tree,
-routing or sign-off run has been made yet, so they are estimates. The SRAM
-has only a typical Liberty view, so every figure that includes it is an
-estimate too.
+Figures at ss_100C_1v60 with 5% derates (10% on the SRAM) come from the
+flow's own timing: at placement with ideal clocks, after the clock tree
+with placement parasitics, and at global route with routing estimates. No
+routed database exists yet, so no figure comes from extracted parasitics or
+from a whole sign-off run, and all are estimates. The SRAM has only a
+typical Liberty view, so every figure that includes it is an estimate too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | WNS +0.023 ns (register paths +0.49 ns), TNS 0 | runs/lanes_8.rst |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.055 ns (ideal clocks) | runs/lanes_8.rst |
-| hclk | 20 ns, setup uncertainty 0.6 ns | met at placement (flow SDC, func periods with scan_mode free) | runs/lanes_8.rst |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | WNS -0.005 ns at global route; +0.099 ns after the clock tree | runs/route.rst |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns at global route | runs/route.rst |
+| hclk | 20 ns, setup uncertainty 0.6 ns | met at global route (flow SDC) | runs/route.rst |
 | scan shift | 25 MHz | not yet timed on the layout; the early sign-off reads the shift SDC | CI |
+| clock tree | trunk from the die centre, SRAM pins balanced | 0.58 ns flop skew, SRAM pins within +0.07 ns of the mean (placement parasitics) | runs/clock_tree.rst |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | bench `+test=workload` |
-| instances | about 38,000 | 48,223 synthesized at LANES = 8 (55,416 at 15) | runs/lanes_8.rst |
+| instances | about 38,000 | 48,215 synthesized at LANES = 8 (55,416 at 15); 61,236 after the clock tree | runs/logic_checks.rst |
 | correlator lanes | 8 to 15 | 8 | runs/lanes_8.rst |
-| outline | 1.25 : 1, 48% utilization | 2628.0 x 2099.8 um core (1.252), 48.00% at the floorplan, 50.66% placed | runs/lanes_8.rst |
+| outline | 1.25 : 1, 48% utilization | 2628.0 x 2099.8 um core (1.252), 48.00% at the floorplan, 51.30% after the clock tree | runs/clock_tree.rst |
 | static IR drop | at most 3% per rail, SRAM at 6 mW more | 1.01% VPWR, 1.05% VGND (placed, straps fed at their ends) | runs/lanes_8.rst |
 | signal layers | met1 to met4 | met1 to met4 (flow setting, floorplan check) | CI |
+| routing | no overflow, no marker, no antenna | 0 overflow; detailed route not finished (antenna repair rounds) | runs/route.rst |
 | scan | full scan, chains by domain | 8 chains of 667 flops on clk, 1 of 88 on hclk | CI |
 | ECO budget | at most 150 added cells | about 125 cells added by the revision-B patch, counted in a resynthesis of the warp engine | eco/revision_b.patch |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | CI |
 | mutants | 26 of 30, 14 of 20 control | passed | CI |
+| logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | equiv, crossings, gatesim pass; rtl fails (signoff/pending); structure passed on a copy with the spare clocks tied, as the ECO stage ties them | runs/logic_checks.rst |
 | sign-off | SIGNOFF PASS | not run: no routed database | |
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the
-testbench are complete for revision A and pass every run of the bench, with
-coverage and mutants, in CI. The flow runs to a legal detailed placement
-that meets timing with ideal clocks. Clock tree, routing, GDS, the whole
-sign-off run and the revision-B ECO are still to come, and so is RTL freeze.
+The design is not signed off, and the RTL is not frozen. The RTL, the
+reference model and the testbench are complete for revision A and pass
+every run of the bench, with coverage and mutants, in CI. The flow has
+stages to the GDS: spares, a trunk-fed clock tree with branch balancing,
+global and detailed routing with antenna repair, an ECO stage on the routed
+block, the final views and the sign-off targets. The first route reached
+the end of its first detailed route with 7 markers, but its antenna repair
+rounds each took a two-hour route and had not finished when the run was
+stopped (runs/route.rst), so there is no routed database, GDS or whole
+sign-off run yet.
+
+The logic checks of `signoff run` on the clock-tree netlist pass except
+`rtl`, which cannot match the correlator's register arrays by name after
+synthesis (signoff/pending, runs/logic_checks.rst). Its fix needs a new
+synthesis, which is why the RTL is not declared frozen.
+
 The revision-B patch exists in eco/. Applied to a copy with the
 testbench's revision switched to B, it passes every run of the bench, with
 a largest exposure of 22,746 cycles; it has no sign-off configuration yet.
 
 Known weaknesses: the reference-bank to feather path crosses the die and
-has the smallest register margin (runs/lanes_8.rst); a CI run takes about
-30 minutes, over the 20 that CI aims at, mostly in global placement.
+has the smallest register margin (runs/lanes_8.rst); the spare stage leaves
+the spare flops' clock pins open, which only the ECO stage repairs; a CI run
+takes about 27 minutes, over the 20 that CI aims at, mostly in global
+placement.
 
 ## Running it
 
