@@ -126,7 +126,7 @@ for { set round 1 } { $round <= $::env(ANTENNA_ITERATIONS) } { incr round } {
   if { ![repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
     break
   }
-  detailed_route {*}$drt_options
+  detailed_route {*}$drt_options -droute_end_iter $::env(DRT_END_ITERATION)
 }
 check_antennas -report_file $dir/antennas.txt
 
