@@ -45,4 +45,4 @@ What the next run must change: the repair on the global routes leaves far
 too many antenna nets for repair after detailed routing, where every
 diode costs a route. The nets and their ratios were not read before the
 stop, so the cause is not known yet. The antenna loop also needs the same
-cap on its rounds as the first route.
+cap on its rounds as the first route, which it now has.
