@@ -44,5 +44,5 @@ antenna round 2, route              stopped         967 markers
 What the next run must change: the repair on the global routes leaves far
 too many antenna nets for repair after detailed routing, where every
 diode costs a route. The nets and their ratios were not read before the
-stop, so the cause is not known yet. The antenna loop also needs the same
-cap on its rounds as the first route, which it now has.
+stop, so the cause is not known yet. The route after each antenna repair
+now has the same cap on its rounds as the first route.
