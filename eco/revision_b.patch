@@ -40,8 +40,8 @@ diff -ruN a/rtl/msc_coordinate.sv b/rtl/msc_coordinate.sv
      logic                grid_valid;
      logic                grid_last;
 +    logic                grid_row_end;
-     logic signed [15:0]  grid_x [2];
-     logic signed [15:0]  grid_y [2];
+     logic [1:0][15:0]    grid_x;
+     logic [1:0][15:0]    grid_y;
      logic signed [12:0]  grid_origin_x;
 @@ -491,11 +496,13 @@
  

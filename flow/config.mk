@@ -43,12 +43,11 @@ export SRAM_DERATE = 0.10
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
-
-# Flatten modules under 4,000 NAND2 equivalents into their parents. A kept
-# boundary stops constant propagation, and the deblur adder trees then kept
-# thousands of cells of constant logic.
-export SYNTH_MINIMUM_KEEP_SIZE = 4000
+# Flat synthesis. With the larger modules kept, the rtl check matched 1,512
+# of 5,335 registers to no equal next state, although the bench passed on
+# both netlists. The flat netlist passes it, and the boundaries no longer stop
+# constant propagation (40,215 cells against 48,152).
+export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
@@ -142,6 +141,10 @@ export GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
 export ROUTE_SETUP_LIMIT = -0.05
 export ROUTE_HOLD_LIMIT = -0.02
 export DRT_END_ITERATION = 30
+# No repair round after the detailed route. A round of 733 diodes took a
+# second route of nearly two hours and left 40 antenna nets, and the next
+# made 967 markers. What the global repair misses stands as an open item.
+export DRT_ANTENNA_ROUNDS = 0
 export SRAM_ANTENNA_GATE_AREA = 0.06
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS = 5

@@ -118,7 +118,9 @@ file delete -force $dir/drc.rpt
 detailed_route {*}$drt_options -droute_end_iter $::env(DRT_END_ITERATION)
 
 # Repair antennas left by the detailed routes
-for { set round 1 } { $round <= $::env(ANTENNA_ITERATIONS) } { incr round } {
+# Each round moves the cells beside its diodes, and the router then took
+# about two hours again, so the rounds are set apart from the global ones.
+for { set round 1 } { $round <= $::env(DRT_ANTENNA_ROUNDS) } { incr round } {
   if { ![check_antennas] } {
     break
   }

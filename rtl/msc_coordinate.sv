@@ -335,7 +335,7 @@ module msc_coordinate (
     assign grid_port1_enable = {2{grid_read}};
 
     // Carry each read's row weight and row parity to its data
-    logic [2:0] read_code [3];
+    logic [2:0][2:0] read_code;
     logic [2:0] return_valid;
     logic [2:0] node_code;
 
@@ -358,7 +358,7 @@ module msc_coordinate (
     // request n are in the capture registers three cycles after it.
     logic               node_valid;
     logic               node_clock;
-    logic               top_odd [3];
+    logic [2:0]         top_odd;
     logic [31:0]        node_top;
     logic [31:0]        node_bottom;
     logic signed [15:0] top_x;
@@ -474,8 +474,8 @@ module msc_coordinate (
     logic signed [27:0]  sum_y [2];
     logic                grid_valid;
     logic                grid_last;
-    logic signed [15:0]  grid_x [2];
-    logic signed [15:0]  grid_y [2];
+    logic [1:0][15:0]    grid_x;
+    logic [1:0][15:0]    grid_y;
     logic signed [12:0]  grid_origin_x;
     logic signed [12:0]  grid_origin_y;
 
@@ -517,8 +517,8 @@ module msc_coordinate (
 
     always_comb begin
         for (int pixel = 0; pixel < 2; pixel++) begin
-            source_x[pixel]  = 17'(grid_origin_x) + 17'(pixel * 32) + 17'(grid_x[pixel]);
-            source_y[pixel]  = 17'(grid_origin_y) + 17'(grid_y[pixel]);
+            source_x[pixel]  = 17'(grid_origin_x) + 17'(pixel * 32) + 17'($signed(grid_x[pixel]));
+            source_y[pixel]  = 17'(grid_origin_y) + 17'($signed(grid_y[pixel]));
             clamped_x[pixel] = clamp(source_x[pixel]);
             clamped_y[pixel] = clamp(source_y[pixel]);
         end

@@ -15,9 +15,9 @@ module msc_correlator_lane (
 
     logic        lane_clk;
     logic [8:0]  difference [4];
-    logic [7:0]  magnitude [4];
+    logic [3:0][7:0] magnitude;
     logic [3:0]  borrow;
-    logic [9:0]  pair [2];
+    logic [1:0][9:0] pair;
     logic [9:0]  total;
     logic [10:0] lower;
     logic        lower_carry;

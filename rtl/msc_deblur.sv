@@ -41,29 +41,29 @@ module msc_deblur (
     logic [3:0]         trigger_column;
     logic               trigger_half;
 
-    logic [8:0]         tap_sum [4][3];
+    logic [3:0][2:0][8:0] tap_sum;
     logic               added_valid;
     logic               added_last;
     logic [1:0]         added_bank;
     logic [8:0]         added_address;
 
-    logic signed [8:0]  coefficient [3];
-    logic signed [10:0] triple [3];
+    logic [2:0][8:0]    coefficient;
+    logic [2:0][10:0]   triple;
     logic [10:0]        multiple [3][4];
     logic [19:0]        partial [4][15];
     logic [19:0]        reduced [4][2];
-    logic [19:0]        tree_sum [4];
-    logic [19:0]        tree_carry [4];
+    logic [3:0][19:0]   tree_sum;
+    logic [3:0][19:0]   tree_carry;
     logic               tree_valid;
     logic               tree_last;
     logic [1:0]         tree_bank;
     logic [8:0]         tree_address;
 
     logic [10:0]        lower [4];
-    logic [3:0]         low_bits [4];
-    logic               low_carry [4];
-    logic [9:0]         high_sum [4];
-    logic [9:0]         high_carry [4];
+    logic [3:0][3:0]    low_bits;
+    logic [3:0]         low_carry;
+    logic [3:0][9:0]    high_sum;
+    logic [3:0][9:0]    high_carry;
     logic               split_valid;
     logic               split_last;
     logic [1:0]         split_bank;
@@ -155,15 +155,15 @@ module msc_deblur (
         coefficient[1] <= deblur_c1;
         coefficient[2] <= deblur_c2;
         for (int tap = 0; tap < 3; tap++) begin
-            triple[tap] <= 11'(coefficient[tap]) + 11'(coefficient[tap] <<< 1);
+            triple[tap] <= 11'($signed(coefficient[tap])) + 11'($signed(coefficient[tap]) <<< 1);
         end
     end
 
     always_comb begin
         for (int tap = 0; tap < 3; tap++) begin
             multiple[tap][0] = 11'h400;
-            multiple[tap][1] = 11'(coefficient[tap]) ^ 11'h400;
-            multiple[tap][2] = 11'(coefficient[tap] <<< 1) ^ 11'h400;
+            multiple[tap][1] = 11'($signed(coefficient[tap])) ^ 11'h400;
+            multiple[tap][2] = 11'($signed(coefficient[tap]) <<< 1) ^ 11'h400;
             multiple[tap][3] = triple[tap] ^ 11'h400;
         end
         for (int pixel = 0; pixel < 4; pixel++) begin

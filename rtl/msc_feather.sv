@@ -63,8 +63,8 @@ module msc_feather (
     end
 
     // Carry the position to the blend
-    logic [4:0]      window_pair [2];
-    logic            window_bank [2];
+    logic [1:0][4:0] window_pair;
+    logic [1:0]      window_bank;
     logic [1:0][6:0] blend_weight;
     logic            blend_word_half;
     logic            blend_bank;

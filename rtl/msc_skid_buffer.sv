@@ -18,7 +18,7 @@ module msc_skid_buffer #(
     logic [WIDTH-1:0] capture_data;
     logic             capture_valid;
     logic             capture_ready;
-    logic [WIDTH-1:0] entry [3];
+    logic [2:0][WIDTH-1:0] entry;
     logic [1:0]       read_pointer;
     logic [1:0]       write_pointer;
     logic [1:0]       count;
