@@ -138,6 +138,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # end without overflow, and detailed routing starts only within these limits
 # of timing met.
 export GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
+# The flat netlist's full route after the repairs left 12 overflows on the
+# channel above tile bank 3 after 30 rounds, and none after 100.
+export GRT_CONGESTION_ITERATIONS = 100
 export ROUTE_SETUP_LIMIT = -0.05
 export ROUTE_HOLD_LIMIT = -0.02
 export DRT_END_ITERATION = 30

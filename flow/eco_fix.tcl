@@ -110,13 +110,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Lock the placed cells, so that only new and resized cells move
-set locked {}
+# Record each placed cell's master, to count the resized ones
 array set master_of {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
     set master_of([$inst getName]) [[$inst getMaster] getName]
   }
 }
@@ -138,19 +135,19 @@ foreach clock_pin $open_clocks {
   $clock_pin connect $low
 }
 
-# Free the resized cells and legalize the new ones
+# Legalize the new and resized cells
+# With every other cell locked, legalization failed (DPL-0036) on the 141
+# buffers of the first routed block, so neighbours may move too, and their
+# nets are routed again below.
 set resized 0
-foreach inst $locked {
-  if { [[$inst getMaster] getName] != $master_of([$inst getName]) } {
-    $inst setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists master_of($name)] && [[$inst getMaster] getName] != $master_of($name) } {
     incr resized
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # Take the wires off every net whose pins changed or moved, or that has a marker
 set touched 0
@@ -170,16 +167,45 @@ puts "ECO: $resized cells resized, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
 # Route the touched nets and repair their antennas
+# On the first routed block the router stopped at its start on 82 nets that
+# kept a piece of old wire (DRT-1010, a non-orthogonal wire). Their wires
+# are taken off and the route is started again.
 set drt_options [list -output_drc $dir/drc.rpt -verbose 1]
-detailed_route {*}$drt_options
-for { set round 1 } { $round <= $::env(ANTENNA_ITERATIONS) } { incr round } {
+for { set attempt 1 } { 1 } { incr attempt } {
+  set log $dir/detailed_route_$attempt.txt
+  set command "detailed_route $drt_options -droute_end_iter $::env(DRT_END_ITERATION)"
+  if { ![catch { tee -file $log $command } message] } {
+    break
+  }
+  set stream [open $log]
+  set broken {}
+  foreach { match name } [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} [read $stream]] {
+    lappend broken $name
+  }
+  close $stream
+  set broken [lsort -unique $broken]
+  if { $attempt >= 3 || [llength $broken] == 0 } {
+    utl::error FLW 58 "Detailed routing of the ECO failed: $message"
+  }
+  puts "Taking the wires off [llength $broken] nets that stopped the router"
+  foreach name $broken {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+for { set round 1 } { $round <= $::env(DRT_ANTENNA_ROUNDS) } { incr round } {
   if { ![check_antennas] } {
     break
   }
   if { ![repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
     break
   }
-  detailed_route {*}$drt_options
+  detailed_route {*}$drt_options -droute_end_iter $::env(DRT_END_ITERATION)
 }
 check_antennas -report_file $dir/antennas.txt
 

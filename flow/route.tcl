@@ -40,7 +40,7 @@ set_placement_padding -instances [get_cells spare_*] -left $::env(SPARE_PADDING)
 # Route globally
 # Overflow stops the stage here, with the congestion report and the database
 # kept for a look.
-set command "global_route -congestion_iterations 30 -congestion_report_file $dir/congestion.rpt -verbose"
+set command "global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $dir/congestion.rpt -verbose"
 if { [catch { tee -file $dir/global_route_log.txt $command } message] } {
   write_db $::env(BUILD_DIR)/route/msc_congested.odb
   utl::error FLW 50 "Global routing left overflow: $message"
@@ -51,7 +51,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::env(DPL_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $dir/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $dir/congestion_repair_design.rpt
 
 # Repair setup and hold on the global routes
 estimate_parasitics -global_routing
@@ -59,22 +59,31 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
   -repair_tns $::env(DPL_TNS_END_PERCENT)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $dir/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $dir/congestion_repair_timing.rpt
 
-# Repair antennas on the global routes
+# Route again from scratch
+# An incremental pass can leave overflow where a repair buffer lands beside
+# a macro edge (one gcell without capacity on the flat netlist), so the
+# repairs above allow it, and this full route must end without any.
+set command "global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $dir/congestion_final.rpt -verbose"
+if { [catch { tee -file $dir/global_route_final_log.txt $command } message] } {
+  write_db $::env(BUILD_DIR)/route/msc_congested.odb
+  utl::error FLW 52 "Global routing after the repairs left overflow: $message"
+}
+
+# Repair antennas on the final global routes
+# This comes last, because a full route drops the jumpers of an earlier
+# repair.
 repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
-
-# Repair setup again after the hold buffers and diodes, then hold
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DPL_TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $dir/congestion_repair_setup.rpt
 estimate_parasitics -global_routing
 
 # Stop unless timing is nearly met
+# The gate reads the functional mode, as sign-off does. The flow leaves
+# scan_en free to get hold repair on the shift paths, but its paths from the
+# port at the functional period are not timed at sign-off, and they were the
+# worst ones of the flat netlist.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set setup_wns [sta::worst_slack -max -corner slow]
 set hold_wns [sta::worst_slack -min -corner fast]
 set summary [open $dir/global_route.txt w]
@@ -89,6 +98,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
   -format full_clock > $dir/global_route_setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
   -format full_clock > $dir/global_route_hold_fast.txt
+unset_case_analysis [get_ports {scan_en scan_mode}]
 write_db $::env(BUILD_DIR)/route/msc_global.odb
 if { $setup_wns < $::env(ROUTE_SETUP_LIMIT) || $hold_wns < $::env(ROUTE_HOLD_LIMIT) } {
   utl::error FLW 51 [format "Timing at global route (setup %.3f ns, hold %.3f ns) is too far off to route" \

@@ -10,3 +10,9 @@ global_route_reserve,real,route,61256,,,,,,3936,,track reserve 0.45/0.35/0.10/0.
 global_route_timing,real,route,61256,,,-0.108,-0.286,0.009,0,,no track reserve; stopped at the timing gate; 198 clock-net slew violations
 clock_tree_names,real,cts,61236,51.30,503066,0.099,0.000,0.032,,,trunk buffers renamed; 29 slew violations left
 route_capped,real,route,,,,-0.005,-0.005,0.051,0,,global route figures; detailed route 7 markers; antenna rounds stopped at 967 markers
+rtl_packed_kept,real,synth,48152,,,,,,,,packed register arrays; kept modules; rtl check 1512 of 5335 registers differ
+rtl_flat,real,synth,40215,,,,,,,,flat synthesis; rtl check passes on the floorplan and clock-tree netlists
+flat_detail_place,real,detail_place,51231,51.02,452668,0.123,0.000,0.055,,0,flat netlist; core 2610.96 x 2086.24
+flat_clock_tree,real,cts,53787,51.67,488071,0.142,0.000,0.037,,,flat netlist; 33 slew violations
+route_resumed,real,route,,,,-0.237,-0.237,-0.021,0,4,kept-module netlist; extracted; 194 antenna nets; 727 slew violations
+flat_global_route,real,route,,,,0.020,0.000,0.042,0,,functional mode; 12 overflows after 30 rounds and none after 100
