@@ -123,6 +123,16 @@ msc_port_budget $hclk_arrival $test_budget {scan_en scan_mode} -add_delay
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 
+# Test enable in the shift mode
+# scan_en carries a delay against each clock and reaches the registers of
+# both, so the bound above also caught it between the clocks and missed by
+# 9.2 ns. The tester holds scan_en for whole shift cycles of 40 ns, which
+# bound it into either domain.
+if {$mode eq "shift"} {
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+}
+
 # Hold between asynchronous clocks has no meaning, and the synchronizers
 # absorb any early arrival.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

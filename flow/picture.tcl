@@ -24,5 +24,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr { double([$die xMax]) / $dbu }] [expr { double([$die yMax]) / $dbu }]]
 file mkdir $::env(BUILD_DIR)/reports/$stage
-save_image -area $area -width 1600 $::env(BUILD_DIR)/reports/$stage/$stage.png
-puts "Saved $::env(BUILD_DIR)/reports/$stage/$stage.png"
+set width [expr { [info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600 }]
+set file [expr { [info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$::env(BUILD_DIR)/reports/$stage/$stage.png" }]
+save_image -area $area -width $width $file
+puts "Saved $file"

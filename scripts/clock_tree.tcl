@@ -1,6 +1,7 @@
 # Clock tree figures
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/extract.tcl
 
 set db_file [expr { [info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$::env(BUILD_DIR)/final/msc.odb" }]
 if { ![file exists $db_file] } {
@@ -20,13 +21,12 @@ foreach net [$block getNets] {
     break
   }
 }
+set ::clock_tree_built 1
+load_timing
 if { $routed } {
   puts "clock_tree: extracting parasitics at each corner"
   extract_corners $dir/parasitics
-}
-set ::clock_tree_built 1
-load_timing
-if { !$routed } {
+} else {
   puts "clock_tree: the database has no wires, so parasitics are estimated from placement"
   estimate_parasitics -placement
 }

@@ -272,7 +272,10 @@ def command_chains(arguments):
     chains = trace_chains(netlist, arguments.count, hclk_chains)
 
     # Report each chain
-    total_flops = sum(1 for i in netlist.instances.values() if SCAN_FLOP.match(i.cell))
+    # Spare flops stand unused beside the chains until an ECO takes one
+    spare_flops = sorted(i.name for i in netlist.instances.values()
+                         if SCAN_FLOP.match(i.cell) and i.name.startswith("spare_"))
+    total_flops = sum(1 for i in netlist.instances.values() if SCAN_FLOP.match(i.cell)) - len(spare_flops)
     plain_flops = sorted(i.name for i in netlist.instances.values() if PLAIN_FLOP.match(i.cell))
     plusargs = []
     print(f"{'chain':>5}  {'clock':<6} {'flops':>6}  status")
@@ -286,7 +289,7 @@ def command_chains(arguments):
 
     # Check that every scan flop sits on a chain
     on_chains = sum(len(chain.flops) for chain in chains)
-    print(f"scan flops on chains: {on_chains} of {total_flops}")
+    print(f"scan flops on chains: {on_chains} of {total_flops}, and {len(spare_flops)} spare flops off the chains")
     print(f"flops and latches without scan: {len(plain_flops)}")
     for name in plain_flops[:10]:
         print(f"  {name}")

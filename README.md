@@ -9,70 +9,76 @@ parabolic fit, corrects lens distortion through an AHB-loaded grid, and
 writes feathered 56 x 56 mosaic tiles. It is one flat sky130hd block with
 eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
 
-![Placed msc block](doc/layout_placed.png)
+![Routed msc block](doc/layout_routed.png)
 
-The picture shows the placed block: the four tile banks at the centre with
-their read ports on the cross-shaped channel, the reference banks in the
-west corners beside the correlator, the grid banks on the north edge and the
-output stage to the east.
+The picture (written by flow/picture.tcl from the final database of the
+run in runs/route_resumed.rst) shows the routed block: the four tile banks
+at the centre with their read ports on the cross-shaped channel, the
+reference banks in the west corners beside the correlator, the grid banks on
+the north edge and the output stage to the east.
 
 ## Targets and results
 
-Figures at ss_100C_1v60 with 5% derates (10% on the SRAM) come from the
-flow's own timing: at placement with ideal clocks, after the clock tree
-with placement parasitics, and at global route with routing estimates. No
-routed database exists yet, so no figure comes from extracted parasitics or
-from a whole sign-off run, and all are estimates. The SRAM has only a
-typical Liberty view, so every figure that includes it is an estimate too.
+The measured figures come from the first whole run of
+`signoff run signoff/msc.toml --record` (runs/signoff_first.rst) on the
+first routed block (runs/route_resumed.rst), at the kit's corners with
+extracted parasitics and 5% OCV, unless a row names another run. That block
+carries the kept-module netlist of the RTL before the freeze. The SRAM has
+only a typical Liberty view, derated by 10%, so every figure that includes
+it is an estimate.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | WNS -0.005 ns at global route; +0.099 ns after the clock tree | runs/route.rst |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns at global route | runs/route.rst |
-| hclk | 20 ns, setup uncertainty 0.6 ns | met at global route (flow SDC) | runs/route.rst |
-| scan shift | 25 MHz | not yet timed on the layout; the early sign-off reads the shift SDC | CI |
-| clock tree | trunk from the die centre, SRAM pins balanced | 0.58 ns flop skew, SRAM pins within +0.07 ns of the mean (placement parasitics) | runs/clock_tree.rst |
-| exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | bench `+test=workload` |
-| instances | about 38,000 | 48,215 synthesized at LANES = 8 (55,416 at 15); 61,236 after the clock tree | runs/logic_checks.rst |
-| correlator lanes | 8 to 15 | 8 | runs/lanes_8.rst |
-| outline | 1.25 : 1, 48% utilization | 2628.0 x 2099.8 um core (1.252), 48.00% at the floorplan, 51.30% after the clock tree | runs/clock_tree.rst |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 1.01% VPWR, 1.05% VGND (placed, straps fed at their ends) | runs/lanes_8.rst |
-| signal layers | met1 to met4 | met1 to met4 (flow setting, floorplan check) | CI |
-| routing | no overflow, no marker, no antenna | 0 overflow; detailed route not finished (antenna repair rounds) | runs/route.rst |
-| scan | full scan, chains by domain | 8 chains of 667 flops on clk, 1 of 88 on hclk | CI |
-| ECO budget | at most 150 added cells | about 125 cells added by the revision-B patch, counted in a resynthesis of the warp engine | eco/revision_b.patch |
-| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | CI |
-| mutants | 26 of 30, 14 of 20 control | passed | CI |
-| logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | equiv, crossings, gatesim pass; rtl fails (signoff/pending); structure passed on a copy with the spare clocks tied, as the ECO stage ties them | runs/logic_checks.rst |
-| sign-off | SIGNOFF PASS | not run: no routed database | |
+| Target | Specification | Measured | Closed | Run |
+|---|---|---|---|---|
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.002 ns in both modes | yes | runs/signoff_first.rst |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS -0.020 ns on 5 endpoints, both modes | no | runs/signoff_first.rst |
+| hclk | 20 ns, setup uncertainty 0.6 ns | met | yes | runs/signoff_first.rst |
+| scan shift | 25 MHz | setup met, hold as above | no | runs/signoff_first.rst |
+| port budgets | 4.8, 6.6, 5.4 and 9 ns | met (sign-off `slack` and `sdc`) | yes | runs/signoff_first.rst |
+| slew, capacitance | SDC limits (0.5 ns) | 728 pins over at ss (worst 1.68 ns), 1 SRAM output at 31 fF | no | runs/signoff_first.rst |
+| clock tree | trunk from the die centre, SRAM pins balanced | flop skew 0.847 ns, SRAM pins up to +0.521 ns from the mean, clock slew up to 475 ps at tt (limit 150 ps, 57 pins over) | no | make clock-report |
+| exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | yes | bench `+test=workload` |
+| instances | about 38,000 | 48,215 synthesized with kept modules on the routed block; 40,215 flat, as the flow now synthesizes | estimate | runs/rtl_names.rst |
+| correlator lanes | 8 to 15 | 8 | yes | runs/lanes_8.rst |
+| outline | 1.25 : 1, 48% utilization | 2628.0 x 2099.8 um core, 48.00% at the floorplan, 51.69% at the end (flat netlist: 2611.0 x 2086.2 um) | yes | make utilization |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.140% VPWR, 0.131% VGND (fed on the met5 pins) | yes | runs/signoff_first.rst |
+| power | - | 130.2 mW on the workload at tt_025C_1v80, 85.0 mW of it in the SRAMs | - | runs/signoff_first.rst |
+| signal layers | met1 to met4 | met1 to met4 | yes | runs/signoff_first.rst |
+| routing | no overflow, no marker, no antenna | 0 overflow; 4 met1 shorts; 194 antenna nets | no | runs/route_resumed.rst |
+| DRC, LVS | clean | DRC clean (236 rules); LVS fails on the 2 shorts | no | runs/signoff_first.rst |
+| scan | full scan, chains by domain | 8 chains of 667 flops on clk, 1 of 88 on hclk; shift simulation of the routed netlist fails on 6 chains | no | make signoff |
+| ECO budget | at most 150 added cells | about 125 cells added by the revision-B patch, counted in a resynthesis of the warp engine | estimate | eco/revision_b.patch |
+| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
+| mutants | 26 of 30, 14 of 20 control | 93.3%, 85.0% of control mutants killed | yes | CI |
+| logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | equiv, crossings, gatesim pass; rtl fails on the kept-module netlist and passes on the flat one; structure fails on 6 open spare clock pins | no | runs/rtl_names.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 9 checks fail, each listed in signoff/pending | no | runs/signoff_first.rst |
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The RTL, the
-reference model and the testbench are complete for revision A and pass
-every run of the bench, with coverage and mutants, in CI. The flow has
-stages to the GDS: spares, a trunk-fed clock tree with branch balancing,
-global and detailed routing with antenna repair, an ECO stage on the routed
-block, the final views and the sign-off targets. The first route reached
-the end of its first detailed route with 7 markers, but its antenna repair
-rounds each took a two-hour route and had not finished when the run was
-stopped (runs/route.rst), so there is no routed database, GDS or whole
-sign-off run yet.
+The design is not signed off. The RTL is frozen at commit 1fffae0: later
+RTL changes need a reason from a report, a review or a failing test. The
+RTL, the reference model and the testbench are complete for revision A and
+pass every run of the bench, with coverage and mutants, in CI.
 
-The logic checks of `signoff run` on the clock-tree netlist pass except
-`rtl`, which cannot match the correlator's register arrays by name after
-synthesis (signoff/pending, runs/logic_checks.rst). Its fix needs a new
-synthesis, which is why the RTL is not declared frozen.
+The flow runs from synthesis to the GDS, and the first routed block has had
+a whole sign-off run. Setup is met in both modes, DRC is clean and the IR
+drop is far inside its limit. What fails is listed in signoff/pending with
+its figure: 4 router shorts (and so LVS), 194 antenna nets, 728 slew
+violations, 5 hold endpoints at -0.020 ns, clock slew at tt, the six spare
+flops' open clock pins, and the rtl check on that block's kept-module
+netlist. Most of these were to be repaired by the ECO stage, which failed
+on this block and was bypassed (runs/route_resumed.rst); it has been fixed
+since but not run to the end. The flow now synthesizes flat, which passes
+the rtl check, so the next layout is a full rebuild.
 
-The revision-B patch exists in eco/. Applied to a copy with the
-testbench's revision switched to B, it passes every run of the bench, with
-a largest exposure of 22,746 cycles; it has no sign-off configuration yet.
+The revision-B patch exists in eco/, rebased on the frozen RTL. It has no
+sign-off configuration or ECO script on the routed database yet.
 
-Known weaknesses: the reference-bank to feather path crosses the die and
-has the smallest register margin (runs/lanes_8.rst); the spare stage leaves
-the spare flops' clock pins open, which only the ECO stage repairs; a CI run
-takes about 27 minutes, over the 20 that CI aims at, mostly in global
-placement.
+Known weaknesses: the antenna repair on the global routes misses long wires
+into SRAM inputs (runs/route_resumed.rst); the clock tree leaves 0.85 ns of
+flop skew and SRAM pins up to 0.52 ns late at the slow corner; the scan
+shift simulation uses zero-delay cells, so its miss on the routed netlist is
+not told apart from a real hold miss; the spare stage leaves the spare
+flops' clock pins open, which only the ECO stage ties.
 
 ## Running it
 
