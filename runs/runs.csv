@@ -16,3 +16,4 @@ flat_detail_place,real,detail_place,51231,51.02,452668,0.123,0.000,0.055,,0,flat
 flat_clock_tree,real,cts,53787,51.67,488071,0.142,0.000,0.037,,,flat netlist; 33 slew violations
 route_resumed,real,route,,,,-0.237,-0.237,-0.021,0,4,kept-module netlist; extracted; 194 antenna nets; 727 slew violations
 flat_global_route,real,route,,,,0.020,0.000,0.042,0,,functional mode; 12 overflows after 30 rounds and none after 100
+signoff_first,real,final,64643,51.69,525089,0.002,0.000,-0.020,0,4,whole sign-off run; SIGNOFF OPEN with 9 listed checks; DRC clean; IR 0.14%
