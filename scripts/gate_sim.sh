@@ -46,11 +46,16 @@ write_placed_netlist() {
 }
 
 # Compile a testbench against the kit cell models and the SRAM model
+# The kit's models put UNIT_DELAY on the output of every flop and latch and
+# nowhere else. It is set to 1 ns: with zero-delay flops, a register behind
+# more clock-tree buffers than its chain predecessor took the new value in
+# the same time step, and 6 of the 9 chains of the routed netlist lost bits.
+# Timing itself is left to static analysis.
 compile_bench() {
     local top=$1
     shift
     say "compiling $top"
-    iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s "$top" -o "$WORK/$top.vvp" \
+    iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#1' -s "$top" -o "$WORK/$top.vvp" \
         "$CELL_MODELS/primitives.v" "$CELL_MODELS/sky130_fd_sc_hd.v" "$SRAM_MODEL" "$@" \
         > "$WORK/compile.log" 2>&1 \
         || { tail -n 20 "$WORK/compile.log"; fail "iverilog could not compile $top"; }
