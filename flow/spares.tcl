@@ -134,7 +134,7 @@ proc add_spare { name master_name x y } {
   [$tie findITerm HI] connect $high
   foreach iterm [$spare getITerms] {
     set mterm [$iterm getMTerm]
-    if { [$mterm getSigType] != "SIGNAL" || [$mterm getIoType] != "INPUT" } {
+    if { [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] != "INPUT" } {
       continue
     }
     switch [$mterm getName] {
