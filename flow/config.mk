@@ -160,6 +160,20 @@ export DECAP_CELLS = sky130_fd_sc_hd__decap_12 0.056 sky130_fd_sc_hd__decap_8 0.
   sky130_fd_sc_hd__decap_6 0.024 sky130_fd_sc_hd__decap_4 0.0125 sky130_fd_sc_hd__decap_3 0.007
 export DECAP_TARGET_PF = 500
 
+# Timing ECO on the routed block
+# Clock pins are held to 0.20 ns at the slow corner, which is 150 ps at the
+# typical one with a margin (the ratio was 1.41 to 1.56 on the flat tree).
+# A slow leaf's sinks are regrouped into spans of at most 200 um, each behind
+# a buffer of its own: the smaller one for up to 8 sinks, else the larger.
+export ECO_CLOCK_SLEW_SLOW = 0.20
+export ECO_CLOCK_GROUP_UM = 200
+export ECO_CLOCK_GROUP_SINKS = 8
+export ECO_CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Antenna rounds after the ECO's detailed route, and the routes that may be
+# started again after the router stops on a broken net
+export ECO_ANTENNA_ROUNDS = 2
+export ECO_ROUTE_ATTEMPTS = 5
+
 # IR drop on the placed block
 export IR_CORNER = fast
 export IR_SRAM_EXTRA_MW = 6.0

@@ -74,8 +74,8 @@ puts "The router left markers on [llength $marker_nets] nets, [llength $rerouted
 
 # Find spare flops with an open clock pin
 # The spare stage connects only pins of signal type, so the flops' clock
-# pins were left open. Each is tied to its own spare's low net below, since
-# a floating clock input draws current.
+# pins were left open. Each joins the ungated clk leaf net of the nearest
+# register below, so that it is clocked as the tree's other sinks are.
 set open_clocks {}
 foreach inst [$block getInsts] {
   if { [string match spare_* [$inst getName]] && [[$inst getMaster] isSequential] } {
@@ -87,7 +87,31 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $open_clocks] spare flops have an open clock pin"
 
-if { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && [llength $rerouted] == 0 && [llength $open_clocks] == 0 } {
+# Find the clock pins whose edge is too slow
+# Sign-off holds register clock pins to 150 ps at the typical corner. The flow has the
+# slow and fast corners loaded, where the slow edge is 1.41 to 1.56 times the
+# typical one on this tree, so the slow corner is held to ECO_CLOCK_SLEW_SLOW.
+proc slow_clock_pins { } {
+  set pins {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[$iterm getMTerm] getSigType] != "CLOCK" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    # The SRAM clock pins stay on their balanced branches
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    if { [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_SLOW) } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+set slow_clocks [slow_clock_pins]
+puts "[llength $slow_clocks] clock pins are over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
+
+if { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && [llength $rerouted] == 0 && [llength $open_clocks] == 0 && [llength $slow_clocks] == 0 } {
   puts "Nothing to fix, the routed block is kept as it is"
   save_stage eco_fix
   report_stage eco_fix
@@ -119,21 +143,156 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Repair on the extracted parasitics
+# Open the incremental global route, which takes the edits from here on
 global_route -start_incremental
+
+# Drive the slow clock sinks from buffers of their own
+# The tree builder gave a few gated branches with few, scattered registers
+# leaf nets several hundred microns across. Each such net's sinks are cut
+# into groups no wider than ECO_CLOCK_GROUP_UM, by halving the longer side,
+# and each group gets a clock buffer at its centre, fed by the old net. A
+# group of more than ECO_CLOCK_GROUP_SINKS sinks gets the larger buffer.
+proc sink_groups { sinks limit } {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { ([llength $sinks] < 2) || (max($width, $height) <= $limit) } {
+    return [list $sinks]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys {
+    lappend keyed [list [expr { $axis ? $y : $x }] $sink]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [sink_groups [lrange $sorted $half end] $limit]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set group_limit [expr { round($::env(ECO_CLOCK_GROUP_UM) * $dbu) }]
+lassign $::env(ECO_CLOCK_BUFFERS) small_name large_name
+set small_buffer [[ord::get_db] findMaster $small_name]
+set large_buffer [[ord::get_db] findMaster $large_name]
+if { $small_buffer == "NULL" || $large_buffer == "NULL" } {
+  utl::error FLW 59 "No clock buffer master in $::env(ECO_CLOCK_BUFFERS)"
+}
+set slow_nets {}
+foreach iterm $slow_clocks {
+  lappend slow_nets [$iterm getNet]
+}
+set clock_buffers 0
+foreach net [lsort -unique $slow_nets] {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+    }
+  }
+  set groups [sink_groups $sinks $group_limit]
+  puts "Clock net [$net getName]: [llength $sinks] sinks in [llength $groups] groups"
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign [[$sink getInst] getLocation] sx sy
+      incr x $sx
+      incr y $sy
+    }
+    set name eco_clock_slew_$clock_buffers
+    set master [expr { [llength $group] > $::env(ECO_CLOCK_GROUP_SINKS) ? $large_buffer : $small_buffer }]
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $out
+    }
+    $buffer setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    incr clock_buffers
+  }
+}
+puts "Added $clock_buffers clock buffers for slow clock sinks"
+
+# Clock the spare flops from the nearest free leaf
+# A leaf counts as free when the buffers above it lead to the clk port
+# without a clock gate.
+proc ungated_clk_net { net } {
+  global ungated
+  set name [$net getName]
+  if { [info exists ungated($name)] } {
+    return $ungated($name)
+  }
+  set ungated($name) 0
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] == "clk" } {
+      set ungated($name) 1
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+          lappend inputs $input
+        }
+      }
+      if { [llength $inputs] == 1 && ![[$inst getMaster] isSequential] } {
+        set ungated($name) [ungated_clk_net [[lindex $inputs 0] getNet]]
+      }
+    }
+  }
+  return $ungated($name)
+}
+array set ungated {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]] } {
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin != "NULL" && [$clock_pin getNet] != "NULL" && [ungated_clk_net [$clock_pin getNet]] } {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $x $y [$clock_pin getNet]]
+    }
+  }
+}
+if { [llength $open_clocks] && ![llength $leaves] } {
+  utl::error FLW 57 "No register on an ungated clk leaf for the spare flops"
+}
+foreach clock_pin $open_clocks {
+  lassign [[$clock_pin getInst] getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf lx ly net
+    set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+    if { $best == "" || $distance < $best } {
+      set best $distance
+      set best_net $net
+    }
+  }
+  $clock_pin connect $best_net
+  puts [format "Spare flop %s clocked from %s, %.1f um away" [[$clock_pin getInst] getName] \
+    [$best_net getName] [expr { double($best) / $dbu }]]
+}
+
+# Repair on the extracted parasitics
 repair_design -slew_margin $::env(DPL_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns $::env(DPL_TNS_END_PERCENT)
-
-# Tie the open spare clock pins low
-foreach clock_pin $open_clocks {
-  set name [[$clock_pin getInst] getName]
-  set low [$block findNet ${name}_lo]
-  if { $low == "NULL" } {
-    utl::error FLW 57 "Spare $name has no low net"
-  }
-  $clock_pin connect $low
-}
 
 # Legalize the new and resized cells
 # With every other cell locked, legalization failed (DPL-0036) on the 141
@@ -168,44 +327,70 @@ global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
 # Route the touched nets and repair their antennas
 # On the first routed block the router stopped at its start on 82 nets that
-# kept a piece of old wire (DRT-1010, a non-orthogonal wire). Their wires
-# are taken off and the route is started again.
+# kept a piece of old wire (DRT-1010, a non-orthogonal wire), and on a pin
+# that a moved neighbour had left without an access point (DRT-1231). The
+# wires of those nets are taken off and the route is started again.
 set drt_options [list -output_drc $dir/drc.rpt -verbose 1]
-for { set attempt 1 } { 1 } { incr attempt } {
-  set log $dir/detailed_route_$attempt.txt
-  set command "detailed_route $drt_options -droute_end_iter $::env(DRT_END_ITERATION)"
-  if { ![catch { tee -file $log $command } message] } {
-    break
-  }
-  set stream [open $log]
-  set broken {}
-  foreach { match name } [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} [read $stream]] {
-    lappend broken $name
-  }
-  close $stream
-  set broken [lsort -unique $broken]
-  if { $attempt >= 3 || [llength $broken] == 0 } {
-    utl::error FLW 58 "Detailed routing of the ECO failed: $message"
-  }
-  puts "Taking the wires off [llength $broken] nets that stopped the router"
-  foreach name $broken {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      set net [$block findNet [string map {\\ {}} $name]]
+proc route_in_detail { tag } {
+  global block dir drt_options
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set log $dir/detailed_route_${tag}_$attempt.txt
+    set command "detailed_route $drt_options -droute_end_iter $::env(DRT_END_ITERATION)"
+    if { ![catch { tee -file $log $command } message] } {
+      return
     }
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set broken {}
+    foreach { match name } [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
+      lappend broken $name
+    }
+    foreach { match name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr { $slash - 1 }]]]]
+      }
+      if { $inst != "NULL" } {
+        set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+        if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+          lappend broken [[$iterm getNet] getName]
+        }
+      }
+    }
+    set broken [lsort -unique $broken]
+    if { $attempt >= $::env(ECO_ROUTE_ATTEMPTS) || [llength $broken] == 0 } {
+      utl::error FLW 58 "Detailed routing of the ECO failed: $message"
+    }
+    puts "Taking the wires off [llength $broken] nets that stopped the router: [join $broken { }]"
+    foreach name $broken {
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 }
-for { set round 1 } { $round <= $::env(DRT_ANTENNA_ROUNDS) } { incr round } {
+route_in_detail eco
+
+# Keep the routed block, so that a failure in the rounds below can restart
+# from here
+write_db $::env(BUILD_DIR)/eco_fix/msc_routed.odb
+
+# Repair the antennas that the route stage's global repair missed
+for { set round 1 } { $round <= $::env(ECO_ANTENNA_ROUNDS) } { incr round } {
   if { ![check_antennas] } {
     break
   }
+  puts "Antenna repair, round $round"
   if { ![repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
     break
   }
-  detailed_route {*}$drt_options -droute_end_iter $::env(DRT_END_ITERATION)
+  route_in_detail antenna_$round
 }
 check_antennas -report_file $dir/antennas.txt
 
@@ -222,4 +407,5 @@ extract_corners $dir/parasitics_after
 lassign [violations] setup_after hold_after slew_after cap_after
 puts [format "After the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
   $setup_after $hold_after $slew_after $cap_after]
+puts "After the ECO: [llength [slow_clock_pins]] clock pins over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
 report_stage eco_fix
