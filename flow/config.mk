@@ -62,6 +62,11 @@ export MACRO_CHANNEL = 100
 export MACRO_CHANNEL_MIN = 60
 export MACRO_EDGE_CHANNEL = 40
 export MACRO_HALO = 10
+# Moving the tile block south (um) or keeping logic out of the north channel
+# relieved the routing there, but each cost the reference-to-feather paths
+# 0.1 to 0.25 ns at global route (runs/north_channel.rst).
+export MACRO_TILE_SHIFT = 0
+export MACRO_NORTH_BLOCKAGE = 0
 export SRAM_TOP_GRID = 6.9
 export SRAM_TOP_OFFSET = 0.8
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1

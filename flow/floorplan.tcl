@@ -109,7 +109,7 @@ set edge $::env(MACRO_EDGE_CHANNEL)
 set tile_width [expr { 2 * $sram_width + $channel }]
 set tile_height [expr { 2 * $sram_height + $channel }]
 set tile_x0 [expr { ($core_x0 + $core_x1 - $tile_width) / 2 }]
-set tile_y0 [expr { ($core_y0 + $core_y1 - $tile_height) / 2 }]
+set tile_y0 [expr { ($core_y0 + $core_y1 - $tile_height) / 2 - $::env(MACRO_TILE_SHIFT) }]
 set tile_x1 [expr { $tile_x0 + $sram_width + $channel }]
 set tile_y1 [expr { $tile_y0 + $sram_height + $channel }]
 place_sram $bank(tile,0) $tile_x0 $tile_y0 R0
@@ -184,6 +184,14 @@ lassign $sram_box(tile,0) - south_y0 channel_x0
 lassign $sram_box(tile,3) channel_x1 - - north_y1
 soft_blockage $channel_x0 $south_y0 $channel_x1 [expr { $south_y0 + $channel }]
 soft_blockage $channel_x0 [expr { $north_y1 - $channel }] $channel_x1 $north_y1
+
+# Keep logic out of the channel between the tile block and the north row
+if { $::env(MACRO_NORTH_BLOCKAGE) } {
+  lassign $sram_box(tile,2) north_x0 - - north_y0
+  lassign $sram_box(tile,3) - - north_x1
+  lassign $sram_box(grid,0) - north_y1
+  soft_blockage $north_x0 $north_y0 $north_x1 $north_y1
+}
 
 # Connect supplies
 add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power

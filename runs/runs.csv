@@ -17,3 +17,6 @@ flat_clock_tree,real,cts,53787,51.67,488071,0.142,0.000,0.037,,,flat netlist; 33
 route_resumed,real,route,,,,-0.237,-0.237,-0.021,0,4,kept-module netlist; extracted; 194 antenna nets; 727 slew violations
 flat_global_route,real,route,,,,0.020,0.000,0.042,0,,functional mode; 12 overflows after 30 rounds and none after 100
 signoff_first,real,final,64643,51.69,525089,0.002,0.000,-0.020,0,4,whole sign-off run; SIGNOFF OPEN with 9 listed checks; DRC clean; IR 0.14%
+flat_detailed_route,real,route,,,,,,,0,1086,flat netlist; detailed route stopped in round 18 (435 markers in round 16 and 1086 in round 17)
+north_blockage,real,route,,,,-0.243,-0.683,0.012,0,,soft blockage over the north channel; stopped at the global-route gate
+tile_shift_48,real,route,,,,-0.114,-0.211,0.016,0,,tile block 48 um south; stopped at the global-route gate
