@@ -43,9 +43,9 @@ it is an estimate.
 | static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.140% VPWR, 0.131% VGND (fed on the met5 pins) | yes | runs/signoff_first.rst |
 | power | - | 130.2 mW on the workload at tt_025C_1v80, 85.0 mW of it in the SRAMs | - | runs/signoff_first.rst |
 | signal layers | met1 to met4 | met1 to met4 | yes | runs/signoff_first.rst |
-| routing | no overflow, no marker, no antenna | 0 overflow; 4 met1 shorts; 194 antenna nets | no | runs/route_resumed.rst |
+| routing | no overflow, no marker, no antenna | 0 overflow; 4 met1 shorts; 194 antenna nets (flat netlist: 435 markers or more after 16 rounds, stopped) | no | runs/route_resumed.rst, runs/route_flat.rst |
 | DRC, LVS | clean | DRC clean (236 rules); LVS fails on the 2 shorts | no | runs/signoff_first.rst |
-| scan | full scan, chains by domain | 8 chains of 667 flops on clk, 1 of 88 on hclk; shift simulation of the routed netlist fails on 6 chains | no | make signoff |
+| scan | full scan, chains by domain | 8 chains of 667 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
 | ECO budget | at most 150 added cells | about 125 cells added by the revision-B patch, counted in a resynthesis of the warp engine | estimate | eco/revision_b.patch |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
 | mutants | 26 of 30, 14 of 20 control | 93.3%, 85.0% of control mutants killed | yes | CI |
@@ -65,20 +65,35 @@ drop is far inside its limit. What fails is listed in signoff/pending with
 its figure: 4 router shorts (and so LVS), 194 antenna nets, 728 slew
 violations, 5 hold endpoints at -0.020 ns, clock slew at tt, the six spare
 flops' open clock pins, and the rtl check on that block's kept-module
-netlist. Most of these were to be repaired by the ECO stage, which failed
-on this block and was bypassed (runs/route_resumed.rst); it has been fixed
-since but not run to the end. The flow now synthesizes flat, which passes
-the rtl check, so the next layout is a full rebuild.
+netlist.
+
+The flat netlist of the frozen RTL, which passes the rtl check, has no
+routed block yet. Its detailed route did not converge: the markers sat in
+the north channel between `tile_bank[3]` and `grid_bank[1]`, where both
+macros face a pin edge and the horizontal layers were 90% used
+(runs/route_flat.rst). Two floorplans that relieve that channel both cost
+the reference-to-feather paths more than the route gate allows
+(runs/north_channel.rst), so the next floorplan has to give those paths
+margin first.
+
+The ECO stage now drives slow clock leaves from new buffers, clocks the
+spare flops and restarts the router where it stops on a broken net. On the
+first routed block its edits and repairs run, but they touch one net in
+ten, and the detailed route after them behaves like a full route
+(runs/eco_trial.rst). The spare stage now puts the spare flops on clk, so
+later builds have no open clock pin.
 
 The revision-B patch exists in eco/, rebased on the frozen RTL. It has no
 sign-off configuration or ECO script on the routed database yet.
 
 Known weaknesses: the antenna repair on the global routes misses long wires
-into SRAM inputs (runs/route_resumed.rst); the clock tree leaves 0.85 ns of
-flop skew and SRAM pins up to 0.52 ns late at the slow corner; the scan
-shift simulation uses zero-delay cells, so its miss on the routed netlist is
-not told apart from a real hold miss; the spare stage leaves the spare
-flops' clock pins open, which only the ECO stage ties.
+into SRAM inputs and piles diodes on long nets, whose slew then fails
+(runs/route_resumed.rst, runs/eco_trial.rst); the clock tree leaves 0.85 ns
+of flop skew and SRAM pins up to 0.52 ns late at the slow corner; the
+reference-to-feather paths cross the die with almost no setup margin. The
+gate simulations give every flop and latch a 1 ns clock-to-Q delay and no
+other delay, so they check connectivity and reset, and leave timing to
+static analysis.
 
 ## Running it
 
