@@ -54,16 +54,24 @@ corners, to ``warp.feather.out_data`` on the east side::
     -0.11   slack (VIOLATED)
 
 The same path family was the worst one of the first sign-off run (+0.002
-ns), so it crosses the die with almost no margin, and any change that moves
-logic out of the centre of the north side costs it 0.1 to 0.25 ns once the
-wires are estimated.
+ns), so it crosses the die with almost no margin, and the two changes cost
+it 0.1 to 0.25 ns once the wires are estimated.
 
 Outcome
 -------
+
+In the flat run's clock-tree database, the port 1 read registers of
+``reference_bank[0]`` lie on the south edge of the core (y 33 to 38 um),
+those of ``reference_bank[1]`` on the north edge (y 2070 to 2073 um), both
+at x 198 to 585 um, because both banks face port 1 out of the die's west
+corners. The feather's ``out_data`` registers lie between them at about
+(1024, 517) um. Each path therefore runs 1 to 2 mm, round its macro, and
+the feather is pulled to a compromise between two corners.
 
 Neither change is taken. Both settings stay in flow/config.mk at 0. To test
 whether the wider channel routes, B was sent on to the detailed route from
 its saved global route, with the gate passed by hand; that run is not a
 result of the committed flow. The next floorplan has to give the feather
-path its margin first, for example by bringing the feather stage nearer the
-reference banks' read registers, and then widen the channel.
+paths their margin first, by turning the reference banks' port 1 edges
+towards the core's interior and bringing them nearer each other, and can then widen the
+channel.
