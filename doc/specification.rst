@@ -542,9 +542,10 @@ tree and hold repair will add more.
 =======================  =====================================================
 Item                     Placement
 =======================  =====================================================
-tile_bank[0..3]          2 x 2 block at the centre, R0 (south-west), MY
-                         (south-east), MX (north-west), R180 (north-east), so
-                         that every port 1 faces the cross-shaped channel
+tile_bank[0..3]          2 x 2 block at the centre, 48 um south of it, R0
+                         (south-west), MY (south-east), MX (north-west), R180
+                         (north-east), so that every port 1 faces the
+                         cross-shaped channel
 reference_bank[0..1]     west corners, port 0 facing the core, beside the
                          input skid buffers, deblur filter and correlator
 grid_bank[0..1]          north edge next to the west corner, near the AHB and
@@ -553,7 +554,10 @@ issue stage, sampler     the central channel between the tile banks
 feather, output          the east end of the central channel
 =======================  =====================================================
 
-Channels between macros are 100 um (60 um at least), a macro edge with pins
+The shift widens the channel between the tile block and the north row
+from 121 to 170 um, because both macro rows face a pin edge into it and the
+detailed route stalled there at 121 um. Channels between macros are 100 um
+(60 um at least), a macro edge with pins
 keeps 40 um to the core edge, and every macro has a 10 um halo. The tile
 banks' port-1 address bits 8 and 7 lie on the port-0 edge, so their routes
 use the outer channels. Soft blockages keep logic out of the channel mouths
