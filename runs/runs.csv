@@ -20,3 +20,5 @@ signoff_first,real,final,64643,51.69,525089,0.002,0.000,-0.020,0,4,whole sign-of
 flat_detailed_route,real,route,,,,,,,0,1086,flat netlist; detailed route stopped in round 18 (435 markers in round 16 and 1086 in round 17)
 north_blockage,real,route,,,,-0.243,-0.683,0.012,0,,soft blockage over the north channel; stopped at the global-route gate
 tile_shift_48,real,route,,,,-0.114,-0.211,0.016,0,,tile block 48 um south; stopped at the global-route gate
+flat_signoff,real,final,,52.03,507853,-0.149,,0.005,0,0,whole sign-off run on the flat block without the ECO stage; DRC and LVS clean; 191 antenna nets; 542 slew pins; IR 0.13%
+flat_detailed_route_b,real,route,,,,-0.503,-1.251,-0.015,0,0,tile block 48 um south; detailed route 36 min on 10 threads; extracted with scan_en free; 191 antenna nets
