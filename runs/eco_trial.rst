@@ -40,9 +40,7 @@ round 9, at 5 to 21 minutes a round. That is far from the two minutes per
 10,000 cells that a small ECO route takes, because the repairs touch one
 net in ten. Round 10 had run 36 minutes and still held about 6,200 markers
 when the trial was stopped, after 2 h 20 min of routing. The antenna rounds,
-the fill and the figures after the ECO were not reached. The stall region
-was the north channel of runs/route_flat.rst, which this older floorplan
-shares.
+the fill and the figures after the ECO were not reached.
 
 Outcome
 -------
