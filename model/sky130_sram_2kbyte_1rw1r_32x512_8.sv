@@ -56,4 +56,19 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         if (!csb1_reg) dout1 <= memory[addr1_reg];
     end
 
+    // Flag a port-1 read of the word that port 0 writes at the same edge
+    // The kit's macro gives no defined data for it. The check starts once port 0
+    // has been deselected, which the design's reset does, so that a random start
+    // before reset is not judged.
+    logic armed = 0;
+
+    always @(posedge clk0) begin
+        if (csb0) armed <= 1;
+    end
+
+    always @(negedge clk1) begin
+        if (armed && !csb1_reg && !csb0_reg && !web0_reg && addr1_reg == addr0_reg)
+            $error("%m: port 1 reads word %0d while port 0 writes it", addr1_reg);
+    end
+
 endmodule

@@ -2020,24 +2020,37 @@ module msc_tb;
 
         // Start a short exposure some clk cycles into a grid write
         // An OKAY write must be performed and an ERROR write must change nothing.
-        task automatic write_against_start(int delay, int word, output int status);
+        // With held_first, tile 0 is a single beat with TLAST that waits at the tile input
+        // before the strobe, so the exposure aborts on its first beat and ends while the
+        // centre node reads of its start still hold grid bank 0.
+        task automatic write_against_start(int delay, int word, bit held_first, output int status);
             logic [31:0] old_value = grid_model.word[word];
-            logic [31:0] data = 32'hC000_0000 | 32'(delay << 8) | 32'(word);
+            logic [31:0] data = (held_first ? 32'hA000_0000 : 32'hC000_0000) | 32'(delay << 8) | 32'(word);
             logic [31:0] value;
+            string what = held_first ? "an exposure aborted on its first beat" : "an exposure start";
+            longint accepted;
+            if (held_first) begin
+                stream_job job = junk_stream(1, encoder_accepted);
+                job.user[0] = 2'b01;
+                job.last[0] = 1;
+                tile_queue.push_back(job);
+                wait_tile_source_idle(100, "one-beat tile 0");
+            end
             fork
                 ahb_transfer(1, 13'(4 * word), data, 3'd2, value, status);
                 begin
                     @(posedge hclk);
                     repeat (delay) @(posedge clk);
-                    short_exposure(48'h90_0000 + 48'(delay));
+                    if (held_first) encoder_transfer(48'hA0_0000 + 48'(delay), accepted);
+                    else short_exposure(48'h90_0000 + 48'(delay));
                 end
             join
             short_exposures_done(1);
             read_word(13'(4 * word), value);
             if (status == AHB_OKAY && value !== data)
-                fail($sformatf("grid write with an exposure start %0d cycles in got OKAY, word %0d reads 0x%08h", delay, word, value));
+                fail($sformatf("grid write with %s %0d cycles in got OKAY, word %0d reads 0x%08h", what, delay, word, value));
             if (status == AHB_ERROR && value !== old_value)
-                fail($sformatf("grid write with an exposure start %0d cycles in got ERROR, word %0d reads 0x%08h", delay, word, value));
+                fail($sformatf("grid write with %s %0d cycles in got ERROR, word %0d reads 0x%08h", what, delay, word, value));
             if (status == AHB_OKAY) grid_model.word[word] = data;
             checks++;
         endtask
@@ -2062,13 +2075,24 @@ module msc_tb;
             // Sweep an exposure start over grid writes to node row 18, in the bank of the centre node reads
             program_registers();
             for (int delay = 0; delay < 30; delay++) begin
-                write_against_start(delay, 594 + delay, status);
+                write_against_start(delay, 594 + delay, 0, status);
                 served += int'(status == AHB_OKAY);
             end
-            expect_word(ERRORS, {16'(reference_errors), 16'(tile_errors)}, "ERRORS after the short exposures");
-            write_word(IRQ_STATUS, 32'h3);
             $display("exposure start swept over 30 clk cycles of a grid write, %0d writes served", served);
             if (served == 0 || served == 30) fail("the sweep did not cross the exposure start");
+
+            // Sweep an exposure that aborts on its first beat over grid writes to node row 20, also in bank 0
+            // A write that meets the last centre node read after the exposure has ended must wait for
+            // the port and still be performed.
+            served = 0;
+            for (int delay = 0; delay < 30; delay++) begin
+                write_against_start(delay, 660 + delay, 1, status);
+                served += int'(status == AHB_OKAY);
+            end
+            $display("exposure aborted on its first beat swept over 30 clk cycles of a grid write, %0d writes served", served);
+            if (served == 0 || served == 30) fail("the sweep did not cross the aborted exposure");
+            expect_word(ERRORS, {16'(reference_errors), 16'(tile_errors)}, "ERRORS after the short exposures");
+            write_word(IRQ_STATUS, 32'h3);
 
             // Try transfers while rst_n is held
             @(posedge clk);
