@@ -1,0 +1,246 @@
+Cunninghamia-MSC integration
+============================
+
+``msc`` is a hard block of 2631.42 x 2108.96 um in sky130hd with eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros inside. It runs on two
+asynchronous clocks, clk for the data path at 12.0 ns and hclk for the
+AHB-Lite slave at 20.0 ns, and has nine scan chains. This guide gives what
+you need to place it, power it, clock it and time it on the chip. The ports,
+framing and registers are in the Cunninghamia-MSC interface, and the
+behaviour of clocks, resets and modes in the Cunninghamia-MSC specification
+(Clocks, resets and modes).
+
+The figures below come from the sign-off run ``flat_signoff`` (recorded in
+Sign-off of the flat block), which timed the final database of revision A
+at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with extracted parasitics
+and a 5% OCV derate. That block has not been through the ECO stage, and
+the figures will change with the closing run. The SRAM has only a typical
+Liberty view, which is derated by 10% at every corner, so every figure
+with an SRAM in its path is an estimate.
+
+Views
+-----
+
+``make views`` writes the views of a final database into a folder of their
+own. By default it reads ``build/msc/final`` and writes ``build/msc/views``;
+``VIEWS_FROM`` and ``VIEWS_DIR`` name other folders, for example those of
+the revision-B ECO. It then reads every view back in fresh sessions
+(``make views-check`` does this alone), with the kit's own SRAM view.
+
+======================================  =======================================================
+File                                    Content
+======================================  =======================================================
+``msc.gds``                             layout with the standard cells and SRAMs merged
+``msc.lef``                             abstract, with every layer from li1 to met5 blocked
+                                        over the whole block
+``msc_slow.lib``, ``msc_fast.lib``      timing model at ss_100C_1v60 and ff_n40C_1v95, each
+                                        written in a session of its own
+``msc.v``                               netlist without supplies, taps, decap or fill
+``msc_power.v``                         netlist with VPWR and VGND on every cell, taps and
+                                        decap included
+``msc_slow.spef``, ``msc_fast.spef``    parasitics, max RC and min RC
+``msc_func.sdc``, ``msc_shift.sdc``     constraints of each mode, written out flat
+======================================  =======================================================
+
+There is no typical view, because the flow extracts and models the slow and
+fast corners only.
+
+The Liberty models are written in the functional mode. ``scan_en`` and
+``scan_mode`` are held at 0 in that mode and have no arcs, so to time the
+shift mode on the chip, use the netlist, the SPEF and ``msc_shift.sdc`` in
+place of the model. The model writer leaves out the SDC's derates, so the
+models carry neither the 5% OCV derate nor the SRAM's 10%. Derate the
+``msc`` cell as you derate the chip's other cells.
+
+The SDC files need no other file. Their port delays count from a register
+clock pin inside the block (``-reference_pin``), so they must be read with
+the netlist, not with the model. That register was chosen nearest the mean
+clock arrival at both corners at once, whereas the sign-off chooses one at
+each corner, so port slacks can differ a little from the sign-off's. At
+the slow corner ``scan_out[7]`` has -0.224 ns with the delivered files,
+against -0.240 ns in the sign-off.
+
+Pins
+----
+
+Signal pins lie on met3 on the west and east edges and on met2 on the
+north and south edges. The positions are from ``msc.lef``, measured from
+the block's lower-left corner.
+
+=======================================================  =====  =====  ============================
+Ports                                                    Edge   Layer  Span
+=======================================================  =====  =====  ============================
+``s_tile_*``, ``s_ref_*``                                west   met3   y = 1484 to 1624 um
+``m_out_*``                                              east   met3   y = 935 to 1469 um
+``ahb_*``, ``enc_*``, clk, hclk, rst_n, hresetn          north  met2   x = 2310 to 2629 um
+``scan_*``                                               south  met2   x = 583 to 855 um
+VPWR, VGND                                               -      met5   horizontal straps, full width
+=======================================================  =====  =====  ============================
+
+Every output is driven by a register. The constraints assume a
+sky130_fd_sc_hd__buf_2 driving each input, a load of 20 fF on each output
+and at most 0.5 ns of transition. ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]`` are not read, and their pins connect to nothing inside.
+
+Power
+-----
+
+The block has one supply pair, VPWR (1.8 V nominal) and VGND. Its grid has
+met1 rails of 0.48 um on every cell row, met4 vertical straps of 1.6 um and
+met5 horizontal straps of 4.8 um, both at a pitch of 108.8 um. The met5
+straps cross the SRAMs and drop onto their met4 rings, and they are the
+block's supply pins in the abstract. You must connect the chip's grid to
+every met5 strap. The static IR drop of the sign-off run, with every strap
+held at its supply, is 0.13% on VPWR (2.35 mV) and 0.13% on VGND (2.26 mV)
+for 129.1 mW on the workload at tt_025C_1v80.
+
+Clocks
+------
+
+The insertion delay is the mean arrival of the flops after the clock pin,
+and the range is that of all flops. The port registers are the flops on
+port paths, given as their largest offset from the mean.
+
+=====  =========  ========  =======  ==================  ===================  ===========  ==============
+Clock  func       shift     Corner   Insertion (mean)    Range                Flop skew    Port registers
+=====  =========  ========  =======  ==================  ===================  ===========  ==============
+clk    12.0 ns    40.0 ns   slow     5.848 ns            5.500 to 6.235 ns    0.735 ns     -0.314 ns
+clk                         typical  3.312 ns            -                    -            -
+clk                         fast     2.194 ns            2.062 to 2.320 ns    0.259 ns     +0.084 ns
+hclk   20.0 ns    40.0 ns   slow     1.743 ns            1.687 to 1.773 ns    0.087 ns     -0.057 ns
+hclk                        typical  0.948 ns            -                    -            -
+hclk                        fast     0.627 ns            0.606 to 0.633 ns    0.027 ns     -0.020 ns
+=====  =========  ========  =======  ==================  ===================  ===========  ==============
+
+The SRAM clock pins lie between -0.071 and +0.199 ns of the clk mean at the
+slow corner. Setup uncertainty is 0.36 ns on clk and 0.6 ns on hclk, hold
+uncertainty 0.05 ns. The typical figures are the sign-off's, and the
+others come from the clock-tree report of the same database.
+
+Balance the chip's clock tree so that the registers on the other side of
+each interface see their clock edge at the block's mean arrival. The port
+budgets below count from that arrival, so the clock must reach the clk pin
+5.848 ns (slow) or 2.194 ns (fast) ahead of those registers.
+
+Resets
+------
+
+rst_n resets the clk domain and hresetn the hclk side of the bridge. Both
+are active low, assert asynchronously and release through a two-stage
+synchronizer of their own domain. The constraints bound each of them to
+12.0 ns from the pin to any register and time no hold on them.
+
+=======  ==========================  ==============
+Reset    Minimum length              At 12 and 20 ns
+=======  ==========================  ==============
+rst_n    8 clk and 4 hclk cycles     96 ns
+hresetn  8 clk and 4 hclk cycles     96 ns
+=======  ==========================  ==============
+
+The lengths count cycles of both clocks, so both must run while a reset
+is asserted. The first access after a reset and the responses around it
+are given in the Cunninghamia-MSC specification (Clocks, resets and
+modes).
+
+Port budgets
+------------
+
+A budget is the time given to the chip outside the block. On an input it
+is the latest arrival after the clock edge, on an output the time the
+outside needs before the next edge, both counted from the mean arrival.
+The earliest arrival is 0 ns on every input and output, so the hold
+figures of the sign-off already cover outside paths of no delay.
+
+======================================  =====  ==========  ==========
+Ports                                   Clock  func (ns)   shift (ns)
+======================================  =====  ==========  ==========
+``s_tile_*``, ``s_ref_*``               clk    4.8         10.0
+``enc_*``                               clk    6.6         10.0
+``m_out_*``                             clk    5.4         10.0
+``ahb_*``                               hclk   9.0         10.0
+``scan_in[0..7]``, ``scan_out[0..7]``   clk    6.0         10.0
+``scan_in[8]``, ``scan_out[8]``         hclk   6.0         10.0
+``scan_en``, ``scan_mode``              both   held at 0   10.0
+======================================  =====  ==========  ==========
+
+In the shift mode ``scan_mode`` is held at 1 and ``scan_en`` is bounded to
+40 ns into either domain. Every budget is met in the sign-off run except
+``scan_out[7]`` in the functional mode, which misses by 0.240 ns at the slow
+corner.
+
+Scan and test modes
+-------------------
+
+Every flop is a scan flop on one of nine chains: chains 0 to 7 on clk, of
+667 flops each, and chain 8 on hclk, of 88 flops. ``scan_in[i]`` and
+``scan_out[i]`` are the ends of chain i. No chain mixes clocks, so there
+are no lockup latches.
+
+========  ===========  =========  ==================================================
+Mode      scan_mode    scan_en    Use
+========  ===========  =========  ==================================================
+func      0            0          normal operation
+shift     1            1          shift at 25 MHz (40 ns on both clocks)
+capture   1            0          capture with the shift mode's constraints
+========  ===========  =========  ==================================================
+
+In scan mode the reset synchronizers are bypassed, so the tester drives
+every register's reset from rst_n and hresetn and holds it steady while the
+chains shift. Every clock gate is enabled in scan mode. A chain of 667 flops
+shifts in 27 us. All nine chains shift through in the simulation of the
+routed netlist.
+
+Revisions
+---------
+
+Revision A is the base design, and the views and figures above are for it.
+Revision B is an ECO on the routed revision-A database, for which spare
+cells are placed in the warp engine's issue, coordinate and output stages.
+It changes only how a pair of output pixels with a bank conflict is
+issued. Revision A stalls the pair for one cycle, and revision B issues the
+first pixel alone and carries the second into the next pair. The ports, the registers and
+the output data are the same, and only the beat timing and the STALLS count
+differ, as given in the Cunninghamia-MSC specification (Revision A and
+Revision B). The sustained workload takes 22,764 cycles an exposure in
+revision A and 22,746 in revision B. The patch adds about 125 cells, within
+the ECO's 150.
+
+Revision B has no ECO database and no sign-off run yet. The ECO stage
+writes its database, GDS and parasitics into ``build/msc/revision_b``, and
+its views will be written from there::
+
+    make views VIEWS_FROM=build/msc/revision_b VIEWS_DIR=build/msc/views_revision_b
+
+The patch changes no port, so the pins and the outline stay those of
+revision A.
+
+Timing and IR excerpts
+----------------------
+
+Short excerpts of the sign-off reports come with the views, for each
+revision in a folder of its own (``runs/handoff/revision_a`` for
+revision A). ``timing.txt``
+holds the worst path of each check and path group, for setup and hold in
+both modes at the slow and fast corners, and ``ir.txt`` the IR-drop
+summary of each rail. Their first line names the run. They are written by
+``scripts/report_excerpts.py`` from a sign-off folder. Only revision A has
+excerpts so far.
+
+What is open
+------------
+
+The block is not signed off, and the sign-off run ended ``SIGNOFF FAIL``.
+These items are open and listed as pending:
+
+* setup at ss_100C_1v60 in the functional mode misses on 3 endpoints by up
+  to 0.149 ns (reference bank 1 to the feather output), and on
+  ``scan_out[7]`` by 0.240 ns;
+* 542 pins are over the 0.5 ns slew limit at ss_100C_1v60, 14 at
+  tt_025C_1v80 and 5 at ff_n40C_1v95;
+* 62 of 5,422 clock pins are over the 150 ps clock slew limit at
+  tt_025C_1v80;
+* 191 nets break the antenna ratio.
+
+The ECO stage is meant to close them, so the views, the clock figures and
+the budgets' margins will change with the closing run. Hold is met at
+every corner in both modes, and DRC and LVS are clean.

@@ -1,0 +1,113 @@
+Hand-off views of revision A
+============================
+
+The views were written with ``make views`` from links to the final database,
+GDS and parasitics of the flat block that the sign-off run ``flat_signoff``
+judged (database sha256 34b3923e), into a build folder of their own, on one
+thread::
+
+    make views BUILD_DIR=build/handoff NUM_CORES=1
+
+The whole target took 4 min 15 s, of which 2 min went to reading every view
+back.
+
+What failed
+-----------
+
+The views target depended on ``gds``. With a build folder that only holds
+copies or links, the missing stage stamps would have started the flow from
+synthesis, so it was not run as it stood. The target now builds nothing, and
+takes the final folder and the views folder from ``VIEWS_FROM`` and
+``VIEWS_DIR``, so that the revision-B ECO database can be handed off the same
+way.
+
+The Liberty models gave VPWR and VGND as plain input pins, and the first
+read-back stopped on them::
+
+    msc.lef supplies: 2 pins match
+    FAIL: msc_slow.lib has the extra pin VGND
+
+They are now declared as power pins with a voltage map. The target also
+lacked a netlist with supplies and any check of what it wrote.
+
+An extra model written with the late derate set to 2.0 and the early one to
+0.5 had the same clock tree paths as the normal one, and its clock-to-output
+on ``m_out_tvalid`` moved by 1% (6.831 to 6.904 ns at the smallest load),
+while the timer's own arrival at that port rose to 14.01 ns. The model writer leaves the derates out, so the
+models carry neither the 5% OCV nor the SRAM's 10%. The integration guide
+says so.
+
+What was checked
+----------------
+
+Each view was read back in a fresh session. The abstract, both Liberty
+models and the powered netlist were read in OpenROAD without a database,
+and each mode's SDC in OpenSTA from within the views folder, with the
+plain netlist, the kit's cells, the kit's SRAM view and the SPEF of one
+corner::
+
+    msc.lef supplies: 2 pins match
+    msc_slow.lib: 265 pins match
+    msc_fast.lib: 265 pins match
+    msc_power.v: 267 pins match
+    msc_power.v: 112103 instances, every supply pin connected
+    msc_func.sdc: every port constrained (2 clocks, 2 held by a case, 253 timed, 8 connected to nothing)
+    check_setup in func at slow: no finding
+    msc_shift.sdc: every port constrained (2 clocks, 1 held by a case, 254 timed, 8 connected to nothing)
+
+The netlist linked with no warning, and each SDC read with none. The eight
+ports connected to nothing are ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]``, which carry an input delay all the same. The fast
+model's clock-to-output on ``m_out_tvalid`` is 2.540 ns against 6.831 ns in
+the slow one.
+
+The delivered files time close to the sign-off:
+
+==============  ===================  ===================
+Mode, corner    Delivered files      Sign-off
+==============  ===================  ===================
+func, slow      -0.224 / +0.125 ns   -0.240 / +0.111 ns
+func, fast      +3.673 / +0.009 ns   +3.695 / +0.005 ns
+shift, slow     +2.714 / +0.125 ns   +2.714 / +0.111 ns
+shift, fast     +9.073 / +0.009 ns   +9.073 / +0.005 ns
+==============  ===================  ===================
+
+The figures are the worst setup and hold slack. With the sign-off's own
+slow SPEF in place of the flow's, the delivered SDC gives -0.22 ns on
+``scan_out[7]`` and -0.15 ns on the reference-to-feather path, which the
+sign-off has at -0.149 ns. The internal paths therefore agree, and the port
+paths differ because the delivered SDC counts from one reference register
+for both corners where the sign-off takes one at each. The hold difference
+at the fast corner was not traced further.
+
+The check was seen to fail on three bad views folders, each a copy of the
+good one with one file changed:
+
+=====================================  ================================================================
+Bad input                              Result
+=====================================  ================================================================
+the project's ``msc_func.sdc``         ``needs more than itself: source /opt/signoff/sdc.tcl``
+SDC without the delays of one output   ``sets no delay or bound on the port m_out_tuser[2]``
+netlist with one unknown cell          ``module sky130_fd_sc_hd__buf_5 not found. Creating black box``
+=====================================  ================================================================
+
+Excerpts
+--------
+
+``scripts/report_excerpts.py`` wrote the timing and IR excerpts of this run
+from ``build/signoff/msc`` into ``runs/handoff/revision_a``::
+
+    scripts/report_excerpts.py build/signoff/msc runs/handoff/revision_a --run flat_signoff
+
+It stopped with an error on a copy of that folder with a truncated hold
+report (``a path without its start, end, group or slack``) and on one
+whose VGND log had lost its EM section (``has no EM analysis section``).
+
+Not checked
+-----------
+
+The GDS was copied and not read back. Its sha256 (84cac13b) is that of the
+layout the sign-off judged. The powered netlist was not run through LVS.
+There is no typical view, because the flow extracts and models the slow and
+fast corners only. Revision B has no ECO database or sign-off run yet, so
+it has neither views nor excerpts.
