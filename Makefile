@@ -51,11 +51,11 @@ SETTINGS_floorplan = CORNERS SLOW_LIB_FILES FAST_LIB_FILES OCV_DERATE SRAM_DERAT
 SETTINGS_pdn = PDN_%
 SETTINGS_scan =
 SETTINGS_global_place = PLACE_% GPL_% SCAN_%
-SETTINGS_detail_place = SETUP_% DPL_%
+SETTINGS_detail_place = SETUP_% DPL_% SCAN_%
 SETTINGS_place_checks = IR_%
 SETTINGS_spares = SPARE_%
-SETTINGS_cts = CTS_% HOLD_% MIN_CLOCK_ROUTING_LAYER
-SETTINGS_route = GRT_% ROUTE_% DRT_% DECAP_% ANTENNA_% DIODE_CELL FILL_CELLS SRAM_ANTENNA_% EXTRACT_%
+SETTINGS_cts = CTS_% HOLD_% REPAIR_% MIN_CLOCK_ROUTING_LAYER
+SETTINGS_route = GRT_% ROUTE_% REPAIR_% DRT_% DECAP_% ANTENNA_% DIODE_CELL FILL_CELLS SRAM_ANTENNA_% EXTRACT_%
 SETTINGS_eco_fix = ECO_%
 SETTINGS_final =
 settings = $(foreach name,$(sort $(filter $(SETTINGS_$(1)),$(.VARIABLES))),$(name)=$($(name)))
@@ -65,7 +65,7 @@ INPUTS_floorplan = $(STAMPS)/synth.hash $(COMMON_TCL) $(FLOW_SDC_FILES) flow/flo
 INPUTS_pdn = $(STAMPS)/floorplan.hash $(COMMON_TCL) flow/pdn.tcl
 INPUTS_scan = $(STAMPS)/pdn.hash $(COMMON_TCL) flow/scan.tcl
 INPUTS_global_place = $(STAMPS)/scan.hash $(COMMON_TCL) flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl
-INPUTS_detail_place = $(STAMPS)/global_place.hash $(COMMON_TCL) flow/detail_place.tcl flow/scan_stitch.tcl
+INPUTS_detail_place = $(STAMPS)/global_place.hash $(COMMON_TCL) flow/detail_place.tcl flow/scan_stitch.tcl flow/sram_drivers.tcl
 INPUTS_place_checks = $(STAMPS)/detail_place.hash flow/setup.tcl flow/place_checks.tcl
 INPUTS_spares = $(STAMPS)/detail_place.hash $(COMMON_TCL) flow/spares.tcl flow/scan_stitch.tcl
 INPUTS_cts = $(STAMPS)/spares.hash $(COMMON_TCL) flow/cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/flow_exceptions.sdc
@@ -152,22 +152,53 @@ utilization: final
 	  $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(LOGS)/utilization.log
 
 # Hand-off views
-# Each Liberty view and each mode's SDC is written in a session of its own.
-VIEWS = $(BUILD_DIR)/views
-.PHONY: views
-views: gds
-	mkdir -p $(VIEWS)
-	cp $(BUILD_DIR)/final/msc.gds $(VIEWS)/msc.gds
-	cp $(BUILD_DIR)/final/parasitics/slow.spef $(VIEWS)/msc_slow.spef
-	cp $(BUILD_DIR)/final/parasitics/fast.spef $(VIEWS)/msc_fast.spef
-	VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_abstract.log
-	for mode in func shift; do \
-	  VIEW=sdc SDC_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_sdc_$$mode.log; \
+# The views are written from a final folder (database, GDS and parasitics)
+# into a views folder, by default those of BUILD_DIR. Name others to write the
+# views of another database, such as the revision-B ECO. The target builds
+# nothing before it: run the gds target first where the folder is a stage of
+# this build. Each Liberty view and each mode's SDC is written in a session of
+# its own.
+VIEWS_FROM ?= $(BUILD_DIR)/final
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
+VIEW_SDC = constraints/msc_func.sdc
+VIEWS_WRITE = VIEWS_FROM=$(abspath $(VIEWS_FROM)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(OPENROAD) flow/views.tcl
+.PHONY: views views-check
+views:
+	mkdir -p $(VIEWS_DIR)/logs
+	cp $(VIEWS_FROM)/msc.gds $(VIEWS_DIR)/msc.gds
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(VIEWS_FROM)/parasitics/$$corner.spef $(VIEWS_DIR)/msc_$$corner.spef; \
 	done
-	for corner in slow fast; do \
-	  VIEW=liberty CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_liberty_$$corner.log; \
+	for view in abstract netlist; do \
+	  VIEW=$$view $(VIEWS_WRITE) 2>&1 | tee $(VIEWS_DIR)/logs/$$view.log; \
 	done
-	ls -l $(VIEWS)
+	for mode in $(VIEW_MODES); do \
+	  VIEW=sdc SDC_MODE=$$mode $(VIEWS_WRITE) 2>&1 | tee $(VIEWS_DIR)/logs/sdc_$$mode.log; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW=liberty CORNERS=$$corner VIEW_SDC=$(VIEW_SDC) $(VIEWS_WRITE) 2>&1 | tee $(VIEWS_DIR)/logs/liberty_$$corner.log; \
+	done
+	$(MAKE) --no-print-directory views-check
+	ls -l $(VIEWS_DIR)
+
+# Each view is read back in a fresh session with the kit's own SRAM view,
+# and the SDC in OpenSTA from within the views folder.
+VIEWS_READ = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_CORNERS="$(VIEW_CORNERS)" SRAM_LIB_VIEW=$(SRAM_LIB_SOURCE)
+views-check:
+	mkdir -p $(VIEWS_DIR)/logs
+	VIEW=check_abstract $(VIEWS_READ) openroad -no_splash -no_init -threads 1 -exit flow/views.tcl 2>&1 \
+	  | tee $(VIEWS_DIR)/logs/check_abstract.log
+	grep -q '^Done: ' $(VIEWS_DIR)/logs/check_abstract.log
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEWS_DIR)/logs/check_$${mode}_$$corner.log; \
+	    (cd $(VIEWS_DIR) && VIEW=check_timing SDC_MODE=$$mode VIEW_CORNER=$$corner $(VIEWS_READ) \
+	      sta -no_splash -no_init -threads 1 -exit $(abspath flow/views.tcl)) 2>&1 | tee $$log; \
+	    grep -q '^Done: ' $$log; \
+	  done; \
+	done
 
 # Sign-off
 # The whole run records its figures in runs/signoff.csv. The project's own
@@ -196,6 +227,9 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Revision-B ECO
+include eco/eco.mk
 
 # Continuous integration
 # The flow runs through global placement, where the gate holds the database

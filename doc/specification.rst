@@ -530,14 +530,14 @@ msc_reset_sync           reset synchronizer with scan bypass
 Floorplan
 ---------
 
-The core is sized for 48% utilization, counting standard cells, taps and
-macros over the core area, at width : height = 1.25 : 1. The eight macros
-take 8 x 284,540 = 2.28 mm2. With 0.32 mm2 of synthesized cells and
-0.05 mm2 of taps at eight lanes, the core is (2.28 + 0.37) / 0.48 = 5.52 mm2,
-or 2,628 x 2,100 um. The floorplan script computes the size from the
-synthesized netlist, so the figures follow the RTL. Scan, repair and
-placement buffers bring the placed utilization to about 51%, and the clock
-tree and hold repair will add more.
+The die is 2,631.42 x 2,108.96 um (5.55 mm2), fixed at RTL freeze and held
+by the outline limit, and the core inside its 10 um margin, snapped to the
+rows and sites, is 2,610.96 x 2,086.24 um. It was sized for 48%
+utilization, counting standard cells, taps and macros over the core area, at
+width : height = 1.25 : 1. The eight macros take 8 x 284,540 = 2.28 mm2 and
+the frozen netlist 0.29 mm2 of cells, so the floorplan starts at 48.0%.
+Scan, repair and placement buffers, the clock tree and hold repair bring it
+to about 52% at the end.
 
 =======================  =====================================================
 Item                     Placement
@@ -546,32 +546,43 @@ tile_bank[0..3]          2 x 2 block at the centre, 48 um south of it, R0
                          (south-west), MY (south-east), MX (north-west), R180
                          (north-east), so that every port 1 faces the
                          cross-shaped channel
-reference_bank[0..1]     west corners, port 0 facing the core, beside the
-                         input skid buffers, deblur filter and correlator
+reference_bank[0..1]     west corners, R0 (south-west) and MX (north-west), so
+                         that both port 1 buses face the middle of the west
+                         side
 grid_bank[0..1]          north edge next to the west corner, near the AHB and
                          encoder pins, port 1 facing the tile block
 issue stage, sampler     the central channel between the tile banks
-feather, output          the east end of the central channel
+feather, correlator      the west side, between the two reference read ports
+output, control          east of the tile block
 =======================  =====================================================
 
-The shift widens the channel between the tile block and the north row
-from 121 to 170 um, because both macro rows face a pin edge into it and the
-detailed route stalled there at 121 um. Channels between macros are 100 um
-(60 um at least), a macro edge with pins
+Both reference banks are read on port 1 by the correlator and by the
+feather, so their read buses face each other across the west side. Facing
+the core edges, they put the feather between two corners 2 mm apart, and
+those paths missed setup by 0.15 ns. A floorplan with both reference banks
+in a south row under the tile block was tried and rejected, because the
+macro columns then closed the open band under the tile block through which
+the west and east sides connect (runs/floorplan_rows.rst). The tile block
+lies 48 um south of the core's centre, which widens the channel under the
+north row from 121 to 170 um, because both macro rows face a pin edge into
+it and the detailed route stalled there at 121 um.
+
+Channels between macros are 100 um (60 um at least), a macro edge with pins
 keeps 40 um to the core edge, and every macro has a 10 um halo. The tile
 banks' port-1 address bits 8 and 7 lie on the port-0 edge, so their routes
 use the outer channels. Soft blockages keep logic out of the channel mouths
-between the grid and reference banks and at both ends of the central
-channel. Each SRAM's top edge lies 0.8 um above a multiple of 6.9 um.
+of the north row and at both ends of the central channel. Each SRAM's top
+edge lies 0.8 um above a multiple of 6.9 um.
 
 ==========================  ============  =================================
 Port group                  Edge          Reason
 ==========================  ============  =================================
 ``s_tile_*``, ``s_ref_*``   west          beside the input side
 ``m_out_*``                 east          beside the output stage
-``ahb_*``, ``enc_*``        north         beside the grid banks and control
-clocks and resets           north         centre of the control side
-``scan_*``                  south         free edge
+``ahb_*``, ``enc_*``        north-east    beside the control logic
+``clk``                     north         above the gap between the grid banks
+``hclk``, resets            north-east    beside the control logic
+``scan_*``                  south         under the tile block
 ==========================  ============  =================================
 
 Power grid
@@ -592,13 +603,26 @@ gave 1.01% on VPWR and 1.05% on VGND (run ``lanes_8``).
 Clock tree
 ----------
 
-The clk tree starts from a trunk at the die centre, in the central channel
-where the issue stage and the read capture registers of all four tile banks
-sit. The SRAM clock pins are balanced with the flops, and the registers on
-port paths are kept within 3% of the period (or 500 ps) of the mean arrival
-that the port budgets count from. hclk has its own small tree on the north
-side. Every clock gate is a sky130_fd_sc_hd__sdlclkp cell whose test enable
-is ``scan_mode``.
+The clk pin lies on the north edge above the gap between the grid banks,
+and a trunk of clkbuf_16 cells runs down from it and across to the centre
+of the tile block. Every branch starts at that trunk end, so a gated register
+and a free one are reached over the same span of wire:
+
+* each clk clock gate (sdlclkp_4) sits at the trunk end and drives a tree
+  of its own to its registers,
+* the free registers and the SRAM clock pins are cut by location into
+  regions of at most 128 sinks, each with a clkbuf_16 root at the trunk end
+  and a tree of its own.
+
+The tree builder balances none of the branches against the others, so the
+flow delays each early branch at its input (the gate or region root, or the
+SRAM pin) to the latest one at the slow corner, and then each early leaf
+within a branch, with clkdlybuf4s and clkbuf_2 cells. A cell that pushes a
+branch too late is swapped for a smaller one. Leaves hold at most 16 sinks
+within 50 um. The registers on port paths are kept within 3% of the period
+(or 500 ps) of the mean arrival that the port budgets count from. hclk has
+its own small tree on the north side. Every clock gate is a
+sky130_fd_sc_hd__sdlclkp cell whose test enable is ``scan_mode``.
 
 Scan
 ----

@@ -1,9 +1,9 @@
 # Clock branch balancing
 
-# The tree builder leaves every gated branch later than the free registers by
-# the gate and its own subtree, and clocks the SRAMs early. Each branch is
-# therefore delayed to the latest one at the slow corner. A branch is a leaf
-# buffer of free registers, a clock gate or an SRAM clock pin. A delay cell
+# Every branch starts at the trunk end, but the tree builder balances none of
+# them against the others, so the far ones come out up to 2 ns later. Each
+# branch is therefore delayed to the latest one at the slow corner. A branch is a region
+# root of free registers, a clock gate or an SRAM clock pin. A delay cell
 # goes in front of the branch's input pin, so that it shifts that branch
 # alone. Registers on a net that also feeds buffers first get a buffer each.
 
@@ -47,16 +47,40 @@ proc drives_registers_only { driver } {
   return 1
 }
 
+# Find the region root above a clock pin
+proc region_root { pin } {
+  set driver [clock_driver $pin]
+  while { $driver != "" && ![get_property $driver is_port] } {
+    set cell [get_cells -of_objects $driver]
+    if { [regexp {^clk_region_root_\d+$} [get_full_name $cell]] } {
+      return $cell
+    }
+    set driver [clock_driver [clock_input $cell]]
+  }
+  return ""
+}
+
 # Sort the sinks of one clock into branches
-# Each branch holds its sink latencies and sink pins, and the pins in front
-# of which its delay goes.
+# Each branch holds its sink latencies and sink pins, the pins in front of
+# which its delay goes, and its leaves. A leaf is a buffer that drives only
+# registers, with its own latencies and input pin.
 proc clock_branches { clock } {
   set branches {}
   set latencies [::clock_arrival::latencies]
   dict for {pin corners} [dict get $latencies $clock] {
     set time [dict get $corners slow]
     set cell [get_cells -of_objects $pin]
-    if { [get_property $cell ref_name] == $::env(SRAM_NAME) } {
+    set leaf_key ""
+    set sram [expr { [get_property $cell ref_name] == $::env(SRAM_NAME) }]
+    if { $sram && [region_root $pin] != "" } {
+      # An SRAM clock pin in a region is a leaf of that region, because a
+      # delay in front of the region moves the pin as well.
+      set root [region_root $pin]
+      set key [list gate [get_full_name $root]]
+      dict set branches $key insertion [list [clock_input $root]]
+      set leaf_key [get_full_name $pin]
+      dict set branches $key leaves $leaf_key insertion [list $pin]
+    } elseif { $sram } {
       set key [list pin [get_full_name $pin]]
       dict set branches $key insertion [list $pin]
     } else {
@@ -65,7 +89,7 @@ proc clock_branches { clock } {
         continue
       }
       set leaf_cell [get_cells -of_objects $leaf]
-      if { [regexp {^clk_(trunk_buffer_\d+|flops_root|gates_root)$} [get_full_name $leaf_cell]] } {
+      if { [regexp {^clk_trunk_buffer_\d+$} [get_full_name $leaf_cell]] } {
         continue
       }
       set key [list leaf [get_full_name $leaf_cell]]
@@ -73,9 +97,20 @@ proc clock_branches { clock } {
       set driver $leaf
       while { $driver != "" && ![get_property $driver is_port] } {
         set driver_cell [get_cells -of_objects $driver]
-        if { [string match *sdlclkp* [get_property $driver_cell ref_name]] } {
+        if { [string match *sdlclkp* [get_property $driver_cell ref_name]]
+             || [regexp {^clk_region_root_\d+$} [get_full_name $driver_cell]] } {
           set key [list gate [get_full_name $driver_cell]]
           set insertion [list [clock_input $driver_cell]]
+          # Registers on a net that also drives buffers, or on the branch's
+          # own net, form a leaf of their own, delayed in front of them.
+          if { $driver_cell != $leaf_cell && [drives_registers_only $leaf] } {
+            set leaf_key [get_full_name $leaf_cell]
+            dict set branches $key leaves $leaf_key insertion [list [clock_input $leaf_cell]]
+          } else {
+            set leaf_key "[get_full_name $leaf_cell] registers"
+            set pins [expr { [dict exists $branches $key leaves $leaf_key insertion] ? [dict get $branches $key leaves $leaf_key insertion] : {} }]
+            dict set branches $key leaves $leaf_key insertion [lappend pins $pin]
+          }
           break
         }
         set driver [clock_driver [clock_input $driver_cell]]
@@ -94,58 +129,102 @@ proc clock_branches { clock } {
       set values [expr { [dict exists $branches $key $field] ? [dict get $branches $key $field] : {} }]
       dict set branches $key $field [lappend values $value]
     }
+    if { $leaf_key != "" } {
+      set times [expr { [dict exists $branches $key leaves $leaf_key times] ? [dict get $branches $key leaves $leaf_key times] : {} }]
+      dict set branches $key leaves $leaf_key times [lappend times $time]
+    }
   }
   return $branches
 }
 
+proc mean_ns { times } {
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] * 1e9 }]
+}
+
+# Pick the delay cell for a deficit
+proc delay_cell { deficit } {
+  set cell [lindex $::env(CTS_DELAY_CELLS) end-1]
+  foreach {name delay} $::env(CTS_DELAY_CELLS) {
+    if { $delay <= $deficit } {
+      return $name
+    }
+  }
+  return $cell
+}
+
+# Balance the branches of one clock
+# A branch is aligned on its latest leaf, so that its early leaves can then
+# be raised to the same target one by one. A branch still early by more than
+# the tolerance gets a cell in front of it, and a branch within it gets one
+# in front of each leaf that is still early. Swapping a cell that overshot
+# for a smaller one (replace_cell or swapMaster) stopped a later parasitics
+# estimate with EST-0104, so an overshoot is left as it is.
 proc balance_clock { clock } {
   set tolerance $::env(CTS_BALANCE_TOLERANCE)
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set inserted 0
   set target ""
   for { set round 1 } { $round <= $::env(CTS_BALANCE_ROUNDS) } { incr round } {
-    # Find the mean of each branch
+    # Find the latest leaf of each branch
     # The target is the latest branch of the first round. It stays fixed, so
     # that a branch which overshoots does not drag the others after it.
     set branches [clock_branches $clock]
-    set means {}
+    set tops {}
     dict for {key branch} $branches {
-      set times [dict get $branch times]
-      dict set means $key [expr { [tcl::mathop::+ {*}$times] / [llength $times] * 1e9 }]
+      if { [dict exists $branch leaves] } {
+        set top [tcl::mathfunc::max {*}[lmap {leaf fields} [dict get $branch leaves] { mean_ns [dict get $fields times] }]]
+      } else {
+        set top [mean_ns [dict get $branch times]]
+      }
+      dict set tops $key $top
     }
-    set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $tops]]
+    set latest [tcl::mathfunc::max {*}[dict values $tops]]
     if { $target == "" } {
       set target $latest
     }
 
-    # Delay every branch that is early by more than the tolerance
+    # Delay every branch or leaf that is early by more than the tolerance
     # Each new cell goes beside the pin that it drives. The pin, not the
     # instance, gives the place, because an SRAM's origin lies up to 700 um
     # from its clock pins.
     set count 0
+    set leaf_count 0
     dict for {key branch} $branches {
-      set deficit [expr { $target - [dict get $means $key] }]
-      if { $deficit <= $tolerance } {
-        continue
-      }
-      # A split gives each register of the leaf its own buffer, because the
-      # registers that hang on a higher net of the tree can lie far apart.
-      set insertion [dict get $branch insertion]
-      if { $insertion == "split" } {
-        set cell $::env(CTS_BALANCE_SPLIT_CELL)
-        set groups [lmap pin [dict get $branch pins] { list $pin }]
-      } else {
-        set cell [lindex $::env(CTS_DELAY_CELLS) end-1]
-        foreach {name delay} $::env(CTS_DELAY_CELLS) {
-          if { $delay <= $deficit } {
-            set cell $name
-            break
+      set deficit [expr { $target - [dict get $tops $key] }]
+      set groups {}
+      if { $deficit > $tolerance } {
+        # A split gives each register of the leaf its own buffer, because the
+        # registers that hang on a higher net of the tree can lie far apart.
+        set insertion [dict get $branch insertion]
+        if { $insertion == "split" } {
+          set cell $::env(CTS_BALANCE_SPLIT_CELL)
+          foreach pin [dict get $branch pins] {
+            lappend groups [list $cell [list $pin]]
           }
+        } else {
+          lappend groups [list [delay_cell $deficit] $insertion]
         }
-        set groups [list $insertion]
+      } elseif { [dict exists $branch leaves] } {
+        dict for {leaf fields} [dict get $branch leaves] {
+          set leaf_deficit [expr { $target - [mean_ns [dict get $fields times]] }]
+          if { $leaf_deficit <= $tolerance } {
+            continue
+          }
+          # Registers without a leaf buffer can lie far apart, so each gets
+          # a cell of its own.
+          if { [string match "* registers" $leaf] } {
+            foreach pin [dict get $fields insertion] {
+              lappend groups [list [delay_cell $leaf_deficit] [list $pin]]
+            }
+          } else {
+            lappend groups [list [delay_cell $leaf_deficit] [dict get $fields insertion]]
+          }
+          incr leaf_count
+        }
       }
-      foreach pins $groups {
+      foreach group $groups {
+        lassign $group cell pins
         lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] - x y
         incr inserted
         insert_buffer -buffer_cell $cell -load_pins $pins \
@@ -154,8 +233,8 @@ proc balance_clock { clock } {
         incr count
       }
     }
-    puts [format "Balancing %s round %d: %d branches from %.3f to %.3f ns, target %.3f ns, %d cells added" \
-      $clock $round [dict size $branches] $earliest $latest $target $count]
+    puts [format "Balancing %s round %d: %d branches from %.3f to %.3f ns, target %.3f ns, %d cells added, %d of them at leaves" \
+      $clock $round [dict size $branches] $earliest $latest $target $count $leaf_count]
     if { $count == 0 } {
       break
     }

@@ -55,8 +55,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 12000
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan
-export CORE_UTILIZATION = 48
-export CORE_ASPECT = 1.25
+# The core was sized at RTL freeze for 48% utilization of the frozen netlist
+# at 1.25 : 1, and is fixed from then on, because the outline is a limit.
+export CORE_WIDTH = 2611.42
+export CORE_HEIGHT = 2088.96
 export CORE_MARGIN = 10
 export MACRO_CHANNEL = 100
 export MACRO_CHANNEL_MIN = 60
@@ -65,10 +67,7 @@ export MACRO_HALO = 10
 # The tile block sits 48 um south of the core's centre, which widens the
 # channel below the north row from 121 to 170 um. With 121 um the detailed
 # route stalled there (met1 and met3 about 90% used on the global routes).
-# A soft blockage over that channel relieved it too, but cost 0.24 ns of
-# setup at global route against 0.11 (runs/north_channel.rst).
 export MACRO_TILE_SHIFT = 48
-export MACRO_NORTH_BLOCKAGE = 0
 export SRAM_TOP_GRID = 6.9
 export SRAM_TOP_OFFSET = 0.8
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -118,9 +117,10 @@ export CTS_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_TRUNK_SPACING = 1100
 export CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
+export CTS_REGION_SINKS = 128
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 50
 export MIN_CLOCK_ROUTING_LAYER = met3
 
 # Clock wires longer than the trunk's spacing get a buffer, and setup is
@@ -135,8 +135,15 @@ export CTS_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc_hd__
   sky130_fd_sc_hd__clkdlybuf4s18_1 0.35 sky130_fd_sc_hd__clkbuf_2 0.20
 export CTS_BALANCE_SPLIT_CELL = sky130_fd_sc_hd__clkbuf_4
 export CTS_BALANCE_TOLERANCE = 0.10
-export CTS_BALANCE_ROUNDS = 8
+export CTS_BALANCE_ROUNDS = 10
 export HOLD_SLACK_MARGIN = 0.05
+
+# Signal repair after the tree and on the global routes
+# The slew margin of 30% covers the antenna diodes and what extraction adds
+# to the estimate. The signed block kept 20% and broke the slew limit on 542
+# pins, most of them on long nets that carry diodes. At 35% repair_design
+# stopped with a segmentation fault on this block.
+export REPAIR_SLEW_MARGIN = 30
 
 # Routing
 # No tracks are held back. A reserve of 45% on met1 and 35% on met2 left
@@ -148,10 +155,9 @@ export GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
 # The flat netlist's full route after the repairs left 12 overflows on the
 # channel above tile bank 3 after 30 rounds, and none after 100.
 export GRT_CONGESTION_ITERATIONS = 100
-# The reference-to-feather paths lose about 0.1 ns on the global routes of
-# the wider channel, so the gate allows 0.15 ns, and the ECO stage repairs
-# setup on the extracted parasitics.
-export ROUTE_SETUP_LIMIT = -0.15
+# Detailed routing starts only with setup within 0.05 ns of met at global
+# route, because the ECO stage repairs tens of nets, not a class of paths.
+export ROUTE_SETUP_LIMIT = -0.05
 export ROUTE_HOLD_LIMIT = -0.02
 export DRT_END_ITERATION = 30
 # No repair round after the detailed route. A round of 733 diodes took a

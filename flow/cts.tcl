@@ -60,37 +60,80 @@ for { set i 1 } { $i <= $count } { incr i } {
 set trunk_net $net
 puts "Laid the clk trunk with $count buffers over [expr { $length / $dbu }] um"
 
-# Split the trunk end into a flop tree and a gate tree
-# The clock gates and SRAM clock pins get a tree of their own, so that a
-# delay added in front of a leaf of free flops never shifts a gated branch.
-set roots {}
-foreach kind {flops gates} {
-  set buffer [odb::dbInst_create $block $trunk_master clk_${kind}_root]
-  [$buffer findITerm A] connect $trunk_net
-  set root_net($kind) [odb::dbNet_create $block clk_$kind]
-  [$buffer findITerm X] connect $root_net($kind)
-  $buffer setLocation [expr { $centre_x - [$trunk_master getWidth] / 2 }] [expr { $centre_y - [$trunk_master getHeight] / 2 }]
-  $buffer setPlacementStatus PLACED
-  lappend roots $buffer
+# Split the trunk end into register trees and the clock gates
+# Every clk gate sits at the trunk end and drives a tree of its own from
+# there. The free registers and the SRAM clock pins are cut into regions of
+# at most CTS_REGION_SINKS sinks, and each region gets a root buffer at the
+# trunk end as well. One tree over all free registers came out 1 ns later
+# than the gated trees and spread by 1 ns within itself.
+proc split_sinks { sinks limit } {
+  if { [llength $sinks] <= $limit } {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys {
+    lappend keyed [list [expr { $width >= $height ? $x : $y }] $sink]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
 }
-array set moved {flops 0 gates 0}
+
+set gate_master [$db findMaster $::env(CTS_GATE_CELL)]
+set top_gates {}
+set free_sinks {}
 foreach iterm $loads {
-  set master [[$iterm getInst] getMaster]
-  set kind [expr { [$master isBlock] || [string match *sdlclkp* [$master getName]] ? "gates" : "flops" }]
+  set inst [$iterm getInst]
   $iterm disconnect
-  $iterm connect $root_net($kind)
-  incr moved($kind)
+  if { [string match *sdlclkp* [[$inst getMaster] getName]] } {
+    $iterm connect $trunk_net
+    lappend top_gates $inst
+  } else {
+    lappend free_sinks $iterm
+  }
 }
-puts "Moved $moved(flops) flop and $moved(gates) gate and SRAM clock pins to the trunk end"
+
+set roots {}
+set region 0
+foreach sinks [split_sinks $free_sinks $::env(CTS_REGION_SINKS)] {
+  incr region
+  set root [odb::dbInst_create $block $trunk_master clk_region_root_$region]
+  [$root findITerm A] connect $trunk_net
+  set region_net [odb::dbNet_create $block clk_region_$region]
+  [$root findITerm X] connect $region_net
+  foreach sink $sinks {
+    $sink connect $region_net
+  }
+  $root setLocation [expr { $centre_x - [$trunk_master getWidth] / 2 }] [expr { $centre_y - [$trunk_master getHeight] / 2 }]
+  $root setPlacementStatus PLACED
+  lappend roots $root
+}
+puts "Cut [llength $free_sinks] free register and SRAM clock pins into $region regions"
+
+# Move the clk gates to the trunk end and size them up
+foreach inst $top_gates {
+  $inst swapMaster $gate_master
+  $inst setLocation [expr { $centre_x - [$gate_master getWidth] / 2 }] [expr { $centre_y - [$gate_master getHeight] / 2 }]
+}
+puts "Moved [llength $top_gates] clock gates to the trunk end"
 global_connect
 
-# Move each clock gate to the centre of its registers and size it up
+# Move each other clock gate to the centre of its registers and size it up
 # Placement leaves some gates far from the registers that they clock, and an
 # sdlclkp_2 driving that wire gave 1.8 ns of delay and a 2.2 ns edge.
-set gate_master [$db findMaster $::env(CTS_GATE_CELL)]
 set gates 0
 foreach inst [$block getInsts] {
-  if { ![string match *sdlclkp* [[$inst getMaster] getName]] } {
+  if { ![string match *sdlclkp* [[$inst getMaster] getName]] || $inst in $top_gates } {
     continue
   }
   set sum_x 0
@@ -110,7 +153,7 @@ foreach inst [$block getInsts] {
   }
   incr gates
 }
-puts "Moved and resized $gates clock gates"
+puts "Moved and resized $gates other clock gates"
 
 # Legalize the trunk and gates, and fix the trunk in place
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -167,7 +210,10 @@ puts [format "Before repair: setup WNS %.3f ns, hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # Repair the enable nets that the gate moves stretched
-repair_design -slew_margin $::env(DPL_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
+# The slew margin leaves room for the antenna diodes that global routing
+# adds. A wire-length bound (-max_wire_length 400) stopped repair_design
+# with a segmentation fault on this block, as did a margin of 35%.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 

@@ -7,14 +7,15 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 read_db [stage_db global_place]
 load_timing
 
+# Put the SRAM input drivers beside their pins
+source $::env(FLOW_DIR)/sram_drivers.tcl
+
 # Pull each SRAM capture register to its output pin
 # The read data pins allow 0.03 pF, and global placement leaves some capture
 # registers hundreds of microns away, some behind repair buffers. The buffers
 # are taken out, and each register is moved just outside the halo in front
 # of its pin, where legalization settles it.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set offset [expr { round(($::env(MACRO_HALO) + 2.0) * $dbu) }]
 set moved 0
 set unbuffered 0
 foreach sram [$block getInsts] {
@@ -67,21 +68,41 @@ foreach sram [$block getInsts] {
 
     # Put the register in front of the pin
     lassign [$pin getAvgXY] - x y
-    set width [[$flop getMaster] getWidth]
-    set height [[$flop getMaster] getHeight]
-    set gaps [list [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }] \
-      [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }]]
-    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
-      0 { set y [expr { [$box yMin] - $offset - $height }] ; set x [expr { $x - $width / 2 }] }
-      1 { set y [expr { [$box yMax] + $offset }] ; set x [expr { $x - $width / 2 }] }
-      2 { set x [expr { [$box xMin] - $offset - $width }] ; set y [expr { $y - $height / 2 }] }
-      3 { set x [expr { [$box xMax] + $offset }] ; set y [expr { $y - $height / 2 }] }
-    }
-    $flop setLocation $x $y
+    $flop setLocation {*}[pin_front $box $x $y [$flop getMaster]]
     incr moved
   }
 }
 puts "Moved $moved SRAM capture registers to their pins and removed $unbuffered buffers"
+
+# Stitch the chains again over the moved flops
+stitch_scan_chains
+
+# Hold the wires from the SRAM input drivers until repair is done
+# Repair would otherwise buffer them or take the buffers out again. Only
+# nets that reach nothing but SRAM pins are held: a moved flop also drives a
+# scan input, which the chain may put far away, and repair must be free to
+# buffer that. The cells are not held, because repair_design stops with an
+# error when it needs a buffer in front of a dont_touch cell.
+set held_nets {}
+foreach cell $sram_driver_cells {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    set held 1
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && ![is_sram_input $load] } {
+        set held 0
+      }
+    }
+    if { $held } {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
+puts "Holding [llength $held_nets] SRAM input nets through repair"
 estimate_parasitics -placement
 
 # Keep delay cells for hold repair after the clock tree
@@ -102,12 +123,18 @@ estimate_parasitics -placement
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DPL_TNS_END_PERCENT)
 
+# Release the SRAM input nets
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
 # Legalize the repair
 # improve_placement is left out, because its swaps pull the capture
 # registers away from the SRAM pins again.
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_sram_input_wires "after legalization"
 
 # Check chains and grid after repair
 global_connect

@@ -295,18 +295,47 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
   -repair_tns $::env(DPL_TNS_END_PERCENT)
 
 # Legalize the new and resized cells
-# With every other cell locked, legalization failed (DPL-0036) on the 141
-# buffers of the first routed block, so neighbours may move too, and their
-# nets are routed again below.
+# Every other cell is locked first, so that only the cells of the ECO move.
+# Where they find no room that way (DPL-0036 on the 141 buffers of the first
+# routed block), the neighbours are freed and legalized as well.
 set resized 0
+set added 0
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [info exists master_of($name)] && [[$inst getMaster] getName] != $master_of($name) } {
+  if { ![info exists master_of($name)] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      incr added
+    }
+    continue
+  }
+  if { [[$inst getMaster] getName] != $master_of($name) } {
     incr resized
+  } elseif { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+array set location_of {}
+foreach inst $locked {
+  set location_of([$inst getName]) [$inst getLocation]
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+set legal [expr { ![catch { detailed_placement } message] }]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if { !$legal } {
+  puts "Legalization with the neighbours locked failed ($message), so they are freed"
+  detailed_placement
+}
+set moved 0
+foreach inst $locked {
+  if { [$inst getLocation] != $location_of([$inst getName]) } {
+    incr moved
+  }
+}
+puts "ECO: $added cells added, $resized resized, $moved neighbours moved"
 
 # Take the wires off every net whose pins changed or moved, or that has a marker
 set touched 0
@@ -322,7 +351,7 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "ECO: $resized cells resized, $touched nets to route again"
+puts "ECO: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
 # Route the touched nets and repair their antennas

@@ -28,9 +28,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "Netlist: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
 
-# Size the core
-# Taps take a fixed share of every free row, so they are added on the area
-# left outside the macros.
+# Report the utilization of the fixed core
+# The core was sized once, at RTL freeze, for 48% of the frozen netlist
+# (cells, taps and macros) at 1.25 : 1, and the outline is now a limit.
 foreach lib [$db getLibs] {
   if { [$lib findSite unithd] != "NULL" } {
     set site [$lib findSite unithd]
@@ -40,11 +40,11 @@ set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set tap_master [$db findMaster $::env(TAP_CELL)]
 set tap_share [expr { double([$tap_master getWidth]) / $dbu / (2.0 * $::env(TAP_DISTANCE)) }]
-set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
-set core_area [expr { ($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share) }]
-set core_height [expr { ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height }]
-set core_width [expr { ceil($::env(CORE_ASPECT) * $core_height / $site_width) * $site_width }]
-puts [format "Core: %.2f x %.2f um for %.0f%% utilization" $core_width $core_height $::env(CORE_UTILIZATION)]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set core_area [expr { $core_width * $core_height }]
+set utilization [expr { 100.0 * ($cell_area + $macro_area + $tap_share * ($core_area - $macro_area)) / $core_area }]
+puts [format "Core: %.2f x %.2f um, %.1f%% utilization" $core_width $core_height $utilization]
 
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site unithd \
@@ -117,11 +117,14 @@ place_sram $bank(tile,1) $tile_x1 $tile_y0 MY
 place_sram $bank(tile,2) $tile_x0 $tile_y1 MX
 place_sram $bank(tile,3) $tile_x1 $tile_y1 R180
 
-# Place the reference banks in the west corners, port 0 inwards
+# Place the reference banks in the west corners, port 1 inwards
+# The feather and the correlator read both banks on port 1, so both read
+# buses face the middle of the west side. Facing the core edges, they put
+# the feather between two corners 2 mm apart.
 set west_x [expr { $core_x0 + $edge }]
 set north_y [expr { $core_y1 - $edge - $sram_height }]
-place_sram $bank(reference,0) $west_x [expr { $core_y0 + $edge }] R180 up
-place_sram $bank(reference,1) $west_x $north_y MY down
+place_sram $bank(reference,0) $west_x [expr { $core_y0 + $edge }] R0 up
+place_sram $bank(reference,1) $west_x $north_y MX down
 
 # Place the grid banks on the north side, port 1 facing the tile block
 set grid_x0 [expr { $west_x + $sram_width + $channel }]
@@ -184,14 +187,6 @@ lassign $sram_box(tile,0) - south_y0 channel_x0
 lassign $sram_box(tile,3) channel_x1 - - north_y1
 soft_blockage $channel_x0 $south_y0 $channel_x1 [expr { $south_y0 + $channel }]
 soft_blockage $channel_x0 [expr { $north_y1 - $channel }] $channel_x1 $north_y1
-
-# Keep logic out of the channel between the tile block and the north row
-if { $::env(MACRO_NORTH_BLOCKAGE) } {
-  lassign $sram_box(tile,2) north_x0 - - north_y0
-  lassign $sram_box(tile,3) - - north_x1
-  lassign $sram_box(grid,0) - north_y1
-  soft_blockage $north_x0 $north_y0 $north_x1 $north_y1
-}
 
 # Connect supplies
 add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power

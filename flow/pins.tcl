@@ -37,7 +37,13 @@ set south_x1 [lindex $sram_box(tile,1) 2]
 # Constrain pins by edge
 set_io_pin_constraint -pin_names [port_names {s_tile_* s_ref_*}] -region left:$west_y0-$west_y1
 set_io_pin_constraint -pin_names [port_names {m_out_*}] -region right:$east_y0-$east_y1
-set_io_pin_constraint -pin_names [port_names {ahb_* enc_* clk rst_n hclk hresetn}] -region top:$north_x0-*
+set_io_pin_constraint -pin_names [port_names {ahb_* enc_* rst_n hclk hresetn}] -region top:$north_x0-*
+
+# Put clk above the gap between the grid banks, which lines up with the
+# tile channel, so that the trunk runs straight down to the centre
+set clock_x0 [expr { [lindex $sram_box(grid,0) 2] + $halo }]
+set clock_x1 [expr { [lindex $sram_box(grid,1) 0] - $halo }]
+set_io_pin_constraint -pin_names clk -region top:$clock_x0-$clock_x1
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$south_x0-$south_x1
 
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)

@@ -47,8 +47,9 @@ if { [catch { tee -file $dir/global_route_log.txt $command } message] } {
 }
 
 # Repair slew and capacitance on the global routes
+# The margin covers what extraction adds to the global-route estimate.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(DPL_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $dir/congestion_repair_design.rpt

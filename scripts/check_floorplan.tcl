@@ -88,8 +88,9 @@ if {[file exists $flow_config]} {
     close $stream
 }
 report config_read [expr {$flow_text ne ""}] "$flow_config [expr {$flow_text ne "" ? "read" : "missing or empty"}]"
-report core_utilization [expr {[numeric CORE_UTILIZATION] == 48}] "CORE_UTILIZATION = [flow_setting CORE_UTILIZATION] (48)"
-report core_aspect [expr {[numeric CORE_ASPECT] == 1.25}] "CORE_ASPECT = [flow_setting CORE_ASPECT] (1.25)"
+set set_aspect [expr {[numeric CORE_HEIGHT] > 0 ? [numeric CORE_WIDTH] / [numeric CORE_HEIGHT] : 0}]
+report core_size [expr {abs($set_aspect / 1.25 - 1.0) <= 0.01}] \
+    "CORE_WIDTH x CORE_HEIGHT = [flow_setting CORE_WIDTH] x [flow_setting CORE_HEIGHT] um (1.25:1 within 1%)"
 report macro_channel [expr {[numeric MACRO_CHANNEL] >= 60}] "MACRO_CHANNEL = [flow_setting MACRO_CHANNEL] um (at least 60)"
 report macro_edge_channel [expr {[numeric MACRO_EDGE_CHANNEL] > 0}] "MACRO_EDGE_CHANNEL = [flow_setting MACRO_EDGE_CHANNEL] um"
 report macro_halo [expr {[numeric MACRO_HALO] > 0}] "MACRO_HALO = [flow_setting MACRO_HALO] um"
@@ -197,11 +198,16 @@ foreach inst [dict get $roles tile] {
 }
 
 # Check the reference banks
+# Each sits in a west corner with port 1 facing the middle of the west side,
+# where the feather and the correlator read both banks.
 foreach inst [dict get $roles reference] {
     lassign [centre $inst] x y
+    lassign [pin_offset $inst dout1*] - data_dy
     set west [expr {$x < $core_x0 + $core_width / 3}]
     set corner [expr {$y < $core_y0 + $core_height / 3 || $y > $core_y1 - $core_height / 3}]
-    report "place [plain_name $inst]" [expr {$west && $corner}] [format "centre at %.0f, %.0f um, in a west corner" $x $y]
+    set facing [expr {[sign $data_dy] == [sign [expr {($core_y0 + $core_y1) / 2 - $y}]]}]
+    report "place [plain_name $inst]" [expr {$west && $corner && $facing}] \
+        [format "centre at %.0f, %.0f um, in a west corner, port 1 %s the middle" $x $y [expr {$facing ? "faces" : "turned from"}]]
 }
 
 # Check the grid banks

@@ -94,3 +94,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_exposure_cycles"
 max = 25000
+
+# Outline, fixed at RTL freeze: 48% starting utilization of the frozen netlist
+# (cells, taps and the eight SRAMs) at 1.25:1 gives a core of 2,611 x 2,086 um,
+# and the die with its margins measures 5.55 mm2. The die may not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 5560000
