@@ -670,3 +670,15 @@ diff -ruN a/rtl/msc_warp.sv b/rtl/msc_warp.sv
          .sample_last               (sample_last),
          .sample_feather            (sample_feather),
          .sample_pixel              (sample_pixel),
+diff -ruN a/tb/msc_tb.sv b/tb/msc_tb.sv
+--- a/tb/msc_tb.sv
++++ b/tb/msc_tb.sv
+@@ -6,7 +6,7 @@
+ 
+     import msc_model::*;
+ 
+-    localparam string REVISION = "A";
++    localparam string REVISION = "B";
+ 
+     // Register map
+     localparam logic [12:0] CTRL            = 13'h1000;

@@ -1,0 +1,77 @@
+# Revision-B functional ECO
+
+# Names here start with REVB_, because the timing ECO stage hashes every
+# ECO_ setting.
+
+# The patched sources and their netlist depend on the RTL alone, so they sit
+# beside the block builds and serve every base run.
+REVB_RTL_DIR = $(PROJECT_DIR)/build/eco
+REVB_RTL_FILES = $(addprefix build/eco/,$(RTL_FILES))
+REVB_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.sv) eco/revision_b.patch
+REVB_NETLIST = $(REVB_RTL_DIR)/synth/msc.v
+
+# The stage edits the base block's final database, which holds the timing
+# ECO's repairs, and writes its results beside the base stages.
+REVB_BASE_DB ?= $(BUILD_DIR)/final/msc.odb
+REVB_BASE_NETLIST ?= $(BUILD_DIR)/synth/msc.v
+REVB_DIR = $(BUILD_DIR)/revision_b
+REVB_INPUTS = eco/revision_b.tcl eco/cones.py $(COMMON_TCL) flow/scan_stitch.tcl flow/extract.tcl \
+  flow/flow_exceptions.sdc
+
+# A spare takes a new cell up to this distance (um, in x plus y), and the
+# detailed route may start again this often after a net stops it
+export REVB_SPARE_REACH ?= 600
+export REVB_ROUTE_ATTEMPTS ?= 10
+
+.PHONY: eco-rtl eco-synth eco eco-gds eco-signoff eco-ci
+
+eco-rtl: $(REVB_RTL_DIR)/patched.stamp
+eco-synth: $(REVB_NETLIST)
+eco: $(REVB_DIR)/msc.odb
+eco-gds: $(REVB_DIR)/msc.gds
+
+# Patched copy
+$(REVB_RTL_DIR)/patched.stamp: $(REVB_SOURCES)
+	rm -rf $(REVB_RTL_DIR)/rtl $(REVB_RTL_DIR)/tb $(REVB_RTL_DIR)/model
+	mkdir -p $(REVB_RTL_DIR)
+	cp -r rtl tb model $(REVB_RTL_DIR)/
+	patch -p1 --no-backup-if-mismatch -d $(REVB_RTL_DIR) < eco/revision_b.patch
+	touch $@
+
+# Revision-B synthesis, with the base block's settings
+$(REVB_NETLIST): $(REVB_RTL_DIR)/patched.stamp flow/config.mk $(CLOCKS_SDC) $(SRAM_LIB)
+	rm -rf $(REVB_RTL_DIR)/orfs
+	mkdir -p $(REVB_RTL_DIR)/logs $(@D)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(REVB_RTL_DIR)/orfs \
+	  RTL_FILES="$(REVB_RTL_FILES)" LIB_FILES="$(SLOW_LIB_FILES)" synth 2>&1 | tee $(REVB_RTL_DIR)/logs/synth.log
+	cp $(REVB_RTL_DIR)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(@D)/
+	cp $(REVB_RTL_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@
+
+# ECO stage on the routed block
+$(REVB_DIR)/msc.odb: $(REVB_BASE_DB) $(REVB_BASE_NETLIST) $(REVB_NETLIST) $(REVB_INPUTS)
+	mkdir -p $(LOGS) $(@D)
+	REVB_CONES=$(abspath eco/cones.py) REVB_BASE_DB=$(REVB_BASE_DB) REVB_BASE_NETLIST=$(REVB_BASE_NETLIST) \
+	  REVB_NETLIST=$(REVB_NETLIST) REVB_DIR=$(REVB_DIR) $(OPENROAD) eco/revision_b.tcl 2>&1 | tee $(LOGS)/revision_b.log
+
+# GDS, streamed as the base block's from the stage's own DEF
+$(REVB_DIR)/msc.gds: $(REVB_DIR)/msc.odb $(SRAM_LEF_COPY) flow/copy_pins.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/$(PLATFORM).lyt \
+	  --output $(REVB_DIR)/klayout.lyt --reference-dir $(REVB_DIR) \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_COPY)
+	$(KLAYOUT) -rd design_name=$(DESIGN_NAME) -rd in_def=$(REVB_DIR)/msc.def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(ADDITIONAL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(REVB_DIR)/msc_stream.gds -rd tech_file=$(REVB_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/revision_b_gds.log
+	! grep -q 'ERROR\|WARN.*\(via\|VIA\)' $(LOGS)/revision_b_gds.log
+	$(KLAYOUT) -rd in_gds=$(REVB_DIR)/msc_stream.gds -rd out_gds=$@ -rd top=$(DESIGN_NAME) \
+	  -r flow/copy_pins.py 2>&1 | tee -a $(LOGS)/revision_b_gds.log
+	rm $(REVB_DIR)/msc_stream.gds
+
+# Sign-off of the patched block, and the checks that need only the sources
+SIGNOFF_REVB = build/signoff/msc_eco
+eco-signoff: eco-gds eco-synth
+	signoff run signoff/msc_eco.toml -D base=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) --out $(SIGNOFF_REVB) \
+	  2>&1 | tee $(LOGS)/signoff_eco.log
+
+eco-ci: eco-rtl
+	signoff run signoff/msc_eco.toml --only lock,design,bench --out build/signoff/msc_eco-ci
