@@ -178,10 +178,29 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
   -repair_clock_nets
 
 # Buffer the long clock wires
-# The gate tree has few sinks spread over the die, and one of its nets ran
-# 2 mm to SRAM clock pins with a 1.0 ns edge on the global routes. The limit
-# equals the trunk spacing, so the trunk keeps its three buffers.
+# The limit equals the trunk spacing, so the trunk keeps its buffers.
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+
+# Drive each gate's tree from a buffer beside the gate
+# The tree builder puts the first buffer of a gate's tree near its
+# registers, so the gate at the trunk end drives a wire of several hundred
+# microns. On the global routes that was up to 0.46 pF on an sdlclkp_4, with
+# a 2 ns edge.
+set gate_buffers 0
+foreach inst $top_gates {
+  set output [$inst findITerm GCLK]
+  set output_pin [get_pins -of_objects [get_cells -quiet [$inst getName]] -filter "lib_pin_name == GCLK"]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output_pin] -filter "direction == input"]
+  if { ![llength $loads] } {
+    continue
+  }
+  lassign [$output getAvgXY] - x y
+  incr gate_buffers
+  insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins $loads \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name clk_gate_drive_$gate_buffers -net_name clk_gate_drive_$gate_buffers
+}
+puts "Drove $gate_buffers gate trees from a $::env(CTS_TRUNK_BUFFER) beside the gate"
 
 # Time the built tree
 set ::clock_tree_built 1
