@@ -60,12 +60,14 @@ for { set i 1 } { $i <= $count } { incr i } {
 set trunk_net $net
 puts "Laid the clk trunk with $count buffers over [expr { $length / $dbu }] um"
 
-# Split the trunk end into register trees and the clock gates
-# Every clk gate sits at the trunk end and drives a tree of its own from
-# there. The free registers and the SRAM clock pins are cut into regions of
-# at most CTS_REGION_SINKS sinks, and each region gets a root buffer at the
-# trunk end as well. One tree over all free registers came out 1 ns later
-# than the gated trees and spread by 1 ns within itself.
+# Split the trunk end into register regions and a gate tree
+# The free registers and the SRAM clock pins are cut into regions of at most
+# CTS_REGION_SINKS sinks, and each region gets a root buffer at the trunk
+# end, so every region is reached over a tree of its own. One tree over all
+# free registers spread by 1 ns within itself. The clk gates hang on one
+# more root and sit at the centre of their registers. With the gates at the
+# trunk end, their trees and drivers crowded the central channel, and global
+# routing overflowed there (2,479).
 proc split_sinks { sinks limit } {
   if { [llength $sinks] <= $limit } {
     return [list $sinks]
@@ -89,21 +91,27 @@ proc split_sinks { sinks limit } {
     [split_sinks [lrange $sorted $half end] $limit]]
 }
 
-set gate_master [$db findMaster $::env(CTS_GATE_CELL)]
-set top_gates {}
+set gates_root [odb::dbInst_create $block $trunk_master clk_gates_root]
+[$gates_root findITerm A] connect $trunk_net
+set gates_net [odb::dbNet_create $block clk_gates]
+[$gates_root findITerm X] connect $gates_net
+$gates_root setLocation [expr { $centre_x - [$trunk_master getWidth] / 2 }] [expr { $centre_y - [$trunk_master getHeight] / 2 }]
+$gates_root setPlacementStatus PLACED
+set roots [list $gates_root]
+
 set free_sinks {}
+set gate_sinks 0
 foreach iterm $loads {
   set inst [$iterm getInst]
   $iterm disconnect
   if { [string match *sdlclkp* [[$inst getMaster] getName]] } {
-    $iterm connect $trunk_net
-    lappend top_gates $inst
+    $iterm connect $gates_net
+    incr gate_sinks
   } else {
     lappend free_sinks $iterm
   }
 }
 
-set roots {}
 set region 0
 foreach sinks [split_sinks $free_sinks $::env(CTS_REGION_SINKS)] {
   incr region
@@ -118,22 +126,16 @@ foreach sinks [split_sinks $free_sinks $::env(CTS_REGION_SINKS)] {
   $root setPlacementStatus PLACED
   lappend roots $root
 }
-puts "Cut [llength $free_sinks] free register and SRAM clock pins into $region regions"
-
-# Move the clk gates to the trunk end and size them up
-foreach inst $top_gates {
-  $inst swapMaster $gate_master
-  $inst setLocation [expr { $centre_x - [$gate_master getWidth] / 2 }] [expr { $centre_y - [$gate_master getHeight] / 2 }]
-}
-puts "Moved [llength $top_gates] clock gates to the trunk end"
+puts "Cut [llength $free_sinks] free register and SRAM clock pins into $region regions, and hung $gate_sinks clock gates on the gate tree"
 global_connect
 
-# Move each other clock gate to the centre of its registers and size it up
+# Move each clock gate to the centre of its registers and size it up
 # Placement leaves some gates far from the registers that they clock, and an
 # sdlclkp_2 driving that wire gave 1.8 ns of delay and a 2.2 ns edge.
+set gate_master [$db findMaster $::env(CTS_GATE_CELL)]
 set gates 0
 foreach inst [$block getInsts] {
-  if { ![string match *sdlclkp* [[$inst getMaster] getName]] || $inst in $top_gates } {
+  if { ![string match *sdlclkp* [[$inst getMaster] getName]] } {
     continue
   }
   set sum_x 0
@@ -153,7 +155,7 @@ foreach inst [$block getInsts] {
   }
   incr gates
 }
-puts "Moved and resized $gates other clock gates"
+puts "Moved and resized $gates clock gates"
 
 # Legalize the trunk and gates, and fix the trunk in place
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -181,26 +183,6 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
 # The limit equals the trunk spacing, so the trunk keeps its buffers.
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
 
-# Drive each gate's tree from a buffer beside the gate
-# The tree builder puts the first buffer of a gate's tree near its
-# registers, so the gate at the trunk end drives a wire of several hundred
-# microns. On the global routes that was up to 0.46 pF on an sdlclkp_4, with
-# a 2 ns edge.
-set gate_buffers 0
-foreach inst $top_gates {
-  set output [$inst findITerm GCLK]
-  set output_pin [get_pins -of_objects [get_cells -quiet [$inst getName]] -filter "lib_pin_name == GCLK"]
-  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output_pin] -filter "direction == input"]
-  if { ![llength $loads] } {
-    continue
-  }
-  lassign [$output getAvgXY] - x y
-  incr gate_buffers
-  insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins $loads \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name clk_gate_drive_$gate_buffers -net_name clk_gate_drive_$gate_buffers
-}
-puts "Drove $gate_buffers gate trees from a $::env(CTS_TRUNK_BUFFER) beside the gate"
 
 # Time the built tree
 set ::clock_tree_built 1
