@@ -240,7 +240,7 @@ SIGNOFF_EARLY = build/signoff/ci-early
 CI_DB = $(BUILD_DIR)/global_place/msc.odb
 
 .PHONY: ci ci-signoff ci-gate ci-checks
-ci: ci-signoff ci-gate ci-checks
+ci: ci-signoff eco-ci ci-gate ci-checks
 
 ci-signoff:
 	signoff run signoff/msc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)

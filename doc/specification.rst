@@ -640,6 +640,8 @@ At 15 lanes the first synthesis gave 55,416 cells (1,356 of them buffers and
 ties) against the planned 38,000, so ``LANES`` is 8, the value that comes
 nearest. The second correlator pass raises the largest exposure of the
 sustained workload from 21,179 to 22,764 cycles, within the 25,000 of a
-strobe period. Revision B adds about 125 cells to the warp engine (a
-leftover pixel register, the lane shifts and the packer), within the ECO's
-150.
+strobe period. A resynthesis of the warp engine alone counted about 125
+cells for revision B (a leftover pixel register, the lane shifts and the
+packer). On the routed block, the cones of the registers that revision B
+changes need 204 cells, and with 44 of the 60 spares in reach of them, 163
+cells are added, over the ECO's 150 (runs/eco_revision_b.rst).

@@ -57,3 +57,18 @@ turns both reference banks so that port 1 faces the middle of the west side
 buses then face each other across the west side, and port 0 faces the core
 edge channels. The clk pin moves above the north gap between the grid
 banks, which shortens the trunk.
+
+The first global route of this floorplan, with every clk gate at the trunk
+end driving its tree alone, stopped at the gate::
+
+    setup_wns_slow_ns -1.996
+    hold_wns_fast_ns -0.658
+    slew_violations 716
+
+    6    0.38    1.71    1.34    5.07 ^ warp.sampler.tap[1].gate.gate/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+    1    0.46    2.06    1.70    4.62 ^ warp.coordinate.node_gate.gate/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+
+The tree builder puts the first buffer of a gate's tree near the gate's
+registers, so each gate at the trunk end drove several hundred microns of
+wire, and the routed wire took the edges to 2 ns. Each gate now drives a
+clkbuf_16 placed beside it, which drives the tree.

@@ -22,3 +22,8 @@ north_blockage,real,route,,,,-0.243,-0.683,0.012,0,,soft blockage over the north
 tile_shift_48,real,route,,,,-0.114,-0.211,0.016,0,,tile block 48 um south; stopped at the global-route gate
 flat_signoff,real,final,,52.03,507853,-0.149,,0.005,0,0,whole sign-off run on the flat block without the ECO stage; DRC and LVS clean; 191 antenna nets; 542 slew pins; IR 0.13%
 flat_detailed_route_b,real,route,,,,-0.503,-1.251,-0.015,0,0,tile block 48 um south; detailed route 36 min on 10 threads; extracted with scan_en free; 191 antenna nets
+reference_rows,real,route,,,,,,,1515,,reference banks in a south row under the tile block; global route overflowed after 100 rounds (runs/floorplan_rows.rst)
+clock_regions,real,cts,,,,,,,,,gates at the trunk end and 32 register regions on the signed block's placement; 424 delay cells against 914; mean flop arrival 5.00 ns against 5.86 (placement estimate)
+scan_ends,real,cts,53303,51.60,484371,0.008,0.000,0.043,,,chain ends near the scan pins; SRAM input drivers at their pins; detail_place setup +0.230; 13 SRAM antenna pins on global routes against 54
+inward_first,real,route,,,,-1.996,-77.014,-0.658,0,,reference read ports inward; gate trees driven by the sdlclkp_4 alone (up to 0.46 pF on the global routes); stopped at the global-route gate
+handoff_views,real,final,,,,-0.224,,0.009,,,views of flat_signoff read back in fresh sessions; delivered SDC in OpenSTA; Liberty carries no derate
