@@ -605,24 +605,28 @@ Clock tree
 
 The clk pin lies on the north edge above the gap between the grid banks,
 and a trunk of clkbuf_16 cells runs down from it and across to the centre
-of the tile block. Every branch starts at that trunk end, so a gated register
-and a free one are reached over the same span of wire:
+of the tile block. The branches start at that trunk end:
 
-* each clk clock gate (sdlclkp_4) sits at the trunk end and drives a tree
-  of its own to its registers,
-* the free registers and the SRAM clock pins are cut by location into
+* the free registers and the SRAM clock pins are cut by location into 32
   regions of at most 128 sinks, each with a clkbuf_16 root at the trunk end
-  and a tree of its own.
+  and a tree of its own,
+* the clk clock gates (sdlclkp_4) hang on one more root, and each sits at
+  the centre of the registers that it drives.
 
 The tree builder balances none of the branches against the others, so the
 flow delays each early branch at its input (the gate or region root, or the
 SRAM pin) to the latest one at the slow corner, and then each early leaf
-within a branch, with clkdlybuf4s and clkbuf_2 cells. A cell that pushes a
-branch too late is swapped for a smaller one. Leaves hold at most 16 sinks
-within 50 um. The registers on port paths are kept within 3% of the period
-(or 500 ps) of the mean arrival that the port budgets count from. hclk has
-its own small tree on the north side. Every clock gate is a
+within a branch, with clkdlybuf4s and clkbuf_2 cells. Leaves hold at most 16
+sinks within 50 um. The registers on port paths are kept within 3% of the
+period (or 500 ps) of the mean arrival that the port budgets count from.
+hclk has its own small tree on the north side. Every clock gate is a
 sky130_fd_sc_hd__sdlclkp cell whose test enable is ``scan_mode``.
+
+A gated branch comes through the gate tree, the gate and the gate's own
+tree, so it sets the insertion delay (about 6.4 ns at ss on the placement
+estimate). With every gate at the trunk end instead, the latest branch came
+at 4.9 ns, but the gates and their drivers crowded the central channel and
+global routing overflowed (runs/clock_regions.rst).
 
 Scan
 ----

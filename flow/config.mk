@@ -158,6 +158,7 @@ export GRT_CONGESTION_ITERATIONS = 100
 # Detailed routing starts only with setup within 0.05 ns of met at global
 # route, because the ECO stage repairs tens of nets, not a class of paths.
 export ROUTE_SETUP_LIMIT = -0.05
+export ROUTE_SETUP_MARGIN = 0.10
 export ROUTE_HOLD_LIMIT = -0.02
 export DRT_END_ITERATION = 30
 # No repair round after the detailed route. A round of 733 diodes took a

@@ -76,3 +76,33 @@ slew margin of 35%. Margins of 20% and 30% ran through (30%: 818 buffers
 in 482 nets). The flow uses 30%, and long nets are left to the slew
 repair, so the bound on net length that was meant to keep antenna diodes
 off long nets is not in the flow.
+
+On the inward floorplan
+-----------------------
+
+On the floorplan with the reference read ports turned inward (same
+netlist, 6 threads), three trees were taken to global route:
+
+=============================  ==========  ============  =========================
+Tree                           target      delay cells   global route
+=============================  ==========  ============  =========================
+gates at the trunk end         4.758 ns    400           setup -1.996, hold -0.658
+gates at the trunk end, each   4.863 ns    497           overflow 2,479 (met3
+with a clkbuf_16 beside it                               2,037), central channel
+gates at the trunk end, long   6.026 ns    643           not run
+clock wires cut at 400 um
+gates at their registers       6.376 ns    599           see the closing run
+=============================  ==========  ============  =========================
+
+In the first, the gate drove its tree's first buffer, which the builder
+puts near the registers, over several hundred microns (up to 0.46 pF and a
+2 ns edge on the global routes). In the second, the 67 gates, their 67
+drivers and the 32 region roots all sat at the trunk end in the central
+channel, whose tile read buses already fill it, and the congestion report
+names nets of the gate trees there. In the third, repair_clock_nets cut
+those wires with 194 buffers placed along them, which took away the gain.
+The flow keeps the gates at their registers on a gate tree of their own,
+with the regions for the free registers, and the aim of at most 5 ns of
+insertion is not met. Cloning each gate per cluster of its registers is the
+remaining way to put gated and free leaves at the same depth, and it was
+not tried.
