@@ -18,10 +18,8 @@ REVB_DIR = $(BUILD_DIR)/revision_b
 REVB_INPUTS = eco/revision_b.tcl eco/cones.py $(COMMON_TCL) flow/scan_stitch.tcl flow/extract.tcl \
   flow/flow_exceptions.sdc
 
-# A spare takes a new cell up to this distance (um, in x plus y), and the
-# detailed route may start again this often after a net stops it
+# A spare or a dead gate takes a new cell up to this distance (um, in x plus y)
 export REVB_SPARE_REACH ?= 600
-export REVB_ROUTE_ATTEMPTS ?= 10
 
 .PHONY: eco-rtl eco-synth eco eco-gds eco-signoff eco-ci
 
@@ -38,8 +36,23 @@ $(REVB_RTL_DIR)/patched.stamp: $(REVB_SOURCES)
 	patch -p1 --no-backup-if-mismatch -d $(REVB_RTL_DIR) < eco/revision_b.patch
 	touch $@
 
+# Hash files by their contents alone
+# A stamp is rewritten only when the hash changes. The base block's files are
+# read through stamps and never named as prerequisites, because their own
+# stage rules would rebuild a copied base from synthesis, and a base built
+# later would make the revision-B netlist look out of date.
+define revb_stamp
+	@mkdir -p $(@D)
+	@hash=$$( { echo "$(2)"; cat $(1); } | sha256sum | cut -d' ' -f1); \
+	  if [[ ! -f $@ || $$(cat $@) != $$hash ]]; then echo $$hash > $@; echo "stamp: $@ changed"; fi
+endef
+
+$(REVB_RTL_DIR)/synth.hash: FORCE $(REVB_RTL_DIR)/patched.stamp
+	$(call revb_stamp,$(REVB_RTL_FILES) flow/config.mk $(CLOCKS_SDC) $(SRAM_LIB_SOURCE),$(SYNTH_ARGS) $(ABC_AREA))
+
 # Revision-B synthesis, with the base block's settings
-$(REVB_NETLIST): $(REVB_RTL_DIR)/patched.stamp flow/config.mk $(CLOCKS_SDC) $(SRAM_LIB)
+$(REVB_NETLIST): $(REVB_RTL_DIR)/synth.hash
+	test -f $(CLOCKS_SDC) -a -f $(SRAM_LIB)
 	rm -rf $(REVB_RTL_DIR)/orfs
 	mkdir -p $(REVB_RTL_DIR)/logs $(@D)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(REVB_RTL_DIR)/orfs \
@@ -48,13 +61,16 @@ $(REVB_NETLIST): $(REVB_RTL_DIR)/patched.stamp flow/config.mk $(CLOCKS_SDC) $(SR
 	cp $(REVB_RTL_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@
 
 # ECO stage on the routed block
-$(REVB_DIR)/msc.odb: $(REVB_BASE_DB) $(REVB_BASE_NETLIST) $(REVB_NETLIST) $(REVB_INPUTS)
+$(REVB_DIR)/base.hash: FORCE
+	$(call revb_stamp,$(REVB_BASE_DB) $(REVB_BASE_NETLIST) $(SRAM_LEF_COPY),$(foreach name,$(filter REVB_% DRT_% FILL_CELLS,$(.VARIABLES)),$(name)=$($(name))))
+
+$(REVB_DIR)/msc.odb: $(REVB_DIR)/base.hash $(REVB_NETLIST) $(REVB_INPUTS)
 	mkdir -p $(LOGS) $(@D)
 	REVB_CONES=$(abspath eco/cones.py) REVB_BASE_DB=$(REVB_BASE_DB) REVB_BASE_NETLIST=$(REVB_BASE_NETLIST) \
 	  REVB_NETLIST=$(REVB_NETLIST) REVB_DIR=$(REVB_DIR) $(OPENROAD) eco/revision_b.tcl 2>&1 | tee $(LOGS)/revision_b.log
 
 # GDS, streamed as the base block's from the stage's own DEF
-$(REVB_DIR)/msc.gds: $(REVB_DIR)/msc.odb $(SRAM_LEF_COPY) flow/copy_pins.py
+$(REVB_DIR)/msc.gds: $(REVB_DIR)/msc.odb flow/copy_pins.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/$(PLATFORM).lyt \
 	  --output $(REVB_DIR)/klayout.lyt --reference-dir $(REVB_DIR) \
 	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_COPY)

@@ -1,5 +1,115 @@
 # Revision-B functional ECO
 
+# Route the touched nets in a session of their own
+# The router takes up every net that has a guide, and the routed block gives
+# each net one, so a plain detailed_route on the edited database rerouted the
+# whole block. Here the edit is read from its DEF, every other net is held as
+# special wiring, which the router keeps as it stands, and only the touched
+# nets are routed. Their wires go back to the edited database as a dump.
+if { [info exists ::env(REVB_ROUTE_DIR)] } {
+  set dir $::env(REVB_ROUTE_DIR)
+  set platform $::env(FLOW_HOME)/platforms/$::env(PLATFORM)
+  read_lef $platform/lef/sky130_fd_sc_hd.tlef
+  read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+  read_lef $::env(SRAM_LEF_COPY)
+  read_def $dir/unrouted.def
+  set block [ord::get_db_block]
+
+  # Hold the untouched nets
+  array set touched {}
+  set stream [open $dir/touched_nets.txt]
+  while { [gets $stream name] >= 0 } {
+    set touched($name) 1
+  }
+  close $stream
+  set held 0
+  set boxes 0
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [info exists touched([$net getName])] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      set swire [odb::dbSWire_create $net ROUTED]
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      while { [$paths getNextPath $path] } {
+        while { [$paths getNextShape $shape] } {
+          set box [$shape cget -shape]
+          if { [$box isVia] } {
+            set point [$shape cget -point]
+            set via [$box getTechVia]
+            if { $via == "NULL" } {
+              set via [$box getVia]
+            }
+            odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+          } else {
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+          }
+          incr boxes
+        }
+      }
+      odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+  }
+  puts "Holding $held nets as special wiring ($boxes shapes), routing [array size touched]"
+
+  # Route the touched nets
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -allow_congestion -congestion_report_file $dir/congestion.rpt
+  file delete -force $dir/drc.rpt
+  detailed_route -output_drc $dir/drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITERATION)
+
+  # Dump the new wires, junctions by the decoder's numbering
+  set stream [open $dir/routed_wires.txt w]
+  set decoder [odb::dbWireDecoder]
+  foreach name [lsort [array names touched]] {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getWire] == "NULL" } {
+      continue
+    }
+    set ops {}
+    $decoder begin [$net getWire]
+    while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+      switch $op {
+        0 { lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType] {}] }
+        1 { lappend ops [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType] {}] }
+        2 { lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType] {}] }
+        3 { lappend ops [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType] {}] }
+        4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+        5 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+        6 { lappend ops [list via [$decoder getJunctionId] [[$decoder getVia] getName]] }
+        7 { lappend ops [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
+        8 { lappend ops [list rect {*}[$decoder getRect]] }
+        9 {
+          set iterm [$decoder getITerm]
+          lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+        10 { lappend ops [list bterm [[$decoder getBTerm] getName]] }
+        11 {
+          # A rule follows the path that it applies to
+          set last [lindex $ops end]
+          lset ops end [lreplace $last end end [[[$decoder getRule] getNonDefaultRule] getName]]
+        }
+        default { utl::error FLW 95 "Unknown wire opcode $op on $name" }
+      }
+    }
+    puts $stream [list $name $ops]
+  }
+  close $stream
+  set stream [open $dir/routed_wires.hash w]
+  puts $stream $::env(REVB_ROUTE_HASH)
+  close $stream
+  puts "Wrote $dir/routed_wires.txt"
+  exit
+}
+
+set script [file normalize [info script]]
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
@@ -96,7 +206,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Resolve the plan's net references
 proc find_net_named { name } {
@@ -255,13 +364,6 @@ proc release_spare { spare } {
       $iterm disconnect
     }
   }
-
-  # Remove the tie once it drives nothing
-  if { $tie != "NULL" && [drives_nothing $tie] } {
-    global removed_cells
-    lappend removed_cells [$tie getName]
-    odb::dbInst_destroy $tie
-  }
 }
 
 # Create the new registers
@@ -361,26 +463,39 @@ foreach item $plan(remove) {
 puts "Removed [llength $removed_cells] registers"
 
 # Sweep the logic that drives nothing now
+# Dead gates are kept unconnected where they stand, and serve the new gates
+# like spares, since a reused cell is neither added nor removed. Registers
+# and buffers go.
 set swept 0
 set changed 1
+array set reclaimed {}
 while { $changed } {
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
-    if { [info exists idle_before($name)] || $master_name in $physical || [[$inst getMaster] isBlock] \
-      || [regexp {__(clkbuf|clkinv|clkdlybuf|s?dlclkp)} $master_name] } {
+    if { [info exists idle_before($name)] || [info exists reclaimed($name)] || $master_name in $physical \
+      || [[$inst getMaster] isBlock] || [regexp {__(clkbuf|clkinv|clkdlybuf|s?dlclkp)} $master_name] } {
       continue
     }
     if { [drives_nothing $inst] } {
-      lappend removed_cells $name
-      odb::dbInst_destroy $inst
+      if { [[$inst getMaster] isSequential] || [is_buffer $inst] || [regexp {__(conb|dlygate|dlymetal)} $master_name] } {
+        lappend removed_cells $name
+        odb::dbInst_destroy $inst
+      } else {
+        foreach iterm [$inst getITerms] {
+          if { [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} } {
+            $iterm disconnect
+          }
+        }
+        set reclaimed($name) 1
+      }
       incr swept
       set changed 1
     }
   }
 }
-puts "Swept $swept cells of dead logic"
+puts "Swept $swept cells of dead logic, [array size reclaimed] gates kept for reuse"
 
 # Place each new cell at the centre of its neighbours
 proc neighbour_centre { inst limit } {
@@ -435,13 +550,19 @@ foreach value {0 1} {
 }
 place_new_cells $added
 
-# Hand new cells to free spares of their function, nearest pairs first
-# A spare flop has a reset, so it serves only a register with one, and it
-# takes the register's name. Pairs further apart than ECO_SPARE_REACH are
-# left, since the wire would cost more than the cell.
+# Hand new cells to free spares and dead gates of their function, nearest
+# pairs first
+# Spare flops are left out. A register that takes one gets the register's
+# name, so the cell still counts as added, and the spare's leaf can lose its
+# last sink. Pairs further apart than REVB_SPARE_REACH are left, since the
+# wire would cost more than the cell.
 array set spares {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if { [regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]] } {
+  set name [$inst getName]
+  if { [regexp {^spare_[a-z]+_[0-9]+$} $name] && [[$inst getMaster] isSequential] } {
+    lappend spare_flops $inst
+  } elseif { [regexp {^spare_[a-z]+_[0-9]+$} $name] || [info exists reclaimed($name)] } {
     lappend spares([cell_function [[$inst getMaster] getName]]) $inst
   }
 }
@@ -489,6 +610,58 @@ foreach pair [lsort -integer -index 0 $pairs] {
   }
   lappend used_spares "$spare_name $name"
   puts [format "Spare %s takes %s, %.1f um from its place" $spare_name $name [expr { double($distance) / $dbu }]]
+}
+
+# Take constants from the nearest spare tie instead of a new one
+foreach value {0 1} {
+  set tie [$block findInst eco_tie_$value]
+  if { $tie == "NULL" } {
+    continue
+  }
+  lassign [$tie getLocation] x y
+  set best ""
+  foreach inst [$block getInsts] {
+    if { [regexp {^spare_[a-z]+_[0-9]+_tie$} [$inst getName]] } {
+      lassign [$inst getLocation] sx sy
+      set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+      if { $distance <= $reach && ($best == "" || $distance < [lindex $best 0]) } {
+        set best [list $distance $inst]
+      }
+    }
+  }
+  if { $best == "" } {
+    continue
+  }
+  set spare_tie [lindex $best 1]
+  set pin [expr { $value ? "HI" : "LO" }]
+  set output [$spare_tie findITerm $pin]
+  $spare_tie setDoNotTouch 0
+  if { [$output getNet] == "NULL" } {
+    $output connect [odb::dbNet_create $block [$spare_tie getName]_$pin]
+  }
+  [$output getNet] setDoNotTouch 0
+  set from [[$tie findITerm $pin] getNet]
+  foreach iterm [$from getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect [$output getNet]
+    }
+  }
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $from
+  set tie_nets($value) [$output getNet]
+  puts [format "Spare tie %s gives constant %d, %.1f um from the new tie's place" [$spare_tie getName] $value \
+    [expr { double([lindex $best 0]) / $dbu }]]
+}
+
+# Remove the spare ties and dead gates that serve nothing
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ([regexp {^spare_[a-z]+_[0-9]+_tie$} $name] && [drives_nothing $inst]) \
+    || ([info exists reclaimed($name)] && ![info exists taken($name)]) } {
+    lappend removed_cells $name
+    odb::dbInst_destroy $inst
+  }
 }
 set new_cells {}
 foreach name $added {
@@ -665,7 +838,7 @@ foreach net [lsort -unique $orphan_candidates] {
     }
   }
   if { $best == "" } {
-    puts "Leaf [$net getName] ($root) is left without sinks"
+    puts "Leaf [$net getName] ($root) has no new register of its clock"
     continue
   }
   set inst [lindex $best 1]
@@ -687,6 +860,61 @@ foreach inst $new_flops {
   [$inst findITerm CLK] connect [lindex $best 1]
   puts [format "Register %s on %s (%s), %.1f um from its nearest sink" [$inst getName] \
     [[lindex $best 1] getName] $root [expr { double([lindex $best 0]) / $dbu }]]
+}
+
+# Hang an unused spare flop on each leaf that is still without sinks
+# A clock buffer that drives no sink leaves the tree, and the tree is
+# frozen. The spare leaves a leaf only if that keeps another sink, and it
+# stays where it is, so no clock cell is added, moved or resized.
+proc sequential_sinks { net } {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+set empty_leaves {}
+foreach net [lsort -unique $orphan_candidates] {
+  if { $net != "NULL" && [sequential_sinks $net] == 0 } {
+    lappend empty_leaves $net
+  }
+}
+foreach net $empty_leaves {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" } {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set best ""
+  foreach spare $spare_flops {
+    set clock [[flop_clock_pin $spare] getNet]
+    if { $clock != "NULL" && [sequential_sinks $clock] < 2 } {
+      continue
+    }
+    lassign [$spare getLocation] sx sy
+    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+    if { $best == "" || $distance < [lindex $best 0] } {
+      set best [list $distance $spare]
+    }
+  }
+  if { $best == "" } {
+    utl::warn FLW 96 "Leaf [$net getName] is left without sinks"
+    continue
+  }
+  set spare [lindex $best 1]
+  set pin [flop_clock_pin $spare]
+  $spare setDoNotTouch 0
+  $pin disconnect
+  $pin connect $net
+  puts [format "Spare flop %s takes the empty leaf %s, %.1f um from its driver" [$spare getName] [$net getName] \
+    [expr { double([lindex $best 0]) / $dbu }]]
 }
 
 # Stitch each new register into the chain after its nearest scan neighbour
@@ -734,8 +962,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# A new cell keeps a site from its neighbours. Abutted, it took the access
-# points of their pins, and the router stopped on them (DRT-1231).
+# Keep a site free beside the new cells and ties
+# A tie cell abutting some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set padded [get_cells -quiet eco_*]
 if { [llength $padded] } {
@@ -765,15 +993,74 @@ foreach net [$block getNets] {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
+    $net clearGuides
     lappend rerouted $name
   }
 }
-puts "[llength $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+
+# Route again the nets whose wires cross a new cell
+# Pin access is worked out once for each kind of cell, not where the cell
+# stands, so a kept wire over a new cell's pin can block its access points.
+set margin [expr { 2 * $dbu }]
+set grid [expr { 20 * $dbu }]
+array set new_box {}
+foreach name $added {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr { [$box xMin] - $margin }]
+  set y0 [expr { [$box yMin] - $margin }]
+  set x1 [expr { [$box xMax] + $margin }]
+  set y1 [expr { [$box yMax] + $margin }]
+  for { set gx [expr { $x0 / $grid }] } { $gx <= $x1 / $grid } { incr gx } {
+    for { set gy [expr { $y0 / $grid }] } { $gy <= $y1 / $grid } { incr gy } {
+      lappend new_box($gx,$gy) [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+array set is_rerouted {}
+foreach name $rerouted {
+  set is_rerouted($name) 1
+}
+set crossing 0
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net isSpecial] || $wire == "NULL" || [info exists is_rerouted([$net getName])] } {
+    continue
+  }
+  set hit 0
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while { !$hit && [$paths getNextPath $path] } {
+    while { !$hit && [$paths getNextShape $shape] } {
+      set box [$shape cget -shape]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+      for { set gx [expr { $bx0 / $grid }] } { !$hit && $gx <= $bx1 / $grid } { incr gx } {
+        for { set gy [expr { $by0 / $grid }] } { !$hit && $gy <= $by1 / $grid } { incr gy } {
+          if { ![info exists new_box($gx,$gy)] } {
+            continue
+          }
+          foreach cell $new_box($gx,$gy) {
+            lassign $cell x0 y0 x1 y1
+            if { $bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0 } {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if { $hit } {
+    odb::dbWire_destroy $wire
+    $net clearGuides
+    lappend rerouted [$net getName]
+    incr crossing
+  }
+}
+puts "$crossing nets cross a new cell and are routed again"
 
 # Remove the nets left without pins
-# This waits for the end of the incremental route, which crashed on a net
-# destroyed while it was marked for rerouting.
 set empty 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
@@ -784,42 +1071,124 @@ foreach net [$block getNets] {
 puts "Removed $empty nets without pins"
 set routed {}
 foreach name $rerouted {
-  if { [find_net_named $name] != "NULL" } {
+  if { [$block findNet $name] != "NULL" } {
     lappend routed $name
   }
 }
 set rerouted $routed
+puts "[llength $rerouted] nets to route again"
 
-# Route the touched nets
-# A net that stops the router at its start (a piece of old wire, or a pin
-# left without access) loses its wires, and the route starts again.
-set drt_options [list -output_drc $dir/drc.rpt -verbose 1]
-for { set attempt 1 } { 1 } { incr attempt } {
-  set log $dir/detailed_route_$attempt.txt
-  if { ![catch { tee -file $log "detailed_route $drt_options -droute_end_iter $::env(DRT_END_ITERATION)" } message] } {
-    break
+# Route the touched nets in a session of their own
+set stream [open $dir/touched_nets.txt w]
+puts $stream [join $rerouted \n]
+close $stream
+# The route is kept with the hash of the DEF that it was made from, and an
+# equal edit takes it again.
+write_def $dir/unrouted.def
+set hash [lindex [exec sha256sum $dir/unrouted.def] 0]
+set cached ""
+if { [file exists $dir/routed_wires.hash] && [file exists $dir/routed_wires.txt] } {
+  set cached [string trim [exec cat $dir/routed_wires.hash]]
+}
+if { $cached == $hash } {
+  puts "Taking the route of an equal edit from $dir/routed_wires.txt"
+} else {
+  file delete -force $dir/routed_wires.hash
+  set ::env(REVB_ROUTE_DIR) $dir
+  set ::env(REVB_ROUTE_HASH) $hash
+  exec openroad -no_splash -threads $::env(NUM_CORES) -exit $script |& tee $dir/route_touched.txt >@ stdout
+  unset ::env(REVB_ROUTE_DIR)
+}
+file delete $dir/unrouted.def
+
+# Take the new wires into the database
+proc layer_rule { rule layer } {
+  if { $rule == "" } {
+    return ""
   }
-  set stream [open $log]
-  set text [read $stream]
-  close $stream
-  set broken {}
-  foreach { match name } [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
-    lappend broken $name
+  set ndr [[ord::get_db_block] findNonDefaultRule $rule]
+  if { $ndr == "NULL" } {
+    utl::error FLW 97 "No non-default rule $rule"
   }
-  foreach { match name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend broken [[pin_net $name] getName]
+  return [$ndr getLayerRule $layer]
+}
+proc path_args { layer type rule } {
+  set args [list $layer $type]
+  if { $rule != "" } {
+    lappend args [layer_rule $rule $layer]
   }
-  set broken [lsort -unique $broken]
-  if { $attempt >= $::env(REVB_ROUTE_ATTEMPTS) || [llength $broken] == 0 } {
-    utl::error FLW 93 "Detailed routing of the ECO failed: $message"
+  return $args
+}
+set tech [ord::get_db_tech]
+set encoder [odb::dbWireEncoder]
+set wired 0
+set stream [open $dir/routed_wires.txt]
+while { [gets $stream line] >= 0 } {
+  lassign $line name ops
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 98 "Routed net $name is not in the database"
   }
-  puts "Taking the wires off [llength $broken] nets that stopped the router"
-  foreach name $broken {
-    set net [find_net_named $name]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $encoder begin [odb::dbWire_create $net]
+  array unset junction
+  foreach op $ops {
+    set fields [lassign $op kind]
+    switch $kind {
+      path {
+        lassign $fields layer type rule
+        set layer [$tech findLayer $layer]
+        $encoder newPath {*}[path_args $layer $type $rule]
+      }
+      junction {
+        lassign $fields id layer type rule
+        $encoder newPath $junction($id) $type {*}[lrange [path_args [$tech findLayer $layer] $type $rule] 2 end]
+      }
+      short {
+        lassign $fields id layer type rule
+        $encoder newPathShort $junction($id) {*}[path_args [$tech findLayer $layer] $type $rule]
+      }
+      virtual {
+        lassign $fields id layer type rule
+        $encoder newPathVirtualWire $junction($id) {*}[path_args [$tech findLayer $layer] $type $rule]
+      }
+      point {
+        set id [lindex $fields 0]
+        set junction($id) [$encoder addPoint {*}[lrange $fields 1 end]]
+      }
+      via {
+        lassign $fields id via_name
+        set via [$block findVia $via_name]
+        if { $via == "NULL" } {
+          utl::error FLW 101 "Via $via_name of net $name is not in the database"
+        }
+        set junction($id) [$encoder addVia $via]
+      }
+      tech_via {
+        lassign $fields id via_name
+        set junction($id) [$encoder addTechVia [$tech findVia $via_name]]
+      }
+      rect {
+        $encoder addRect {*}$fields
+      }
+      iterm {
+        lassign $fields inst_name pin
+        $encoder addITerm [[$block findInst $inst_name] findITerm $pin]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $fields 0]]
+      }
     }
   }
+  $encoder end
+  incr wired
+}
+close $stream
+puts "Took the wires of $wired nets from the route"
+if { $wired != [llength $rerouted] } {
+  utl::warn FLW 99 "[expr { [llength $rerouted] - $wired }] touched nets have no wire"
 }
 set markers 0
 if { [file exists $dir/drc.rpt] } {
@@ -875,4 +1244,49 @@ if { $markers > 0 } {
 }
 
 extract_corners $out/parasitics
+
+# Check the touched nets
+# The other nets keep their wires and their loads, so the stage judges the
+# slack, slew and capacitance at the pins of the nets that it routed.
+array set touched {}
+foreach name $rerouted {
+  set touched($name) 1
+}
+set pins {}
+foreach net [get_nets *] {
+  if { [info exists touched([[sta::sta_to_db_net $net] getName])] } {
+    lappend pins {*}[get_pins -quiet -of_objects $net]
+  }
+}
+array set touched_pin {}
+set setup_worst 1e30
+set hold_worst 1e30
+foreach pin $pins {
+  set touched_pin([get_full_name $pin]) 1
+  foreach { property variable } { slack_max setup_worst slack_min hold_worst } {
+    set slack [get_property $pin $property]
+    if { $slack != "" && $slack < [set $variable] } {
+      set $variable $slack
+    }
+  }
+}
+set limits [sta::with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+set limit_misses 0
+foreach line [split $limits \n] {
+  regexp {^\s*(\S*)} $line match first
+  if { [info exists touched_pin($first)] } {
+    incr limit_misses
+    puts "Touched pin over its limit: [string trim $line]"
+  }
+}
+set stream [open $dir/eco_report.txt a]
+puts $stream [format "touched_setup_ns %.3f" $setup_worst]
+puts $stream [format "touched_hold_ns %.3f" $hold_worst]
+puts $stream "touched_limit_misses $limit_misses"
+close $stream
+puts [format "Touched nets: %d pins, worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or capacitance misses" \
+  [llength $pins] $setup_worst $hold_worst $limit_misses]
 report_stage revision_b
+if { $setup_worst < 0 || $hold_worst < 0 || $limit_misses } {
+  utl::error FLW 100 "Timing fails on the touched nets"
+}

@@ -7,8 +7,10 @@ eco/revision_b.patch is applied to a copy of the frozen RTL by
 ``make eco-rtl`` (in build/eco) and synthesized with the base block's ORFS
 settings by ``make eco-synth``. ``make eco`` then edits the base block's
 final database (eco/revision_b.tcl), and ``make eco-gds`` streams it. The
-top Makefile must include eco/eco.mk for these targets. The run below used
-copies of the base block (build/expB) in build/eco-dev, on 2 threads.
+base block's files are read through a hash of their contents, never through
+their own stage rules, so ``make eco BUILD_DIR=...`` runs on any built base
+folder without rebuilding it. The runs below used a copy of build/expB in
+build/eco-dev2/base, on 2 threads.
 
 Patched sources
 ---------------
@@ -73,9 +75,7 @@ registers' inputs (45). The delay cells had been taken for latches at
 first, so each one was a register of its own name and never matched.
 
 The base block has 60 spare cells (mux2, nand2, nor2, a21oi, inv and
-sdfrtp), and the new cells include enough of each function to use all 60.
-With every spare used, 144 cells and one tie cell would be added, within
-the budget of 150.
+sdfrtp), each with a tie cell of its own.
 
 ECO stage
 ---------
@@ -86,120 +86,159 @@ loads of the substituted and dropped nets move to the new cells and ties,
 the new registers (as scan flops) and gates are created and the changed
 registers' pins are connected, the dropped registers leave their chains
 and the block, and dead logic is swept. Each new cell is placed at the
-centre of its neighbours and then handed to the nearest free spare of its
-function within 600 um, nearest pairs first. New registers join the nearest
-leaf of their own clock (the same clock-gate leaf where revision B keeps
-the gate) and the chain after their nearest scan neighbour. Every other
-cell is locked for legalization, and the touched nets are routed
-incrementally.
+centre of its neighbours and then handed to the nearest free spare or dead
+gate of its function within 600 um (``REVB_SPARE_REACH``), nearest pairs
+first. New registers join the nearest leaf of their own clock, a leaf that
+lost all its sinks first, and the chain after their nearest scan neighbour.
+Every other cell is locked for legalization. The touched nets are routed in
+a session of their own (see Routing).
 
-The edit on the copy of the base block, from the stage's log and the
-frozen check against the base block's final database::
+Cell budget
+~~~~~~~~~~~
+
+The sign-off counts cells by name against the base block's final database,
+without fill, so a spare flop that takes a register's name counts as added
+and the spare as removed. Spare flops therefore saved nothing, and the
+leaves that they left behind were two of the emptied clock leaves. The
+stage now keeps them for the clock tree (below) and gains the cells in two
+other ways:
+
+* a dead gate of the sweep is disconnected and kept where it stands, and
+  serves a new gate of its function like a spare, under its old name;
+* the constant 0 comes from the nearest spare tie, not from a new tie cell.
+
+The edit on the copy of the base block (build/eco-dev2/base, a copy of
+build/expB), from the stage's log::
 
     Moved 113 loads to the revision-B muxes and ties
     Patched 78 register pins, 45 new registers, 159 new gates
-    Removed 39 registers
-    Swept 97 cells of dead logic
-    44 spares used, 163 cells added
+    Swept 97 cells of dead logic, 46 gates kept for reuse
+    Spare tie spare_issue_0_tie gives constant 0, 174.3 um from the new tie's place
+    61 spares used, 145 cells added
     Scan chains checked: 5422 flops in 9 chains
-    651 nets to route again
 
-==============================  ==========  ========
-Figure                          Edit        Budget
-==============================  ==========  ========
-cells_added                     163         150
-cells_removed                   182         -
-cells_resized                   0           -
-cells_moved                     0           300
-nets to route again             651         -
-==============================  ==========  ========
+The 61 cells are 27 spare gates (186 to 596 um from the places of their
+cells) and 34 dead gates. The 145 added cells are the 45 new registers and
+100 gates.
 
-The 16 unused spares lay further than 600 um from the cells that they could
-take (the mux2 spares of the issue and output regions, the spare flops of
-the output region and a few gates). The spares that were used lie 109 to
-566 um from the places of their cells.
+==============================  ==========  ==========  ========
+Figure (sign-off)               Before      Now         Budget
+==============================  ==========  ==========  ========
+cells_added                     163         145         150
+cells_removed                   182         131         -
+cells_resized                   0           0           -
+cells_moved                     0           0           300
+clock_tree changes              4           0           0
+==============================  ==========  ==========  ========
+
+Clock tree
+~~~~~~~~~~
+
+A clock cell whose leaf keeps no sink drops out of the tree, and the check
+reports it as removed. With the spare flops left alone, one leaf of the
+issue clock remains without sinks, because revision B drops every register
+on it and adds only ``issue_single`` on that clock, which takes the other
+emptied leaf. The stage hangs an unused spare flop on that leaf
+(``spare_issue_19``, 450 um from the leaf's buffer), and only where the
+spare's own leaf keeps another sink. No clock cell is added, moved or
+resized, and the spare's new sink is covered by ``spare_*`` in the
+[frozen] exceptions, whose reason now says so::
+
+    Spare flop spare_issue_19 takes the empty leaf clknet_3_2_0_warp.issue.issue_clock, 449.7 um from its driver
+    PASS  frozen       5 of 5 items passed, 69 s
 
 Routing
 ~~~~~~~
 
-The incremental global route first crashed in ``global_route
--end_incremental`` (a segmentation fault in ``updateDirtyRoutes``), because
-the sweep had destroyed nets that were marked for rerouting. The stage now
-removes the nets left without pins only after the incremental route ends,
-and the global route then passes.
+Every net of the base block's final database carries its global-route
+guides (54,207 of 54,207 signal nets), and the detailed router routes every
+net with a guide. The earlier runs therefore routed the whole block again
+(377,276 guides, track assignment of 190,220 vertical wires). That explains
+marker counts of 8,624 to 5,765 for some 650 touched nets, and the stops on
+reset pins of untouched registers (DRT-1231), whose nets the router took up
+as well. Placement was not the cause: check_placement on the
+edited database is clean, every cell but the new ones was LOCKED during
+legalization (the DPL summary moves exactly the new cells), no new cell
+lies in a blockage or a macro, and every new cell has its supplies.
 
-The detailed route has not yet ended without markers. Its first attempt
-stopped on two pins of untouched control registers::
+The stage now writes the edit as DEF and routes in a second OpenROAD
+session, which holds every untouched net as special wiring (the shapes of
+its wire as special boxes), so that the router sees them only as
+obstructions. It routes the touched nets alone, and their wires return to
+the edited database through a dump of the wire decoder. On the copy::
 
-    [ERROR DRT-1231] Pin control.predictor.row_prediction_y\[19\]$_DFF_PN0_/RESET_B does not have access point
-    [ERROR DRT-1231] Pin control.registers.reference_error_count\[10\]$_DFFE_PN0P_/RESET_B does not have access point
+    Holding 53145 nets as special wiring (770397 shapes), routing 1144
+    [INFO DRT-0157] Number of guides:     14115
 
-The stage takes the wires off such nets and starts again (up to
-``REVB_ROUTE_ATTEMPTS``). In an earlier run of the same edit with fewer
-spares used, the third attempt reached the search rounds, with 8,624
-markers after round 0, 5,947 after round 1 and 5,765 after round 2, at
-about three minutes a round. It was stopped there. Those counts are far
-above what some 600 rerouted nets should leave, so the route behaves like the timing
-ECO's trial, where the router worked over the whole block.
+The router still leaves many markers among the touched nets, and they fall
+slowly, at 1.5 to 3 minutes a round on 2 threads:
 
-In the run recorded here the second attempt also stopped (on
-``source.reference_input.reference_abort$_DFF_PN0_/RESET_B``), and the
-third was in its first search round when the record was written, so the
-stage wrote no routed database, netlist, GDS or change report. Every pin
-that stopped the router is a reset pin. The 12 new registers with a reset
-take it from ``control.bridge_core.rst_n``, the root of the reset tree,
-whose only other loads are two buffers, so the reroute of that net crosses
-the block. Taking the reset, the scan enable and other buffered nets from
-the nearest leaf of their buffer tree is the next change to try.
+=============  ===========  =============  ================
+Round          Whole block  437 nets held  1,144 nets held
+=============  ===========  =============  ================
+0              8,624        14,457         18,308
+1              5,947        7,361          7,302
+2              5,765        6,255          6,597
+3              -            3,669          2,249
+4              -            2,962          1,451
+7              -            -              843
+10             -            -              505
+14             -            -              374
+=============  ===========  =============  ================
+
+Of the markers after round 1 of the 437-net run, 6,381 were shorts and 916
+metal spacing, and every one involved a touched net (3,132 between touched
+nets, 4,170 between a touched and a held net). Pin access is worked out for
+each of the 346 kinds of cell alone (3,676 pins), not where a cell stands,
+so a held wire can block the access points of a new cell. The third run
+therefore also routes the 707 nets whose wires cross a new cell (within
+2 um). That left the first rounds as they were and made the search rounds
+converge faster. From round 12 on, however, the markers fell by only about
+4% a round,
+and the run was stopped at 374 markers after round 14. The stage has
+therefore not yet written a routed database, and the cause of the slow
+convergence is open.
+
+The routed wires return to the edited database with the hash of the DEF
+that they were routed from, so an equal edit takes them again instead of
+routing anew.
 
 Checks
 ------
 
-``signoff run signoff/msc_eco.toml --only equiv,frozen,structure,goals``
-read the edited database before its route (``-D base=`` a folder that holds
-it as revision_b/msc.odb)::
+``signoff run signoff/msc_eco.toml -D base=build/eco-dev2/placed-check``
+read the edited database before its route (the folder holds it as
+revision_b/msc.odb and links the base block's final/ and lef/)::
 
-    PASS  structure    7 of 7 items passed, 19 s
-    FAIL  frozen       4 of 5 items passed, 78 s
-            fail clock_tree: 8 changes: clk_balance_27835454 (removed), clk_balance_30235478 (removed), clk_balance_54835724 (removed), clk_balance_57135747 (removed), clkbuf_3_2_0_warp.issue.issue_clock (removed) and 3 more
-    ERROR equiv        5 of 6 items passed, 256 s
+    PASS  structure    7 of 7 items passed, 20 s
+    PASS  frozen       5 of 5 items passed, 69 s
+            note: clock_tree: frozen.except allows 87 changes
+    ERROR goals        2 of 4 items passed, 0 s
+            error bench_exposure_cycles: this run measured no figure bench_exposure_cycles
+            error die_area_um2: this run measured no figure die_area_um2
+
+In goals, cells_added (145, at most 150) and cells_moved (0, at most 300)
+pass. The exposure and die-area rows need the bench and placement groups,
+which this run left out.
+
+The same database against the revision-B netlist and the patched RTL::
+
+    PASS  rtl          6 of 6 items passed, 130 s
+    ERROR equiv        5 of 6 items passed, 204 s
             error registers: 6 of 5422 registers' next states are undecided: warp.sampler.sample_pixel[14], warp.sampler.sample_pixel[1], warp.sampler.sample_pixel[3], warp.sampler.sample_pixel[4], warp.sampler.sample_pixel[5] and 1 more
-    FAIL  goals        1 of 4 items passed, 0 s
-            fail cells_added: 163 (at most 150)
 
-Every register of the edit but six is proved against the revision-B
-netlist. The six are sampler output bits, whose next state is the
-bilinear interpolation, which the patch does not touch but the two
-syntheses built differently. They are undecided, not disproved.
-
-The clock tree lost no cell, but eight of its cells now drive leaves whose
-sinks were all dropped registers, so the check counts them as removed. The
-stage now hands each such leaf to the nearest new register of its clock
-before the others are clocked. That change has not been run.
-
-The goals row for cells_moved passed (0). Its rows for the exposure and the
-die area read no figure in a run restricted to these groups.
-
-A second equivalence run with ten times the time-outs left the same six
-registers undecided (222 s), so the time-outs are not what stops the proof.
-The rtl check compares the same netlist with the patched RTL, register by
-register, and passes::
-
-    PASS  rtl          6 of 6 items passed, 175 s
-
-The gate simulations run every bench run on the revision-B netlist and on
-the edited block's netlist, and pass::
-
-    PASS  gatesim      24 of 24 items passed, 112 s
+The six undecided registers are the sampler output bits of the earlier
+runs. Their next state is the bilinear interpolation, which the patch does
+not touch but the two syntheses built differently. None is disproved, and
+the rtl check, which compares the same netlist with the patched RTL, passes.
 
 Not checked
 -----------
 
-The stage has not yet run to its end. The edited database was checked for
-structure, equivalence, the rtl comparison, the gate simulations and the
-frozen items before its route. Routing, timing, electrical rules, antennas,
-DRC, LVS and power of the edited block have not been checked, and
-``make eco-gds`` has not been run. The budget of 150 added
-cells is not met (163), and the six undecided registers and the clock-tree
-finding above are open. The leaf rule for empty clock leaves was added after
-the run and is untested.
+The routing, timing, antenna, DRC, LVS and power groups have not been run,
+because the detailed route of the touched nets has not ended without
+markers, and ``make eco-gds`` has not been run. The stage's checks of the
+touched nets after extraction (setup and hold slack of their pins, and their
+slew and capacitance limits) and the re-encoding of the routed wires have
+not run to their end either. The gate simulations were not repeated on this
+edit.

@@ -92,7 +92,7 @@ except = ["warp.issue.carry_*", "warp.issue.issue_full*", "warp.issue.issue_sing
   "warp.feather.held_pixel*", "warp.issue.issue_second*", "warp.issue.read_first*", "warp.issue.read_split*",
   "warp.issue.stall_bank*", "warp.issue.stall_coordinate*", "warp.issue.stall_interpolation*",
   "warp.issue.stall_stepper*", "warp.sampler.data_first*", "warp.sampler.data_split*", "spare_*"]
-reason = "revision B adds the leftover-pixel, pair-flag and packer registers on existing leaves of their clocks, and removes the stall copies, the second-cycle registers and the split flags, so these sinks of the tree are added or removed by the patch. The spare flops that the patch uses take a register's name and the leaf nearest to it."
+reason = "revision B adds the leftover-pixel, pair-flag and packer registers on existing leaves of their clocks, and removes the stall copies, the second-cycle registers and the split flags, so these sinks of the tree are added or removed by the patch. One issue-clock leaf loses all its sinks and has no new register of its clock, so an unused spare flop is clocked from it and the leaf stays in the tree."
 
 [[goal]]
 figure = "cells_added"
