@@ -64,16 +64,17 @@ Pins
 ----
 
 Signal pins lie on met3 on the west and east edges and on met2 on the
-north and south edges. The positions are from ``msc.lef``, measured from
+north and south edges. The positions are from the closing run's database, measured from
 the block's lower-left corner.
 
 =======================================================  =====  =====  ============================
 Ports                                                    Edge   Layer  Span
 =======================================================  =====  =====  ============================
-``s_tile_*``, ``s_ref_*``                                west   met3   y = 1484 to 1624 um
-``m_out_*``                                              east   met3   y = 935 to 1469 um
-``ahb_*``, ``enc_*``, clk, hclk, rst_n, hresetn          north  met2   x = 2310 to 2629 um
-``scan_*``                                               south  met2   x = 583 to 855 um
+``s_tile_*``, ``s_ref_*``                                west   met3   y = 1500 to 1626 um
+``m_out_*``                                              east   met3   y = 975 to 1469 um
+``ahb_*``, ``enc_*``, hclk, rst_n, hresetn               north  met2   x = 2310 to 2629 um
+clk                                                      north  met2   x = 1606 um
+``scan_*``                                               south  met2   x = 583 to 914 um
 VPWR, VGND                                               -      met5   horizontal straps, full width
 =======================================================  =====  =====  ============================
 

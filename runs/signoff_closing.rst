@@ -1,0 +1,88 @@
+Closing run of revision A
+=========================
+
+One ``make signoff`` from a clean clone of commit 77af0cf, with an empty
+build folder and the 8 threads pinned in the flow. It carries the inward
+reference read ports, the regional clock trees, the chain ends at their
+pins, the SRAM drivers at their pins, the 30% slew margin and the route gate
+at -0.05 ns with a 0.1 ns setup margin in the repair at global route.
+
+Two earlier starts of the same closing run were stopped. The first (commit
+f6353ae) had every clk gate at the trunk end, which overflowed global
+routing in the central channel on the same floorplan (runs/clock_regions.rst).
+The second (commit adcd382) stopped at the route gate::
+
+    [ERROR FLW-0051] Timing at global route (setup -0.054 ns, hold 0.006 ns) is too far off to route
+
+Its repair at global route had ended at +0.007 ns, and the full route and
+antenna diodes after it took 0.06 ns from the feather and correlator-fit
+paths, so the repair now keeps a 0.1 ns margin (``ROUTE_SETUP_MARGIN``).
+
+Stages
+------
+
+====================  =======  ===========  ============  ===========  ======  ======
+Stage                 cells    utilization  setup (ss)    hold (ff)    slew    cap
+====================  =======  ===========  ============  ===========  ======  ======
+floorplan             40,256   48.03%       -            -            -       -
+global_place          49,637   50.58%       -0.327 ns    +0.001 ns    653     322
+detail_place          50,930   50.98%       +0.077 ns    +0.056 ns    0       0
+cts                   54,315   51.90%       +0.042 ns    +0.028 ns    23      0
+route, global         -        -            -0.028 ns    +0.010 ns    167     0
+====================  =======  ===========  ============  ===========  ======  ======
+
+Setup at global place and floorplan is read with ideal clocks and before
+repair. Global routing ended without overflow after 19 congestion rounds
+(3,634,098 um, against 3,586,385 um for the signed block), and the antenna
+repair put 2,152 diodes in five rounds. The gate passed::
+
+    setup_wns_slow_ns -0.028
+    hold_wns_fast_ns 0.010
+    slew_violations 167
+
+The worst path is still the reference read register to the feather::
+
+    Startpoint: reference_bank[0].memory.port1_read_data[31]$_DFF_P_
+    1    0.02    0.24    1.37    8.93 v hold37445/X (sky130_fd_sc_hd__dlygate4sd3_1)
+    Endpoint: warp.feather.out_data[14]$_DFFE_PP_
+                                 -0.03   slack (VIOLATED)
+
+Hold repair after the tree put a 1.37 ns delay cell on the read register's
+net, which the feather's blend shares with a hold-critical load. The blend
+itself takes about 8 ns at ss.
+
+Clock tree
+----------
+
+The tree took 599 delay cells on clk and 42 on hclk, against 914 and 42 on
+the signed block, with a balance target of 6.376 ns. ``scripts/clock_tree.tcl``
+on the clock-tree database (placement estimate, after repair) gives::
+
+    clk    slow      5334   6.291   6.513   7.132   0.842  +0.749  +0.293
+    clk    fast      5334   2.478   2.588   2.855   0.376  +0.265  +0.131
+
+so the flop skew is 0.842 ns at ss and the port-1 clock pins of the SRAMs
+lie up to 0.749 ns after the mean, over the script's 0.5 ns bound. The
+port-1 pins sit inside the regions whose early leaves the balance raises,
+and the repair after the balance moves the tree further. This is worse than
+the signed block's tree on its own placement (0.320 ns) and is open.
+
+Detailed route
+--------------
+
+The detailed route ran its 30 rounds, with the markers falling from 56,987
+to about 300 and then holding, in the centre of the tile block's cross
+(x 1,200 to 1,400 um, y 900 to 1,100 um), where the trunk end, the gate
+root and the 32 region roots sit. The markers in round 10 were 451 on met1
+and 110 on met2, mostly shorts. The region roots crowd the pin access there,
+so they should be spread along their regions' directions. What the route
+left goes to the ECO stage, which takes the wires off the marker nets and
+routes them again.
+
+What was not run
+----------------
+
+At the time of this record the run was still in its detailed route, so the
+ECO stage, the final database, the GDS, the whole sign-off run and the
+project's checks on the final database had not run, and signoff/pending
+keeps the last whole run's figures.
