@@ -70,19 +70,45 @@ the signed block's tree on its own placement (0.320 ns) and is open.
 Detailed route
 --------------
 
-The detailed route ran its 30 rounds, with the markers falling from 56,987
-to about 300 and then holding, in the centre of the tile block's cross
+The detailed route ran its 30 rounds in 1 h 50 min on 8 threads (other
+runs shared the machine), with the markers falling from 56,987 to 263 in
+round 16, jumping to 1,010 and ending at 182::
+
+    56987 41572 37461 9610 3970 3036 2036 1401 944 722 565 541 489 380 307
+    307 263 1010 541 366 334 302 276 276 242 697 375 194 182 182
+
+In round 10 the markers lay in the centre of the tile block's cross
 (x 1,200 to 1,400 um, y 900 to 1,100 um), where the trunk end, the gate
-root and the 32 region roots sit. The markers in round 10 were 451 on met1
-and 110 on met2, mostly shorts. The region roots crowd the pin access there,
-so they should be spread along their regions' directions. What the route
-left goes to the ECO stage, which takes the wires off the marker nets and
-routes them again.
+root and the 32 region roots sit, 451 of them on met1 and 110 on met2,
+mostly shorts. The region roots crowd the pin access there, so they should
+be spread along their regions' directions. The route stage's own figures
+on the extracted parasitics, with scan_en free as the flow leaves it, are::
+
+    setup_wns_slow_ns -0.360
+    setup_tns_slow_ns -72.758
+    hold_wns_fast_ns -0.034
+    slew_violations 274
+    [INFO ANT-0002] Found 120 net violations.
+
+The worst setup endpoints are SCE pins reached from scan_en at the
+functional period, which neither sign-off mode times. The antenna check
+found 120 nets against 191 on the signed block.
+
+ECO stage
+---------
+
+The ECO stage read 60 marker nets and 306 clock pins over 0.20 ns at ss,
+so the tree stage did not meet the clock slew limit after routing (the
+leaves of 16 sinks within 50 um were judged on the placement estimate).
+It then regrouped the slow leaves and repaired on the extracted parasitics,
+and with every unchanged cell locked it reported::
+
+    ECO: 321 cells added, 321 resized, 0 neighbours moved
 
 What was not run
 ----------------
 
-At the time of this record the run was still in its detailed route, so the
-ECO stage, the final database, the GDS, the whole sign-off run and the
+At the time of this record the run was in the detailed route of its ECO
+stage, so the final database, the GDS, the whole sign-off run and the
 project's checks on the final database had not run, and signoff/pending
 keeps the last whole run's figures.

@@ -46,7 +46,7 @@ includes it is an estimate.
 | static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.13% on each rail (fed on the met5 pins) | yes | runs/signoff_flat.rst |
 | power | - | 129.1 mW on the workload at tt_025C_1v80, 18.3 mW of it in the clock | - | runs/signoff_flat.rst |
 | signal layers | met1 to met4 | met1 to met4 | yes | runs/signoff_flat.rst |
-| routing | no overflow, no marker, no antenna | 0 overflow, 0 markers; 191 antenna nets. Closing run: 0 overflow, about 300 markers after the 30 rounds of the detailed route, left to the ECO stage | no | runs/north_channel.rst, runs/signoff_closing.rst |
+| routing | no overflow, no marker, no antenna | 0 overflow, 0 markers; 191 antenna nets. Closing run: 0 overflow, 182 markers after the 30 rounds of the detailed route (left to the ECO stage), 120 antenna nets | no | runs/north_channel.rst, runs/signoff_closing.rst |
 | DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_flat.rst |
 | scan | full scan, chains by domain | 8 chains of 667 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
 | ECO budget | at most 150 added, 300 moved | 145 added, 0 moved on the edited database; its route of the touched nets ends with 374 markers | no | runs/eco_revision_b.rst |
@@ -66,9 +66,9 @@ CI.
 The closing run is one `make signoff` from a clean checkout of commit
 77af0cf, on the 8 threads pinned in the flow (runs/signoff_closing.rst).
 It passed the route gate (setup -0.028 ns, hold +0.010 ns, no overflow)
-and ended its detailed route with about 300 markers in the centre of the
-tile block, which go to the ECO stage; its sign-off had not run when this
-was written. What is open is listed in signoff/pending with the last
+and ended its detailed route with 182 markers in the centre of the tile
+block, which go to the ECO stage, and 306 clock pins over 0.20 ns at ss;
+its sign-off had not run when this was written. What is open is listed in signoff/pending with the last
 whole run's figures and the closing run's state. The main changes, each
 judged at global route or on the clock tree first:
 
