@@ -27,4 +27,4 @@ clock_regions,real,cts,,,,,,,,,gates at the trunk end and 32 register regions on
 scan_ends,real,cts,53303,51.60,484371,0.008,0.000,0.043,,,chain ends near the scan pins; SRAM input drivers at their pins; detail_place setup +0.230; 13 SRAM antenna pins on global routes against 54
 inward_first,real,route,,,,-1.996,-77.014,-0.658,0,,reference read ports inward; gate trees driven by the sdlclkp_4 alone (up to 0.46 pF on the global routes); stopped at the global-route gate
 handoff_views,real,final,,,,-0.224,,0.009,,,views of flat_signoff read back in fresh sessions; delivered SDC in OpenSTA; Liberty carries no derate
-closing_route,real,route,54315,51.90,,-0.028,-0.028,0.010,0,182,closing run (commit 77af0cf, clean clone, 8 threads): route gate passed at global route; 182 markers after 30 rounds; 120 antenna nets; 306 clock pins over 0.20 ns at ss; ECO stage in progress at this row (runs/signoff_closing.rst)
+closing_route,real,route,54315,51.90,,-0.028,-0.028,0.010,0,182,closing run (commit 77af0cf, clean clone, 8 threads): route gate passed at global route; 182 markers after 30 rounds; 120 antenna nets; 306 clock pins over 0.20 ns at ss; ECO stage added 321 cells with 0 moved and stopped on DRT-1010 after five route attempts (runs/signoff_closing.rst)

@@ -90,6 +90,11 @@ on the extracted parasitics, with scan_en free as the flow leaves it, are::
     slew_violations 274
     [INFO ANT-0002] Found 120 net violations.
 
+doc/layout_closing_route.png (flow/picture.tcl on this run's route
+database) shows the logic gathered on the west side between the turned
+reference banks, round the tile block and in the east strip, and the
+south-east quarter still nearly empty.
+
 The worst setup endpoints are SCE pins reached from scan_en at the
 functional period, which neither sign-off mode times. The antenna check
 found 120 nets against 191 on the signed block.
@@ -104,11 +109,31 @@ It then regrouped the slow leaves and repaired on the extracted parasitics,
 and with every unchanged cell locked it reported::
 
     ECO: 321 cells added, 321 resized, 0 neighbours moved
+    ECO: 1124 nets to route again
+
+The 321 added cells are 123 clock buffers for the slow leaves, 44 slew
+buffers and the repair's buffers; 147 cells were resized by the slew repair
+and 241 by the setup repair. The detailed route of the 1,124 nets then
+stopped five times on DRT-1010 (a non-orthogonal piece of old wire), each
+time on fewer nets, whose wires the stage takes off before the next
+attempt::
+
+    Taking the wires off 83 nets that stopped the router: ...
+    Taking the wires off 45 nets that stopped the router: ...
+    Taking the wires off 23 nets that stopped the router: ...
+    Taking the wires off 16 nets that stopped the router: ...
+    [ERROR FLW-0058] Detailed routing of the ECO failed: DRT-1010
+
+The nets named are mostly neighbours of resized cells and SRAM input nets,
+whose wires the resized pins left off the track grid, so the stage should
+take the wires off every net with a pin inside a resized or added cell's
+box, not only the nets whose own pins changed, and allow more attempts.
+The run stopped there, after 3 h 45 min.
 
 What was not run
 ----------------
 
-At the time of this record the run was in the detailed route of its ECO
-stage, so the final database, the GDS, the whole sign-off run and the
-project's checks on the final database had not run, and signoff/pending
-keeps the last whole run's figures.
+Because the ECO stage failed, the final database, the GDS, the whole
+sign-off run and the project's checks on the final database did not run,
+and signoff/pending keeps the last whole run's figures with the closing
+run's state.

@@ -17,7 +17,9 @@ a whole sign-off run: the four tile banks with their read ports on the
 cross-shaped channel, 48 um south of the core's centre, the reference banks
 in the west corners and the grid banks on the north edge. The current flow
 keeps these places but turns both reference banks so that their read ports
-face the middle of the west side.
+face the middle of the west side; doc/layout_closing_route.png shows the
+routed database of the closing run (runs/signoff_closing.rst), before its
+ECO stage.
 
 ## Targets and results
 
@@ -46,14 +48,14 @@ includes it is an estimate.
 | static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.13% on each rail (fed on the met5 pins) | yes | runs/signoff_flat.rst |
 | power | - | 129.1 mW on the workload at tt_025C_1v80, 18.3 mW of it in the clock | - | runs/signoff_flat.rst |
 | signal layers | met1 to met4 | met1 to met4 | yes | runs/signoff_flat.rst |
-| routing | no overflow, no marker, no antenna | 0 overflow, 0 markers; 191 antenna nets. Closing run: 0 overflow, 182 markers after the 30 rounds of the detailed route (left to the ECO stage), 120 antenna nets | no | runs/north_channel.rst, runs/signoff_closing.rst |
+| routing | no overflow, no marker, no antenna | 0 overflow, 0 markers; 191 antenna nets. Closing run: 0 overflow, 182 markers after the 30 rounds of the detailed route, 120 antenna nets; its ECO stage route stopped on DRT-1010 | no | runs/north_channel.rst, runs/signoff_closing.rst |
 | DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_flat.rst |
 | scan | full scan, chains by domain | 8 chains of 667 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
 | ECO budget | at most 150 added, 300 moved | 145 added, 0 moved on the edited database; its route of the touched nets ends with 374 markers | no | runs/eco_revision_b.rst |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30 (2 more equivalent), 17 of 20 control (1 more equivalent) | yes | CI, runs/mutants.rst |
 | logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | all pass | yes | runs/signoff_flat.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the last whole run: slack, electrical, clocks and antenna open. Closing run: sign-off not yet run | no | runs/signoff_flat.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the last whole run: slack, electrical, clocks and antenna open. Closing run: stopped in its ECO stage, no sign-off | no | runs/signoff_flat.rst |
 
 ## Status
 
@@ -67,8 +69,10 @@ The closing run is one `make signoff` from a clean checkout of commit
 77af0cf, on the 8 threads pinned in the flow (runs/signoff_closing.rst).
 It passed the route gate (setup -0.028 ns, hold +0.010 ns, no overflow)
 and ended its detailed route with 182 markers in the centre of the tile
-block, which go to the ECO stage, and 306 clock pins over 0.20 ns at ss;
-its sign-off had not run when this was written. What is open is listed in signoff/pending with the last
+block and 306 clock pins over 0.20 ns at ss. Its ECO stage added 321 cells
+with no other cell moved, but the route of the 1,124 touched nets stopped
+on old wires left off the grid by resized pins (DRT-1010) after five
+attempts, so the run ended there, without a final database or sign-off. What is open is listed in signoff/pending with the last
 whole run's figures and the closing run's state. The main changes, each
 judged at global route or on the clock tree first:
 
