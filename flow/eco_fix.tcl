@@ -17,19 +17,21 @@ file mkdir $dir $::env(BUILD_DIR)/eco_fix
 
 # Read the parasitics
 # Sign-off's own SPEF can be given by corner (ECO_SPEF_SLOW, ECO_SPEF_FAST),
-# and the flow extracts its own otherwise.
-proc read_parasitics { } {
-  global dir
-  if { [info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) != "" } {
-    foreach corner $::env(CORNERS) {
-      puts "Reading $::env(ECO_SPEF_[string toupper $corner]) for $corner"
-      read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
-    }
+# and the route stage's is read otherwise. Never extract in this session:
+# extraction reorders the wires in memory, and the detailed route below then
+# reads paths of old wires as diagonals (DRT-1010) and takes up every net
+# again (399,230 violations by 90% of the first round on the closing run's
+# block, against the 182 markers it has).
+foreach corner $::env(CORNERS) {
+  set name ECO_SPEF_[string toupper $corner]
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    set spef $::env($name)
   } else {
-    extract_corners $dir/parasitics
+    set spef $::env(BUILD_DIR)/route/parasitics/$corner.spef
   }
+  puts "Reading $spef for $corner"
+  read_spef -corner $corner $spef
 }
-read_parasitics
 
 proc violations { } {
   return [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
@@ -355,10 +357,10 @@ puts "ECO: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
 # Route the touched nets and repair their antennas
-# On the first routed block the router stopped at its start on 82 nets that
-# kept a piece of old wire (DRT-1010, a non-orthogonal wire), and on a pin
-# that a moved neighbour had left without an access point (DRT-1231). The
-# wires of those nets are taken off and the route is started again.
+# Where the router stops at its start on a piece of old wire (DRT-1010, a
+# non-orthogonal wire) or on a pin that a moved neighbour left without an
+# access point (DRT-1231), the wires of those nets are taken off and the
+# route is started again.
 set drt_options [list -output_drc $dir/drc.rpt -verbose 1]
 proc route_in_detail { tag } {
   global block dir drt_options
