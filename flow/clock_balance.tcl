@@ -1,11 +1,12 @@
 # Clock branch balancing
 
 # Every branch starts at the trunk end, but the tree builder balances none of
-# them against the others, so the far ones come out up to 2 ns later. Each
-# branch is therefore delayed to the latest one at the slow corner. A branch is a region
-# root of free registers, a clock gate or an SRAM clock pin. A delay cell
-# goes in front of the branch's input pin, so that it shifts that branch
-# alone. Registers on a net that also feeds buffers first get a buffer each.
+# them against the others, so the far ones come out up to 1.5 ns later. Each
+# branch is therefore delayed to the latest one at the slow corner. A branch
+# is a region root, with the clock gates and SRAM clock pins of its region
+# as leaves, or a clock gate or SRAM clock pin outside the regions. A delay
+# cell goes in front of the branch's input pin, so that it shifts that
+# branch alone.
 
 proc clock_driver { pin } {
   set net [get_nets -quiet -of_objects $pin]
@@ -101,6 +102,16 @@ proc clock_branches { clock } {
              || [regexp {^clk_region_root_\d+$} [get_full_name $driver_cell]] } {
           set key [list gate [get_full_name $driver_cell]]
           set insertion [list [clock_input $driver_cell]]
+          # A clock gate on a region's tree is a leaf of that region, because a
+          # delay in front of the region moves the gate as well.
+          set root [region_root [clock_input $driver_cell]]
+          if { [string match *sdlclkp* [get_property $driver_cell ref_name]] && $root != "" } {
+            set key [list gate [get_full_name $root]]
+            set insertion [list [clock_input $root]]
+            set leaf_key [get_full_name $driver_cell]
+            dict set branches $key leaves $leaf_key insertion [list [clock_input $driver_cell]]
+            break
+          }
           # Registers on a net that also drives buffers, or on the branch's
           # own net, form a leaf of their own, delayed in front of them.
           if { $driver_cell != $leaf_cell && [drives_registers_only $leaf] } {
@@ -150,6 +161,35 @@ proc delay_cell { deficit } {
     }
   }
   return $cell
+}
+
+# Group pins that lie within a square of the given side (um), a few at most
+# A delay cell drives a group with a slow edge, and groups of up to 16
+# registers broke the slew limit on 84 clock pins.
+proc nearby_groups { pins side } {
+  set limit [expr { $side * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set keyed {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    lappend keyed [list $x $y $pin]
+  }
+  set groups {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lassign $item x y pin
+    set placed 0
+    for { set i 0 } { $i < [llength $groups] } { incr i } {
+      lassign [lindex $groups $i] x0 y0 members
+      if { $x - $x0 <= $limit && abs($y - $y0) <= $limit && [llength $members] < $::env(CTS_BALANCE_GROUP_PINS) } {
+        lset groups $i [list $x0 $y0 [lappend members $pin]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list $pin]]
+    }
+  }
+  return [lmap group $groups { lindex $group 2 }]
 }
 
 # Balance the branches of one clock
@@ -211,11 +251,11 @@ proc balance_clock { clock } {
           if { $leaf_deficit <= $tolerance } {
             continue
           }
-          # Registers without a leaf buffer can lie far apart, so each gets
-          # a cell of its own.
+          # Registers without a leaf buffer can lie far apart, so each group
+          # of them within a cluster's diameter gets a cell of its own.
           if { [string match "* registers" $leaf] } {
-            foreach pin [dict get $fields insertion] {
-              lappend groups [list [delay_cell $leaf_deficit] [list $pin]]
+            foreach pins [nearby_groups [dict get $fields insertion] $::env(CTS_CLUSTER_DIAMETER)] {
+              lappend groups [list [delay_cell $leaf_deficit] $pins]
             }
           } else {
             lappend groups [list [delay_cell $leaf_deficit] [dict get $fields insertion]]

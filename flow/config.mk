@@ -117,7 +117,13 @@ export CTS_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_TRUNK_SPACING = 1100
 export CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
-export CTS_REGION_SINKS = 128
+export CTS_REGION_SINKS = 256
+# Region roots stand this far apart (um) along the channel, in lanes this
+# far (um) above and below its middle, with this many sites kept free at
+# either side.
+export CTS_ROOT_SPACING = 14
+export CTS_ROOT_LANE = 8
+export CTS_ROOT_PADDING = 3
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 50
@@ -135,6 +141,7 @@ export CTS_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc_hd__
   sky130_fd_sc_hd__clkdlybuf4s18_1 0.35 sky130_fd_sc_hd__clkbuf_2 0.20
 export CTS_BALANCE_SPLIT_CELL = sky130_fd_sc_hd__clkbuf_4
 export CTS_BALANCE_TOLERANCE = 0.10
+export CTS_BALANCE_GROUP_PINS = 4
 export CTS_BALANCE_ROUNDS = 10
 export HOLD_SLACK_MARGIN = 0.05
 

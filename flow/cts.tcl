@@ -60,14 +60,11 @@ for { set i 1 } { $i <= $count } { incr i } {
 set trunk_net $net
 puts "Laid the clk trunk with $count buffers over [expr { $length / $dbu }] um"
 
-# Split the trunk end into register regions and a gate tree
-# The free registers and the SRAM clock pins are cut into regions of at most
+# Split the trunk end into register regions
+# The registers and the SRAM clock pins are cut into regions of at most
 # CTS_REGION_SINKS sinks, and each region gets a root buffer at the trunk
 # end, so every region is reached over a tree of its own. One tree over all
-# free registers spread by 1 ns within itself. The clk gates hang on one
-# more root and sit at the centre of their registers. With the gates at the
-# trunk end, their trees and drivers crowded the central channel, and global
-# routing overflowed there (2,479).
+# free registers spread by 1 ns within itself.
 proc split_sinks { sinks limit } {
   if { [llength $sinks] <= $limit } {
     return [list $sinks]
@@ -91,42 +88,134 @@ proc split_sinks { sinks limit } {
     [split_sinks [lrange $sorted $half end] $limit]]
 }
 
-set gates_root [odb::dbInst_create $block $trunk_master clk_gates_root]
-[$gates_root findITerm A] connect $trunk_net
-set gates_net [odb::dbNet_create $block clk_gates]
-[$gates_root findITerm X] connect $gates_net
-$gates_root setLocation [expr { $centre_x - [$trunk_master getWidth] / 2 }] [expr { $centre_y - [$trunk_master getHeight] / 2 }]
-$gates_root setPlacementStatus PLACED
-set roots [list $gates_root]
-
+# Sort the clk sinks into free ones and clock gates
 set free_sinks {}
-set gate_sinks 0
+set gates {}
 foreach iterm $loads {
   set inst [$iterm getInst]
   $iterm disconnect
   if { [string match *sdlclkp* [[$inst getMaster] getName]] } {
-    $iterm connect $gates_net
-    incr gate_sinks
+    lappend gates $inst
   } else {
     lappend free_sinks $iterm
   }
 }
 
+# Cut every register and SRAM clock pin into regions
+# The regions take the gated registers too. Each clock gate is copied into
+# every region that holds some of its registers, and the copy hangs on the
+# region's tree like a register, so gated and free leaves come out of the
+# same tree one gate delay apart. With one gate for all its registers, each
+# gate drove a subtree across the block from a gate tree of its own, and
+# its leaves came 1 to 2 ns after the free ones.
+set all_sinks $free_sinks
+array set gate_of {}
+foreach gate $gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend all_sinks $iterm
+      set gate_of([$iterm getId]) $gate
+    }
+  }
+}
+set regions [split_sinks $all_sinks $::env(CTS_REGION_SINKS)]
+
+# Keep each gate in the region with most of its registers
+array set home {}
+set index 0
+foreach sinks $regions {
+  incr index
+  array unset members
+  foreach sink $sinks {
+    if { [info exists gate_of([$sink getId])] } {
+      incr members([$gate_of([$sink getId]) getName])
+    }
+  }
+  foreach {name number} [array get members] {
+    if { ![info exists home($name)] || $number > [lindex $home($name) 1] } {
+      set home($name) [list $index $number]
+    }
+  }
+}
+
+set roots {}
 set region 0
-foreach sinks [split_sinks $free_sinks $::env(CTS_REGION_SINKS)] {
+set clones 0
+set west {}
+set east {}
+foreach sinks $regions {
   incr region
   set root [odb::dbInst_create $block $trunk_master clk_region_root_$region]
   [$root findITerm A] connect $trunk_net
   set region_net [odb::dbNet_create $block clk_region_$region]
   [$root findITerm X] connect $region_net
+  array unset gated
+  set sum_x 0
   foreach sink $sinks {
-    $sink connect $region_net
+    incr sum_x [lindex [$sink getAvgXY] 1]
+    if { [info exists gate_of([$sink getId])] } {
+      lappend gated([$gate_of([$sink getId]) getName]) $sink
+    } else {
+      $sink connect $region_net
+    }
   }
-  $root setLocation [expr { $centre_x - [$trunk_master getWidth] / 2 }] [expr { $centre_y - [$trunk_master getHeight] / 2 }]
-  $root setPlacementStatus PLACED
+  foreach name [lsort [array names gated]] {
+    set gate [$block findInst $name]
+    if { [lindex $home($name) 0] == $region } {
+      [$gate findITerm CLK] connect $region_net
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] ${name}_region_$region]
+    foreach pin {GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm CLK] connect $region_net
+    set gated_net [odb::dbNet_create $block ${name}_region_${region}_clk]
+    $gated_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $gated_net
+    foreach sink $gated($name) {
+      $sink disconnect
+      $sink connect $gated_net
+    }
+    $clone setLocation {*}[$gate getLocation]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  set offset [expr { $sum_x / [llength $sinks] - $centre_x }]
+  if { $offset < 0 } {
+    lappend west [list [expr { -$offset }] $root]
+  } else {
+    lappend east [list $offset $root]
+  }
   lappend roots $root
 }
-puts "Cut [llength $free_sinks] free register and SRAM clock pins into $region regions, and hung $gate_sinks clock gates on the gate tree"
+foreach gate $gates {
+  if { [[$gate findITerm CLK] getNet] == "NULL" } {
+    utl::error FLW 41 "Clock gate [$gate getName] clocks no register"
+  }
+}
+puts "Cut [llength $all_sinks] register and SRAM clock pins into $region regions, with [llength $gates] clock gates and $clones copies of them"
+
+# Spread the region roots along the channel between the tile banks
+# With every root at the trunk end, the roots and the delay cells in front
+# of them filled a 40 x 50 um square beside it, and the detailed route of the
+# closing run left all its 182 markers there. Each root now goes to the side
+# of its region, nearer regions nearer the centre, in two lanes about the
+# channel's middle.
+set spacing [expr { round($::env(CTS_ROOT_SPACING) * $dbu) }]
+set lane [expr { round($::env(CTS_ROOT_LANE) * $dbu) }]
+foreach side {-1 1} list [list $west $east] {
+  set step 0
+  foreach pair [lsort -integer -index 0 $list] {
+    set root [lindex $pair 1]
+    incr step
+    set x [expr { $centre_x + $side * $step * $spacing }]
+    set y [expr { $centre_y + ($step % 2 ? $lane : -$lane) }]
+    $root setLocation [expr { $x - [$trunk_master getWidth] / 2 }] [expr { $y - [$trunk_master getHeight] / 2 }]
+    $root setPlacementStatus PLACED
+  }
+}
+puts "Spread [llength $west] region roots to the west and [llength $east] to the east of the trunk end"
 global_connect
 
 # Move each clock gate to the centre of its registers and size it up
@@ -160,6 +249,8 @@ puts "Moved and resized $gates clock gates"
 # Legalize the trunk and gates, and fix the trunk in place
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -instances [get_cells spare_*] -left $::env(SPARE_PADDING) -right $::env(SPARE_PADDING)
+set_placement_padding -instances [get_cells {clk_region_root_* clk_trunk_buffer_*}] \
+  -left $::env(CTS_ROOT_PADDING) -right $::env(CTS_ROOT_PADDING)
 detailed_placement
 for { set i 1 } { $i <= $count } { incr i } {
   [$block findInst clk_trunk_buffer_$i] setPlacementStatus FIRM
