@@ -70,7 +70,7 @@ INPUTS_place_checks = $(STAMPS)/detail_place.hash flow/setup.tcl flow/place_chec
 INPUTS_spares = $(STAMPS)/detail_place.hash $(COMMON_TCL) flow/spares.tcl flow/scan_stitch.tcl
 INPUTS_cts = $(STAMPS)/spares.hash $(COMMON_TCL) flow/cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/flow_exceptions.sdc
 INPUTS_route = $(STAMPS)/cts.hash $(COMMON_TCL) flow/route.tcl flow/extract.tcl flow/flow_exceptions.sdc
-INPUTS_eco_fix = $(STAMPS)/route.hash $(COMMON_TCL) flow/eco_fix.tcl flow/extract.tcl flow/flow_exceptions.sdc
+INPUTS_eco_fix = $(STAMPS)/route.hash $(COMMON_TCL) flow/eco_fix.tcl flow/eco_route.tcl flow/extract.tcl flow/flow_exceptions.sdc
 INPUTS_final = $(STAMPS)/eco_fix.hash $(COMMON_TCL) flow/final.tcl flow/extract.tcl flow/flow_exceptions.sdc
 $(foreach stage,$(STAGES),$(eval INPUTS_$(stage)_picture = $(STAMPS)/$(stage).hash flow/picture.tcl))
 
@@ -211,9 +211,12 @@ signoff: signoff-run project-checks
 signoff-run: gds
 	signoff run signoff/msc.toml --record --out $(SIGNOFF_FULL) 2>&1 | tee $(LOGS)/signoff.log
 
-project-checks: gds clock-report utilization
+# The clock-tree figures come last, so that a tree outside its bounds still
+# leaves the scan and reset checks run.
+project-checks: gds utilization
 	CHECK_DB=$(FINAL_DB) scripts/scan_shift.sh
 	CHECK_DB=$(FINAL_DB) scripts/four_state.sh
+	$(MAKE) --no-print-directory clock-report
 
 # Checks on the placed block
 $(BUILD_DIR)/reports/detail_place/checks.done: $(STAMPS)/place_checks.hash

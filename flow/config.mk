@@ -196,7 +196,7 @@ export ECO_CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # Antenna rounds after the ECO's detailed route, and the routes that may be
 # started again after the router stops on a broken net
 export ECO_ANTENNA_ROUNDS = 2
-export ECO_ROUTE_ATTEMPTS = 5
+export ECO_ROUTE_ATTEMPTS = 10
 
 # IR drop on the placed block
 export IR_CORNER = fast

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/extract.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 
 read_db [stage_db route]
 set ::clock_tree_built 1
@@ -33,14 +34,33 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# Read setup in the functional mode
+# Sign-off times setup with scan_en and scan_mode held at 0 in that mode and
+# at the 40 ns period in the shift mode. With scan_en free at 12 ns, every
+# scan enable pin missed setup (1,514 endpoints on the closing run's block),
+# and the repair resized 241 cells and cloned 65 for paths that are never
+# timed. Hold is read and repaired with scan_en free, which covers the shift
+# paths as well.
+proc functional_mode { on } {
+  if { $on } {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  } else {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+}
 proc violations { } {
-  return [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
+  functional_mode 1
+  set setup [sta::worst_slack -max -corner slow]
+  functional_mode 0
+  return [list $setup [sta::worst_slack -min -corner fast] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 lassign [violations] setup_before hold_before slew_before cap_before
 puts [format "Before the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
   $setup_before $hold_before $slew_before $cap_before]
+functional_mode 1
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock > $dir/setup_slow_before.txt
+functional_mode 0
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock > $dir/hold_fast_before.txt
 
 # Find the nets of the router's last markers
@@ -293,8 +313,10 @@ foreach clock_pin $open_clocks {
 
 # Repair on the extracted parasitics
 repair_design -slew_margin $::env(DPL_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns $::env(DPL_TNS_END_PERCENT)
+functional_mode 1
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DPL_TNS_END_PERCENT)
+functional_mode 0
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize the new and resized cells
 # Every other cell is locked first, so that only the cells of the ECO move.
@@ -340,7 +362,7 @@ foreach inst $locked {
 puts "ECO: $added cells added, $resized resized, $moved neighbours moved"
 
 # Take the wires off every net whose pins changed or moved, or that has a marker
-set touched 0
+set touched {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -350,63 +372,14 @@ foreach net [$block getNets] {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
-    incr touched
+    lappend touched $name
   }
 }
-puts "ECO: $touched nets to route again"
+puts "ECO: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
 # Route the touched nets and repair their antennas
-# Where the router stops at its start on a piece of old wire (DRT-1010, a
-# non-orthogonal wire) or on a pin that a moved neighbour left without an
-# access point (DRT-1231), the wires of those nets are taken off and the
-# route is started again.
-set drt_options [list -output_drc $dir/drc.rpt -verbose 1]
-proc route_in_detail { tag } {
-  global block dir drt_options
-  for { set attempt 1 } { 1 } { incr attempt } {
-    set log $dir/detailed_route_${tag}_$attempt.txt
-    set command "detailed_route $drt_options -droute_end_iter $::env(DRT_END_ITERATION)"
-    if { ![catch { tee -file $log $command } message] } {
-      return
-    }
-    set stream [open $log]
-    set text [read $stream]
-    close $stream
-    set broken {}
-    foreach { match name } [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
-      lappend broken $name
-    }
-    foreach { match name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
-      if { $inst == "NULL" } {
-        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr { $slash - 1 }]]]]
-      }
-      if { $inst != "NULL" } {
-        set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
-        if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-          lappend broken [[$iterm getNet] getName]
-        }
-      }
-    }
-    set broken [lsort -unique $broken]
-    if { $attempt >= $::env(ECO_ROUTE_ATTEMPTS) || [llength $broken] == 0 } {
-      utl::error FLW 58 "Detailed routing of the ECO failed: $message"
-    }
-    puts "Taking the wires off [llength $broken] nets that stopped the router: [join $broken { }]"
-    foreach name $broken {
-      set net [$block findNet $name]
-      if { $net == "NULL" } {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if { $net != "NULL" && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-route_in_detail eco
+route_eco $dir eco $::env(ECO_ROUTE_ATTEMPTS)
 
 # Keep the routed block, so that a failure in the rounds below can restart
 # from here
@@ -421,7 +394,7 @@ for { set round 1 } { $round <= $::env(ECO_ANTENNA_ROUNDS) } { incr round } {
   if { ![repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
     break
   }
-  route_in_detail antenna_$round
+  route_eco $dir antenna_$round $::env(ECO_ROUTE_ATTEMPTS)
 }
 check_antennas -report_file $dir/antennas.txt
 

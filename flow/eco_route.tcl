@@ -1,0 +1,123 @@
+# ECO detailed route
+
+# Route the nets that lost their wires, keeping every other wire
+# Where the router stops at its start on a piece of old wire (DRT-1010, a
+# non-orthogonal wire) or on a pin that a neighbour left without an access
+# point (DRT-1231), the wires of those nets are taken off and the route is
+# started again. The session must not have extracted parasitics before,
+# because extraction reorders the wires in memory, and the router then reads
+# them as diagonals and takes up every net again.
+proc route_eco { dir tag attempts } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set log $dir/detailed_route_${tag}_$attempt.txt
+    set command "detailed_route -output_drc $dir/drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITERATION)"
+    if { ![catch { tee -file $log $command } message] } {
+      return
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set broken {}
+    foreach { match name } [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
+      lappend broken $name
+    }
+    foreach { match name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr { $slash - 1 }]]]]
+      }
+      if { $inst != "NULL" } {
+        set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+        if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+          lappend broken [[$iterm getNet] getName]
+        }
+      }
+    }
+    set broken [lsort -unique $broken]
+    if { $attempt >= $attempts || [llength $broken] == 0 } {
+      utl::error FLW 58 "Detailed routing of the ECO failed: $message"
+    }
+    puts "Taking the wires off [llength $broken] nets that stopped the router: [join $broken { }]"
+    foreach name $broken {
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+# Take the wires off the nets that cross the given cells on met1 or met2
+# Pin access is worked out once for each kind of cell, not where the cell
+# stands, so a kept wire over a new or resized cell's pins blocks their
+# access points, and its shorts with them are left to the search rounds.
+# Wires on higher layers leave the access points free. Returns the names of
+# the nets, which keep their guides.
+proc unroute_crossing { cells skip } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr { 2 * $dbu }]
+  set grid [expr { 20 * $dbu }]
+  array set cell_box {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $margin }]
+    set y0 [expr { [$box yMin] - $margin }]
+    set x1 [expr { [$box xMax] + $margin }]
+    set y1 [expr { [$box yMax] + $margin }]
+    for { set gx [expr { $x0 / $grid }] } { $gx <= $x1 / $grid } { incr gx } {
+      for { set gy [expr { $y0 / $grid }] } { $gy <= $y1 / $grid } { incr gy } {
+        lappend cell_box($gx,$gy) [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  array set skipped {}
+  foreach name $skip {
+    set skipped($name) 1
+  }
+  set crossing {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire == "NULL" || [info exists skipped([$net getName])] } {
+      continue
+    }
+    set hit 0
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while { !$hit && [$paths getNextPath $path] } {
+      while { !$hit && [$paths getNextShape $shape] } {
+        set box [$shape cget -shape]
+        if { [$box isVia] || [[$box getTechLayer] getRoutingLevel] > 2 } {
+          continue
+        }
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+        for { set gx [expr { $bx0 / $grid }] } { !$hit && $gx <= $bx1 / $grid } { incr gx } {
+          for { set gy [expr { $by0 / $grid }] } { !$hit && $gy <= $by1 / $grid } { incr gy } {
+            if { ![info exists cell_box($gx,$gy)] } {
+              continue
+            }
+            foreach cell $cell_box($gx,$gy) {
+              lassign $cell x0 y0 x1 y1
+              if { $bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0 } {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if { $hit } {
+      odb::dbWire_destroy $wire
+      lappend crossing [$net getName]
+    }
+  }
+  return $crossing
+}
