@@ -605,28 +605,30 @@ Clock tree
 
 The clk pin lies on the north edge above the gap between the grid banks,
 and a trunk of clkbuf_16 cells runs down from it and across to the centre
-of the tile block. The branches start at that trunk end:
+of the tile block. Every register and SRAM clock pin of clk, gated or not,
+is cut by location into 32 regions of at most 256 sinks. Each region has a
+clkbuf_16 root and a tree of its own, and the roots stand along the channel
+between the tile banks on the side of their region. Each clock gate
+(sdlclkp_4) is copied into every region that holds some of its registers,
+and the copy is clocked from the region's tree and drives only that
+region's registers, so a gated register is one gate delay deeper than a
+free one in the same region.
 
-* the free registers and the SRAM clock pins are cut by location into 32
-  regions of at most 128 sinks, each with a clkbuf_16 root at the trunk end
-  and a tree of its own,
-* the clk clock gates (sdlclkp_4) hang on one more root, and each sits at
-  the centre of the registers that it drives.
-
-The tree builder balances none of the branches against the others, so the
-flow delays each early branch at its input (the gate or region root, or the
-SRAM pin) to the latest one at the slow corner, and then each early leaf
-within a branch, with clkdlybuf4s and clkbuf_2 cells. Leaves hold at most 16
+The tree builder balances none of the regions against the others, so the
+flow delays each early region at its root to the latest one at the slow
+corner, and then each early leaf within a region (a leaf buffer, a gate or
+an SRAM pin), with clkdlybuf4s and clkbuf_2 cells. Leaves hold at most 16
 sinks within 50 um. The registers on port paths are kept within 3% of the
 period (or 500 ps) of the mean arrival that the port budgets count from.
 hclk has its own small tree on the north side. Every clock gate is a
 sky130_fd_sc_hd__sdlclkp cell whose test enable is ``scan_mode``.
 
-A gated branch comes through the gate tree, the gate and the gate's own
-tree, so it sets the insertion delay (about 6.4 ns at ss on the placement
-estimate). With every gate at the trunk end instead, the latest branch came
-at 4.9 ns, but the gates and their drivers crowded the central channel and
-global routing overflowed (runs/clock_regions.rst).
+On the placement estimate the clk flops arrive at 5.15 ns on average at ss,
+within 0.30 ns of each other (runs/clock_gate_copies.rst). With one copy of
+each gate on a gate tree of its own, gated leaves came 1 to 2 ns after the
+free ones and the mean was 6.5 ns. With every gate at the trunk end, the
+gates and their drivers crowded the central channel and global routing
+overflowed (runs/clock_regions.rst).
 
 Scan
 ----

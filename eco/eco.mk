@@ -15,7 +15,7 @@ REVB_NETLIST = $(REVB_RTL_DIR)/synth/msc.v
 REVB_BASE_DB ?= $(BUILD_DIR)/final/msc.odb
 REVB_BASE_NETLIST ?= $(BUILD_DIR)/synth/msc.v
 REVB_DIR = $(BUILD_DIR)/revision_b
-REVB_INPUTS = eco/revision_b.tcl eco/cones.py $(COMMON_TCL) flow/scan_stitch.tcl flow/extract.tcl \
+REVB_INPUTS = eco/revision_b.tcl eco/cones.py $(COMMON_TCL) flow/scan_stitch.tcl flow/extract.tcl flow/eco_route.tcl \
   flow/flow_exceptions.sdc
 
 # A spare or a dead gate takes a new cell up to this distance (um, in x plus y)

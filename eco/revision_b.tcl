@@ -114,6 +114,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/extract.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 
 read_db $::env(REVB_BASE_DB)
 set ::clock_tree_built 1
@@ -999,66 +1000,12 @@ foreach net [$block getNets] {
 }
 
 # Route again the nets whose wires cross a new cell
-# Pin access is worked out once for each kind of cell, not where the cell
-# stands, so a kept wire over a new cell's pin can block its access points.
-set margin [expr { 2 * $dbu }]
-set grid [expr { 20 * $dbu }]
-array set new_box {}
-foreach name $added {
-  set box [[$block findInst $name] getBBox]
-  set x0 [expr { [$box xMin] - $margin }]
-  set y0 [expr { [$box yMin] - $margin }]
-  set x1 [expr { [$box xMax] + $margin }]
-  set y1 [expr { [$box yMax] + $margin }]
-  for { set gx [expr { $x0 / $grid }] } { $gx <= $x1 / $grid } { incr gx } {
-    for { set gy [expr { $y0 / $grid }] } { $gy <= $y1 / $grid } { incr gy } {
-      lappend new_box($gx,$gy) [list $x0 $y0 $x1 $y1]
-    }
-  }
+set crossing [unroute_crossing [lmap name $added { $block findInst $name }] $rerouted]
+foreach name $crossing {
+  [$block findNet $name] clearGuides
 }
-array set is_rerouted {}
-foreach name $rerouted {
-  set is_rerouted($name) 1
-}
-set crossing 0
-set path [odb::dbWirePath]
-set shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { [$net isSpecial] || $wire == "NULL" || [info exists is_rerouted([$net getName])] } {
-    continue
-  }
-  set hit 0
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  while { !$hit && [$paths getNextPath $path] } {
-    while { !$hit && [$paths getNextShape $shape] } {
-      set box [$shape cget -shape]
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
-      for { set gx [expr { $bx0 / $grid }] } { !$hit && $gx <= $bx1 / $grid } { incr gx } {
-        for { set gy [expr { $by0 / $grid }] } { !$hit && $gy <= $by1 / $grid } { incr gy } {
-          if { ![info exists new_box($gx,$gy)] } {
-            continue
-          }
-          foreach cell $new_box($gx,$gy) {
-            lassign $cell x0 y0 x1 y1
-            if { $bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0 } {
-              set hit 1
-              break
-            }
-          }
-        }
-      }
-    }
-  }
-  if { $hit } {
-    odb::dbWire_destroy $wire
-    $net clearGuides
-    lappend rerouted [$net getName]
-    incr crossing
-  }
-}
-puts "$crossing nets cross a new cell and are routed again"
+lappend rerouted {*}$crossing
+puts "[llength $crossing] nets cross a new cell and are routed again"
 
 # Remove the nets left without pins
 set empty 0

@@ -1,0 +1,100 @@
+Detailed route of the ECO stages
+================================
+
+The closing run's timing ECO stage (runs/signoff_closing.rst) stopped five
+times at the start of its detailed route::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(726.03, 1470.5) end=(725.42, 1473.9), layer met4 on net sram_input33557
+    [ERROR FLW-0058] Detailed routing of the ECO failed: DRT-1010
+
+Each start took the wires off the nets named (83, 45, 23 and 16 of them)
+and found others. The runs below used a copy of that run's routed database
+(route/msc.odb, written by the route stage before its own extraction) on 4
+to 8 threads.
+
+Cause
+-----
+
+The router's reader, not the wires, was at fault. Read alone and routed
+with one search round, the database started from its own markers::
+
+    Completing 80% with 182 violations.
+
+With ``extract_corners`` run first in the same session, as the ECO stage
+did to time its repairs, the same command stopped at 20% of the first round
+with DRT-1010 on net25745. Extraction reorders the wires in memory, and the
+router then reads some paths as diagonals.
+
+A first try took the wires off the 1,916 nets whose wires hold a point with
+an extension (every net that the router had named was among them) and
+extracted as before. The first round then counted 399,230 violations by
+90%, because the router took up every net of the block again, and the run
+was stopped.
+
+The stage now reads the route stage's SPEF (``route/parasitics``) and
+never extracts before its detailed route. The same ECO (1,124 nets, 321
+cells added) then started without an error, and its first round ended
+with 17,805 markers, about half of them met1 shorts. The markers stood
+at 21,322 two rounds later, and the run was stopped.
+
+Scope of the repair
+-------------------
+
+The stage repaired setup with ``scan_en`` free at the 12 ns period, as the
+flow SDC leaves it::
+
+    [INFO RSZ-0094] Found 1514 endpoints with setup violations.
+        final |       0 |     241 |        0 |     65 |     0 |    +0.1% |   -0.487 | ...  | reference_bank\[0\].memory.port0_read_data\[15\]$_DFF_P_/SCE
+
+Every endpoint was a scan enable pin, which sign-off never times at 12 ns
+(the functional mode holds ``scan_en`` at 0, and the shift mode runs at
+40 ns). Setup is now read and repaired with ``scan_en`` and ``scan_mode``
+at 0, and hold with them free:
+
+==============================  ===============  ====================
+Figure (closing run's block)    scan_en free     functional mode
+==============================  ===============  ====================
+setup before the ECO            -0.331 ns        -0.105 ns
+setup endpoints repaired        1,514            4
+cells added                     321              256
+cells resized                   321              151
+nets routed again               1,124            862
+markers after the first round   17,805           20,579
+==============================  ===============  ====================
+
+Of the 256 added cells, 123 are clock buffers for 306 clock pins over
+0.20 ns, 89 are hold buffers and 44 are slew buffers.
+
+Taking the wires off the nets that cross a new or resized cell on met1 or
+met2 as well (3,245 more nets) raised the first round to 28,982 markers,
+so the timing ECO stage does not do it.
+
+Revision-B stage
+----------------
+
+The revision-B stage routes its touched nets in a second session, with
+every other net held as special wiring (runs/eco_revision_b.rst), and had
+stopped at 374 markers after 14 rounds. Routing in the same session instead,
+with an incremental global route opened before the edits and the shared
+loop of ``flow/eco_route.tcl``, was tried on the copy of the flat block:
+
+* ``global_route -end_incremental`` first stopped with a segmentation fault
+  in ``GlobalRouter::updateDirtyRoutes``, because the stage had destroyed
+  nets (a replaced tie net and 256 nets left without pins) that the global
+  router still held. With those nets removed after the route it ran.
+* The router stopped three times on reset pins of untouched registers::
+
+      [ERROR DRT-1231] Pin control.predictor.row_prediction_y\[19\]$_DFF_PN0_/RESET_B does not have access point
+
+  Each start took the wires off the reset net named (2, then 1), and the
+  third ran.
+* The markers fell from 17,884 after the first round to 9,595 after the
+  eighth, and stayed there to the thirtieth, with rounds of no measurable
+  time. Of the 9,595, 8,635 were shorts, and 2,957 lay between two nets
+  that the edit had not touched.
+
+So the stage keeps its second session. Its nets that cross a new cell are
+now found by the shared procedure, on met1 and met2 only.
+
+Not checked: whether either stage's route ends without markers within the
+30 rounds; the closing run gives the timing ECO stage's figure.
