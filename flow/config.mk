@@ -193,10 +193,12 @@ export ECO_CLOCK_SLEW_SLOW = 0.20
 export ECO_CLOCK_GROUP_UM = 200
 export ECO_CLOCK_GROUP_SINKS = 8
 export ECO_CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-# Antenna rounds after the ECO's detailed route, and the routes that may be
-# started again after the router stops on a broken net
+# Antenna rounds after the ECO's detailed route, the routes that may be
+# started again after the router stops on a broken net, and the routes
+# again after taking the wires off the nets of its markers
 export ECO_ANTENNA_ROUNDS = 2
 export ECO_ROUTE_ATTEMPTS = 10
+export ECO_MARKER_ROUNDS = 3
 
 # IR drop on the placed block
 export IR_CORNER = fast

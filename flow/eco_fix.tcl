@@ -379,7 +379,7 @@ puts "ECO: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
 # Route the touched nets and repair their antennas
-route_eco $dir eco $::env(ECO_ROUTE_ATTEMPTS)
+route_eco $dir eco $::env(ECO_ROUTE_ATTEMPTS) $::env(ECO_MARKER_ROUNDS)
 
 # Keep the routed block, so that a failure in the rounds below can restart
 # from here
@@ -394,7 +394,7 @@ for { set round 1 } { $round <= $::env(ECO_ANTENNA_ROUNDS) } { incr round } {
   if { ![repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
     break
   }
-  route_eco $dir antenna_$round $::env(ECO_ROUTE_ATTEMPTS)
+  route_eco $dir antenna_$round $::env(ECO_ROUTE_ATTEMPTS) $::env(ECO_MARKER_ROUNDS)
 }
 check_antennas -report_file $dir/antennas.txt
 

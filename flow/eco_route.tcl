@@ -7,13 +7,36 @@
 # started again. The session must not have extracted parasitics before,
 # because extraction reorders the wires in memory, and the router then reads
 # them as diagonals and takes up every net again.
-proc route_eco { dir tag attempts } {
+#
+# The router leaves the wires that it did not lay itself in place, so a new
+# wire that shorts with one of them is all that it can move. On the second
+# closing run's block its markers stopped falling at 3,456 after the eighth
+# round, and the later rounds took no time. After a route that leaves
+# markers, every signal net of a marker loses its wires, and the route runs
+# again, up to marker_rounds times.
+proc route_eco { dir tag attempts marker_rounds } {
   set block [ord::get_db_block]
+  set marker_round 0
   for { set attempt 1 } { 1 } { incr attempt } {
     set log $dir/detailed_route_${tag}_$attempt.txt
     set command "detailed_route -output_drc $dir/drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITERATION)"
     if { ![catch { tee -file $log $command } message] } {
-      return
+      set nets [marker_nets $dir/drc.rpt]
+      if { [llength $nets] == 0 } {
+        return
+      }
+      if { $marker_round >= $marker_rounds || $attempt >= $attempts } {
+        puts "The route leaves markers on [llength $nets] nets"
+        return
+      }
+      incr marker_round
+      puts "Taking the wires off [llength $nets] nets of the router's markers, round $marker_round"
+      foreach net $nets {
+        if { [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      continue
     }
     set stream [open $log]
     set text [read $stream]
@@ -50,6 +73,28 @@ proc route_eco { dir tag attempts } {
       }
     }
   }
+}
+
+# Find the signal nets of a marker report
+proc marker_nets { report } {
+  set block [ord::get_db_block]
+  set nets {}
+  if { ![file exists $report] } {
+    return $nets
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  foreach { match name } [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net != "NULL" && ![$net isSpecial] } {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 # Take the wires off the nets that cross the given cells on met1 or met2
