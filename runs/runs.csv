@@ -28,3 +28,7 @@ scan_ends,real,cts,53303,51.60,484371,0.008,0.000,0.043,,,chain ends near the sc
 inward_first,real,route,,,,-1.996,-77.014,-0.658,0,,reference read ports inward; gate trees driven by the sdlclkp_4 alone (up to 0.46 pF on the global routes); stopped at the global-route gate
 handoff_views,real,final,,,,-0.224,,0.009,,,views of flat_signoff read back in fresh sessions; delivered SDC in OpenSTA; Liberty carries no derate
 closing_route,real,route,54315,51.90,,-0.028,-0.028,0.010,0,182,closing run (commit 77af0cf, clean clone, 8 threads): route gate passed at global route; 182 markers after 30 rounds; 120 antenna nets; 306 clock pins over 0.20 ns at ss; ECO stage added 321 cells with 0 moved and stopped on DRT-1010 after five route attempts (runs/signoff_closing.rst)
+spread_roots,real,route,,,,-0.053,-0.095,-0.018,0,,region roots spread along the tile channel on the closing run's placement (4 threads); stopped at the global-route gate; flop skew 0.369 ns at the tree (runs/clock_gate_copies.rst)
+gate_copies,real,route,,,,-0.023,-0.023,0.029,0,,clock gates copied into 32 register regions with spread roots (4 threads); 1633 delay cells; mean insertion 5.15 ns and flop skew 0.28 ns at the tree; 0 slew misses at global route (runs/clock_gate_copies.rst)
+gate_copies_groups,real,cts,,,,0.156,0.000,0.042,,,as gate_copies with a delay cell shared by up to 4 registers (6 threads); 949 delay cells; mean insertion 5.15 ns and flop skew 0.30 ns (runs/clock_gate_copies.rst)
+eco_route_probe,real,eco_fix,,,,-0.105,,-0.034,,,timing ECO on the closing run's routed block: extraction in the session made the router read old wires as diagonals; with the route stage's SPEF and setup in the functional mode 256 cells added and 151 resized and 20579 markers after the first round on 8 threads (runs/eco_route.rst)

@@ -124,11 +124,10 @@ attempt::
     Taking the wires off 16 nets that stopped the router: ...
     [ERROR FLW-0058] Detailed routing of the ECO failed: DRT-1010
 
-The nets named are mostly neighbours of resized cells and SRAM input nets,
-whose wires the resized pins left off the track grid, so the stage should
-take the wires off every net with a pin inside a resized or added cell's
-box, not only the nets whose own pins changed, and allow more attempts.
-The run stopped there, after 3 h 45 min.
+The nets named are mostly neighbours of resized cells and SRAM input nets.
+The run stopped there, after 3 h 45 min. The cause turned out to be the
+stage's own extraction before the route, which reorders the wires in
+memory, not the resized pins (runs/eco_route.rst).
 
 What was not run
 ----------------
