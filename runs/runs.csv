@@ -32,3 +32,4 @@ spread_roots,real,route,,,,-0.053,-0.095,-0.018,0,,region roots spread along the
 gate_copies,real,route,,,,-0.023,-0.023,0.029,0,,clock gates copied into 32 register regions with spread roots (4 threads); 1633 delay cells; mean insertion 5.15 ns and flop skew 0.28 ns at the tree; 0 slew misses at global route (runs/clock_gate_copies.rst)
 gate_copies_groups,real,cts,,,,0.156,0.000,0.042,,,as gate_copies with a delay cell shared by up to 4 registers (6 threads); 949 delay cells; mean insertion 5.15 ns and flop skew 0.30 ns (runs/clock_gate_copies.rst)
 eco_route_probe,real,eco_fix,,,,-0.105,,-0.034,,,timing ECO on the closing run's routed block: extraction in the session made the router read old wires as diagonals; with the route stage's SPEF and setup in the functional mode 256 cells added and 151 resized and 20579 markers after the first round on 8 threads (runs/eco_route.rst)
+closing_2,real,signoff,54302,52.47,531946,-3.902,-8.870,-0.046,0,0,second closing run (commit b79dd9b, clean clone, 8 threads): copied clock gates; detailed route 0 markers in 14 rounds; timing ECO 258 cells added; SIGNOFF OPEN with slack electrical clocks antenna; DRC and LVS clean; before the ECO setup -0.035 and hold -0.013 (runs/signoff_closing.rst)

@@ -136,3 +136,127 @@ Because the ECO stage failed, the final database, the GDS, the whole
 sign-off run and the project's checks on the final database did not run,
 and signoff/pending keeps the last whole run's figures with the closing
 run's state.
+
+Second closing run
+==================
+
+One ``make signoff`` from a clean clone of commit b79dd9b (build folder
+/var/cache/msc-rc3, 8 threads, 11:31 to 13:53). It adds the copied clock
+gates and spread region roots (runs/clock_gate_copies.rst), and the timing
+ECO stage that reads the route stage's SPEF and repairs setup in the
+functional mode (runs/eco_route.rst). A start from commit 3639764 was
+stopped at global placement when the ECO stage's setup repair on scan
+enable paths was found.
+
+Stages
+------
+
+====================  ===========  ============  ===========  ======  ======
+Stage                 utilization  setup (ss)    hold (ff)    slew    cap
+====================  ===========  ============  ===========  ======  ======
+detail_place          50.98%       +0.077 ns     +0.056 ns    0       0
+cts                   51.97%       +0.156 ns     +0.042 ns    0       0
+route, global         -            -0.017 ns     +0.033 ns    55      2
+route, extracted      -            -0.140 ns     -0.014 ns    191     0
+eco_fix, before       -            -0.032 ns     -0.014 ns    191     0
+eco_fix, after        -            -3.900 ns     -0.047 ns    373     14
+====================  ===========  ============  ===========  ======  ======
+
+The route and ECO rows are read on the extracted parasitics; the route row
+with ``scan_en`` free as the flow leaves it, the ECO rows in the functional
+mode. Global routing ended without overflow after 13 rounds, and the
+antenna repair put 2,022 diodes in five rounds. The only setup miss at the
+gate was ``warp.feather.blend_bank`` to ``warp.feather.out_data[15]``.
+
+The tree took 949 delay cells on clk (599 in the first closing run). On the
+placement estimate the flops arrive at 5.150 ns on average, within 0.299 ns
+of each other, and the worst SRAM pin lies +0.493 ns from the mean
+(``scripts/clock_tree.tcl`` on the tree database: PASS).
+
+Detailed route
+--------------
+
+The detailed route ended without a marker after 14 rounds, in about 35 minutes::
+
+    55400 37638 34158 7275 1386 659 297 199 139 106 37 19 19 0
+
+The trunk end, which held all 182 markers of the first closing run, now
+has only the trunk's last buffer beside it.
+
+ECO stage
+---------
+
+The stage found 379 clock pins over 0.20 ns at ss and reported::
+
+    Before the ECO: setup -0.032 ns, hold -0.014 ns, 191 slew and 0 capacitance violations
+    Added 128 clock buffers for slow clock sinks
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 84 hold buffers.
+    ECO: 258 cells added, 132 resized, 0 neighbours moved
+    ECO: 819 nets to route again
+
+Its route stopped twice on DRT-1231 (reset pins of untouched registers),
+each time taking the wires off one reset net, and then fell from 8,289
+markers to 3,456 by round 8, where it stayed to round 30 with rounds of
+no measurable time. The two antenna rounds (176, then 20 nets) ended at
+3,456 markers as well. The stage's own figures after the ECO::
+
+    After the ECO: setup -3.900 ns, hold -0.047 ns, 373 slew and 14 capacitance violations
+    After the ECO: 9 clock pins over 0.20 ns at the slow corner
+
+The setup miss is one net: the slew repair put a clkbuf_1 (``wire37112``) on
+a long wire of the correlator's fit, which then drove 0.25 pF with a
+4.6 ns edge. With the SPEF loaded, the resizer has no parasitics for the
+nets that it makes, so it sized the buffer for no load. The 14 capacitance
+misses are such buffers too.
+
+Sign-off
+--------
+
+``signoff run signoff/msc.toml --record``::
+
+    SIGNOFF OPEN msc (not signed off): 24 passed; open: antenna, slack, clocks, electrical
+
+==============  =====================================================================
+Group           Result
+==============  =====================================================================
+slack           setup -3.902 ns at ss (16 of 12,166 endpoints, the buffer above);
+                hold -0.046 ns at ff (8 endpoints, correlator scan inputs)
+electrical      373 pins over the slew limit at ss (worst 4.63 ns), 14 over
+                capacitance (worst 253 fF on ``wire37135``)
+clocks          clock slew met at tt; port skew 0.689 ns on
+                ``control.predictor.has_predecessor`` (at most 0.5), which an ECO
+                clock buffer delayed
+antenna         4 nets (worst ratio 1,380 on a gate copy's SCE net); 153 after the
+                route stage
+routing, drc,   pass; the GDS is DRC and LVS clean although the ECO's router kept
+lvs             3,456 markers of its own
+others          pass: bench, equiv, rtl, structure, crossings, gatesim, coverage,
+                mutants, placement, grid, macros, power (134.9 mW), ir (0.13% per
+                rail), parasitics, corners, sdc, constrained, exceptions, goals
+==============  =====================================================================
+
+The same sign-off on the route stage's database, before any ECO (final
+stage run on it by hand, so it is no closing run), gave setup -0.035 ns
+(reference bank to feather, 1 endpoint), hold -0.013 ns (3 endpoints), 191
+slew misses at ss, 264 clock pins over 150 ps at tt (worst 278 ps) and 153
+antenna nets, with every other group passing.
+
+The project's checks on the final database: the scan shift passes through
+all nine chains, the four-state check passes, utilization is 52.47% at
+the end, and ``make clock-report`` fails::
+
+    clk    slow      5334   4.932   5.215   5.908   0.976  +0.407  +0.692
+
+because the ECO's clock buffers raised ``has_predecessor`` to +0.692 ns
+from the mean (bound 0.5 ns) and widened the flop skew to 0.976 ns.
+
+What followed
+-------------
+
+The ECO's route now takes the wires off the nets of markers that it left,
+which ended at 0 markers on a copy of this run's database (commit e553e45).
+The third closing run starts from that commit. The clkbuf_1 shows that the
+ECO's repairs must not read the SPEF alone, and the port-skew miss that
+the clock buffers for slow pins must not add a stage in front of port
+registers; neither is fixed in that run.

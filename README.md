@@ -9,53 +9,49 @@ parabolic fit, corrects lens distortion through an AHB-loaded grid, and
 writes feathered 56 x 56 mosaic tiles. It is one flat sky130hd block with
 eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
 
-![Routed msc block](doc/layout_routed.png)
+![Routed msc block](doc/layout_closing_final.png)
 
-The picture (written by flow/picture.tcl from the final database of the
-flat block in runs/signoff_flat.rst) shows the last block that went through
-a whole sign-off run: the four tile banks with their read ports on the
-cross-shaped channel, 48 um south of the core's centre, the reference banks
-in the west corners and the grid banks on the north edge. The current flow
-keeps these places but turns both reference banks so that their read ports
-face the middle of the west side; doc/layout_closing_route.png shows the
-routed database of the closing run (runs/signoff_closing.rst), before its
-ECO stage.
+The picture (flow/picture.tcl on the final database of the second closing
+run, runs/signoff_closing.rst) shows the four tile banks with their read
+ports on the cross-shaped channel, 48 um south of the core's centre, the
+reference banks in the west corners with their read ports turned towards
+the middle of the west side, and the grid banks on the north edge. The
+logic gathers on the west side, round the tile block and in the east strip.
 
 ## Targets and results
 
-The measured figures come from the last whole run of
-`signoff run signoff/msc.toml --record` (runs/signoff_flat.rst, flat block
-of the frozen RTL, commit fe887b5), at the kit's corners with extracted
-parasitics and 5% OCV, unless a row names another run. The closing run of
-the current flow (runs/signoff_closing.rst, commit 77af0cf) had reached its
-detailed route when this table was written, and its rows say so. The SRAM
-has only a typical Liberty view, derated by 10%, so every figure that
-includes it is an estimate.
+The measured figures come from the second closing run, one `make signoff`
+from a clean clone of commit b79dd9b on the 8 threads pinned in the flow
+(runs/signoff_closing.rst), with `signoff run signoff/msc.toml --record` at
+the kit's corners with extracted parasitics and 5% OCV, unless a row names
+another run. "Before the ECO" is the same sign-off on that run's route
+database, before its timing ECO stage. The SRAM has only a typical Liberty
+view, derated by 10%, so every figure that includes it is an estimate.
 
 | Target | Specification | Measured | Closed | Run |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS -0.149 ns on 3 endpoints (reference bank to feather); scan_out[7] -0.240 ns. Closing run: -0.028 ns at global route (reference bank to feather), scan_out paths met | no | runs/signoff_flat.rst, runs/signoff_closing.rst |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.005 ns, both modes. Closing run: +0.010 ns at global route | yes | runs/signoff_flat.rst |
-| hclk | 20 ns, setup uncertainty 0.6 ns | met | yes | runs/signoff_flat.rst |
-| scan shift | 25 MHz | setup and hold met in the shift mode | yes | runs/signoff_flat.rst |
-| port budgets | 4.8, 6.6, 5.4 and 9 ns | met except scan_out[7] in the functional mode; the chain ends now lie 130 to 300 um from their pins | no | runs/signoff_flat.rst, runs/scan_ends.rst |
-| slew, capacitance | SDC limits (0.5 ns) | 542 pins over at ss (worst 1.27 ns), 14 at tt, 5 at ff; capacitance met. Closing run: 167 slew misses on the global routes | no | runs/signoff_flat.rst |
-| clock tree | trunk from the die centre, SRAM pins balanced | flop skew 0.735 ns at ss, clock slew up to 262 ps at tt (62 pins over 150 ps). Closing run, placement estimate: 599 delay cells (914 before), mean arrival 6.51 ns, flop skew 0.842 ns, SRAM pins up to +0.749 ns (over the 0.5 ns bound) | no | make clock-report, runs/signoff_closing.rst |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS -3.902 ns on 16 endpoints (a clkbuf_1 that the ECO put on a long wire of the correlator fit); before the ECO -0.035 ns on 1 endpoint (reference bank to feather) | no | runs/signoff_closing.rst |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS -0.046 ns on 8 endpoints; before the ECO -0.013 ns | no | runs/signoff_closing.rst |
+| hclk | 20 ns, setup uncertainty 0.6 ns | met | yes | runs/signoff_closing.rst |
+| scan shift | 25 MHz | setup met in the shift mode; hold as at ff above | no | runs/signoff_closing.rst |
+| port budgets | 4.8, 6.6, 5.4 and 9 ns | met | yes | runs/signoff_closing.rst |
+| slew, capacitance | SDC limits (0.5 ns) | 373 slew and 14 capacitance misses at ss, from the ECO's buffers; before the ECO 191 slew misses, none on capacitance | no | runs/signoff_closing.rst |
+| clock tree | trunk from the die centre, SRAM pins balanced | 949 delay cells; placement estimate: mean 5.150 ns at ss, flop skew 0.299 ns, worst SRAM pin +0.493 ns. Final layout: mean 5.215 ns, flop skew 0.976 ns, a port register +0.692 ns (over the 0.5 ns bound) after the ECO's clock buffers; clock slew met at tt (264 pins over 150 ps before the ECO) | no | runs/clock_gate_copies.rst, make clock-report |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | yes | bench `+test=workload` |
 | instances | about 38,000 | 40,215 synthesized | estimate | runs/rtl_names.rst |
 | correlator lanes | 8 to 15 | 8 | yes | runs/lanes_8.rst |
-| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um (5,549,560 um2), core 2610.96 x 2086.24 um fixed in the flow, 48.03% at the floorplan, 52.03% at the end | yes | make utilization |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.13% on each rail (fed on the met5 pins) | yes | runs/signoff_flat.rst |
-| power | - | 129.1 mW on the workload at tt_025C_1v80, 18.3 mW of it in the clock | - | runs/signoff_flat.rst |
-| signal layers | met1 to met4 | met1 to met4 | yes | runs/signoff_flat.rst |
-| routing | no overflow, no marker, no antenna | 0 overflow, 0 markers; 191 antenna nets. Closing run: 0 overflow, 182 markers after the 30 rounds of the detailed route, 120 antenna nets; its ECO stage route stopped on DRT-1010 | no | runs/north_channel.rst, runs/signoff_closing.rst |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_flat.rst |
-| scan | full scan, chains by domain | 8 chains of 667 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
-| ECO budget | at most 150 added, 300 moved | 145 added, 0 moved on the edited database; its route of the touched nets ends with 374 markers | no | runs/eco_revision_b.rst |
+| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um (5,549,560 um2), 48.03% at the floorplan, 52.47% at the end | yes | make utilization |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.13% on each rail (fed on the met5 pins) | yes | runs/signoff_closing.rst |
+| power | - | 134.9 mW on the workload at tt_025C_1v80 | - | runs/signoff_closing.rst |
+| signal layers | met1 to met4 | met1 to met4 | yes | runs/signoff_closing.rst |
+| routing | no overflow, no marker, no antenna | 0 overflow; the detailed route ends with 0 markers after 14 rounds; 4 antenna nets after the ECO (153 before it) | no | runs/signoff_closing.rst |
+| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_closing.rst |
+| scan | full scan, chains by domain | 8 chains of 666 or 667 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
+| ECO budget | at most 150 added, 300 moved | 145 added, 0 moved on the edited database of the flat block; its route of the touched nets ends with 374 markers | no | runs/eco_revision_b.rst |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30 (2 more equivalent), 17 of 20 control (1 more equivalent) | yes | CI, runs/mutants.rst |
-| logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | all pass | yes | runs/signoff_flat.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the last whole run: slack, electrical, clocks and antenna open. Closing run: stopped in its ECO stage, no sign-off | no | runs/signoff_flat.rst |
+| logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | all pass | yes | runs/signoff_closing.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks and antenna open, 24 groups pass | no | runs/signoff_closing.rst |
 
 ## Status
 
@@ -65,45 +61,41 @@ RTL, the reference model and the testbench are complete for both
 revisions and pass every run of the bench, with coverage and mutants, in
 CI.
 
-The closing run is one `make signoff` from a clean checkout of commit
-77af0cf, on the 8 threads pinned in the flow (runs/signoff_closing.rst).
-It passed the route gate (setup -0.028 ns, hold +0.010 ns, no overflow)
-and ended its detailed route with 182 markers in the centre of the tile
-block and 306 clock pins over 0.20 ns at ss. Its ECO stage added 321 cells
-with no other cell moved, but the route of the 1,124 touched nets stopped
-on old wires left off the grid by resized pins (DRT-1010) after five
-attempts, so the run ended there, without a final database or sign-off. What is open is listed in signoff/pending with the last
-whole run's figures and the closing run's state. The main changes, each
-judged at global route or on the clock tree first:
+The second closing run reached the end of `make signoff`. Its clock tree
+copies each clock gate into the register regions of its registers
+(runs/clock_gate_copies.rst), which took the mean insertion from 6.5 to
+5.2 ns and the flop skew from 0.84 to 0.30 ns on the placement estimate,
+and its detailed route ended without a marker. Before its timing ECO the
+block missed setup by 0.035 ns and hold by 0.013 ns, with 191 slew misses,
+264 clock pins over the clock slew limit and 153 antenna nets. The timing
+ECO then met the clock slew limit and left 4 antenna nets, but it repairs
+on the route stage's SPEF, where the resizer has no parasitics for the
+nets that it makes: one clkbuf_1 on a long wire gave setup -3.9 ns, and
+the new buffers gave 373 slew misses and a hold miss of 0.046 ns. Its clock
+buffers also put one port register 0.69 ns after the mean. signoff/pending
+lists the four open groups with these figures.
 
-- Both reference banks turn their read port towards the middle of the west
-  side, where the feather and correlator read them. Putting them in a south
-  row under the tile block instead closed the band through which the west
-  and east sides connect, and global routing overflowed (1,515)
-  (runs/floorplan_rows.rst).
-- The clk tree reaches the free registers and SRAM pins through 32 regional
-  trees from the trunk end, and balancing aligns each branch on its latest
-  leaf and then raises its early leaves: 599 delay cells against 914. Gates
-  at the trunk end would have taken the insertion delay from 6.4 to 4.9 ns,
-  but crowded the central channel (runs/clock_regions.rst). The aims of at
-  most 5 ns of insertion and 0.4 ns of flop skew are not met (6.5 ns and
-  0.84 ns on the closing run's placement estimate), and the region roots
-  at the trunk end are where the detailed route leaves its markers.
-- Scan chains start and end on the flops nearest their pins, and every SRAM
-  input driver sits beside its pin (runs/scan_ends.rst).
-- The route gate is back at -0.05 ns, with a 0.1 ns setup margin in the
-  repair at global route, and the ECO stage locks every unchanged cell.
+The timing ECO's detailed route read old wires as diagonals when the stage
+extracted parasitics in its own session, and kept markers between its new
+wires and wires it had not laid; both are fixed (runs/eco_route.rst), and
+the ECO route now takes the wires off the nets of its markers. A third
+closing run (commit e553e45) was running when this was written. What is
+still open in the timing ECO stage is a parasitics source that covers both
+the routed nets and the nets that its repairs make: a placement estimate set
+before the SPEF stopped the repair with EST-0104, and a global-route
+estimate needs the global router's state, which the database does not keep
+(EST-0005).
 
 Revision B (eco/) is built from eco/revision_b.patch on a copy of the RTL
 and bench, and its lock, design and bench checks pass in CI (exposure
 22,746 cycles). The ECO stage edits the base block's final database with
 145 added cells (budget 150), 0 moved, and the frozen table passes on the
-edited database, but its route of the touched nets still ends with 374
+edited database, but its route of the touched nets still ends with
 markers, so there is no routed revision-B database, no revision-B sign-off
-and no release (runs/eco_revision_b.rst).
+and no release (runs/eco_revision_b.rst, runs/eco_route.rst).
 
-Known weaknesses: the insertion delay at the slow corner is about 6.4 ns,
-over the 5 ns aimed at; equivalence of the edited revision-B database left
+Known weaknesses: the delay cells of the clock tree are about 950, above
+the few hundred aimed at; equivalence of the edited revision-B database left
 6 registers undecided; the Liberty views carry no derate; the gate
 simulations give every flop and latch a 1 ns clock-to-Q delay and no other
 delay, so they check connectivity and reset, and leave timing to static
@@ -142,8 +134,8 @@ Every run uses the 8 threads pinned in flow/config.mk.
 and then the project's own checks on the final database: the clock-tree
 figures (`make clock-report`), utilization at the floorplan and at the end
 (`make utilization`), the scan shift through every chain and the four-state
-reset simulation. A whole run takes about two and a half hours on 8
-threads, most of it in detailed routing and the sign-off decks.
+reset simulation. A whole run took 2 h 22 min on 8 threads in
+the second closing run, about half of it in routing and the sign-off decks.
 
 `make eco-rtl`, `make eco-synth`, `make eco` and `make eco-gds` build
 revision B (eco/): the patched RTL and bench, their synthesis, the ECO
