@@ -214,6 +214,7 @@ foreach iterm $slow_clocks {
   lappend slow_nets [$iterm getNet]
 }
 set clock_buffers 0
+set clock_index 0
 foreach net [lsort -unique $slow_nets] {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -231,7 +232,12 @@ foreach net [lsort -unique $slow_nets] {
       incr x $sx
       incr y $sy
     }
-    set name eco_clock_slew_$clock_buffers
+    # Skip the names of an earlier ECO on the same block
+    while { [$block findInst eco_clock_slew_$clock_index] != "NULL" } {
+      incr clock_index
+    }
+    set name eco_clock_slew_$clock_index
+    incr clock_index
     set master [expr { [llength $group] > $::env(ECO_CLOCK_GROUP_SINKS) ? $large_buffer : $small_buffer }]
     set buffer [odb::dbInst_create $block $master $name]
     set out [odb::dbNet_create $block ${name}_net]
