@@ -20,6 +20,10 @@ REVB_INPUTS = eco/revision_b.tcl eco/cones.py $(COMMON_TCL) flow/scan_stitch.tcl
 
 # A spare or a dead gate takes a new cell up to this distance (um, in x plus y)
 export REVB_SPARE_REACH ?= 600
+# Detailed-route starts after the router stops on a broken net, and routes
+# again after taking the wires off the nets of its markers
+export REVB_ROUTE_ATTEMPTS ?= 10
+export REVB_MARKER_ROUNDS ?= 3
 
 .PHONY: eco-rtl eco-synth eco eco-gds eco-signoff eco-ci
 

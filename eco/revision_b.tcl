@@ -1,115 +1,5 @@
 # Revision-B functional ECO
 
-# Route the touched nets in a session of their own
-# The router takes up every net that has a guide, and the routed block gives
-# each net one, so a plain detailed_route on the edited database rerouted the
-# whole block. Here the edit is read from its DEF, every other net is held as
-# special wiring, which the router keeps as it stands, and only the touched
-# nets are routed. Their wires go back to the edited database as a dump.
-if { [info exists ::env(REVB_ROUTE_DIR)] } {
-  set dir $::env(REVB_ROUTE_DIR)
-  set platform $::env(FLOW_HOME)/platforms/$::env(PLATFORM)
-  read_lef $platform/lef/sky130_fd_sc_hd.tlef
-  read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-  read_lef $::env(SRAM_LEF_COPY)
-  read_def $dir/unrouted.def
-  set block [ord::get_db_block]
-
-  # Hold the untouched nets
-  array set touched {}
-  set stream [open $dir/touched_nets.txt]
-  while { [gets $stream name] >= 0 } {
-    set touched($name) 1
-  }
-  close $stream
-  set held 0
-  set boxes 0
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [info exists touched([$net getName])] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      set swire [odb::dbSWire_create $net ROUTED]
-      set paths [odb::dbWirePathItr]
-      $paths begin $wire
-      while { [$paths getNextPath $path] } {
-        while { [$paths getNextShape $shape] } {
-          set box [$shape cget -shape]
-          if { [$box isVia] } {
-            set point [$shape cget -point]
-            set via [$box getTechVia]
-            if { $via == "NULL" } {
-              set via [$box getVia]
-            }
-            odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-          } else {
-            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-          }
-          incr boxes
-        }
-      }
-      odb::dbWire_destroy $wire
-    }
-    $net setSpecial
-    incr held
-  }
-  puts "Holding $held nets as special wiring ($boxes shapes), routing [array size touched]"
-
-  # Route the touched nets
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -allow_congestion -congestion_report_file $dir/congestion.rpt
-  file delete -force $dir/drc.rpt
-  detailed_route -output_drc $dir/drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITERATION)
-
-  # Dump the new wires, junctions by the decoder's numbering
-  set stream [open $dir/routed_wires.txt w]
-  set decoder [odb::dbWireDecoder]
-  foreach name [lsort [array names touched]] {
-    set net [$block findNet $name]
-    if { $net == "NULL" || [$net getWire] == "NULL" } {
-      continue
-    }
-    set ops {}
-    $decoder begin [$net getWire]
-    while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
-      switch $op {
-        0 { lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType] {}] }
-        1 { lappend ops [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType] {}] }
-        2 { lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType] {}] }
-        3 { lappend ops [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType] {}] }
-        4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
-        5 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
-        6 { lappend ops [list via [$decoder getJunctionId] [[$decoder getVia] getName]] }
-        7 { lappend ops [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
-        8 { lappend ops [list rect {*}[$decoder getRect]] }
-        9 {
-          set iterm [$decoder getITerm]
-          lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        }
-        10 { lappend ops [list bterm [[$decoder getBTerm] getName]] }
-        11 {
-          # A rule follows the path that it applies to
-          set last [lindex $ops end]
-          lset ops end [lreplace $last end end [[[$decoder getRule] getNonDefaultRule] getName]]
-        }
-        default { utl::error FLW 95 "Unknown wire opcode $op on $name" }
-      }
-    }
-    puts $stream [list $name $ops]
-  }
-  close $stream
-  set stream [open $dir/routed_wires.hash w]
-  puts $stream $::env(REVB_ROUTE_HASH)
-  close $stream
-  puts "Wrote $dir/routed_wires.txt"
-  exit
-}
-
-set script [file normalize [info script]]
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
@@ -207,6 +97,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# Open the incremental global route, which takes the edits from here on
+global_route -start_incremental
 
 # Resolve the plan's net references
 proc find_net_named { name } {
@@ -649,7 +542,6 @@ foreach value {0 1} {
     }
   }
   odb::dbInst_destroy $tie
-  odb::dbNet_destroy $from
   set tie_nets($value) [$output getNet]
   puts [format "Spare tie %s gives constant %d, %.1f um from the new tie's place" [$spare_tie getName] $value \
     [expr { double([lindex $best 0]) / $dbu }]]
@@ -966,7 +858,15 @@ foreach inst [$block getInsts] {
 # Keep a site free beside the new cells and ties
 # A tie cell abutting some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set padded [get_cells -quiet eco_*]
+# Only this stage's cells are padded, since the timing ECO's buffers share
+# the eco_ prefix and stand where that stage placed them.
+set padded {}
+foreach name $added {
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  if { $cell != "" } {
+    lappend padded $cell
+  }
+}
 if { [llength $padded] } {
   set_placement_padding -instances $padded -left 1 -right 1
 }
@@ -994,20 +894,32 @@ foreach net [$block getNets] {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
-    $net clearGuides
     lappend rerouted $name
   }
 }
 
 # Route again the nets whose wires cross a new cell
 set crossing [unroute_crossing [lmap name $added { $block findInst $name }] $rerouted]
-foreach name $crossing {
-  [$block findNet $name] clearGuides
-}
 lappend rerouted {*}$crossing
 puts "[llength $crossing] nets cross a new cell and are routed again"
+puts "[llength $rerouted] nets to route again"
+
+# Route the touched nets
+# The global route gives the edited nets new guides, and the detailed route
+# keeps every other wire as it stands.
+global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+file delete -force $dir/drc.rpt
+route_eco $dir revision_b $::env(REVB_ROUTE_ATTEMPTS) $::env(REVB_MARKER_ROUNDS)
+set markers 0
+if { [file exists $dir/drc.rpt] } {
+  set markers [regexp -all -line {^\s*violation type} [exec cat $dir/drc.rpt]]
+}
+puts "Router markers after the ECO: $markers"
 
 # Remove the nets left without pins
+# They go only now, because the incremental global route keeps a pointer to
+# every net that the edit touched, and stopped with a segmentation fault on
+# nets destroyed before its end.
 set empty 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
@@ -1023,125 +935,7 @@ foreach name $rerouted {
   }
 }
 set rerouted $routed
-puts "[llength $rerouted] nets to route again"
-
-# Route the touched nets in a session of their own
-set stream [open $dir/touched_nets.txt w]
-puts $stream [join $rerouted \n]
-close $stream
-# The route is kept with the hash of the DEF that it was made from, and an
-# equal edit takes it again.
-write_def $dir/unrouted.def
-set hash [lindex [exec sha256sum $dir/unrouted.def] 0]
-set cached ""
-if { [file exists $dir/routed_wires.hash] && [file exists $dir/routed_wires.txt] } {
-  set cached [string trim [exec cat $dir/routed_wires.hash]]
-}
-if { $cached == $hash } {
-  puts "Taking the route of an equal edit from $dir/routed_wires.txt"
-} else {
-  file delete -force $dir/routed_wires.hash
-  set ::env(REVB_ROUTE_DIR) $dir
-  set ::env(REVB_ROUTE_HASH) $hash
-  exec openroad -no_splash -threads $::env(NUM_CORES) -exit $script |& tee $dir/route_touched.txt >@ stdout
-  unset ::env(REVB_ROUTE_DIR)
-}
-file delete $dir/unrouted.def
-
-# Take the new wires into the database
-proc layer_rule { rule layer } {
-  if { $rule == "" } {
-    return ""
-  }
-  set ndr [[ord::get_db_block] findNonDefaultRule $rule]
-  if { $ndr == "NULL" } {
-    utl::error FLW 97 "No non-default rule $rule"
-  }
-  return [$ndr getLayerRule $layer]
-}
-proc path_args { layer type rule } {
-  set args [list $layer $type]
-  if { $rule != "" } {
-    lappend args [layer_rule $rule $layer]
-  }
-  return $args
-}
-set tech [ord::get_db_tech]
-set encoder [odb::dbWireEncoder]
-set wired 0
-set stream [open $dir/routed_wires.txt]
-while { [gets $stream line] >= 0 } {
-  lassign $line name ops
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    utl::error FLW 98 "Routed net $name is not in the database"
-  }
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $encoder begin [odb::dbWire_create $net]
-  array unset junction
-  foreach op $ops {
-    set fields [lassign $op kind]
-    switch $kind {
-      path {
-        lassign $fields layer type rule
-        set layer [$tech findLayer $layer]
-        $encoder newPath {*}[path_args $layer $type $rule]
-      }
-      junction {
-        lassign $fields id layer type rule
-        $encoder newPath $junction($id) $type {*}[lrange [path_args [$tech findLayer $layer] $type $rule] 2 end]
-      }
-      short {
-        lassign $fields id layer type rule
-        $encoder newPathShort $junction($id) {*}[path_args [$tech findLayer $layer] $type $rule]
-      }
-      virtual {
-        lassign $fields id layer type rule
-        $encoder newPathVirtualWire $junction($id) {*}[path_args [$tech findLayer $layer] $type $rule]
-      }
-      point {
-        set id [lindex $fields 0]
-        set junction($id) [$encoder addPoint {*}[lrange $fields 1 end]]
-      }
-      via {
-        lassign $fields id via_name
-        set via [$block findVia $via_name]
-        if { $via == "NULL" } {
-          utl::error FLW 101 "Via $via_name of net $name is not in the database"
-        }
-        set junction($id) [$encoder addVia $via]
-      }
-      tech_via {
-        lassign $fields id via_name
-        set junction($id) [$encoder addTechVia [$tech findVia $via_name]]
-      }
-      rect {
-        $encoder addRect {*}$fields
-      }
-      iterm {
-        lassign $fields inst_name pin
-        $encoder addITerm [[$block findInst $inst_name] findITerm $pin]
-      }
-      bterm {
-        $encoder addBTerm [$block findBTerm [lindex $fields 0]]
-      }
-    }
-  }
-  $encoder end
-  incr wired
-}
-close $stream
-puts "Took the wires of $wired nets from the route"
-if { $wired != [llength $rerouted] } {
-  utl::warn FLW 99 "[expr { [llength $rerouted] - $wired }] touched nets have no wire"
-}
-set markers 0
-if { [file exists $dir/drc.rpt] } {
-  set markers [regexp -all -line {^\s*violation type} [exec cat $dir/drc.rpt]]
-}
-puts "Router markers after the ECO: $markers"
+puts "[llength $rerouted] nets routed again"
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)

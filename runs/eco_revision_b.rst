@@ -199,9 +199,13 @@ and the run was stopped at 374 markers after round 14. The stage has
 therefore not yet written a routed database, and the cause of the slow
 convergence is open.
 
-The routed wires return to the edited database with the hash of the DEF
-that they were routed from, so an equal edit takes them again instead of
+The routed wires returned to the edited database with the hash of the DEF
+that they were routed from, so an equal edit took them again instead of
 routing anew.
+
+That second session is gone. With the marker rounds of flow/eco_route.tcl
+the stage routes in its own session, and it ended without a marker on the
+second closing run's database (runs/eco_route.rst).
 
 Checks
 ------

@@ -93,8 +93,54 @@ loop of ``flow/eco_route.tcl``, was tried on the copy of the flat block:
   time. Of the 9,595, 8,635 were shorts, and 2,957 lay between two nets
   that the edit had not touched.
 
-So the stage keeps its second session. Its nets that cross a new cell are
-now found by the shared procedure, on met1 and met2 only.
+With the marker rounds of the shared loop (the router's markers lose their
+wires and the route runs again), the same-session route was tried once
+more, on the second closing run's final database (runs/signoff_closing.rst)
+with the revision-B netlist, on 4 threads::
 
-Not checked: whether either stage's route ends without markers within the
-30 rounds; the closing run gives the timing ECO stage's figure.
+    61 spares used, 146 cells added
+    468 nets cross a new cell and are routed again
+    1073 nets to route again
+
+The markers fell from 10,193 after the first round to 30 by the seventh
+and stayed there, and the marker round that followed ended with none::
+
+    Router markers after the ECO: 0
+
+The stage then stopped in ``check_placement`` (DPL-0033), because it padded
+every cell named ``eco_*``, which took in the timing ECO's clock buffers
+(``eco_clock_slew_*``) where they abut their neighbours. It now pads only
+its own new cells, and the stage routes in the same session again; the
+second session with held nets is gone.
+
+A second ECO round
+------------------
+
+To see whether another round mends what the first left, the timing ECO
+stage ran again on the second closing run's final database, with the
+SPEF of that database and the 3,456 markers of its route (by hand, on 5
+threads, so this is no closing run). The first start stopped at its first
+clock buffer, whose name the first round had taken; the stage now skips
+such names. The second start::
+
+    Before the ECO: setup -3.900 ns, hold -0.047 ns, 373 slew and 14 capacitance violations
+    ECO: 123 cells added, 74 resized, 0 neighbours moved
+    ECO: 1725 nets to route again
+
+Its route took the wires off the marker nets and ended with 0 markers in
+one start, and the antenna rounds left none (34, 4, then 0 nets). Sign-off
+on the result::
+
+    slack       setup -0.168 ns at ss on the correlator fit (4 endpoints); hold met
+    electrical  300 slew and 9 capacitance misses, again behind the round's own
+                long-wire buffers (wire37253 drives 172 fF)
+    clocks      port skew 0.681 ns on control.predictor.has_predecessor
+    antenna     met
+
+So every round mends the buffers of the round before and makes new ones of
+the same kind, because the repairs still read the SPEF, where the nets that
+they make have no parasitics. A repair that only sizes cells, and so keeps
+every routed net, is the next thing to try.
+
+Not checked: the sign-off of the revision-B database routed in the same
+session, and a closing run with the marker rounds.
