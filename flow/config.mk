@@ -199,6 +199,10 @@ export ECO_CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export ECO_ANTENNA_ROUNDS = 2
 export ECO_ROUTE_ATTEMPTS = 10
 export ECO_MARKER_ROUNDS = 3
+# Data nets are held to the SDC's 0.5 ns slew limit less DPL_SLEW_MARGIN, by
+# up to this many rounds of sizing up their drivers
+export ECO_SLEW_LIMIT = 0.5
+export ECO_SIZE_ROUNDS = 4
 
 # IR drop on the placed block
 export IR_CORNER = fast

@@ -317,10 +317,71 @@ foreach clock_pin $open_clocks {
     [$best_net getName] [expr { double($best) / $dbu }]]
 }
 
-# Repair on the extracted parasitics
-repair_design -slew_margin $::env(DPL_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
+# Size up the drivers of slow nets
+# A buffer makes a new net, and with the SPEF loaded the resizer has no
+# parasitics for it. On the second closing run's block repair_design put a
+# clkbuf_1 on a long wire, which then drove 0.25 pF with a 4.6 ns edge, and
+# a second ECO round made new ones of the kind. A larger driver keeps every
+# net as it is routed. A cell goes to the next drive strength of its own
+# function, as sky130hd names them (buf_2, buf_4 and so on).
+proc next_drive { master } {
+  if { ![regexp {^(.*_)([0-9]+)$} $master - stem drive] } {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib_cell [get_lib_cells -quiet */${stem}*] {
+    set name [get_name $lib_cell]
+    set rest [string range $name [string length $stem] end]
+    if { [string is digit -strict $rest] && $rest > $drive && ($best == "" || $rest < $best_drive) } {
+      set best $name
+      set best_drive $rest
+    }
+  }
+  return $best
+}
+
+proc size_up_slow_drivers { limit } {
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" } {
+      continue
+    }
+    if { [get_property $pin slew_max] <= $limit } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_cells -of_objects $driver]
+    }
+  }
+  set sized 0
+  foreach cell [lsort -unique $drivers] {
+    set larger [next_drive [get_property $cell ref_name]]
+    if { $larger != "" } {
+      replace_cell $cell $larger
+      incr sized
+    }
+  }
+  return $sized
+}
+
+set slew_target [expr { $::env(ECO_SLEW_LIMIT) * (1.0 - $::env(DPL_SLEW_MARGIN) / 100.0) }]
+for { set round 1 } { $round <= $::env(ECO_SIZE_ROUNDS) } { incr round } {
+  set sized [size_up_slow_drivers $slew_target]
+  puts [format "Sizing round %d: %d drivers of nets over %.3f ns sized up" $round $sized $slew_target]
+  if { $sized == 0 } {
+    break
+  }
+}
+
+# Repair setup by sizing and hold by delay buffers
+# Setup moves that make nets (buffering, cloning, buffer removal) are left
+# out for the same reason. A hold buffer goes beside its load, so its new
+# net is short.
 functional_mode 1
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DPL_TNS_END_PERCENT)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DPL_TNS_END_PERCENT) \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 functional_mode 0
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 
