@@ -69,6 +69,26 @@ Taking the wires off the nets that cross a new or resized cell on met1 or
 met2 as well (3,245 more nets) raised the first round to 28,982 markers,
 so the timing ECO stage does not do it.
 
+Sizing instead of buffering
+---------------------------
+
+The stage now sizes up the driver of every data net over 0.4 ns (the
+0.5 ns limit less the 20% margin) to the next drive strength of its
+function, instead of ``repair_design``, and repairs setup without
+buffering, cloning or buffer removal, so every routed net keeps its wires
+and its SPEF. On the second closing run's route database (by hand, 5
+threads)::
+
+    Sizing round 1: 195 drivers of nets over 0.400 ns sized up
+    Sizing round 2: 5 drivers of nets over 0.400 ns sized up
+    Sizing round 3: 0 drivers of nets over 0.400 ns sized up
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 4 instances: 4 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 84 hold buffers.
+    ECO: 212 cells added, 202 resized, 0 neighbours moved
+
+Its route and sign-off had not ended when this was written.
+
 Revision-B stage
 ----------------
 
@@ -111,7 +131,30 @@ The stage then stopped in ``check_placement`` (DPL-0033), because it padded
 every cell named ``eco_*``, which took in the timing ECO's clock buffers
 (``eco_clock_slew_*``) where they abut their neighbours. It now pads only
 its own new cells, and the stage routes in the same session again; the
-second session with held nets is gone.
+second session with held nets is gone. Run again, the stage wrote its
+database::
+
+    cells_added 146
+    cells_removed 104
+    cells_resized 0
+    cells_moved 0
+    nets_rerouted 908
+    router_markers 0
+
+and then stopped on its own check of the touched nets after extraction::
+
+    Touched nets: 3795 pins, worst setup slack -36.320 ns, worst hold slack -0.591 ns, 0 slew or capacitance misses
+    [ERROR FLW-0100] Timing fails on the touched nets
+
+The worst path runs from ``warp.coordinate.pair_y0[7]`` through the new
+mux ``eco_substitute_29`` and four new gates to ``warp.issue.carry_y0[2]``,
+with 0.4 to 0.54 pF on nets driven by x1 cells (5 to 12 ns edges). The new
+gates stand on spares and dead gates up to 600 um from their logic
+(``REVB_SPARE_REACH``), and the registers' outputs now reach both the old
+loads and the new gates, so their wires cross the issue stage. The stage
+sizes nothing after its route. Shorter reach, new cells beside their
+loads, and the timing ECO's sizing on the touched nets are the next
+things to try.
 
 A second ECO round
 ------------------

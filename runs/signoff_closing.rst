@@ -256,7 +256,9 @@ What followed
 
 The ECO's route now takes the wires off the nets of markers that it left,
 which ended at 0 markers on a copy of this run's database (commit e553e45).
-The third closing run starts from that commit. The clkbuf_1 shows that the
-ECO's repairs must not read the SPEF alone, and the port-skew miss that
-the clock buffers for slow pins must not add a stage in front of port
-registers; neither is fixed in that run.
+A third closing run from that commit was stopped in its detailed route,
+because its timing ECO would repeat this run's clkbuf_1: its stages up to
+the route are the same as this run's. The ECO stage now sizes up drivers
+instead of buffering (commit 6750bae, runs/eco_route.rst). The port-skew
+miss shows that the clock buffers for slow pins must not add a stage in
+front of port registers, which is not fixed.

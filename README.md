@@ -78,21 +78,22 @@ lists the four open groups with these figures.
 The timing ECO's detailed route read old wires as diagonals when the stage
 extracted parasitics in its own session, and kept markers between its new
 wires and wires it had not laid; both are fixed (runs/eco_route.rst), and
-the ECO route now takes the wires off the nets of its markers. A third
-closing run (commit e553e45) was running when this was written. What is
-still open in the timing ECO stage is a parasitics source that covers both
-the routed nets and the nets that its repairs make: a placement estimate set
-before the SPEF stopped the repair with EST-0104, and a global-route
-estimate needs the global router's state, which the database does not keep
-(EST-0005).
+the ECO route now takes the wires off the nets of its markers, which ended
+at 0 markers on this run's database. A second ECO round on the final
+database, run by hand, met hold and the antenna rule but left setup at
+-0.168 ns and 300 slew misses behind its own new buffers, so the stage now
+sizes up drivers instead of buffering (commit 6750bae). That stage has not
+yet run in a closing run, and the port register that its clock buffers
+delay is still open.
 
 Revision B (eco/) is built from eco/revision_b.patch on a copy of the RTL
 and bench, and its lock, design and bench checks pass in CI (exposure
-22,746 cycles). The ECO stage edits the base block's final database with
-145 added cells (budget 150), 0 moved, and the frozen table passes on the
-edited database, but its route of the touched nets still ends with
-markers, so there is no routed revision-B database, no revision-B sign-off
-and no release (runs/eco_revision_b.rst, runs/eco_route.rst).
+22,746 cycles). On this run's final database the ECO stage added 146 cells
+(budget 150), moved none and routed its 908 touched nets without a marker,
+but its touched nets then missed setup by 36 ns, because new gates on
+spares up to 600 um away drive 0.4 to 0.5 pF from x1 cells. There is no
+revision-B sign-off, no revision-B views and no release
+(runs/eco_route.rst, runs/eco_revision_b.rst).
 
 Known weaknesses: the delay cells of the clock tree are about 950, above
 the few hundred aimed at; equivalence of the edited revision-B database left
@@ -140,8 +141,8 @@ the second closing run, about half of it in routing and the sign-off decks.
 `make eco-rtl`, `make eco-synth`, `make eco` and `make eco-gds` build
 revision B (eco/): the patched RTL and bench, their synthesis, the ECO
 stage on the base block's final database and its GDS. `make eco-signoff`
-runs `signoff/msc_eco.toml` on it. The ECO stage does not yet route clean
-and is not part of `make signoff`.
+runs `signoff/msc_eco.toml` on it. The ECO stage is not part of `make signoff`
+yet, because its sign-off has not run on a routed revision-B database.
 
 `make views` writes the hand-off views of a final database (after
 `make gds`; it builds nothing itself) into `VIEWS_DIR` (default
