@@ -168,6 +168,60 @@ remove_fillers
 # Open the incremental global route, which takes the edits from here on
 global_route -start_incremental
 
+# Size up the drivers of slow nets
+# Data nets and clock nets are taken apart, and SRAM pins are left out.
+# A buffer makes a new net, and with the SPEF loaded the resizer has no
+# parasitics for it. On the second closing run's block repair_design put a
+# clkbuf_1 on a long wire, which then drove 0.25 pF with a 4.6 ns edge, and
+# a second ECO round made new ones of the kind. A larger driver keeps every
+# net as it is routed. A cell goes to the next drive strength of its own
+# function, as sky130hd names them (buf_2, buf_4 and so on).
+proc next_drive { master } {
+  if { ![regexp {^(.*_)([0-9]+)$} $master - stem drive] } {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib_cell [get_lib_cells -quiet */${stem}*] {
+    set name [get_name $lib_cell]
+    set rest [string range $name [string length $stem] end]
+    if { [string is digit -strict $rest] && $rest > $drive && ($best == "" || $rest < $best_drive) } {
+      set best $name
+      set best_drive $rest
+    }
+  }
+  return $best
+}
+
+proc size_up_slow_drivers { limit clock } {
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set on_clock [expr { [[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getNet] getSigType] == "CLOCK" }]
+    if { $on_clock != $clock } {
+      continue
+    }
+    if { [get_property $pin slew_max] <= $limit } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_cells -of_objects $driver]
+    }
+  }
+  set sized 0
+  foreach cell [lsort -unique $drivers] {
+    set larger [next_drive [get_property $cell ref_name]]
+    if { $larger != "" } {
+      replace_cell $cell $larger
+      incr sized
+    }
+  }
+  return $sized
+}
+
 # Drive the slow clock sinks from buffers of their own
 # The tree builder gave a few gated branches with few, scattered registers
 # leaf nets several hundred microns across. Each such net's sinks are cut
@@ -200,6 +254,20 @@ proc sink_groups { sinks limit } {
   return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
     [sink_groups [lrange $sorted $half end] $limit]]
 }
+
+# Size up the drivers of slow clock pins first
+# A buffer in front of the sinks adds a stage, which put a port register
+# 0.69 ns after the mean clock arrival in the second closing run. A larger
+# driver sharpens the edge and moves the sinks a little earlier.
+for { set round 1 } { $round <= $::env(ECO_SIZE_ROUNDS) } { incr round } {
+  set sized [size_up_slow_drivers $::env(ECO_CLOCK_SLEW_SLOW) 1]
+  puts "Clock sizing round $round: $sized drivers of clock pins over $::env(ECO_CLOCK_SLEW_SLOW) ns sized up"
+  if { $sized == 0 } {
+    break
+  }
+}
+set slow_clocks [slow_clock_pins]
+puts "[llength $slow_clocks] clock pins are still over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
 
 set dbu [$block getDbUnitsPerMicron]
 set group_limit [expr { round($::env(ECO_CLOCK_GROUP_UM) * $dbu) }]
@@ -317,58 +385,9 @@ foreach clock_pin $open_clocks {
     [$best_net getName] [expr { double($best) / $dbu }]]
 }
 
-# Size up the drivers of slow nets
-# A buffer makes a new net, and with the SPEF loaded the resizer has no
-# parasitics for it. On the second closing run's block repair_design put a
-# clkbuf_1 on a long wire, which then drove 0.25 pF with a 4.6 ns edge, and
-# a second ECO round made new ones of the kind. A larger driver keeps every
-# net as it is routed. A cell goes to the next drive strength of its own
-# function, as sky130hd names them (buf_2, buf_4 and so on).
-proc next_drive { master } {
-  if { ![regexp {^(.*_)([0-9]+)$} $master - stem drive] } {
-    return ""
-  }
-  set best ""
-  set best_drive 0
-  foreach lib_cell [get_lib_cells -quiet */${stem}*] {
-    set name [get_name $lib_cell]
-    set rest [string range $name [string length $stem] end]
-    if { [string is digit -strict $rest] && $rest > $drive && ($best == "" || $rest < $best_drive) } {
-      set best $name
-      set best_drive $rest
-    }
-  }
-  return $best
-}
-
-proc size_up_slow_drivers { limit } {
-  set drivers {}
-  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" } {
-      continue
-    }
-    if { [get_property $pin slew_max] <= $limit } {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      lappend drivers [get_cells -of_objects $driver]
-    }
-  }
-  set sized 0
-  foreach cell [lsort -unique $drivers] {
-    set larger [next_drive [get_property $cell ref_name]]
-    if { $larger != "" } {
-      replace_cell $cell $larger
-      incr sized
-    }
-  }
-  return $sized
-}
-
 set slew_target [expr { $::env(ECO_SLEW_LIMIT) * (1.0 - $::env(DPL_SLEW_MARGIN) / 100.0) }]
 for { set round 1 } { $round <= $::env(ECO_SIZE_ROUNDS) } { incr round } {
-  set sized [size_up_slow_drivers $slew_target]
+  set sized [size_up_slow_drivers $slew_target 0]
   puts [format "Sizing round %d: %d drivers of nets over %.3f ns sized up" $round $sized $slew_target]
   if { $sized == 0 } {
     break
