@@ -47,7 +47,7 @@ view, derated by 10%, so every figure that includes it is an estimate.
 | routing | no overflow, no marker, no antenna | 0 overflow; the detailed route ends with 0 markers after 14 rounds; 4 antenna nets after the ECO (153 before it) | no | runs/signoff_closing.rst |
 | DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_closing.rst |
 | scan | full scan, chains by domain | 8 chains of 666 or 667 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
-| ECO budget | at most 150 added, 300 moved | 145 added, 0 moved on the edited database of the flat block; its route of the touched nets ends with 374 markers | no | runs/eco_revision_b.rst |
+| ECO budget | at most 150 added, 300 moved | 146 added, 0 moved on the second closing run's final database, 908 nets routed without a marker; its touched nets then miss setup by 36 ns, so it has no sign-off | no | runs/eco_route.rst |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30 (2 more equivalent), 17 of 20 control (1 more equivalent) | yes | CI, runs/mutants.rst |
 | logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | all pass | yes | runs/signoff_closing.rst |
