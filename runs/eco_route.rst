@@ -87,7 +87,16 @@ threads)::
     [INFO RSZ-0032] Inserted 84 hold buffers.
     ECO: 212 cells added, 202 resized, 0 neighbours moved
 
-Its route and sign-off had not ended when this was written.
+Its first route stalled at 4,482 markers, and each marker round took the
+wires off the same 1,806 nets and stalled again at 5,283. With the clock
+drivers sized too (139 cells added, 282 resized) the first route stalled
+at 3,819 and each round took the wires off the same 1,513 nets and stalled
+at 3,819 again. Both runs were stopped. The marker round that ended at 0
+markers (above) ran in a fresh session on the saved database, while these
+rounds run in the session of the first route, and they repeat it exactly,
+so the router seems to keep some state between routes of one session. The
+marker rounds should run in a session of their own, which the stage does
+not do yet.
 
 Revision-B stage
 ----------------
