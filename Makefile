@@ -56,7 +56,7 @@ SETTINGS_place_checks = IR_%
 SETTINGS_spares = SPARE_%
 SETTINGS_cts = CTS_% HOLD_% REPAIR_% MIN_CLOCK_ROUTING_LAYER
 SETTINGS_route = GRT_% ROUTE_% REPAIR_% DRT_% DECAP_% ANTENNA_% DIODE_CELL FILL_CELLS SRAM_ANTENNA_% EXTRACT_%
-SETTINGS_eco_fix = ECO_%
+SETTINGS_eco_fix = ECO_% CTS_LEAF_%
 SETTINGS_final =
 settings = $(foreach name,$(sort $(filter $(SETTINGS_$(1)),$(.VARIABLES))),$(name)=$($(name)))
 
@@ -68,9 +68,11 @@ INPUTS_global_place = $(STAMPS)/scan.hash $(COMMON_TCL) flow/global_place.tcl fl
 INPUTS_detail_place = $(STAMPS)/global_place.hash $(COMMON_TCL) flow/detail_place.tcl flow/scan_stitch.tcl flow/sram_drivers.tcl
 INPUTS_place_checks = $(STAMPS)/detail_place.hash flow/setup.tcl flow/place_checks.tcl
 INPUTS_spares = $(STAMPS)/detail_place.hash $(COMMON_TCL) flow/spares.tcl flow/scan_stitch.tcl
-INPUTS_cts = $(STAMPS)/spares.hash $(COMMON_TCL) flow/cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/flow_exceptions.sdc
+INPUTS_cts = $(STAMPS)/spares.hash $(COMMON_TCL) flow/cts.tcl flow/clock_balance.tcl flow/clock_groups.tcl flow/scan_stitch.tcl \
+  flow/flow_exceptions.sdc
 INPUTS_route = $(STAMPS)/cts.hash $(COMMON_TCL) flow/route.tcl flow/extract.tcl flow/flow_exceptions.sdc
-INPUTS_eco_fix = $(STAMPS)/route.hash $(COMMON_TCL) flow/eco_fix.tcl flow/eco_route.tcl flow/extract.tcl flow/flow_exceptions.sdc
+INPUTS_eco_fix = $(STAMPS)/route.hash $(COMMON_TCL) flow/eco_fix.tcl flow/eco_session.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/clock_groups.tcl \
+  flow/extract.tcl flow/flow_exceptions.sdc
 INPUTS_final = $(STAMPS)/eco_fix.hash $(COMMON_TCL) flow/final.tcl flow/extract.tcl flow/flow_exceptions.sdc
 $(foreach stage,$(STAGES),$(eval INPUTS_$(stage)_picture = $(STAMPS)/$(stage).hash flow/picture.tcl))
 
@@ -107,11 +109,29 @@ define stage_rule
 $(BUILD_DIR)/$(1)/msc.odb: $(STAMPS)/$(1).hash
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+$(foreach stage,$(filter-out eco_fix,$(STAGES)),$(eval $(call stage_rule,$(stage))))
 
+define picture_rule
 $(BUILD_DIR)/reports/$(1)/$(1).png: $(STAMPS)/$(1)_picture.hash
 	STAGE=$(1) $(PICTURE) flow/picture.tcl > $(LOGS)/$(1)_picture.log 2>&1
 endef
-$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+$(foreach stage,$(STAGES),$(eval $(call picture_rule,$(stage))))
+
+# Timing ECO
+# The edit session leaves the block and its state in eco_fix/, and each
+# route session reads them, routes once and saves them again, until one of
+# them writes the stage's database.
+$(BUILD_DIR)/eco_fix/msc.odb: $(STAMPS)/eco_fix.hash
+	mkdir -p $(LOGS)
+	rm -f $@ $(@D)/session.odb $(@D)/state.tcl $(LOGS)/eco_fix_session_*.log
+	$(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/eco_fix.log
+	for session in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
+	  if [ -f $@ ]; then break; fi; \
+	  ECO_LAST_SESSION=$$([ $$session -eq $(ECO_ROUTE_SESSIONS) ] && echo 1 || echo 0) \
+	    $(OPENROAD) flow/eco_session.tcl 2>&1 | tee $(LOGS)/eco_fix_session_$$session.log; \
+	done
+	test -f $@
 
 # GDS
 # The layer file finds its LEFs relative to the DEF, so it is written into

@@ -137,12 +137,21 @@ export CTS_SETUP_MARGIN = 0.10
 # Branch balancing: delay cells with their delay at the slow corner in front
 # of a leaf buffer, as timed in the tree. The tree's slow edges make them
 # about a quarter slower than the Liberty tables give for a sharp input.
-export CTS_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc_hd__clkdlybuf4s25_1 0.47 \
-  sky130_fd_sc_hd__clkdlybuf4s18_1 0.35 sky130_fd_sc_hd__clkbuf_2 0.20
+export CTS_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.47 \
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.35 sky130_fd_sc_hd__clkbuf_2 0.20
 export CTS_BALANCE_SPLIT_CELL = sky130_fd_sc_hd__clkbuf_4
 export CTS_BALANCE_TOLERANCE = 0.10
 export CTS_BALANCE_GROUP_PINS = 4
 export CTS_BALANCE_ROUNDS = 10
+# Leaf nets whose registers see an edge over CTS_LEAF_SLEW at the slow
+# corner on the placement estimate are regrouped into spans of at most
+# CTS_LEAF_SPAN_UM, each behind a buffer of its own: the smaller one for up
+# to CTS_LEAF_SINKS sinks, else the larger. The estimate read 333 clock pins
+# over 0.20 ns where the routed block had 379, so the limit keeps a margin.
+export CTS_LEAF_SLEW = 0.16
+export CTS_LEAF_SPAN_UM = 200
+export CTS_LEAF_SINKS = 8
+export CTS_LEAF_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export HOLD_SLACK_MARGIN = 0.05
 
 # Signal repair after the tree and on the global routes
@@ -187,18 +196,14 @@ export DECAP_TARGET_PF = 500
 # Timing ECO on the routed block
 # Clock pins are held to 0.20 ns at the slow corner, which is 150 ps at the
 # typical one with a margin (the ratio was 1.41 to 1.56 on the flat tree).
-# A slow leaf's sinks are regrouped into spans of at most 200 um, each behind
-# a buffer of its own: the smaller one for up to 8 sinks, else the larger.
 export ECO_CLOCK_SLEW_SLOW = 0.20
-export ECO_CLOCK_GROUP_UM = 200
-export ECO_CLOCK_GROUP_SINKS = 8
-export ECO_CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-# Antenna rounds after the ECO's detailed route, the routes that may be
-# started again after the router stops on a broken net, and the routes
-# again after taking the wires off the nets of its markers
+# Each detailed route of the ECO runs in a session of its own: the first,
+# then one after each stop on a broken net, each round of taking the wires
+# off the nets of its markers, and each antenna round. The last session
+# keeps what it routed.
 export ECO_ANTENNA_ROUNDS = 2
-export ECO_ROUTE_ATTEMPTS = 10
-export ECO_MARKER_ROUNDS = 3
+export ECO_MARKER_ROUNDS = 4
+export ECO_ROUTE_SESSIONS = 16
 # Data nets are held to the SDC's 0.5 ns slew limit less DPL_SLEW_MARGIN, by
 # up to this many rounds of sizing up their drivers
 export ECO_SLEW_LIMIT = 0.5

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/clock_groups.tcl
 
 read_db [stage_db spares]
 load_timing
@@ -283,6 +284,17 @@ estimate_parasitics -placement
 set dir $::env(BUILD_DIR)/reports/cts
 file mkdir $dir
 report_clock_skew -setup -scenes slow > $dir/clock_skew_unbalanced.txt
+
+# Regroup the sinks of slow leaf nets
+# Sign-off holds every register clock pin to 150 ps at the typical corner,
+# and buffers added after routing shift their registers against the rest.
+# Here the balancing below still sees them.
+set slow_pins [slow_clock_pins $::env(CTS_LEAF_SLEW)]
+set leaf_buffers [regroup_slow_leaves $slow_pins clk_leaf]
+puts "[llength $slow_pins] clock pins over $::env(CTS_LEAF_SLEW) ns, [llength $leaf_buffers] leaf buffers added"
+detailed_placement
+estimate_parasitics -placement
+puts "[llength [slow_clock_pins $::env(CTS_LEAF_SLEW)]] clock pins over $::env(CTS_LEAF_SLEW) ns after regrouping"
 
 # Balance the branches
 foreach clock {clk hclk} {

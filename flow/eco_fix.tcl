@@ -3,7 +3,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/extract.tcl
-source $::env(FLOW_DIR)/eco_route.tcl
+source $::env(FLOW_DIR)/eco_timing.tcl
+source $::env(FLOW_DIR)/clock_groups.tcl
 
 read_db [stage_db route]
 set ::clock_tree_built 1
@@ -34,27 +35,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# Read setup in the functional mode
-# Sign-off times setup with scan_en and scan_mode held at 0 in that mode and
-# at the 40 ns period in the shift mode. With scan_en free at 12 ns, every
-# scan enable pin missed setup (1,514 endpoints on the closing run's block),
-# and the repair resized 241 cells and cloned 65 for paths that are never
-# timed. Hold is read and repaired with scan_en free, which covers the shift
-# paths as well.
-proc functional_mode { on } {
-  if { $on } {
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  } else {
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-  }
-}
-proc violations { } {
-  functional_mode 1
-  set setup [sta::worst_slack -max -corner slow]
-  functional_mode 0
-  return [list $setup [sta::worst_slack -min -corner fast] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
 lassign [violations] setup_before hold_before slew_before cap_before
 puts [format "Before the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
   $setup_before $hold_before $slew_before $cap_before]
@@ -109,28 +89,7 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $open_clocks] spare flops have an open clock pin"
 
-# Find the clock pins whose edge is too slow
-# Sign-off holds register clock pins to 150 ps at the typical corner. The flow has the
-# slow and fast corners loaded, where the slow edge is 1.41 to 1.56 times the
-# typical one on this tree, so the slow corner is held to ECO_CLOCK_SLEW_SLOW.
-proc slow_clock_pins { } {
-  set pins {}
-  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm == "NULL" || [[$iterm getMTerm] getSigType] != "CLOCK" || [$iterm getNet] == "NULL" } {
-      continue
-    }
-    # The SRAM clock pins stay on their balanced branches
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      continue
-    }
-    if { [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_SLOW) } {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-set slow_clocks [slow_clock_pins]
+set slow_clocks [slow_clock_pins $::env(ECO_CLOCK_SLEW_SLOW)]
 puts "[llength $slow_clocks] clock pins are over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
 
 if { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && [llength $rerouted] == 0 && [llength $open_clocks] == 0 && [llength $slow_clocks] == 0 } {
@@ -222,39 +181,6 @@ proc size_up_slow_drivers { limit clock } {
   return $sized
 }
 
-# Drive the slow clock sinks from buffers of their own
-# The tree builder gave a few gated branches with few, scattered registers
-# leaf nets several hundred microns across. Each such net's sinks are cut
-# into groups no wider than ECO_CLOCK_GROUP_UM, by halving the longer side,
-# and each group gets a clock buffer at its centre, fed by the old net. A
-# group of more than ECO_CLOCK_GROUP_SINKS sinks gets the larger buffer.
-proc sink_groups { sinks limit } {
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { ([llength $sinks] < 2) || (max($width, $height) <= $limit) } {
-    return [list $sinks]
-  }
-  set axis [expr { $width >= $height ? 0 : 1 }]
-  set keyed {}
-  foreach sink $sinks x $xs y $ys {
-    lappend keyed [list [expr { $axis ? $y : $x }] $sink]
-  }
-  set sorted {}
-  foreach pair [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $pair 1]
-  }
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [sink_groups [lrange $sorted $half end] $limit]]
-}
-
 # Size up the drivers of slow clock pins first
 # A buffer in front of the sinks adds a stage, which put a port register
 # 0.69 ns after the mean clock arrival in the second closing run. A larger
@@ -266,61 +192,12 @@ for { set round 1 } { $round <= $::env(ECO_SIZE_ROUNDS) } { incr round } {
     break
   }
 }
-set slow_clocks [slow_clock_pins]
+set slow_clocks [slow_clock_pins $::env(ECO_CLOCK_SLEW_SLOW)]
 puts "[llength $slow_clocks] clock pins are still over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
 
+# Drive the sinks still slow from buffers of their own
 set dbu [$block getDbUnitsPerMicron]
-set group_limit [expr { round($::env(ECO_CLOCK_GROUP_UM) * $dbu) }]
-lassign $::env(ECO_CLOCK_BUFFERS) small_name large_name
-set small_buffer [[ord::get_db] findMaster $small_name]
-set large_buffer [[ord::get_db] findMaster $large_name]
-if { $small_buffer == "NULL" || $large_buffer == "NULL" } {
-  utl::error FLW 59 "No clock buffer master in $::env(ECO_CLOCK_BUFFERS)"
-}
-set slow_nets {}
-foreach iterm $slow_clocks {
-  lappend slow_nets [$iterm getNet]
-}
-set clock_buffers 0
-set clock_index 0
-foreach net [lsort -unique $slow_nets] {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend sinks $iterm
-    }
-  }
-  set groups [sink_groups $sinks $group_limit]
-  puts "Clock net [$net getName]: [llength $sinks] sinks in [llength $groups] groups"
-  foreach group $groups {
-    set x 0
-    set y 0
-    foreach sink $group {
-      lassign [[$sink getInst] getLocation] sx sy
-      incr x $sx
-      incr y $sy
-    }
-    # Skip the names of an earlier ECO on the same block
-    while { [$block findInst eco_clock_slew_$clock_index] != "NULL" } {
-      incr clock_index
-    }
-    set name eco_clock_slew_$clock_index
-    incr clock_index
-    set master [expr { [llength $group] > $::env(ECO_CLOCK_GROUP_SINKS) ? $large_buffer : $small_buffer }]
-    set buffer [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    foreach sink $group {
-      $sink disconnect
-      $sink connect $out
-    }
-    $buffer setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
-    $buffer setPlacementStatus PLACED
-    incr clock_buffers
-  }
-}
+set clock_buffers [llength [regroup_slow_leaves $slow_clocks eco_clock_slew]]
 puts "Added $clock_buffers clock buffers for slow clock sinks"
 
 # Clock the spare flops from the nearest free leaf
@@ -464,38 +341,17 @@ foreach net [$block getNets] {
 puts "ECO: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
-# Route the touched nets and repair their antennas
-route_eco $dir eco $::env(ECO_ROUTE_ATTEMPTS) $::env(ECO_MARKER_ROUNDS)
-
-# Keep the routed block, so that a failure in the rounds below can restart
-# from here
-write_db $::env(BUILD_DIR)/eco_fix/msc_routed.odb
-
-# Repair the antennas that the route stage's global repair missed
-for { set round 1 } { $round <= $::env(ECO_ANTENNA_ROUNDS) } { incr round } {
-  if { ![check_antennas] } {
-    break
-  }
-  puts "Antenna repair, round $round"
-  if { ![repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
-    break
-  }
-  route_eco $dir antenna_$round $::env(ECO_ROUTE_ATTEMPTS) $::env(ECO_MARKER_ROUNDS)
-}
-check_antennas -report_file $dir/antennas.txt
-
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-save_stage eco_fix
-write_def $::env(BUILD_DIR)/eco_fix/msc.def
-
-# Compare with the routed block
-extract_corners $dir/parasitics_after
-lassign [violations] setup_after hold_after slew_after cap_after
-puts [format "After the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
-  $setup_after $hold_after $slew_after $cap_after]
-puts "After the ECO: [llength [slow_clock_pins]] clock pins over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
-report_stage eco_fix
+# Hand the block to the route sessions
+# Each detailed route runs in a session of its own (flow/eco_session.tcl).
+# The router keeps state from one route to the next within a session: after
+# a route that stopped on a pin without an access point (DRT-1231), the next
+# one in the same session started from the stopped route's 1,347 markers and
+# added its own, and marker rounds after a finished route repeated its count
+# exactly. The same rounds run in a new session on the saved block ended
+# with no marker.
+write_db $::env(BUILD_DIR)/eco_fix/session.odb
+set state [open $::env(BUILD_DIR)/eco_fix/state.tcl w]
+puts $state "set session 0"
+puts $state "set marker_round 0"
+puts $state "set antenna_round 0"
+close $state

@@ -38,41 +38,53 @@ proc route_eco { dir tag attempts marker_rounds } {
       }
       continue
     }
-    set stream [open $log]
-    set text [read $stream]
-    close $stream
-    set broken {}
-    foreach { match name } [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
-      lappend broken $name
-    }
-    foreach { match name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
-      if { $inst == "NULL" } {
-        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr { $slash - 1 }]]]]
-      }
-      if { $inst != "NULL" } {
-        set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
-        if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-          lappend broken [[$iterm getNet] getName]
-        }
-      }
-    }
-    set broken [lsort -unique $broken]
+    set broken [stopping_nets $log]
     if { $attempt >= $attempts || [llength $broken] == 0 } {
       utl::error FLW 58 "Detailed routing of the ECO failed: $message"
     }
-    puts "Taking the wires off [llength $broken] nets that stopped the router: [join $broken { }]"
-    foreach name $broken {
-      set net [$block findNet $name]
-      if { $net == "NULL" } {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if { $net != "NULL" && [$net getWire] != "NULL" } {
+    puts "Taking the wires off [llength $broken] nets that stopped the router: [join [lmap net $broken { $net getName }] { }]"
+    foreach net $broken {
+      if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
     }
   }
+}
+
+# Find the nets that stopped the router at its start
+proc stopping_nets { log } {
+  set block [ord::get_db_block]
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach { match name } [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
+    lappend names $name
+  }
+  foreach { match name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr { $slash - 1 }]]]]
+    }
+    if { $inst != "NULL" } {
+      set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net != "NULL" } {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Find the signal nets of a marker report

@@ -1,0 +1,106 @@
+# Timing ECO route session
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/extract.tcl
+source $::env(FLOW_DIR)/eco_timing.tcl
+source $::env(FLOW_DIR)/clock_groups.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+
+set work $::env(BUILD_DIR)/eco_fix
+set dir $::env(BUILD_DIR)/reports/eco_fix
+read_db $work/session.odb
+source $work/state.tcl
+incr session
+set last [expr { $::env(ECO_LAST_SESSION) == 1 }]
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+proc save_session { } {
+  global work session marker_round antenna_round
+  write_db $work/session.odb
+  set state [open $work/state.tcl w]
+  puts $state "set session $session"
+  puts $state "set marker_round $marker_round"
+  puts $state "set antenna_round $antenna_round"
+  close $state
+}
+
+# Check that every net without wires has guides
+# The router takes the guides from the database, where the edit session's
+# incremental global route left them.
+set open_nets 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] != "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    continue
+  }
+  incr open_nets
+  if { [llength [$net getGuides]] == 0 } {
+    utl::error FLW 63 "Net [$net getName] has neither wires nor guides"
+  }
+}
+puts "Session $session: $open_nets nets to route, marker round $marker_round, antenna round $antenna_round"
+
+# Route the nets without wires
+set log $dir/detailed_route_session_$session.txt
+set command "detailed_route -output_drc $dir/drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITERATION)"
+if { [catch { tee -file $log $command } message] } {
+  set broken [stopping_nets $log]
+  if { [llength $broken] == 0 || $last } {
+    utl::error FLW 58 "Detailed routing of the ECO failed: $message"
+  }
+  puts "Taking the wires off [llength $broken] nets that stopped the router: [join [lmap net $broken { $net getName }] { }]"
+  foreach net $broken {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  save_session
+  exit
+}
+
+# Take the wires off the nets of the router's markers
+set nets [marker_nets $dir/drc.rpt]
+puts "Session $session: the route leaves markers on [llength $nets] nets"
+if { [llength $nets] > 0 && $marker_round < $::env(ECO_MARKER_ROUNDS) && !$last } {
+  incr marker_round
+  puts "Taking the wires off [llength $nets] nets of the router's markers, round $marker_round"
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  save_session
+  exit
+}
+
+# Repair the antennas that the route stage's global repair missed
+if { [llength $nets] == 0 && $antenna_round < $::env(ECO_ANTENNA_ROUNDS) && !$last && [check_antennas] } {
+  incr antenna_round
+  puts "Antenna repair, round $antenna_round"
+  if { [repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
+    save_session
+    exit
+  }
+}
+check_antennas -report_file $dir/antennas.txt
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+save_stage eco_fix
+write_def $work/msc.def
+
+# Compare with the routed block
+set ::clock_tree_built 1
+load_timing
+read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
+extract_corners $dir/parasitics_after
+lassign [violations] setup_after hold_after slew_after cap_after
+puts [format "After the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+  $setup_after $hold_after $slew_after $cap_after]
+puts "After the ECO: [llength [slow_clock_pins $::env(ECO_CLOCK_SLEW_SLOW)]] clock pins over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
+report_stage eco_fix
