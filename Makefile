@@ -120,16 +120,19 @@ $(foreach stage,$(STAGES),$(eval $(call picture_rule,$(stage))))
 
 # Timing ECO
 # The edit session leaves the block and its state in eco_fix/, and each
-# route session reads them, routes once and saves them again, until one of
-# them writes the stage's database.
+# later session reads them, either routes once or, after a round that left
+# violations, edits again, and saves them, until one of them writes the
+# stage's database.
 $(BUILD_DIR)/eco_fix/msc.odb: $(STAMPS)/eco_fix.hash
 	mkdir -p $(LOGS)
-	rm -f $@ $(@D)/session.odb $(@D)/state.tcl $(LOGS)/eco_fix_session_*.log
-	$(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/eco_fix.log
-	for session in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
+	rm -rf $@ $(@D)/session.odb $(@D)/state.tcl $(@D)/parasitics $(LOGS)/eco_fix_*.log
+	$(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/eco_fix_1.log
+	for session in $$(seq 2 $(ECO_SESSIONS)); do \
 	  if [ -f $@ ]; then break; fi; \
-	  ECO_LAST_SESSION=$$([ $$session -eq $(ECO_ROUTE_SESSIONS) ] && echo 1 || echo 0) \
-	    $(OPENROAD) flow/eco_session.tcl 2>&1 | tee $(LOGS)/eco_fix_session_$$session.log; \
+	  script=eco_session; \
+	  if grep -q '^set edit_pending 1' $(@D)/state.tcl; then script=eco_fix; fi; \
+	  ECO_LAST_SESSION=$$([ $$session -eq $(ECO_SESSIONS) ] && echo 1 || echo 0) \
+	    $(OPENROAD) flow/$$script.tcl 2>&1 | tee $(LOGS)/eco_fix_$$session.log; \
 	done
 	test -f $@
 

@@ -199,15 +199,21 @@ export DECAP_TARGET_PF = 500
 export ECO_CLOCK_SLEW_SLOW = 0.20
 # Each detailed route of the ECO runs in a session of its own: the first,
 # then one after each stop on a broken net, each round of taking the wires
-# off the nets of its markers, and each antenna round. The last session
-# keeps what it routed.
-export ECO_ANTENNA_ROUNDS = 2
+# off the nets of its markers, and each antenna round. An edit round that
+# leaves violations is followed by another, up to ECO_EDIT_ROUNDS. The
+# stage runs at most ECO_SESSIONS sessions, and the last one keeps what it
+# routed.
+export ECO_ANTENNA_ROUNDS = 3
 export ECO_MARKER_ROUNDS = 4
-export ECO_ROUTE_SESSIONS = 16
+export ECO_EDIT_ROUNDS = 2
+export ECO_SESSIONS = 24
 # Data nets are held to the SDC's 0.5 ns slew limit less DPL_SLEW_MARGIN, by
 # up to this many rounds of sizing up their drivers
 export ECO_SLEW_LIMIT = 0.5
 export ECO_SIZE_ROUNDS = 4
+# A slow net whose driver is already the largest of its kind is split by
+# this buffer halfway between driver and loads
+export ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 
 # IR drop on the placed block
 export IR_CORNER = fast

@@ -6,7 +6,24 @@ source $::env(FLOW_DIR)/extract.tcl
 source $::env(FLOW_DIR)/eco_timing.tcl
 source $::env(FLOW_DIR)/clock_groups.tcl
 
-read_db [stage_db route]
+# Start from the routed block, or from the last round's
+# Each edit round after the first reads the block that the route sessions
+# left and the parasitics that the last of them extracted.
+set work $::env(BUILD_DIR)/eco_fix
+set dir $::env(BUILD_DIR)/reports/eco_fix
+file mkdir $dir $work
+set edit_round 0
+set session 0
+if { [file exists $work/state.tcl] } {
+  source $work/state.tcl
+}
+incr edit_round
+puts "Edit round $edit_round"
+if { $edit_round == 1 } {
+  read_db [stage_db route]
+} else {
+  read_db $work/session.odb
+}
 set ::clock_tree_built 1
 load_timing
 read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
@@ -14,8 +31,6 @@ read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
-set dir $::env(BUILD_DIR)/reports/eco_fix
-file mkdir $dir $::env(BUILD_DIR)/eco_fix
 
 # Read the parasitics
 # Sign-off's own SPEF can be given by corner (ECO_SPEF_SLOW, ECO_SPEF_FAST),
@@ -26,7 +41,9 @@ file mkdir $dir $::env(BUILD_DIR)/eco_fix
 # block, against the 182 markers it has).
 foreach corner $::env(CORNERS) {
   set name ECO_SPEF_[string toupper $corner]
-  if { [info exists ::env($name)] && $::env($name) != "" } {
+  if { $edit_round > 1 } {
+    set spef $work/parasitics/$corner.spef
+  } elseif { [info exists ::env($name)] && $::env($name) != "" } {
     set spef $::env($name)
   } else {
     set spef $::env(BUILD_DIR)/route/parasitics/$corner.spef
@@ -46,7 +63,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 # Find the nets of the router's last markers
 # The route stage caps its search rounds, so a few markers can be left. Their
 # nets lose their wires below and are routed again from new guides.
-set marker_file $::env(BUILD_DIR)/reports/route/drc.rpt
+set marker_file $::env(BUILD_DIR)/reports/[expr { $edit_round == 1 ? "route" : "eco_fix" }]/drc.rpt
 if { ![file exists $marker_file] } {
   utl::error FLW 55 "No marker report at $marker_file"
 }
@@ -95,8 +112,9 @@ puts "[llength $slow_clocks] clock pins are over $::env(ECO_CLOCK_SLEW_SLOW) ns 
 if { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && [llength $rerouted] == 0 && [llength $open_clocks] == 0 && [llength $slow_clocks] == 0 } {
   puts "Nothing to fix, the routed block is kept as it is"
   save_stage eco_fix
+  write_def $work/msc.def
   report_stage eco_fix
-  return
+  exit
 }
 
 # Record each net's pins, so that the nets the ECO touches can be found
@@ -271,6 +289,59 @@ for { set round 1 } { $round <= $::env(ECO_SIZE_ROUNDS) } { incr round } {
   }
 }
 
+# Split the long nets that the largest driver still cannot drive
+# A route stage's wire buffer (buf_16) drove up to 790 um of wire with a
+# 0.6 ns edge at its far end. A buffer halfway between the driver and its
+# loads halves the wire on each side. Its new net has no parasitics in the
+# SPEF, so the cell is fixed (ECO_SPLIT_BUFFER) and not chosen by the
+# resizer.
+set split_master [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
+if { $split_master == "" } {
+  utl::error FLW 64 "No buffer $::env(ECO_SPLIT_BUFFER) in the libraries"
+}
+array set split_net {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" } {
+    continue
+  }
+  if { [get_property $pin slew_max] > $slew_target } {
+    set split_net([[$iterm getNet] getName]) [get_nets -of_objects $pin]
+  }
+}
+set split 0
+set index 0
+foreach name [lsort [array names split_net]] {
+  set net $split_net($name)
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if { [llength $drivers] != 1 || [llength $loads] == 0 || [llength [get_ports -quiet -of_objects $net]] } {
+    continue
+  }
+  set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+  if { [next_drive [[[$driver getInst] getMaster] getName]] != "" } {
+    continue
+  }
+  lassign [$driver getAvgXY] - x0 y0
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] - lx ly
+    incr x $lx
+    incr y $ly
+  }
+  set x [expr { ($x0 + double($x) / [llength $loads]) / 2.0 / $dbu }]
+  set y [expr { ($y0 + double($y) / [llength $loads]) / 2.0 / $dbu }]
+  while { [$block findInst eco_split_$index] != "NULL" } {
+    incr index
+  }
+  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_split_$index -net_name eco_split_$index
+  set_dont_touch [get_cells eco_split_$index]
+  incr split
+}
+puts "Split $split slow nets whose driver is the largest of its kind"
+
 # Repair setup by sizing and hold by delay buffers
 # Setup moves that make nets (buffering, cloning, buffer removal) are left
 # out for the same reason. A hold buffer goes beside its load, so its new
@@ -349,9 +420,11 @@ global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 # added its own, and marker rounds after a finished route repeated its count
 # exactly. The same rounds run in a new session on the saved block ended
 # with no marker.
-write_db $::env(BUILD_DIR)/eco_fix/session.odb
-set state [open $::env(BUILD_DIR)/eco_fix/state.tcl w]
-puts $state "set session 0"
+write_db $work/session.odb
+set state [open $work/state.tcl w]
+puts $state "set session $session"
+puts $state "set edit_round $edit_round"
+puts $state "set edit_pending 0"
 puts $state "set marker_round 0"
 puts $state "set antenna_round 0"
 close $state

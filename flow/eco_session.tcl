@@ -17,14 +17,21 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-proc save_session { } {
-  global work session marker_round antenna_round
-  write_db $work/session.odb
+proc save_state { edit_pending } {
+  global work session edit_round marker_round antenna_round
   set state [open $work/state.tcl w]
   puts $state "set session $session"
+  puts $state "set edit_round $edit_round"
+  puts $state "set edit_pending $edit_pending"
   puts $state "set marker_round $marker_round"
   puts $state "set antenna_round $antenna_round"
   close $state
+}
+
+proc save_session { } {
+  global work
+  write_db $work/session.odb
+  save_state 0
 }
 
 # Check that every net without wires has guides
@@ -91,16 +98,32 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-save_stage eco_fix
-write_def $work/msc.def
+# Keep the block as routed, before extraction reorders its wires
+write_db $work/session.odb
+write_def $work/session.def
 
 # Compare with the routed block
 set ::clock_tree_built 1
 load_timing
 read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
-extract_corners $dir/parasitics_after
+extract_corners $work/parasitics
 lassign [violations] setup_after hold_after slew_after cap_after
-puts [format "After the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
-  $setup_after $hold_after $slew_after $cap_after]
-puts "After the ECO: [llength [slow_clock_pins $::env(ECO_CLOCK_SLEW_SLOW)]] clock pins over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
+set slow_after [llength [slow_clock_pins $::env(ECO_CLOCK_SLEW_SLOW)]]
+puts [format "After edit round %d: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+  $edit_round $setup_after $hold_after $slew_after $cap_after]
+puts "After edit round $edit_round: $slow_after clock pins over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
+
+# Start another edit round on what is left
+# The next round reads the block saved above and the parasitics just
+# extracted, so it sees the nets that this round made.
+set left [expr { $setup_after < 0 || $hold_after < 0 || $slew_after > 0 || $cap_after > 0 || $slow_after > 0 }]
+if { $left && $edit_round < $::env(ECO_EDIT_ROUNDS) && !$last } {
+  puts "Violations are left, so edit round [expr { $edit_round + 1 }] follows"
+  save_state 1
+  exit
+}
+
+file copy -force $work/session.odb [stage_db eco_fix]
+file rename -force $work/session.def $work/msc.def
+puts "Saved [stage_db eco_fix]"
 report_stage eco_fix

@@ -194,5 +194,47 @@ the same kind, because the repairs still read the SPEF, where the nets that
 they make have no parasitics. A repair that only sizes cells, and so keeps
 every routed net, is the next thing to try.
 
-Not checked: the sign-off of the revision-B database routed in the same
-session, and a closing run with the marker rounds.
+One route to a session
+----------------------
+
+The sizing runs above showed why their marker rounds stalled. After the
+router stopped on a reset pin (DRT-1231) and the loop took that net's
+wires off, the next route in the same session started from the stopped
+route's markers and added its own::
+
+    Completing 30% with 1347 violations.     (second start)
+    Completing 30% with 2694 violations.     (third start)
+    Completing 100% with 8306 violations.    (fourth start)
+
+The timing ECO stage now saves the edited block (``eco_fix/session.odb``,
+with its guides and round counts) and runs each detailed route in an
+``openroad`` session of its own (``flow/eco_session.tcl``). On a copy of
+the second closing run's route database, with the sizing ECO of commit
+2c6d9c8 (139 cells added, 282 resized, 901 nets to route), on 8 threads:
+
+=======  ============================  ============================
+session  start                         end
+=======  ============================  ============================
+1        901 nets                      DRT-1231 on source.tile_input.overlap_seen
+2        902 nets                      DRT-1231 on control.registers.tile_error_count[5]
+3        903 nets                      0 markers (5,257, 1,476, 1,243, 186, 24, 7, 7, 0)
+4        antenna round 1, 1,459 nets   0 markers
+5        antenna round 2, 273 nets     0 markers, 4 antenna nets left
+=======  ============================  ============================
+
+The block then read, with the flow's own extraction::
+
+    After the ECO: setup -0.178 ns, hold -0.019 ns, 138 slew and 0 capacitance violations
+    After the ECO: 21 clock pins over 0.20 ns at the slow corner
+
+against setup -0.032 ns, hold -0.014 ns and 191 slew misses before it. Two
+endpoints missed setup, both ``warp.feather.out_data``, because one of the
+ECO's clock buffers (``eco_clock_slew_51``) had gone in front of the clock
+gate of ``reference_bank[1]``'s port-1 read registers and launched their
+data 0.44 ns later. The regrouping now takes registers only, and leaves
+clock gates, buffers, SRAM pins and port registers on their nets. The hold
+misses (-0.02 ns) were scan inputs behind regrouped leaves. Of the 138 slew
+misses, most were the route stage's buf_16 wire buffers driving 500 to
+790 um of wire, which sizing cannot mend, so the stage now splits such
+nets with a buffer halfway, and runs a second edit round on the block and
+parasitics that the first round's route left.
