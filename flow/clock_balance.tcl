@@ -246,10 +246,29 @@ proc balance_clock { clock } {
           lappend groups [list [delay_cell $deficit] $insertion]
         }
       } elseif { [dict exists $branch leaves] } {
+        # Find the leaf buffers that get a cell in this round
+        # An SRAM pin on such a buffer's net moves with it, so it waits for
+        # the next round. Delayed in the same round as its buffer, the pin of
+        # reference_bank[1] port 1 came 0.70 ns after the mean.
+        set delayed {}
+        dict for {leaf fields} [dict get $branch leaves] {
+          set pins [dict get $fields insertion]
+          if { [llength $pins] == 1 && [get_property [lindex $pins 0] lib_pin_name] in {A CLK}
+               && $target - [mean_ns [dict get $fields times]] > $tolerance } {
+            lappend delayed [get_full_name [get_cells -of_objects [lindex $pins 0]]]
+          }
+        }
         dict for {leaf fields} [dict get $branch leaves] {
           set leaf_deficit [expr { $target - [mean_ns [dict get $fields times]] }]
           if { $leaf_deficit <= $tolerance } {
             continue
+          }
+          set pins [dict get $fields insertion]
+          if { [llength $pins] == 1 && [get_property [get_cells -of_objects [lindex $pins 0]] ref_name] == $::env(SRAM_NAME) } {
+            set driver [clock_driver [lindex $pins 0]]
+            if { $driver != "" && [get_full_name [get_cells -of_objects $driver]] in $delayed } {
+              continue
+            }
           }
           # Registers without a leaf buffer can lie far apart, so each group
           # of them within a cluster's diameter gets a cell of its own.

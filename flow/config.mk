@@ -212,8 +212,10 @@ export ECO_SESSIONS = 24
 export ECO_SLEW_LIMIT = 0.5
 export ECO_SIZE_ROUNDS = 4
 # A slow net whose driver is already the largest of its kind is split by
-# this buffer halfway between driver and loads
+# this buffer halfway between driver and loads, if it has this much setup
+# slack (ns) for the buffer's delay
 export ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
+export ECO_SPLIT_SLACK = 0.5
 
 # IR drop on the placed block
 export IR_CORNER = fast

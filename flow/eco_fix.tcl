@@ -294,11 +294,14 @@ for { set round 1 } { $round <= $::env(ECO_SIZE_ROUNDS) } { incr round } {
 # 0.6 ns edge at its far end. A buffer halfway between the driver and its
 # loads halves the wire on each side. Its new net has no parasitics in the
 # SPEF, so the cell is fixed (ECO_SPLIT_BUFFER) and not chosen by the
-# resizer.
+# resizer. The buffer adds a stage, and splits in a second round put two on
+# the correlator fit and cost it 0.05 ns of setup, so a net is split only
+# with ECO_SPLIT_SLACK of setup slack in the functional mode.
 set split_master [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
 if { $split_master == "" } {
   utl::error FLW 64 "No buffer $::env(ECO_SPLIT_BUFFER) in the libraries"
 }
+functional_mode 1
 array set split_net {}
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -322,6 +325,9 @@ foreach name [lsort [array names split_net]] {
   if { [next_drive [[[$driver getInst] getMaster] getName]] != "" } {
     continue
   }
+  if { [get_property [lindex $drivers 0] slack_max] < $::env(ECO_SPLIT_SLACK) } {
+    continue
+  }
   lassign [$driver getAvgXY] - x0 y0
   set x 0
   set y 0
@@ -340,6 +346,7 @@ foreach name [lsort [array names split_net]] {
   set_dont_touch [get_cells eco_split_$index]
   incr split
 }
+functional_mode 0
 puts "Split $split slow nets whose driver is the largest of its kind"
 
 # Repair setup by sizing and hold by delay buffers
