@@ -238,3 +238,38 @@ misses, most were the route stage's buf_16 wire buffers driving 500 to
 790 um of wire, which sizing cannot mend, so the stage now splits such
 nets with a buffer halfway, and runs a second edit round on the block and
 parasitics that the first round's route left.
+
+Two edit rounds
+---------------
+
+With the regrouping limited to registers, the split buffers and a second
+edit round (commit a0488d7), the stage ran again on the same copy of the
+route database, on 6 threads:
+
+===========================  ================  ================
+Figure                       edit round 1      edit round 2
+===========================  ================  ================
+cells added / resized        205 / 275         60 / 32
+clock drivers sized          78                2
+clock buffers added          24                4
+data drivers sized           198               30
+nets split                   115               24
+hold buffers                 66                32
+nets routed again            979               196
+route sessions               5 (2 DRT-1231)    3
+setup after the round        +0.004 ns         -0.051 ns
+hold after the round         -0.025 ns         +0.008 ns
+slew misses after the round  46                10
+clock pins over 0.20 ns      32                19
+===========================  ================  ================
+
+Every route ended with 0 markers. The setup miss after the second round is
+on ``source.correlator.fit.value[7]``, whose path now passes two split
+buffers (``eco_split_037152`` and ``eco_split_037288``, the second driving
+41 loads), so a net is now split only where it has 0.5 ns of setup slack
+(commit aed1251). The clock pins left over 0.20 ns after the second round
+are on nets whose driver is already a clkbuf_16 and whose other sinks are
+port registers or clock gates, which the regrouping leaves where they are.
+Not run: sign-off on these databases, since they rest on the second closing
+run's tree, which the tree stage no longer builds.
+

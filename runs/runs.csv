@@ -33,3 +33,6 @@ gate_copies,real,route,,,,-0.023,-0.023,0.029,0,,clock gates copied into 32 regi
 gate_copies_groups,real,cts,,,,0.156,0.000,0.042,,,as gate_copies with a delay cell shared by up to 4 registers (6 threads); 949 delay cells; mean insertion 5.15 ns and flop skew 0.30 ns (runs/clock_gate_copies.rst)
 eco_route_probe,real,eco_fix,,,,-0.105,,-0.034,,,timing ECO on the closing run's routed block: extraction in the session made the router read old wires as diagonals; with the route stage's SPEF and setup in the functional mode 256 cells added and 151 resized and 20579 markers after the first round on 8 threads (runs/eco_route.rst)
 closing_2,real,signoff,54302,52.47,531946,-3.902,-8.870,-0.046,0,0,second closing run (commit b79dd9b, clean clone, 8 threads): copied clock gates; detailed route 0 markers in 14 rounds; timing ECO 258 cells added; SIGNOFF OPEN with slack electrical clocks antenna; DRC and LVS clean; before the ECO setup -0.035 and hold -0.013 (runs/signoff_closing.rst)
+clock_leaf_slew,real,cts,,,,0.143,0.000,0.046,,,x2 delay cells and slow leaves regrouped before balancing on the second closing run's placement (4 threads); register clock pins over 0.20 ns on the estimate 333 to 14; 893 delay cells; mean 5.195 ns; flop skew 0.458 ns; SRAM pins within 0.08 ns (runs/clock_leaf_slew.rst)
+eco_sessions,real,eco_fix,,,,-0.178,,-0.019,,0,timing ECO with one detailed route per session on the second closing run's route database (8 threads): 0 markers after two DRT-1231 stops; 138 slew misses; setup miss from a clock buffer in front of a clock gate (runs/eco_route.rst)
+eco_two_rounds,real,eco_fix,,,,-0.051,,0.008,,0,two ECO edit rounds with split buffers on the same database (6 threads): after round 1 setup +0.004 and 46 slew misses; after round 2 10 slew misses and setup -0.051 from split buffers on the correlator fit (runs/eco_route.rst)
