@@ -294,7 +294,10 @@ for { set round 1 } { $round <= $::env(ECO_SIZE_ROUNDS) } { incr round } {
 # 0.6 ns edge at its far end. A buffer halfway between the driver and its
 # loads halves the wire on each side. Its new net has no parasitics in the
 # SPEF, so the cell is fixed (ECO_SPLIT_BUFFER) and not chosen by the
-# resizer. The buffer adds a stage, and splits in a second round put two on
+# resizer. insert_buffer appends the same number to the buffer's and the
+# net's name, so the two names need different stems: with one stem, 37
+# buffers shared their names with their nets and stopped the final stage
+# (FLW-0072). The buffer adds a stage, and splits in a second round put two on
 # the correlator fit and cost it 0.05 ns of setup, so a net is split only
 # with ECO_SPLIT_SLACK of setup slack in the functional mode.
 set split_master [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
@@ -342,8 +345,7 @@ foreach name [lsort [array names split_net]] {
     incr index
   }
   insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $loads -location [list $x $y] \
-    -buffer_name eco_split_$index -net_name eco_split_$index
-  set_dont_touch [get_cells eco_split_$index]
+    -buffer_name eco_split_$index -net_name eco_split_net_$index
   incr split
 }
 functional_mode 0
