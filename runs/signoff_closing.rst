@@ -262,3 +262,105 @@ the route are the same as this run's. The ECO stage now sizes up drivers
 instead of buffering (commit 6750bae, runs/eco_route.rst). The port-skew
 miss shows that the clock buffers for slow pins must not add a stage in
 front of port registers, which is not fixed.
+
+Third closing run
+=================
+
+One ``make signoff`` from a clean clone of commit aed1251 (build folder
+/var/cache/msc-rc7, 8 threads, from 18:54). It adds the tree stage's leaf
+regrouping and x2 delay cells with the SRAM pin rule
+(runs/clock_leaf_slew.rst), and the timing ECO with one detailed route per
+session, split buffers and two edit rounds (runs/eco_route.rst). Two
+earlier starts, from commits f91c0f2 and a0488d7, were stopped in their
+first stages when the changes of the next commit were found on copies of
+the second closing run's databases.
+
+Stages
+------
+
+====================  ===========  ============  ===========  ======  ======
+Stage                 utilization  setup (ss)    hold (ff)    slew    cap
+====================  ===========  ============  ===========  ======  ======
+detail_place          50.98%       +0.077 ns     +0.056 ns    0       0
+cts                   51.98%       +0.143 ns     +0.046 ns    0       0
+route, global         -            +0.014 ns     +0.039 ns    0       0
+eco_fix, before       -            -0.020 ns     -0.038 ns    94      0
+eco_fix, round 1      -            +0.057 ns     +0.043 ns    22      0
+eco_fix, round 2      -            +0.074 ns     +0.049 ns    22      0
+====================  ===========  ============  ===========  ======  ======
+
+The ECO rows are the stage's own figures on the flow's extraction, setup in
+the functional mode. The tree stage regrouped 355 register clock pins over
+0.16 ns on the estimate behind 58 leaf buffers, and balancing took 893
+delay cells on clk. Global routing ended without overflow, and the
+detailed route without a marker after 13 rounds::
+
+    55499 37169 34698 7266 1522 498 163 73 15 15 11 11 0
+
+Before the ECO, 37 register clock pins were over 0.20 ns at ss (379 in the
+second closing run) and 158 nets broke the antenna rule.
+
+ECO stage
+---------
+
+==========================  ============  ============
+Figure                      edit round 1  edit round 2
+==========================  ============  ============
+data drivers sized          185           31
+nets split                  106           17
+clock buffers added         4             0
+hold buffers                53            5
+cells added / resized       163 / 187     22 / 31
+nets routed again           721           125
+route sessions              5             3
+antenna nets after rounds   190, 16, 2, 1 11, 2, 0
+==========================  ============  ============
+
+The first route session stopped on DRT-1231 at
+``source.tile_input.overlap_seen``'s reset pin, as on the earlier copies,
+and every later session ended with 0 markers.
+
+The final stage then stopped::
+
+    Instance and net share the name eco_split_037126
+    [ERROR FLW-0072] 115 instances share a name with a net
+
+``insert_buffer`` appends the same number to the buffer's and the net's
+name, and the split buffers used one stem for both. The split nets now have
+a stem of their own (commit 5b3463d), and a fourth closing run from that
+commit was started (/var/cache/msc-rc8, from 20:41).
+
+To read the block before the fourth run ends, the stopped run was finished
+by hand: the 115 split nets of its ECO database were renamed to the new
+stem, and ``make signoff`` went on from the final stage in the same build
+folder. This is no closing run. ``signoff run signoff/msc.toml --record``
+on it::
+
+    SIGNOFF FAIL msc (not signed off): 24 passed; failed: antenna, clocks; open: slack, electrical
+
+``antenna`` and ``clocks`` failed only because their pending rows had
+nothing left under them: no net breaks the antenna rule, every register
+clock pin is within 150 ps at tt_025C_1v80, and every port register is
+within its bound. DRC, LVS, routing, IR, power, equivalence and the logic
+checks pass. Open:
+
+* slack: setup -0.322 ns at ss_100C_1v60 on one endpoint,
+  ``warp.sampler.sample_pixel[5]`` to ``warp.feather.out_data[7]``; hold met;
+* electrical: 244 pins over the 0.5 ns slew limit at ss (5 at tt, 3 at ff),
+  worst 1.64 ns on the three loads of ``eco_split_037125``, a split buffer
+  that drives 433 fF with a 0.98 ns edge, and a row of antenna diodes on
+  one net at 0.75 ns.
+
+The ECO stage had read 22 slew misses and setup +0.074 ns there. Its own
+figures were wrong for the split nets. Where a split buffer and a split net
+share a name, the SPEF reader takes the net's inner nodes for pins of the
+buffer, and the net loses its wire. Read by hand with the stage's own SPEF,
+the database gave 1,001 such warnings::
+
+    [WARNING STA-1652] .../eco_fix/parasitics/slow.spef line 470593, pin eco_split_037028:80 not found.
+
+and a 0.052 ns edge at ``eco_split_037125/X``, where sign-off, after the
+rename, reads 0.98 ns. So neither the second edit round nor the stage's
+last figures saw these nets. The split also moves every load of a net
+behind one buf_8 halfway along, which leaves a long wire to a weaker driver
+where the loads lie far apart.

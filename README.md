@@ -61,30 +61,27 @@ RTL, the reference model and the testbench are complete for both
 revisions and pass every run of the bench, with coverage and mutants, in
 CI.
 
-The second closing run reached the end of `make signoff`. Its clock tree
-copies each clock gate into the register regions of its registers
-(runs/clock_gate_copies.rst), which took the mean insertion from 6.5 to
-5.2 ns and the flop skew from 0.84 to 0.30 ns on the placement estimate,
-and its detailed route ended without a marker. Before its timing ECO the
-block missed setup by 0.035 ns and hold by 0.013 ns, with 191 slew misses,
-264 clock pins over the clock slew limit and 153 antenna nets. The timing
-ECO then met the clock slew limit and left 4 antenna nets, but it repairs
-on the route stage's SPEF, where the resizer has no parasitics for the
-nets that it makes: one clkbuf_1 on a long wire gave setup -3.9 ns, and
-the new buffers gave 373 slew misses and a hold miss of 0.046 ns. Its clock
-buffers also put one port register 0.69 ns after the mean. signoff/pending
-lists the four open groups with these figures.
+The second closing run reached the end of `make signoff`, and its
+figures fill the table above. Before its timing ECO the block missed setup
+by 0.035 ns and hold by 0.013 ns, with 191 slew misses, 264 clock pins over
+the clock slew limit and 153 antenna nets, and the ECO, which then
+buffered on the route stage's SPEF without parasitics for its new nets,
+made setup -3.9 ns (runs/signoff_closing.rst). signoff/pending lists the
+four open groups with that run's figures.
 
-The timing ECO's detailed route read old wires as diagonals when the stage
-extracted parasitics in its own session, and kept markers between its new
-wires and wires it had not laid; both are fixed (runs/eco_route.rst), and
-the ECO route now takes the wires off the nets of its markers, which ended
-at 0 markers on this run's database. A second ECO round on the final
-database, run by hand, met hold and the antenna rule but left setup at
--0.168 ns and 300 slew misses behind its own new buffers, so the stage now
-sizes up drivers instead of buffering (commit 6750bae). That stage has not
-yet run in a closing run, and the port register that its clock buffers
-delay is still open.
+Since then the tree stage regroups slow leaves and uses x2 delay cells, so
+that the register clock pins over 0.20 ns at ss after routing fell from 379
+to 37 (runs/clock_leaf_slew.rst), and the timing ECO sizes instead of
+buffering, runs each detailed route in a session of its own, which ended
+its marker stalls, and repeats its edits once on the parasitics of its own
+route (runs/eco_route.rst). The third closing run (commit aed1251) stopped
+in its final stage on split buffers that shared their names with nets.
+Finished by hand, which makes it no closing run, it met hold, the antenna
+rule, the clock slew limit and the port-register bounds, with DRC and LVS
+clean, and left setup -0.322 ns on one endpoint and 244 slew misses, both
+behind the ECO's split buffers, whose nets the stage's own SPEF read had
+lost through the name clash. A fourth closing run from commit 5b3463d, with
+the names fixed, was still running when this was written.
 
 Revision B (eco/) is built from eco/revision_b.patch on a copy of the RTL
 and bench, and its lock, design and bench checks pass in CI (exposure
