@@ -36,3 +36,4 @@ closing_2,real,signoff,54302,52.47,531946,-3.902,-8.870,-0.046,0,0,second closin
 clock_leaf_slew,real,cts,,,,0.143,0.000,0.046,,,x2 delay cells and slow leaves regrouped before balancing on the second closing run's placement (4 threads); register clock pins over 0.20 ns on the estimate 333 to 14; 893 delay cells; mean 5.195 ns; flop skew 0.458 ns; SRAM pins within 0.08 ns (runs/clock_leaf_slew.rst)
 eco_sessions,real,eco_fix,,,,-0.178,,-0.019,,0,timing ECO with one detailed route per session on the second closing run's route database (8 threads): 0 markers after two DRT-1231 stops; 138 slew misses; setup miss from a clock buffer in front of a clock gate (runs/eco_route.rst)
 eco_two_rounds,real,eco_fix,,,,-0.051,,0.008,,0,two ECO edit rounds with split buffers on the same database (6 threads): after round 1 setup +0.004 and 46 slew misses; after round 2 10 slew misses and setup -0.051 from split buffers on the correlator fit (runs/eco_route.rst)
+closing_3,real,signoff,,,533030,-0.322,,0.049,0,0,third closing run (commit aed1251, clean clone, 8 threads): x2 delay cells and regrouped leaves; ECO in route sessions with two edit rounds; stopped at the final name check (FLW-0072); finished by hand after renaming 115 split nets: SIGNOFF FAIL with slack and electrical open (244 slew pins behind split buffers); antenna and clocks met (runs/signoff_closing.rst)

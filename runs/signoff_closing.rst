@@ -351,6 +351,13 @@ checks pass. Open:
   that drives 433 fF with a 0.98 ns edge, and a row of antenna diodes on
   one net at 0.75 ns.
 
+``make clock-report`` on the same final database (by hand; the project's
+checks did not run after the failed sign-off) reads at ss: flops at 5.007
+to 5.645 ns, mean 5.270 ns, flop skew 0.638 ns, worst SRAM pin -0.113 ns
+and worst port register +0.220 ns from the mean, within the 0.5 ns bound
+(``clock_tree: PASS``; 0.976 ns of skew and a port register at +0.692 ns in
+the second closing run).
+
 The ECO stage had read 22 slew misses and setup +0.074 ns there. Its own
 figures were wrong for the split nets. Where a split buffer and a split net
 share a name, the SPEF reader takes the net's inner nodes for pins of the
