@@ -273,3 +273,22 @@ port registers or clock gates, which the regrouping leaves where they are.
 Not run: sign-off on these databases, since they rest on the second closing
 run's tree, which the tree stage no longer builds.
 
+
+Two split variants that failed
+------------------------------
+
+Both ran by hand on copies of a route database and were not committed.
+
+* Cloning: on a net without the split's setup slack, a copy of its buffer,
+  fed from the same input, took the half of the loads further from the
+  driver. On the second closing run's route database (6 threads) the first
+  round split 109 nets and cloned the drivers of 6, and ended at setup
+  -1.711 ns, hold -0.015 ns and 41 slew misses. The path was not read.
+* Grouped split: the loads of a split net were cut into groups no wider
+  than 200 um, each with a buf_8 at its centre, and a single group kept its
+  buffer halfway from the driver. On the third closing run's route database
+  (6 threads) the first round split 106 nets with 178 cells added and
+  ended at setup -0.877 ns, hold +0.048 ns, 274 slew misses and 28 clock
+  pins over 0.20 ns, against +0.057 ns and 22 misses (as the stage then
+  read them) with one buffer per net. The run was stopped in its second
+  round, and the paths were not read.
