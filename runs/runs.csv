@@ -37,3 +37,4 @@ clock_leaf_slew,real,cts,,,,0.143,0.000,0.046,,,x2 delay cells and slow leaves r
 eco_sessions,real,eco_fix,,,,-0.178,,-0.019,,0,timing ECO with one detailed route per session on the second closing run's route database (8 threads): 0 markers after two DRT-1231 stops; 138 slew misses; setup miss from a clock buffer in front of a clock gate (runs/eco_route.rst)
 eco_two_rounds,real,eco_fix,,,,-0.051,,0.008,,0,two ECO edit rounds with split buffers on the same database (6 threads): after round 1 setup +0.004 and 46 slew misses; after round 2 10 slew misses and setup -0.051 from split buffers on the correlator fit (runs/eco_route.rst)
 closing_3,real,signoff,,,533030,-0.322,,0.049,0,0,third closing run (commit aed1251, clean clone, 8 threads): x2 delay cells and regrouped leaves; ECO in route sessions with two edit rounds; stopped at the final name check (FLW-0072); finished by hand after renaming 115 split nets: SIGNOFF FAIL with slack and electrical open (244 slew pins behind split buffers); antenna and clocks met (runs/signoff_closing.rst)
+closing_4,real,signoff,,52.51,533753,0.009,0.000,0.050,0,0,fourth closing run (commit 5b3463d, clean clone, 8 threads): detailed route 0 markers in 21 rounds; ECO two edit rounds, every route session 0 markers; SIGNOFF FAIL: slack and clocks met (stale pending rows), electrical open (130 slew pins at ss, antenna diode rows), antenna open (1 net); DRC and LVS clean; project checks pass (runs/signoff_closing.rst)

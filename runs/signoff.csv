@@ -1,15 +1,15 @@
 name,figure,value
 msc,bench_exposure_cycles,22764
-msc,cell_area_um2,531946
+msc,cell_area_um2,533753
 msc,core_area_um2,5.44709e+06
 msc,die_area_um2,5.54956e+06
-msc,excepted_endpoints,19096
+msc,excepted_endpoints,19090
 msc,exceptions,11
-msc,hold_slack_ns,-0.0463
+msc,hold_slack_ns,0.049724
 msc,max_delays_ns,52
 msc,period_ns,12
-msc,power_mw,134.923
-msc,setup_slack_ns,-3.9018
+msc,power_mw,134.401
+msc,setup_slack_ns,0.009301
 msc,synth_cells,40215
-msc,timed_endpoints,31617
-msc,wire_length_um,2.90178e+06
+msc,timed_endpoints,31614
+msc,wire_length_um,2.90354e+06

@@ -371,3 +371,84 @@ rename, reads 0.98 ns. So neither the second edit round nor the stage's
 last figures saw these nets. The split also moves every load of a net
 behind one buf_8 halfway along, which leaves a long wire to a weaker driver
 where the loads lie far apart.
+
+Fourth closing run
+==================
+
+One ``make signoff`` from a clean clone of commit 5b3463d (build folder
+/var/cache/msc-rc8, 8 threads, 20:41 to 22:40). It differs from the third
+closing run only in the split nets' names.
+
+Stages
+------
+
+====================  ===========  ============  ===========  ======  ======
+Stage                 utilization  setup (ss)    hold (ff)    slew    cap
+====================  ===========  ============  ===========  ======  ======
+detail_place          50.98%       +0.077 ns     +0.056 ns    0       0
+cts                   51.98%       +0.143 ns     +0.046 ns    0       0
+route, global         -            +0.014 ns     +0.039 ns    0       0
+eco_fix, before       -            +0.027 ns     -0.035 ns    95      0
+eco_fix, round 1      -            -0.057 ns     +0.042 ns    273     0
+eco_fix, round 2      -            +0.010 ns     +0.049 ns    130     0
+sign-off              52.51%       +0.009 ns     +0.050 ns    130     0
+====================  ===========  ============  ===========  ======  ======
+
+The tree and global route equal the third run's. The detailed route ended
+without a marker after 21 rounds, with one marker from round 12 to 20::
+
+    55690 37120 35474 6878 1362 279 116 26 7 7 7 1 1 1 1 1 1 1 1 1 0
+
+and it left 155 antenna nets. The ECO rows are the stage's figures on the
+flow's extraction, now read with every split net's wire. The first round
+split 102 nets and sized 186 drivers (161 cells added, 186 resized, 720
+nets routed again), and its split buffers raised the slew misses from 95 to
+273. The second round sized 81 drivers and split 40 nets (47 cells added,
+82 resized, 244 nets). Every one of the eight route sessions ended with 0
+markers, with no DRT-1231 stop this time, and the antenna rounds left 2
+nets after the first round and 1 after the second.
+
+Sign-off
+--------
+
+``signoff run signoff/msc.toml --record``::
+
+    SIGNOFF FAIL msc (not signed off): 24 passed; failed: slack, clocks; open: antenna, electrical
+
+``slack`` and ``clocks`` failed only on their pending rows, which had
+nothing left under them. Setup is met in both modes at every corner
+(+0.009 ns at ss_100C_1v60 on ``source.correlator.fit.best_x[1]`` to
+``fit.value[7]``, +0.439 ns in the shift mode), hold is met (+0.050 ns at
+ff_n40C_1v95), every register clock pin is within the 150 ps clock slew
+limit at tt_025C_1v80 (worst 125.6 ps), and the worst port register of clk
+is 0.207 ns from the mean. DRC (236 rules), LVS, routing, IR (0.131% on
+VPWR, 0.125% on VGND), power (134.4 mW), equivalence and every logic check
+pass. Open:
+
+* electrical: 130 pins over the 0.5 ns slew limit at ss_100C_1v60, 24 at
+  tt_025C_1v80 and 1 at ff_n40C_1v95, worst 1.266 ns at ``_55452_/A2``. Most
+  are rows of antenna diodes on long nets, such as the 11 diodes at 0.91 ns
+  on the net of ``sram_input_buffer33551/A``.
+* antenna: net31707 on met1 at ``source.reference_input.skid.entry[91]``,
+  ratio 505.5 against 400.
+
+The two pending rows of slack and clocks are removed, and the other two now
+hold this run's figures. The project's own checks did not run after the
+failed sign-off, so they ran by hand on the same final database, with
+``make project-checks``.
+All of them pass:
+
+=====================  =================================================================
+Check                  Result on the fourth closing run's final database
+=====================  =================================================================
+utilization            48.03% at the floorplan, 52.51% at the end (cells, taps, macros)
+scan shift             9 of 9 chains shift through (8 of 666 flops on clk, 88 on hclk)
+four-state             8 of 8 control outputs known after reset
+clock tree             clk at ss: flops 4.956 to 5.618 ns, mean 5.256 ns, flop skew
+                       0.661 ns, SRAM pins -0.108 to +0.096 ns and port registers up to
+                       +0.208 ns from the mean; ``clock_tree: PASS``
+=====================  =================================================================
+
+Not met among the tree's aims: the flop skew (0.661 ns after routing and
+the ECO, aim 0.4 ns), the delay cells (893, aim a few hundred) and the mean
+insertion (5.256 ns, aim 5.0 ns).

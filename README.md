@@ -11,7 +11,7 @@ eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
 
 ![Routed msc block](doc/layout_closing_final.png)
 
-The picture (flow/picture.tcl on the final database of the second closing
+The picture (flow/picture.tcl on the final database of the fourth closing
 run, runs/signoff_closing.rst) shows the four tile banks with their read
 ports on the cross-shaped channel, 48 um south of the core's centre, the
 reference banks in the west corners with their read ports turned towards
@@ -20,38 +20,39 @@ logic gathers on the west side, round the tile block and in the east strip.
 
 ## Targets and results
 
-The measured figures come from the second closing run, one `make signoff`
-from a clean clone of commit b79dd9b on the 8 threads pinned in the flow
+The measured figures come from the fourth closing run, one `make signoff`
+from a clean clone of commit 5b3463d on the 8 threads pinned in the flow
 (runs/signoff_closing.rst), with `signoff run signoff/msc.toml --record` at
 the kit's corners with extracted parasitics and 5% OCV, unless a row names
-another run. "Before the ECO" is the same sign-off on that run's route
-database, before its timing ECO stage. The SRAM has only a typical Liberty
-view, derated by 10%, so every figure that includes it is an estimate.
+another run. The project's own checks ran on the same final database with
+`make project-checks`, because `make signoff` stops after a failed
+sign-off. The SRAM has only a typical Liberty view, derated by 10%, so
+every figure that includes it is an estimate.
 
 | Target | Specification | Measured | Closed | Run |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS -3.902 ns on 16 endpoints (a clkbuf_1 that the ECO put on a long wire of the correlator fit); before the ECO -0.035 ns on 1 endpoint (reference bank to feather) | no | runs/signoff_closing.rst |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS -0.046 ns on 8 endpoints; before the ECO -0.013 ns | no | runs/signoff_closing.rst |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (correlator fit) | yes | runs/signoff_closing.rst |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.050 ns | yes | runs/signoff_closing.rst |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | yes | runs/signoff_closing.rst |
-| scan shift | 25 MHz | setup met in the shift mode; hold as at ff above | no | runs/signoff_closing.rst |
+| scan shift | 25 MHz | setup +0.439 ns and hold met in the shift mode | yes | runs/signoff_closing.rst |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | yes | runs/signoff_closing.rst |
-| slew, capacitance | SDC limits (0.5 ns) | 373 slew and 14 capacitance misses at ss, from the ECO's buffers; before the ECO 191 slew misses, none on capacitance | no | runs/signoff_closing.rst |
-| clock tree | trunk from the die centre, SRAM pins balanced | 949 delay cells; placement estimate: mean 5.150 ns at ss, flop skew 0.299 ns, worst SRAM pin +0.493 ns. Final layout: mean 5.215 ns, flop skew 0.976 ns, a port register +0.692 ns (over the 0.5 ns bound) after the ECO's clock buffers; clock slew met at tt (264 pins over 150 ps before the ECO) | no | runs/clock_gate_copies.rst, make clock-report |
+| slew, capacitance | SDC limits (0.5 ns) | 130 slew misses at ss, 24 at tt, 1 at ff (worst 1.266 ns), mostly rows of antenna diodes on long nets; no capacitance miss | no | runs/signoff_closing.rst |
+| clock tree | trunk from the die centre, SRAM pins balanced | clock slew met at tt (worst 125.6 ps); 893 delay cells; final layout at ss: mean 5.256 ns, flop skew 0.661 ns, SRAM pins within 0.108 ns and port registers within 0.208 ns of the mean | yes (skew aim of 0.4 ns missed) | runs/clock_leaf_slew.rst, make clock-report |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | yes | bench `+test=workload` |
 | instances | about 38,000 | 40,215 synthesized | estimate | runs/rtl_names.rst |
 | correlator lanes | 8 to 15 | 8 | yes | runs/lanes_8.rst |
-| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um (5,549,560 um2), 48.03% at the floorplan, 52.47% at the end | yes | make utilization |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.13% on each rail (fed on the met5 pins) | yes | runs/signoff_closing.rst |
-| power | - | 134.9 mW on the workload at tt_025C_1v80 | - | runs/signoff_closing.rst |
+| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um (5,549,560 um2), 48.03% at the floorplan, 52.51% at the end | yes | make utilization |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.131% on VPWR, 0.125% on VGND (fed on the met5 pins) | yes | runs/signoff_closing.rst |
+| power | - | 134.4 mW on the workload at tt_025C_1v80 | - | runs/signoff_closing.rst |
 | signal layers | met1 to met4 | met1 to met4 | yes | runs/signoff_closing.rst |
-| routing | no overflow, no marker, no antenna | 0 overflow; the detailed route ends with 0 markers after 14 rounds; 4 antenna nets after the ECO (153 before it) | no | runs/signoff_closing.rst |
+| routing | no overflow, no marker, no antenna | 0 overflow; the detailed route and every ECO route end with 0 markers; 1 antenna net (ratio 505.5 against 400) | no | runs/signoff_closing.rst |
 | DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_closing.rst |
 | scan | full scan, chains by domain | 8 chains of 666 or 667 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
 | ECO budget | at most 150 added, 300 moved | 146 added, 0 moved on the second closing run's final database, 908 nets routed without a marker; its touched nets then miss setup by 36 ns, so it has no sign-off | no | runs/eco_route.rst |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30 (2 more equivalent), 17 of 20 control (1 more equivalent) | yes | CI, runs/mutants.rst |
 | logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | all pass | yes | runs/signoff_closing.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks and antenna open, 24 groups pass | no | runs/signoff_closing.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical and antenna open; slack and clocks met but failed on their stale pending rows, now removed; 24 groups pass | no | runs/signoff_closing.rst |
 
 ## Status
 
@@ -61,27 +62,23 @@ RTL, the reference model and the testbench are complete for both
 revisions and pass every run of the bench, with coverage and mutants, in
 CI.
 
-The second closing run reached the end of `make signoff`, and its
-figures fill the table above. Before its timing ECO the block missed setup
-by 0.035 ns and hold by 0.013 ns, with 191 slew misses, 264 clock pins over
-the clock slew limit and 153 antenna nets, and the ECO, which then
-buffered on the route stage's SPEF without parasitics for its new nets,
-made setup -3.9 ns (runs/signoff_closing.rst). signoff/pending lists the
-four open groups with that run's figures.
-
-Since then the tree stage regroups slow leaves and uses x2 delay cells, so
-that the register clock pins over 0.20 ns at ss after routing fell from 379
-to 37 (runs/clock_leaf_slew.rst), and the timing ECO sizes instead of
-buffering, runs each detailed route in a session of its own, which ended
-its marker stalls, and repeats its edits once on the parasitics of its own
-route (runs/eco_route.rst). The third closing run (commit aed1251) stopped
-in its final stage on split buffers that shared their names with nets.
-Finished by hand, which makes it no closing run, it met hold, the antenna
-rule, the clock slew limit and the port-register bounds, with DRC and LVS
-clean, and left setup -0.322 ns on one endpoint and 244 slew misses, both
-behind the ECO's split buffers, whose nets the stage's own SPEF read had
-lost through the name clash. A fourth closing run from commit 5b3463d, with
-the names fixed, was still running when this was written.
+The fourth closing run met setup and hold in both modes at every corner,
+the clock slew limit and the port-register bounds, with DRC, LVS, IR and
+every logic check clean, and left two groups open: 130 pins over the slew
+limit at ss, most of them rows of antenna diodes on long nets, and one
+antenna net. signoff/pending lists both with that run's figures. Before it,
+the tree stage began to regroup slow leaves and use x2 delay cells, which
+took the register clock pins over 0.20 ns at ss after routing from 379 to
+37 (runs/clock_leaf_slew.rst), and the timing ECO began to size instead of
+buffering, to run each detailed route in a session of its own, which ended
+its marker stalls, and to repeat its edits once on the parasitics of its
+own route (runs/eco_route.rst). Its split buffers for long nets still
+raise the slew misses in its first round (95 before it, 273 after the first
+round, 130 after the second), so the split is the next thing to rework.
+The third closing run stopped in its final stage on split buffers that
+shared their names with nets, and the second one's timing ECO buffered
+without parasitics for its new nets (setup -3.9 ns); both are in
+runs/signoff_closing.rst.
 
 Revision B (eco/) is built from eco/revision_b.patch on a copy of the RTL
 and bench, and its lock, design and bench checks pass in CI (exposure
@@ -92,8 +89,9 @@ spares up to 600 um away drive 0.4 to 0.5 pF from x1 cells. There is no
 revision-B sign-off, no revision-B views and no release
 (runs/eco_route.rst, runs/eco_revision_b.rst).
 
-Known weaknesses: the delay cells of the clock tree are about 950, above
-the few hundred aimed at; equivalence of the edited revision-B database left
+Known weaknesses: the delay cells of the clock tree are about 890, above
+the few hundred aimed at, and the flop skew after routing is 0.66 ns
+against the 0.4 ns aimed at; equivalence of the edited revision-B database left
 6 registers undecided; the Liberty views carry no derate; the gate
 simulations give every flop and latch a 1 ns clock-to-Q delay and no other
 delay, so they check connectivity and reset, and leave timing to static
@@ -132,8 +130,10 @@ Every run uses the 8 threads pinned in flow/config.mk.
 and then the project's own checks on the final database: the clock-tree
 figures (`make clock-report`), utilization at the floorplan and at the end
 (`make utilization`), the scan shift through every chain and the four-state
-reset simulation. A whole run took 2 h 22 min on 8 threads in
-the second closing run, about half of it in routing and the sign-off decks.
+reset simulation. A whole run took 2 h on 8 threads in the fourth closing
+run, about half of it in routing, the timing ECO's route sessions and the
+sign-off decks. The project's checks run only after a sign-off that
+passes; after a failed one, run `make project-checks`.
 
 `make eco-rtl`, `make eco-synth`, `make eco` and `make eco-gds` build
 revision B (eco/): the patched RTL and bench, their synthesis, the ECO
