@@ -103,6 +103,10 @@ It stopped with an error on a copy of that folder with a truncated hold
 report (``a path without its start, end, group or slack``) and on one
 whose VGND log had lost its EM section (``has no EM analysis section``).
 
+The excerpts in ``runs/handoff/revision_a`` were written again from the
+fourth closing run's sign-off folder (runs/signoff_closing.rst), so they
+no longer match the views of this record, which were not written again.
+
 Not checked
 -----------
 
