@@ -175,6 +175,10 @@ export GRT_CONGESTION_ITERATIONS = 100
 # route, because the ECO stage repairs tens of nets, not a class of paths.
 export ROUTE_SETUP_LIMIT = -0.05
 export ROUTE_SETUP_MARGIN = 0.10
+# Longest wire (um) that one driver takes on at global route. At 400 um the
+# wire buffers took setup at global route to -0.200 ns on the fourth closing
+# run's tree, and at 500 um to -0.033 ns.
+export ROUTE_MAX_WIRE_LENGTH = 500
 export ROUTE_HOLD_LIMIT = -0.02
 export DRT_END_ITERATION = 30
 # No repair round after the detailed route. A round of 733 diodes took a
@@ -202,8 +206,9 @@ export ECO_CLOCK_SLEW_SLOW = 0.20
 # off the nets of its markers, and each antenna round. An edit round that
 # leaves violations is followed by another, up to ECO_EDIT_ROUNDS. The
 # stage runs at most ECO_SESSIONS sessions, and the last one keeps what it
-# routed.
-export ECO_ANTENNA_ROUNDS = 3
+# routed. In the fourth closing run the third antenna round of the second
+# edit round left one net (19, 3, then 1 nets a round).
+export ECO_ANTENNA_ROUNDS = 5
 export ECO_MARKER_ROUNDS = 4
 export ECO_EDIT_ROUNDS = 2
 export ECO_SESSIONS = 24
@@ -211,11 +216,12 @@ export ECO_SESSIONS = 24
 # up to this many rounds of sizing up their drivers
 export ECO_SLEW_LIMIT = 0.5
 export ECO_SIZE_ROUNDS = 4
-# A slow net whose driver is already the largest of its kind is split by
-# this buffer halfway between driver and loads, if it has this much setup
-# slack (ns) for the buffer's delay
+# A slow net whose driver is already the largest of its kind is split by a
+# chain of these buffers, one every ECO_SPLIT_SPAN um at most between driver
+# and loads, if it has this much setup slack (ns) for the buffers' delay
 export ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_SPLIT_SLACK = 0.5
+export ECO_SPLIT_SPAN = 300
 
 # IR drop on the placed block
 export IR_CORNER = fast

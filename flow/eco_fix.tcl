@@ -28,8 +28,7 @@ set ::clock_tree_built 1
 load_timing
 read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_resources
 set block [ord::get_db_block]
 
 # Read the parasitics
@@ -291,10 +290,12 @@ for { set round 1 } { $round <= $::env(ECO_SIZE_ROUNDS) } { incr round } {
 
 # Split the long nets that the largest driver still cannot drive
 # A route stage's wire buffer (buf_16) drove up to 790 um of wire with a
-# 0.6 ns edge at its far end. A buffer halfway between the driver and its
-# loads halves the wire on each side. Its new net has no parasitics in the
-# SPEF, so the cell is fixed (ECO_SPLIT_BUFFER) and not chosen by the
-# resizer. insert_buffer appends the same number to the buffer's and the
+# 0.6 ns edge at its far end. Buffers on the line from the driver to its
+# loads cut the wire into pieces of at most ECO_SPLIT_SPAN. One buffer
+# halfway left pieces of 460 um, which were routed to 1,000 to 1,600 um
+# and read 0.5 to 0.79 ns at sign-off in the fourth closing run. A new net
+# has no parasitics in the SPEF, so the cell is fixed (ECO_SPLIT_BUFFER) and
+# not chosen by the resizer. insert_buffer appends the same number to the buffer's and the
 # net's name, so the two names need different stems: with one stem, 37
 # buffers shared their names with their nets and stopped the final stage
 # (FLW-0072). The buffer adds a stage, and splits in a second round put two on
@@ -332,20 +333,31 @@ foreach name [lsort [array names split_net]] {
     continue
   }
   lassign [$driver getAvgXY] - x0 y0
-  set x 0
-  set y 0
+  set x1 0
+  set y1 0
   foreach load $loads {
     lassign [[sta::sta_to_db_pin $load] getAvgXY] - lx ly
-    incr x $lx
-    incr y $ly
+    incr x1 $lx
+    incr y1 $ly
   }
-  set x [expr { ($x0 + double($x) / [llength $loads]) / 2.0 / $dbu }]
-  set y [expr { ($y0 + double($y) / [llength $loads]) / 2.0 / $dbu }]
-  while { [$block findInst eco_split_$index] != "NULL" } {
+  set x1 [expr { double($x1) / [llength $loads] }]
+  set y1 [expr { double($y1) / [llength $loads] }]
+
+  # Chain buffers from the loads back towards the driver
+  set distance [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / $dbu }]
+  set segments [expr { max(2, int(ceil($distance / $::env(ECO_SPLIT_SPAN)))) }]
+  for { set segment [expr { $segments - 1 }] } { $segment >= 1 } { incr segment -1 } {
+    set fraction [expr { double($segment) / $segments }]
+    set x [expr { ($x0 + $fraction * ($x1 - $x0)) / $dbu }]
+    set y [expr { ($y0 + $fraction * ($y1 - $y0)) / $dbu }]
+    insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_split_$index -net_name eco_split_net_$index
     incr index
+
+    # Take the new buffer's input as the load of the next one
+    set driver_pin [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+    set loads [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction == input"]
   }
-  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $loads -location [list $x $y] \
-    -buffer_name eco_split_$index -net_name eco_split_net_$index
   incr split
 }
 functional_mode 0

@@ -14,8 +14,7 @@ source $work/state.tcl
 incr session
 set last [expr { $::env(ECO_LAST_SESSION) == 1 }]
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_resources
 
 proc save_state { edit_pending } {
   global work session edit_round marker_round antenna_round

@@ -29,11 +29,7 @@ foreach mterm [[$db findMaster $::env(SRAM_NAME)] getMTerms] {
 puts "Gave $inputs SRAM input pins a gate area of $::env(SRAM_ANTENNA_GATE_AREA) um2"
 
 # Set the routing layers and the track reserve of each layer
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_resources
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -instances [get_cells spare_*] -left $::env(SPARE_PADDING) -right $::env(SPARE_PADDING)
 
@@ -46,10 +42,16 @@ if { [catch { tee -file $dir/global_route_log.txt $command } message] } {
   utl::error FLW 50 "Global routing left overflow: $message"
 }
 
-# Repair slew and capacitance on the global routes
-# The margin covers what extraction adds to the global-route estimate.
+# Repair slew, capacitance and long wires on the global routes
+# The margin covers what extraction adds to the global-route estimate. On
+# long met1 and met2 wires it does not: the fourth closing run's wire
+# buffers drove 500 to 790 um alone, which the detailed route made 1.5 to
+# 1.7 times as long, and at 1.7 ohm/um extracted their far ends read 0.55
+# to 0.63 ns against 0.33 to 0.35 ns estimated. The length bound keeps
+# such wires short enough for the extracted slew.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(DPL_CAP_MARGIN)
+repair_design -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH) -slew_margin $::env(REPAIR_SLEW_MARGIN) \
+  -cap_margin $::env(DPL_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $dir/congestion_repair_design.rpt

@@ -34,6 +34,17 @@ proc load_timing { } {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Set the routing layers and each layer's track reserve
+# Every session that routes globally sets both, since neither is kept in the
+# database.
+proc set_routing_resources { } {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 proc save_stage { stage } {
   file mkdir $::env(BUILD_DIR)/$stage
   write_db [stage_db $stage]
