@@ -222,6 +222,12 @@ export ECO_SIZE_ROUNDS = 4
 export ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_SPLIT_SLACK = 0.5
 export ECO_SPLIT_SPAN = 300
+# A rerouted net whose new guides are longer than this ratio of its old
+# ones, plus the allowance (um), is given the box of its pins, widened by
+# the margin (um), as its guide
+export ECO_DETOUR_RATIO = 1.5
+export ECO_DETOUR_ALLOWANCE = 100
+export ECO_DETOUR_MARGIN = 20
 
 # IR drop on the placed block
 export IR_CORNER = fast

@@ -125,10 +125,20 @@ proc net_signature { net } {
   }
   return [lsort $pins]
 }
+proc guide_length { net } {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr { $length + max([$box dx], [$box dy]) }]
+  }
+  return $length
+}
 array set signature {}
+array set length_before {}
 foreach net [$block getNets] {
   if { ![$net isSpecial] } {
     set signature([$net getName]) [net_signature $net]
+    set length_before([$net getName]) [guide_length $net]
   }
 }
 
@@ -432,6 +442,74 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+
+# Give each detoured net one guide over its pins on every layer
+# The incremental route finds the gcells round a touched net filled by the
+# guides of the nets that keep their wires, and goes round them. In the
+# fifth closing run it took a net between two cells 40 um apart 1,600 um
+# round the correlator (0.30 pF, setup -2.1 ns), and clock nets up to three
+# times their earlier length. A net is taken as detoured when its new guides
+# are longer than ECO_DETOUR_RATIO times its old ones (or its pins' half
+# perimeter, for a new net) plus ECO_DETOUR_ALLOWANCE. The detailed router
+# then finds its own way inside the box of the pins, widened by
+# ECO_DETOUR_MARGIN.
+set tech [[ord::get_db] getTech]
+set gcells [$block getGCellGrid]
+set grid_x [$gcells getGridX]
+set grid_y [$gcells getGridY]
+proc snap_down { value lines } {
+  set best [lindex $lines 0]
+  foreach line $lines {
+    if { $line <= $value } {
+      set best $line
+    }
+  }
+  return $best
+}
+proc snap_up { value lines } {
+  foreach line $lines {
+    if { $line >= $value } {
+      return $line
+    }
+  }
+  return [lindex $lines end]
+}
+set guide_layers {}
+foreach layer [$tech getLayers] {
+  if { [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] } {
+    lappend guide_layers $layer
+  }
+}
+set margin [expr { round($::env(ECO_DETOUR_MARGIN) * $dbu) }]
+set allowance [expr { $::env(ECO_DETOUR_ALLOWANCE) * $dbu }]
+set detoured 0
+foreach name $touched {
+  set net [$block findNet $name]
+  set box [$net getTermBBox]
+  if { [info exists length_before($name)] && $length_before($name) > 0 } {
+    set reference $length_before($name)
+  } else {
+    set reference [expr { [$box dx] + [$box dy] }]
+  }
+  set length [guide_length $net]
+  if { $length <= $::env(ECO_DETOUR_RATIO) * $reference + $allowance } {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set x0 [snap_down [expr { [$box xMin] - $margin }] $grid_x]
+  set y0 [snap_down [expr { [$box yMin] - $margin }] $grid_y]
+  set x1 [snap_up [expr { [$box xMax] + $margin }] $grid_x]
+  set y1 [snap_up [expr { [$box yMax] + $margin }] $grid_y]
+  foreach layer $guide_layers {
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  puts [format "Net %s: guides of %.0f um against %.0f um, given the box of its pins" $name \
+    [expr { $length / $dbu }] [expr { $reference / $dbu }]]
+  incr detoured
+}
+puts "ECO: $detoured detoured nets given the box of their pins as guide"
 
 # Hand the block to the route sessions
 # Each detailed route runs in a session of its own (flow/eco_session.tcl).

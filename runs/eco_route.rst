@@ -292,3 +292,45 @@ Both ran by hand on copies of a route database and were not committed.
   pins over 0.20 ns, against +0.057 ns and 22 misses (as the stage then
   read them) with one buffer per net. The run was stopped in its second
   round, and the paths were not read.
+
+
+Detoured incremental routes
+---------------------------
+
+In the fifth closing run (commit d20fa21, runs/signoff_closing.rst) the
+ECO's second edit round resized ``_53822_`` (a31oi_2 to a31oi_4) and
+``_53826_`` (a21oi_1 to a21oi_2). Legalization moved both by 10 to 25 um,
+so their net ``_18984_`` was routed again. The incremental global route
+gave the two pins, 40 um apart, 1,814 um of guides::
+
+    guide met3 572 952 1269 959
+    guide met4 1262 952 1269 1035
+    guide met1 710 1041 1028 1048
+
+west round the correlator and back along met3 and met1. The detailed
+route followed them (1,582 um, 998 um of it on met3), and the net carried
+0.30 pF behind an a31oi_4::
+
+    After edit round 2: setup -2.128 ns, hold 0.051 ns, 16 slew and 1 capacitance violations
+
+Sign-off read the same: setup -2.133 ns on ``fit.value[13]``, 3.255 ns of
+slew at ``_53826_/A1``, and 298.7 fF on ``_53822_/Y``. The same happened to
+net36733 of the fourth closing run (2,049 um for 800 um of half-perimeter).
+The incremental route starts from the guides of every net that keeps its
+wires, which fill the gcells round the moved cells, and it goes round them
+rather than overflow. Compared with the route stage's guides, 31 nets of
+the fifth run's final database had more than 1.5 times their old length
+plus 100 um, among them 7 clock nets and 12 split nets.
+
+The stage now compares each rerouted net's new guides with its old ones
+(or, for a new net, with its pins' half-perimeter). Where they are longer
+than 1.5 times plus 100 um, it replaces them with one guide over the box
+of the pins, widened by 20 um and rounded out to the gcells, on every
+layer from li1 to met4, and the detailed router finds its own way inside.
+Tried by hand on the fifth run's ECO database, ``_18984_`` with such a
+guide routed in 69 um (27 um of met1) with no marker.
+
+The antenna rounds now call the repair with its 30% ratio margin whether
+or not ``check_antennas`` finds a net over the rule, because the fifth
+run's last antenna round passed ``check_antennas`` and sign-off still
+read net29296 at 430.5 against 400.
