@@ -452,3 +452,71 @@ clock tree             clk at ss: flops 4.956 to 5.618 ns, mean 5.256 ns, flop s
 Not met among the tree's aims: the flop skew (0.661 ns after routing and
 the ECO, aim 0.4 ns), the delay cells (893, aim a few hundred) and the mean
 insertion (5.256 ns, aim 5.0 ns).
+
+
+Fifth closing run
+=================
+
+One ``make signoff`` from a clean clone of commit d20fa21 (build folder
+/var/cache/msc-rc9, 8 threads, 00:23 to 02:42). It differs from the fourth
+closing run in the route stage's 500 um wire bound, the ECO's chained
+split buffers and its five antenna rounds (runs/route_long_wires.rst).
+
+Stages
+------
+
+====================  ===========  ============  ===========  ======  ======
+Stage                 utilization  setup (ss)    hold (ff)    slew    cap
+====================  ===========  ============  ===========  ======  ======
+detail_place          50.98%       +0.077 ns     +0.056 ns    0       0
+cts                   51.98%       +0.143 ns     +0.046 ns    0       0
+route, global         -            -0.033 ns     +0.042 ns    0       0
+eco_fix, before       -            -0.077 ns     -0.010 ns    0       0
+eco_fix, round 1      -            +0.018 ns     +0.030 ns    24      0
+eco_fix, round 2      -            -2.128 ns     +0.051 ns    16      1
+sign-off              52.68%       -2.133 ns     +0.051 ns    16      1
+====================  ===========  ============  ===========  ======  ======
+
+The synthesis, placement and tree equal the fourth run's. The wire bound
+put 1,188 buffers on 976 nets at global route (755 long wires), and the
+detailed route ended without a marker after 11 rounds::
+
+    57204 38222 35640 7315 1818 603 352 218 75 33 0
+
+On the flow's extraction the route left no net over the slew limit, where
+the fourth run's left 95 pins. The ECO's first round split 12 nets and sized
+104 drivers (66 cells added, 423 nets routed again), the second split 6 and
+sized 30 (13 added, 103 nets). Every route session ended with 0 markers,
+and the five antenna rounds of each edit round went from 278 to 3 nets and
+from 10 to 1.
+
+The second round moved ``_53822_`` and ``_53826_`` while resizing them, and
+the incremental global route sent their net, 40 um long, 1,814 um round the
+correlator (runs/eco_route.rst, "Detoured incremental routes"). That one
+net made the setup miss and most of the slew misses below.
+
+Sign-off
+--------
+
+``signoff run signoff/msc.toml --record``::
+
+    SIGNOFF FAIL msc (not signed off): 25 passed; failed: slack; open: antenna, electrical
+
+* slack: setup -2.133 ns at ss_100C_1v60 in the functional mode, from
+  ``source.correlator.fit.best_x[1]`` to ``fit.value[13]`` through the
+  detoured net; 4 of 12,166 endpoints miss, by 2.29 ns in all, and the
+  other three (``fit.value[7]``, ``[4]``, ``[6]``) by 0.04 to 0.07 ns.
+  Hold is met (+0.051 ns at ff_n40C_1v95), and the shift mode is met
+  (+0.369 ns).
+* electrical: 16 pins over the 0.5 ns slew limit at ss_100C_1v60, 2 at
+  tt_025C_1v80 and 2 at ff_n40C_1v95, and one pin over its capacitance
+  limit (``_53822_/Y``, 298.7 fF against 131.8 fF). Apart from the detoured
+  net and the gate after it, the misses are within 0.021 ns of the limit:
+  a clock net of region 19 (0.521 ns) and the end of a split chain on a
+  scan-enable net (0.502 ns).
+* antenna: net29296 on met1 at ``_68389_/B1``, ratio 430.5 against 400,
+  which the ECO's last round passed with ``check_antennas``.
+
+Clock slew (122.9 ps worst at tt_025C_1v80), port registers (0.199 ns
+from the mean at ss), DRC (236 rules), LVS, routing, IR (0.131% on VPWR,
+0.125% on VGND), power (134.8 mW), equivalence and every logic check pass.
