@@ -15,15 +15,30 @@ REVB_NETLIST = $(REVB_RTL_DIR)/synth/msc.v
 REVB_BASE_DB ?= $(BUILD_DIR)/final/msc.odb
 REVB_BASE_NETLIST ?= $(BUILD_DIR)/synth/msc.v
 REVB_DIR = $(BUILD_DIR)/revision_b
-REVB_INPUTS = eco/revision_b.tcl eco/cones.py $(COMMON_TCL) flow/scan_stitch.tcl flow/extract.tcl flow/eco_route.tcl \
-  flow/flow_exceptions.sdc
+export REVB_SCRIPT_DIR = $(PROJECT_DIR)/eco
+REVB_INPUTS = eco/revision_b.tcl eco/revision_b_route.tcl eco/revision_b_size.tcl eco/revision_b_procs.tcl eco/cones.py \
+  $(COMMON_TCL) flow/scan_stitch.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/flow_exceptions.sdc
 
-# A spare or a dead gate takes a new cell up to this distance (um, in x plus y)
-export REVB_SPARE_REACH ?= 600
-# Detailed-route starts after the router stops on a broken net, and routes
-# again after taking the wires off the nets of its markers
-export REVB_ROUTE_ATTEMPTS ?= 10
-export REVB_MARKER_ROUNDS ?= 3
+# A spare or a dead gate takes a new cell up to this distance (um, in x plus
+# y), and is then moved to that cell's place
+export REVB_SPARE_REACH ?= 3000
+# Sizing of the touched nets' cells: the SDC's 0.5 ns slew limit less the
+# flow's 20% margin, steps of drive strength before repair_timing, and the
+# setup margin of that repair
+export REVB_SLEW_TARGET ?= 0.4
+export REVB_SIZE_STEPS ?= 10
+export REVB_SETUP_MARGIN ?= 0.3
+# A new register of more loads than this is copied for each group of them,
+# and a new gate's net is split behind buffers
+export REVB_FANOUT ?= 16
+export REVB_FANOUT_BUFFER ?= sky130_fd_sc_hd__buf_4
+# Sizing rounds on the routed touched nets that still fail, each followed by
+# its own route
+export REVB_SIZE_ROUNDS ?= 2
+# Marker rounds after a finished route, and the stage's sessions in all
+REVB_MARKER_ROUNDS ?= 4
+REVB_SESSIONS ?= 16
+export REVB_MARKER_ROUNDS
 
 .PHONY: eco-rtl eco-synth eco eco-gds eco-signoff eco-ci
 
@@ -68,10 +83,23 @@ $(REVB_NETLIST): $(REVB_RTL_DIR)/synth.hash
 $(REVB_DIR)/base.hash: FORCE
 	$(call revb_stamp,$(REVB_BASE_DB) $(REVB_BASE_NETLIST) $(SRAM_LEF_COPY),$(foreach name,$(filter REVB_% DRT_% FILL_CELLS,$(.VARIABLES)),$(name)=$($(name))))
 
+# The edit session leaves the block and its state in revision_b/session,
+# and each later session reads them and either routes once or, after a route
+# whose touched nets fail, sizes their cells, until one of them writes the
+# stage's database.
 $(REVB_DIR)/msc.odb: $(REVB_DIR)/base.hash $(REVB_NETLIST) $(REVB_INPUTS)
 	mkdir -p $(LOGS) $(@D)
+	rm -rf $@ $(REVB_DIR)/session $(LOGS)/revision_b_*.log
 	REVB_CONES=$(abspath eco/cones.py) REVB_BASE_DB=$(REVB_BASE_DB) REVB_BASE_NETLIST=$(REVB_BASE_NETLIST) \
 	  REVB_NETLIST=$(REVB_NETLIST) REVB_DIR=$(REVB_DIR) $(OPENROAD) eco/revision_b.tcl 2>&1 | tee $(LOGS)/revision_b.log
+	for session in $$(seq 2 $(REVB_SESSIONS)); do \
+	  if [ -f $@ ]; then break; fi; \
+	  script=revision_b_route; \
+	  if grep -q 'size_pending) 1' $(REVB_DIR)/session/state.tcl; then script=revision_b_size; fi; \
+	  REVB_LAST_SESSION=$$([ $$session -eq $(REVB_SESSIONS) ] && echo 1 || echo 0) REVB_DIR=$(REVB_DIR) \
+	    $(OPENROAD) eco/$$script.tcl 2>&1 | tee $(LOGS)/revision_b_$$session.log; \
+	done
+	test -f $@
 
 # GDS, streamed as the base block's from the stage's own DEF
 $(REVB_DIR)/msc.gds: $(REVB_DIR)/msc.odb flow/copy_pins.py

@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/extract.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
+source $::env(FLOW_DIR)/eco_timing.tcl
+source $::env(REVB_SCRIPT_DIR)/revision_b_procs.tcl
 
 read_db $::env(REVB_BASE_DB)
 set ::clock_tree_built 1
@@ -17,8 +19,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(REVB_DIR)
+set work $out/session
 set dir $::env(BUILD_DIR)/reports/revision_b
-file mkdir $out $dir
+file mkdir $out $work $dir
 
 # Plan the patch from the two netlists
 set stream [open $dir/database_nets.txt w]
@@ -50,20 +53,9 @@ if { [llength $plan(port)] } {
 }
 
 # Record the block before the edit
-proc net_signature { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-  }
-  return [lsort $pins]
-}
-array set signature {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    set signature([$net getName]) [net_signature $net]
-  }
-}
+# The route session counts the changed cells from the masters and places
+# kept here.
+set signatures [net_signatures]
 array set start_master {}
 array set start_location {}
 array set start_status {}
@@ -74,6 +66,14 @@ foreach inst [$block getInsts] {
   set start_location($name) [$inst getLocation]
   set start_status($name) [$inst getPlacementStatus]
 }
+set stream [open $work/base_cells.tcl w]
+foreach name [lsort [array names start_master]] {
+  if { $start_master($name) ni $physical } {
+    puts $stream [list set base_master($name) $start_master($name)]
+    puts $stream [list set base_location($name) $start_location($name)]
+  }
+}
+close $stream
 
 # Cells that drove nothing before the edit are left alone by the sweep
 proc drives_nothing { inst } {
@@ -223,14 +223,6 @@ foreach item $plan(tie) {
 }
 puts "Moved $rewired loads to the revision-B muxes and ties"
 
-# Find spares by function
-array set spares {}
-foreach inst [$block getInsts] {
-  if { [regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]] } {
-    regsub {_[0-9]+$} [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]] {} function
-    lappend spares($function) $inst
-  }
-}
 proc cell_function { master_name } {
   regsub {_[0-9]+$} [string map {sky130_fd_sc_hd__ {}} $master_name] {} function
   return $function
@@ -415,12 +407,80 @@ proc neighbour_centre { inst limit } {
   return [list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
     [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
 }
+
+# Find the cell beside which an anchored cell is placed
+# A substitution cell takes over the loads of the net on its A0 (mux) or B1
+# (beat flag) pin, so it goes beside that net's driver. At the centre of
+# their neighbours, the muxes stood between the pair registers and the issue
+# stage, and each base pair register (sdfxtp_1 or _2) then drove up to
+# 1.8 ns edges into them. A new register loaded straight from another
+# register (the carry registers) goes beside the cell that its output feeds,
+# since its input has a cycle to spare and its output does not.
+proc anchor_cell { inst } {
+  global anchor_pin
+  set name [$inst getName]
+  if { ![info exists anchor_pin($name)] } {
+    return ""
+  }
+  set iterm [$inst findITerm $anchor_pin($name)]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    set cell [$other getInst]
+    if { $cell != $inst && [$other isOutputSignal] != [$iterm isOutputSignal] \
+      && [$cell getPlacementStatus] != "NONE" && [[$other getMTerm] getName] ni {SCD SCE} } {
+      return $cell
+    }
+  }
+  return ""
+}
+array set anchor_pin {}
+foreach item $plan(cell) {
+  lassign $item name master_name
+  if { [string match eco_substitute_* $name] } {
+    set anchor_pin($name) [expr { [string match *mux2* $master_name] ? "A0" : "B1" }]
+  }
+}
+foreach item $plan(flop) {
+  set name [lindex $item 0]
+  foreach connection [lrange $item 2 end] {
+    if { [regexp {^D=pin:.*/Q$} $connection] } {
+      set anchor_pin($name) Q
+    }
+  }
+}
+
 proc place_new_cells { names } {
   global block
   set cells {}
+  set anchored {}
+  set waiting {}
   foreach name $names {
-    lappend cells [$block findInst $name]
+    set inst [$block findInst $name]
+    if { [info exists ::anchor_pin($name)] } {
+      lappend waiting $inst
+    } else {
+      lappend cells $inst
+    }
   }
+  # Anchors that are new cells themselves are placed first
+  foreach pass {1 2} {
+    set left {}
+    foreach inst $waiting {
+      set anchor [anchor_cell $inst]
+      if { $anchor != "" } {
+        $inst setLocation {*}[$anchor getLocation]
+        $inst setPlacementStatus PLACED
+        lappend anchored $inst
+      } else {
+        lappend left $inst
+      }
+    }
+    set waiting $left
+  }
+  lappend cells {*}$waiting
   # Nets of more than 40 pins count only where a cell has no other neighbour
   foreach limit {40 40 40 100000 100000} {
     foreach inst $cells {
@@ -436,6 +496,7 @@ proc place_new_cells { names } {
       utl::error FLW 90 "New cell [$inst getName] has no placed neighbour"
     }
   }
+  puts "[llength $anchored] new cells placed beside their anchor, [llength $cells] at the centre of their neighbours"
 }
 foreach value {0 1} {
   if { [$block findInst eco_tie_$value] != "NULL" } {
@@ -448,8 +509,10 @@ place_new_cells $added
 # pairs first
 # Spare flops are left out. A register that takes one gets the register's
 # name, so the cell still counts as added, and the spare's leaf can lose its
-# last sink. Pairs further apart than REVB_SPARE_REACH are left, since the
-# wire would cost more than the cell.
+# last sink. A reused cell is moved to the place of the cell that it serves
+# (below), so it counts as moved instead of added and its wires stay short.
+# Left where they stood, spares up to 600 um away gave the touched nets 0.4
+# to 0.54 pF and missed setup by 36 ns.
 array set spares {}
 set spare_flops {}
 foreach inst [$block getInsts] {
@@ -501,6 +564,8 @@ foreach pair [lsort -integer -index 0 $pairs] {
   }
   if { $name in $flop_names } {
     $spare rename $name
+  } elseif { [info exists anchor_pin($name)] } {
+    set anchor_pin($spare_name) $anchor_pin($name)
   }
   lappend used_spares "$spare_name $name"
   puts [format "Spare %s takes %s, %.1f um from its place" $spare_name $name [expr { double($distance) / $dbu }]]
@@ -565,10 +630,67 @@ foreach name $added {
 set added $new_cells
 puts "[llength $used_spares] spares used, [llength $added] cells added"
 
-# Place the new cells again beside the spares
-place_new_cells $added
+# Place the new and reused cells beside their logic
+set reused {}
+foreach item $used_spares {
+  lassign $item spare_name name
+  if { [$block findInst $spare_name] != "NULL" } {
+    lappend reused $spare_name
+  }
+}
+place_new_cells [concat $added $reused]
+
+# Copy the new registers that feed many loads
+# carry_valid selects the 44 muxes that stand beside the pair registers,
+# which spread across the coordinate stage. Behind buffers its edge still
+# took 2 ns to reach them and began every failing path, so each group of
+# its loads gets a copy of the register at the group's centre instead. A
+# copy takes every input of its register but the clock and scan pins, which
+# are connected below as for any new register.
+foreach name $flop_names {
+  set inst [$block findInst $name]
+  set output [[$inst findITerm Q] getNet]
+  set points {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] - x y
+      lappend points [list $x $y $iterm]
+    }
+  }
+  if { [llength $points] <= $::env(REVB_FANOUT) } {
+    continue
+  }
+  set groups [point_groups $points $::env(REVB_FANOUT)]
+  regexp {^([^$]*)(.*)$} $name - stem suffix
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] ${stem}_copy_$index$suffix]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { [$iterm isInputSignal] && $pin ni {CLK SCD SCE} && [$iterm getNet] != "NULL" } {
+        [$copy findITerm $pin] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[$output getName]_copy_$index"]
+    [$copy findITerm Q] connect $net
+    foreach point $group {
+      set load [lindex $point 2]
+      $load disconnect
+      $load connect $net
+    }
+    $copy setLocation {*}[group_centre $group]
+    $copy setPlacementStatus PLACED
+    set clock_source([$copy getName]) $clock_source($name)
+    lappend flop_names [$copy getName]
+    lappend added [$copy getName]
+  }
+  $inst setLocation {*}[group_centre [lindex $groups 0]]
+  puts "Register $name feeds [llength $points] loads, now split over [llength $groups] registers"
+}
+
 set movable {}
-foreach name $added {
+foreach name [concat $added $reused] {
   lappend movable [$block findInst $name]
 }
 set new_flops {}
@@ -849,6 +971,29 @@ foreach inst $new_flops {
 }
 check_scan_chains
 
+# Buffer the new nets of many loads
+# A new gate that feeds a whole bus (the carry registers' enable has 25
+# loads) drives a net across the issue stage even at its largest size, so
+# the loads of such a net are split into local groups, each behind a buffer.
+set fanout_buffers {}
+foreach name [concat $added $reused] {
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  if { $cell == "" } {
+    continue
+  }
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if { $net != "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > $::env(REVB_FANOUT) } {
+      lappend fanout_buffers {*}[split_fanout $net $::env(REVB_FANOUT) $::env(REVB_FANOUT_BUFFER)]
+    }
+  }
+}
+foreach name $fanout_buffers {
+  lappend added $name
+  lappend movable [$block findInst $name]
+}
+puts "[llength $fanout_buffers] buffers split the new nets of more than $::env(REVB_FANOUT) loads"
+
 # Legalize the new cells with every other cell locked
 foreach inst [$block getInsts] {
   if { [lsearch -exact $movable $inst] < 0 && [$inst getPlacementStatus] in {PLACED FIRM} } {
@@ -861,7 +1006,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Only this stage's cells are padded, since the timing ECO's buffers share
 # the eco_ prefix and stand where that stage placed them.
 set padded {}
-foreach name $added {
+foreach name [concat $added $reused] {
   set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
   if { $cell != "" } {
     lappend padded $cell
@@ -879,42 +1024,42 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# Size the cells of the touched nets to their loads
+# The new cells come at the drive strength that synthesis gave them and the
+# reused ones at their own, and the registers that now also feed the new
+# cells drive longer nets. Placement parasitics serve here, since these nets
+# have no wires yet.
+estimate_parasitics -placement
+array set new_registers {}
+foreach name $flop_names {
+  set new_registers($name) 1
+}
+set touched [changed_nets $signatures]
+set sized [size_cells [concat [cells_on_nets $touched] $reused $added] $touched $::env(REVB_SLEW_TARGET) \
+  $::env(REVB_SIZE_STEPS) 1]
+puts "[llength $sized] cells of the touched nets sized"
+legalize_cells [lmap name [concat $added $reused $sized] { $block findInst $name }]
+estimate_parasitics -placement
+lassign [touched_timing [changed_nets $signatures]] setup hold scan_hold misses pins
+puts [format "Estimate on the touched nets: %d pins, setup %.3f ns, hold %.3f ns (%.3f ns with scan_en free), %d slew or capacitance misses" \
+  [llength $pins] $setup $hold $scan_hold [llength $misses]]
+report_touched_paths $pins $dir/touched_paths_placed.txt
+
 # Keep the edited block before routing, so that its logic can be checked
 # while the router runs
 write_db $out/msc_placed.odb
 
 # Take the wires off every net whose pins changed or moved
-set rerouted {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  if { ![info exists signature($name)] || $signature($name) != [net_signature $net] } {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $name
-  }
-}
+set rerouted [unroute_changed $signatures]
 
 # Route again the nets whose wires cross a new cell
-set crossing [unroute_crossing [lmap name $added { $block findInst $name }] $rerouted]
+set crossing [unroute_crossing [lmap name [concat $added $reused $sized] { $block findInst $name }] $rerouted]
 lappend rerouted {*}$crossing
 puts "[llength $crossing] nets cross a new cell and are routed again"
 puts "[llength $rerouted] nets to route again"
 
-# Route the touched nets
-# The global route gives the edited nets new guides, and the detailed route
-# keeps every other wire as it stands.
+# Give the touched nets their guides
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-file delete -force $dir/drc.rpt
-route_eco $dir revision_b $::env(REVB_ROUTE_ATTEMPTS) $::env(REVB_MARKER_ROUNDS)
-set markers 0
-if { [file exists $dir/drc.rpt] } {
-  set markers [regexp -all -line {^\s*violation type} [exec cat $dir/drc.rpt]]
-}
-puts "Router markers after the ECO: $markers"
 
 # Remove the nets left without pins
 # They go only now, because the incremental global route keeps a pointer to
@@ -934,100 +1079,20 @@ foreach name $rerouted {
     lappend routed $name
   }
 }
-set rerouted $routed
-puts "[llength $rerouted] nets routed again"
 
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_names $block
-
-# Count what changed against the base block
-set moved {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![info exists start_master($name)] || [[$inst getMaster] getName] in $physical } {
-    continue
-  }
-  if { [[$inst getMaster] getName] != $start_master($name) } {
-    lappend resized $name
-  }
-  if { [$inst getLocation] != $start_location($name) } {
-    lappend moved $name
-  }
-}
-set stream [open $dir/eco_report.txt w]
-puts $stream "cells_added [llength $added]"
-puts $stream "cells_removed [llength $removed_cells]"
-puts $stream "cells_resized [llength $resized]"
-puts $stream "cells_moved [llength $moved]"
-puts $stream "spares_used [llength $used_spares]"
-puts $stream "nets_rerouted [llength $rerouted]"
-puts $stream "router_markers $markers"
-foreach name $added { puts $stream "added $name" }
-foreach item $used_spares { puts $stream "spare $item" }
-foreach name $removed_cells { puts $stream "removed $name" }
-foreach name $resized { puts $stream "resized $name" }
-foreach name $moved { puts $stream "moved $name" }
-foreach name $rerouted { puts $stream "rerouted $name" }
-close $stream
-puts [exec head -7 $dir/eco_report.txt]
-
-# Write the database, DEF and netlist
-write_db $out/msc.odb
-write_def $out/msc.def
-write_verilog -remove_cells $physical $out/msc.v
-puts "Wrote $out/msc.odb"
-if { $markers > 0 } {
-  utl::error FLW 94 "The router left $markers markers"
-}
-
-extract_corners $out/parasitics
-
-# Check the touched nets
-# The other nets keep their wires and their loads, so the stage judges the
-# slack, slew and capacitance at the pins of the nets that it routed.
-array set touched {}
-foreach name $rerouted {
-  set touched($name) 1
-}
-set pins {}
-foreach net [get_nets *] {
-  if { [info exists touched([[sta::sta_to_db_net $net] getName])] } {
-    lappend pins {*}[get_pins -quiet -of_objects $net]
-  }
-}
-array set touched_pin {}
-set setup_worst 1e30
-set hold_worst 1e30
-foreach pin $pins {
-  set touched_pin([get_full_name $pin]) 1
-  foreach { property variable } { slack_max setup_worst slack_min hold_worst } {
-    set slack [get_property $pin $property]
-    if { $slack != "" && $slack < [set $variable] } {
-      set $variable $slack
-    }
-  }
-}
-set limits [sta::with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
-set limit_misses 0
-foreach line [split $limits \n] {
-  regexp {^\s*(\S*)} $line match first
-  if { [info exists touched_pin($first)] } {
-    incr limit_misses
-    puts "Touched pin over its limit: [string trim $line]"
-  }
-}
-set stream [open $dir/eco_report.txt a]
-puts $stream [format "touched_setup_ns %.3f" $setup_worst]
-puts $stream [format "touched_hold_ns %.3f" $hold_worst]
-puts $stream "touched_limit_misses $limit_misses"
-close $stream
-puts [format "Touched nets: %d pins, worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or capacitance misses" \
-  [llength $pins] $setup_worst $hold_worst $limit_misses]
-report_stage revision_b
-if { $setup_worst < 0 || $hold_worst < 0 || $limit_misses } {
-  utl::error FLW 100 "Timing fails on the touched nets"
-}
+# Hand the block to the route sessions
+# Each detailed route runs in an openroad session of its own
+# (eco/revision_b_route.tcl), because the router keeps state between routes
+# of one session.
+set revb_state(session) 1
+set revb_state(marker_round) 0
+set revb_state(size_round) 0
+set revb_state(size_pending) 0
+set revb_state(rerouted) $routed
+set revb_state(added) $added
+set revb_state(removed) $removed_cells
+set revb_state(used_spares) $used_spares
+set revb_state(registers) $flop_names
+file delete -force $dir/drc.rpt
+save_revb_session
+puts "Saved the edited block, [llength $routed] nets to route"

@@ -86,12 +86,14 @@ loads of the substituted and dropped nets move to the new cells and ties,
 the new registers (as scan flops) and gates are created and the changed
 registers' pins are connected, the dropped registers leave their chains
 and the block, and dead logic is swept. Each new cell is placed at the
-centre of its neighbours and then handed to the nearest free spare or dead
-gate of its function within 600 um (``REVB_SPARE_REACH``), nearest pairs
-first. New registers join the nearest leaf of their own clock, a leaf that
-lost all its sinks first, and the chain after their nearest scan neighbour.
-Every other cell is locked for legalization. The touched nets are routed in
-a session of their own (see Routing).
+centre of its neighbours, or beside the cell that it takes over from (see
+Timing of the touched nets), and then handed to the nearest free spare or
+dead gate of its function within ``REVB_SPARE_REACH``, nearest pairs first.
+A reused cell is moved to the place of the cell that it serves. New
+registers join the nearest leaf of their own clock, a leaf that lost all its
+sinks first, and the chain after their nearest scan neighbour. Every other
+cell is locked for legalization. The cells of the touched nets are then
+sized, and the touched nets are routed in sessions of their own.
 
 Cell budget
 ~~~~~~~~~~~
@@ -207,6 +209,132 @@ That second session is gone. With the marker rounds of flow/eco_route.tcl
 the stage routes in its own session, and it ended without a marker on the
 second closing run's database (runs/eco_route.rst).
 
+Timing of the touched nets
+--------------------------
+
+On the fourth closing run's final database the stage routed its 932
+touched nets without a marker and then stopped on its own check::
+
+    61 spares used, 146 cells added
+    Touched nets: 4000 pins, worst setup slack -37.855 ns, worst hold slack -0.075 ns, 0 slew or capacitance misses
+    [ERROR FLW-0100] Timing fails on the touched nets
+
+The worst path starts at ``carry_valid``, an sdfrtp_1 that selects 51 muxes
+and drives 0.34 pF with a 4.4 ns edge, and passes a mux2_1 with 0.47 pF, a
+dead nor2_1 reused 262 um from its logic with 0.49 pF (13.6 ns edge) and an
+inv_1 with 0.69 pF. The slew and capacitance count was 0 because the check
+never ran: ``sta::with_output_to_variable`` takes the variable's name first,
+so the report command itself was lost.
+
+Changes
+~~~~~~~
+
+* A reused spare or dead gate is moved to the place of the new cell that it
+  serves, so it counts as moved, not added, and no spare stands away from
+  its logic. ``REVB_SPARE_REACH`` is 3,000 um, and 78 cells are reused
+  instead of 61. Spare flops are left out as intended (their list had been
+  filled twice, so three of them took new registers).
+* A substitution mux is placed beside the pair register whose loads it
+  takes over, and a carry register beside the mux that it feeds. At the
+  centre of their neighbours the muxes stood between the pair registers and
+  the issue stage, and the pair registers (sdfxtp_1 and _2) drove edges of
+  up to 1.8 ns into them.
+* A new register with more than ``REVB_FANOUT`` (16) loads gets a copy at
+  the centre of each further group of them (3 copies of ``carry_valid`` and
+  1 of ``sample_odd``), and a new gate's net of more loads is split behind
+  buffers (4).
+* With placement parasitics, each driver of a touched net whose loads see
+  an edge over 0.4 ns steps up a drive strength until none does. Then
+  ``repair_timing`` sizes every combinational cell of the paths through the
+  touched nets with less than 0.3 ns of setup slack (functional mode), with
+  every other instance held. The base block's registers and clock cells
+  keep their masters.
+* The stage routes as the timing ECO does: the edit session saves
+  ``revision_b/session``, and each later session (eco/revision_b_route.tcl)
+  routes once. After a clean route it extracts and checks the touched nets,
+  and when they fail, a sizing session (eco/revision_b_size.tcl) sizes the
+  cells of the failing paths on the extracted parasitics, repairs hold with
+  buffers where a touched pin misses it, and the route runs again, up to
+  ``REVB_SIZE_ROUNDS`` (2) times.
+* The touched-net check reads setup and hold in the functional mode at both
+  corners, hold also with ``scan_en`` free, and now counts the slew and
+  capacitance misses of the touched pins.
+
+============================================  ================  ================  =====
+Stage (fourth closing run's base, 4 threads)  Placed, estimate  First route       Added
+============================================  ================  ================  =====
+as it was                                     -                 -37.855 / -0.075  146
+reused cells moved, cells sized               -3.684 / -0.012   -9.729 / -0.565   126
+muxes and carry registers anchored, buffers   -1.576 / +0.073   -8.539 / +0.049   142
+carry_valid and sample_odd copied             -1.410 / +0.065   -5.110 / +0.051   134
+============================================  ================  ================  =====
+
+The figures are the worst setup and hold slack (ns) at the touched pins,
+from placement parasitics before the route and from extraction after it.
+
+Sizing after the route
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the last run of the table, two sizing rounds on the extracted
+parasitics, free to size any cell of a failing path, brought setup from
+-5.110 to -4.097 and then -3.922 ns. Most of the 443 cells that they sized
+belonged to the base block, and legalization moved most of those, so
+cells_moved reached 367, over the ECO's 300. The sizing sessions now size
+only the stage's own new and reused cells, and the same run then ended
+with::
+
+    cells_added 134
+    cells_removed 121
+    cells_resized 137
+    cells_moved 139
+    spares_used 78
+    nets_rerouted 1709
+    router_markers 0
+    route_sessions 6
+    sizing_rounds 2
+    touched_setup_ns -4.327
+    touched_hold_ns 0.051
+    touched_scan_hold_ns 0.051
+    touched_limit_misses 441
+    [ERROR FLW-0100] Timing fails on the touched nets
+
+=============================  ===============  ===============
+Route (setup / hold, ns)       Any cell sized   Own cells sized
+=============================  ===============  ===============
+first                          -5.110 / +0.051  -5.110 / +0.051
+after sizing round 1           -4.097 / +0.053  -4.327 / +0.051
+after sizing round 2           -3.922 / +0.051  -4.327 / +0.051
+cells_moved                    367              139
+=============================  ===============  ===============
+
+What is left
+~~~~~~~~~~~~
+
+The estimate before routing and the extracted result differ by 3.7 to 7 ns,
+because the incremental global route detours the long touched nets. On the
+third run of the table, the touched nets longer than 150 um in the issue and
+coordinate stages had a median wire length of 1.08 times their half
+perimeter but 1.90 at the 90th percentile, against 1.16 for the base nets of
+the same region. The net of ``_50139_`` (3 pins, 398 um) had 2,478 um of
+wire, and its guides already spanned 787 by 635 um. The guides come out the
+same with ``-critical_nets_percentage 20``, which the incremental route does
+not use. The worst path at the end of either variant runs from
+``sample_odd_copy_1`` through the feather's blend to the base a21oi_4
+``_52713_``, whose net ``_02437_`` now also feeds the patched D pin of
+``warp.feather.out_data[0]``. Routed again, that net has 0.52 pF and a
+5.4 ns edge.
+
+The failing paths of the issue stage share one structure. In revision B the
+clock gates of the coordinate stage follow the conflict of the entering
+pair in the same cycle, so a path runs from the carry and pair registers
+through the conflict check in the issue stage to the gates and the column
+registers of the coordinate stage, about 800 um away. In revision A the
+stall copies were registers beside the gates. After the first route of the
+last run the worst such path (``carry_valid_copy_1`` to
+``carry_valid_copy_3``) spent 2.0 ns in a copy driving 0.51 pF, 1.4 ns in
+``_50139_`` (0.50 pF) and 1.6 ns in the o21bai_4 that feeds the four copies'
+D pins (0.42 pF, 4 ns edge).
+
 Checks
 ------
 
@@ -236,13 +364,46 @@ runs. Their next state is the bilinear interpolation, which the patch does
 not touch but the two syntheses built differently. None is disproved, and
 the rtl check, which compares the same netlist with the patched RTL, passes.
 
+On the fourth closing run's base, the database of the last run's first
+route, in a folder that holds it as revision_b/msc.odb and links the base
+block's final/ and lef/, read::
+
+    PASS  structure    7 of 7 items passed, 18 s
+    PASS  frozen       5 of 5 items passed, 74 s
+            note: clock_tree: frozen.except allows 89 changes
+    FAIL  equiv        5 of 6 items passed, 77 s
+            fail registers: 78 of 5428 registers' next states differ from the synthesised netlist: warp.issue.issue_ax[0], warp.issue.issue_ax[1], warp.issue.issue_ax[2], warp.issue.issue_ax[3], warp.issue.issue_ax[4] and 73 more
+    ERROR goals        2 of 4 items passed, 0 s
+
+In goals, cells_added (134, at most 150) and cells_moved (139, at most 300)
+pass. The clock tree has no change, so the register copies are new sinks
+within the exceptions. The failing registers are older than the timing
+work. The unchanged stage's edit of the same base (its msc_placed.odb)
+fails with the same 78, and 16 of the sampler's output bits are undecided:
+
+=================================  =========
+Registers that differ              Bits
+=================================  =========
+``warp.issue.issue_ax``            10
+``warp.issue.issue_ay``            10
+``warp.issue.issue_column``        4
+``warp.issue.issue_last``          1
+``warp.sampler.tap[].held``        32
+``warp.sampler.tap[].held_ax``     10
+``warp.sampler.tap[].held_ay``     10
+``warp.sampler.tap_valid``         1
+=================================  =========
+
+They are the issued pair's fractional coordinates, four of its column bits
+and its last flag, and what the sampler keeps of them, while ``issue_row``
+and the other issue registers are proved. The part of the edit that feeds
+them (the ax and ay muxes, their carry registers or the patched cones) is
+therefore wrong on this base. The cause is open.
+
 Not checked
 -----------
 
-The routing, timing, antenna, DRC, LVS and power groups have not been run,
-because the detailed route of the touched nets has not ended without
-markers, and ``make eco-gds`` has not been run. The stage's checks of the
-touched nets after extraction (setup and hold slack of their pins, and their
-slew and capacitance limits) and the re-encoding of the routed wires have
-not run to their end either. The gate simulations were not repeated on this
-edit.
+The stage has not written a database on the fourth closing run's base,
+because the touched nets still miss setup, so ``make eco-gds`` and the
+routing, timing, antenna, DRC, LVS and power groups have not been run. The
+rtl check and the gate simulations were not repeated on these edits.

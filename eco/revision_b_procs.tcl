@@ -1,0 +1,401 @@
+# Revision-B session procs
+
+# Record a net's pins, places and masters
+# A resized cell keeps its name and place but not its pin shapes, so the
+# master is part of the record and its nets are routed again.
+proc net_signature { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc net_signatures { } {
+  array set signature {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      set signature([$net getName]) [net_signature $net]
+    }
+  }
+  return [array get signature]
+}
+
+# Find the nets whose pins changed since the signatures
+proc changed_nets { signatures } {
+  array set signature $signatures
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { ![info exists signature($name)] || $signature($name) != [net_signature $net] } {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Take the wires off the nets whose pins changed since the signatures
+proc unroute_changed { signatures } {
+  set block [ord::get_db_block]
+  set changed [changed_nets $signatures]
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $changed
+}
+
+# Save the session's block and state for the next session
+proc save_revb_state { } {
+  global work revb_state
+  set stream [open $work/state.tcl w]
+  foreach name [lsort [array names revb_state]] {
+    puts $stream [list set revb_state($name) $revb_state($name)]
+  }
+  close $stream
+}
+
+proc save_revb_session { } {
+  global work
+  write_db $work/session.odb
+  save_revb_state
+}
+
+proc load_revb_state { } {
+  global work revb_state
+  array set revb_state {}
+  source $work/state.tcl
+}
+
+# Find the next drive strength of a cell's function
+# sky130hd names them by a number after the function (nand2_1, nand2_2 and
+# so on), and some functions skip strengths.
+proc next_drive { master } {
+  if { ![regexp {^(.*_)([0-9]+)$} $master - stem drive] } {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib_cell [get_lib_cells -quiet */${stem}*] {
+    set name [get_name $lib_cell]
+    set rest [string range $name [string length $stem] end]
+    if { [string is digit -strict $rest] && $rest > $drive && ($best == "" || $rest < $best_drive) } {
+      set best $name
+      set best_drive $rest
+    }
+  }
+  return $best
+}
+
+# Check whether a cell may be sized
+# The base block's registers, clock cells, macros, ties and physical cells
+# stay as they are, because the clock tree is frozen and its sinks keep
+# their masters. The new registers are new sinks and may be sized.
+proc sizable { inst } {
+  global new_registers
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { [$master isSequential] } {
+    return [info exists new_registers([$inst getName])]
+  }
+  return [expr { ![$master isBlock] && [$inst getPlacementStatus] != "NONE" \
+    && ![regexp {__(clkbuf|clkinv|clkdlybuf|s?dlclkp|conb|fill|decap|tap|diode)} $name] }]
+}
+
+# Size the given cells to their loads and to setup
+# A given cell that drives one of the given nets with an edge over the
+# target at a load goes to its next drive strength, round by round. Then
+# every sizable cell on a path through those nets with less setup slack
+# than REVB_SETUP_MARGIN may be sized by repair_timing, in the functional
+# mode, and every other instance is held with dont_touch while it runs.
+# Where a list of allowed cells is given, no other cell is sized. Returns
+# the names of the cells whose master changed.
+# With placement parasitics, the estimate is made again after each round:
+# the resizer stops on a later repair with EST-0104 when cells were
+# replaced after the last estimate. Extracted parasitics stay valid, since
+# sizing changes no net.
+proc size_cells { names net_names slew_target rounds estimate { allowed "" } } {
+  set block [ord::get_db_block]
+  array set master_before {}
+  foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+  }
+  array set may_size {}
+  foreach name $allowed {
+    set may_size($name) 1
+  }
+  array set free {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" && [sizable $inst] && ($allowed == "" || [info exists may_size($name)]) } {
+      set free($name) 1
+    }
+  }
+
+  # Size up the drivers of slow nets
+  array set given_net {}
+  foreach name $net_names {
+    set given_net($name) 1
+  }
+  set sta_cells {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst != "NULL" && [info exists free([$inst getName])] } {
+      lappend sta_cells $cell
+    }
+  }
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set sized 0
+    foreach cell $sta_cells {
+      set slow 0
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if { $net == "" || ![info exists given_net([db_net_name $net])] } {
+          continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          if { [get_property $load slew_max] > $slew_target } {
+            set slow 1
+          }
+        }
+      }
+      if { $slow } {
+        set larger [next_drive [get_property $cell ref_name]]
+        if { $larger != "" } {
+          replace_cell $cell $larger
+          incr sized
+        }
+      }
+    }
+    if { $estimate } {
+      estimate_parasitics -placement
+    }
+    puts [format "Sizing round %d: %d drivers of nets over %.3f ns sized up" $round $sized $slew_target]
+    if { $sized == 0 } {
+      break
+    }
+  }
+
+  # Free the cells of the paths that fail through the given nets
+  set pins {}
+  foreach net [get_nets *] {
+    if { [info exists given_net([db_net_name $net])] } {
+      lappend pins {*}[get_pins -quiet -of_objects $net]
+    }
+  }
+  functional_mode 1
+  set paths [find_timing_paths -through $pins -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $::env(REVB_SETUP_MARGIN)]
+  foreach path_end $paths {
+    foreach point [get_property $path_end points] {
+      if { [catch { sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]] } inst] || $inst == "NULL" } {
+        continue
+      }
+      if { [sizable $inst] && ($allowed == "" || [info exists may_size([$inst getName])]) } {
+        set free([$inst getName]) 1
+      }
+    }
+  }
+  puts "[llength $paths] paths through the touched nets under $::env(REVB_SETUP_MARGIN) ns of setup slack, [array size free] cells free to size"
+
+  # Repair setup by sizing alone
+  # Cells that the flow holds with dont_touch (the SRAM drivers and the
+  # unused spares) stay held.
+  set held {}
+  foreach inst [$block getInsts] {
+    if { ![info exists free([$inst getName])] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  if { [llength $paths] } {
+    repair_timing -setup -setup_margin $::env(REVB_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
+  }
+  functional_mode 0
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [info exists master_before($name)] && [[$inst getMaster] getName] != $master_before($name) } {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+proc db_net_name { net } {
+  set db_net [sta::sta_to_db_net $net]
+  if { $db_net == "NULL" } {
+    return ""
+  }
+  return [$db_net getName]
+}
+
+# Find the sizable cells with a pin on the given nets
+proc cells_on_nets { net_names } {
+  set block [ord::get_db_block]
+  set names {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [sizable [$iterm getInst]] } {
+        lappend names [[$iterm getInst] getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Legalize the given cells with every other cell locked
+# Where they find no room that way, the neighbours are freed as well.
+proc legalize_cells { cells } {
+  set block [ord::get_db_block]
+  array set movable {}
+  foreach inst $cells {
+    set movable([$inst getName]) 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { ![info exists movable([$inst getName])] && [$inst getPlacementStatus] in {PLACED FIRM} } {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set legal [expr { ![catch { detailed_placement } message] }]
+  foreach item $locked {
+    [lindex $item 0] setPlacementStatus [lindex $item 1]
+  }
+  if { !$legal } {
+    puts "Legalization with the neighbours locked failed ($message), so they are freed"
+    detailed_placement
+  }
+}
+
+# Read the worst slack at the pins of the given nets
+# Setup and hold are read in the functional mode at both corners, and hold
+# also with scan_en free, which covers the shift paths of the new registers.
+# Returns setup, functional hold, shift hold, limit misses and the pins.
+proc touched_timing { net_names } {
+  array set touched {}
+  foreach name $net_names {
+    set touched($name) 1
+  }
+  set pins {}
+  foreach net [get_nets *] {
+    if { [info exists touched([db_net_name $net])] } {
+      lappend pins {*}[get_pins -quiet -of_objects $net]
+    }
+  }
+  set setup_worst 1e30
+  set hold_worst 1e30
+  set scan_hold_worst 1e30
+  functional_mode 1
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if { $slack != "" && $slack < $setup_worst } {
+      set setup_worst $slack
+    }
+    set slack [get_property $pin slack_min]
+    if { $slack != "" && $slack < $hold_worst } {
+      set hold_worst $slack
+    }
+  }
+  functional_mode 0
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if { $slack != "" && $slack < $scan_hold_worst } {
+      set scan_hold_worst $slack
+    }
+  }
+  array set touched_pin {}
+  foreach pin $pins {
+    set touched_pin([get_full_name $pin]) 1
+  }
+  sta::with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+  set misses {}
+  foreach line [split $limits \n] {
+    regexp {^\s*(\S*)} $line match first
+    if { [info exists touched_pin($first)] } {
+      lappend misses [string trim $line]
+    }
+  }
+  return [list $setup_worst $hold_worst $scan_hold_worst $misses $pins]
+}
+
+# Report the worst paths through the touched pins
+proc report_touched_paths { pins file } {
+  functional_mode 1
+  report_checks -path_delay max -through $pins -group_path_count 10 -fields {slew cap fanout} -format full_clock > $file
+  report_checks -path_delay min -through $pins -group_path_count 10 -fields {slew cap fanout} -format full_clock >> $file
+  functional_mode 0
+}
+
+# Split placed items into groups of at most the given size
+# Each group is cut in two across its longer side until it is small enough.
+# Takes and returns lists of {x y item}.
+proc point_groups { points size } {
+  if { [llength $points] <= $size } {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [point_groups [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+    [point_groups [lrange $sorted $half end] $size]]
+}
+
+proc group_centre { group } {
+  set x 0
+  set y 0
+  foreach point $group {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]]
+}
+
+# Drive each group of a net's loads from a buffer at the group's centre
+# insert_buffer appends a number of its own to the names, so the new
+# buffers are found by their stem. Returns their names.
+proc split_fanout { net size master } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  array set before {}
+  foreach cell [get_cells -quiet eco_fanout_*] {
+    set before([get_full_name $cell]) 1
+  }
+  set points {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
+    lappend points [list $x $y $load]
+  }
+  foreach group [point_groups $points $size] {
+    lassign [group_centre $group] x y
+    insert_buffer -buffer_cell $master -load_pins [lmap point $group { lindex $point 2 }] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_fanout_ -net_name eco_fanout_net_
+  }
+  set buffers {}
+  foreach cell [get_cells -quiet eco_fanout_*] {
+    if { ![info exists before([get_full_name $cell])] } {
+      lappend buffers [get_full_name $cell]
+    }
+  }
+  return $buffers
+}

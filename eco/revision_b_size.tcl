@@ -1,0 +1,81 @@
+# Revision-B sizing session
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/eco_timing.tcl
+source $::env(REVB_SCRIPT_DIR)/revision_b_procs.tcl
+
+# Start from the routed block and its parasitics
+set out $::env(REVB_DIR)
+set work $out/session
+set dir $::env(BUILD_DIR)/reports/revision_b
+read_db $work/routed.odb
+load_revb_state
+incr revb_state(session)
+incr revb_state(size_round)
+set block [ord::get_db_block]
+remove_fillers
+set ::clock_tree_built 1
+load_timing
+read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $work/parasitics/$corner.spef
+}
+puts "Sizing round $revb_state(size_round) in session $revb_state(session)"
+
+# Record the nets before the change
+set signatures [net_signatures]
+global_route -start_incremental
+
+# Size the cells of the touched nets and of the paths that fail through them
+# The routed nets keep their wires and parasitics, because sizing makes no
+# net. Only the stage's own new and reused cells are sized here: a sized
+# cell of the base block mostly moves when it is legalized, and with them
+# two rounds took cells_moved to 367, over the ECO's 300.
+array set new_registers {}
+foreach name $revb_state(registers) {
+  set new_registers($name) 1
+}
+set own $revb_state(added)
+foreach item $revb_state(used_spares) {
+  lappend own [lindex $item 0]
+}
+set sized [size_cells [cells_on_nets $revb_state(rerouted)] $revb_state(rerouted) $::env(REVB_SLEW_TARGET) \
+  $::env(REVB_SIZE_STEPS) 0 $own]
+puts "Sizing round $revb_state(size_round): [llength $sized] cells sized"
+lassign [touched_timing $revb_state(rerouted)] setup hold scan_hold misses pins
+puts [format "After sizing, on the routed parasitics: setup %.3f ns, hold %.3f ns (%.3f ns with scan_en free)" \
+  $setup $hold $scan_hold]
+
+# Repair hold with delay buffers
+# Each buffer counts as an added cell, so this runs only where a touched
+# pin misses hold.
+array set existing {}
+foreach inst [$block getInsts] {
+  set existing([$inst getName]) 1
+}
+if { $hold < 0 || $scan_hold < 0 } {
+  repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if { ![info exists existing([$inst getName])] } {
+    lappend hold_buffers [$inst getName]
+  }
+}
+lappend revb_state(added) {*}$hold_buffers
+puts "[llength $hold_buffers] hold buffers added"
+
+# Legalize the sized cells and take the wires off their nets
+legalize_cells [lmap name [concat $sized $hold_buffers] { $block findInst $name }]
+set changed [unroute_changed $signatures]
+puts "[llength $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $dir/congestion_size_$revb_state(size_round).rpt
+
+# Hand the block to the route sessions
+set revb_state(rerouted) [lsort -unique [concat $revb_state(rerouted) $changed]]
+set revb_state(size_pending) 0
+set revb_state(marker_round) 0
+file delete -force $dir/drc.rpt
+save_revb_session

@@ -82,10 +82,13 @@ runs/signoff_closing.rst.
 
 Revision B (eco/) is built from eco/revision_b.patch on a copy of the RTL
 and bench, and its lock, design and bench checks pass in CI (exposure
-22,746 cycles). On this run's final database the ECO stage added 146 cells
-(budget 150), moved none and routed its 908 touched nets without a marker,
-but its touched nets then missed setup by 36 ns, because new gates on
-spares up to 600 um away drive 0.4 to 0.5 pF from x1 cells. There is no
+22,746 cycles). On the fourth closing run's final database the ECO stage
+now moves the spares that it reuses to their logic, places and sizes the
+new cells against their loads and routes one detailed route a session. It
+adds 134 cells (budget 150), moves 139 (budget 300) and routes without a
+marker, but its touched nets still miss setup by 4.3 ns, mostly behind
+detours of the incremental global route, and the equivalence check
+disproves 78 registers of the issue stage and the sampler. There is no
 revision-B sign-off, no revision-B views and no release
 (runs/eco_route.rst, runs/eco_revision_b.rst).
 
