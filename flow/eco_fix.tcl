@@ -482,6 +482,26 @@ foreach layer [$tech getLayers] {
 }
 set margin [expr { round($::env(ECO_DETOUR_MARGIN) * $dbu) }]
 set allowance [expr { $::env(ECO_DETOUR_ALLOWANCE) * $dbu }]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+# Keep the guides of a net whose pins lie on both sides of a macro
+# Such a net has to go round the macro, and with the box as its guide the
+# router ran a split net straight across reference bank 0 (16 shorts, left
+# after every marker round).
+proc over_macro { x0 y0 x1 y1 } {
+  global macro_boxes
+  foreach macro $macro_boxes {
+    if { $x0 < [$macro xMax] && $x1 > [$macro xMin] && $y0 < [$macro yMax] && $y1 > [$macro yMin] } {
+      return 1
+    }
+  }
+  return 0
+}
 set detoured 0
 foreach name $touched {
   set net [$block findNet $name]
@@ -495,13 +515,18 @@ foreach name $touched {
   if { $length <= $::env(ECO_DETOUR_RATIO) * $reference + $allowance } {
     continue
   }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
   set x0 [snap_down [expr { [$box xMin] - $margin }] $grid_x]
   set y0 [snap_down [expr { [$box yMin] - $margin }] $grid_y]
   set x1 [snap_up [expr { [$box xMax] + $margin }] $grid_x]
   set y1 [snap_up [expr { [$box yMax] + $margin }] $grid_y]
+  if { [over_macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+    puts [format "Net %s: guides of %.0f um against %.0f um, kept, since its pins lie round a macro" $name \
+      [expr { $length / $dbu }] [expr { $reference / $dbu }]]
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
   foreach layer $guide_layers {
     odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
