@@ -10,13 +10,13 @@ framing and registers are in the Cunninghamia-MSC interface, and the
 behaviour of clocks, resets and modes in the Cunninghamia-MSC specification
 (Clocks, resets and modes).
 
-The figures below come from the sign-off run ``flat_signoff`` (recorded in
-Sign-off of the flat block), which timed the final database of revision A
-at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with extracted parasitics
-and a 5% OCV derate. That block has not been through the ECO stage, and
-the figures will change with the closing run. The SRAM has only a typical
-Liberty view, which is derated by 10% at every corner, so every figure
-with an SRAM in its path is an estimate.
+The figures below come from the fourth closing run (commit 5b3463d,
+recorded in the closing runs' record), whose sign-off timed the final
+database of revision A at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with
+extracted parasitics and a 5% OCV derate, and from the clock-tree report
+and the views of the same database. That block is not signed off (see What
+is open). The SRAM has only a typical Liberty view, which is derated by 10%
+at every corner, so every figure with an SRAM in its path is an estimate.
 
 Views
 -----
@@ -57,8 +57,8 @@ clock pin inside the block (``-reference_pin``), so they must be read with
 the netlist, not with the model. That register was chosen nearest the mean
 clock arrival at both corners at once, whereas the sign-off chooses one at
 each corner, so port slacks can differ a little from the sign-off's. At
-the slow corner ``scan_out[7]`` has -0.224 ns with the delivered files,
-against -0.240 ns in the sign-off.
+the slow corner the worst setup slack in the functional mode is +0.010 ns
+with the delivered files, against +0.009 ns in the sign-off.
 
 Pins
 ----
@@ -93,7 +93,7 @@ straps cross the SRAMs and drop onto their met4 rings, and they are the
 block's supply pins in the abstract. You must connect the chip's grid to
 every met5 strap. The static IR drop of the sign-off run, with every strap
 held at its supply, is 0.13% on VPWR (2.35 mV) and 0.13% on VGND (2.26 mV)
-for 129.1 mW on the workload at tt_025C_1v80.
+for 134.4 mW on the workload at tt_025C_1v80.
 
 Clocks
 ------
@@ -105,15 +105,15 @@ port paths, given as their largest offset from the mean.
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 Clock  func       shift     Corner   Insertion (mean)    Range                Flop skew    Port registers
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
-clk    12.0 ns    40.0 ns   slow     5.848 ns            5.500 to 6.235 ns    0.735 ns     -0.314 ns
-clk                         typical  3.312 ns            -                    -            -
-clk                         fast     2.194 ns            2.062 to 2.320 ns    0.259 ns     +0.084 ns
-hclk   20.0 ns    40.0 ns   slow     1.743 ns            1.687 to 1.773 ns    0.087 ns     -0.057 ns
-hclk                        typical  0.948 ns            -                    -            -
-hclk                        fast     0.627 ns            0.606 to 0.633 ns    0.027 ns     -0.020 ns
+clk    12.0 ns    40.0 ns   slow     5.256 ns            4.956 to 5.618 ns    0.661 ns     +0.208 ns
+clk                         typical  2.952 ns            -                    -            -
+clk                         fast     1.959 ns            1.837 to 2.073 ns    0.236 ns     +0.064 ns
+hclk   20.0 ns    40.0 ns   slow     1.742 ns            1.682 to 1.785 ns    0.103 ns     -0.060 ns
+hclk                        typical  0.952 ns            -                    -            -
+hclk                        fast     0.631 ns            0.620 to 0.642 ns    0.022 ns     -0.011 ns
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 
-The SRAM clock pins lie between -0.071 and +0.199 ns of the clk mean at the
+The SRAM clock pins lie between -0.108 and +0.096 ns of the clk mean at the
 slow corner. Setup uncertainty is 0.36 ns on clk and 0.6 ns on hclk, hold
 uncertainty 0.05 ns. The typical figures are the sign-off's, and the
 others come from the clock-tree report of the same database.
@@ -121,7 +121,7 @@ others come from the clock-tree report of the same database.
 Balance the chip's clock tree so that the registers on the other side of
 each interface see their clock edge at the block's mean arrival. The port
 budgets below count from that arrival, so the clock must reach the clk pin
-5.848 ns (slow) or 2.194 ns (fast) ahead of those registers.
+5.256 ns (slow) or 1.959 ns (fast) ahead of those registers.
 
 Resets
 ------
@@ -165,9 +165,7 @@ Ports                                   Clock  func (ns)   shift (ns)
 ======================================  =====  ==========  ==========
 
 In the shift mode ``scan_mode`` is held at 1 and ``scan_en`` is bounded to
-40 ns into either domain. Every budget is met in the sign-off run except
-``scan_out[7]`` in the functional mode, which misses by 0.240 ns at the slow
-corner.
+40 ns into either domain. Every budget is met in the sign-off run.
 
 Scan and test modes
 -------------------
@@ -206,9 +204,11 @@ Revision B). The sustained workload takes 22,764 cycles an exposure in
 revision A and 22,746 in revision B. The patch adds about 125 cells, within
 the ECO's 150.
 
-Revision B has no ECO database and no sign-off run yet. The ECO stage
-writes its database, GDS and parasitics into ``build/msc/revision_b``, and
-its views will be written from there::
+Revision B has no routed ECO database and no sign-off run yet. Its touched
+nets still miss setup, and its edit fails the equivalence check on 78
+registers of the issue stage and the sampler. The ECO stage writes its
+database, GDS and parasitics into ``build/msc/revision_b``, and its views
+will be written from there::
 
     make views VIEWS_FROM=build/msc/revision_b VIEWS_DIR=build/msc/views_revision_b
 
@@ -231,17 +231,15 @@ What is open
 ------------
 
 The block is not signed off, and the sign-off run ended ``SIGNOFF FAIL``.
-These items are open and listed as pending:
+Setup and hold are met in both modes at every corner, every clock pin is
+within the 150 ps clock slew limit at tt_025C_1v80, and DRC and LVS are
+clean. These items are open and listed as pending:
 
-* setup at ss_100C_1v60 in the functional mode misses on 3 endpoints by up
-  to 0.149 ns (reference bank 1 to the feather output), and on
-  ``scan_out[7]`` by 0.240 ns;
-* 542 pins are over the 0.5 ns slew limit at ss_100C_1v60, 14 at
-  tt_025C_1v80 and 5 at ff_n40C_1v95;
-* 62 of 5,422 clock pins are over the 150 ps clock slew limit at
-  tt_025C_1v80;
-* 191 nets break the antenna ratio.
+* 130 pins are over the 0.5 ns slew limit at ss_100C_1v60, 24 at
+  tt_025C_1v80 and 1 at ff_n40C_1v95, on long nets behind large drivers
+  and the antenna diodes on them;
+* one net breaks the antenna ratio (505.5 against 400).
 
-The ECO stage is meant to close them, so the views, the clock figures and
-the budgets' margins will change with the closing run. Hold is met at
-every corner in both modes, and DRC and LVS are clean.
+The route stage and the timing ECO have been changed since to remove
+them, so the views, the clock figures and the budgets' margins will change
+with the next closing run.

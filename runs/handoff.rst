@@ -104,8 +104,36 @@ report (``a path without its start, end, group or slack``) and on one
 whose VGND log had lost its EM section (``has no EM analysis section``).
 
 The excerpts in ``runs/handoff/revision_a`` were written again from the
-fourth closing run's sign-off folder (runs/signoff_closing.rst), so they
-no longer match the views of this record, which were not written again.
+fourth closing run's sign-off folder (runs/signoff_closing.rst).
+
+Views of the fourth closing run
+-------------------------------
+
+``make views NUM_CORES=4`` ran on the fourth closing run's own build
+(commit 5b3463d), so the views, the excerpts and the figures of the
+integration guide now come from one database. The read-back passed::
+
+    msc.lef supplies: 2 pins match
+    msc_slow.lib: 265 pins match
+    msc_fast.lib: 265 pins match
+    msc_power.v: 267 pins match
+    msc_power.v: 112782 instances, every supply pin connected
+    msc_func.sdc: every port constrained (2 clocks, 2 held by a case, 253 timed, 8 connected to nothing)
+    check_setup in func at slow: no finding
+    msc_shift.sdc: every port constrained (2 clocks, 1 held by a case, 254 timed, 8 connected to nothing)
+
+==============  ===================  ===================
+Mode, corner    Delivered files      Sign-off
+==============  ===================  ===================
+func, slow      +0.010 / +0.188 ns   +0.009 / +0.188 ns
+func, fast      +3.830 / +0.049 ns   +3.831 / +0.050 ns
+shift, slow     +0.440 / +0.188 ns   +0.439 / +0.188 ns
+shift, fast     +8.294 / +0.049 ns   +8.294 / +0.050 ns
+==============  ===================  ===================
+
+The delivered files now agree with the sign-off within 1 ps, since no port
+path is the worst any more. The GDS was copied from the final folder
+(sha256 0e87472c) and not read back.
 
 Not checked
 -----------
