@@ -82,10 +82,11 @@ if { [llength $nets] > 0 && $marker_round < $::env(ECO_MARKER_ROUNDS) && !$last 
 }
 
 # Repair the antennas that the route stage's global repair missed
-# The repair runs with its ratio margin even where check_antennas finds no
-# net over the rule, because sign-off read 430.5 against 400 on a met1 net
-# of the fifth closing run that check_antennas passed.
-if { [llength $nets] == 0 && $antenna_round < $::env(ECO_ANTENNA_ROUNDS) && !$last } {
+# A round starts only where check_antennas finds a net over the rule. Run
+# with the repair's margin in every round, the rounds kept finding 4 or 5
+# nets, and the route after the last one left 4 nets at sign-off (ratio up
+# to 1,139), against 1 with this gate.
+if { [llength $nets] == 0 && $antenna_round < $::env(ECO_ANTENNA_ROUNDS) && !$last && [check_antennas] } {
   incr antenna_round
   puts "Antenna repair, round $antenna_round"
   if { [repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {

@@ -398,7 +398,9 @@ They are the issued pair's fractional coordinates, four of its column bits
 and its last flag, and what the sampler keeps of them, while ``issue_row``
 and the other issue registers are proved. The part of the edit that feeds
 them (the ax and ay muxes, their carry registers or the patched cones) is
-therefore wrong on this base. The cause is open.
+therefore wrong on this base. The cause is open. It is not a false match
+of the functional comparison: run with 65,536 random patterns instead of
+4,096 on the same netlists, eco/cones.py wrote the same plan, line for line.
 
 Not checked
 -----------

@@ -330,7 +330,53 @@ layer from li1 to met4, and the detailed router finds its own way inside.
 Tried by hand on the fifth run's ECO database, ``_18984_`` with such a
 guide routed in 69 um (27 um of met1) with no marker.
 
-The antenna rounds now call the repair with its 30% ratio margin whether
-or not ``check_antennas`` finds a net over the rule, because the fifth
-run's last antenna round passed ``check_antennas`` and sign-off still
-read net29296 at 430.5 against 400.
+A split net whose chain crossed reference bank 0 was given such a box on
+the first try, and the router ran it straight across the macro (16
+shorts, left after every marker round). A net whose pins' own box overlaps
+a macro therefore keeps its guides (4 split nets of the run below).
+
+The ECO with the detour guides on the fifth run's route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO, final and GDS stages then ran by hand on a copy of the fifth
+closing run's route database (8 threads), followed by
+``signoff run signoff/msc.toml``. This is no closing run: the stages before
+the ECO were not run again. The antenna rounds of this run also called the
+repair with its 30% margin whether or not ``check_antennas`` found a net
+over the rule. The edits equal the fifth run's up to the guides::
+
+    ECO: 66 cells added, 104 resized, 0 neighbours moved
+    ECO: 423 nets to route again
+    ECO: 20 detoured nets given the box of their pins as guide
+    After edit round 1: setup 0.019 ns, hold 0.029 ns, 19 slew and 0 capacitance violations
+    ECO: 12 cells added, 23 resized, 0 neighbours moved
+    ECO: 9 detoured nets given the box of their pins as guide
+    After edit round 2: setup 0.010 ns, hold 0.051 ns, 14 slew and 0 capacitance violations
+
+Every route session ended with 0 markers. Sign-off:
+
+==================  ==========================  ==========================
+Group               fifth closing run           by hand, detour guides
+==================  ==========================  ==========================
+slack               fail, setup -2.133 ns       pass (45 of 45)
+electrical          16 slew pins at ss, 2 at    14 slew pins at ss only
+                    tt, 2 at ff, 1 capacitance  (worst 0.542 ns), none at
+                                                tt or ff, no capacitance
+antenna             1 net (430.5)               4 nets (up to 1,138.6)
+clocks              pass                        pass
+==================  ==========================  ==========================
+
+The 14 slew pins are two nets. One is the end of a split chain on a
+scan-enable branch (``eco_split_537939``, a buf_8 with 10 loads spread
+over 618 um, 0.54 ns), where a chain towards the loads' centre does not
+shorten the wire to the far loads. The other is the clock net
+``clknet_3_7_0_clk_region_19`` (0.52 ns), a net of 931 um half-perimeter
+from a clkbuf_16, which was under the limit after the route and went over
+when the ECO's antenna rounds put four diodes on it.
+
+With the margin in every round, the antenna rounds kept finding 4 to 9
+nets a round and never ran out, and the route after the last one left 4
+nets over the rule, against 1 in the fifth closing run. The rounds
+therefore start again only where ``check_antennas`` finds a net over the
+rule, as before. The antenna miss of the fifth closing run (430.5 on a net
+that ``check_antennas`` passed) stays open.

@@ -520,3 +520,8 @@ Sign-off
 Clock slew (122.9 ps worst at tt_025C_1v80), port registers (0.199 ns
 from the mean at ss), DRC (236 rules), LVS, routing, IR (0.131% on VPWR,
 0.125% on VGND), power (134.8 mW), equivalence and every logic check pass.
+
+The ECO's detour guides were then run by hand on this run's route database
+(runs/eco_route.rst). A sixth closing run from commit de2b523, which has
+them, was stopped in its route stage for lack of time in its session, and
+has no figures.

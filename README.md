@@ -48,7 +48,7 @@ every figure that includes it is an estimate.
 | routing | no overflow, no marker, no antenna | 0 overflow; the detailed route and every ECO route end with 0 markers; 1 antenna net (ratio 505.5 against 400) | no | runs/signoff_closing.rst |
 | DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_closing.rst |
 | scan | full scan, chains by domain | 8 chains of 666 or 667 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
-| ECO budget | at most 150 added, 300 moved | 146 added, 0 moved on the second closing run's final database, 908 nets routed without a marker; its touched nets then miss setup by 36 ns, so it has no sign-off | no | runs/eco_route.rst |
+| ECO budget | at most 150 added, 300 moved | 134 added, 139 moved on the fourth closing run's final database, routed without a marker; its touched nets miss setup by 4.3 ns and equivalence fails on 78 registers, so it has no sign-off | no | runs/eco_revision_b.rst |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30 (2 more equivalent), 17 of 20 control (1 more equivalent) | yes | CI, runs/mutants.rst |
 | logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | all pass | yes | runs/signoff_closing.rst |
@@ -65,20 +65,31 @@ CI.
 The fourth closing run met setup and hold in both modes at every corner,
 the clock slew limit and the port-register bounds, with DRC, LVS, IR and
 every logic check clean, and left two groups open: 130 pins over the slew
-limit at ss, most of them rows of antenna diodes on long nets, and one
-antenna net. signoff/pending lists both with that run's figures. Before it,
-the tree stage began to regroup slow leaves and use x2 delay cells, which
-took the register clock pins over 0.20 ns at ss after routing from 379 to
-37 (runs/clock_leaf_slew.rst), and the timing ECO began to size instead of
-buffering, to run each detailed route in a session of its own, which ended
-its marker stalls, and to repeat its edits once on the parasitics of its
-own route (runs/eco_route.rst). Its split buffers for long nets still
-raise the slew misses in its first round (95 before it, 273 after the first
-round, 130 after the second), so the split is the next thing to rework.
-The third closing run stopped in its final stage on split buffers that
-shared their names with nets, and the second one's timing ECO buffered
-without parasitics for its new nets (setup -3.9 ns); both are in
-runs/signoff_closing.rst.
+limit at ss and one antenna net. The table above gives its figures. Most
+of its slew misses were long met1 and met2 wires that the detailed route
+made 1.5 to 2.8 times their estimate, behind the route stage's wire
+buffers and the timing ECO's split buffers (runs/route_long_wires.rst).
+The route stage now bounds every wire at 500 um at global route, which left
+no net over the limit after the detailed route, and the ECO chains its
+split buffers every 300 um.
+
+The fifth closing run (commit d20fa21) with those changes failed on one
+net. The ECO's incremental global route sent a net between two resized
+cells 40 um apart 1,814 um round the correlator, which gave setup
+-2.133 ns and most of its 16 slew misses (runs/signoff_closing.rst). The ECO
+now gives such detoured nets one guide over their pins. Run by hand on the
+fifth run's route database, not as a closing run, the ECO then met setup
+and hold at every corner, and sign-off left 14 slew pins on two nets at ss
+(worst 0.542 ns) and 4 antenna nets (runs/eco_route.rst). signoff/pending
+lists both groups with their best figures. A sixth closing run (commit
+de2b523) was stopped in its route stage for lack of time, and the antenna
+rounds have changed since, so the current flow has no closing run yet.
+
+Earlier, the tree stage began to regroup slow leaves and use x2 delay
+cells (runs/clock_leaf_slew.rst), and the timing ECO began to size instead
+of buffering, to run each detailed route in a session of its own and to
+repeat its edits once on the parasitics of its own route
+(runs/eco_route.rst).
 
 Revision B (eco/) is built from eco/revision_b.patch on a copy of the RTL
 and bench, and its lock, design and bench checks pass in CI (exposure
@@ -94,8 +105,9 @@ revision-B sign-off, no revision-B views and no release
 
 Known weaknesses: the delay cells of the clock tree are about 890, above
 the few hundred aimed at, and the flop skew after routing is 0.66 ns
-against the 0.4 ns aimed at; equivalence of the edited revision-B database left
-6 registers undecided; the Liberty views carry no derate; the gate
+against the 0.4 ns aimed at; equivalence of the edited revision-B database
+disproves 78 registers of the issue stage and the sampler on the fourth
+closing run's base; the Liberty views carry no derate; the gate
 simulations give every flop and latch a 1 ns clock-to-Q delay and no other
 delay, so they check connectivity and reset, and leave timing to static
 analysis.
