@@ -353,7 +353,10 @@ over the rule. The edits equal the fifth run's up to the guides::
     ECO: 9 detoured nets given the box of their pins as guide
     After edit round 2: setup 0.010 ns, hold 0.051 ns, 14 slew and 0 capacitance violations
 
-Every route session ended with 0 markers. Sign-off:
+Every route session ended with 0 markers. Sign-off ended
+``SIGNOFF OPEN msc (not signed off): 27 passed; open: antenna, electrical``
+(open, not failed, because the pending rows of the time covered both
+groups), with DRC, LVS, equivalence and every other group passing:
 
 ==================  ==========================  ==========================
 Group               fifth closing run           by hand, detour guides
