@@ -207,10 +207,16 @@ export ECO_CLOCK_SLEW_SLOW = 0.20
 # leaves violations is followed by another, up to ECO_EDIT_ROUNDS. The
 # stage runs at most ECO_SESSIONS sessions, and the last one keeps what it
 # routed. In the fourth closing run the third antenna round of the second
-# edit round left one net (19, 3, then 1 nets a round).
+# edit round left one net (19, 3, then 1 nets a round). The antenna repair
+# of the second edit round put a clock net over the slew limit in the ECO
+# run on the fifth closing run's route, so a third round mends what the
+# second one's repairs leave.
 export ECO_ANTENNA_ROUNDS = 5
 export ECO_MARKER_ROUNDS = 4
-export ECO_EDIT_ROUNDS = 2
+export ECO_EDIT_ROUNDS = 3
+# Input pins that the antenna rounds leave over the rule are buffered in the
+# next edit round by this cell, whose input has a large gate area
+export ECO_ANTENNA_BUFFER = sky130_fd_sc_hd__buf_16
 export ECO_SESSIONS = 24
 # Data nets are held to the SDC's 0.5 ns slew limit less DPL_SLEW_MARGIN, by
 # up to this many rounds of sizing up their drivers

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/extract.tcl
 source $::env(FLOW_DIR)/eco_timing.tcl
 source $::env(FLOW_DIR)/clock_groups.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 
 # Start from the routed block, or from the last round's
 # Each edit round after the first reads the block that the route sessions
@@ -108,7 +109,14 @@ puts "[llength $open_clocks] spare flops have an open clock pin"
 set slow_clocks [slow_clock_pins $::env(ECO_CLOCK_SLEW_SLOW)]
 puts "[llength $slow_clocks] clock pins are over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
 
-if { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && [llength $rerouted] == 0 && [llength $open_clocks] == 0 && [llength $slow_clocks] == 0 } {
+# Find the pins that the last round's antenna repair left over the rule
+set antenna_left {}
+if { $edit_round > 1 } {
+  set antenna_left [antenna_pins $dir/antennas.txt]
+}
+puts "[expr { [llength $antenna_left] / 2 }] pins are over the antenna rule"
+
+if { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && [llength $rerouted] == 0 && [llength $open_clocks] == 0 && [llength $slow_clocks] == 0 && [llength $antenna_left] == 0 } {
   puts "Nothing to fix, the routed block is kept as it is"
   save_stage eco_fix
   write_def $work/msc.def
@@ -300,36 +308,91 @@ for { set round 1 } { $round <= $::env(ECO_SIZE_ROUNDS) } { incr round } {
 
 # Split the long nets that the largest driver still cannot drive
 # A route stage's wire buffer (buf_16) drove up to 790 um of wire with a
-# 0.6 ns edge at its far end. Buffers on the line from the driver to its
-# loads cut the wire into pieces of at most ECO_SPLIT_SPAN. One buffer
-# halfway left pieces of 460 um, which were routed to 1,000 to 1,600 um
-# and read 0.5 to 0.79 ns at sign-off in the fourth closing run. A new net
-# has no parasitics in the SPEF, so the cell is fixed (ECO_SPLIT_BUFFER) and
-# not chosen by the resizer. insert_buffer appends the same number to the buffer's and the
-# net's name, so the two names need different stems: with one stem, 37
-# buffers shared their names with their nets and stopped the final stage
-# (FLW-0072). The buffer adds a stage, and splits in a second round put two on
-# the correlator fit and cost it 0.05 ns of setup, so a net is split only
-# with ECO_SPLIT_SLACK of setup slack in the functional mode.
+# 0.6 ns edge at its far end. Buffers between the driver and its loads cut
+# the wire into pieces of at most ECO_SPLIT_SPAN. One buffer halfway left
+# pieces of 460 um, which were routed to 1,000 to 1,600 um and read 0.5 to
+# 0.79 ns at sign-off in the fourth closing run. A new net has no parasitics
+# in the SPEF, so the cell is fixed (ECO_SPLIT_BUFFER, or the larger leaf
+# buffer on a clock net) and not chosen by the resizer. insert_buffer
+# appends the same number to the buffer's and the net's name, so the two
+# names need different stems: with one stem, 37 buffers shared their names
+# with their nets and stopped the final stage (FLW-0072). The buffer adds a
+# stage, and splits in a second round put two on the correlator fit and cost
+# it 0.05 ns of setup, so a data net is split only with ECO_SPLIT_SLACK of
+# setup slack in the functional mode. A clock net is split only where it
+# breaks the limit itself, since its buffer shifts the sinks behind it.
 set split_master [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
 if { $split_master == "" } {
   utl::error FLW 64 "No buffer $::env(ECO_SPLIT_BUFFER) in the libraries"
 }
+set clock_split_buffer [lindex $::env(CTS_LEAF_BUFFERS) end]
+set span [expr { $::env(ECO_SPLIT_SPAN) * $dbu }]
+
+proc pin_location { pin } {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+  return [list $x $y]
+}
+
+proc pin_centre { pins } {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [pin_location $pin] px py
+    set x [expr { $x + $px }]
+    set y [expr { $y + $py }]
+  }
+  return [list [expr { double($x) / [llength $pins] }] [expr { double($y) / [llength $pins] }]]
+}
+
+# Cut loads in two across the longer side of their box
+proc load_halves { loads } {
+  set points [lmap pin $loads { concat [list $pin] [pin_location $pin] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -real -index [expr { $width >= $height ? 1 : 2 }] $points]
+  set half [expr { [llength $sorted] / 2 }]
+  set first [lmap point [lrange $sorted 0 [expr { $half - 1 }]] { lindex $point 0 }]
+  set second [lmap point [lrange $sorted $half end] { lindex $point 0 }]
+  return [list [expr { $width + $height }] $first $second]
+}
+
+# Cut loads in halves until each group spans at most the given length
+proc load_groups { loads span } {
+  if { [llength $loads] < 2 } {
+    return [list $loads]
+  }
+  lassign [load_halves $loads] extent first second
+  if { $extent <= $span } {
+    return [list $loads]
+  }
+  return [concat [load_groups $first $span] [load_groups $second $span]]
+}
+
+# Find the input of the buffer that now drives a load
+proc buffer_input { load } {
+  set driver_pin [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+  return [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction == input"]
+}
+
 functional_mode 1
 array set split_net {}
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set iterm [sta::sta_to_db_pin $pin]
-  if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" } {
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
     continue
   }
-  if { [get_property $pin slew_max] > $slew_target } {
-    set split_net([[$iterm getNet] getName]) [get_nets -of_objects $pin]
+  set on_clock [expr { [[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getNet] getSigType] == "CLOCK" }]
+  set limit [expr { $on_clock ? $::env(ECO_SLEW_LIMIT) : $slew_target }]
+  if { [get_property $pin slew_max] > $limit } {
+    set split_net([[$iterm getNet] getName]) [list [get_nets -of_objects $pin] $on_clock]
   }
 }
 set split 0
 set index 0
 foreach name [lsort [array names split_net]] {
-  set net $split_net($name)
+  lassign $split_net($name) net on_clock
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if { [llength $drivers] != 1 || [llength $loads] == 0 || [llength [get_ports -quiet -of_objects $net]] } {
@@ -339,39 +402,119 @@ foreach name [lsort [array names split_net]] {
   if { [next_drive [[[$driver getInst] getMaster] getName]] != "" } {
     continue
   }
-  if { [get_property [lindex $drivers 0] slack_max] < $::env(ECO_SPLIT_SLACK) } {
+  if { !$on_clock && [get_property [lindex $drivers 0] slack_max] < $::env(ECO_SPLIT_SLACK) } {
     continue
   }
-  lassign [$driver getAvgXY] - x0 y0
-  set x1 0
-  set y1 0
-  foreach load $loads {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] - lx ly
-    incr x1 $lx
-    incr y1 $ly
+  set first_index $index
+
+  # Buffer the far half of a clock net's loads
+  # Every buffer shifts the sinks behind it, so a clock net gets one, in
+  # front of the half of its loads that lies farther from the driver.
+  if { $on_clock } {
+    if { [llength $loads] < 2 } {
+      continue
+    }
+    lassign [$driver getAvgXY] - x0 y0
+    set far ""
+    foreach half [lrange [load_halves $loads] 1 2] {
+      lassign [pin_centre $half] x y
+      set distance [expr { abs($x - $x0) + abs($y - $y0) }]
+      if { $far == "" || $distance > $far_distance } {
+        set far $half
+        set far_distance $distance
+        set far_centre [list [expr { $x / $dbu }] [expr { $y / $dbu }]]
+      }
+    }
+    insert_buffer -buffer_cell $clock_split_buffer -load_pins $far -location $far_centre \
+      -buffer_name eco_split_$index -net_name eco_split_net_$index
+    incr index
+    incr split
+    continue
   }
-  set x1 [expr { double($x1) / [llength $loads] }]
-  set y1 [expr { double($y1) / [llength $loads] }]
+  set buffer_cell $::env(ECO_SPLIT_BUFFER)
+
+  # Buffer each group of loads at its centre
+  # A chain towards the centre of all loads left a buf_8 driving a
+  # scan-enable branch of 10 loads over 618 um (0.54 ns). The buffers'
+  # inputs are grouped again, level by level, until one group is left.
+  while { 1 } {
+    set groups [load_groups $loads $span]
+    if { [llength $groups] == 1 } {
+      break
+    }
+    set inputs {}
+    set buffered 0
+    foreach group $groups {
+      if { [llength $group] == 1 } {
+        lappend inputs {*}$group
+        continue
+      }
+      lassign [pin_centre $group] x y
+      insert_buffer -buffer_cell $buffer_cell -load_pins $group -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+        -buffer_name eco_split_$index -net_name eco_split_net_$index
+      incr index
+      incr buffered
+      lappend inputs {*}[buffer_input [lindex $group 0]]
+    }
+    if { $buffered == 0 } {
+      break
+    }
+    set loads $inputs
+  }
 
   # Chain buffers from the loads back towards the driver
+  lassign [$driver getAvgXY] - x0 y0
+  lassign [pin_centre $loads] x1 y1
   set distance [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / $dbu }]
-  set segments [expr { max(2, int(ceil($distance / $::env(ECO_SPLIT_SPAN)))) }]
+  set segments [expr { int(ceil($distance / $::env(ECO_SPLIT_SPAN))) }]
+  if { $index == $first_index } {
+    set segments [expr { max(2, $segments) }]
+  }
   for { set segment [expr { $segments - 1 }] } { $segment >= 1 } { incr segment -1 } {
     set fraction [expr { double($segment) / $segments }]
     set x [expr { ($x0 + $fraction * ($x1 - $x0)) / $dbu }]
     set y [expr { ($y0 + $fraction * ($y1 - $y0)) / $dbu }]
-    insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $loads -location [list $x $y] \
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
       -buffer_name eco_split_$index -net_name eco_split_net_$index
     incr index
-
-    # Take the new buffer's input as the load of the next one
-    set driver_pin [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
-    set loads [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction == input"]
+    set loads [buffer_input [lindex $loads 0]]
   }
   incr split
 }
 functional_mode 0
-puts "Split $split slow nets whose driver is the largest of its kind"
+puts "Split $split slow nets whose driver is the largest of its kind, with $index buffers"
+
+# Buffer the input pins that diodes could not protect
+# The buffer stands beside the pin, and the long wire then ends on its
+# input, whose gate area (1.49 um2 for buf_16) is about nine times that of a
+# flop's D pin, so the wire's ratio falls by as much. Clock pins keep their
+# diodes, and a pin is buffered only with ECO_SPLIT_SLACK of setup slack.
+functional_mode 1
+set antenna_buffers 0
+foreach { net iterm } $antenna_left {
+  if { [$net getSigType] == "CLOCK" || [[$iterm getMTerm] getSigType] == "CLOCK" || ![$iterm isInputSignal] } {
+    continue
+  }
+  set pin ""
+  foreach candidate [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if { [sta::sta_to_db_pin $candidate] == $iterm } {
+      set pin $candidate
+    }
+  }
+  if { $pin == "" } {
+    utl::error FLW 69 "No timing pin for antenna pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if { [get_property $pin slack_max] < $::env(ECO_SPLIT_SLACK) } {
+    puts "Antenna pin [get_full_name $pin] has too little setup slack for a buffer"
+    continue
+  }
+  lassign [$iterm getAvgXY] - x y
+  insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -load_pins $pin -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+    -buffer_name eco_antenna_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
+  incr antenna_buffers
+}
+functional_mode 0
+puts "Buffered $antenna_buffers pins over the antenna rule"
 
 # Repair setup by sizing and hold by delay buffers
 # Setup moves that make nets (buffering, cloning, buffer removal) are left
@@ -551,4 +694,5 @@ puts $state "set edit_round $edit_round"
 puts $state "set edit_pending 0"
 puts $state "set marker_round 0"
 puts $state "set antenna_round 0"
+puts $state "set antenna_nets {}"
 close $state

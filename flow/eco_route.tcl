@@ -178,3 +178,53 @@ proc unroute_crossing { cells skip } {
   }
   return $crossing
 }
+
+# Find the input pins over the antenna rule in a check_antennas report
+# Returns the net and the iterm of each pin with a violated ratio.
+proc antenna_pins { report } {
+  set block [ord::get_db_block]
+  set pins {}
+  if { ![file exists $report] } {
+    return $pins
+  }
+  set stream [open $report]
+  set net ""
+  set iterm ""
+  set violated 0
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^Net: (\S+)} $line - name] || [regexp {^\s+Pin:\s+(\S+)} $line - pin_name] } {
+      if { $violated && $iterm != "NULL" && $iterm != "" } {
+        lappend pins $net $iterm
+      }
+      set violated 0
+      set iterm ""
+    }
+    if { [regexp {^Net: (\S+)} $line - name] } {
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if { $net == "NULL" } {
+        utl::error FLW 66 "Antenna net $name is not in the database"
+      }
+    } elseif { [regexp {^\s+Pin:\s+(\S+)} $line - pin_name] } {
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr { $slash - 1 }]]
+      set inst [$block findInst $inst_name]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if { $inst == "NULL" } {
+        utl::error FLW 67 "Antenna pin $pin_name is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+    } elseif { [string match *VIOLATED* $line] } {
+      set violated 1
+    }
+  }
+  close $stream
+  if { $violated && $iterm != "NULL" && $iterm != "" } {
+    lappend pins $net $iterm
+  }
+  return $pins
+}

@@ -17,13 +17,14 @@ set block [ord::get_db_block]
 set_routing_resources
 
 proc save_state { edit_pending } {
-  global work session edit_round marker_round antenna_round
+  global work session edit_round marker_round antenna_round antenna_nets
   set state [open $work/state.tcl w]
   puts $state "set session $session"
   puts $state "set edit_round $edit_round"
   puts $state "set edit_pending $edit_pending"
   puts $state "set marker_round $marker_round"
   puts $state "set antenna_round $antenna_round"
+  puts $state [list set antenna_nets $antenna_nets]
   close $state
 }
 
@@ -85,16 +86,36 @@ if { [llength $nets] > 0 && $marker_round < $::env(ECO_MARKER_ROUNDS) && !$last 
 # A round starts only where check_antennas finds a net over the rule. Run
 # with the repair's margin in every round, the rounds kept finding 4 or 5
 # nets, and the route after the last one left 4 nets at sign-off (ratio up
-# to 1,139), against 1 with this gate.
-if { [llength $nets] == 0 && $antenna_round < $::env(ECO_ANTENNA_ROUNDS) && !$last && [check_antennas] } {
-  incr antenna_round
-  puts "Antenna repair, round $antenna_round"
-  if { [repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
-    save_session
-    exit
+# to 1,139), against 1 with this gate. Diodes stop helping a pin once the
+# room beside it is taken: in the fifth closing run ten diodes stood 20 um
+# from a D pin whose met1 ratio stayed at 1,139. The rounds therefore stop
+# when a round finds the same nets as the one before, and the next edit
+# round buffers those pins.
+if { [llength $nets] == 0 && $antenna_round < $::env(ECO_ANTENNA_ROUNDS) && !$last } {
+  set report $dir/antennas_session_$session.txt
+  file delete -force $report
+  set count [check_antennas -report_file $report]
+  set violating [lsort -unique [lmap { net iterm } [antenna_pins $report] { $net getName }]]
+  if { [llength $violating] != $count } {
+    utl::error FLW 68 "check_antennas found $count nets, and its report names [llength $violating]"
+  }
+  puts "Session $session: [llength $violating] nets over the antenna rule, [llength $antenna_nets] before"
+  if { [llength $violating] > 0 && $violating != $antenna_nets } {
+    set antenna_nets $violating
+    incr antenna_round
+    puts "Antenna repair, round $antenna_round"
+    if { [repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
+      save_session
+      exit
+    }
   }
 }
-check_antennas -report_file $dir/antennas.txt
+file delete -force $dir/antennas.txt
+set antenna_count [check_antennas -report_file $dir/antennas.txt]
+set antenna_left [llength [lsort -unique [lmap { net iterm } [antenna_pins $dir/antennas.txt] { $net getName }]]]
+if { $antenna_left != $antenna_count } {
+  utl::error FLW 68 "check_antennas found $antenna_count nets, and its report names $antenna_left"
+}
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
@@ -115,11 +136,12 @@ set slow_after [llength [slow_clock_pins $::env(ECO_CLOCK_SLEW_SLOW)]]
 puts [format "After edit round %d: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
   $edit_round $setup_after $hold_after $slew_after $cap_after]
 puts "After edit round $edit_round: $slow_after clock pins over $::env(ECO_CLOCK_SLEW_SLOW) ns at the slow corner"
+puts "After edit round $edit_round: $antenna_left nets over the antenna rule"
 
 # Start another edit round on what is left
 # The next round reads the block saved above and the parasitics just
 # extracted, so it sees the nets that this round made.
-set left [expr { $setup_after < 0 || $hold_after < 0 || $slew_after > 0 || $cap_after > 0 || $slow_after > 0 }]
+set left [expr { $setup_after < 0 || $hold_after < 0 || $slew_after > 0 || $cap_after > 0 || $slow_after > 0 || $antenna_left > 0 }]
 if { $left && $edit_round < $::env(ECO_EDIT_ROUNDS) && !$last } {
   puts "Violations are left, so edit round [expr { $edit_round + 1 }] follows"
   save_state 1
