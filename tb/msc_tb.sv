@@ -197,6 +197,8 @@ module msc_tb;
     int           sink_hold = 0;
     int           sink_random_percent = 0;
     int           sink_pause_limit = 8;
+    logic [63:0]  trace_digest = 64'hcbf2_9ce4_8422_2325;
+    int           trace_beats = 0;
     bit           exposure_in_flight = 0;
     exposure_plan current_plan;
     int           encoder_accepted = 0;
@@ -424,6 +426,14 @@ module msc_tb;
             sink_tile = null;
         endtask
 
+        // Fold the low bytes of a value into the output trace digest (64-bit FNV-1a)
+        function automatic void fold_trace(logic [63:0] value, int bytes);
+            for (int index = 0; index < bytes; index++) begin
+                trace_digest ^= {56'b0, value[8 * index +: 8]};
+                trace_digest *= 64'h0000_0100_0000_01b3;
+            end
+        endfunction
+
         task automatic take_beat();
             logic [15:0] wanted;
             int x, y;
@@ -444,6 +454,12 @@ module msc_tb;
             if (m_out_tlast !== (sink_beat == PAIRS - 1))
                 fail($sformatf("tile %0d.%0d beat %0d: TLAST is %0d", sink_tile.plan.number, sink_tile.tile, sink_beat, m_out_tlast));
             sink_tile.beat_cycle[sink_beat] = cycle;
+            fold_trace(64'(sink_tile.plan.number), 4);
+            fold_trace(64'(sink_tile.tile), 4);
+            fold_trace(64'(sink_beat), 4);
+            fold_trace(64'(cycle - sink_tile.beat_cycle[0]), 4);
+            fold_trace(64'(m_out_tdata), 2);
+            trace_beats++;
             if (sink_tile.pause_beat.size() > 0 && sink_tile.pause_beat[0] == sink_beat) begin
                 void'(sink_tile.pause_beat.pop_front());
                 sink_hold = sink_tile.pause_length.pop_front();
@@ -1261,6 +1277,11 @@ module msc_tb;
             $display("model self-check: %0d checks passed", checks - checks_before);
         endtask
 
+        function automatic void report_tile_stalls(exposure_plan plan);
+            for (int tile = 0; tile < plan.sent; tile++)
+                $display("tile %0d.%0d stalls %0d", plan.number, tile, plan.model.output_tile[tile].stalls);
+        endfunction
+
         // Workload
 
         task automatic test_workload();
@@ -1288,8 +1309,7 @@ module msc_tb;
                 expect_tracking(plan, true_x, true_y);
                 plan.strobe_cycle = first_strobe + STROBE_CYCLES * number;
                 run_exposure(plan);
-                for (int tile = 0; tile < TILES; tile++)
-                    $display("tile %0d.%0d stalls %0d", plan.number, tile, plan.model.output_tile[tile].stalls);
+                report_tile_stalls(plan);
                 if (plan.last_beat_cycle - plan.accept_cycle > largest_exposure) largest_exposure = int'(plan.last_beat_cycle - plan.accept_cycle);
             end
             $display("FIGURE exposure_cycles %0d", largest_exposure);
@@ -1321,6 +1341,7 @@ module msc_tb;
                 exposure_plan plan = scene_exposure(48'h0000_0100_0000 + 48'(3000 * number), 168.0 * number, true_x, true_y, 1);
                 report_conflicts(plan);
                 run_exposure(plan);
+                report_tile_stalls(plan);
             end
         endtask
 
@@ -1367,6 +1388,7 @@ module msc_tb;
                 if (number == 0) long_sink_hold(plan, 6, PAIRS - 2, 3000);
                 if (number == 1) long_sink_hold(plan, 3, 700, 6000);
                 finish_exposure(plan);
+                report_tile_stalls(plan);
             end
             sink_random_percent = 0;
         endtask
@@ -2442,6 +2464,7 @@ module msc_tb;
 
         repeat (20) @(posedge clk);
         if (expected.size() > 0 || sink_tile != null) fail($sformatf("%0d tiles still expected at the end", expected.size()));
+        $display("TRACE digest %016h over %0d beats", trace_digest, trace_beats);
         $display("%0d checks passed, %0d exposures, %0d cycles", checks, exposure_number, cycle);
         $display("BENCH PASS");
         $finish;
