@@ -257,6 +257,14 @@ FORCE:
 # Revision-B ECO
 include eco/eco.mk
 
+# Cycle traces
+# The bench's workload, conflict and back-pressure runs of both revisions,
+# with their tile stalls, largest exposure and output digest side by side.
+.PHONY: traces
+traces:
+	mkdir -p $(LOGS)
+	scripts/cycle_traces.sh 2>&1 | tee $(LOGS)/cycle_traces.log
+
 # Continuous integration
 # The flow runs through global placement, where the gate holds the database
 # to its constraints, macros and supplies before the sign-off and project
