@@ -105,9 +105,7 @@ done
 # Tabulate the tile stalls of both revisions
 for test in $TESTS; do
     echo
-    echo "Tile stalls, $test (columns: exposure and revision)"
-    echo
-    awk '
+    awk -v label="${test^}" '
         FNR == 1 { revision = (revision == "" ? "A" : "B") }
         /^tile [0-9]+\.[0-9]+ stalls / {
             split($2, id, ".")
@@ -122,25 +120,31 @@ for test in $TESTS; do
                 if ($field == "stall") total[revision, number] = $(field - 1)
             }
         }
-        function rule(   column, line) {
-            line = "========"
-            for (column = 0; column < 2 * (exposures + 1); column++) line = line "  ========"
+        function emit(line) {
+            sub(/ +$/, "", line)
             print line
+        }
+        function rule(first, each,   number, line) {
+            line = first
+            for (number = 0; number <= exposures; number++) line = line each
+            emit(line)
         }
         function entries(label, values,   number, line) {
-            line = sprintf("%-8s", label)
+            line = sprintf("%-12s", label)
             for (number = 0; number <= exposures; number++)
                 line = line sprintf("  %-8s  %-8s", values["A", number], values["B", number])
-            sub(/ +$/, "", line)
-            print line
+            emit(line)
         }
         END {
-            rule()
-            line = "Tile    "
-            for (number = 0; number <= exposures; number++) line = line sprintf("  %-8s  %-8s", number " A", number " B")
-            sub(/ +$/, "", line)
-            print line
-            rule()
+            rule("============", "  ========  ========")
+            line = sprintf("%-12s", label)
+            for (number = 0; number <= exposures; number++) line = line sprintf("  %-18s", "Exposure " number)
+            emit(line)
+            rule("------------", "  ------------------")
+            line = sprintf("%-12s", "Tile")
+            for (number = 0; number <= exposures; number++) line = line sprintf("  %-8s  %-8s", "A", "B")
+            emit(line)
+            rule("============", "  ========  ========")
             for (tile = 0; tile <= tiles; tile++) {
                 for (number = 0; number <= exposures; number++) {
                     row["A", number] = stalls["A", number, tile]
@@ -150,7 +154,7 @@ for test in $TESTS; do
             }
             entries("Total", total)
             entries("Cycles", span)
-            rule()
+            rule("============", "  ========  ========")
         }
     ' "$WORK/A/$test.log" "$WORK/B/$test.log"
 done
