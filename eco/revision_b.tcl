@@ -186,21 +186,50 @@ proc is_scan_input { iterm } {
   return [expr { [[$iterm getMTerm] getName] in {SCD SCE} && [is_scan_flop [$iterm getInst]] }]
 }
 
+proc keeps_net { iterm } {
+  set master [[$iterm getInst] getMaster]
+  return [expr { [is_scan_input $iterm] || [$master isSequential] || [$master isBlock] }]
+}
+
+# Find a load that keeps its net, behind any number of buffers
+proc feeds_kept_load { net } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [keeps_net $iterm] } {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if { [is_buffer $inst] } {
+      set output [[$inst findITerm X] getNet]
+      if { $output != "NULL" && [feeds_kept_load $output] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Move the logic loads of dropped and substituted nets
 # Registers, clock gates and macros keep theirs until their own pins are
 # connected below, and scan inputs stay, since the chains are mended where
 # flops go.
-# A buffer on a scan link keeps its place, and its other loads move.
+# A buffer that feeds such a load keeps its place, and only its logic loads
+# move. The plan comes from the synthesized netlist, which has none of the
+# flow's repair buffers, so a register or clock gate behind one of them must
+# still see the old net. Moved whole, the repair buffer on data_valid gave
+# tap_valid and the tap clock gates the feather's beat flag.
 proc move_loads { from to } {
   set moved 0
   foreach iterm [$from getITerms] {
     set inst [$iterm getInst]
-    if { ![$iterm isInputSignal] || [is_scan_input $iterm] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+    if { ![$iterm isInputSignal] || [keeps_net $iterm] } {
       continue
     }
     if { [is_buffer $inst] } {
       set output [[$inst findITerm X] getNet]
-      if { $output != "NULL" && [llength [scan_loads $output]] > 0 } {
+      if { $output != "NULL" && [feeds_kept_load $output] } {
         incr moved [move_loads $output $to]
         continue
       }
@@ -292,18 +321,59 @@ foreach item $plan(cell) {
   }
 }
 
+# Find the copies of each clock gate in other clock regions
+# The clock tree stage copies a gate into every region where it has
+# registers, and the copies are not in the synthesized netlist.
+array set gate_copies {}
+foreach inst [$block getInsts] {
+  if { [regexp {^(.*)_region_[0-9]+$} [$inst getName] - original] && [regexp {__s?dlclkp} [[$inst getMaster] getName]] } {
+    lappend gate_copies($original) $inst
+  }
+}
+
 # Feed the changed registers from their new cones
+# A clock gate's copies take its new enable with it.
+set copies_patched 0
 foreach item $plan(connect) {
   lassign $item name pin reference
   set inst [$block findInst $name]
   if { $inst == "NULL" } {
     utl::error FLW 89 "Register $name is not in the database"
   }
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  $iterm connect [resolve $reference]
+  set cells [list $inst]
+  if { [info exists gate_copies([$inst getName])] } {
+    lappend cells {*}$gate_copies([$inst getName])
+    incr copies_patched [llength $gate_copies([$inst getName])]
+  }
+  foreach cell $cells {
+    set iterm [$cell findITerm $pin]
+    $iterm disconnect
+    $iterm connect [resolve $reference]
+  }
 }
-puts "Patched [llength $plan(connect)] register pins, [llength $plan(flop)] new registers, [llength $plan(cell)] new gates"
+puts "Patched [llength $plan(connect)] register pins and $copies_patched clock gate copies, [llength $plan(flop)] new registers, [llength $plan(cell)] new gates"
+
+# Check that a load, or every load behind it through buffers, is dropped
+# A repair buffer between two dropped registers is swept below.
+proc feeds_dropped_only { iterm dropped } {
+  set inst [$iterm getInst]
+  if { [lsearch -exact $dropped [$inst getName]] >= 0 } {
+    return 1
+  }
+  if { ![is_buffer $inst] } {
+    return 0
+  }
+  set output [[$inst findITerm X] getNet]
+  if { $output == "NULL" } {
+    return 1
+  }
+  foreach load [$output getITerms] {
+    if { [$load isInputSignal] && ![feeds_dropped_only $load $dropped] } {
+      return 0
+    }
+  }
+  return 1
+}
 
 # Take the dropped registers out of their chains and the block
 set dropped {}
@@ -337,7 +407,7 @@ foreach item $plan(remove) {
       if { $scan_link } {
         $iterm disconnect
         $iterm connect $previous
-      } elseif { !$successor && [lsearch -exact $dropped [[$iterm getInst] getName]] < 0 } {
+      } elseif { !$successor && ![feeds_dropped_only $iterm $dropped] } {
         utl::error FLW 86 "Dropped register $name still drives [[$iterm getInst] getName]"
       }
     }
