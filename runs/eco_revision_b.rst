@@ -396,11 +396,113 @@ Registers that differ              Bits
 
 They are the issued pair's fractional coordinates, four of its column bits
 and its last flag, and what the sampler keeps of them, while ``issue_row``
-and the other issue registers are proved. The part of the edit that feeds
-them (the ax and ay muxes, their carry registers or the patched cones) is
-therefore wrong on this base. The cause is open. It is not a false match
-of the functional comparison: run with 65,536 random patterns instead of
-4,096 on the same netlists, eco/cones.py wrote the same plan, line for line.
+and the other issue registers are proved. Run with 65,536 random patterns
+instead of 4,096 on the same netlists, eco/cones.py wrote the same plan,
+line for line, so the plan was not a chance match.
+
+Cause
+~~~~~
+
+eco/cones.py plans the edit from the synthesized base netlist, but the
+stage edits the final database, which also holds the cells that the flow
+added after synthesis. Two kinds of them were edited wrongly:
+
+* The clock tree stage copies a clock gate into every region where it has
+  registers (``<gate>_region_N``). The plan gives
+  ``warp.issue.issue_gate.gate`` the revision-B enable ``!hold``, but its
+  copies for regions 17, 18 and 20 kept the revision-A enable
+  ``!(stall_issue || hold)``. The registers clocked from those copies are
+  exactly the failing issue registers. Those on the gate itself, among them
+  ``issue_row`` and two column bits, were proved.
+* ``move_loads`` moved a buffer whole unless it fed a scan link. The repair
+  buffer ``place31269`` on ``warp.data_valid`` feeds ``tap_valid`` and the
+  clock gates of both taps, so these took the feather's beat flag
+  (``data_valid && (data_odd || data_pair)``) instead of ``data_valid``.
+  Every tap register and ``tap_valid`` then differed.
+
+Neither kind of cell is in the netlists that the simulation compares, so no
+number of patterns could show the fault. The lines below are from the
+netlist that the equiv check wrote from the unchanged stage's database, and
+the last one from the revision-B netlist::
+
+    differs registers warp.issue.issue_ax[0]
+    sky130_fd_sc_hd__sdfxtp_1 \warp.issue.issue_ax[0]$_DFF_P_  (.D(\eco_warp.coordinate.pair_ax[0] ),
+        .CLK(\clknet_1_1__leaf_warp.issue.issue_gate.gate_region_18_clk ));
+    sky130_fd_sc_hd__sdlclkp_4 \warp.issue.issue_gate.gate  (.GATE(\eco_warp.issue.issue_gate.enable ),
+    sky130_fd_sc_hd__sdlclkp_4 \warp.issue.issue_gate.gate_region_18  (.GATE(net31086),
+    sky130_fd_sc_hd__buf_12 place31087 (.A(\warp.issue.issue_gate.enable ), .X(net31086));
+    sky130_fd_sc_hd__nor2_2 _49813_ (.A(\warp.issue.stall_issue ), .B(net31354), .Y(\warp.issue.issue_gate.enable ));
+    sky130_fd_sc_hd__buf_12 place31269 (.A(\eco_warp.data_valid ), .X(net31268));
+    sky130_fd_sc_hd__sdfrtp_4 \warp.sampler.tap_valid$_DFF_PN0_  (.D(net31268),
+
+    sky130_fd_sc_hd__sdlclkp_2 \warp.issue.issue_gate.gate (.GATE(\warp.issue.issue_gate.enable ))  inv_1 (.A(\warp.coordinate.hold ))
+
+Fix
+~~~
+
+* A clock gate whose enable the plan changes passes the new connection to
+  its region copies (three of the issue gate and one of the first tap's
+  gate on this base).
+* A buffer that feeds a register, a clock gate, a macro or a scan input,
+  directly or through further buffers, stays on the old net, and only its
+  logic loads move. A buffer that is left feeding dropped registers alone
+  is swept with them.
+
+The edit on the fourth closing run's base, from the stage's log::
+
+    Moved 136 loads to the revision-B muxes and ties
+    Patched 78 register pins and 4 clock gate copies, 45 new registers, 159 new gates
+    Swept 90 cells of dead logic, 45 gates kept for reuse
+    78 spares used, 126 cells added
+
+``--only equiv`` on the edited database before its route (msc_placed.odb)::
+
+    ERROR equiv        5 of 6 items passed, 207 s
+            error registers: 5 of 5428 registers' next states are undecided: warp.sampler.sample_pixel[13], warp.sampler.sample_pixel[14], warp.sampler.sample_pixel[2], warp.sampler.sample_pixel[4], warp.sampler.sample_pixel[7]
+
+The whole stage (``make eco``, 3 threads, 43 minutes) routed every session
+without a marker and again stopped on the touched nets after two sizing
+rounds::
+
+    cells_added 134
+    cells_moved 133
+    touched_setup_ns -4.938
+    touched_hold_ns 0.051
+    touched_limit_misses 411
+    [ERROR FLW-0100] Timing fails on the touched nets
+
+The worst path still runs from ``carry_valid_copy_1`` through the conflict
+check to ``carry_valid`` (see What is left). Its last routed database, held
+as revision_b/msc.odb in a folder of its own, read::
+
+    PASS  structure    7 of 7 items passed, 17 s
+    PASS  frozen       5 of 5 items passed, 71 s
+            note: clock_tree: frozen.except allows 89 changes
+    ERROR equiv        5 of 6 items passed, 272 s
+            error registers: 5 of 5428 registers' next states are undecided: warp.sampler.sample_pixel[13], warp.sampler.sample_pixel[14], warp.sampler.sample_pixel[2], warp.sampler.sample_pixel[4], warp.sampler.sample_pixel[7]
+    ERROR goals        2 of 4 items passed, 0 s
+
+==================================  ==========  ==========
+Fourth closing run's base           Before fix  After fix
+==================================  ==========  ==========
+registers that differ (placed)      78          0
+registers undecided (placed)        16          5
+touched-net setup estimate (ns)     -1.410      -0.711
+touched setup, last route (ns)      -4.327      -4.938
+touched hold, last route (ns)       +0.051      +0.051
+cells_added                         134         134
+cells_moved                         139         133
+==================================  ==========  ==========
+
+Setup at the last route is 0.6 ns worse than in the earlier run. The worst
+path ends in the same o21bai_4 that feeds ``carry_valid`` and its copies
+(0.44 pF, 4.2 ns edge), and the difference has not been analysed.
+
+The check gives its larger proof effort only when no point differs, so the
+16 undecided bits before the fix had the smaller effort alone. The five that
+remain are sampler output bits, as on build/expB. Their next state is the
+bilinear interpolation, which neither the patch nor the edit touches, and
+none is disproved, but the equiv check still fails on them.
 
 Not checked
 -----------
@@ -408,4 +510,6 @@ Not checked
 The stage has not written a database on the fourth closing run's base,
 because the touched nets still miss setup, so ``make eco-gds`` and the
 routing, timing, antenna, DRC, LVS and power groups have not been run. The
-rtl check and the gate simulations were not repeated on these edits.
+rtl check and the gate simulations were not repeated on these edits, and
+neither was the bench on the edited netlist. The equiv check fails on five
+undecided sampler bits.
