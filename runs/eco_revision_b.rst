@@ -502,7 +502,15 @@ The check gives its larger proof effort only when no point differs, so the
 16 undecided bits before the fix had the smaller effort alone. The five that
 remain are sampler output bits, as on build/expB. Their next state is the
 bilinear interpolation, which neither the patch nor the edit touches, and
-none is disproved, but the equiv check still fails on them.
+none is disproved, but the equiv check still fails on them. Without a
+conflict limit, ABC proves them equal on the miter that the check leaves in
+its equiv folder, for the placed and for the routed database::
+
+    yosys-abc -c "read_aiger abc.rest.aig; strash; orpos; iprove; print_status"
+    UNSATISFIABLE  Time =    86.42 sec
+    Status = 1  Frames = -1   Cex is not defined.
+
+That is a check of the project's own and does not change the verdict.
 
 Not checked
 -----------
