@@ -512,12 +512,18 @@ its equiv folder, for the placed and for the routed database::
 
 That is a check of the project's own and does not change the verdict.
 
+The same routed database against the patched RTL and under the revision-B
+bench::
+
+    PASS  rtl          6 of 6 items passed, 116 s
+    PASS  gatesim      24 of 24 items passed, 90 s
+
 Not checked
 -----------
 
 The stage has not written a database on the fourth closing run's base,
 because the touched nets still miss setup, so ``make eco-gds`` and the
 routing, timing, antenna, DRC, LVS and power groups have not been run. The
-rtl check and the gate simulations were not repeated on these edits, and
-neither was the bench on the edited netlist. The equiv check fails on five
+rtl and gatesim checks were run on the last routed database of the fixed
+stage only, not on the earlier edits. The equiv check fails on five
 undecided sampler bits.
