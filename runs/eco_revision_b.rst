@@ -494,7 +494,10 @@ cells_added                         134         134
 cells_moved                         139         133
 ==================================  ==========  ==========
 
-Setup at the last route is 0.6 ns worse than in the earlier run. The worst
+In goals, cells_added (134, at most 150) and cells_moved (133, at most 300)
+pass, and the exposure and die-area rows again lack their groups. The
+before column of the route rows comes from the earlier run on 4 threads.
+Setup at the last route is 0.6 ns worse than there. The worst
 path ends in the same o21bai_4 that feeds ``carry_valid`` and its copies
 (0.44 pF, 4.2 ns edge), and the difference has not been analysed.
 
