@@ -207,10 +207,9 @@ export ECO_CLOCK_SLEW_SLOW = 0.20
 # leaves violations is followed by another, up to ECO_EDIT_ROUNDS. The
 # stage runs at most ECO_SESSIONS sessions, and the last one keeps what it
 # routed. In the fourth closing run the third antenna round of the second
-# edit round left one net (19, 3, then 1 nets a round). The antenna repair
-# of the second edit round put a clock net over the slew limit in the ECO
-# run on the fifth closing run's route, so a third round mends what the
-# second one's repairs leave.
+# edit round left one net (19, 3, then 1 nets a round). A third edit round
+# mends what the second one's repairs leave, and buffers the pins that its
+# antenna rounds could not bring under the rule.
 export ECO_ANTENNA_ROUNDS = 5
 export ECO_MARKER_ROUNDS = 4
 export ECO_EDIT_ROUNDS = 3
@@ -226,6 +225,9 @@ export ECO_SIZE_ROUNDS = 4
 # chain of these buffers, one every ECO_SPLIT_SPAN um at most between driver
 # and loads, if it has this much setup slack (ns) for the buffers' delay
 export ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
+# A clock net over the limit keeps its buffers, and the tree's dummy loads on
+# it are shrunk to this cell
+export ECO_DUMMY_LOAD = sky130_fd_sc_hd__clkinv_1
 export ECO_SPLIT_SLACK = 0.5
 export ECO_SPLIT_SPAN = 300
 # A rerouted net whose new guides are longer than this ratio of its old

@@ -312,20 +312,18 @@ for { set round 1 } { $round <= $::env(ECO_SIZE_ROUNDS) } { incr round } {
 # the wire into pieces of at most ECO_SPLIT_SPAN. One buffer halfway left
 # pieces of 460 um, which were routed to 1,000 to 1,600 um and read 0.5 to
 # 0.79 ns at sign-off in the fourth closing run. A new net has no parasitics
-# in the SPEF, so the cell is fixed (ECO_SPLIT_BUFFER, or the larger leaf
-# buffer on a clock net) and not chosen by the resizer. insert_buffer
-# appends the same number to the buffer's and the net's name, so the two
-# names need different stems: with one stem, 37 buffers shared their names
-# with their nets and stopped the final stage (FLW-0072). The buffer adds a
-# stage, and splits in a second round put two on the correlator fit and cost
-# it 0.05 ns of setup, so a data net is split only with ECO_SPLIT_SLACK of
-# setup slack in the functional mode. A clock net is split only where it
-# breaks the limit itself, since its buffer shifts the sinks behind it.
+# in the SPEF, so the cell is fixed (ECO_SPLIT_BUFFER) and not chosen by
+# the resizer. insert_buffer appends the same number to the buffer's and the
+# net's name, so the two names need different stems: with one stem, 37
+# buffers shared their names with their nets and stopped the final stage
+# (FLW-0072). The buffer adds a stage, and splits in a second round put two
+# on the correlator fit and cost it 0.05 ns of setup, so a data net is split
+# only with ECO_SPLIT_SLACK of setup slack in the functional mode. A clock
+# net is taken only where it breaks the limit itself.
 set split_master [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
 if { $split_master == "" } {
   utl::error FLW 64 "No buffer $::env(ECO_SPLIT_BUFFER) in the libraries"
 }
-set clock_split_buffer [lindex $::env(CTS_LEAF_BUFFERS) end]
 set span [expr { $::env(ECO_SPLIT_SPAN) * $dbu }]
 
 proc pin_location { pin } {
@@ -407,28 +405,24 @@ foreach name [lsort [array names split_net]] {
   }
   set first_index $index
 
-  # Buffer the far half of a clock net's loads
-  # Every buffer shifts the sinks behind it, so a clock net gets one, in
-  # front of the half of its loads that lies farther from the driver.
+  # Shrink the dummy loads of a clock net
+  # A buffer on a clock net shifts the sinks behind it: on the fifth closing
+  # run's route, one in front of the far half of a 931 um net put a tile
+  # bank's read clock 0.27 ns later and left hold at -0.125 ns, which the
+  # edit round could not see, since the new net had no parasitics. The
+  # tree's dummy loads (clkload*) only balance capacitance, so they go to
+  # the smallest inverter instead, which also takes their load off the net.
   if { $on_clock } {
-    if { [llength $loads] < 2 } {
-      continue
-    }
-    lassign [$driver getAvgXY] - x0 y0
-    set far ""
-    foreach half [lrange [load_halves $loads] 1 2] {
-      lassign [pin_centre $half] x y
-      set distance [expr { abs($x - $x0) + abs($y - $y0) }]
-      if { $far == "" || $distance > $far_distance } {
-        set far $half
-        set far_distance $distance
-        set far_centre [list [expr { $x / $dbu }] [expr { $y / $dbu }]]
+    foreach load $loads {
+      set cell [get_cells -of_objects $load]
+      if { [string match clkload* [get_name $cell]] && [get_property $cell ref_name] != $::env(ECO_DUMMY_LOAD) } {
+        replace_cell $cell $::env(ECO_DUMMY_LOAD)
+        incr index
       }
     }
-    insert_buffer -buffer_cell $clock_split_buffer -load_pins $far -location $far_centre \
-      -buffer_name eco_split_$index -net_name eco_split_net_$index
-    incr index
-    incr split
+    if { $index > $first_index } {
+      incr split
+    }
     continue
   }
   set buffer_cell $::env(ECO_SPLIT_BUFFER)
@@ -482,15 +476,19 @@ foreach name [lsort [array names split_net]] {
   incr split
 }
 functional_mode 0
-puts "Split $split slow nets whose driver is the largest of its kind, with $index buffers"
+puts "Split $split slow nets whose driver is the largest of its kind, with $index buffers or shrunk dummy loads"
 
 # Buffer the input pins that diodes could not protect
 # The buffer stands beside the pin, and the long wire then ends on its
 # input, whose gate area (1.49 um2 for buf_16) is about nine times that of a
 # flop's D pin, so the wire's ratio falls by as much. Clock pins keep their
 # diodes, and a pin is buffered only with ECO_SPLIT_SLACK of setup slack.
+# The net's diodes are removed, because ten of them left on a buf_2's net
+# put it over the slew limit, and the antenna rounds after the route put
+# back those that another pin needs.
 functional_mode 1
 set antenna_buffers 0
+set antenna_diodes 0
 foreach { net iterm } $antenna_left {
   if { [$net getSigType] == "CLOCK" || [[$iterm getMTerm] getSigType] == "CLOCK" || ![$iterm isInputSignal] } {
     continue
@@ -508,13 +506,20 @@ foreach { net iterm } $antenna_left {
     puts "Antenna pin [get_full_name $pin] has too little setup slack for a buffer"
     continue
   }
+  foreach diode [$net getITerms] {
+    set inst [$diode getInst]
+    if { [[$inst getMaster] getName] == $::env(DIODE_CELL) } {
+      odb::dbInst_destroy $inst
+      incr antenna_diodes
+    }
+  }
   lassign [$iterm getAvgXY] - x y
   insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -load_pins $pin -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
     -buffer_name eco_antenna_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
   incr antenna_buffers
 }
 functional_mode 0
-puts "Buffered $antenna_buffers pins over the antenna rule"
+puts "Buffered $antenna_buffers pins over the antenna rule, and removed $antenna_diodes diodes of their nets"
 
 # Repair setup by sizing and hold by delay buffers
 # Setup moves that make nets (buffering, cloning, buffer removal) are left
