@@ -383,3 +383,69 @@ nets over the rule, against 1 in the fifth closing run. The rounds
 therefore start again only where ``check_antennas`` finds a net over the
 rule, as before. The antenna miss of the fifth closing run (430.5 on a net
 that ``check_antennas`` passed) stays open.
+
+Load groups, antenna buffers and a third edit round
+---------------------------------------------------
+
+Two readings of the run above were wrong. The antenna net of the fifth
+closing run was not passed by ``check_antennas``: its ECO ran out of
+antenna rounds (five) with 3, 3 and 3 nets in the last ones, and its last
+report names the same net that sign-off failed. The diodes stopped helping
+because the room beside the pins was taken. On the by-hand run, ten diodes
+stood 20 to 25 um from the D pin of ``source.deblur.coefficient[12]``,
+whose met1 piece still read 1,138.6 against 400, since none of them joined
+that piece. The clock net ``clknet_3_7_0_clk_region_19`` was already at
+the limit after the route stage (0.495 ns on the flow's extraction, with a
+20 fF dummy load ``clkload178`` on it), so the ECO's diodes only tipped it
+over.
+
+The ECO now works as follows:
+
+* A long net is split by groups. Its loads are cut in halves across the
+  longer side of their box until each group spans at most
+  ``ECO_SPLIT_SPAN``, each group of two or more gets a buffer at its
+  centre, and the buffers' inputs are grouped again until one group is
+  left, which is chained back to the driver as before.
+* The antenna rounds stop when a round finds the same nets as the round
+  before. Pins still over the rule at the end of an edit round start
+  another edit round, which puts a buf_16 beside each such pin (its input
+  has 1.49 um2 of gate, 9.3 times a D pin's) if the pin has
+  ``ECO_SPLIT_SLACK`` of setup slack, and takes the net's diodes off.
+* There are three edit rounds instead of two, so that the last antenna
+  rounds of the second are followed by a round that can mend them.
+* A clock net over the limit whose driver is already the largest gets its
+  dummy loads shrunk to clkinv_1.
+
+A third edit round was run by hand (4 threads) on the saved ECO state of
+the run above, with the 14 slew pins and 4 antenna nets that it ended with.
+The first version put a clkbuf_16 in front of the far half of the clock
+net's loads. That buffer added 0.27 ns to tile bank 3's port-1 capture
+clock, which the edit round timed without parasitics for the new net, and
+hold ended at -0.125 ns (``tile_bank[3].memory.port1_read_data[23]``).
+The buffered antenna pins' nets also kept their ten diodes, and a buf_2
+then drove them at 0.508 ns. The second version shrinks the dummy load
+instead and takes the diodes off::
+
+    Split 2 slow nets whose driver is the largest of its kind, with 2 buffers or shrunk dummy loads
+    Buffered 4 pins over the antenna rule, and removed 39 diodes of their nets
+    ECO: 7 cells added, 4 resized, 0 neighbours moved
+    Session 12: 0 nets over the antenna rule, 0 before
+    After edit round 3: setup 0.006 ns, hold 0.051 ns, 5 slew and 0 capacitance violations
+
+==========================  ============  ===================  ===================
+After the round (flow's     Before it     Clock-net buffer,    Dummy load shrunk,
+extraction)                               diodes kept          diodes removed
+==========================  ============  ===================  ===================
+setup (ns)                  +0.010        +0.008               +0.006
+hold (ns)                   +0.051        -0.125               +0.051
+slew pins over 0.5 ns       14            14                   5
+antenna nets                4             0                    0
+==========================  ============  ===================  ===================
+
+The 5 slew pins left are the clock net (0.504 to 0.505 ns, so the dummy
+load alone is not enough) and the D pin of
+``source.correlator.lane_slot[5].lane_unit.sad[13]`` behind a nor3_1 on a
+35 um net (0.519 ns), which the round did not touch. Neither was run
+through sign-off. The fix at the cause of the clock net is a shorter wire
+bound in the tree stage (``CTS_MAX_WIRE_LENGTH`` is 1,100 um, equal to
+the trunk spacing), which was not tried.

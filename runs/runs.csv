@@ -42,3 +42,4 @@ route_wire_bound,real,route,,,,-0.083,,-0.007,0,0,route stage with a 500 um wire
 closing_5,real,signoff,,52.68,543301,-2.133,,0.051,0,0,fifth closing run (commit d20fa21, clean clone, 8 threads): detailed route 0 markers in 11 rounds; ECO two edit rounds; SIGNOFF FAIL: slack (one net detoured 1814 um by the ECO's incremental global route), electrical (16 slew pins at ss, 1 capacitance), antenna (1 net at 430.5); clocks, DRC, LVS, IR met (runs/signoff_closing.rst)
 eco_detour_guides,real,signoff,,,,0.010,,0.051,0,0,ECO with detour guides run by hand on the fifth closing run's route database (8 threads; not a closing run): every route 0 markers; sign-off slack pass; electrical 14 slew pins at ss on two nets (worst 0.542 ns); antenna 4 nets with the margin repair in every round (runs/eco_route.rst)
 eco_revision_b_gate_copies,real,eco_revision_b,374530,,2923463,-4.938,-142.490,0.049,,0,revision-B ECO on the fourth closing run's final database (commit bb83af4; 3 threads): clock gate region copies take the new enable and repair buffers keep their register loads; equiv 0 registers differ (was 78) with 5 sampler bits undecided; structure, frozen, rtl and gatesim pass; cells_added 134 and cells_moved 133; touched nets -4.938/+0.051 ns after two sizing rounds with 0 markers; FLW-0100 so no database written (runs/eco_revision_b.rst)
+eco_round3_by_hand,real,eco_fix,,,,0.006,,0.051,0,0,third ECO edit round run by hand on the saved ECO state of the detour-guide run (4 threads; not a closing run): load groups, antenna pins buffered with their diodes removed, clock dummy load shrunk; 0 antenna nets, 5 slew pins on the flow extraction (was 14); a clock-net buffer in its place had left hold at -0.125 ns (runs/eco_route.rst)
