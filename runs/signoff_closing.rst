@@ -525,3 +525,81 @@ The ECO's detour guides were then run by hand on this run's route database
 (runs/eco_route.rst). A sixth closing run from commit de2b523, which has
 them, was stopped in its route stage for lack of time in its session, and
 has no figures.
+
+Seventh closing run
+===================
+
+One ``make signoff`` from a clean clone of commit 0df1c26 (8 threads, 05:07
+to 07:25, about 2 h 20 min). It differs from the fifth closing run in the
+ECO alone: detour guides (runs/eco_route.rst, "Detoured incremental
+routes"), split buffers by groups of loads, antenna rounds that stop when
+the same nets come back, buffers on the antenna pins that they leave, and
+three edit rounds (runs/eco_route.rst, "Load groups, antenna buffers and a
+third edit round"). The sixth closing run (de2b523) was stopped in its
+route stage. The commit that emptied the pending list calls this run the
+sixth, counting finished runs only.
+
+Stages
+------
+
+====================  ===========  ============  ===========  ======  ======
+Stage                 utilization  setup (ss)    hold (ff)    slew    cap
+====================  ===========  ============  ===========  ======  ======
+detail_place          50.98%       +0.077 ns     +0.056 ns    0       0
+cts                   51.98%       +0.143 ns     +0.046 ns    0       0
+route, global         -            -0.033 ns     +0.042 ns    0       0
+eco_fix, before       -            -0.066 ns     -0.012 ns    11      0
+eco_fix, round 1      -            -0.024 ns     +0.031 ns    5       0
+eco_fix, round 2      -            +0.010 ns     +0.051 ns    2       0
+eco_fix, round 3      -            +0.009 ns     +0.051 ns    0       0
+sign-off              52.68%       +0.008 ns     +0.050 ns    0       0
+====================  ===========  ============  ===========  ======  ======
+
+The ECO rows are the flow's own extraction. Synthesis, placement, the tree
+and the global route equal the fifth run's. The detailed route did not: it
+took 13 rounds instead of 11 and read -0.307 ns where the fifth run's read
+-0.083 ns, on the same thread count::
+
+    57176 37613 36518 7635 1950 793 371 237 128 112 44 5 0
+
+The ECO's first round split 8 nets with 16 buffers and sized 104 drivers
+(70 cells added, 414 nets routed again, 13 detoured nets given the box of
+their pins). Its antenna rounds went from 159 nets to 12, 2 and 0. The
+second round split 3 nets (6 added, 23 resized), its antenna round took 2
+nets to 0, and the third split one net and left no violation. Every route
+session ended with 0 markers. The route stopped twice at its start on
+``net29395`` (DRT-1231), whose wires the session then took off.
+
+Sign-off
+--------
+
+``signoff run signoff/msc.toml --record``::
+
+    SIGNOFF FAIL msc (not signed off): 26 passed; failed: antenna, electrical
+    FAIL  electrical   19 of 20 items passed, 138 s
+            fail pending/*: nothing fails under the pending row msc:electrical: remove the row
+    FAIL  antenna      1 of 2 items passed, 161 s
+            fail pending/*: nothing fails under the pending row msc:antenna: remove the row
+
+Every check of the block passed. The two groups failed only because
+signoff/pending still listed them: no pin is over the slew, capacitance or
+fanout limit at any corner (worst slew 0.338 ns at
+``tile_bank[1].memory.macro/addr1[0]`` at ss), and no net breaks an antenna
+rule. The pending list was emptied after this run.
+
+==========================  ==========================================
+Figure                      Seventh closing run
+==========================  ==========================================
+setup, ss, func             +0.008 ns (correlator fit)
+hold, ff, func              +0.050 ns
+setup, ss, shift            +0.310 ns
+clock slew, tt              125.4 ps (at most 150)
+port registers, ss, clk     0.205 ns from the mean (at most 0.5)
+clock arrival, ss, clk      5.274 ns mean, flop skew 0.622 ns
+slew, ss                    0 pins over, worst 0.338 ns
+antenna                     0 nets
+DRC, LVS                    clean
+IR drop                     0.131%
+power (workload, tt)        134.8 mW
+utilization                 52.68%
+==========================  ==========================================
