@@ -556,9 +556,9 @@ sign-off              52.68%       +0.008 ns     +0.050 ns    0       0
 ====================  ===========  ============  ===========  ======  ======
 
 The ECO rows are the flow's own extraction. Synthesis, placement, the tree
-and the global route equal the fifth run's. The detailed route did not: it
-took 13 rounds instead of 11 and read -0.307 ns where the fifth run's read
--0.083 ns, on the same thread count::
+and the global route gave the fifth run's figures. The detailed route did
+not: it took 13 rounds instead of 11 and read -0.307 ns where the fifth
+run's read -0.083 ns, on the same thread count::
 
     57176 37613 36518 7635 1950 793 371 237 128 112 44 5 0
 
