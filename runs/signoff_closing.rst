@@ -603,3 +603,16 @@ IR drop                     0.131%
 power (workload, tt)        134.8 mW
 utilization                 52.68%
 ==========================  ==========================================
+
+The same final database was then judged again by ``signoff run
+signoff/msc.toml`` from a clone of commit 547a06b, whose pending list is
+empty and whose testbench prints the output-trace digest, with the seventh
+run's build folder as its build/. This is a second judgement of one layout,
+not a closing run::
+
+    SIGNOFF PASS msc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The project's own checks ran on the seventh run's final database with
+``make project-checks``: all nine scan chains shift through (8 of 666 flops
+on clk, 1 of 88 on hclk), the four-state check passes, and utilization is
+48.03% at the floorplan and 52.68% at the end.

@@ -11,17 +11,18 @@ eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
 
 ![Routed msc block](doc/layout_closing_final.png)
 
-The picture (flow/picture.tcl on the final database of the fourth closing
-run, runs/signoff_closing.rst) shows the four tile banks with their read
-ports on the cross-shaped channel, 48 um south of the core's centre, the
-reference banks in the west corners with their read ports turned towards
-the middle of the west side, and the grid banks on the north edge. The
-logic gathers on the west side, round the tile block and in the east strip.
+The picture (flow/picture.tcl on the final database of the seventh closing
+run, scaled to 800 pixels with ImageMagick's `convert`) shows the four tile
+banks with their read ports on the cross-shaped channel, 48 um south of the
+core's centre, the reference banks in the west corners with their read
+ports turned towards the middle of the west side, and the grid banks on the
+north edge. The logic gathers on the west side, round the tile block and in
+the east strip.
 
 ## Targets and results
 
-The measured figures come from the fourth closing run, one `make signoff`
-from a clean clone of commit 5b3463d on the 8 threads pinned in the flow
+The measured figures come from the seventh closing run, one `make signoff`
+from a clean clone of commit 0df1c26 on the 8 threads pinned in the flow
 (runs/signoff_closing.rst), with `signoff run signoff/msc.toml --record` at
 the kit's corners with extracted parasitics and 5% OCV, unless a row names
 another run. The project's own checks ran on the same final database with
@@ -31,86 +32,82 @@ every figure that includes it is an estimate.
 
 | Target | Specification | Measured | Closed | Run |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (correlator fit) | yes | runs/signoff_closing.rst |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.008 ns (correlator fit) | yes | runs/signoff_closing.rst |
 | hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.050 ns | yes | runs/signoff_closing.rst |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | yes | runs/signoff_closing.rst |
-| scan shift | 25 MHz | setup +0.439 ns and hold met in the shift mode | yes | runs/signoff_closing.rst |
+| scan shift | 25 MHz | setup +0.310 ns and hold met in the shift mode | yes | runs/signoff_closing.rst |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | yes | runs/signoff_closing.rst |
-| slew, capacitance | SDC limits (0.5 ns) | 130 slew misses at ss, 24 at tt, 1 at ff (worst 1.266 ns), mostly rows of antenna diodes on long nets; no capacitance miss | no | runs/signoff_closing.rst |
-| clock tree | trunk from the die centre, SRAM pins balanced | clock slew met at tt (worst 125.6 ps); 893 delay cells; final layout at ss: mean 5.256 ns, flop skew 0.661 ns, SRAM pins within 0.108 ns and port registers within 0.208 ns of the mean | yes (skew aim of 0.4 ns missed) | runs/clock_leaf_slew.rst, make clock-report |
-| exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | yes | bench `+test=workload` |
+| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst slew 0.338 ns at ss (an SRAM address pin) | yes | runs/signoff_closing.rst |
+| clock tree | trunk from the die centre, SRAM pins balanced | clock slew met at tt (worst 125.4 ps); 893 delay cells on clk; final layout at ss: mean 5.273 ns, flop skew 0.623 ns, SRAM pins within 0.214 ns and port registers within 0.206 ns of the mean | yes (skew aim of 0.4 ns missed) | runs/clock_leaf_slew.rst, make clock-report |
+| exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | yes | bench `+test=workload`, runs/cycle_traces.rst |
 | instances | about 38,000 | 40,215 synthesized | estimate | runs/rtl_names.rst |
 | correlator lanes | 8 to 15 | 8 | yes | runs/lanes_8.rst |
-| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um (5,549,560 um2), 48.03% at the floorplan, 52.51% at the end | yes | make utilization |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.131% on VPWR, 0.125% on VGND (fed on the met5 pins) | yes | runs/signoff_closing.rst |
-| power | - | 134.4 mW on the workload at tt_025C_1v80 | - | runs/signoff_closing.rst |
+| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um (5,549,560 um2), 48.03% at the floorplan, 52.68% at the end | yes | make utilization |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.131% (fed on the met5 pins) | yes | runs/signoff_closing.rst |
+| power | - | 134.8 mW on the workload at tt_025C_1v80 | - | runs/signoff_closing.rst |
 | signal layers | met1 to met4 | met1 to met4 | yes | runs/signoff_closing.rst |
-| routing | no overflow, no marker, no antenna | 0 overflow; the detailed route and every ECO route end with 0 markers; 1 antenna net (ratio 505.5 against 400) | no | runs/signoff_closing.rst |
+| routing | no overflow, no marker, no antenna | 0 overflow; the detailed route and every ECO route end with 0 markers; 0 antenna nets | yes | runs/signoff_closing.rst |
 | DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_closing.rst |
-| scan | full scan, chains by domain | 8 chains of 666 or 667 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
-| ECO budget | at most 150 added, 300 moved | 134 added, 139 moved on the fourth closing run's final database, routed without a marker; its touched nets miss setup by 4.3 ns and equivalence fails on 78 registers, so it has no sign-off | no | runs/eco_revision_b.rst |
+| scan | full scan, chains by domain | 8 chains of 666 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
+| ECO budget | at most 150 added, 300 moved | 134 added, 133 moved on the fourth closing run's final database; equivalence finds no differing register, 5 sampler bits undecided; the touched nets miss setup by 4.9 ns, so it has no sign-off | no | runs/eco_revision_b.rst |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30 (2 more equivalent), 17 of 20 control (1 more equivalent) | yes | CI, runs/mutants.rst |
 | logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | all pass | yes | runs/signoff_closing.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical and antenna open; slack and clocks met but failed on their stale pending rows, now removed; 24 groups pass | no | runs/signoff_closing.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, only on two pending rows with nothing failing under them (every check of the block passed); the same database judged again with the pending list emptied (commit 547a06b): SIGNOFF PASS, 29 passed | no (not from one closing run) | runs/signoff_closing.rst |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 1fffae0: later
-RTL changes need a reason from a report, a review or a failing test. The
-RTL, the reference model and the testbench are complete for both
-revisions and pass every run of the bench, with coverage and mutants, in
-CI.
+The design is not signed off, because no single closing run has ended in
+SIGNOFF PASS yet. The RTL is frozen at commit 1fffae0: later RTL changes
+need a reason from a report, a review or a failing test. The RTL, the
+reference model and the testbench are complete for both revisions and pass
+every run of the bench, with coverage and mutants, in CI.
 
-The fourth closing run met setup and hold in both modes at every corner,
-the clock slew limit and the port-register bounds, with DRC, LVS, IR and
-every logic check clean, and left two groups open: 130 pins over the slew
-limit at ss and one antenna net. The table above gives its figures. Most
-of its slew misses were long met1 and met2 wires that the detailed route
-made 1.5 to 2.8 times their estimate, behind the route stage's wire
-buffers and the timing ECO's split buffers (runs/route_long_wires.rst).
-The route stage now bounds every wire at 500 um at global route, which left
-no net over the limit after the detailed route, and the ECO chains its
-split buffers every 300 um.
+The seventh closing run met every check of the sign-off: setup and hold in
+both modes at every corner, slew, capacitance and fanout at every corner,
+the clock slew limit and the port-register bounds, antennas, DRC, LVS, IR,
+power and every logic check. Its sign-off still ended in SIGNOFF FAIL,
+because signoff/pending listed the electrical and antenna groups, which
+then had nothing failing under them. The list was emptied, and the same
+final database, judged again from a checkout with the empty list, gave
+SIGNOFF PASS. A closing run of the current flow, which differs from that
+commit only in how the ECO treats clock nets over the slew limit and the
+diodes of buffered antenna pins, has not finished.
 
-The fifth closing run (commit d20fa21) with those changes failed on one
-net. The ECO's incremental global route sent a net between two resized
-cells 40 um apart 1,814 um round the correlator, which gave setup
--2.133 ns and most of its 16 slew misses (runs/signoff_closing.rst). The ECO
-now gives such detoured nets one guide over their pins. Run by hand on the
-fifth run's route database, not as a closing run, the ECO then met setup
-and hold at every corner, and sign-off left 14 slew pins on two nets at ss
-(worst 0.542 ns) and 4 antenna nets (runs/eco_route.rst). signoff/pending
-lists both groups with their best figures. A sixth closing run (commit
-de2b523) was stopped in its route stage for lack of time, and the antenna
-rounds have changed since, so the current flow has no closing run yet.
-
-Earlier, the tree stage began to regroup slow leaves and use x2 delay
-cells (runs/clock_leaf_slew.rst), and the timing ECO began to size instead
-of buffering, to run each detailed route in a session of its own and to
-repeat its edits once on the parasitics of its own route
-(runs/eco_route.rst).
+The last misses of the earlier closing runs were closed in the timing ECO:
+split buffers by groups of loads instead of a chain towards their centre,
+antenna rounds that stop when the same nets come back, a buf_16 beside each
+pin that diodes could not protect, a third edit round, and one guide over
+the pins of a net that the incremental global route had detoured
+(runs/eco_route.rst). The route stage bounds every wire at 500 um at global
+route (runs/route_long_wires.rst).
 
 Revision B (eco/) is built from eco/revision_b.patch on a copy of the RTL
 and bench, and its lock, design and bench checks pass in CI (exposure
-22,746 cycles). On the fourth closing run's final database the ECO stage
-now moves the spares that it reuses to their logic, places and sizes the
-new cells against their loads and routes one detailed route a session. It
-adds 134 cells (budget 150), moves 139 (budget 300) and routes without a
-marker, but its touched nets still miss setup by 4.3 ns, mostly behind
-detours of the incremental global route, and the equivalence check
-disproves 78 registers of the issue stage and the sampler. There is no
-revision-B sign-off, no revision-B views and no release
-(runs/eco_route.rst, runs/eco_revision_b.rst).
+22,746 cycles). Both revisions' cycle traces against the model (per-tile
+stalls, largest exposure and a digest of the output trace) are in
+runs/cycle_traces.rst. On the fourth closing run's final database the ECO
+stage adds 134 cells (budget 150) and moves 133 (budget 300). Equivalence
+now finds no differing register: the 78 of earlier runs came from clock
+gate copies of the tree stage that kept the revision-A enable, and from a
+repair buffer that fed registers as well as logic. Five sampler output bits
+stay undecided at the checker's effort, and ABC proves them equal without a
+conflict limit (an own check that does not change the verdict). The touched
+nets still miss setup by 4.9 ns: in revision B the clock gates of the
+coordinate stage follow the conflict of the entering pair in the same
+cycle, about 800 um from the issue stage. There is no revision-B sign-off,
+no revision-B views and no release (runs/eco_revision_b.rst).
 
-Known weaknesses: the delay cells of the clock tree are about 890, above
-the few hundred aimed at, and the flop skew after routing is 0.66 ns
-against the 0.4 ns aimed at; equivalence of the edited revision-B database
-disproves 78 registers of the issue stage and the sampler on the fourth
-closing run's base; the Liberty views carry no derate; the gate
-simulations give every flop and latch a 1 ns clock-to-Q delay and no other
-delay, so they check connectivity and reset, and leave timing to static
-analysis.
+Known weaknesses: the delay cells of the clock tree are 893 on clk, above
+the few hundred aimed at, and the flop skew after routing is 0.62 ns
+against the 0.4 ns aimed at; the detailed route does not repeat exactly
+from one run to the next on the same thread count (the fifth and seventh
+closing runs read -0.083 and -0.307 ns after it, from the same global
+route); a 931 um clock net of region 19 (clkbuf_16) sits at 0.495 ns on
+the flow's extraction after the route, close to the 0.5 ns limit; the
+Liberty views carry no derate; the gate simulations give every flop and
+latch a 1 ns clock-to-Q delay and no other delay, so they check
+connectivity and reset, and leave timing to static analysis.
 
 ## Running it
 
@@ -145,16 +142,18 @@ Every run uses the 8 threads pinned in flow/config.mk.
 and then the project's own checks on the final database: the clock-tree
 figures (`make clock-report`), utilization at the floorplan and at the end
 (`make utilization`), the scan shift through every chain and the four-state
-reset simulation. A whole run took 2 h on 8 threads in the fourth closing
-run, about half of it in routing, the timing ECO's route sessions and the
-sign-off decks. The project's checks run only after a sign-off that
+reset simulation. A whole run took 2 h 20 min on 8 threads in the seventh
+closing run, about half of it in routing, the timing ECO's route sessions
+and the sign-off decks. The project's checks run only after a sign-off that
 passes; after a failed one, run `make project-checks`.
 
 `make eco-rtl`, `make eco-synth`, `make eco` and `make eco-gds` build
 revision B (eco/): the patched RTL and bench, their synthesis, the ECO
 stage on the base block's final database and its GDS. `make eco-signoff`
 runs `signoff/msc_eco.toml` on it. The ECO stage is not part of `make signoff`
-yet, because its sign-off has not run on a routed revision-B database.
+yet, because its touched nets still miss setup and it writes no database.
+`make traces` runs the bench's workload, conflict and back-pressure tests
+of both revisions and prints the excerpts of runs/cycle_traces.rst.
 
 `make views` writes the hand-off views of a final database (after
 `make gds`; it builds nothing itself) into `VIEWS_DIR` (default
