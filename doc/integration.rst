@@ -10,13 +10,14 @@ framing and registers are in the Cunninghamia-MSC interface, and the
 behaviour of clocks, resets and modes in the Cunninghamia-MSC specification
 (Clocks, resets and modes).
 
-The figures below come from the fourth closing run (commit 5b3463d,
+The figures below come from the seventh closing run (commit 0df1c26,
 recorded in the closing runs' record), whose sign-off timed the final
 database of revision A at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with
 extracted parasitics and a 5% OCV derate, and from the clock-tree report
-and the views of the same database. That block is not signed off (see What
-is open). The SRAM has only a typical Liberty view, which is derated by 10%
-at every corner, so every figure with an SRAM in its path is an estimate.
+and the views of the same database. Every check of that sign-off passed
+(see What is open). The SRAM has only a typical Liberty view, which is
+derated by 10% at every corner, so every figure with an SRAM in its path is
+an estimate.
 
 Views
 -----
@@ -57,8 +58,8 @@ clock pin inside the block (``-reference_pin``), so they must be read with
 the netlist, not with the model. That register was chosen nearest the mean
 clock arrival at both corners at once, whereas the sign-off chooses one at
 each corner, so port slacks can differ a little from the sign-off's. At
-the slow corner the worst setup slack in the functional mode is +0.010 ns
-with the delivered files, against +0.009 ns in the sign-off.
+the slow corner the worst setup slack in the functional mode is +0.009 ns
+with the delivered files, against +0.008 ns in the sign-off.
 
 Pins
 ----
@@ -105,15 +106,15 @@ port paths, given as their largest offset from the mean.
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 Clock  func       shift     Corner   Insertion (mean)    Range                Flop skew    Port registers
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
-clk    12.0 ns    40.0 ns   slow     5.256 ns            4.956 to 5.618 ns    0.661 ns     +0.208 ns
-clk                         typical  2.952 ns            -                    -            -
-clk                         fast     1.959 ns            1.837 to 2.073 ns    0.236 ns     +0.064 ns
-hclk   20.0 ns    40.0 ns   slow     1.742 ns            1.682 to 1.785 ns    0.103 ns     -0.060 ns
-hclk                        typical  0.952 ns            -                    -            -
-hclk                        fast     0.631 ns            0.620 to 0.642 ns    0.022 ns     -0.011 ns
+clk    12.0 ns    40.0 ns   slow     5.273 ns            5.015 to 5.638 ns    0.623 ns     +0.206 ns
+clk                         typical  2.963 ns            -                    -            -
+clk                         fast     1.966 ns            1.861 to 2.090 ns    0.229 ns     +0.059 ns
+hclk   20.0 ns    40.0 ns   slow     1.783 ns            1.736 to 1.817 ns    0.082 ns     -0.048 ns
+hclk                        typical  0.976 ns            -                    -            -
+hclk                        fast     0.643 ns            0.631 to 0.652 ns    0.021 ns     +0.009 ns
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 
-The SRAM clock pins lie between -0.108 and +0.096 ns of the clk mean at the
+The SRAM clock pins lie between -0.141 and +0.214 ns of the clk mean at the
 slow corner. Setup uncertainty is 0.36 ns on clk and 0.6 ns on hclk, hold
 uncertainty 0.05 ns. The typical figures are the sign-off's, and the
 others come from the clock-tree report of the same database.
@@ -121,7 +122,7 @@ others come from the clock-tree report of the same database.
 Balance the chip's clock tree so that the registers on the other side of
 each interface see their clock edge at the block's mean arrival. The port
 budgets below count from that arrival, so the clock must reach the clk pin
-5.256 ns (slow) or 1.959 ns (fast) ahead of those registers.
+5.273 ns (slow) or 1.966 ns (fast) ahead of those registers.
 
 Resets
 ------
@@ -171,7 +172,7 @@ Scan and test modes
 -------------------
 
 Every flop is a scan flop on one of nine chains: chains 0 to 7 on clk, of
-667 flops each, and chain 8 on hclk, of 88 flops. ``scan_in[i]`` and
+666 flops each, and chain 8 on hclk, of 88 flops. ``scan_in[i]`` and
 ``scan_out[i]`` are the ends of chain i. No chain mixes clocks, so there
 are no lockup latches.
 
@@ -185,7 +186,7 @@ capture   1            0          capture with the shift mode's constraints
 
 In scan mode the reset synchronizers are bypassed, so the tester drives
 every register's reset from rst_n and hresetn and holds it steady while the
-chains shift. Every clock gate is enabled in scan mode. A chain of 667 flops
+chains shift. Every clock gate is enabled in scan mode. A chain of 666 flops
 shifts in 27 us. All nine chains shift through in the simulation of the
 routed netlist.
 
@@ -201,12 +202,12 @@ first pixel alone and carries the second into the next pair. The ports, the regi
 the output data are the same, and only the beat timing and the STALLS count
 differ, as given in the Cunninghamia-MSC specification (Revision A and
 Revision B). The sustained workload takes 22,764 cycles an exposure in
-revision A and 22,746 in revision B. The patch adds about 125 cells, within
-the ECO's 150.
+revision A and 22,746 in revision B. On the fourth closing run's database
+the ECO stage adds 134 cells, within the ECO's 150.
 
 Revision B has no routed ECO database and no sign-off run yet. Its touched
-nets still miss setup, and its edit fails the equivalence check on 78
-registers of the issue stage and the sampler. The ECO stage writes its
+nets still miss setup by about 4.9 ns, and five sampler bits of its edit
+are undecided in the equivalence check (no register differs). The ECO stage writes its
 database, GDS and parasitics into ``build/msc/revision_b``, and its views
 will be written from there::
 
@@ -230,16 +231,13 @@ excerpts so far.
 What is open
 ------------
 
-The block is not signed off, and the sign-off run ended ``SIGNOFF FAIL``.
-Setup and hold are met in both modes at every corner, every clock pin is
-within the 150 ps clock slew limit at tt_025C_1v80, and DRC and LVS are
-clean. These items are open and listed as pending:
+Every check of revision A's sign-off passes on the seventh closing run's
+database: setup and hold in both modes at every corner, slew, capacitance
+and fanout, the 150 ps clock slew limit at tt_025C_1v80, antennas, DRC, LVS
+and IR drop. That run's own verdict was ``SIGNOFF FAIL``, only because two
+rows of the pending list had nothing left under them, and the same database
+judged again with the list emptied gave ``SIGNOFF PASS``. Until one closing
+run passes on its own, the block counts as not signed off.
 
-* 130 pins are over the 0.5 ns slew limit at ss_100C_1v60, 24 at
-  tt_025C_1v80 and 1 at ff_n40C_1v95, on long nets behind large drivers
-  and the antenna diodes on them;
-* one net breaks the antenna ratio (505.5 against 400).
-
-The route stage and the timing ECO have been changed since to remove
-them, so the views, the clock figures and the budgets' margins will change
-with the next closing run.
+Revision B is open: its touched nets miss setup, and it has no database,
+views or sign-off.

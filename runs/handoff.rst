@@ -104,7 +104,8 @@ report (``a path without its start, end, group or slack``) and on one
 whose VGND log had lost its EM section (``has no EM analysis section``).
 
 The excerpts in ``runs/handoff/revision_a`` were written again from the
-fourth closing run's sign-off folder (runs/signoff_closing.rst).
+fourth closing run's sign-off folder, and then from the second judgement of
+the seventh closing run's database (runs/signoff_closing.rst), which passed.
 
 Views of the fourth closing run
 -------------------------------
@@ -134,6 +135,23 @@ shift, fast     +8.294 / +0.049 ns   +8.294 / +0.050 ns
 The delivered files now agree with the sign-off within 1 ps, since no port
 path is the worst any more. The GDS was copied from the final folder
 (sha256 0e87472c) and not read back.
+
+Views of the seventh closing run
+--------------------------------
+
+``make views NUM_CORES=2`` ran on the seventh closing run's own build
+(commit 0df1c26). Every view read back, with 265 pins in each Liberty model
+and 112,418 instances in the powered netlist, every supply pin connected,
+and the delivered files' worst slacks (setup / hold) were:
+
+==============  ===================  ===================
+Mode, corner    Delivered files      Sign-off
+==============  ===================  ===================
+func, slow      +0.009 / +0.156 ns   +0.008 / +0.157 ns
+func, fast      +3.759 / +0.051 ns   +3.759 / +0.050 ns
+shift, slow     +0.311 / +0.156 ns   +0.310 / +0.157 ns
+shift, fast     +8.260 / +0.051 ns   +8.259 / +0.050 ns
+==============  ===================  ===================
 
 Not checked
 -----------
