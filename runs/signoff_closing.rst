@@ -616,3 +616,69 @@ The project's own checks ran on the seventh run's final database with
 ``make project-checks``: all nine scan chains shift through (8 of 666 flops
 on clk, 1 of 88 on hclk), the four-state check passes, and utilization is
 48.03% at the floorplan and 52.68% at the end.
+
+Ninth closing run
+=================
+
+One ``make signoff`` from a clean clone of commit 547a06b (8 threads, 07:27
+to 09:37, 2 h 10 min), with the pending list empty. It differs from the
+seventh closing run in the ECO's handling of clock nets over the slew limit
+and of the diodes of buffered antenna pins (commit dd80510), neither of
+which this run needed, and in the testbench's output-trace digest. An
+eighth run from dd80510 was stopped in its ECO stage, since its checkout
+still held the stale pending rows.
+
+====================  ===========  ============  ===========  ======  ======
+Stage                 utilization  setup (ss)    hold (ff)    slew    cap
+====================  ===========  ============  ===========  ======  ======
+detail_place          50.98%       +0.077 ns     +0.056 ns    0       0
+cts                   51.98%       +0.143 ns     +0.046 ns    0       0
+route, global         -            -0.000 ns     +0.041 ns    0       0
+eco_fix, before       -            -0.080 ns     -0.034 ns    4       0
+eco_fix, round 1      -            +0.011 ns     +0.047 ns    6       0
+eco_fix, round 2      -            +0.012 ns     +0.051 ns    0       0
+eco_fix, round 3      -            +0.012 ns     +0.051 ns    0       0
+sign-off              52.68%       +0.009 ns     +0.051 ns    0       0
+====================  ===========  ============  ===========  ======  ======
+
+The global route read -0.000 ns where the seventh run's read -0.033 ns from
+the same tree, and the detailed route again took 13 rounds to 0 markers::
+
+    57215 38057 36164 7329 1752 508 233 111 38 28 10 10 0
+
+The ECO's first round split 9 nets with 13 buffers and sized 104 drivers
+(63 cells added, 16 detoured nets given the box of their pins), and its
+antenna rounds went from 156 nets to 10, 3 and 0. The second split 4 nets
+(10 added, 19 resized), and the third, started by 28 clock pins over
+0.20 ns at the slow corner, resized one cell. Every route session ended
+with 0 markers.
+
+``signoff run signoff/msc.toml --record``::
+
+    SIGNOFF PASS msc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+==========================  ==========================================
+Figure                      Ninth closing run
+==========================  ==========================================
+setup, ss, func             +0.009 ns (correlator fit)
+hold, ff, func              +0.051 ns
+setup, ss, shift            +0.360 ns
+clock slew, tt              125.0 ps (at most 150)
+port registers, ss, clk     0.202 ns from the mean (at most 0.5)
+clock arrival, ss, clk      5.249 ns mean, flop skew 0.578 ns
+slew, ss                    0 pins over, worst 0.337 ns
+antenna                     0 nets
+DRC, LVS                    clean
+IR drop                     0.131% on VPWR, 0.125% on VGND
+power (workload, tt)        134.7 mW
+utilization                 48.03% at the floorplan, 52.68% at the end
+==========================  ==========================================
+
+``make signoff`` then ran the project's own checks on the same database:
+all nine scan chains shift through (8 of 666 flops on clk, 1 of 88 on
+hclk), the four-state check and the clock-tree report pass (SRAM pins
+within 0.227 ns and port registers within 0.202 ns of the clk mean at the
+slow corner). The scan shift simulation prints three messages of the SRAM
+model, ``port 1 reads word 0 while port 0 writes it`` on reference bank 0,
+because the shifted pattern drives the banks' inputs at random; the seventh
+run's check printed the same three, and the check does not read the SRAM.
