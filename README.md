@@ -11,7 +11,7 @@ eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
 
 ![Routed msc block](doc/layout_closing_final.png)
 
-The picture (flow/picture.tcl on the final database of the seventh closing
+The picture (flow/picture.tcl on the final database of the ninth closing
 run, scaled to 800 pixels with ImageMagick's `convert`) shows the four tile
 banks with their read ports on the cross-shaped channel, 48 um south of the
 core's centre, the reference banks in the west corners with their read
@@ -21,30 +21,29 @@ the east strip.
 
 ## Targets and results
 
-The measured figures come from the seventh closing run, one `make signoff`
-from a clean clone of commit 0df1c26 on the 8 threads pinned in the flow
+The measured figures come from the ninth closing run, one `make signoff`
+from a clean clone of commit 547a06b on the 8 threads pinned in the flow
 (runs/signoff_closing.rst), with `signoff run signoff/msc.toml --record` at
-the kit's corners with extracted parasitics and 5% OCV, unless a row names
-another run. The project's own checks ran on the same final database with
-`make project-checks`, because `make signoff` stops after a failed
-sign-off. The SRAM has only a typical Liberty view, derated by 10%, so
-every figure that includes it is an estimate.
+the kit's corners with extracted parasitics and 5% OCV and the project's
+own checks on the same final database, unless a row names another run. The
+SRAM has only a typical Liberty view, derated by 10%, so every figure that
+includes it is an estimate.
 
 | Target | Specification | Measured | Closed | Run |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.008 ns (correlator fit) | yes | runs/signoff_closing.rst |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.050 ns | yes | runs/signoff_closing.rst |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (correlator fit) | yes | runs/signoff_closing.rst |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | yes | runs/signoff_closing.rst |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | yes | runs/signoff_closing.rst |
-| scan shift | 25 MHz | setup +0.310 ns and hold met in the shift mode | yes | runs/signoff_closing.rst |
+| scan shift | 25 MHz | setup +0.360 ns and hold met in the shift mode | yes | runs/signoff_closing.rst |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | yes | runs/signoff_closing.rst |
-| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst slew 0.338 ns at ss (an SRAM address pin) | yes | runs/signoff_closing.rst |
-| clock tree | trunk from the die centre, SRAM pins balanced | clock slew met at tt (worst 125.4 ps); 893 delay cells on clk; final layout at ss: mean 5.273 ns, flop skew 0.623 ns, SRAM pins within 0.214 ns and port registers within 0.206 ns of the mean | yes (skew aim of 0.4 ns missed) | runs/clock_leaf_slew.rst, make clock-report |
+| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst slew 0.337 ns at ss (an SRAM address pin) | yes | runs/signoff_closing.rst |
+| clock tree | trunk from the die centre, SRAM pins balanced | clock slew met at tt (worst 125.0 ps); 893 delay cells on clk; final layout at ss: mean 5.249 ns, flop skew 0.578 ns, SRAM pins within 0.227 ns and port registers within 0.202 ns of the mean | yes (skew aim of 0.4 ns missed) | runs/clock_leaf_slew.rst, make clock-report |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | yes | bench `+test=workload`, runs/cycle_traces.rst |
 | instances | about 38,000 | 40,215 synthesized | estimate | runs/rtl_names.rst |
 | correlator lanes | 8 to 15 | 8 | yes | runs/lanes_8.rst |
 | outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um (5,549,560 um2), 48.03% at the floorplan, 52.68% at the end | yes | make utilization |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.131% (fed on the met5 pins) | yes | runs/signoff_closing.rst |
-| power | - | 134.8 mW on the workload at tt_025C_1v80 | - | runs/signoff_closing.rst |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.131% on VPWR, 0.125% on VGND (fed on the met5 pins) | yes | runs/signoff_closing.rst |
+| power | - | 134.7 mW on the workload at tt_025C_1v80 | - | runs/signoff_closing.rst |
 | signal layers | met1 to met4 | met1 to met4 | yes | runs/signoff_closing.rst |
 | routing | no overflow, no marker, no antenna | 0 overflow; the detailed route and every ECO route end with 0 markers; 0 antenna nets | yes | runs/signoff_closing.rst |
 | DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_closing.rst |
@@ -53,34 +52,30 @@ every figure that includes it is an estimate.
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30 (2 more equivalent), 17 of 20 control (1 more equivalent) | yes | CI, runs/mutants.rst |
 | logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | all pass | yes | runs/signoff_closing.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, only on two pending rows with nothing failing under them (every check of the block passed); the same database judged again with the pending list emptied (commit 547a06b): SIGNOFF PASS, 29 passed | no (not from one closing run) | runs/signoff_closing.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, from one `make signoff` on a clean clone (revision A) | yes | runs/signoff_closing.rst |
 
 ## Status
 
-The design is not signed off, because no single closing run has ended in
-SIGNOFF PASS yet. The RTL is frozen at commit 1fffae0: later RTL changes
-need a reason from a report, a review or a failing test. The RTL, the
-reference model and the testbench are complete for both revisions and pass
-every run of the bench, with coverage and mutants, in CI.
+Revision A is signed off: the ninth closing run, one `make signoff` from a
+clean clone of commit 547a06b, ended in `SIGNOFF PASS msc: 28 passed`, and
+the project's own checks passed on the same database. The RTL is frozen at
+commit 1fffae0: later RTL changes need a reason from a report, a review or
+a failing test. The RTL, the reference model and the testbench are
+complete for both revisions and pass every run of the bench, with coverage
+and mutants, in CI.
 
-The seventh closing run met every check of the sign-off: setup and hold in
-both modes at every corner, slew, capacitance and fanout at every corner,
-the clock slew limit and the port-register bounds, antennas, DRC, LVS, IR,
-power and every logic check. Its sign-off still ended in SIGNOFF FAIL,
-because signoff/pending listed the electrical and antenna groups, which
-then had nothing failing under them. The list was emptied, and the same
-final database, judged again from a checkout with the empty list, gave
-SIGNOFF PASS. A closing run of the current flow, which differs from that
-commit only in how the ECO treats clock nets over the slew limit and the
-diodes of buffered antenna pins, has not finished.
+The seventh closing run (commit 0df1c26) had already met every check, and
+its sign-off failed only on two rows of the pending list that had nothing
+left under them. The list was emptied for the ninth run.
 
 The last misses of the earlier closing runs were closed in the timing ECO:
 split buffers by groups of loads instead of a chain towards their centre,
-antenna rounds that stop when the same nets come back, a buf_16 beside each
-pin that diodes could not protect, a third edit round, and one guide over
-the pins of a net that the incremental global route had detoured
-(runs/eco_route.rst). The route stage bounds every wire at 500 um at global
-route (runs/route_long_wires.rst).
+antenna rounds that stop when the same nets come back, a third edit round,
+and one guide over the pins of a net that the incremental global route had
+detoured (runs/eco_route.rst). Its buffers for pins that diodes cannot
+protect and its shrinking of a slow clock net's dummy loads were tried by
+hand and not needed in the ninth run. The route stage bounds every wire at
+500 um at global route (runs/route_long_wires.rst).
 
 Revision B (eco/) is built from eco/revision_b.patch on a copy of the RTL
 and bench, and its lock, design and bench checks pass in CI (exposure
@@ -99,12 +94,15 @@ cycle, about 800 um from the issue stage. There is no revision-B sign-off,
 no revision-B views and no release (runs/eco_revision_b.rst).
 
 Known weaknesses: the delay cells of the clock tree are 893 on clk, above
-the few hundred aimed at, and the flop skew after routing is 0.62 ns
-against the 0.4 ns aimed at; the detailed route does not repeat exactly
-from one run to the next on the same thread count (the fifth and seventh
-closing runs read -0.083 and -0.307 ns after it, from the same global
-route); a 931 um clock net of region 19 (clkbuf_16) sits at 0.495 ns on
-the flow's extraction after the route, close to the 0.5 ns limit; the
+the few hundred aimed at, and the flop skew after routing is 0.58 ns
+against the 0.4 ns aimed at; the global and detailed routes do not repeat
+exactly from one run to the next on the same thread count (the fifth,
+seventh and ninth closing runs read -0.083, -0.307 and -0.298 ns after the
+detailed route, and -0.033, -0.033 and -0.000 ns at global route, from the
+same tree), so a closing run is not a reproduction of another; setup holds
+only +0.009 ns of margin at ss; a 931 um clock net of region 19
+(clkbuf_16) read 0.495 ns on the flow's extraction after the seventh run's
+route, close to the 0.5 ns limit; the
 Liberty views carry no derate; the gate simulations give every flop and
 latch a 1 ns clock-to-Q delay and no other delay, so they check
 connectivity and reset, and leave timing to static analysis.
@@ -142,7 +140,7 @@ Every run uses the 8 threads pinned in flow/config.mk.
 and then the project's own checks on the final database: the clock-tree
 figures (`make clock-report`), utilization at the floorplan and at the end
 (`make utilization`), the scan shift through every chain and the four-state
-reset simulation. A whole run took 2 h 20 min on 8 threads in the seventh
+reset simulation. A whole run took 2 h 10 min on 8 threads in the ninth
 closing run, about half of it in routing, the timing ECO's route sessions
 and the sign-off decks. The project's checks run only after a sign-off that
 passes; after a failed one, run `make project-checks`.
