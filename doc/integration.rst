@@ -10,12 +10,11 @@ framing and registers are in the Cunninghamia-MSC interface, and the
 behaviour of clocks, resets and modes in the Cunninghamia-MSC specification
 (Clocks, resets and modes).
 
-The figures below come from the seventh closing run (commit 0df1c26,
+The figures below come from the ninth closing run (commit 547a06b,
 recorded in the closing runs' record), whose sign-off timed the final
 database of revision A at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with
-extracted parasitics and a 5% OCV derate, and from the clock-tree report
-and the views of the same database. Every check of that sign-off passed
-(see What is open). The SRAM has only a typical Liberty view, which is
+extracted parasitics and a 5% OCV derate and ended in SIGNOFF PASS, and
+from the clock-tree report and the views of the same database. The SRAM has only a typical Liberty view, which is
 derated by 10% at every corner, so every figure with an SRAM in its path is
 an estimate.
 
@@ -58,8 +57,8 @@ clock pin inside the block (``-reference_pin``), so they must be read with
 the netlist, not with the model. That register was chosen nearest the mean
 clock arrival at both corners at once, whereas the sign-off chooses one at
 each corner, so port slacks can differ a little from the sign-off's. At
-the slow corner the worst setup slack in the functional mode is +0.009 ns
-with the delivered files, against +0.008 ns in the sign-off.
+the slow corner the worst setup slack in the functional mode is +0.012 ns
+with the delivered files, against +0.009 ns in the sign-off.
 
 Pins
 ----
@@ -106,15 +105,15 @@ port paths, given as their largest offset from the mean.
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 Clock  func       shift     Corner   Insertion (mean)    Range                Flop skew    Port registers
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
-clk    12.0 ns    40.0 ns   slow     5.273 ns            5.015 to 5.638 ns    0.623 ns     +0.206 ns
-clk                         typical  2.963 ns            -                    -            -
-clk                         fast     1.966 ns            1.861 to 2.090 ns    0.229 ns     +0.059 ns
-hclk   20.0 ns    40.0 ns   slow     1.783 ns            1.736 to 1.817 ns    0.082 ns     -0.048 ns
-hclk                        typical  0.976 ns            -                    -            -
-hclk                        fast     0.643 ns            0.631 to 0.652 ns    0.021 ns     +0.009 ns
+clk    12.0 ns    40.0 ns   slow     5.249 ns            5.022 to 5.600 ns    0.578 ns     +0.202 ns
+clk                         typical  2.951 ns            -                    -            -
+clk                         fast     1.959 ns            1.866 to 2.083 ns    0.217 ns     +0.057 ns
+hclk   20.0 ns    40.0 ns   slow     1.780 ns            1.717 to 1.830 ns    0.113 ns     -0.063 ns
+hclk                        typical  0.973 ns            -                    -            -
+hclk                        fast     0.642 ns            0.630 to 0.655 ns    0.025 ns     -0.012 ns
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 
-The SRAM clock pins lie between -0.141 and +0.214 ns of the clk mean at the
+The SRAM clock pins lie between -0.119 and +0.227 ns of the clk mean at the
 slow corner. Setup uncertainty is 0.36 ns on clk and 0.6 ns on hclk, hold
 uncertainty 0.05 ns. The typical figures are the sign-off's, and the
 others come from the clock-tree report of the same database.
@@ -122,7 +121,7 @@ others come from the clock-tree report of the same database.
 Balance the chip's clock tree so that the registers on the other side of
 each interface see their clock edge at the block's mean arrival. The port
 budgets below count from that arrival, so the clock must reach the clk pin
-5.273 ns (slow) or 1.966 ns (fast) ahead of those registers.
+5.249 ns (slow) or 1.959 ns (fast) ahead of those registers.
 
 Resets
 ------
@@ -231,13 +230,10 @@ excerpts so far.
 What is open
 ------------
 
-Every check of revision A's sign-off passes on the seventh closing run's
-database: setup and hold in both modes at every corner, slew, capacitance
-and fanout, the 150 ps clock slew limit at tt_025C_1v80, antennas, DRC, LVS
-and IR drop. That run's own verdict was ``SIGNOFF FAIL``, only because two
-rows of the pending list had nothing left under them, and the same database
-judged again with the list emptied gave ``SIGNOFF PASS``. Until one closing
-run passes on its own, the block counts as not signed off.
+Revision A is signed off: every check of the ninth closing run's sign-off
+passes, among them setup and hold in both modes at every corner, slew,
+capacitance and fanout, the 150 ps clock slew limit at tt_025C_1v80,
+antennas, DRC, LVS and IR drop.
 
 Revision B is open: its touched nets miss setup, and it has no database,
 views or sign-off.

@@ -105,7 +105,8 @@ whose VGND log had lost its EM section (``has no EM analysis section``).
 
 The excerpts in ``runs/handoff/revision_a`` were written again from the
 fourth closing run's sign-off folder, and then from the second judgement of
-the seventh closing run's database (runs/signoff_closing.rst), which passed.
+the seventh closing run's database, and last from the ninth closing run's
+sign-off folder (runs/signoff_closing.rst).
 
 Views of the fourth closing run
 -------------------------------
@@ -152,6 +153,29 @@ func, fast      +3.759 / +0.051 ns   +3.759 / +0.050 ns
 shift, slow     +0.311 / +0.156 ns   +0.310 / +0.157 ns
 shift, fast     +8.260 / +0.051 ns   +8.259 / +0.050 ns
 ==============  ===================  ===================
+
+Views of the ninth closing run
+------------------------------
+
+``make views NUM_CORES=4`` ran on the ninth closing run's own build (commit
+547a06b), whose sign-off passed, and these are the views that the
+integration guide describes. Every view read back (265 pins in each Liberty
+model, 112,407 instances in the powered netlist, every supply pin
+connected, every port of both SDC files constrained):
+
+==============  ===================  ===================
+Mode, corner    Delivered files      Sign-off
+==============  ===================  ===================
+func, slow      +0.012 / +0.176 ns   +0.009 / +0.176 ns
+func, fast      +3.737 / +0.051 ns   +3.736 / +0.051 ns
+shift, slow     +0.361 / +0.176 ns   +0.360 / +0.176 ns
+shift, fast     +8.269 / +0.051 ns   +8.268 / +0.051 ns
+==============  ===================  ===================
+
+The delivered SDC reads the port delays from one register nearest the mean
+clock arrival at both corners, where the sign-off takes one at each corner,
+so the worst setup slack at the slow corner reads 3 ps better with the
+delivered files.
 
 Not checked
 -----------

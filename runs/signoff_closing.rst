@@ -660,7 +660,7 @@ with 0 markers.
 ==========================  ==========================================
 Figure                      Ninth closing run
 ==========================  ==========================================
-setup, ss, func             +0.009 ns (correlator fit)
+setup, ss, func             +0.009 ns (reference bank 1 to feather)
 hold, ff, func              +0.051 ns
 setup, ss, shift            +0.360 ns
 clock slew, tt              125.0 ps (at most 150)

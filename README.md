@@ -31,7 +31,7 @@ includes it is an estimate.
 
 | Target | Specification | Measured | Closed | Run |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (correlator fit) | yes | runs/signoff_closing.rst |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (reference bank 1 read register to the feather output) | yes | runs/signoff_closing.rst |
 | hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | yes | runs/signoff_closing.rst |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | yes | runs/signoff_closing.rst |
 | scan shift | 25 MHz | setup +0.360 ns and hold met in the shift mode | yes | runs/signoff_closing.rst |
