@@ -172,10 +172,8 @@ shift, slow     +0.361 / +0.176 ns   +0.360 / +0.176 ns
 shift, fast     +8.269 / +0.051 ns   +8.268 / +0.051 ns
 ==============  ===================  ===================
 
-The delivered SDC reads the port delays from one register nearest the mean
-clock arrival at both corners, where the sign-off takes one at each corner,
-so the worst setup slack at the slow corner reads 3 ps better with the
-delivered files.
+The worst setup slack at the slow corner reads 3 ps better with the
+delivered files than in the sign-off. That difference was not traced.
 
 Not checked
 -----------
