@@ -56,6 +56,7 @@ if { [llength $plan(port)] } {
 # The route session counts the changed cells from the masters and places
 # kept here.
 set signatures [net_signatures]
+set lengths [guide_lengths]
 array set start_master {}
 array set start_location {}
 array set start_status {}
@@ -714,9 +715,13 @@ place_new_cells [concat $added $reused]
 # carry_valid selects the 44 muxes that stand beside the pair registers,
 # which spread across the coordinate stage. Behind buffers its edge still
 # took 2 ns to reach them and began every failing path, so each group of
-# its loads gets a copy of the register at the group's centre instead. A
-# copy takes every input of its register but the clock and scan pins, which
-# are connected below as for any new register.
+# its loads gets a copy of the register instead. A copy takes every input of
+# its register but the clock and scan pins, which are connected below as for
+# any new register.
+# The register and its copies stand beside the driver of their shared D net,
+# so the distance to each group is on a Q net, which starts at the clock
+# edge. At the centres of their groups they spread the D net of carry_valid
+# over 920 um (0.44 pF and a 4.2 ns edge at the end of the worst path).
 foreach name $flop_names {
   set inst [$block findInst $name]
   set output [[$inst findITerm Q] getNet]
@@ -731,6 +736,13 @@ foreach name $flop_names {
     continue
   }
   set groups [point_groups $points $::env(REVB_FANOUT)]
+  set place [group_centre [lindex $groups 0]]
+  set input [[$inst findITerm D] getNet]
+  foreach iterm [expr { $input == "NULL" ? "" : [$input getITerms] }] {
+    if { [$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] != "NONE" } {
+      set place [[$iterm getInst] getLocation]
+    }
+  }
   regexp {^([^$]*)(.*)$} $name - stem suffix
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -749,14 +761,14 @@ foreach name $flop_names {
       $load disconnect
       $load connect $net
     }
-    $copy setLocation {*}[group_centre $group]
+    $copy setLocation {*}$place
     $copy setPlacementStatus PLACED
     set clock_source([$copy getName]) $clock_source($name)
     lappend flop_names [$copy getName]
     lappend added [$copy getName]
   }
-  $inst setLocation {*}[group_centre [lindex $groups 0]]
-  puts "Register $name feeds [llength $points] loads, now split over [llength $groups] registers"
+  $inst setLocation {*}$place
+  puts "Register $name feeds [llength $points] loads, now split over [llength $groups] registers at [lmap value $place { expr { $value / $dbu } }]"
 }
 
 set movable {}
@@ -1130,6 +1142,7 @@ puts "[llength $rerouted] nets to route again"
 
 # Give the touched nets their guides
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+puts "[guide_detoured_nets $rerouted $lengths] detoured nets given the box of their pins as guide"
 
 # Remove the nets left without pins
 # They go only now, because the incremental global route keeps a pointer to

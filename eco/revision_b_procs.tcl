@@ -346,9 +346,13 @@ proc report_touched_paths { pins file } {
 
 # Split placed items into groups of at most the given size
 # Each group is cut in two across its longer side until it is small enough.
+# The cut goes into the widest gap that needs no more groups than an even
+# cut would. Halved by count, the loads of carry_valid gave one copy three
+# muxes of the issue stage and eleven loads 500 to 700 um away.
 # Takes and returns lists of {x y item}.
 proc point_groups { points size } {
-  if { [llength $points] <= $size } {
+  set count [llength $points]
+  if { $count <= $size } {
     return [list $points]
   }
   set xs [lmap point $points { lindex $point 0 }]
@@ -356,9 +360,20 @@ proc point_groups { points size } {
   set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
   set sorted [lsort -integer -index $index $points]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [point_groups [lrange $sorted 0 [expr { $half - 1 }]] $size] \
-    [point_groups [lrange $sorted $half end] $size]]
+  set groups [expr { ($count + $size - 1) / $size }]
+  set cut [expr { $count / 2 }]
+  set widest -1
+  for { set i 1 } { $i < $count } { incr i } {
+    if { ($i + $size - 1) / $size + ($count - $i + $size - 1) / $size > $groups } {
+      continue
+    }
+    set gap [expr { [lindex $sorted $i $index] - [lindex $sorted $i-1 $index] }]
+    if { $gap > $widest } {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [point_groups [lrange $sorted 0 $cut-1] $size] [point_groups [lrange $sorted $cut end] $size]]
 }
 
 proc group_centre { group } {
@@ -398,4 +413,108 @@ proc split_fanout { net size master } {
     }
   }
   return $buffers
+}
+
+# Measure a net's guides as the timing ECO does
+proc guide_length { net } {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr { $length + max([$box dx], [$box dy]) }]
+  }
+  return $length
+}
+
+proc guide_lengths { } {
+  set lengths {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      lappend lengths [$net getName] [guide_length $net]
+    }
+  }
+  return $lengths
+}
+
+# Give each detoured net one guide over its pins on every layer
+# This is the timing ECO's rule, with its ECO_DETOUR_ settings. The
+# incremental global route goes round the gcells that the kept nets' guides
+# fill, and gave a 423 um net of the issue stage 2,229 um of wire. A net
+# whose pins lie round a macro keeps its guides, since the box would take it
+# across the macro.
+proc guide_detoured_nets { names lengths } {
+  array set length_before $lengths
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set gcells [$block getGCellGrid]
+  set grid_x [$gcells getGridX]
+  set grid_y [$gcells getGridY]
+  set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if { [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $top } {
+      lappend layers $layer
+    }
+  }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set margin [expr { round($::env(ECO_DETOUR_MARGIN) * $dbu) }]
+  set allowance [expr { $::env(ECO_DETOUR_ALLOWANCE) * $dbu }]
+  set detoured 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    set box [$net getTermBBox]
+    set reference [expr { [$box dx] + [$box dy] }]
+    if { [info exists length_before($name)] && $length_before($name) > 0 } {
+      set reference $length_before($name)
+    }
+    set length [guide_length $net]
+    if { $length <= $::env(ECO_DETOUR_RATIO) * $reference + $allowance } {
+      continue
+    }
+    set crossed 0
+    foreach macro $macros {
+      if { [$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin] } {
+        set crossed 1
+      }
+    }
+    if { $crossed } {
+      puts [format "Net %s: guides of %.0f um against %.0f um, kept, since its pins lie round a macro" $name \
+        [expr { $length / $dbu }] [expr { $reference / $dbu }]]
+      continue
+    }
+    set x0 [lindex $grid_x 0]
+    set y0 [lindex $grid_y 0]
+    set x1 [lindex $grid_x end]
+    set y1 [lindex $grid_y end]
+    foreach line $grid_x {
+      if { $line <= [$box xMin] - $margin } { set x0 $line }
+    }
+    foreach line [lreverse $grid_x] {
+      if { $line >= [$box xMax] + $margin } { set x1 $line }
+    }
+    foreach line $grid_y {
+      if { $line <= [$box yMin] - $margin } { set y0 $line }
+    }
+    foreach line [lreverse $grid_y] {
+      if { $line >= [$box yMax] + $margin } { set y1 $line }
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    puts [format "Net %s: guides of %.0f um against %.0f um, given the box of its pins" $name \
+      [expr { $length / $dbu }] [expr { $reference / $dbu }]]
+    incr detoured
+  }
+  return $detoured
 }

@@ -26,6 +26,7 @@ puts "Sizing round $revb_state(size_round) in session $revb_state(session)"
 
 # Record the nets before the change
 set signatures [net_signatures]
+set lengths [guide_lengths]
 global_route -start_incremental
 
 # Size the cells of the touched nets and of the paths that fail through them
@@ -72,6 +73,7 @@ legalize_cells [lmap name [concat $sized $hold_buffers] { $block findInst $name 
 set changed [unroute_changed $signatures]
 puts "[llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $dir/congestion_size_$revb_state(size_round).rpt
+puts "[guide_detoured_nets $changed $lengths] detoured nets given the box of their pins as guide"
 
 # Hand the block to the route sessions
 set revb_state(rerouted) [lsort -unique [concat $revb_state(rerouted) $changed]]
