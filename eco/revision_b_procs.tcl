@@ -438,9 +438,15 @@ proc guide_lengths { } {
 # Give each detoured net one guide over its pins on every layer
 # This is the timing ECO's rule, with its ECO_DETOUR_ settings. The
 # incremental global route goes round the gcells that the kept nets' guides
-# fill, and gave a 423 um net of the issue stage 2,229 um of wire. A net
-# whose pins lie round a macro keeps its guides, since the box would take it
-# across the macro.
+# fill, and gave a 423 um net of the issue stage 2,229 um of wire.
+# The issue stage stands in the channel between two tile banks and the
+# coordinate stage below one of them, so most nets between the two have
+# pins round a bank's corner, and the timing ECO would keep their guides (74
+# nets on the fourth closing run's base). Such a net gets the box less the
+# gcells inside each macro, which leaves the router the way round the
+# corner. A box that a macro spans from side to side, within a gcell, would
+# fall apart, and a net on a macro pin needs the gcells at the macro's edge,
+# so those nets keep their guides.
 proc guide_detoured_nets { names lengths } {
   array set length_before $lengths
   set block [ord::get_db_block]
@@ -459,12 +465,18 @@ proc guide_detoured_nets { names lengths } {
   set macros {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
-      lappend macros [$inst getBBox]
+      set box [$inst getBBox]
+      set inner [list [grid_line $grid_x [$box xMin] 1] [grid_line $grid_y [$box yMin] 1] \
+        [grid_line $grid_x [$box xMax] 0] [grid_line $grid_y [$box yMax] 0]]
+      set outer [list [grid_line $grid_x [$box xMin] 0] [grid_line $grid_y [$box yMin] 0] \
+        [grid_line $grid_x [$box xMax] 1] [grid_line $grid_y [$box yMax] 1]]
+      lappend macros [list $inner $outer]
     }
   }
   set margin [expr { round($::env(ECO_DETOUR_MARGIN) * $dbu) }]
   set allowance [expr { $::env(ECO_DETOUR_ALLOWANCE) * $dbu }]
   set detoured 0
+  set cornered 0
   foreach name $names {
     set net [$block findNet $name]
     if { $net == "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
@@ -479,42 +491,90 @@ proc guide_detoured_nets { names lengths } {
     if { $length <= $::env(ECO_DETOUR_RATIO) * $reference + $allowance } {
       continue
     }
-    set crossed 0
-    foreach macro $macros {
-      if { [$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin] } {
-        set crossed 1
+
+    # Cut the macros out of the box of the pins
+    set x0 [grid_line $grid_x [expr { [$box xMin] - $margin }] 0]
+    set y0 [grid_line $grid_y [expr { [$box yMin] - $margin }] 0]
+    set x1 [grid_line $grid_x [expr { [$box xMax] + $margin }] 1]
+    set y1 [grid_line $grid_y [expr { [$box yMax] + $margin }] 1]
+    set pieces [list [list $x0 $y0 $x1 $y1]]
+    set kept 0
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set kept 1
       }
     }
-    if { $crossed } {
-      puts [format "Net %s: guides of %.0f um against %.0f um, kept, since its pins lie round a macro" $name \
+    foreach macro $macros {
+      lassign $macro inner outer
+      lassign $outer mx0 my0 mx1 my1
+      if { $mx0 >= $x1 || $mx1 <= $x0 || $my0 >= $y1 || $my1 <= $y0 } {
+        continue
+      }
+      if { ($mx0 <= $x0 && $mx1 >= $x1) || ($my0 <= $y0 && $my1 >= $y1) } {
+        set kept 1
+      }
+      set pieces [concat {*}[lmap piece $pieces { cut_box $piece $inner }]]
+    }
+    if { $kept } {
+      puts [format "Net %s: guides of %.0f um against %.0f um, kept, since a macro lies across its pins" $name \
         [expr { $length / $dbu }] [expr { $reference / $dbu }]]
       continue
     }
-    set x0 [lindex $grid_x 0]
-    set y0 [lindex $grid_y 0]
-    set x1 [lindex $grid_x end]
-    set y1 [lindex $grid_y end]
-    foreach line $grid_x {
-      if { $line <= [$box xMin] - $margin } { set x0 $line }
+    if { [llength $pieces] > 1 } {
+      incr cornered
     }
-    foreach line [lreverse $grid_x] {
-      if { $line >= [$box xMax] + $margin } { set x1 $line }
-    }
-    foreach line $grid_y {
-      if { $line <= [$box yMin] - $margin } { set y0 $line }
-    }
-    foreach line [lreverse $grid_y] {
-      if { $line >= [$box yMax] + $margin } { set y1 $line }
-    }
+
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
     foreach layer $layers {
-      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      foreach piece $pieces {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$piece] 0
+      }
     }
-    puts [format "Net %s: guides of %.0f um against %.0f um, given the box of its pins" $name \
-      [expr { $length / $dbu }] [expr { $reference / $dbu }]]
+    puts [format "Net %s: guides of %.0f um against %.0f um, given the box of its pins in %d pieces" $name \
+      [expr { $length / $dbu }] [expr { $reference / $dbu }] [llength $pieces]]
     incr detoured
   }
+  puts "$cornered of them round a macro"
   return $detoured
+}
+
+# Snap a coordinate to the gcell line below it, or above it
+proc grid_line { lines value up } {
+  set best [expr { $up ? [lindex $lines end] : [lindex $lines 0] }]
+  foreach line $lines {
+    if { !$up && $line <= $value } {
+      set best $line
+    }
+    if { $up && $line >= $value } {
+      return $line
+    }
+  }
+  return $best
+}
+
+# Take a box out of another, which leaves up to four boxes
+proc cut_box { box hole } {
+  lassign $box x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if { $hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0 } {
+    return [list $box]
+  }
+  set pieces {}
+  if { $hx0 > $x0 } {
+    lappend pieces [list $x0 $y0 $hx0 $y1]
+  }
+  if { $hx1 < $x1 } {
+    lappend pieces [list $hx1 $y0 $x1 $y1]
+  }
+  set cx0 [expr { max($x0, $hx0) }]
+  set cx1 [expr { min($x1, $hx1) }]
+  if { $hy0 > $y0 } {
+    lappend pieces [list $cx0 $y0 $cx1 $hy0]
+  }
+  if { $hy1 < $y1 } {
+    lappend pieces [list $cx0 $hy1 $cx1 $y1]
+  }
+  return $pieces
 }
