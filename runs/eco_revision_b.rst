@@ -521,6 +521,126 @@ bench::
     PASS  rtl          6 of 6 items passed, 116 s
     PASS  gatesim      24 of 24 items passed, 90 s
 
+Detoured nets and register copies
+---------------------------------
+
+With the equivalence fix, the last route of the stage missed setup by
+4.938 ns. Its worst path, from ``carry_valid_copy_1`` to ``carry_valid``,
+lost most of that in three kinds of net:
+
+* Nets that the incremental global route had detoured. ``_68581_`` drove one
+  load 423 um away over 2,229 um of wire (0.45 pF, so the nor2_8 behind it
+  took 1.82 ns), and the repair buffer ``place26448``, whose net had gained
+  one load of the stage, drove 2,653 um of wire for 425 um of half
+  perimeter (0.56 pF). Of the 454 touched nets over 150 um, the median had
+  1.08 times its half perimeter in wire, the 90th percentile 1.44 and the
+  worst 6.25.
+* The D net of ``carry_valid`` and its three copies, which stood at the
+  centres of their load groups. The o21bai_4 ``eco_cell_92`` drove 920 um of
+  half perimeter over 2,113 um of wire (0.44 pF, a 4.2 ns edge, 2.27 ns with
+  the wire).
+* The Q net of ``carry_valid_copy_1``, whose group held three muxes of the
+  issue stage and eleven loads 500 to 700 um away (0.35 pF, 1.84 ns).
+  Halving a group by count cut through the clusters of loads.
+
+Changes
+~~~~~~~
+
+* After each incremental global route (the edit session's and each sizing
+  session's), a touched net whose guides are longer than 1.5 times its
+  guides before the edit (or its pins' half perimeter, for a new net) plus
+  100 um gets one guide over its pins, widened by 20 um, on every routing
+  layer. This is the timing ECO's rule and its ``ECO_DETOUR_`` settings.
+  flow/eco_fix.tcl holds that code in its script body, not in procs, so
+  eco/revision_b_procs.tcl repeats it.
+* The issue stage stands in the 100 um channel between tile banks 2 and 3,
+  and the coordinate stage just below bank 3, so most nets between them
+  have pins round a bank's corner. The timing ECO keeps the guides of such
+  a net, and that kept 74 of the 124 detoured nets, among them every
+  detoured net of the worst paths. Such a net now gets the box of its pins
+  less the gcells inside each macro, which leaves the router the way round
+  the corner. A net whose box a macro spans from side to side (within a
+  gcell) and a net on a macro pin keep their guides.
+* A copied register and its copies stand beside the driver of their shared
+  D net, so the D net is short and each Q net carries the distance to its
+  group from the clock edge.
+* A group of loads is cut at the widest gap that needs no more groups than
+  an even cut, so the issue-stage loads of ``carry_valid`` form one group.
+  The stage then split the loads of six new nets behind buffers instead of
+  four, which added two cells.
+
+The runs used build/msc, a copy of the fourth closing run's base, on 6
+threads. From the edit sessions' logs::
+
+    Register warp.issue.carry_valid$_DFFE_PN0P_ feeds 50 loads, now split over 4 registers at 1929 1136
+    81 of them round a macro
+    108 detoured nets given the box of their pins as guide
+
+================================  ================  ================  ================
+Stage                             Before            Box, copies       Box round macros
+================================  ================  ================  ================
+detoured nets given a box         -                 50 (74 kept)      108 (15 kept)
+first route (setup / hold, ns)    -5.290 / +0.053   -5.264 / +0.048   -1.891 / +0.047
+first route limit misses          429               449               306
+last route (setup / hold, ns)     -4.938 / +0.051   -5.263 / +0.048   -
+last route limit misses           411               413               -
+setup TNS, slow (ns)              -142.490          -129.945          -
+cells_added                       134               136               136
+cells_moved                       133               124               -
+router markers                    0                 0                 0
+================================  ================  ================  ================
+
+The last column's run was stopped in its second route session, after the
+first sizing round (24 cells sized, setup unchanged at -1.891 ns, no hold
+buffer), so it has no last route. Its cells_added is the count in the
+session state after that round, and its markers are those of the first
+route.
+
+With the box alone, the carry register's paths improved (its worst path
+after sizing was -2.53 ns, ``carry_valid`` to ``carry_x0[3]``), but the
+kept nets still detoured, and ``carry_valid`` now stood beside its D driver,
+600 um from its issue-stage group, with 2,012 um of wire on its Q net. The
+worst path moved to the feather (``sample_odd_copy_1`` to
+``out_data[1]``), where the base a21oi_4 ``_52708_`` drove 0.53 pF (5.6 ns
+edge) over 3,160 um of wire for 1,028 um of half perimeter.
+
+With the macros cut out of the box, the worst path at the first route
+is::
+
+    13    0.31    1.30    1.78    7.30 ^ warp.feather.sample_odd_copy_1$_DFFE_PN0P_/Q (sky130_fd_sc_hd__sdfrtp_4)
+     2    0.28    3.03    2.25   16.97 ^ _52713_/Y (sky130_fd_sc_hd__a21oi_4)
+                  3.06    0.28   17.25 ^ warp.feather.out_data[0]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_4)
+                                 -1.89   slack (VIOLATED)
+
+The base a21oi_4 ``_52713_`` of the feather's blend now also feeds the
+patched D pin of ``out_data[0]``, 1,144 um away (net ``_02437_``), and the
+stage sizes only its own cells. The same holds for ``_52708_`` and
+``out_data[1]`` (-1.39 ns).
+
+The structural path through the conflict check remains. Its worst instance
+at the first route, ``carry_valid_copy_3`` through the issue stage to
+``warp.coordinate.interpolation_gate.gate_region_22``, misses by 1.37 ns:
+1.31 ns in the register, 1.25 ns in the mux behind it, 4.02 ns of base
+logic in the issue stage, 2.81 ns in five new and reused gates that carry
+the stall to the coordinate stage, and 1.92 ns in the base block's enable
+gate and its repeaters to the gate copy.
+
+Still open
+~~~~~~~~~~
+
+* The patched D pins of ``out_data[0]`` and ``out_data[1]`` hang on base
+  nets of the blend 1,000 to 1,150 um away, whose a21oi_4 drivers the stage
+  may not size. A buffer beside each driver that feeds only the register's
+  D pin would take the long wire off the base gate. It has not been tried.
+* The route with the cut boxes converges more slowly. The first route
+  session took 47 minutes against 10 with the plain boxes, because its
+  eighth and ninth search rounds each spent about 10 minutes on one region,
+  and the second route session (98 nets) was stopped in its fifth round
+  after 21 minutes. Which nets hold those regions has not been found.
+* The span test runs on the box widened by 20 um, so 9 nets beside a
+  macro's edge that took a box with the plain rule (such as ``_15363_``,
+  186 um of guides against 13 um) now keep their guides.
+
 Not checked
 -----------
 
@@ -530,3 +650,7 @@ routing, timing, antenna, DRC, LVS and power groups have not been run. The
 rtl and gatesim checks were run on the last routed database of the fixed
 stage only, not on the earlier edits. The equiv check fails on five
 undecided sampler bits.
+
+Neither run of Detoured nets and register copies wrote a database, so the
+structure, frozen, equiv and goals groups were not run on them. The edit
+itself is the same in both runs, because only the guides differ.

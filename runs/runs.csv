@@ -44,3 +44,5 @@ eco_detour_guides,real,signoff,,,,0.010,,0.051,0,0,ECO with detour guides run by
 eco_revision_b_gate_copies,real,eco_revision_b,374530,,2923463,-4.938,-142.490,0.049,,0,revision-B ECO on the fourth closing run's final database (commit bb83af4; 3 threads): clock gate region copies take the new enable and repair buffers keep their register loads; equiv 0 registers differ (was 78) with 5 sampler bits undecided; structure, frozen, rtl and gatesim pass; cells_added 134 and cells_moved 133; touched nets -4.938/+0.051 ns after two sizing rounds with 0 markers; FLW-0100 so no database written (runs/eco_revision_b.rst)
 eco_round3_by_hand,real,eco_fix,,,,0.006,,0.051,0,0,third ECO edit round run by hand on the saved ECO state of the detour-guide run (4 threads; not a closing run): load groups, antenna pins buffered with their diodes removed, clock dummy load shrunk; 0 antenna nets, 5 slew pins on the flow extraction (was 14); a clock-net buffer in its place had left hold at -0.125 ns (runs/eco_route.rst)
 closing_7,real,signoff,,52.68,543085,0.008,0.000,0.050,0,0,seventh closing run (commit 0df1c26, clean clone, 8 threads): detailed route 0 markers in 13 rounds; ECO three edit rounds, every route 0 markers; every check passed, SIGNOFF FAIL only on the two pending rows (electrical, antenna) with nothing under them; slew worst 0.338 ns, 0 antenna nets (runs/signoff_closing.rst)
+eco_revision_b_detour_box,real,eco_revision_b,374534,,2923463,-5.263,-129.945,0.048,,0,revision-B ECO on the fourth closing run's final database (commit 50d2df6; 6 threads): detoured touched nets get the box of their pins as guide (50 boxed and 74 kept round a macro); carry_valid and its copies beside their D driver; groups cut at the widest gap; carry_valid paths -2.53 ns after sizing but worst path sample_odd_copy_1 to out_data[1] -5.263 ns; cells_added 136 and cells_moved 124; 0 markers; FLW-0100 so no database written (runs/eco_revision_b.rst)
+eco_revision_b_macro_box,real,eco_revision_b,,,,,,,,0,revision-B ECO on the fourth closing run's final database (commit 3b80dfe; 6 threads): detoured nets round a macro corner get the box of their pins less the macro's gcells (108 boxed and 15 kept); first route -1.891/+0.047 ns on the touched nets with 306 limit misses and 0 markers; worst path sample_odd_copy_1 to out_data[0] through the base a21oi_4 _52713_; stopped in the second route session after 21 minutes so no last route and no summary; cells_added 136 in the session state (runs/eco_revision_b.rst)
