@@ -27,23 +27,23 @@ clock_regions,real,cts,,,,,,,,,gates at the trunk end and 32 register regions on
 scan_ends,real,cts,53303,51.60,484371,0.008,0.000,0.043,,,chain ends near the scan pins; SRAM input drivers at their pins; detail_place setup +0.230; 13 SRAM antenna pins on global routes against 54
 inward_first,real,route,,,,-1.996,-77.014,-0.658,0,,reference read ports inward; gate trees driven by the sdlclkp_4 alone (up to 0.46 pF on the global routes); stopped at the global-route gate
 handoff_views,real,final,,,,-0.224,,0.009,,,views of flat_signoff read back in fresh sessions; delivered SDC in OpenSTA; Liberty carries no derate
-closing_route,real,route,54315,51.90,,-0.028,-0.028,0.010,0,182,closing run (commit 77af0cf, clean clone, 8 threads): route gate passed at global route; 182 markers after 30 rounds; 120 antenna nets; 306 clock pins over 0.20 ns at ss; ECO stage added 321 cells with 0 moved and stopped on DRT-1010 after five route attempts (runs/signoff_closing.rst)
+closing_route,real,route,54315,51.90,,-0.028,-0.028,0.010,0,182,"closing run (commit 77af0cf, clean clone, 8 threads): route gate passed at global route; 182 markers after 30 rounds; 120 antenna nets; 306 clock pins over 0.20 ns at ss; ECO stage added 321 cells with 0 moved and stopped on DRT-1010 after five route attempts (runs/signoff_closing.rst)"
 spread_roots,real,route,,,,-0.053,-0.095,-0.018,0,,region roots spread along the tile channel on the closing run's placement (4 threads); stopped at the global-route gate; flop skew 0.369 ns at the tree (runs/clock_gate_copies.rst)
 gate_copies,real,route,,,,-0.023,-0.023,0.029,0,,clock gates copied into 32 register regions with spread roots (4 threads); 1633 delay cells; mean insertion 5.15 ns and flop skew 0.28 ns at the tree; 0 slew misses at global route (runs/clock_gate_copies.rst)
 gate_copies_groups,real,cts,,,,0.156,0.000,0.042,,,as gate_copies with a delay cell shared by up to 4 registers (6 threads); 949 delay cells; mean insertion 5.15 ns and flop skew 0.30 ns (runs/clock_gate_copies.rst)
 eco_route_probe,real,eco_fix,,,,-0.105,,-0.034,,,timing ECO on the closing run's routed block: extraction in the session made the router read old wires as diagonals; with the route stage's SPEF and setup in the functional mode 256 cells added and 151 resized and 20579 markers after the first round on 8 threads (runs/eco_route.rst)
-closing_2,real,signoff,54302,52.47,531946,-3.902,-8.870,-0.046,0,0,second closing run (commit b79dd9b, clean clone, 8 threads): copied clock gates; detailed route 0 markers in 14 rounds; timing ECO 258 cells added; SIGNOFF OPEN with slack electrical clocks antenna; DRC and LVS clean; before the ECO setup -0.035 and hold -0.013 (runs/signoff_closing.rst)
+closing_2,real,signoff,54302,52.47,531946,-3.902,-8.870,-0.046,0,0,"second closing run (commit b79dd9b, clean clone, 8 threads): copied clock gates; detailed route 0 markers in 14 rounds; timing ECO 258 cells added; SIGNOFF OPEN with slack electrical clocks antenna; DRC and LVS clean; before the ECO setup -0.035 and hold -0.013 (runs/signoff_closing.rst)"
 clock_leaf_slew,real,cts,,,,0.143,0.000,0.046,,,x2 delay cells and slow leaves regrouped before balancing on the second closing run's placement (4 threads); register clock pins over 0.20 ns on the estimate 333 to 14; 893 delay cells; mean 5.195 ns; flop skew 0.458 ns; SRAM pins within 0.08 ns (runs/clock_leaf_slew.rst)
 eco_sessions,real,eco_fix,,,,-0.178,,-0.019,,0,timing ECO with one detailed route per session on the second closing run's route database (8 threads): 0 markers after two DRT-1231 stops; 138 slew misses; setup miss from a clock buffer in front of a clock gate (runs/eco_route.rst)
 eco_two_rounds,real,eco_fix,,,,-0.051,,0.008,,0,two ECO edit rounds with split buffers on the same database (6 threads): after round 1 setup +0.004 and 46 slew misses; after round 2 10 slew misses and setup -0.051 from split buffers on the correlator fit (runs/eco_route.rst)
-closing_3,real,signoff,,,533030,-0.322,,0.049,0,0,third closing run (commit aed1251, clean clone, 8 threads): x2 delay cells and regrouped leaves; ECO in route sessions with two edit rounds; stopped at the final name check (FLW-0072); finished by hand after renaming 115 split nets: SIGNOFF FAIL with slack and electrical open (244 slew pins behind split buffers); antenna and clocks met (runs/signoff_closing.rst)
-closing_4,real,signoff,,52.51,533753,0.009,0.000,0.050,0,0,fourth closing run (commit 5b3463d, clean clone, 8 threads): detailed route 0 markers in 21 rounds; ECO two edit rounds, every route session 0 markers; SIGNOFF FAIL: slack and clocks met (stale pending rows), electrical open (130 slew pins at ss, antenna diode rows), antenna open (1 net); DRC and LVS clean; project checks pass (runs/signoff_closing.rst)
-route_wire_bound,real,route,,,,-0.083,,-0.007,0,0,route stage with a 500 um wire bound on the fourth closing run's tree (7 threads): 755 long wires, 1188 buffers; global route -0.033/+0.042; detailed route 0 markers; no net over the slew limit on extraction (34 nets before); layer reserves of 0.5/0.35/0.15/0.1 did not converge at global route (runs/route_long_wires.rst)
-closing_5,real,signoff,,52.68,543301,-2.133,,0.051,0,0,fifth closing run (commit d20fa21, clean clone, 8 threads): detailed route 0 markers in 11 rounds; ECO two edit rounds; SIGNOFF FAIL: slack (one net detoured 1814 um by the ECO's incremental global route), electrical (16 slew pins at ss, 1 capacitance), antenna (1 net at 430.5); clocks, DRC, LVS, IR met (runs/signoff_closing.rst)
+closing_3,real,signoff,,,533030,-0.322,,0.049,0,0,"third closing run (commit aed1251, clean clone, 8 threads): x2 delay cells and regrouped leaves; ECO in route sessions with two edit rounds; stopped at the final name check (FLW-0072); finished by hand after renaming 115 split nets: SIGNOFF FAIL with slack and electrical open (244 slew pins behind split buffers); antenna and clocks met (runs/signoff_closing.rst)"
+closing_4,real,signoff,,52.51,533753,0.009,0.000,0.050,0,0,"fourth closing run (commit 5b3463d, clean clone, 8 threads): detailed route 0 markers in 21 rounds; ECO two edit rounds, every route session 0 markers; SIGNOFF FAIL: slack and clocks met (stale pending rows), electrical open (130 slew pins at ss, antenna diode rows), antenna open (1 net); DRC and LVS clean; project checks pass (runs/signoff_closing.rst)"
+route_wire_bound,real,route,,,,-0.083,,-0.007,0,0,"route stage with a 500 um wire bound on the fourth closing run's tree (7 threads): 755 long wires, 1188 buffers; global route -0.033/+0.042; detailed route 0 markers; no net over the slew limit on extraction (34 nets before); layer reserves of 0.5/0.35/0.15/0.1 did not converge at global route (runs/route_long_wires.rst)"
+closing_5,real,signoff,,52.68,543301,-2.133,,0.051,0,0,"fifth closing run (commit d20fa21, clean clone, 8 threads): detailed route 0 markers in 11 rounds; ECO two edit rounds; SIGNOFF FAIL: slack (one net detoured 1814 um by the ECO's incremental global route), electrical (16 slew pins at ss, 1 capacitance), antenna (1 net at 430.5); clocks, DRC, LVS, IR met (runs/signoff_closing.rst)"
 eco_detour_guides,real,signoff,,,,0.010,,0.051,0,0,ECO with detour guides run by hand on the fifth closing run's route database (8 threads; not a closing run): every route 0 markers; sign-off slack pass; electrical 14 slew pins at ss on two nets (worst 0.542 ns); antenna 4 nets with the margin repair in every round (runs/eco_route.rst)
-eco_revision_b_gate_copies,real,eco_revision_b,374530,,2923463,-4.938,-142.490,0.049,,0,revision-B ECO on the fourth closing run's final database (commit bb83af4; 3 threads): clock gate region copies take the new enable and repair buffers keep their register loads; equiv 0 registers differ (was 78) with 5 sampler bits undecided; structure, frozen, rtl and gatesim pass; cells_added 134 and cells_moved 133; touched nets -4.938/+0.051 ns after two sizing rounds with 0 markers; FLW-0100 so no database written (runs/eco_revision_b.rst)
-eco_round3_by_hand,real,eco_fix,,,,0.006,,0.051,0,0,third ECO edit round run by hand on the saved ECO state of the detour-guide run (4 threads; not a closing run): load groups, antenna pins buffered with their diodes removed, clock dummy load shrunk; 0 antenna nets, 5 slew pins on the flow extraction (was 14); a clock-net buffer in its place had left hold at -0.125 ns (runs/eco_route.rst)
-closing_7,real,signoff,,52.68,543085,0.008,0.000,0.050,0,0,seventh closing run (commit 0df1c26, clean clone, 8 threads): detailed route 0 markers in 13 rounds; ECO three edit rounds, every route 0 markers; every check passed, SIGNOFF FAIL only on the two pending rows (electrical, antenna) with nothing under them; slew worst 0.338 ns, 0 antenna nets (runs/signoff_closing.rst)
-closing_9,real,signoff,,52.68,543036,0.009,0.000,0.051,0,0,ninth closing run (commit 547a06b, clean clone, 8 threads, 2 h 10 min): detailed route 0 markers in 13 rounds; ECO three edit rounds, every route 0 markers; SIGNOFF PASS (28 passed); project checks pass (runs/signoff_closing.rst)
+eco_revision_b_gate_copies,real,eco_revision_b,374530,,2923463,-4.938,-142.490,0.049,,0,"revision-B ECO on the fourth closing run's final database (commit bb83af4; 3 threads): clock gate region copies take the new enable and repair buffers keep their register loads; equiv 0 registers differ (was 78) with 5 sampler bits undecided; structure, frozen, rtl and gatesim pass; cells_added 134 and cells_moved 133; touched nets -4.938/+0.051 ns after two sizing rounds with 0 markers; FLW-0100 so no database written (runs/eco_revision_b.rst)"
+eco_round3_by_hand,real,eco_fix,,,,0.006,,0.051,0,0,"third ECO edit round run by hand on the saved ECO state of the detour-guide run (4 threads; not a closing run): load groups, antenna pins buffered with their diodes removed, clock dummy load shrunk; 0 antenna nets, 5 slew pins on the flow extraction (was 14); a clock-net buffer in its place had left hold at -0.125 ns (runs/eco_route.rst)"
+closing_7,real,signoff,,52.68,543085,0.008,0.000,0.050,0,0,"seventh closing run (commit 0df1c26, clean clone, 8 threads): detailed route 0 markers in 13 rounds; ECO three edit rounds, every route 0 markers; every check passed, SIGNOFF FAIL only on the two pending rows (electrical, antenna) with nothing under them; slew worst 0.338 ns, 0 antenna nets (runs/signoff_closing.rst)"
+closing_9,real,signoff,,52.68,543036,0.009,0.000,0.051,0,0,"ninth closing run (commit 547a06b, clean clone, 8 threads, 2 h 10 min): detailed route 0 markers in 13 rounds; ECO three edit rounds, every route 0 markers; SIGNOFF PASS (28 passed); project checks pass (runs/signoff_closing.rst)"
 eco_revision_b_detour_box,real,eco_revision_b,374534,,2923463,-5.263,-129.945,0.048,,0,revision-B ECO on the fourth closing run's final database (commit 50d2df6; 6 threads): detoured touched nets get the box of their pins as guide (50 boxed and 74 kept round a macro); carry_valid and its copies beside their D driver; groups cut at the widest gap; carry_valid paths -2.53 ns after sizing but worst path sample_odd_copy_1 to out_data[1] -5.263 ns; cells_added 136 and cells_moved 124; 0 markers; FLW-0100 so no database written (runs/eco_revision_b.rst)
 eco_revision_b_macro_box,real,eco_revision_b,,,,,,,,0,revision-B ECO on the fourth closing run's final database (commit 3b80dfe; 6 threads): detoured nets round a macro corner get the box of their pins less the macro's gcells (108 boxed and 15 kept); first route -1.891/+0.047 ns on the touched nets with 306 limit misses and 0 markers; worst path sample_odd_copy_1 to out_data[0] through the base a21oi_4 _52713_; stopped in the second route session after 21 minutes so no last route and no summary; cells_added 136 in the session state (runs/eco_revision_b.rst)
