@@ -48,7 +48,7 @@ includes it is an estimate.
 | routing | no overflow, no marker, no antenna | 0 overflow; the detailed route and every ECO route end with 0 markers; 0 antenna nets | yes | runs/signoff_closing.rst |
 | DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_closing.rst |
 | scan | full scan, chains by domain | 8 chains of 666 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
-| ECO budget | at most 150 added, 300 moved | 134 added, 133 moved on the fourth closing run's final database; equivalence finds no differing register, 5 sampler bits undecided; the touched nets miss setup by 4.9 ns, so it has no sign-off | no | runs/eco_revision_b.rst |
+| ECO budget | at most 150 added, 300 moved | 134 added, 133 moved on the fourth closing run's final database; equivalence finds no differing register, 5 sampler bits undecided; the touched nets miss setup (-4.9 ns at the last complete stage run, -1.9 ns at the first route of one that did not complete), so it has no sign-off | no | runs/eco_revision_b.rst |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30 (2 more equivalent), 17 of 20 control (1 more equivalent) | yes | CI, runs/mutants.rst |
 | logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | all pass | yes | runs/signoff_closing.rst |
@@ -88,10 +88,17 @@ gate copies of the tree stage that kept the revision-A enable, and from a
 repair buffer that fed registers as well as logic. Five sampler output bits
 stay undecided at the checker's effort, and ABC proves them equal without a
 conflict limit (an own check that does not change the verdict). The touched
-nets still miss setup by 4.9 ns: in revision B the clock gates of the
+nets still miss setup. The last complete stage run ended at -4.9 ns. With
+detoured touched nets given the box of their pins (less the macros' gcells
+where the box rounds a macro corner) and the copied registers beside their
+D driver, the first route reached -1.9 ns, but that run was stopped in its
+second route session and the stage as committed has not completed. What is
+left is a base blend gate that now also drives a patched D pin 1,144 um
+away, and the structural path of revision B: the clock gates of the
 coordinate stage follow the conflict of the entering pair in the same
-cycle, about 800 um from the issue stage. There is no revision-B sign-off,
-no revision-B views and no release (runs/eco_revision_b.rst).
+cycle, about 800 um from the issue stage, which needs a change of the
+patch. There is no revision-B sign-off, no revision-B views and no release
+(runs/eco_revision_b.rst).
 
 Known weaknesses: the delay cells of the clock tree are 893 on clk, above
 the few hundred aimed at, and the flop skew after routing is 0.58 ns
