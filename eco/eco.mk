@@ -32,6 +32,13 @@ export REVB_SETUP_MARGIN ?= 0.3
 # and a new gate's net is split behind buffers
 export REVB_FANOUT ?= 16
 export REVB_FANOUT_BUFFER ?= sky130_fd_sc_hd__buf_4
+# A patched pin this far from its base driver (um, in x plus y) gets a buffer
+# beside the driver, while the added cells stay this many short of the
+# ECO's budget
+export REVB_FAR_LOAD ?= 400
+export REVB_FAR_BUFFER ?= sky130_fd_sc_hd__buf_8
+export REVB_CELL_BUDGET ?= 150
+export REVB_CELL_RESERVE ?= 4
 # Sizing rounds on the routed touched nets that still fail, each followed by
 # its own route
 export REVB_SIZE_ROUNDS ?= 2

@@ -1076,6 +1076,92 @@ foreach name $fanout_buffers {
 }
 puts "[llength $fanout_buffers] buffers split the new nets of more than $::env(REVB_FANOUT) loads"
 
+# Buffer the patched pins that hang on a distant base gate
+# The patch gives out_data[0] the net of a blend gate 1,144 um away, and the
+# stall reaches the coordinate stage on a base gate's net, and a base gate
+# is never sized for the wire. A buffer beside the driver takes the wire,
+# and the gate keeps its own short net. The farthest loads come first, and
+# the buffers stop short of the cell budget, so that hold repair keeps a
+# few cells.
+array set own_cell {}
+foreach name [concat $added $reused] {
+  set own_cell($name) 1
+}
+set patched_pins {}
+foreach item $plan(connect) {
+  lassign $item name pin
+  set cells [list [$block findInst $name]]
+  if { [info exists gate_copies($name)] } {
+    lappend cells {*}$gate_copies($name)
+  }
+  foreach cell $cells {
+    lappend patched_pins [$cell findITerm $pin]
+  }
+}
+foreach name [array names own_cell] {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend patched_pins $iterm
+    }
+  }
+}
+set far {}
+foreach iterm [lsort -unique $patched_pins] {
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set driver ""
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      set driver [$other getInst]
+    }
+  }
+  if { $driver == "" || [info exists own_cell([$driver getName])] || [[$driver getMaster] isSequential] || \
+    [string match *conb* [[$driver getMaster] getName]] } {
+    continue
+  }
+  lassign [$driver getLocation] x0 y0
+  lassign [[$iterm getInst] getLocation] x1 y1
+  set distance [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  if { $distance > $::env(REVB_FAR_LOAD) * $dbu } {
+    lappend far [list $distance $iterm $driver]
+  }
+}
+array set far_loads {}
+set far_nets {}
+foreach item [lsort -integer -decreasing -index 0 $far] {
+  lassign $item distance iterm driver
+  set name [[$iterm getNet] getName]
+  if { ![info exists far_loads($name)] } {
+    if { [llength $added] + [llength $far_nets] >= $::env(REVB_CELL_BUDGET) - $::env(REVB_CELL_RESERVE) } {
+      continue
+    }
+    lappend far_nets $name
+  }
+  lappend far_loads($name) [list $iterm $driver $distance]
+}
+set far_buffers {}
+foreach name $far_nets {
+  set pins [lmap item $far_loads($name) { sta::find_pin [[lindex $item 0] getName] }]
+  set driver [lindex $far_loads($name) 0 1]
+  lassign [$driver getLocation] x y
+  set buffer [insert_buffer -buffer_cell $::env(REVB_FAR_BUFFER) -load_pins $pins \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_far_ -net_name eco_far_net_]
+  set inst [sta::sta_to_db_inst $buffer]
+  lappend far_buffers [$inst getName]
+  lappend added [$inst getName]
+  lappend movable $inst
+  puts [format "Net %s: %d patched pins up to %.0f um from %s, buffered beside it" $name [llength $pins] \
+    [expr { double([lindex $far_loads($name) 0 2]) / $dbu }] [$driver getName]]
+}
+puts "[llength $far_buffers] buffers beside distant drivers of patched pins"
+
 # Legalize the new cells with every other cell locked
 foreach inst [$block getInsts] {
   if { [lsearch -exact $movable $inst] < 0 && [$inst getPlacementStatus] in {PLACED FIRM} } {
