@@ -229,7 +229,7 @@ views-check:
 SIGNOFF_FULL = build/signoff/msc
 FINAL_DB = $(BUILD_DIR)/final/msc.odb
 .PHONY: signoff signoff-run project-checks
-signoff: signoff-run project-checks
+signoff: signoff-run project-checks eco-checks eco-signoff eco-equiv
 
 signoff-run: gds
 	signoff run signoff/msc.toml --record --out $(SIGNOFF_FULL) 2>&1 | tee $(LOGS)/signoff.log
@@ -290,3 +290,6 @@ ci-checks: ci-gate
 	CHECK_DB=$(CI_DB) scripts/scan_shift.sh --cut-chain 3
 	CHECK_DB=$(CI_DB) scripts/four_state.sh
 	CHECK_DB=$(CI_DB) scripts/four_state.sh --cut-reset
+	if scripts/equiv_rest.sh tests/cases/miter_differs.aig > $(LOGS)/equiv_rest_case.log 2>&1; then \
+	  echo "equiv_rest passed a miter that differs"; exit 1; fi; \
+	grep -q 'FAIL: the miter is satisfiable' $(LOGS)/equiv_rest_case.log

@@ -47,7 +47,7 @@ REVB_MARKER_ROUNDS ?= 4
 REVB_SESSIONS ?= 16
 export REVB_MARKER_ROUNDS
 
-.PHONY: eco-rtl eco-synth eco eco-gds eco-signoff eco-ci
+.PHONY: eco-rtl eco-synth eco eco-gds eco-signoff eco-checks eco-equiv eco-views eco-ci
 
 eco-rtl: $(REVB_RTL_DIR)/patched.stamp
 eco-synth: $(REVB_NETLIST)
@@ -123,10 +123,29 @@ $(REVB_DIR)/msc.gds: $(REVB_DIR)/msc.odb flow/copy_pins.py
 	rm $(REVB_DIR)/msc_stream.gds
 
 # Sign-off of the patched block, and the checks that need only the sources
+# make signoff runs the project's own checks on the patched block first, so
+# that they still run when its sign-off fails.
 SIGNOFF_REVB = build/signoff/msc_eco
 eco-signoff: eco-gds eco-synth
-	signoff run signoff/msc_eco.toml -D base=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) --out $(SIGNOFF_REVB) \
+	signoff run signoff/msc_eco.toml -D base=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) --record --out $(SIGNOFF_REVB) \
 	  2>&1 | tee $(LOGS)/signoff_eco.log
+
+# Hand-off views of the patched block, written as the base block's are
+eco-views: eco-gds
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(REVB_DIR) VIEWS_DIR=$(BUILD_DIR)/views_revision_b
+
+# The sign-off's equivalence check leaves a few sampler bits undecided at
+# its conflict limit, and ABC decides them without one.
+eco-equiv:
+	scripts/equiv_rest.sh $(SIGNOFF_REVB)/equiv/abc.rest.aig 2>&1 | tee $(LOGS)/equiv_rest.log
+
+# The floorplan check holds the SRAMs to their places and orientations, and
+# the chains to their flops, on the patched block as well.
+eco-checks: eco-gds
+	PLACED_DB=$(REVB_DIR)/msc.odb FLOORPLAN_DB=$(BUILD_DIR)/floorplan/msc.odb \
+	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_eco.log
+	CHECK_DB=$(REVB_DIR)/msc.odb CHECK_SUFFIX=_eco scripts/scan_shift.sh
+	CHECK_DB=$(REVB_DIR)/msc.odb CHECK_SUFFIX=_eco scripts/four_state.sh
 
 eco-ci: eco-rtl
 	signoff run signoff/msc_eco.toml --only lock,design,bench --out build/signoff/msc_eco-ci

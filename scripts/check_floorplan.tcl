@@ -489,7 +489,7 @@ proc chain_successors {net} {
     set found {}
     set frontier [list $net]
     set seen [dict create]
-    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
         set next {}
         foreach current $frontier {
             if {[dict exists $seen $current]} continue
@@ -611,10 +611,17 @@ report chain_balance [expr {$longest > 0 && $longest - $shortest <= $spread && [
     "clk chains $shortest to $longest flops (spread at most $spread), hclk chain [lindex $lengths 8]"
 
 # Check that every flop is chained and shifts on scan_en
+# Spare flops have their inputs tied and stay off the chains until an ECO
+# takes one.
 set loose {}
 set enables {}
+set spares 0
 foreach inst $flops {
     if {![dict exists $chained $inst]} {
+        if {[string match spare_* [plain_name $inst]]} {
+            incr spares
+            continue
+        }
         lappend loose [plain_name $inst]
         continue
     }
@@ -624,7 +631,7 @@ foreach inst $flops {
     }
 }
 report chain_coverage [expr {![llength $loose]}] \
-    "[dict size $chained] of [llength $flops] flops on a chain: [llength $loose] outside [lrange $loose 0 4]"
+    "[dict size $chained] of [expr {[llength $flops] - $spares}] flops on a chain ($spares spare flops left out): [llength $loose] outside [lrange $loose 0 4]"
 report scan_enable [expr {![llength $enables]}] "chained flops whose SCE is not driven by scan_en: [llength $enables] [lrange $enables 0 4]"
 
 puts "floorplan check: $passed passed, $missed failed"

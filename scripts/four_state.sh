@@ -24,8 +24,8 @@ done
 # Check the tools and inputs
 require_tools iverilog vvp timeout
 require_files "$CELL_MODELS/primitives.v" "$CELL_MODELS/sky130_fd_sc_hd.v" "$SRAM_MODEL" tests/four_state_tb.v
-WORK=build/checks/four_state
-[ "$cut_reset" -eq 0 ] || WORK=build/checks/four_state_cut
+WORK=build/checks/four_state${CHECK_SUFFIX:-}
+[ "$cut_reset" -eq 0 ] || WORK=build/checks/four_state${CHECK_SUFFIX:-}_cut
 mkdir -p "$WORK"
 
 if [ -n "$given_netlist" ]; then

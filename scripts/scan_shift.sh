@@ -23,7 +23,7 @@ done
 require_tools openroad iverilog vvp python3 timeout
 require_files "$CELL_MODELS/primitives.v" "$CELL_MODELS/sky130_fd_sc_hd.v" "$SRAM_MODEL" \
     scripts/netlist_trace.py tests/scan_shift_tb.v
-WORK=build/checks/scan_shift${cut_chain:+_cut$cut_chain}
+WORK=build/checks/scan_shift${CHECK_SUFFIX:-}${cut_chain:+_cut$cut_chain}
 mkdir -p "$WORK"
 
 write_placed_netlist
