@@ -96,7 +96,9 @@ proc next_drive { master } {
 # Check whether a cell may be sized
 # The base block's registers, clock cells, macros, ties and physical cells
 # stay as they are, because the clock tree is frozen and its sinks keep
-# their masters. The new registers are new sinks and may be sized.
+# their masters. The new registers are new sinks and may be sized. Repair
+# buffers of clkbuf masters on data nets may be sized too: four clkbuf_2
+# repeaters carry the coordinate stage's enable to its gate copies.
 proc sizable { inst } {
   global new_registers
   set master [$inst getMaster]
@@ -104,8 +106,18 @@ proc sizable { inst } {
   if { [$master isSequential] } {
     return [info exists new_registers([$inst getName])]
   }
-  return [expr { ![$master isBlock] && [$inst getPlacementStatus] != "NONE" \
-    && ![regexp {__(clkbuf|clkinv|clkdlybuf|s?dlclkp|conb|fill|decap|tap|diode)} $name] }]
+  if { [$master isBlock] || [$inst getPlacementStatus] == "NONE" \
+    || [regexp {__(s?dlclkp|conb|fill|decap|tap|diode)} $name] } {
+    return 0
+  }
+  if { [regexp {__(clkbuf|clkinv|clkdlybuf)} $name] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && ([$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] == "CLOCK") } {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 # Size the given cells to their loads and to setup
