@@ -229,7 +229,7 @@ views-check:
 SIGNOFF_FULL = build/signoff/msc
 FINAL_DB = $(BUILD_DIR)/final/msc.odb
 .PHONY: signoff signoff-run project-checks
-signoff: signoff-run project-checks eco-checks eco-signoff eco-equiv
+signoff: signoff-run project-checks eco-signoff eco-equiv eco-checks
 
 signoff-run: gds
 	signoff run signoff/msc.toml --record --out $(SIGNOFF_FULL) 2>&1 | tee $(LOGS)/signoff.log

@@ -197,35 +197,50 @@ Revision B is an ECO on the routed revision-A database, for which spare
 cells are placed in the warp engine's issue, coordinate and output stages.
 It changes only how a pair of output pixels with a bank conflict is
 issued. Revision A stalls the pair for one cycle, and revision B issues the
-first pixel alone and carries the second into the next pair. The ports, the registers and
-the output data are the same, and only the beat timing and the STALLS count
-differ, as given in the Cunninghamia-MSC specification (Revision A and
-Revision B). The sustained workload takes 22,764 cycles an exposure in
-revision A and 22,746 in revision B. On the fourth closing run's database
-the ECO stage adds 134 cells, within the ECO's 150.
+first pixel alone and carries the second into the next pair. The ports, the
+registers and the output data are the same, and only the beat timing and
+the STALLS count differ, as given in the Cunninghamia-MSC specification
+(Revision A and Revision B). The sustained workload takes 22,764 cycles an
+exposure in revision A and 22,746 in revision B.
 
-Revision B has no routed ECO database and no sign-off run yet. Its touched
-nets still miss setup by about 4.9 ns, and five sampler bits of its edit
-are undecided in the equivalence check (no register differs). The ECO stage writes its
-database, GDS and parasitics into ``build/msc/revision_b``, and its views
-will be written from there::
+The patch changes no port, pin, outline, SRAM place or clock buffer, so the
+abstract, the pin sides and the clock figures above hold for both
+revisions. ``make eco-views`` writes the views of revision B from
+``build/msc/revision_b`` into ``build/msc/views_revision_b``, as
+``make views`` does for revision A, and reads them back.
 
-    make views VIEWS_FROM=build/msc/revision_b VIEWS_DIR=build/msc/views_revision_b
+Revision B is not signed off. Its database comes from the ECO stage run on
+a copy of the ninth closing run's final database (stage at commit 56b6e46),
+and its sign-off fails on these items:
 
-The patch changes no port, so the pins and the outline stay those of
-revision A.
+=====================  ==========================================================
+Check                  Revision B
+=====================  ==========================================================
+setup, ss_100C_1v60    -1.583 ns on 60 endpoints, from the carry registers through
+                       the conflict check to the coordinate stage's clock gates
+slew and capacitance   256 pins over 0.5 ns at ss (worst 2.717 ns), 5 over
+                       capacitance, on base registers that feed the new carry
+                       registers 1,200 um away
+clock slew, tt         328 ps at ``warp.issue.issue_single`` (limit 150 ps)
+antenna                42 nets over the ratio
+equivalence            5 sampler bits undecided at the check's limit, proved
+                       equal by the project's ABC run
+=====================  ==========================================================
+
+Hold (+0.017 ns at ff_n40C_1v95), the shift mode, the port budgets, IR drop
+(0.131%), DRC and LVS pass. Do not tape out revision B from this database.
+Use its views only to plan the block's second stepping.
 
 Timing and IR excerpts
 ----------------------
 
 Short excerpts of the sign-off reports come with the views, for each
-revision in a folder of its own (``runs/handoff/revision_a`` for
-revision A). ``timing.txt``
-holds the worst path of each check and path group, for setup and hold in
-both modes at the slow and fast corners, and ``ir.txt`` the IR-drop
-summary of each rail. Their first line names the run. They are written by
-``scripts/report_excerpts.py`` from a sign-off folder. Only revision A has
-excerpts so far.
+revision in a folder of its own (``runs/handoff/revision_a`` and
+``runs/handoff/revision_b``). ``timing.txt`` holds the worst path of each
+check and path group, for setup and hold in both modes at the slow and fast
+corners, and ``ir.txt`` the IR-drop summary of each rail. Their first line
+names the run. They are written by ``scripts/report_excerpts.py`` from a
+sign-off folder.
 
 What is open
 ------------
@@ -235,5 +250,9 @@ passes, among them setup and hold in both modes at every corner, slew,
 capacitance and fanout, the 150 ps clock slew limit at tt_025C_1v80,
 antennas, DRC, LVS and IR drop.
 
-Revision B is open: its touched nets miss setup, and it has no database,
-views or sign-off.
+Revision B is open: its sign-off fails on setup, slew and capacitance,
+clock slew, antennas and the five undecided equivalence points given in
+Revisions. The setup miss is structural. Revision B holds the coordinate
+stage in the same cycle as the conflict check of the pair entering the
+issue stage, and the registered look-ahead that would end that path needs
+more cells than the ECO's budget of 150 leaves.

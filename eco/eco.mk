@@ -123,8 +123,8 @@ $(REVB_DIR)/msc.gds: $(REVB_DIR)/msc.odb flow/copy_pins.py
 	rm $(REVB_DIR)/msc_stream.gds
 
 # Sign-off of the patched block, and the checks that need only the sources
-# make signoff runs the project's own checks on the patched block first, so
-# that they still run when its sign-off fails.
+# make signoff runs it after the base block's sign-off and checks, and then
+# the undecided points and the project's checks of the patched block.
 SIGNOFF_REVB = build/signoff/msc_eco
 eco-signoff: eco-gds eco-synth
 	signoff run signoff/msc_eco.toml -D base=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) --record --out $(SIGNOFF_REVB) \
@@ -140,12 +140,13 @@ eco-equiv:
 	scripts/equiv_rest.sh $(SIGNOFF_REVB)/equiv/abc.rest.aig 2>&1 | tee $(LOGS)/equiv_rest.log
 
 # The floorplan check holds the SRAMs to their places and orientations, and
-# the chains to their flops, on the patched block as well.
+# the chains to their flops, on the patched block as well. It runs last,
+# because the patch leaves the chains less even than the check allows.
 eco-checks: eco-gds
-	PLACED_DB=$(REVB_DIR)/msc.odb FLOORPLAN_DB=$(BUILD_DIR)/floorplan/msc.odb \
-	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_eco.log
 	CHECK_DB=$(REVB_DIR)/msc.odb CHECK_SUFFIX=_eco scripts/scan_shift.sh
 	CHECK_DB=$(REVB_DIR)/msc.odb CHECK_SUFFIX=_eco scripts/four_state.sh
+	PLACED_DB=$(REVB_DIR)/msc.odb FLOORPLAN_DB=$(BUILD_DIR)/floorplan/msc.odb \
+	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_eco.log
 
 eco-ci: eco-rtl
 	signoff run signoff/msc_eco.toml --only lock,design,bench --out build/signoff/msc_eco-ci

@@ -641,15 +641,158 @@ Still open
   macro's edge that took a box with the plain rule (such as ``_15363_``,
   186 um of guides against 13 um) now keep their guides.
 
+Buffers beside distant drivers, on the ninth closing run's base
+---------------------------------------------------------------
+
+The worst paths of the last section ended on the patched D pins of the
+feather's ``out_data`` registers, which hang on base gates of the blend up
+to 1,146 um away. The stage now gives every patched pin and every input of
+its own cells that stands more than ``REVB_FAR_LOAD`` (400 um) from a base
+driver a buffer (buf_8) beside that driver, farthest first and only while
+the added cells stay ``REVB_CELL_RESERVE`` (4) short of the budget. Nine
+nets took one, all of them ``out_data`` D pins::
+
+    Net _02437_: 1 patched pins up to 1146 um from _52713_, buffered beside it
+    Net _02444_: 1 patched pins up to 1031 um from _52708_, buffered beside it
+    9 buffers beside distant drivers of patched pins
+
+The stage also writes its database when the touched nets still miss after
+the last sizing round, with a warning (FLW-0100), and leaves the verdict to
+the sign-off. A second change lets the sizing free repair buffers of
+clkbuf masters on data nets, since four clkbuf_2 repeaters carry the
+coordinate stage's enable to its gate copies (1.5 ns of the worst path).
+
+Both changes ran on copies of the ninth closing run's final database
+(commit 547a06b), the first at commit 1b368fb on 8 threads in that run's
+own folder, the second at commit 56b6e46 on 6 threads in a folder of its
+own:
+
+==========================================  =================  =================
+Stage (ninth closing run's base)            1b368fb, 8 threads 56b6e46, 6 threads
+==========================================  =================  =================
+estimate before routing (setup / hold, ns)  -0.602 / +0.058    -0.453 / +0.058
+first route                                 -1.571 / +0.050    -1.857 / +0.017
+after sizing round 1, routed parasitics     -1.036             -1.046
+second route                                -1.454 / +0.052    -1.671 / +0.017
+after sizing round 2, routed parasitics     -0.937             -0.960
+last route                                  -1.369 / +0.054    -1.571 / +0.016
+touched pins over a slew or cap limit       265                254
+cells_added                                 145                145
+cells_moved                                 147                150
+router markers                              0                  0
+stage time                                  1 h 47 min         2 h 11 min
+==========================================  =================  =================
+
+The feather paths are gone from the worst list. What is left is the
+structural path, from the carry and pair registers through the entry mux
+and the issue stage's conflict logic to the coordinate stage's clock gates.
+At the last route of the second run::
+
+    14    0.15    0.65    1.31    6.91 ^ warp.issue.carry_valid_copy_3$_DFFE_PN0P_/Q (sky130_fd_sc_hd__sdfrtp_4)
+     4    0.26    0.35    1.21    8.13 v spare_coordinate_1/X (sky130_fd_sc_hd__mux2_8)
+     1    0.14    0.81    0.66   13.22 ^ _68611_/Y (sky130_fd_sc_hd__nor2_8)
+     3    0.10    1.13    1.07   14.81 ^ spare_output_12/Y (sky130_fd_sc_hd__a21oi_4)
+                  0.13    0.00   15.98 ^ warp.coordinate.interpolation_gate.gate_region_22/CLK (sky130_fd_sc_hd__sdlclkp_4)
+                                 -1.57   slack (VIOLATED)
+
+(lines from the first run's first route, which has the same path). The gate
+copy is clocked 1.6 ns before the carry register, as every clock gate of the
+tree is, and the path crosses the 800 um between the issue and coordinate
+stages twice. Each sizing round gains 0.5 ns on the routed parasitics, and
+the reroute of the sized cells' nets gives most of it back. The second
+run's sizing of the clkbuf repeaters did not show in the result, which lies
+within the spread of the route from run to run.
+
+The route sessions were slow again: the second route session of the first
+run spent 65 minutes on 100 nets, 18 minutes of it in one search round on
+one thread.
+
+The first run's database was lost: ``make -o build/msc/revision_b/msc.odb
+eco-gds``, meant to stream it without running the stage again, named the
+target by a relative path where the rule names it by an absolute one, so
+make deleted it and started the stage over (stopped at once). The
+hand-off and sign-off of revision B therefore come from the second run.
+
+Sign-off of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-gds``, then ``make eco-signoff``, ``make eco-equiv`` and the
+project's checks of the patched block, in the second run's folder::
+
+    PASS  frozen       5 of 5 items passed, 220 s
+    FAIL  antenna      0 of 1 items passed, 102 s
+            fail nets: 42 nets break an antenna rule: _02442_ on met3 at warp.feather.out_data[14]$_DFFE_PP_/D (ratio 1648.05, at most 400.00), ...
+    FAIL  electrical   9 of 19 items passed, 132 s
+            fail slew/func/ss_100C_1v60: 256 pins over; worst warp.issue.carry_x0[5]$_DFFE_PP_/D 2.717 ns (at most 0.5), ...
+            fail capacitance/func/ss_100C_1v60: 5 pins over; worst warp.coordinate.pair_x0[11]$_SDFF_PP0_/Q 350.3 fF (at most 194.1), ...
+    FAIL  slack        44 of 45 items passed, 134 s
+            fail setup/func/ss_100C_1v60: -1.5831 ns (at least 0), warp.issue.carry_valid_copy_3$_DFFE_PN0P_/Q to warp.coordinate.coordinate_gate.gate_region_19/GATE; 60 of 12218 endpoints miss, by 48.98 ns in all
+    FAIL  clocks       14 of 16 items passed, 225 s
+            fail slew/func/tt_025C_1v80: 328.15 ps (at most 150), warp.issue.issue_single$_DFF_P_/CLK; 1 of 5432 pins over
+    PASS  ir           2 of 2 items passed, 344 s
+    ERROR equiv        5 of 6 items passed, 489 s
+            error registers: 5 of 5428 registers' next states are undecided: warp.sampler.sample_pixel[13], warp.sampler.sample_pixel[14], warp.sampler.sample_pixel[2], warp.sampler.sample_pixel[4], warp.sampler.sample_pixel[7]
+    PASS  rtl          6 of 6 items passed, 508 s
+    PASS  lvs          10 of 10 items passed, 724 s
+    PASS  drc          3 of 3 items passed, 1246 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL msc_eco (not signed off): 24 passed; failed: equiv, antenna, slack, clocks, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+Hold is met at every corner (+0.017 ns at ff_n40C_1v95), and so are the
+shift mode, the port budgets, the IR drop (0.131% on VPWR), DRC, LVS,
+routing, the gate simulation under the revision-B bench and the rtl check
+against the patched RTL. In goals, cells_added is 145 and cells_moved 150.
+The lock check was not applicable in that folder, which has no locked
+limits beside it. The five undecided bits are those of the earlier runs,
+and ABC proves the check's own miter of them (``make eco-equiv``)::
+
+    build/signoff/msc_eco/equiv/abc.rest:  i/o = 4485/ 2602  lat =    0  and =   3043  lev = 44
+    UNSATISFIABLE  Time =    88.45 sec
+    equiv_rest: PASS: the undecided points are equal
+
+Of the project's own checks on the patched block, the scan shift passes
+through all nine chains (642 to 682 flops on clk, 88 on hclk) and the
+four-state check passes (8 of 8). The floorplan check passes the SRAMs'
+places and orientations, pins and layers, and misses on chain balance::
+
+    MISS  chain_balance          clk chains 642 to 682 flops (spread at most 13), hclk chain 88
+    floorplan check: 34 passed, 1 failed
+
+The patch removes 39 registers from their chains and stitches its 45 new
+ones after their nearest scan neighbour, so the chains are no longer even.
+
+The misses and their causes:
+
+* Setup, the structural path above (60 endpoints, -48.98 ns in all).
+* Slew and capacitance, on nets that the patch gives to base registers and
+  gates with new loads far away. The pair registers of pixel 1 (sdfxtp_2)
+  now also feed the carry registers, which stand beside the issue stage
+  1,200 um away, so ``pair_x0[11]`` drives 350 fF with a 2.7 ns edge. The
+  stage sizes neither base registers nor cells that are at their largest
+  drive, and a buffer on each such net does not fit under the cell budget.
+* Clock slew, at ``issue_single``, which takes the issue-clock leaf that
+  the patch empties, 679 um from it, so that no buffer of the frozen tree is
+  left without a sink.
+* Antennas, 42 nets, since the revision-B stage runs no antenna repair.
+  A diode on each net would take the added cells over 150.
+* Equivalence, the five undecided bits, where the check cannot serve the
+  design at its conflict limit.
+
+Each stands in signoff/pending with its figure. The budget is the binding
+limit of all but the last: 145 of the 150 cells are used by the patch
+itself (126), the register copies (4), the fanout buffers (6) and the
+buffers beside distant drivers (9).
+
 Not checked
 -----------
 
-The stage has not written a database on the fourth closing run's base,
-because the touched nets still miss setup, so ``make eco-gds`` and the
-routing, timing, antenna, DRC, LVS and power groups have not been run. The
-rtl and gatesim checks were run on the last routed database of the fixed
-stage only, not on the earlier edits. The equiv check fails on five
-undecided sampler bits.
+The stage never wrote a database on the fourth closing run's base, so the
+routing, timing, antenna, DRC, LVS and power groups ran only on the ninth
+closing run's base (above). The rtl and gatesim checks were run on the
+last routed database of each fixed stage only, not on the earlier edits.
+The revision-B database comes from a stage run on a copy of the ninth
+closing run's final database, not from the same ``make signoff`` as
+revision A.
 
 Neither run of Detoured nets and register copies wrote a database, so the
 structure, frozen, equiv and goals groups were not run on them. The edit

@@ -175,11 +175,35 @@ shift, fast     +8.269 / +0.051 ns   +8.268 / +0.051 ns
 The worst setup slack at the slow corner reads 3 ps better with the
 delivered files than in the sign-off. That difference was not traced.
 
+Views of revision B
+-------------------
+
+``make eco-views`` ran on the revision-B database of the run
+``eco_revision_b_signoff`` (ECO stage at commit 56b6e46 on a copy of the
+ninth closing run's final database), whose sign-off failed
+(runs/eco_revision_b.rst). It writes the same views as ``make views``, into
+``build/msc/views_revision_b``. Every view read back (265 pins in each
+Liberty model, 112,407 instances in the powered netlist, every supply pin
+connected, every port of both SDC files constrained):
+
+==============  ===================  ===================
+Mode, corner    Delivered files      Sign-off
+==============  ===================  ===================
+func, slow      -1.571 / +0.177 ns   -1.583 / +0.177 ns
+func, fast      +3.727 / +0.016 ns   +3.729 / +0.017 ns
+shift, slow     +0.354 / +0.177 ns   +0.353 / +0.177 ns
+shift, fast     +8.266 / +0.016 ns   +8.266 / +0.017 ns
+==============  ===================  ===================
+
+The excerpts in ``runs/handoff/revision_b`` come from that run's sign-off
+folder::
+
+    scripts/report_excerpts.py build/signoff/msc_eco_revb7 runs/handoff/revision_b --run "..."
+
 Not checked
 -----------
 
-The GDS was copied and not read back. Its sha256 (84cac13b) is that of the
-layout the sign-off judged. The powered netlist was not run through LVS.
-There is no typical view, because the flow extracts and models the slow and
-fast corners only. Revision B has no ECO database or sign-off run yet, so
-it has neither views nor excerpts.
+The GDS was copied and not read back. Its sha256 (84cac13b for revision A,
+0abc84c4 for revision B) is that of the layout the sign-off judged. The
+powered netlist was not run through LVS. There is no typical view, because
+the flow extracts and models the slow and fast corners only.

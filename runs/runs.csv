@@ -47,3 +47,5 @@ closing_7,real,signoff,,52.68,543085,0.008,0.000,0.050,0,0,"seventh closing run 
 closing_9,real,signoff,,52.68,543036,0.009,0.000,0.051,0,0,"ninth closing run (commit 547a06b, clean clone, 8 threads, 2 h 10 min): detailed route 0 markers in 13 rounds; ECO three edit rounds, every route 0 markers; SIGNOFF PASS (28 passed); project checks pass (runs/signoff_closing.rst)"
 eco_revision_b_detour_box,real,eco_revision_b,374534,,2923463,-5.263,-129.945,0.048,,0,revision-B ECO on the fourth closing run's final database (commit 50d2df6; 6 threads): detoured touched nets get the box of their pins as guide (50 boxed and 74 kept round a macro); carry_valid and its copies beside their D driver; groups cut at the widest gap; carry_valid paths -2.53 ns after sizing but worst path sample_odd_copy_1 to out_data[1] -5.263 ns; cells_added 136 and cells_moved 124; 0 markers; FLW-0100 so no database written (runs/eco_revision_b.rst)
 eco_revision_b_macro_box,real,eco_revision_b,,,,,,,,0,revision-B ECO on the fourth closing run's final database (commit 3b80dfe; 6 threads): detoured nets round a macro corner get the box of their pins less the macro's gcells (108 boxed and 15 kept); first route -1.891/+0.047 ns on the touched nets with 306 limit misses and 0 markers; worst path sample_odd_copy_1 to out_data[0] through the base a21oi_4 _52713_; stopped in the second route session after 21 minutes so no last route and no summary; cells_added 136 in the session state (runs/eco_revision_b.rst)
+eco_revision_b_far_buffers,real,eco_revision_b,,,,-1.369,,0.054,,0,"revision-B ECO on the ninth closing run's final database (commit 1b368fb; 8 threads, 1 h 47 min): buffers beside distant base drivers of 9 patched out_data D pins; feather paths gone, structural path carry registers to coordinate clock gates left; touched-net figures from the stage's last route, 265 touched pins over a slew or cap limit, cells_added 145, cells_moved 147, 0 markers; database lost to a make -o with a relative target path, so not signed off (runs/eco_revision_b.rst)"
+eco_revision_b_signoff,real,eco_revision_b,,,545113,-1.583,-48.980,0.017,,0,"revision-B ECO on a copy of the ninth closing run's final database (commit 56b6e46; 6 threads, 2 h 11 min) and signoff run signoff/msc_eco.toml: SIGNOFF FAIL, 24 passed, failed slack (60 endpoints), electrical (256 slew pins at ss), clocks (issue_single 328 ps at tt), antenna (42 nets), equiv (5 bits undecided, ABC proves them); DRC, LVS, IR 0.131%, frozen and goals (145 added, 150 moved) pass (runs/eco_revision_b.rst)"

@@ -19,108 +19,104 @@ ports turned towards the middle of the west side, and the grid banks on the
 north edge. The logic gathers on the west side, round the tile block and in
 the east strip.
 
+## Release 1.0
+
+Release 1.0 delivers both revisions of the block, revision A (the base
+design) and revision B (the functional ECO that issues the first pixel of a
+conflicting pair alone). Revision A is signed off. Revision B is not, so
+the block is not signed off in both revisions.
+
+* Revision A: the ninth closing run, one `make signoff` from a clean clone
+  of commit 547a06b on the 8 threads pinned in the flow, ended in
+  `SIGNOFF PASS msc: 28 passed`, and the project's own checks passed on the
+  same final database. `signoff run signoff/msc.toml --release` on that
+  build passed its release bars (`SIGNOFF PASS msc: 30 passed`).
+* Revision B: the ECO stage ran on a copy of that run's final database
+  (stage at commit 56b6e46, 6 threads), and `signoff run
+  signoff/msc_eco.toml` ended in `SIGNOFF FAIL msc_eco: 24 passed` with
+  setup, slew and capacitance, clock slew, antennas and equivalence open.
+  Each miss stands in signoff/pending with its figure and cause, and
+  `signoff run signoff/msc_eco.toml --release` fails on them.
+
 ## Targets and results
 
-The measured figures come from the ninth closing run, one `make signoff`
-from a clean clone of commit 547a06b on the 8 threads pinned in the flow
-(runs/signoff_closing.rst), with `signoff run signoff/msc.toml --record` at
-the kit's corners with extracted parasitics and 5% OCV and the project's
-own checks on the same final database, unless a row names another run. The
-SRAM has only a typical Liberty view, derated by 10%, so every figure that
-includes it is an estimate.
+Revision A's figures come from the ninth closing run (commit 547a06b,
+runs/signoff_closing.rst) and revision B's from the sign-off of the ECO
+run `eco_revision_b_signoff` (stage at commit 56b6e46 on the ninth run's
+base, runs/eco_revision_b.rst), each with `signoff run` at the kit's
+corners with extracted parasitics and 5% OCV, unless a row names another
+run. The SRAM has only a typical Liberty view, derated by 10%, so every
+figure that includes it is an estimate.
 
-| Target | Specification | Measured | Closed | Run |
+| Target | Specification | Revision A | Revision B | Met (A / B) |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (reference bank 1 read register to the feather output) | yes | runs/signoff_closing.rst |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | yes | runs/signoff_closing.rst |
-| hclk | 20 ns, setup uncertainty 0.6 ns | met | yes | runs/signoff_closing.rst |
-| scan shift | 25 MHz | setup +0.360 ns and hold met in the shift mode | yes | runs/signoff_closing.rst |
-| port budgets | 4.8, 6.6, 5.4 and 9 ns | met | yes | runs/signoff_closing.rst |
-| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst slew 0.337 ns at ss (an SRAM address pin) | yes | runs/signoff_closing.rst |
-| clock tree | trunk from the die centre, SRAM pins balanced | clock slew met at tt (worst 125.0 ps); 893 delay cells on clk; final layout at ss: mean 5.249 ns, flop skew 0.578 ns, SRAM pins within 0.227 ns and port registers within 0.202 ns of the mean | yes (skew aim of 0.4 ns missed) | runs/clock_leaf_slew.rst, make clock-report |
-| exposure, sustained workload | at most 25,000 cycles | 22,764 cycles (revision B: 22,746) | yes | bench `+test=workload`, runs/cycle_traces.rst |
-| instances | about 38,000 | 40,215 synthesized | estimate | runs/rtl_names.rst |
-| correlator lanes | 8 to 15 | 8 | yes | runs/lanes_8.rst |
-| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um (5,549,560 um2), 48.03% at the floorplan, 52.68% at the end | yes | make utilization |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.131% on VPWR, 0.125% on VGND (fed on the met5 pins) | yes | runs/signoff_closing.rst |
-| power | - | 134.7 mW on the workload at tt_025C_1v80 | - | runs/signoff_closing.rst |
-| signal layers | met1 to met4 | met1 to met4 | yes | runs/signoff_closing.rst |
-| routing | no overflow, no marker, no antenna | 0 overflow; the detailed route and every ECO route end with 0 markers; 0 antenna nets | yes | runs/signoff_closing.rst |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | yes | runs/signoff_closing.rst |
-| scan | full scan, chains by domain | 8 chains of 666 flops on clk, 1 of 88 on hclk; all 9 shift through in the simulation of the routed netlist | yes | scripts/scan_shift.sh |
-| ECO budget | at most 150 added, 300 moved | 134 added, 133 moved on the fourth closing run's final database; equivalence finds no differing register, 5 sampler bits undecided; the touched nets miss setup (-4.9 ns at the last complete stage run, -1.9 ns at the first route of one that did not complete), so it has no sign-off | no | runs/eco_revision_b.rst |
-| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | yes | CI |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30 (2 more equivalent), 17 of 20 control (1 more equivalent) | yes | CI, runs/mutants.rst |
-| logic checks | equivalence, netlist against RTL, structure, crossings, gate simulation | all pass | yes | runs/signoff_closing.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, from one `make signoff` on a clean clone (revision A) | yes | runs/signoff_closing.rst |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (reference bank 1 read register to the feather output) | setup WNS -1.583 ns, 60 endpoints (carry register to a coordinate clock gate) | yes / no |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | WNS +0.017 ns | yes / yes |
+| hclk | 20 ns, setup uncertainty 0.6 ns | met | met | yes / yes |
+| scan shift | 25 MHz | setup +0.360 ns, hold met | setup +0.353 ns, hold met | yes / yes |
+| port budgets | 4.8, 6.6, 5.4 and 9 ns | met | met | yes / yes |
+| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst 0.337 ns at ss | 256 pins over the slew limit at ss (worst 2.717 ns), 5 over capacitance | yes / no |
+| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 125.0 ps; mean 5.249 ns, flop skew 0.578 ns, SRAM pins within 0.227 ns, port registers within 0.202 ns of the mean (`make clock-report`) | tree frozen; clock slew 328 ps at `issue_single` (1 pin); port registers within 0.208 ns | yes (skew aim of 0.4 ns missed) / no |
+| exposure, sustained workload | at most 25,000 cycles | 22,764 cycles | 22,746 cycles | yes / yes |
+| instances | about 38,000 | 40,215 synthesized | 40,252 synthesized | estimate |
+| correlator lanes | 8 to 15 | 8 | 8 | yes / yes |
+| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um, 48.03% at the floorplan, 52.68% at the end (`make utilization`) | same outline | yes / yes |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.131% VPWR, 0.125% VGND | 0.131% VPWR, 0.125% VGND | yes / yes |
+| power | - | 134.7 mW on the workload at tt_025C_1v80 | 135.3 mW | - |
+| routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 42 antenna nets | yes / no |
+| DRC, LVS | clean | clean (SRAMs as black boxes) | clean | yes / yes |
+| scan | full scan, chains by domain | 8 chains of 666 flops on clk, 1 of 88 on hclk, all shift through (scripts/scan_shift.sh) | 642 to 682 flops on clk, all shift through; chain balance missed | yes / partly |
+| ECO budget | at most 150 added, 300 moved, tree frozen | (base) | 145 added, 150 moved, frozen items pass | - / yes |
+| equivalence | layout netlist against the synthesized one | pass | no register differs, 5 sampler bits undecided at the check's limit, proved by ABC (`make eco-equiv`) | - / no (tool) |
+| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1% lines, 98.8% branches | yes / yes |
+| mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 control | 30 of 30, 18 of 20 control | yes / yes |
+| four-state, reset | no control output unknown after reset | pass (scripts/four_state.sh) | pass | yes / yes |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, from one `make signoff` on a clean clone | SIGNOFF FAIL, 24 passed | yes / no |
 
 ## Status
 
-Revision A is signed off: the ninth closing run, one `make signoff` from a
-clean clone of commit 547a06b, ended in `SIGNOFF PASS msc: 28 passed`, and
-the project's own checks passed on the same database. The RTL is frozen at
-commit 1fffae0: later RTL changes need a reason from a report, a review or
-a failing test. The RTL, the reference model and the testbench are
-complete for both revisions and pass every run of the bench, with coverage
-and mutants, in CI.
+Closed: revision A, with every target above except the tree's skew aim,
+and its hand-off views (`make views`, read back within 3 ps of the
+sign-off), report excerpts (runs/handoff/revision_a) and integration guide
+(doc/integration.rst). Both revisions' cycle traces against the reference
+model, with per-tile stalls, the largest exposure and a digest of each
+output trace, are in runs/cycle_traces.rst. The RTL is frozen at commit
+1fffae0.
 
-The seventh closing run (commit 0df1c26) had already met every check, and
-its sign-off failed only on two rows of the pending list that had nothing
-left under them. The list was emptied for the ninth run.
+Open: revision B. Its setup miss is structural. Revision B holds the
+coordinate stage in the same cycle as the conflict check of the pair
+entering the issue stage, so a path runs from the carry and pair registers
+through the issue stage's conflict logic to the coordinate stage's clock
+gates, 800 um away and clocked 1.6 ns earlier. The registered look-ahead of
+the specification would end it, but it needs a second conflict check, and
+the patch already uses 145 of the 150 cells. Three attempts took the
+stage's last route from -37.9 ns to between -1.37 and -1.57 ns: cell sizing
+with copies of the heavily loaded registers, the box of their pins as guide
+for detoured nets, and buffers beside distant base drivers. The same budget
+leaves no buffers for the slew misses, no diodes for the 42 antenna nets,
+and puts `issue_single` on the leaf that the patch empties. The revision-B
+database, GDS, views (`make eco-views`) and excerpts
+(runs/handoff/revision_b) are delivered for planning only.
 
-The last misses of the earlier closing runs were closed in the timing ECO:
-split buffers by groups of loads instead of a chain towards their centre,
-antenna rounds that stop when the same nets come back, a third edit round,
-and one guide over the pins of a net that the incremental global route had
-detoured (runs/eco_route.rst). Its buffers for pins that diodes cannot
-protect and its shrinking of a slow clock net's dummy loads were tried by
-hand and not needed in the ninth run. The route stage bounds every wire at
-500 um at global route (runs/route_long_wires.rst).
-
-Revision B (eco/) is built from eco/revision_b.patch on a copy of the RTL
-and bench, and its lock, design and bench checks pass in CI (exposure
-22,746 cycles). Both revisions' cycle traces against the model (per-tile
-stalls, largest exposure and a digest of the output trace) are in
-runs/cycle_traces.rst. On the fourth closing run's final database the ECO
-stage adds 134 cells (budget 150) and moves 133 (budget 300). Equivalence
-now finds no differing register: the 78 of earlier runs came from clock
-gate copies of the tree stage that kept the revision-A enable, and from a
-repair buffer that fed registers as well as logic. Five sampler output bits
-stay undecided at the checker's effort, and ABC proves them equal without a
-conflict limit (an own check that does not change the verdict). The touched
-nets still miss setup. The last complete stage run ended at -4.9 ns. With
-detoured touched nets given the box of their pins (less the macros' gcells
-where the box rounds a macro corner) and the copied registers beside their
-D driver, the first route reached -1.9 ns, but that run was stopped in its
-second route session and the stage as committed has not completed. What is
-left is a base blend gate that now also drives a patched D pin 1,144 um
-away, and the structural path of revision B: the clock gates of the
-coordinate stage follow the conflict of the entering pair in the same
-cycle, about 800 um from the issue stage, which needs a change of the
-patch. There is no revision-B sign-off, no revision-B views and no release
-(runs/eco_revision_b.rst).
-
-Known weaknesses: the delay cells of the clock tree are 893 on clk, above
-the few hundred aimed at, and the flop skew after routing is 0.58 ns
-against the 0.4 ns aimed at; the global and detailed routes do not repeat
-exactly from one run to the next on the same thread count (the fifth,
-seventh and ninth closing runs read -0.083, -0.307 and -0.298 ns after the
-detailed route, and -0.033, -0.033 and -0.000 ns at global route, from the
-same tree), so a closing run is not a reproduction of another; setup holds
-only +0.009 ns of margin at ss; a 931 um clock net of region 19
-(clkbuf_16) read 0.495 ns on the flow's extraction after the seventh run's
-route, close to the 0.5 ns limit; the
-Liberty views carry no derate; the gate simulations give every flop and
-latch a 1 ns clock-to-Q delay and no other delay, so they check
-connectivity and reset, and leave timing to static analysis.
+Known weaknesses: the delay cells of revision A's clock tree are 893 on
+clk, above the few hundred aimed at, and the flop skew after routing is
+0.58 ns against the 0.4 ns aimed at; the routes do not repeat exactly from
+one run to the next on the same thread count (the fifth, seventh and ninth
+closing runs read -0.083, -0.307 and -0.298 ns after the detailed route,
+from the same tree), so a closing run is not a reproduction of another;
+setup holds only +0.009 ns of margin at ss; the Liberty views carry no
+derate; the gate simulations give every flop and latch a 1 ns clock-to-Q
+delay and no other delay, so they check connectivity and reset, and leave
+timing to static analysis; revision B's database was not built by the same
+`make signoff` as revision A.
 
 ## Running it
 
 You need the machine's `signoff` command (the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog 13,
-KLayout and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros
-(`$PDK_ROOT`).
+KLayout, yosys-abc (which comes with Yosys) and the sky130A PDK with
+sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -131,8 +127,9 @@ It runs `signoff run signoff/msc.toml --only lock,design,bench,coverage,mutants`
 copy of revision B (`make eco-ci`), the flow through global placement
 (failing on an unconstrained endpoint, an unmatched constraint, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
-database, the floorplan and scan check with its negative case, and the scan
-shift and four-state reset checks with theirs. `.ci/run` validates both
+database, the floorplan and scan check with its negative case, the scan
+shift and four-state reset checks with theirs, and the failing case of the
+check on undecided equivalence points. `.ci/run` validates both
 sign-off configurations first and prints the count of checks that ran and
 passed.
 
@@ -147,18 +144,23 @@ Every run uses the 8 threads pinned in flow/config.mk.
 and then the project's own checks on the final database: the clock-tree
 figures (`make clock-report`), utilization at the floorplan and at the end
 (`make utilization`), the scan shift through every chain and the four-state
-reset simulation. A whole run took 2 h 10 min on 8 threads in the ninth
-closing run, about half of it in routing, the timing ECO's route sessions
-and the sign-off decks. The project's checks run only after a sign-off that
-passes; after a failed one, run `make project-checks`.
+reset simulation. It then builds revision B and runs
+`signoff run signoff/msc_eco.toml --record` on it (`make eco-signoff`),
+ABC on the equivalence points that this sign-off leaves undecided
+(`make eco-equiv`), and the scan shift, four-state and floorplan checks on
+the ECO database (`make eco-checks`). The base part took 2 h 10 min on 8
+threads in the ninth closing run, about half of it in routing, the timing
+ECO's route sessions and the sign-off decks, and the ECO stage 1 h 47 min
+to 2 h 11 min more. Each step runs only after the one before it passes, so
+after a failed sign-off run the next targets by hand.
 
 `make eco-rtl`, `make eco-synth`, `make eco` and `make eco-gds` build
 revision B (eco/): the patched RTL and bench, their synthesis, the ECO
-stage on the base block's final database and its GDS. `make eco-signoff`
-runs `signoff/msc_eco.toml` on it. The ECO stage is not part of `make signoff`
-yet, because its touched nets still miss setup and it writes no database.
-`make traces` runs the bench's workload, conflict and back-pressure tests
-of both revisions and prints the excerpts of runs/cycle_traces.rst.
+stage on the base block's final database and its GDS. The stage writes its
+database even where its touched nets still miss timing, with a warning,
+and leaves the verdict to the sign-off. `make traces` runs the bench's
+workload, conflict and back-pressure tests of both revisions and prints
+the excerpts of runs/cycle_traces.rst.
 
 `make views` writes the hand-off views of a final database (after
 `make gds`; it builds nothing itself) into `VIEWS_DIR` (default
@@ -166,7 +168,8 @@ of both revisions and prints the excerpts of runs/cycle_traces.rst.
 abstract LEF, one Liberty file for each corner (each from a session of its
 own), the netlist with and without supplies (`msc.v`, `msc_power.v`), SPEF
 for each corner and the SDC of each mode written out flat. `make
-views-check` reads each one back in a fresh session.
+views-check` reads each one back in a fresh session. `make eco-views`
+writes and checks those of revision B into `build/msc/views_revision_b`.
 
 ## Documents
 
