@@ -7,20 +7,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 CHECK=equiv_rest
-
-say() {
-    echo "$CHECK: $*"
-}
-
-fail() {
-    echo "$CHECK: FAIL: $*"
-    exit 1
-}
+source scripts/gate_sim.sh
 
 miter=${1:-build/signoff/msc_eco/equiv/abc.rest.aig}
-command -v yosys-abc >/dev/null || fail "yosys-abc is not on PATH"
-command -v timeout >/dev/null || fail "timeout is not on PATH"
-[ -f "$miter" ] || fail "$miter is missing"
+require_tools yosys-abc timeout
+require_files "$miter"
 
 # Prove the miter
 work=build/checks/equiv_rest
