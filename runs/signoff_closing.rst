@@ -682,3 +682,23 @@ slow corner). The scan shift simulation prints three messages of the SRAM
 model, ``port 1 reads word 0 while port 0 writes it`` on reference bank 0,
 because the shifted pattern drives the banks' inputs at random; the seventh
 run's check printed the same three, and the check does not read the SRAM.
+
+Release bars
+------------
+
+``signoff run signoff/msc.toml --release`` ran from the checkout at commit
+56b6e46 on the ninth closing run's build, with the locked limits beside it
+(22 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1204 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS msc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The same command on signoff/msc_eco.toml, from commit 63e0fe9 on the
+revision-B build of runs/eco_revision_b.rst, fails on the items that
+signoff/pending lists::
+
+    FAIL  slack        44 of 45 items passed, 119 s
+            fail setup/func/ss_100C_1v60: -1.5831 ns (at least 0), ... [open: -1.583 ns at ss_100C_1v60, 60 endpoints ...
+    SIGNOFF FAIL msc_eco (not signed off): 26 passed; failed: equiv, antenna, slack, clocks, electrical; not applicable: rebuilt, levels, faults
