@@ -695,9 +695,9 @@ Release bars
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS msc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The same command on signoff/msc_eco.toml, from commit 63e0fe9 on the
-revision-B build of runs/eco_revision_b.rst, fails on the items that
-signoff/pending lists::
+The same command on signoff/msc_eco.toml, from the same checkout with the
+pending list of commit 63e0fe9, on the revision-B build of
+runs/eco_revision_b.rst, fails on the items that the list holds::
 
     FAIL  slack        44 of 45 items passed, 119 s
             fail setup/func/ss_100C_1v60: -1.5831 ns (at least 0), ... [open: -1.583 ns at ss_100C_1v60, 60 endpoints ...
