@@ -30,7 +30,8 @@ the block is not signed off in both revisions.
   of commit 547a06b on the 8 threads pinned in the flow, ended in
   `SIGNOFF PASS msc: 28 passed`, and the project's own checks passed on the
   same final database. `signoff run signoff/msc.toml --release` on that
-  build passed its release bars (`SIGNOFF PASS msc: 30 passed`).
+  build, from commit 56b6e46, passed its release bars
+  (`SIGNOFF PASS msc: 30 passed`, runs/signoff_closing.rst).
 * Revision B: the ECO stage ran on a copy of that run's final database
   (stage at commit 56b6e46, 6 threads), and `signoff run
   signoff/msc_eco.toml` ended in `SIGNOFF FAIL msc_eco: 24 passed` with
