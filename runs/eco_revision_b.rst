@@ -631,7 +631,8 @@ Still open
 * The patched D pins of ``out_data[0]`` and ``out_data[1]`` hang on base
   nets of the blend 1,000 to 1,150 um away, whose a21oi_4 drivers the stage
   may not size. A buffer beside each driver that feeds only the register's
-  D pin would take the long wire off the base gate. It has not been tried.
+  D pin would take the long wire off the base gate. (Tried in the next
+  section, where it removed these paths.)
 * The route with the cut boxes converges more slowly. The first route
   session took 47 minutes against 10 with the plain boxes, because its
   eighth and ninth search rounds each spent about 10 minutes on one region,
@@ -782,6 +783,23 @@ Each stands in signoff/pending with its figure. The budget is the binding
 limit of all but the last: 145 of the 150 cells are used by the patch
 itself (126), the register copies (4), the fanout buffers (6) and the
 buffers beside distant drivers (9).
+
+What would close it
+~~~~~~~~~~~~~~~~~~~
+
+The specification's rule for revision B makes the stall a register, with
+next stall ``stall ? conflict(pixel 1, next pixel) : conflict(pair
+entering)``. The patch as written holds the generator with
+``carry_valid && entering && single``, which follows the conflict of the
+pair entering in the same cycle, because that was the smaller change. A
+registered hold needs the conflict of the carried pixel with the next
+pixel 0 one cycle early, from the D side of the pair registers in the
+coordinate stage: a second conflict check (about 50 cells) and a select
+between the held and the advancing pair. With 5 cells left under the
+budget, that needs a smaller patch elsewhere first, for example fewer of
+the 44 entry muxes. The slew misses, the antenna nets and the clock leaf
+of ``issue_single`` need cells or a different placement of the carry
+registers too. None of this was run.
 
 Not checked
 -----------
