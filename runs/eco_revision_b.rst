@@ -797,9 +797,8 @@ pixel 0 one cycle early, from the D side of the pair registers in the
 coordinate stage: a second conflict check (about 50 cells) and a select
 between the held and the advancing pair. With 5 cells left under the
 budget, that needs a smaller patch elsewhere first. The slew misses, the
-antenna nets and the clock leaf
-of ``issue_single`` need cells or a different placement of the carry
-registers too. None of this was run.
+antenna nets and the clock leaf of ``issue_single`` need cells or a
+different placement of the carry registers too. None of this was run.
 
 Not checked
 -----------
