@@ -22,6 +22,11 @@ REVB_INPUTS = eco/revision_b.tcl eco/revision_b_route.tcl eco/revision_b_size.tc
 # A spare or a dead gate takes a new cell up to this distance (um, in x plus
 # y), and is then moved to that cell's place
 export REVB_SPARE_REACH ?= 3000
+# A new register farther than this from the nearest sink of its clock (um,
+# in x plus y) moves towards it, and a new register joins the shortest
+# chain among the links this much farther than its nearest one
+export REVB_LEAF_REACH ?= 400
+export REVB_CHAIN_REACH ?= 200
 # Sizing of the touched nets' cells: the SDC's 0.5 ns slew limit less the
 # flow's 20% margin, steps of drive strength before repair_timing, and the
 # setup margin of that repair

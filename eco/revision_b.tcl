@@ -902,6 +902,27 @@ proc nearest_leaf { inst root } {
   }
   return $best
 }
+# Bring each new register near the sinks of its clock
+# At the centre of its neighbours issue_single stood 760 um from every leaf
+# of the issue clock, and that wire gave its clock pin a 328 ps edge at the
+# typical corner. A register farther than REVB_LEAF_REACH from the nearest
+# sink of its clock moves towards that sink to half that distance, so that
+# the long wire is a data net.
+set leaf_reach [expr { round($::env(REVB_LEAF_REACH) * $dbu) }]
+foreach inst $new_flops {
+  set best [nearest_leaf $inst $clock_source([$inst getName])]
+  if { $best == "" || [lindex $best 0] <= $leaf_reach } {
+    continue
+  }
+  lassign $best distance net flop
+  lassign [$inst getLocation] x y
+  lassign [$flop getLocation] fx fy
+  set share [expr { 0.5 * $leaf_reach / $distance }]
+  $inst setLocation [expr { round($fx + ($x - $fx) * $share) }] [expr { round($fy + ($y - $fy) * $share) }]
+  puts [format "Register %s moves %.1f um towards the sinks of %s" [$inst getName] \
+    [expr { (1.0 - $share) * $distance / $dbu }] [$net getName]]
+}
+
 # Give each leaf that lost all its sinks to the nearest new register of the
 # same clock, so that no branch of the tree is left without sinks
 set on_orphans {}
@@ -1014,16 +1035,38 @@ foreach net $empty_leaves {
     [expr { double([lindex $best 0]) / $dbu }]]
 }
 
-# Stitch each new register into the chain after its nearest scan neighbour
-# on the same clock, whose next link is a direct scan input.
+# Count the flops of each chain
+array set chain_of {}
+set chain_length {}
+set total_chains [expr { $::env(SCAN_CHAINS_CLK) + $::env(SCAN_CHAINS_HCLK) }]
+for { set index 0 } { $index < $total_chains } { incr index } {
+  set length 0
+  set loads [scan_loads [[$block findBTerm "scan_in\[$index\]"] getNet]]
+  while { [llength $loads] == 1 && ![string match "*dbBTerm" [lindex $loads 0]] } {
+    set flop [lindex $loads 0]
+    set chain_of([$flop getName]) $index
+    incr length
+    set loads [scan_loads [[$flop findITerm Q] getNet]]
+  }
+  lappend chain_length $length
+}
+puts "Chains before the new registers: [join $chain_length { }] flops"
+
+# Stitch each new register into the chain after a scan neighbour on the same
+# clock, whose next link is a direct scan input
+# The patch removes 30 registers from one chain, so a register takes the
+# shortest chain among the links within REVB_CHAIN_REACH of its nearest
+# one, which keeps the chains even.
+set chain_reach [expr { round($::env(REVB_CHAIN_REACH) * $dbu) }]
 foreach inst $new_flops {
   set root $clock_source([$inst getName])
   set domain [expr { [string match *hclk* $root] ? "hclk" : "clk" }]
   lassign [$inst getLocation] x y
-  set best ""
+  set links {}
   foreach leaf $leaves {
     lassign $leaf lx ly net leaf_root flop
-    if { ![is_scan_flop $flop] || [string match spare_* [$flop getName]] || [source_port [flop_clock_pin $flop]] != $domain } {
+    if { ![is_scan_flop $flop] || [string match spare_* [$flop getName]] || [source_port [flop_clock_pin $flop]] != $domain \
+      || ![info exists chain_of([$flop getName])] } {
       continue
     }
     set next {}
@@ -1035,15 +1078,27 @@ foreach inst $new_flops {
     if { [llength $next] != 1 } {
       continue
     }
-    set distance [expr { abs($lx - $x) + abs($ly - $y) }]
-    if { $best == "" || $distance < [lindex $best 0] } {
-      set best [list $distance $flop [lindex $next 0]]
-    }
+    lappend links [list [expr { abs($lx - $x) + abs($ly - $y) }] $flop [lindex $next 0]]
   }
-  if { $best == "" } {
+  if { [llength $links] == 0 } {
     utl::error FLW 92 "No chain link near [$inst getName]"
   }
-  lassign $best distance flop next
+  set links [lsort -integer -index 0 $links]
+  set limit [expr { [lindex $links 0 0] + $chain_reach }]
+  set best ""
+  foreach link $links {
+    if { [lindex $link 0] > $limit } {
+      break
+    }
+    set length [lindex $chain_length $chain_of([[lindex $link 1] getName])]
+    if { $best == "" || $length < [lindex $best 0] } {
+      set best [list $length {*}$link]
+    }
+  }
+  lassign $best length distance flop next
+  set chain $chain_of([$flop getName])
+  set chain_of([$inst getName]) $chain
+  lset chain_length $chain [expr { $length + 1 }]
   set output [$inst findITerm Q]
   $next disconnect
   $next connect [$output getNet]
