@@ -26,7 +26,7 @@ export REVB_SPARE_REACH ?= 3000
 # in x plus y) moves towards it, and a new register joins the shortest
 # chain among the links this much farther than its nearest one
 export REVB_LEAF_REACH ?= 400
-export REVB_CHAIN_REACH ?= 200
+export REVB_CHAIN_REACH ?= 400
 # Sizing of the touched nets' cells: the SDC's 0.5 ns slew limit less the
 # flow's 20% margin, steps of drive strength before repair_timing, and the
 # setup margin of that repair

@@ -322,6 +322,65 @@ foreach item $plan(cell) {
   }
 }
 
+# Move each substitution mux to the end of the buffer chain behind it
+# A mux takes over the loads of a pair register, which hang behind a chain
+# of repair buffers across the 800 um between the coordinate and issue
+# stages. At the register, the mux put carry_valid and that chain ahead of
+# the conflict logic. At the chain's end, the register drives its chain as
+# before and the mux feeds only the logic, beside it.
+proc input_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc chain_end { net } {
+  while { 1 } {
+    set loads [input_loads $net]
+    if { [llength $loads] != 1 } {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { ![is_buffer $inst] } {
+      return $net
+    }
+    set output [[$inst findITerm X] getNet]
+    if { $output == "NULL" || [$output getSigType] != "SIGNAL" } {
+      return $net
+    }
+    set net $output
+  }
+}
+set sunk_muxes {}
+foreach item $plan(cell) {
+  lassign $item name master_name
+  if { ![string match eco_substitute_* $name] || ![string match *mux2* $master_name] } {
+    continue
+  }
+  set mux [$block findInst $name]
+  set output [[$mux findITerm X] getNet]
+  set end [chain_end $output]
+  if { $end == $output } {
+    continue
+  }
+  set first [lindex [input_loads $output] 0]
+  set source [[$mux findITerm A0] getNet]
+  set loads [input_loads $end]
+  $first disconnect
+  $first connect $source
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$mux findITerm A0] disconnect
+  [$mux findITerm A0] connect $end
+  lappend sunk_muxes $name
+}
+puts "[llength $sunk_muxes] substitution muxes moved behind the buffer chains of their registers"
+
 # Find the copies of each clock gate in other clock regions
 # The clock tree stage copies a gate into every region where it has
 # registers, and the copies are not in the synthesized netlist.
@@ -353,6 +412,56 @@ foreach item $plan(connect) {
   }
 }
 puts "Patched [llength $plan(connect)] register pins and $copies_patched clock gate copies, [llength $plan(flop)] new registers, [llength $plan(cell)] new gates"
+
+# Drive the base enable gates' loads from the revision-B enables
+# A stall copy becomes !enable && !hold, and the base gate behind it makes
+# !(stall || hold) of that, which is the revision-B enable again, because
+# that enable is low while hold is set. The loads of such a base gate move
+# to the enable net, and the gate drops out in the sweep, as does the stall
+# cell once its other loads have. The two gates put two gate delays and a
+# detour of 700 um on the conflict path to the clock gates.
+proc buffer_root { net } {
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![is_buffer $driver] || [[$driver findITerm A] getNet] == "NULL" } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set bypassed {}
+foreach item $plan(cell) {
+  set name [lindex $item 0]
+  if { ![string match eco_stall_* $name] } {
+    continue
+  }
+  set stall [$block findInst $name]
+  set enable [[$stall findITerm A] getNet]
+  set hold [buffer_root [[$stall findITerm B] getNet]]
+  set output [[$stall findITerm Y] getNet]
+  foreach iterm [input_loads $output] {
+    set gate [$iterm getInst]
+    set other [$gate findITerm [expr { [[$iterm getMTerm] getName] == "A" ? "B" : "A" }]]
+    if { ![regexp {__nor2_[0-9]+$} [[$gate getMaster] getName]] || $other == "NULL" || [$other getNet] == "NULL" \
+      || [buffer_root [$other getNet]] != $hold } {
+      continue
+    }
+    foreach load [input_loads [[$gate findITerm Y] getNet]] {
+      $load disconnect
+      $load connect $enable
+    }
+    lappend bypassed [$gate getName]
+  }
+  if { [llength [input_loads $output]] == 0 } {
+    odb::dbInst_destroy $stall
+  }
+}
+puts "[llength $bypassed] base enable gates bypassed by the revision-B enable: [join $bypassed { }]"
 
 # Check that a load, or every load behind it through buffers, is dropped
 # A repair buffer between two dropped registers is swept below.
@@ -454,6 +563,19 @@ while { $changed } {
 }
 puts "Swept $swept cells of dead logic, [array size reclaimed] gates kept for reuse"
 
+# Drop the new cells that the sweep left without loads
+set kept {}
+foreach name $added {
+  if { [info exists reclaimed($name)] } {
+    odb::dbInst_destroy [$block findInst $name]
+    unset reclaimed($name)
+    puts "New cell $name drives nothing and is dropped"
+  } else {
+    lappend kept $name
+  }
+}
+set added $kept
+
 # Place each new cell at the centre of its neighbours
 proc neighbour_centre { inst limit } {
   set xs {}
@@ -521,6 +643,10 @@ foreach item $plan(flop) {
       set anchor_pin($name) Q
     }
   }
+}
+# A mux behind a buffer chain goes beside the logic that it feeds
+foreach name $sunk_muxes {
+  set anchor_pin($name) X
 }
 
 proc place_new_cells { names } {
