@@ -282,7 +282,7 @@ proc cells_on_nets { net_names } {
       continue
     }
     foreach iterm [$net getITerms] {
-      if { [sizable [$iterm getInst]] } {
+      if { [sizable [$iterm getInst]] || ([$iterm isOutputSignal] && [sizable_register [$iterm getInst]]) } {
         lappend names [[$iterm getInst] getName]
       }
     }
