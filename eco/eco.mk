@@ -46,11 +46,7 @@ export REVB_CELL_BUDGET ?= 150
 export REVB_CELL_RESERVE ?= 4
 # Sizing rounds on the routed touched nets that still fail, each followed by
 # its own route
-# On the ninth closing run's base, two rounds took the routed setup slack
-# from -1.352 to -1.157 and -1.267 ns, and each reroute of the sized cells'
-# nets then left it at -1.437 and -1.459 ns, with as many limit misses, so
-# the stage keeps its first route.
-export REVB_SIZE_ROUNDS ?= 0
+export REVB_SIZE_ROUNDS ?= 2
 # Marker rounds after a finished route, and the stage's sessions in all
 REVB_MARKER_ROUNDS ?= 4
 REVB_SESSIONS ?= 16

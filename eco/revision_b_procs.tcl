@@ -120,18 +120,6 @@ proc sizable { inst } {
   return 1
 }
 
-# Check whether a base register may be sized to its loads
-# The patch gives base registers new loads far away (the pair registers of
-# pixel 1 feed the carry registers beside the issue stage, 1,200 um off), and
-# the frozen tree keeps its sinks, not their masters. Such a register is
-# sized only as the driver of a slow touched net, never by repair_timing,
-# since it also starts base paths.
-proc sizable_register { inst } {
-  set master [$inst getMaster]
-  return [expr { [$master isSequential] && ![regexp {__(s?dlclkp|dlx|dlr)} [$master getName]] \
-    && [$inst getPlacementStatus] != "NONE" }]
-}
-
 # Size the given cells to their loads and to setup
 # A given cell that drives one of the given nets with an edge over the
 # target at a load goes to its next drive strength, round by round. Then
@@ -155,17 +143,10 @@ proc size_cells { names net_names slew_target rounds estimate { allowed "" } } {
     set may_size($name) 1
   }
   array set free {}
-  array set driver {}
   foreach name $names {
     set inst [$block findInst $name]
-    if { $inst == "NULL" || ($allowed != "" && ![info exists may_size($name)]) } {
-      continue
-    }
-    if { [sizable $inst] } {
+    if { $inst != "NULL" && [sizable $inst] && ($allowed == "" || [info exists may_size($name)]) } {
       set free($name) 1
-      set driver($name) 1
-    } elseif { [sizable_register $inst] } {
-      set driver($name) 1
     }
   }
 
@@ -177,7 +158,7 @@ proc size_cells { names net_names slew_target rounds estimate { allowed "" } } {
   set sta_cells {}
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
-    if { $inst != "NULL" && [info exists driver([$inst getName])] } {
+    if { $inst != "NULL" && [info exists free([$inst getName])] } {
       lappend sta_cells $cell
     }
   }
@@ -282,7 +263,7 @@ proc cells_on_nets { net_names } {
       continue
     }
     foreach iterm [$net getITerms] {
-      if { [sizable [$iterm getInst]] || ([$iterm isOutputSignal] && [sizable_register [$iterm getInst]]) } {
+      if { [sizable [$iterm getInst]] } {
         lappend names [[$iterm getInst] getName]
       }
     }
