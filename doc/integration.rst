@@ -210,26 +210,29 @@ revisions. ``make eco-views`` writes the views of revision B from
 ``make views`` does for revision A, and reads them back.
 
 Revision B is not signed off. Its database comes from the ECO stage run on
-a copy of the ninth closing run's final database (stage at commit 56b6e46),
-and its sign-off fails on these items:
+a copy of the ninth closing run's final database (run
+``eco_revision_b_leaves``, stage at commit 68f0738), and its sign-off
+fails on these items:
 
 =====================  ==========================================================
 Check                  Revision B
 =====================  ==========================================================
-setup, ss_100C_1v60    -1.583 ns on 60 endpoints, from the carry registers through
-                       the conflict check to the coordinate stage's clock gates
-slew and capacitance   256 pins over 0.5 ns at ss (worst 2.717 ns), 5 over
-                       capacitance, on base registers that feed the new carry
-                       registers 1,200 um away
-clock slew, tt         328 ps at ``warp.issue.issue_single`` (limit 150 ps)
-antenna                42 nets over the ratio
+setup, ss_100C_1v60    -1.459 ns on 60 endpoints, from the carry and pair
+                       registers through the conflict check to the carry
+                       registers' enables and the coordinate stage's clock gates
+slew and capacitance   246 pins over 0.5 ns at ss (worst 2.668 ns), 7 over
+                       capacitance, on nets that the patch stretches up to
+                       1,200 um
+antenna                55 nets over the ratio
 equivalence            5 sampler bits undecided at the check's limit, proved
                        equal by the project's ABC run
 =====================  ==========================================================
 
-Hold (+0.017 ns at ff_n40C_1v95), the shift mode, the port budgets, IR drop
-(0.131%), DRC and LVS pass. Do not tape out revision B from this database.
-Use its views only to plan the block's second stepping.
+Hold (+0.023 ns at ff_n40C_1v95), clock slew (140.5 ps at tt_025C_1v80),
+the shift mode, the port budgets, IR drop (0.131%), DRC and LVS pass, and
+the nine scan chains hold 666 to 669 flops on clk and 88 on hclk. Do not
+tape out revision B from this database. Use its views only to plan the
+block's second stepping.
 
 Timing and IR excerpts
 ----------------------
@@ -251,8 +254,8 @@ capacitance and fanout, the 150 ps clock slew limit at tt_025C_1v80,
 antennas, DRC, LVS and IR drop.
 
 Revision B is open: its sign-off fails on setup, slew and capacitance,
-clock slew, antennas and the five undecided equivalence points given in
-Revisions. The setup miss is structural. Revision B holds the coordinate
-stage in the same cycle as the conflict check of the pair entering the
-issue stage, and the registered look-ahead that would end that path needs
-more cells than the ECO's budget of 150 leaves.
+antennas and the five undecided equivalence points given in Revisions.
+The setup miss is structural. Revision B holds the coordinate stage in the
+same cycle as the conflict check of the pair entering the issue stage, and
+the registered look-ahead that would end that path needs more cells than
+the ECO's budget of 150 leaves.

@@ -179,31 +179,34 @@ Views of revision B
 -------------------
 
 ``make eco-views`` ran on the revision-B database of the run
-``eco_revision_b_signoff`` (ECO stage at commit 56b6e46 on a copy of the
+``eco_revision_b_leaves`` (ECO stage at commit 68f0738 on a copy of the
 ninth closing run's final database), whose sign-off failed
 (runs/eco_revision_b.rst). It writes the same views as ``make views``, into
 ``build/msc/views_revision_b``. Every view read back (265 pins in each
-Liberty model, 112,407 instances in the powered netlist, every supply pin
+Liberty model, 112,402 instances in the powered netlist, every supply pin
 connected, every port of both SDC files constrained):
 
 ==============  ===================  ===================
 Mode, corner    Delivered files      Sign-off
 ==============  ===================  ===================
-func, slow      -1.571 / +0.177 ns   -1.583 / +0.177 ns
-func, fast      +3.727 / +0.016 ns   +3.729 / +0.017 ns
-shift, slow     +0.354 / +0.177 ns   +0.353 / +0.177 ns
-shift, fast     +8.266 / +0.016 ns   +8.266 / +0.017 ns
+func, slow      -1.459 / +0.156 ns   -1.459 / +0.156 ns
+func, fast      +3.731 / +0.023 ns   +3.729 / +0.023 ns
+shift, slow     +0.361 / +0.156 ns   +0.360 / +0.156 ns
+shift, fast     +8.269 / +0.023 ns   +8.268 / +0.023 ns
 ==============  ===================  ===================
+
+The views of the earlier run ``eco_revision_b_signoff`` (stage at commit
+56b6e46) read -1.571 / +0.177 ns in func at slow and were replaced.
 
 The excerpts in ``runs/handoff/revision_b`` come from that run's sign-off
 folder::
 
-    scripts/report_excerpts.py build/signoff/msc_eco_revb7 runs/handoff/revision_b --run "..."
+    scripts/report_excerpts.py build/signoff/msc_eco runs/handoff/revision_b --run "..."
 
 Not checked
 -----------
 
 The GDS was copied and not read back. Its sha256 (84cac13b for revision A,
-0abc84c4 for revision B) is that of the layout the sign-off judged. The
+33d3ad7c for revision B) is that of the layout the sign-off judged. The
 powered netlist was not run through LVS. There is no typical view, because
 the flow extracts and models the slow and fast corners only.

@@ -49,3 +49,5 @@ eco_revision_b_detour_box,real,eco_revision_b,374534,,2923463,-5.263,-129.945,0.
 eco_revision_b_macro_box,real,eco_revision_b,,,,,,,,0,revision-B ECO on the fourth closing run's final database (commit 3b80dfe; 6 threads): detoured nets round a macro corner get the box of their pins less the macro's gcells (108 boxed and 15 kept); first route -1.891/+0.047 ns on the touched nets with 306 limit misses and 0 markers; worst path sample_odd_copy_1 to out_data[0] through the base a21oi_4 _52713_; stopped in the second route session after 21 minutes so no last route and no summary; cells_added 136 in the session state (runs/eco_revision_b.rst)
 eco_revision_b_far_buffers,real,eco_revision_b,,,,-1.369,,0.054,,0,"revision-B ECO on the ninth closing run's final database (commit 1b368fb; 8 threads, 1 h 47 min): buffers beside distant base drivers of 9 patched out_data D pins; feather paths gone, structural path carry registers to coordinate clock gates left; touched-net figures from the stage's last route, 265 touched pins over a slew or cap limit, cells_added 145, cells_moved 147, 0 markers; database lost to a make -o with a relative target path, so not signed off (runs/eco_revision_b.rst)"
 eco_revision_b_signoff,real,eco_revision_b,,,545113,-1.583,-48.980,0.017,,0,"revision-B ECO on a copy of the ninth closing run's final database (commit 56b6e46; 6 threads, 2 h 11 min) and signoff run signoff/msc_eco.toml: SIGNOFF FAIL, 24 passed, failed slack (60 endpoints), electrical (256 slew pins at ss), clocks (issue_single 328 ps at tt), antenna (42 nets), equiv (5 bits undecided, ABC proves them); DRC, LVS, IR 0.131%, frozen and goals (145 added, 150 moved) pass (runs/eco_revision_b.rst)"
+eco_revision_b_leaves_first,real,eco_revision_b,,,,-1.607,,0.053,,0,"revision-B ECO on a copy of the ninth closing run's final database (commit e4c90c7; 6 threads, 1 h 51 min): new registers within 400 um of their clock's sinks, new flops to the shortest chain within 200 um (chains 653 to 674), base-register sizing not reached; touched-net figures from the stage's last route (first route -1.533 ns), 258 touched pins over a slew or cap limit, cells_added 145, cells_moved 152, 0 markers; not signed off (runs/eco_revision_b.rst)"
+eco_revision_b_leaves,real,eco_revision_b,,52.71,545024,-1.459,-53.640,0.023,,0,"revision-B ECO on a copy of the ninth closing run's final database (commit 68f0738; 6 threads, 1 h 20 min) and signoff run signoff/msc_eco.toml: 11 entry muxes behind their repair chains, 3 base enable gates bypassed, chains 666 to 669; first route -1.352 ns, last -1.459 ns after two sizing rounds; open slack (60 endpoints), electrical (246 slew pins at ss), antenna (55 nets), equiv (5 bits undecided, ABC proves them); clock slew 140.5 ps, DRC, LVS, IR 0.131%, frozen and goals (146 added, 145 moved) pass; floorplan check 35 of 35 (runs/eco_revision_b.rst)"

@@ -702,3 +702,10 @@ runs/eco_revision_b.rst, fails on the items that the list holds::
     FAIL  slack        44 of 45 items passed, 119 s
             fail setup/func/ss_100C_1v60: -1.5831 ns (at least 0), ... [open: -1.583 ns at ss_100C_1v60, 60 endpoints ...
     SIGNOFF FAIL msc_eco (not signed off): 26 passed; failed: equiv, antenna, slack, clocks, electrical; not applicable: rebuilt, levels, faults
+
+On the revision-B build of the run ``eco_revision_b_leaves``, from that
+run's folder with the pending rows of this commit (no locked limits lie
+beside that checkout, so lock was not applicable), the clock slew passes
+and the same four groups fail::
+
+    SIGNOFF FAIL msc_eco (not signed off): 26 passed; failed: equiv, antenna, slack, electrical; not applicable: lock, rebuilt, levels, faults

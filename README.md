@@ -33,17 +33,18 @@ the block is not signed off in both revisions.
   build, from commit 56b6e46, passed its release bars
   (`SIGNOFF PASS msc: 30 passed`, runs/signoff_closing.rst).
 * Revision B: the ECO stage ran on a copy of that run's final database
-  (stage at commit 56b6e46, 6 threads), and `signoff run
-  signoff/msc_eco.toml` ended in `SIGNOFF FAIL msc_eco: 24 passed` with
-  setup, slew and capacitance, clock slew, antennas and equivalence open.
-  Each miss stands in signoff/pending with its figure and cause, and
-  `signoff run signoff/msc_eco.toml --release` fails on them.
+  (run `eco_revision_b_leaves`, stage at commit 68f0738, 6 threads), and
+  `signoff run signoff/msc_eco.toml` ended in
+  `SIGNOFF OPEN msc_eco: 25 passed`, with setup, slew and capacitance,
+  antennas and equivalence open. Each miss stands in signoff/pending with
+  its figure and cause, and `signoff run signoff/msc_eco.toml --release`
+  fails on them.
 
 ## Targets and results
 
 Revision A's figures come from the ninth closing run (commit 547a06b,
 runs/signoff_closing.rst) and revision B's from the sign-off of the ECO
-run `eco_revision_b_signoff` (stage at commit 56b6e46 on the ninth run's
+run `eco_revision_b_leaves` (stage at commit 68f0738 on the ninth run's
 base, runs/eco_revision_b.rst), each with `signoff run` at the kit's
 corners with extracted parasitics and 5% OCV, unless a row names another
 run. The SRAM has only a typical Liberty view, derated by 10%, so every
@@ -51,28 +52,28 @@ figure that includes it is an estimate.
 
 | Target | Specification | Revision A | Revision B | Met (A / B) |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (reference bank 1 read register to the feather output) | setup WNS -1.583 ns, 60 endpoints (carry register to a coordinate clock gate) | yes / no |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | WNS +0.017 ns | yes / yes |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (reference bank 1 read register to the feather output) | setup WNS -1.459 ns, 60 endpoints (carry register copy to a carry register's enable) | yes / no |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | WNS +0.023 ns | yes / yes |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | yes / yes |
-| scan shift | 25 MHz | setup +0.360 ns, hold met | setup +0.353 ns, hold met | yes / yes |
+| scan shift | 25 MHz | setup +0.360 ns, hold met | setup +0.360 ns, hold met | yes / yes |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | met | yes / yes |
-| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst 0.337 ns at ss | 256 pins over the slew limit at ss (worst 2.717 ns), 5 over capacitance | yes / no |
-| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 125.0 ps; mean 5.249 ns, flop skew 0.578 ns, SRAM pins within 0.227 ns, port registers within 0.202 ns of the mean (`make clock-report`) | tree frozen; clock slew 328 ps at `issue_single` (1 pin); port registers within 0.208 ns | yes (skew aim of 0.4 ns missed) / no |
+| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst 0.337 ns at ss | 246 pins over the slew limit at ss (worst 2.668 ns), 7 over capacitance | yes / no |
+| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 125.0 ps; mean 5.249 ns, flop skew 0.578 ns, SRAM pins within 0.227 ns, port registers within 0.202 ns of the mean (`make clock-report`) | tree frozen; clock slew 140.5 ps; port registers within 0.194 ns | yes (skew aim of 0.4 ns missed) / yes |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles | 22,746 cycles | yes / yes |
 | instances | about 38,000 | 40,215 synthesized | 40,252 synthesized | estimate |
 | correlator lanes | 8 to 15 | 8 | 8 | yes / yes |
 | outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um, 48.03% at the floorplan, 52.68% at the end (`make utilization`) | same outline | yes / yes |
 | static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.131% VPWR, 0.125% VGND | 0.131% VPWR, 0.125% VGND | yes / yes |
 | power | - | 134.7 mW on the workload at tt_025C_1v80 | 135.3 mW | - |
-| routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 42 antenna nets | yes / no |
+| routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 55 antenna nets | yes / no |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | clean | yes / yes |
-| scan | full scan, chains by domain | 8 chains of 666 flops on clk, 1 of 88 on hclk, all shift through (scripts/scan_shift.sh) | 642 to 682 flops on clk, all shift through; chain balance missed | yes / partly |
-| ECO budget | at most 150 added, 300 moved, tree frozen | (base) | 145 added, 150 moved, frozen items pass | - / yes |
+| scan | full scan, chains by domain | 8 chains of 666 flops on clk, 1 of 88 on hclk, all shift through (scripts/scan_shift.sh) | 666 to 669 flops on clk, 88 on hclk, all shift through | yes / yes |
+| ECO budget | at most 150 added, 300 moved, tree frozen | (base) | 146 added, 145 moved, frozen items pass | - / yes |
 | equivalence | layout netlist against the synthesized one | pass | no register differs, 5 sampler bits undecided at the check's limit, proved by ABC (`make eco-equiv`) | - / no (tool) |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1% lines, 98.8% branches | yes / yes |
 | mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 control | 30 of 30, 18 of 20 control | yes / yes |
 | four-state, reset | no control output unknown after reset | pass (scripts/four_state.sh) | pass | yes / yes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, from one `make signoff` on a clean clone | SIGNOFF FAIL, 24 passed | yes / no |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, from one `make signoff` on a clean clone | SIGNOFF OPEN, 25 passed (every failure on the pending list) | yes / no |
 
 ## Status
 
@@ -85,19 +86,20 @@ output trace, are in runs/cycle_traces.rst. The RTL is frozen at commit
 1fffae0.
 
 Open: revision B. Its setup miss is structural. Revision B holds the
-coordinate stage in the same cycle as the conflict check of the pair
-entering the issue stage, so a path runs from the carry and pair registers
-through the issue stage's conflict logic to the coordinate stage's clock
-gates, 800 um away and clocked 1.6 ns earlier. The registered look-ahead of
-the specification would end it, but it needs a second conflict check, and
-the patch already uses 145 of the 150 cells. Three attempts took the
-stage's last route from -37.9 ns to between -1.37 and -1.57 ns: cell sizing
-with copies of the heavily loaded registers, the box of their pins as guide
-for detoured nets, and buffers beside distant base drivers. The same budget
-leaves no buffers for the slew misses, no diodes for the 42 antenna nets,
-and puts `issue_single` on the leaf that the patch empties. The revision-B
-database, GDS, views (`make eco-views`) and excerpts
-(runs/handoff/revision_b) are delivered for planning only.
+coordinate stage and enables the carry registers in the same cycle as the
+conflict check of the pair entering the issue stage, so the conflict result
+must reach the coordinate stage's clock gates (clocked 1.6 ns earlier), the
+stepper's counters and 25 carry registers spread over 1,060 um. The
+registered look-ahead of the specification would end it, but it needs a
+second conflict check, and the patch already uses 146 of the 150 cells.
+Four attempts took the stage's best route from -37.9 ns to -1.352 ns:
+cell sizing with copies of the heavily loaded registers, the box of their
+pins as guide for detoured nets, buffers beside distant base drivers, and
+the entry muxes moved behind the pair registers' repair chains with the
+stall gates bypassed. The same budget leaves no buffers for the slew
+misses and no diodes for the 55 antenna nets. The revision-B database, GDS,
+views (`make eco-views`) and excerpts (runs/handoff/revision_b) are
+delivered for planning only.
 
 Known weaknesses: the delay cells of revision A's clock tree are 893 on
 clk, above the few hundred aimed at, and the flop skew after routing is
