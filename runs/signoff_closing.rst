@@ -21,15 +21,15 @@ paths, so the repair now keeps a 0.1 ns margin (``ROUTE_SETUP_MARGIN``).
 Stages
 ------
 
-====================  =======  ===========  ============  ===========  ======  ======
-Stage                 cells    utilization  setup (ss)    hold (ff)    slew    cap
-====================  =======  ===========  ============  ===========  ======  ======
-floorplan             40,256   48.03%       -            -            -       -
-global_place          49,637   50.58%       -0.327 ns    +0.001 ns    653     322
-detail_place          50,930   50.98%       +0.077 ns    +0.056 ns    0       0
-cts                   54,315   51.90%       +0.042 ns    +0.028 ns    23      0
-route, global         -        -            -0.028 ns    +0.010 ns    167     0
-====================  =======  ===========  ============  ===========  ======  ======
+=============  ======  ===========  ==========  =========  ====  ===
+Stage          cells   utilization  setup (ss)  hold (ff)  slew  cap
+=============  ======  ===========  ==========  =========  ====  ===
+floorplan      40,256  48.03%       -           -          -     -
+global_place   49,637  50.58%       -0.327 ns   +0.001 ns  653   322
+detail_place   50,930  50.98%       +0.077 ns   +0.056 ns  0     0
+cts            54,315  51.90%       +0.042 ns   +0.028 ns  23    0
+route, global  -       -            -0.028 ns   +0.010 ns  167   0
+=============  ======  ===========  ==========  =========  ====  ===
 
 Setup at global place and floorplan is read with ideal clocks and before
 repair. Global routing ended without overflow after 19 congestion rounds
@@ -303,18 +303,18 @@ second closing run) and 158 nets broke the antenna rule.
 ECO stage
 ---------
 
-==========================  ============  ============
-Figure                      edit round 1  edit round 2
-==========================  ============  ============
-data drivers sized          185           31
-nets split                  106           17
-clock buffers added         4             0
-hold buffers                53            5
-cells added / resized       163 / 187     22 / 31
-nets routed again           721           125
-route sessions              5             3
-antenna nets after rounds   190, 16, 2, 1 11, 2, 0
-==========================  ============  ============
+=========================  =============  ============
+Figure                     edit round 1   edit round 2
+=========================  =============  ============
+data drivers sized         185            31
+nets split                 106            17
+clock buffers added        4              0
+hold buffers               53             5
+cells added / resized      163 / 187      22 / 31
+nets routed again          721            125
+route sessions             5              3
+antenna nets after rounds  190, 16, 2, 1  11, 2, 0
+=========================  =============  ============
 
 The first route session stopped on DRT-1231 at
 ``source.tile_input.overlap_seen``'s reset pin, as on the earlier copies,
