@@ -36,7 +36,8 @@ the block is not signed off in both revisions.
   (run `eco_revision_b_leaves`, stage at commit 68f0738, 6 threads), and
   `signoff run signoff/msc_eco.toml` ended in
   `SIGNOFF OPEN msc_eco: 25 passed`, with setup, slew and capacitance,
-  antennas and equivalence open. Each miss stands in signoff/pending with
+  antennas and equivalence open. The stage as committed rebuilt the same
+  DEF and netlist to the byte on a second run. Each miss stands in signoff/pending with
   its figure and cause, and `signoff run signoff/msc_eco.toml --release`
   fails on them.
 
