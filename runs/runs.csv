@@ -52,3 +52,4 @@ eco_revision_b_signoff,real,eco_revision_b,,,545113,-1.583,-48.980,0.017,,0,"rev
 eco_revision_b_leaves_first,real,eco_revision_b,,,,-1.607,,0.053,,0,"revision-B ECO on a copy of the ninth closing run's final database (commit e4c90c7; 6 threads, 1 h 51 min): new registers within 400 um of their clock's sinks, new flops to the shortest chain within 200 um (chains 653 to 674), base-register sizing not reached; touched-net figures from the stage's last route (first route -1.533 ns), 258 touched pins over a slew or cap limit, cells_added 145, cells_moved 152, 0 markers; not signed off (runs/eco_revision_b.rst)"
 eco_revision_b_leaves,real,eco_revision_b,,52.71,545024,-1.459,-53.640,0.023,,0,"revision-B ECO on a copy of the ninth closing run's final database (commit 68f0738; 6 threads, 1 h 20 min) and signoff run signoff/msc_eco.toml: 11 entry muxes behind their repair chains, 3 base enable gates bypassed, chains 666 to 669; first route -1.352 ns, last -1.459 ns after two sizing rounds; open slack (60 endpoints), electrical (246 slew pins at ss), antenna (55 nets), equiv (5 bits undecided, ABC proves them); clock slew 140.5 ps, DRC, LVS, IR 0.131%, frozen and goals (146 added, 145 moved) pass; floorplan check 35 of 35 (runs/eco_revision_b.rst)"
 eco_revision_b_base_sizing,real,eco_revision_b,,,,-1.681,,0.053,,0,"revision-B ECO on a copy of the ninth closing run's final database (commit e1602d5; 6 threads, 1 h 02 min): the edit of eco_revision_b_leaves with the drivers among base registers sized to their touched nets, no sizing rounds; touched-net figures from the stage's only route, 243 touched pins over a slew or cap limit, cells_added 146, cells_moved 147, 0 markers; not kept, not signed off (runs/eco_revision_b.rst)"
+eco_revision_b_repeat,real,eco_revision_b,,,,-1.459,,0.051,,0,"repeat of eco_revision_b_leaves with the stage at commit 8e31184 (6 threads, 1 h 08 min) on a fresh copy of the ninth closing run's final database: the same DEF and netlist to the byte, same figures at every step; touched-net figures from the stage (runs/eco_revision_b.rst)"
