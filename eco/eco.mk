@@ -25,15 +25,8 @@ export REVB_SPARE_REACH ?= 3000
 # A new register farther than this from the nearest sink of its clock (um,
 # in x plus y) moves towards it, and a new register joins the shortest
 # chain among the links this much farther than its nearest one
-export REVB_LEAF_REACH ?= 100
+export REVB_LEAF_REACH ?= 400
 export REVB_CHAIN_REACH ?= 400
-# A load behind a base repeater chain this close to the conflict cone's gate
-# that drives the chain (um, in x plus y) takes that gate's net directly
-export REVB_TAP_REACH ?= 150
-# A net this many gates behind its registers counts as late: a register
-# copy stands beside the driver of a late input, and a late net of the
-# conflict cone takes a buffer for its distant loads first
-export REVB_LATE_DEPTH ?= 10
 # Sizing of the touched nets' cells: the SDC's 0.5 ns slew limit less the
 # flow's 20% margin, steps of drive strength before repair_timing, and the
 # setup margin of that repair

@@ -577,19 +577,12 @@ foreach name $added {
 set added $kept
 
 # Place each new cell at the centre of its neighbours
-# The conflict cone's nets count only for a cell that has no other
-# neighbour. The cone stands beside the conflict check, and the logic that
-# it feeds then stays beside the registers of that logic, so that the long
-# wire is the cone's own net, which a buffer can take.
-proc neighbour_centre { inst limit { cone_nets 0 } } {
+proc neighbour_centre { inst limit } {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $limit } {
-      continue
-    }
-    if { !$cone_nets && [regexp {^eco_warp\.issue\.single$|_ahead$} [$net getName]] } {
       continue
     }
     foreach other [$net getITerms] {
@@ -602,7 +595,7 @@ proc neighbour_centre { inst limit { cone_nets 0 } } {
     }
   }
   if { [llength $xs] == 0 } {
-    return [expr { $cone_nets ? "" : [neighbour_centre $inst $limit 1] }]
+    return ""
   }
   return [list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
     [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
@@ -670,16 +663,10 @@ proc place_new_cells { names } {
     }
   }
   # Anchors that are new cells themselves are placed first
-  # A cell whose anchor still waits in this call waits too, or it would take
-  # the anchor's old place.
-  foreach pass {1 2 3} {
+  foreach pass {1 2} {
     set left {}
     foreach inst $waiting {
       set anchor [anchor_cell $inst]
-      if { $pass < 3 && $anchor != "" && [lsearch -exact $waiting $anchor] >= 0 && [lsearch -exact $anchored $anchor] < 0 } {
-        lappend left $inst
-        continue
-      }
       if { $anchor != "" } {
         $inst setLocation {*}[$anchor getLocation]
         $inst setPlacementStatus PLACED
@@ -706,94 +693,7 @@ proc place_new_cells { names } {
       utl::error FLW 90 "New cell [$inst getName] has no placed neighbour"
     }
   }
-  set led [place_conflict_cone $cells]
-  puts "[llength $anchored] new cells placed beside their anchor, [expr { [llength $cells] - $led }] at the centre of their neighbours, $led beside their inputs"
-}
-
-# Place the conflict check's new gates beside the logic that drives them
-# The revision-B enables of the coordinate stage's clock gates and the
-# single-issue flag come from the entering pair's conflict check, late in the
-# cycle. At the centre of their neighbours these gates stood 400 to 500 um
-# east of that logic, towards the clock gates, and the base repeater chain
-# then carried the enable back west to the clock gate beside the check
-# (1.4 ns). Each goes beside the driver of its deepest input, the one with
-# the most gates back to a register, so that the late signal stays short and
-# the long wires start from the check, where a buffer can take them. At the
-# centre of all its inputs, the gate that joins the check with the pair's
-# valid flag stood halfway to the coordinate stage.
-proc conflict_cone { cells } {
-  set cone {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { [$iterm isOutputSignal] && $net != "NULL" && [regexp {^eco_warp\.issue\.single$|_ahead$} [$net getName]] } {
-        lappend cone $inst
-      }
-    }
-  }
-  return $cone
-}
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-proc logic_depth { net } {
-  global depth_of
-  set name [$net getName]
-  if { [info exists depth_of($name)] } {
-    return $depth_of($name)
-  }
-  set depth_of($name) 0
-  set driver [net_driver $net]
-  if { $driver == "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock] } {
-    return 0
-  }
-  set deepest 0
-  foreach iterm [$driver getITerms] {
-    set input [$iterm getNet]
-    if { [$iterm isInputSignal] && $input != "NULL" && [$input getSigType] == "SIGNAL" } {
-      set deepest [expr { max($deepest, [logic_depth $input]) }]
-    }
-  }
-  set depth_of($name) [expr { $deepest + 1 }]
-  return $depth_of($name)
-}
-proc deepest_driver { inst } {
-  set best ""
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
-      continue
-    }
-    set driver [net_driver $net]
-    if { $driver == "" || [$driver getPlacementStatus] == "NONE" } {
-      continue
-    }
-    set depth [logic_depth $net]
-    if { $best == "" || $depth > [lindex $best 0] } {
-      set best [list $depth $driver]
-    }
-  }
-  return [lindex $best 1]
-}
-proc place_conflict_cone { cells } {
-  global depth_of
-  array unset depth_of
-  set cone [conflict_cone $cells]
-  foreach pass {1 2 3 4 5} {
-    foreach inst $cone {
-      set driver [deepest_driver $inst]
-      if { $driver != "" } {
-        $inst setLocation {*}[$driver getLocation]
-        $inst setPlacementStatus PLACED
-      }
-    }
-  }
-  return [llength $cone]
+  puts "[llength $anchored] new cells placed beside their anchor, [llength $cells] at the centre of their neighbours"
 }
 foreach value {0 1} {
   if { [$block findInst eco_tie_$value] != "NULL" } {
@@ -964,9 +864,7 @@ foreach name $flop_names {
   set groups [point_groups $points $::env(REVB_FANOUT)]
   set place [group_centre [lindex $groups 0]]
   set input [[$inst findITerm D] getNet]
-  array unset depth_of
-  set late [expr { $input != "NULL" && [logic_depth $input] >= $::env(REVB_LATE_DEPTH) }]
-  foreach iterm [expr { $input == "NULL" || !$late ? "" : [$input getITerms] }] {
+  foreach iterm [expr { $input == "NULL" ? "" : [$input getITerms] }] {
     if { [$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] != "NONE" } {
       set place [[$iterm getInst] getLocation]
     }
@@ -989,15 +887,14 @@ foreach name $flop_names {
       $load disconnect
       $load connect $net
     }
-    $copy setLocation {*}[expr { $late ? $place : [group_centre $group] }]
+    $copy setLocation {*}$place
     $copy setPlacementStatus PLACED
     set clock_source([$copy getName]) $clock_source($name)
     lappend flop_names [$copy getName]
     lappend added [$copy getName]
   }
   $inst setLocation {*}$place
-  puts "Register $name feeds [llength $points] loads, now split over [llength $groups] registers\
-    [expr { $late ? "beside the driver of its input" : "at the centres of their groups" }]"
+  puts "Register $name feeds [llength $points] loads, now split over [llength $groups] registers at [lmap value $place { expr { $value / $dbu } }]"
 }
 
 set movable {}
@@ -1077,71 +974,6 @@ foreach name $loaded_cells {
 }
 puts "$retapped pins of new cells moved to the nearest leaf of their buffer tree"
 
-# Take the loads behind base repeater chains straight from the conflict cone
-# A base chain was laid out from the stall register that the cone replaces,
-# so a clock gate beside the cone can hang at the end of a chain that runs
-# out to the old register's place and back. Such a load within
-# REVB_TAP_REACH of the cone's gate joins the gate's own net, and a chain
-# left without loads is removed.
-set tap_reach [expr { round($::env(REVB_TAP_REACH) * $dbu) }]
-set tapped 0
-set tree_buffers {}
-set cone_cells {}
-foreach name [concat $added $reused] {
-  set inst [$block findInst $name]
-  if { $inst != "NULL" } {
-    lappend cone_cells $inst
-  }
-}
-set cone_cells [conflict_cone $cone_cells]
-foreach inst $cone_cells {
-  lassign [$inst getLocation] x y
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-      set output [$iterm getNet]
-    }
-  }
-  if { $output == "" } {
-    continue
-  }
-  foreach net [lrange [tree_nets $output] 1 end] {
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lappend tree_buffers [[$iterm getInst] getName]
-      }
-    }
-    foreach iterm [input_loads $net] {
-      set load [$iterm getInst]
-      if { [is_buffer $load] } {
-        continue
-      }
-      lassign [$load getLocation] lx ly
-      if { abs($lx - $x) + abs($ly - $y) <= $tap_reach } {
-        $iterm disconnect
-        $iterm connect $output
-        incr tapped
-        puts [format "Load %s/%s joins %s, %.1f um from %s" [$load getName] [[$iterm getMTerm] getName] [$output getName] \
-          [expr { double(abs($lx - $x) + abs($ly - $y)) / $dbu }] [$inst getName]]
-      }
-    }
-  }
-}
-set idle_buffers 1
-while { $idle_buffers } {
-  set idle_buffers 0
-  foreach name [lsort -unique $tree_buffers] {
-    set inst [$block findInst $name]
-    if { $inst != "NULL" && [is_buffer $inst] && ![info exists idle_before($name)] && [drives_nothing $inst] } {
-      lappend removed_cells $name
-      puts "Buffer $name drives nothing now and is removed"
-      odb::dbInst_destroy $inst
-      set idle_buffers 1
-    }
-  }
-}
-puts "$tapped loads taken from the conflict cone's own nets"
-
 # Clock the new registers from the nearest leaf of their clock
 proc clock_root { net } {
   global clock_root_of
@@ -1199,10 +1031,9 @@ proc nearest_leaf { inst root } {
 # Bring each new register near the sinks of its clock
 # At the centre of its neighbours issue_single stood 760 um from every leaf
 # of the issue clock, and that wire gave its clock pin a 328 ps edge at the
-# typical corner, and four copies of carry_valid at 252 um from theirs gave
-# 242 ps. A register farther than REVB_LEAF_REACH from the nearest sink of
-# its clock moves towards that sink to half that distance, so that the long
-# wire is a data net.
+# typical corner. A register farther than REVB_LEAF_REACH from the nearest
+# sink of its clock moves towards that sink to half that distance, so that
+# the long wire is a data net.
 set leaf_reach [expr { round($::env(REVB_LEAF_REACH) * $dbu) }]
 foreach inst $new_flops {
   set best [nearest_leaf $inst $clock_source([$inst getName])]
@@ -1459,14 +1290,6 @@ foreach name [array names own_cell] {
     }
   }
 }
-# The conflict cone's gates stand beside the check, so their own loads count
-foreach inst $cone_cells {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-      lappend patched_pins {*}[input_loads [$iterm getNet]]
-    }
-  }
-}
 set far {}
 foreach iterm [lsort -unique $patched_pins] {
   set net [$iterm getNet]
@@ -1479,8 +1302,7 @@ foreach iterm [lsort -unique $patched_pins] {
       set driver [$other getInst]
     }
   }
-  if { $driver == "" || ([info exists own_cell([$driver getName])] && [lsearch -exact $cone_cells $driver] < 0) \
-    || [[$driver getMaster] isSequential] || \
+  if { $driver == "" || [info exists own_cell([$driver getName])] || [[$driver getMaster] isSequential] || \
     [string match *conb* [[$driver getMaster] getName]] } {
     continue
   }
@@ -1491,23 +1313,9 @@ foreach iterm [lsort -unique $patched_pins] {
     lappend far [list $distance $iterm $driver]
   }
 }
-# The loads of the conflict cone's late nets come first, since they end the
-# worst paths
-set far_order {}
-array unset depth_of
-set late_items {}
-set other_items {}
-foreach item [lsort -integer -decreasing -index 0 $far] {
-  if { [lsearch -exact $cone_cells [lindex $item 2]] >= 0 && [logic_depth [[lindex $item 1] getNet]] >= $::env(REVB_LATE_DEPTH) } {
-    lappend late_items $item
-  } else {
-    lappend other_items $item
-  }
-}
-set far_order [concat $late_items $other_items]
 array set far_loads {}
 set far_nets {}
-foreach item $far_order {
+foreach item [lsort -integer -decreasing -index 0 $far] {
   lassign $item distance iterm driver
   set name [[$iterm getNet] getName]
   if { ![info exists far_loads($name)] } {
