@@ -53,3 +53,7 @@ eco_revision_b_leaves_first,real,eco_revision_b,,,,-1.607,,0.053,,0,"revision-B 
 eco_revision_b_leaves,real,eco_revision_b,,52.71,545024,-1.459,-53.640,0.023,,0,"revision-B ECO on a copy of the ninth closing run's final database (commit 68f0738; 6 threads, 1 h 20 min) and signoff run signoff/msc_eco.toml: 11 entry muxes behind their repair chains, 3 base enable gates bypassed, chains 666 to 669; first route -1.352 ns, last -1.459 ns after two sizing rounds; open slack (60 endpoints), electrical (246 slew pins at ss), antenna (55 nets), equiv (5 bits undecided, ABC proves them); clock slew 140.5 ps, DRC, LVS, IR 0.131%, frozen and goals (146 added, 145 moved) pass; floorplan check 35 of 35 (runs/eco_revision_b.rst)"
 eco_revision_b_base_sizing,real,eco_revision_b,,,,-1.681,,0.053,,0,"revision-B ECO on a copy of the ninth closing run's final database (commit e1602d5; 6 threads, 1 h 02 min): the edit of eco_revision_b_leaves with the drivers among base registers sized to their touched nets, no sizing rounds; touched-net figures from the stage's only route, 243 touched pins over a slew or cap limit, cells_added 146, cells_moved 147, 0 markers; not kept, not signed off (runs/eco_revision_b.rst)"
 eco_revision_b_repeat,real,eco_revision_b,,,,-1.459,,0.051,,0,"repeat of eco_revision_b_leaves with the stage at commit 8e31184 (6 threads, 1 h 08 min) on a fresh copy of the ninth closing run's final database: the same DEF and netlist to the byte, same figures at every step; touched-net figures from the stage (runs/eco_revision_b.rst)"
+closing_repeat_8e9d646,real,eco_fix,,,,-0.262,-26.333,-0.011,,,"make signoff from a clean clone of commit 8e9d646 (8 threads, 1 h 42 min), the first with the revision-B part: the same logs as the ninth closing run up to the spare cells, another order of regrouped clock leaves at the clock tree stage (database handles sorted as text), 829 failing endpoints in the route's repair against 821; route figures shown; the timing ECO's first edit round ended at -0.035/+0.042 ns, and its eighth route session crashed in the global router's antenna repair (segmentation fault in grt::RepairAntennas::setDiodeLoc), so no sign-off (runs/signoff_closing.rst)"
+eco_revision_b_cone_first,real,eco_revision_b,,,,,,,,,"revision-B ECO on a copy of the ninth closing run's final database (6 threads): leftover registers loaded on !hold, conflict cone at the centre of its combinational inputs; placed estimate -1.123 ns with the cone's gates halfway to the coordinate stage; stopped before its first route (runs/eco_revision_b.rst)"
+eco_revision_b_cone,real,eco_revision_b,,,545083,-1.386,-17.670,0.030,,0,"revision-B ECO on a copy of the ninth closing run's final database (stage of commit 6796efd without its last four items; 6 threads, 1 h 22 min) and signoff run signoff/msc_eco.toml: cone beside its deepest input, gate_region_19 off the base chain (6 buffers removed), cone buffers first; first route -1.359, last -1.382 ns; SIGNOFF FAIL, 24 passed: clocks (242.5 ps at tt on the carry_valid copies), slack -1.386 ns (31 endpoints, hold register), electrical (279 slew, 11 cap), antenna (64 nets), equiv (3 bits undecided); not delivered (runs/eco_revision_b.rst)"
+eco_revision_b_cone_leaves,real,eco_revision_b,,,,-1.255,-15.930,0.050,,0,"revision-B ECO on a copy of the ninth closing run's final database (stage of commit 6796efd; 6 threads, 1 h 48 min) and signoff run signoff/msc_eco.toml: as eco_revision_b_cone, with other cells ignoring the cone's nets, register copies at their groups unless their input is late, and a leaf reach of 100 um; first route -1.163, last -1.253 ns; SIGNOFF FAIL, 24 passed: clocks (166.9 ps at tt on the carry_valid copies), slack -1.255 ns (28 endpoints, hold register), electrical (293 slew, 9 cap), antenna (48 nets), equiv (3 bits undecided); DRC, LVS, frozen, goals (146 added, 116 moved) pass; not delivered, stage undone by 3b454fb (runs/eco_revision_b.rst)"

@@ -709,3 +709,48 @@ beside that checkout, so lock was not applicable), the clock slew passes
 and the same four groups fail::
 
     SIGNOFF FAIL msc_eco (not signed off): 26 passed; failed: equiv, antenna, slack, electrical; not applicable: lock, rebuilt, levels, faults
+
+Repeat at commit 8e9d646
+========================
+
+One ``make signoff`` from a clean clone of commit 8e9d646 (8 threads,
+19:50 to 21:32, stopped in the timing ECO), the first with the revision-B
+stage and sign-off in the target. Its base flow is the ninth closing run's:
+from 547a06b to 8e9d646 only the Makefile's signoff target, the project's
+own check scripts, the CI script and documents changed. It did not reach
+the revision-B part.
+
+Synthesis, floorplan, power grid, scan, global and detailed placement and
+the spare cells wrote the same logs as the ninth run's, but for times and
+paths. The clock tree stage did not: flow/clock_groups.tcl printed its
+regrouped leaf nets in another order, and the timing repair of the route
+stage then found 829 failing endpoints where the ninth run found 821::
+
+    < [INFO RSZ-0094] Found 829 endpoints with setup violations.
+    > [INFO RSZ-0094] Found 821 endpoints with setup violations.
+
+regroup_slow_leaves walks ``[lsort -unique $nets]``, a list of database
+handles, whose text holds the object's address. Its order, and with it the
+names of the new leaf buffers, can change from one process to the next, so
+the flow is not repeatable to the byte from the clock tree on. The same
+kind of sort stands in flow/eco_fix.tcl and flow/eco_route.tcl. Sorting by
+object name would fix it, but the base flow is frozen with the signed-off
+database, so the change waits for the next closing run.
+
+The timing ECO went on to its second edit round (the first ended at
+-0.035 ns setup, +0.042 ns hold, 5 slew pins, 4 antenna nets), and its
+eighth route session, with one net over the antenna rule, stopped on a
+crash inside the global router's antenna repair::
+
+    Session 8: 1 nets over the antenna rule, 0 before
+    [INFO GRT-0012] Found 3 antenna violations.
+     3# grt::RepairAntennas::setDiodeLoc(odb::dbInst*, odb::dbITerm*, ...
+     5# grt::RepairAntennas::repairAntennas(odb::dbMTerm*) in /usr/local/bin/openroad.bin
+    Segmentation fault      ECO_LAST_SESSION=... openroad -no_splash -threads 8 -exit flow/$script.tcl
+    make: *** [Makefile:130: .../eco_fix/msc.odb] Error 139
+
+The ninth run's ECO ran the same repair (flow/eco_session.tcl) on 279,
+25 and 7 violations without a crash. The fault is in the tool (OpenROAD's
+antenna repair placing a diode), and this run met it because it had taken
+another path from the clock tree on. The run wrote no final database and
+no sign-off, and revision A stays signed off from the ninth closing run.

@@ -97,8 +97,13 @@ Four attempts took the stage's best route from -37.9 ns to -1.352 ns:
 cell sizing with copies of the heavily loaded registers, the box of their
 pins as guide for detoured nets, buffers beside distant base drivers, and
 the entry muxes moved behind the pair registers' repair chains with the
-stall gates bypassed. The same budget leaves no buffers for the slew
-misses and no diodes for the 55 antenna nets. The revision-B database, GDS,
+stall gates bypassed. Two more placed the conflict check's new gates
+beside the check and took the clock gates off the base repeater chain
+(runs `eco_revision_b_cone` and `eco_revision_b_cone_leaves`): setup
+reached -1.255 ns at sign-off, but the clock pins of the `carry_valid`
+copies went over the clock slew limit (166.9 ps at tt), so the delivered
+database stayed. The same budget leaves no buffers for the slew misses
+and no diodes for the 55 antenna nets. The revision-B database, GDS,
 views (`make eco-views`) and excerpts (runs/handoff/revision_b) are
 delivered for planning only.
 
@@ -107,7 +112,12 @@ clk, above the few hundred aimed at, and the flop skew after routing is
 0.58 ns against the 0.4 ns aimed at; the routes do not repeat exactly from
 one run to the next on the same thread count (the fifth, seventh and ninth
 closing runs read -0.083, -0.307 and -0.298 ns after the detailed route,
-from the same tree), so a closing run is not a reproduction of another;
+from the same tree), so a closing run is not a reproduction of another,
+and the clock tree stage walks its regrouped leaf nets in the order of
+their database handles, whose text holds a memory address, so a `make
+signoff` from a clean clone of 8e9d646 left the ninth run's path at that
+stage and then stopped on a crash in OpenROAD's antenna repair during the
+timing ECO (runs/signoff_closing.rst);
 setup holds only +0.009 ns of margin at ss; the Liberty views carry no
 derate; the gate simulations give every flop and latch a 1 ns clock-to-Q
 delay and no other delay, so they check connectivity and reset, and leave
