@@ -16,7 +16,8 @@ REVB_BASE_DB ?= $(BUILD_DIR)/final/msc.odb
 REVB_BASE_NETLIST ?= $(BUILD_DIR)/synth/msc.v
 REVB_DIR = $(BUILD_DIR)/revision_b
 export REVB_SCRIPT_DIR = $(PROJECT_DIR)/eco
-REVB_INPUTS = eco/revision_b.tcl eco/revision_b_route.tcl eco/revision_b_size.tcl eco/revision_b_procs.tcl eco/cones.py \
+REVB_INPUTS = eco/revision_b.tcl eco/revision_b_route.tcl eco/revision_b_size.tcl eco/revision_b_skew.tcl \
+  eco/revision_b_procs.tcl eco/cones.py \
   $(COMMON_TCL) flow/scan_stitch.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/flow_exceptions.sdc
 
 # A spare or a dead gate takes a new cell up to this distance (um, in x plus
@@ -25,17 +26,30 @@ export REVB_SPARE_REACH ?= 3000
 # A new register farther than this from the nearest sink of its clock (um,
 # in x plus y) moves towards it, and a new register joins the shortest
 # chain among the links this much farther than its nearest one
-export REVB_LEAF_REACH ?= 400
+export REVB_LEAF_REACH ?= 100
+# A critical new register may take another leaf of its clock with a sink
+# this near (um, in x plus y), keeping this hold slack (ns) at the fast
+# corner
+export REVB_SKEW_REACH ?= 250
+export REVB_HOLD_MARGIN ?= 0.1
 export REVB_CHAIN_REACH ?= 400
+# A load behind a base repeater chain this close to the conflict cone's gate
+# that drives the chain (um, in x plus y) takes that gate's net directly
+export REVB_TAP_REACH ?= 150
+# A net this many gates behind its registers counts as late: a register
+# copy stands beside the driver of a late input, and a late net of the
+# conflict cone takes a buffer for its distant loads first
+export REVB_LATE_DEPTH ?= 10
 # Sizing of the touched nets' cells: the SDC's 0.5 ns slew limit less the
 # flow's 20% margin, steps of drive strength before repair_timing, and the
 # setup margin of that repair
 export REVB_SLEW_TARGET ?= 0.4
 export REVB_SIZE_STEPS ?= 10
 export REVB_SETUP_MARGIN ?= 0.3
-# A new register of more loads than this is copied for each group of them,
-# and a new gate's net is split behind buffers
+# A new gate's net of more loads than this is split behind buffers
 export REVB_FANOUT ?= 16
+# A new register of more loads than this is copied for each group of them
+export REVB_COPY_FANOUT ?= 16
 export REVB_FANOUT_BUFFER ?= sky130_fd_sc_hd__buf_4
 # A patched pin this far from its base driver (um, in x plus y) gets a buffer
 # beside the driver, while the added cells stay this many short of the

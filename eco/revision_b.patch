@@ -249,7 +249,7 @@ diff -ruN a/rtl/msc_issue.sv b/rtl/msc_issue.sv
      // Conflict check on the pair entering
      logic [3:0][8:0] words0;
      logic [3:0][8:0] words1;
-@@ -69,123 +95,118 @@
+@@ -69,123 +95,121 @@
      logic [3:0]      second_enable;
      logic            conflict;
      logic            stall_set;
@@ -327,8 +327,11 @@ diff -ruN a/rtl/msc_issue.sv b/rtl/msc_issue.sv
 +        end
 +    end
 +
++    // The leftover registers are read only while carry_valid is set, so they
++    // load in every cycle that the stage is not held. Their enable then does
++    // not wait for the conflict check.
 +    always_ff @(posedge clk) begin
-+        if (entering && carry_valid != single) begin
++        if (!hold) begin
 +            carry_x0      <= pair_x0[1];
 +            carry_ax      <= pair_ax[1];
 +            carry_y0      <= pair_y0[1];
@@ -424,7 +427,7 @@ diff -ruN a/rtl/msc_issue.sv b/rtl/msc_issue.sv
          end
      end
  
-@@ -197,12 +218,13 @@
+@@ -197,12 +221,13 @@
      end
  
      // Output buffer credits and hold
@@ -439,7 +442,7 @@ diff -ruN a/rtl/msc_issue.sv b/rtl/msc_issue.sv
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -218,17 +240,15 @@
+@@ -218,17 +243,15 @@
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              read_valid    <= 1'b0;

@@ -590,3 +590,51 @@ proc cut_box { box hole } {
   }
   return $pieces
 }
+
+# Find the root of a clock net: its input port or clock gate
+proc clock_root { net } {
+  global clock_root_of
+  set name [$net getName]
+  if { [info exists clock_root_of($name)] } {
+    return $clock_root_of($name)
+  }
+  set clock_root_of($name) ""
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      set clock_root_of($name) port:[$bterm getName]
+      return $clock_root_of($name)
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {dlclkp} $master] } {
+        set clock_root_of($name) gate:[$inst getName]
+      } elseif { [is_buffer $inst] || [regexp {__(clk)?inv} $master] } {
+        set clock_root_of($name) [clock_root [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  return $clock_root_of($name)
+}
+
+# Count the new sinks that a leaf can still take, by the drive of its buffer
+# A delay cell of the balance chains takes none, since four copies of
+# carry_valid on one gave their clock pins a 167 ps edge at the typical
+# corner.
+proc leaf_capacity { net } {
+  global new_sinks
+  set master ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set master [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if { [regexp {clkdlybuf|dlygate|dlymetal} $master] || ![regexp {_([0-9]+)$} $master - drive] } {
+    return 0
+  }
+  set name [$net getName]
+  set taken [expr { [info exists new_sinks($name)] ? $new_sinks($name) : 0 }]
+  return [expr { max(0, $drive / 2 - $taken) }]
+}

@@ -48,6 +48,12 @@ puts "Sizing round $revb_state(size_round): [llength $sized] cells sized"
 lassign [touched_timing $revb_state(rerouted)] setup hold scan_hold misses pins
 puts [format "After sizing, on the routed parasitics: setup %.3f ns, hold %.3f ns (%.3f ns with scan_en free)" \
   $setup $hold $scan_hold]
+source $::env(REVB_SCRIPT_DIR)/revision_b_skew.tcl
+if { [llength $releafed] } {
+  lassign [touched_timing $revb_state(rerouted)] setup hold scan_hold misses pins
+  puts [format "After the leaf changes: setup %.3f ns, hold %.3f ns (%.3f ns with scan_en free)" \
+    $setup $hold $scan_hold]
+}
 
 # Repair hold with delay buffers
 # Each buffer counts as an added cell, so this runs only where a touched
