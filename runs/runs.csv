@@ -57,3 +57,5 @@ closing_repeat_8e9d646,real,eco_fix,,,,-0.262,-26.333,-0.011,,,"make signoff fro
 eco_revision_b_cone_first,real,eco_revision_b,,,,,,,,,"revision-B ECO on a copy of the ninth closing run's final database (6 threads): leftover registers loaded on !hold, conflict cone at the centre of its combinational inputs; placed estimate -1.123 ns with the cone's gates halfway to the coordinate stage; stopped before its first route (runs/eco_revision_b.rst)"
 eco_revision_b_cone,real,eco_revision_b,,,545083,-1.386,-17.670,0.030,,0,"revision-B ECO on a copy of the ninth closing run's final database (stage of commit 6796efd without its last four items; 6 threads, 1 h 22 min) and signoff run signoff/msc_eco.toml: cone beside its deepest input, gate_region_19 off the base chain (6 buffers removed), cone buffers first; first route -1.359, last -1.382 ns; SIGNOFF FAIL, 24 passed: clocks (242.5 ps at tt on the carry_valid copies), slack -1.386 ns (31 endpoints, hold register), electrical (279 slew, 11 cap), antenna (64 nets), equiv (3 bits undecided); not delivered (runs/eco_revision_b.rst)"
 eco_revision_b_cone_leaves,real,eco_revision_b,,,,-1.255,-15.930,0.050,,0,"revision-B ECO on a copy of the ninth closing run's final database (stage of commit 6796efd; 6 threads, 1 h 48 min) and signoff run signoff/msc_eco.toml: as eco_revision_b_cone, with other cells ignoring the cone's nets, register copies at their groups unless their input is late, and a leaf reach of 100 um; first route -1.163, last -1.253 ns; SIGNOFF FAIL, 24 passed: clocks (166.9 ps at tt on the carry_valid copies), slack -1.255 ns (28 endpoints, hold register), electrical (293 slew, 9 cap), antenna (48 nets), equiv (3 bits undecided); DRC, LVS, frozen, goals (146 added, 116 moved) pass; not delivered, stage undone by 3b454fb (runs/eco_revision_b.rst)"
+eco_revision_b_kept,real,eco_revision_b,,,,-0.921,-7.729,0.037,,0,"revision-B ECO on a copy of the ninth closing run's final database (stage of commit c107ef6; 6 threads, 45 min) and signoff run signoff/msc_eco.toml: patched out_data pins keep their repair buffers (16 pins), clock leaves by drive and by routed slack with restitching; first route -1.048, last -0.918 ns; SIGNOFF OPEN, 25 passed: slack -0.921 ns (25 endpoints, hold register), electrical (271 slew, 5 cap), antenna (43 nets), equiv (3 bits undecided, proved by make eco-equiv); clock slew 130.7 ps; DRC, LVS, frozen, goals (146 added, 138 moved) pass; delivered (runs/eco_revision_b.rst)"
+eco_revision_b_kept_copies,real,eco_revision_b,,,,-1.034,,0.041,,0,"as eco_revision_b_kept with REVB_COPY_FANOUT=8 (6 threads, 1 h 56 min): sample_odd over four registers left the worst list, carry register carry_y0[0] became the worst start; first route -1.101, second -0.865, last -1.034 ns (stage figures); not signed off (runs/eco_revision_b.rst)"
