@@ -53,7 +53,8 @@ export REVB_COPY_FANOUT ?= 16
 export REVB_FANOUT_BUFFER ?= sky130_fd_sc_hd__buf_4
 # A patched pin this far from its base driver (um, in x plus y) gets a buffer
 # beside the driver, while the added cells stay this many short of the
-# ECO's budget
+# ECO's budget, and a substitution mux whose loads all stand this far from
+# its register goes beside them
 export REVB_FAR_LOAD ?= 400
 export REVB_FAR_BUFFER ?= sky130_fd_sc_hd__buf_8
 export REVB_CELL_BUDGET ?= 150
