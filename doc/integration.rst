@@ -211,27 +211,28 @@ revisions. ``make eco-views`` writes the views of revision B from
 
 Revision B is not signed off. Its database comes from the ECO stage run on
 a copy of the ninth closing run's final database (run
-``eco_revision_b_kept``, stage at commit c107ef6), and its sign-off
+``eco_revision_b_entry_muxes``, stage at commit cf94b92), and its sign-off
 fails on these items:
 
 =====================  ==========================================================
 Check                  Revision B
 =====================  ==========================================================
-setup, ss_100C_1v60    -0.921 ns on 25 endpoints, from the carry_valid copies
-                       through the conflict check to the credit count, the
-                       coordinate stage's clock gates and column counters, and
-                       from a sample_odd copy to the feather's output registers
-slew and capacitance   271 pins over 0.5 ns at ss (worst 2.624 ns), 5 over
+setup, ss_100C_1v60    -0.711 ns on 21 endpoints, from a sample_odd copy to
+                       the feather's output registers, and from the
+                       carry_valid copies through the conflict check to the
+                       credit count, the coordinate stage's clock gates and
+                       column counters
+slew and capacitance   301 pins over 0.5 ns at ss (worst 2.668 ns), 4 over
                        capacitance, on nets that the patch stretches up to
                        1,200 um
-antenna                43 nets over the ratio
+antenna                52 nets over the ratio
 equivalence            3 sampler bits undecided at the check's limit, proved
                        equal by the project's ABC run
 =====================  ==========================================================
 
-Hold (+0.037 ns at ff_n40C_1v95), clock slew (130.7 ps at tt_025C_1v80),
+Hold (+0.044 ns at ff_n40C_1v95), clock slew (143.2 ps at tt_025C_1v80),
 the shift mode, the port budgets, IR drop (0.131%), DRC and LVS pass, and
-the nine scan chains hold 661 to 672 flops on clk and 88 on hclk. Do not
+the nine scan chains hold 666 to 671 flops on clk and 88 on hclk. Do not
 tape out revision B from this database. Use its views only to plan the
 block's second stepping.
 

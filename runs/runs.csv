@@ -59,3 +59,5 @@ eco_revision_b_cone,real,eco_revision_b,,,545083,-1.386,-17.670,0.030,,0,"revisi
 eco_revision_b_cone_leaves,real,eco_revision_b,,,,-1.255,-15.930,0.050,,0,"revision-B ECO on a copy of the ninth closing run's final database (stage of commit 6796efd; 6 threads, 1 h 48 min) and signoff run signoff/msc_eco.toml: as eco_revision_b_cone, with other cells ignoring the cone's nets, register copies at their groups unless their input is late, and a leaf reach of 100 um; first route -1.163, last -1.253 ns; SIGNOFF FAIL, 24 passed: clocks (166.9 ps at tt on the carry_valid copies), slack -1.255 ns (28 endpoints, hold register), electrical (293 slew, 9 cap), antenna (48 nets), equiv (3 bits undecided); DRC, LVS, frozen, goals (146 added, 116 moved) pass; not delivered, stage undone by 3b454fb (runs/eco_revision_b.rst)"
 eco_revision_b_kept,real,eco_revision_b,,,,-0.921,-7.729,0.037,,0,"revision-B ECO on a copy of the ninth closing run's final database (stage of commit c107ef6; 6 threads, 45 min) and signoff run signoff/msc_eco.toml: patched out_data pins keep their repair buffers (16 pins), clock leaves by drive and by routed slack with restitching; first route -1.048, last -0.918 ns; SIGNOFF OPEN, 25 passed: slack -0.921 ns (25 endpoints, hold register), electrical (271 slew, 5 cap), antenna (43 nets), equiv (3 bits undecided, proved by make eco-equiv); clock slew 130.7 ps; DRC, LVS, frozen, goals (146 added, 138 moved) pass; delivered (runs/eco_revision_b.rst)"
 eco_revision_b_kept_copies,real,eco_revision_b,,,,-1.034,,0.041,,0,"as eco_revision_b_kept with REVB_COPY_FANOUT=8 (6 threads, 1 h 56 min): sample_odd over four registers left the worst list, carry register carry_y0[0] became the worst start; first route -1.101, second -0.865, last -1.034 ns (stage figures); not signed off (runs/eco_revision_b.rst)"
+eco_revision_b_entry_muxes,real,eco_revision_b,,,,-0.711,-6.151,0.044,,0,"as eco_revision_b_kept, stage of commit cf94b92 (6 threads, 1 h 59 min) and signoff run signoff/msc_eco.toml: five entry muxes beside their distant loads; first route -1.006, last -0.709 ns; SIGNOFF OPEN, 25 passed: slack -0.711 ns (21 endpoints, sample_odd copy to out_data[7]), electrical (301 slew, 4 cap), antenna (52 nets), equiv (3 bits undecided, proved by make eco-equiv); clock slew 143.2 ps; DRC, LVS, frozen, goals (146 added, 141 moved) pass; delivered (runs/eco_revision_b.rst)"
+eco_revision_b_entry_muxes_copies,real,eco_revision_b,,,,-0.713,,0.044,,0,"as eco_revision_b_entry_muxes with REVB_COPY_FANOUT=8 (6 threads, 1 h 45 min): first route -0.838, second -0.679, last -0.713 ns (stage figures), worst start moved to held_pixel[5]; not signed off (runs/eco_revision_b.rst)"
