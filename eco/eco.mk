@@ -16,7 +16,7 @@ REVB_BASE_DB ?= $(BUILD_DIR)/final/msc.odb
 REVB_BASE_NETLIST ?= $(BUILD_DIR)/synth/msc.v
 REVB_DIR = $(BUILD_DIR)/revision_b
 export REVB_SCRIPT_DIR = $(PROJECT_DIR)/eco
-REVB_INPUTS = eco/revision_b.tcl eco/revision_b_route.tcl eco/revision_b_size.tcl eco/revision_b_skew.tcl \
+REVB_INPUTS = eco/revision_b.tcl eco/revision_b_route.tcl eco/revision_b_size.tcl eco/revision_b_skew.tcl eco/revision_b_output.tcl \
   eco/revision_b_procs.tcl eco/cones.py \
   $(COMMON_TCL) flow/scan_stitch.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/flow_exceptions.sdc
 
@@ -60,8 +60,12 @@ export REVB_FAR_BUFFER ?= sky130_fd_sc_hd__buf_8
 export REVB_CELL_BUDGET ?= 150
 export REVB_CELL_RESERVE ?= 4
 # Sizing rounds on the routed touched nets that still fail, each followed by
-# its own route
+# its own route, and then one output session: a failing new register of one
+# load whose input keeps this slack (ns) moves beside that load, and the
+# overloaded ones take buffers with the cells that the budget leaves
 export REVB_SIZE_ROUNDS ?= 2
+export REVB_MOVE_SLACK ?= 2.0
+export REVB_OUTPUT_BUFFER ?= sky130_fd_sc_hd__buf_16
 # Marker rounds after a finished route, and the stage's sessions in all
 REVB_MARKER_ROUNDS ?= 4
 REVB_SESSIONS ?= 16
@@ -123,6 +127,7 @@ $(REVB_DIR)/msc.odb: $(REVB_DIR)/base.hash $(REVB_NETLIST) $(REVB_INPUTS)
 	  if [ -f $@ ]; then break; fi; \
 	  script=revision_b_route; \
 	  if grep -q 'size_pending) 1' $(REVB_DIR)/session/state.tcl; then script=revision_b_size; fi; \
+	  if grep -q 'output_pending) 1' $(REVB_DIR)/session/state.tcl; then script=revision_b_output; fi; \
 	  REVB_LAST_SESSION=$$([ $$session -eq $(REVB_SESSIONS) ] && echo 1 || echo 0) REVB_DIR=$(REVB_DIR) \
 	    $(OPENROAD) eco/$$script.tcl 2>&1 | tee $(LOGS)/revision_b_$$session.log; \
 	done

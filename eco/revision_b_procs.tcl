@@ -638,3 +638,193 @@ proc leaf_capacity { net } {
   set taken [expr { [info exists new_sinks($name)] ? $new_sinks($name) : 0 }]
   return [expr { max(0, $drive / 2 - $taken) }]
 }
+
+# Read the slacks and clock arrivals of new registers
+proc sta_pin { inst pin } {
+  return [sta::find_pin "[$inst getName]/$pin"]
+}
+
+proc pin_slack { pin side } {
+  if { $pin == "" || $pin == "NULL" } {
+    return 1e30
+  }
+  set slack [get_property $pin slack_$side]
+  return [expr { [string is double -strict $slack] ? $slack : 1e30 }]
+}
+
+proc register_slacks { inst } {
+  set setup_in 1e30
+  set hold_in 1e30
+  foreach name {D DE} {
+    if { [$inst findITerm $name] != "NULL" } {
+      set pin [sta_pin $inst $name]
+      set setup_in [expr { min($setup_in, [pin_slack $pin max]) }]
+      set hold_in [expr { min($hold_in, [pin_slack $pin min]) }]
+    }
+  }
+  set setup_out 1e30
+  set hold_out 1e30
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] == "SCD" } {
+      continue
+    }
+    set pin [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+    set setup_out [expr { min($setup_out, [pin_slack $pin max]) }]
+    set hold_out [expr { min($hold_out, [pin_slack $pin min]) }]
+  }
+  return [list $setup_in $hold_in $setup_out $hold_out]
+}
+
+proc clock_arrivals { inst } {
+  set pin [sta_pin $inst CLK]
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+proc sequential_sinks { net } {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
+# Find the link after a base sink of a leaf whose next link is a direct scan
+# input
+# With a weight, the distance to the sink's next link counts as well, since
+# the register will drive that link.
+proc leaf_link { net inst { next_weight 0 } } {
+  global is_new
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    set flop [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![is_scan_flop $flop] || [info exists is_new([$flop getName])] \
+      || [string match spare_* [$flop getName]] } {
+      continue
+    }
+    set next {}
+    foreach load [[[$flop findITerm Q] getNet] getITerms] {
+      if { [[$load getMTerm] getName] == "SCD" && [is_scan_flop [$load getInst]] } {
+        lappend next $load
+      }
+    }
+    if { [llength $next] != 1 } {
+      continue
+    }
+    lassign [$flop getLocation] fx fy
+    set distance [expr { abs($fx - $x) + abs($fy - $y) }]
+    if { $next_weight > 0 } {
+      lassign [[[lindex $next 0] getInst] getLocation] nx ny
+      set distance [expr { $distance + $next_weight * (abs($nx - $x) + abs($ny - $y)) }]
+    }
+    if { $best == "" || $distance < [lindex $best 0] } {
+      set best [list $distance $flop [lindex $next 0]]
+    }
+  }
+  return $best
+}
+
+# Take a register out of its chain and stitch it in after another flop
+# The flop's next link is found only once the register is out, since the
+# register may be that link.
+# A new register's next link can hang behind the buffers of its output.
+proc scan_input_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [is_scan_flop $inst] && [[$iterm getMTerm] getName] == "SCD" } {
+      lappend pins $iterm
+    } elseif { [is_buffer $inst] && [[$inst findITerm X] getNet] != "NULL" } {
+      lappend pins {*}[scan_input_pins [[$inst findITerm X] getNet]]
+    }
+  }
+  return $pins
+}
+
+proc restitch { inst flop } {
+  set input [[$inst findITerm SCD] getNet]
+  foreach load [scan_input_pins [[$inst findITerm Q] getNet]] {
+    $load disconnect
+    $load connect $input
+  }
+  [$inst findITerm SCD] disconnect
+  set next {}
+  foreach load [[[$flop findITerm Q] getNet] getITerms] {
+    if { [[$load getMTerm] getName] == "SCD" && [is_scan_flop [$load getInst]] } {
+      lappend next $load
+    }
+  }
+  if { [llength $next] != 1 } {
+    utl::error FLW 104 "[$flop getName] has [llength $next] direct scan loads"
+  }
+  [lindex $next 0] disconnect
+  [lindex $next 0] connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCD] connect [[$flop findITerm Q] getNet]
+  [$inst findITerm SCE] disconnect
+  [$inst findITerm SCE] connect [[$flop findITerm SCE] getNet]
+}
+
+# Predict the edge of a leaf's buffer with more sinks
+# The capacity by drive alone let a clkbuf_16 leaf take three registers
+# 200 um from its sinks, enough for a 0.19 ns edge at the typical corner. The
+# slope is about that of the kit's clock buffers at the slow corner (22/N ns
+# per pF for drive N), and a register adds its clock pin and 0.2 fF for each
+# um from the leaf's nearest sink. The limit of 0.2 ns at the slow corner
+# stands for 120 ps at the typical one, where the tree's limit is 150 ps.
+proc leaf_slew { net extra } {
+  global leaf_added
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver == "" || ![regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] - drive] } {
+    return 1e30
+  }
+  set slew [get_property [sta_pin [$driver getInst] [[$driver getMTerm] getName]] slew_max]
+  if { ![string is double -strict $slew] } {
+    return 1e30
+  }
+  set name [$net getName]
+  set added [expr { [info exists leaf_added($name)] ? $leaf_added($name) : 0.0 }]
+  return [expr { $slew + 22.0 / $drive * ($added + $extra) }]
+}
+
+# Collect the base sinks of every leaf, and the new registers on each leaf
+# Returns {x y net root flop} for every base scan flop.
+proc collect_leaves { } {
+  global revb_state clock_root_of new_sinks is_new new_flops
+  set block [ord::get_db_block]
+  array unset clock_root_of
+  array unset new_sinks
+  array unset is_new
+  array set clock_root_of {}
+  array set new_sinks {}
+  array set is_new {}
+  set new_flops {}
+  foreach name $revb_state(registers) {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" } {
+      set is_new($name) 1
+      lappend new_flops $inst
+      incr new_sinks([[[$inst findITerm CLK] getNet] getName])
+    }
+  }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if { [is_scan_flop $inst] && ![info exists is_new([$inst getName])] && ![string match spare_* [$inst getName]] } {
+      set pin [flop_clock_pin $inst]
+      if { $pin != "NULL" && [$pin getNet] != "NULL" } {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $x $y [$pin getNet] [clock_root [$pin getNet]] $inst]
+      }
+    }
+  }
+  return $leaves
+}

@@ -115,6 +115,15 @@ if { $failing && $revb_state(size_round) < $::env(REVB_SIZE_ROUNDS) && !$last } 
   exit
 }
 
+# Move and buffer the failing new registers once the sizing rounds are spent
+if { $failing && ![info exists revb_state(output_done)] && !$last } {
+  puts "The touched nets still fail, so an output session follows"
+  set revb_state(output_pending) 1
+  set revb_state(rerouted) $rerouted
+  save_revb_state
+  exit
+}
+
 # Count what changed against the base block
 source $work/base_cells.tcl
 set physical [physical_masters]
