@@ -115,10 +115,19 @@ if { $failing && $revb_state(size_round) < $::env(REVB_SIZE_ROUNDS) && !$last } 
   exit
 }
 
-# Move and buffer the failing new registers once the sizing rounds are spent
+# Move and buffer the failing new registers once the sizing rounds are spent,
+# and then size the cells of the paths that still fail once more
 if { $failing && ![info exists revb_state(output_done)] && !$last } {
   puts "The touched nets still fail, so an output session follows"
   set revb_state(output_pending) 1
+  set revb_state(rerouted) $rerouted
+  save_revb_state
+  exit
+}
+if { $failing && ![info exists revb_state(final_size)] && !$last } {
+  puts "The touched nets still fail, so a final sizing round follows"
+  set revb_state(size_pending) 1
+  set revb_state(final_size) 1
   set revb_state(rerouted) $rerouted
   save_revb_state
   exit

@@ -42,6 +42,32 @@ set own $revb_state(added)
 foreach item $revb_state(used_spares) {
   lappend own [lindex $item 0]
 }
+
+# Free the base cells of the failing paths after the output session
+# The paths that still fail then run through the conflict check and the
+# feather's arithmetic, whose base cells keep their revision-A sizes. Only
+# the cells on paths with negative slack are freed, about 20 of them on the
+# trial, so that few cells move.
+set final [expr { [info exists revb_state(final_size)] && $revb_state(final_size) == 1 }]
+if { $final } {
+  functional_mode 1
+  set failing_cells {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      if { [catch { sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]] } inst] || $inst == "NULL" } {
+        continue
+      }
+      if { [sizable $inst] } {
+        lappend failing_cells [$inst getName]
+      }
+    }
+  }
+  functional_mode 0
+  set failing_cells [lsort -unique $failing_cells]
+  puts "Final sizing round: [llength $failing_cells] cells on failing paths may be sized"
+  lappend own {*}$failing_cells
+  set revb_state(final_size) 2
+}
 set sized [size_cells [cells_on_nets $revb_state(rerouted)] $revb_state(rerouted) $::env(REVB_SLEW_TARGET) \
   $::env(REVB_SIZE_STEPS) 0 $own]
 puts "Sizing round $revb_state(size_round): [llength $sized] cells sized"
@@ -62,8 +88,15 @@ array set existing {}
 foreach inst [$block getInsts] {
   set existing([$inst getName]) 1
 }
-if { $hold < 0 || $scan_hold < 0 } {
-  repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+set present 0
+foreach name $revb_state(added) {
+  if { [$block findInst $name] != "NULL" } {
+    incr present
+  }
+}
+if { ($hold < 0 || $scan_hold < 0) && $present < $::env(REVB_CELL_BUDGET) } {
+  repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent [expr { 100.0 * ($::env(REVB_CELL_BUDGET) - $present) / [llength [$block getInsts]] }]
 }
 set hold_buffers {}
 foreach inst [$block getInsts] {
