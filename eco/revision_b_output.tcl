@@ -9,19 +9,8 @@ source $::env(REVB_SCRIPT_DIR)/revision_b_procs.tcl
 set out $::env(REVB_DIR)
 set work $out/session
 set dir $::env(BUILD_DIR)/reports/revision_b
-read_db $work/routed.odb
-load_revb_state
-incr revb_state(session)
+open_routed_block
 set block [ord::get_db_block]
-remove_fillers
-set ::clock_tree_built 1
-load_timing
-read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $work/parasitics/$corner.spef
-}
 puts "Output session $revb_state(session)"
 
 set signatures [net_signatures]
@@ -83,21 +72,11 @@ foreach inst $new_flops {
   set best {}
   foreach leaf_name [lsort [array names leaf_reference]] {
     lassign $leaf_reference($leaf_name) distance net flop
-    lassign [clock_arrivals $flop] leaf_late leaf_early
-    if { ![string is double -strict $leaf_late] || ![string is double -strict $leaf_early] } {
+    set option [leaf_option $flop $net $late $early [list $setup_in $hold_in $setup_out $hold_out] $distance $current]
+    if { $option == "" } {
       continue
     }
-    set shift [expr { $leaf_late - $late }]
-    set early_shift [expr { $leaf_early - $early }]
-    set load [expr { 0.002 + 0.0002 * $distance / double($dbu) }]
-    if { $net != $current && ([leaf_capacity $net] == 0 || [leaf_slew $net $load] > $leaf_slew_limit) } {
-      continue
-    }
-    if { ($early_shift > 0 && $hold_in - $early_shift < $hold_margin) \
-      || ($early_shift < 0 && $hold_out + $early_shift < $hold_margin) } {
-      continue
-    }
-    set candidate [expr { min($setup_in + $shift, $setup_out - $shift) }]
+    lassign $option candidate shift early_shift load
     if { $best == "" || $candidate > [lindex $best 0] } {
       set best [list $candidate $net $shift $load]
     }

@@ -73,6 +73,23 @@ proc load_revb_state { } {
   source $work/state.tcl
 }
 
+# Open the routed block and its parasitics for a session that edits it
+proc open_routed_block { } {
+  global work revb_state
+  read_db $work/routed.odb
+  load_revb_state
+  incr revb_state(session)
+  remove_fillers
+  set ::clock_tree_built 1
+  load_timing
+  read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $work/parasitics/$corner.spef
+  }
+}
+
 # Find the next drive strength of a cell's function
 # sky130hd names them by a number after the function (nand2_1, nand2_2 and
 # so on), and some functions skip strengths.
@@ -827,4 +844,30 @@ proc collect_leaves { } {
     }
   }
   return $leaves
+}
+
+# Judge a leaf for a new register by the leaf's sink nearest to it
+# Returns the balanced setup slack, the shifts of the late and early
+# arrivals and the load that the register adds, or nothing where the leaf
+# is full, its edge would pass the limit or a hold slack would drop under the
+# margin. The register's current leaf is not held to its capacity.
+proc leaf_option { flop net late early slacks distance { current "" } } {
+  global leaf_slew_limit hold_margin
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $slacks setup_in hold_in setup_out hold_out
+  lassign [clock_arrivals $flop] leaf_late leaf_early
+  if { ![string is double -strict $leaf_late] || ![string is double -strict $leaf_early] } {
+    return ""
+  }
+  set shift [expr { $leaf_late - $late }]
+  set early_shift [expr { $leaf_early - $early }]
+  set load [expr { 0.002 + 0.0002 * $distance / double($dbu) }]
+  if { $net != $current && ([leaf_capacity $net] == 0 || [leaf_slew $net $load] > $leaf_slew_limit) } {
+    return ""
+  }
+  if { ($early_shift > 0 && $hold_in - $early_shift < $hold_margin) \
+    || ($early_shift < 0 && $hold_out + $early_shift < $hold_margin) } {
+    return ""
+  }
+  return [list [expr { min($setup_in + $shift, $setup_out - $shift) }] $shift $early_shift $load]
 }

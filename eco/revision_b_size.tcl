@@ -8,20 +8,9 @@ source $::env(REVB_SCRIPT_DIR)/revision_b_procs.tcl
 set out $::env(REVB_DIR)
 set work $out/session
 set dir $::env(BUILD_DIR)/reports/revision_b
-read_db $work/routed.odb
-load_revb_state
-incr revb_state(session)
+open_routed_block
 incr revb_state(size_round)
 set block [ord::get_db_block]
-remove_fillers
-set ::clock_tree_built 1
-load_timing
-read_sdc $::env(FLOW_DIR)/flow_exceptions.sdc
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $work/parasitics/$corner.spef
-}
 puts "Sizing round $revb_state(size_round) in session $revb_state(session)"
 
 # Record the nets before the change

@@ -61,21 +61,11 @@ foreach item [lsort -real -index 0 $critical] {
   set best [list [expr { min($setup_in, $setup_out) }] "" 0 0]
   foreach name [lsort [array names leaf_reference]] {
     lassign $leaf_reference($name) distance net flop
-    lassign [clock_arrivals $flop] leaf_late leaf_early
-    if { ![string is double -strict $leaf_late] || ![string is double -strict $leaf_early] } {
+    set option [leaf_option $flop $net $late $early [list $setup_in $hold_in $setup_out $hold_out] $distance]
+    if { $option == "" } {
       continue
     }
-    set shift [expr { $leaf_late - $late }]
-    set early_shift [expr { $leaf_early - $early }]
-    set load [expr { 0.002 + 0.0002 * $distance / double($dbu) }]
-    if { [leaf_capacity $net] == 0 || [leaf_slew $net $load] > $leaf_slew_limit } {
-      continue
-    }
-    if { ($early_shift > 0 && $hold_in - $early_shift < $hold_margin) \
-      || ($early_shift < 0 && $hold_out + $early_shift < $hold_margin) } {
-      continue
-    }
-    set candidate [expr { min($setup_in + $shift, $setup_out - $shift) }]
+    lassign $option candidate shift early_shift load
     if { $candidate > [lindex $best 0] + 0.05 && [leaf_link $net $inst] != "" } {
       set best [list $candidate $net $shift $early_shift $load]
     }
