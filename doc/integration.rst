@@ -211,28 +211,27 @@ revisions. ``make eco-views`` writes the views of revision B from
 
 Revision B is not signed off. Its database comes from the ECO stage run on
 a copy of the ninth closing run's final database (run
-``eco_revision_b_entry_muxes``, stage at commit cf94b92), and its sign-off
+``eco_revision_b_output``, stage at commit d9634af), and its sign-off
 fails on these items:
 
 =====================  ==========================================================
 Check                  Revision B
 =====================  ==========================================================
-setup, ss_100C_1v60    -0.711 ns on 21 endpoints, from a sample_odd copy to
-                       the feather's output registers, and from the
-                       carry_valid copies through the conflict check to the
-                       credit count, the coordinate stage's clock gates and
-                       column counters
-slew and capacitance   301 pins over 0.5 ns at ss (worst 2.668 ns), 4 over
-                       capacitance, on nets that the patch stretches up to
-                       1,200 um
-antenna                52 nets over the ratio
+setup, ss_100C_1v60    -0.211 ns on 4 endpoints, from a carry_valid copy
+                       through the conflict check to the credit count, and
+                       from a held-pixel register to two feather output
+                       registers (-0.013 ns)
+slew and capacitance   230 pins over 0.5 ns at ss (worst 3.725 ns, the held
+                       pixels' enable net), 5 over capacitance, on nets that
+                       the patch stretches up to 1,200 um
+antenna                53 nets over the ratio
 equivalence            3 sampler bits undecided at the check's limit, proved
                        equal by the project's ABC run
 =====================  ==========================================================
 
-Hold (+0.044 ns at ff_n40C_1v95), clock slew (143.2 ps at tt_025C_1v80),
+Hold (+0.043 ns at ff_n40C_1v95), clock slew (143.7 ps at tt_025C_1v80),
 the shift mode, the port budgets, IR drop (0.131%), DRC and LVS pass, and
-the nine scan chains hold 666 to 671 flops on clk and 88 on hclk. Do not
+the nine scan chains hold 660 to 672 flops on clk and 88 on hclk. Do not
 tape out revision B from this database. Use its views only to plan the
 block's second stepping.
 
@@ -256,7 +255,7 @@ capacitance and fanout, the 150 ps clock slew limit at tt_025C_1v80,
 antennas, DRC, LVS and IR drop.
 
 Revision B is open: its sign-off fails on setup, slew and capacitance,
-antennas and the five undecided equivalence points given in Revisions.
+antennas and the three undecided equivalence points given in Revisions.
 The setup miss is structural. Revision B holds the coordinate stage in the
 same cycle as the conflict check of the pair entering the issue stage, and
 the registered look-ahead that would end that path needs more cells than

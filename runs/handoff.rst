@@ -179,27 +179,28 @@ Views of revision B
 -------------------
 
 ``make eco-views`` ran on the revision-B database of the run
-``eco_revision_b_entry_muxes`` (ECO stage at commit cf94b92 on a copy of the
+``eco_revision_b_output`` (ECO stage at commit d9634af on a copy of the
 ninth closing run's final database), whose sign-off ended OPEN
 (runs/eco_revision_b.rst). It writes the same views as ``make views``, into
 ``build/msc/views_revision_b``. Every view read back (265 pins in each
-Liberty model, 112,401 instances in the powered netlist, every supply pin
+Liberty model, 112,405 instances in the powered netlist, every supply pin
 connected, every port of both SDC files constrained):
 
 ==============  ===================  ===================
 Mode, corner    Delivered files      Sign-off
 ==============  ===================  ===================
-func, slow      -0.709 / +0.169 ns   -0.711 / +0.169 ns
-func, fast      +3.734 / +0.044 ns   +3.733 / +0.044 ns
-shift, slow     +0.361 / +0.169 ns   +0.360 / +0.169 ns
-shift, fast     +8.269 / +0.044 ns   +8.268 / +0.044 ns
+func, slow      -0.210 / +0.167 ns   -0.211 / +0.167 ns
+func, fast      +3.734 / +0.043 ns   +3.734 / +0.043 ns
+shift, slow     +0.361 / +0.167 ns   +0.360 / +0.167 ns
+shift, fast     +8.269 / +0.043 ns   +8.268 / +0.043 ns
 ==============  ===================  ===================
 
 The views of the earlier runs ``eco_revision_b_signoff`` (stage at commit
-56b6e46), ``eco_revision_b_leaves`` (stage at commit 68f0738) and
-``eco_revision_b_kept`` (stage at commit c107ef6) read -1.571 / +0.177 ns,
--1.459 / +0.156 ns and -0.918 / +0.161 ns in func at slow and were
-replaced.
+56b6e46), ``eco_revision_b_leaves`` (stage at commit 68f0738),
+``eco_revision_b_kept`` (stage at commit c107ef6) and
+``eco_revision_b_entry_muxes`` (stage at commit cf94b92) read -1.571 /
++0.177 ns, -1.459 / +0.156 ns, -0.918 / +0.161 ns and -0.709 / +0.169 ns
+in func at slow and were replaced.
 
 The excerpts in ``runs/handoff/revision_b`` come from that run's sign-off
 folder::
@@ -210,6 +211,6 @@ Not checked
 -----------
 
 The GDS was copied and not read back. Its sha256 (84cac13b for revision A,
-de7a624d for revision B) is that of the layout the sign-off judged. The
+7cea90fe for revision B) is that of the layout the sign-off judged. The
 powered netlist was not run through LVS. There is no typical view, because
 the flow extracts and models the slow and fast corners only.

@@ -32,20 +32,20 @@ the block is not signed off in both revisions.
   same final database. `signoff run signoff/msc.toml --release` on that
   build, from commit 56b6e46, passed its release bars
   (`SIGNOFF PASS msc: 30 passed`, runs/signoff_closing.rst).
-* Revision B: the ECO stage ran on a copy of that run's final database
-  (run `eco_revision_b_entry_muxes`, stage at commit cf94b92, 6 threads), and
-  `signoff run signoff/msc_eco.toml` ended in
+* Revision B: `make eco` ran the ECO stage on a copy of that run's final
+  database (run `eco_revision_b_output`, stage at commit d9634af, 6
+  threads), and `signoff run signoff/msc_eco.toml` ended in
   `SIGNOFF OPEN msc_eco: 25 passed`, with setup, slew and capacitance,
   antennas and equivalence open. Each miss stands in signoff/pending with
   its figure and cause, so `signoff run signoff/msc_eco.toml --release`
-  cannot pass. The stage of this run was not run a second time to show
-  that it repeats.
+  cannot pass. The stage repeated a hand-run trial of the same sessions
+  byte for byte, in its DEF and netlist.
 
 ## Targets and results
 
 Revision A's figures come from the ninth closing run (commit 547a06b,
 runs/signoff_closing.rst) and revision B's from the sign-off of the ECO
-run `eco_revision_b_entry_muxes` (stage at commit cf94b92 on the ninth run's
+run `eco_revision_b_output` (stage at commit d9634af on the ninth run's
 base, runs/eco_revision_b.rst), each with `signoff run` at the kit's
 corners with extracted parasitics and 5% OCV, unless a row names another
 run. The SRAM has only a typical Liberty view, derated by 10%, so every
@@ -53,23 +53,23 @@ figure that includes it is an estimate.
 
 | Target | Specification | Revision A | Revision B | Met (A / B) |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (reference bank 1 read register to the feather output) | setup WNS -0.711 ns, 21 endpoints (sample_odd copy to a feather output register) | yes / no |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | WNS +0.044 ns | yes / yes |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (reference bank 1 read register to the feather output) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | WNS +0.043 ns | yes / yes |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | yes / yes |
 | scan shift | 25 MHz | setup +0.360 ns, hold met | setup +0.360 ns, hold met | yes / yes |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | met | yes / yes |
-| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst 0.337 ns at ss | 301 pins over the slew limit at ss (worst 2.668 ns), 4 over capacitance | yes / no |
-| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 125.0 ps; mean 5.249 ns, flop skew 0.578 ns, SRAM pins within 0.227 ns, port registers within 0.202 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.2 ps; port registers within 0.210 ns | yes (skew aim of 0.4 ns missed) / yes |
+| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst 0.337 ns at ss | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | yes / no |
+| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 125.0 ps; mean 5.249 ns, flop skew 0.578 ns, SRAM pins within 0.227 ns, port registers within 0.202 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles | 22,746 cycles | yes / yes |
 | instances | about 38,000 | 40,215 synthesized | 40,293 synthesized | estimate |
 | correlator lanes | 8 to 15 | 8 | 8 | yes / yes |
 | outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um, 48.03% at the floorplan, 52.68% at the end (`make utilization`) | same outline | yes / yes |
 | static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.131% VPWR, 0.125% VGND | 0.131% VPWR, 0.125% VGND | yes / yes |
 | power | - | 134.7 mW on the workload at tt_025C_1v80 | 135.2 mW | - |
-| routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 52 antenna nets | yes / no |
+| routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 53 antenna nets | yes / no |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | clean | yes / yes |
-| scan | full scan, chains by domain | 8 chains of 666 flops on clk, 1 of 88 on hclk, all shift through (scripts/scan_shift.sh) | 666 to 671 flops on clk, 88 on hclk, all shift through | yes / yes |
-| ECO budget | at most 150 added, 300 moved, tree frozen | (base) | 146 added, 141 moved, frozen items pass | - / yes |
+| scan | full scan, chains by domain | 8 chains of 666 flops on clk, 1 of 88 on hclk, all shift through (scripts/scan_shift.sh) | 660 to 672 flops on clk, 88 on hclk, all shift through | yes / yes |
+| ECO budget | at most 150 added, 300 moved, tree frozen | (base) | 150 added, 151 moved, frozen items pass | - / yes |
 | equivalence | layout netlist against the synthesized one | pass | no register differs, 3 sampler bits undecided at the check's limit, proved by ABC (`make eco-equiv`) | - / no (tool) |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1% lines, 98.8% branches | yes / yes |
 | mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 control | 30 of 30, 18 of 20 control | yes / yes |
@@ -93,7 +93,7 @@ pixel's coordinates, chosen at the pair registers, must cross 770 um to the
 check, and its result must cross back to the credit count, the coordinate
 stage's clock gates and the stepper's counters. The registered look-ahead
 of the specification would end it, but it needs a second conflict check,
-and the patch already uses 146 of the 150 cells. Four attempts took the
+and the ECO uses all of its 150 cells. Four attempts took the
 stage's best route from -37.9 ns to -1.352 ns (register copies and sizing,
 pin boxes for detoured nets, buffers beside distant base drivers, the entry
 muxes behind the pair registers' repair chains). Two more placed the
@@ -102,9 +102,12 @@ slew limit). The seventh kept the repair buffers that the patch had
 bypassed on the feather's output registers and chose the clock leaves of
 the new registers by drive and by routed slack (-0.921 ns, clock slew
 met), and the eighth moved the entry muxes that feed only the check beside
-it (run `eco_revision_b_entry_muxes`): setup is -0.711 ns on 21 endpoints
-at sign-off. The same budget leaves no buffers for the slew misses and no
-diodes for the 52 antenna nets. The revision-B database,
+it (-0.711 ns). The ninth moved the held-pixel registers beside the
+feather's beat muxes, put the last four cells as buffers behind the
+overloaded register copies and sized the base cells of the failing paths
+once (run `eco_revision_b_output`): setup is -0.211 ns on 4 endpoints at
+sign-off. The budget leaves no buffers for the slew misses and no diodes
+for the 53 antenna nets. The revision-B database,
 GDS, views (`make eco-views`) and excerpts (runs/handoff/revision_b) are
 delivered for planning only.
 
@@ -123,8 +126,8 @@ setup holds only +0.009 ns of margin at ss; the Liberty views carry no
 derate; the gate simulations give every flop and latch a 1 ns clock-to-Q
 delay and no other delay, so they check connectivity and reset, and leave
 timing to static analysis; revision B's database was not built by the same
-`make signoff` as revision A, and its stage (commit cf94b92) was run once, so
-it is not shown to repeat.
+`make signoff` as revision A; the moved held-pixel registers leave their
+enable net 900 um wide behind one a21oi_4 (3.725 ns edge at ss).
 
 ## Running it
 
@@ -166,8 +169,8 @@ ABC on the equivalence points that this sign-off leaves undecided
 (`make eco-equiv`), and the scan shift, four-state and floorplan checks on
 the ECO database (`make eco-checks`). The base part took 2 h 10 min on 8
 threads in the ninth closing run, about half of it in routing, the timing
-ECO's route sessions and the sign-off decks, and the ECO stage 1 h 47 min
-to 2 h 11 min more. Each step runs only after the one before it passes, so
+ECO's route sessions and the sign-off decks, and the ECO stage 2 h 19 min
+more on 6 threads in run `eco_revision_b_output`. Each step runs only after the one before it passes, so
 after a failed sign-off run the next targets by hand.
 
 `make eco-rtl`, `make eco-synth`, `make eco` and `make eco-gds` build
