@@ -1,5 +1,22 @@
 # Revision-B session procs
 
+# Give database objects once each, in the order of their names
+# The text of a handle holds the object's address, which changes from one
+# process to the next, so a list sorted by handle is not repeatable.
+proc by_name { objects } {
+  array set named {}
+  foreach object $objects {
+    if { $object != "NULL" } {
+      set named([$object getName]) $object
+    }
+  }
+  set ordered {}
+  foreach name [lsort [array names named]] {
+    lappend ordered $named($name)
+  }
+  return $ordered
+}
+
 # Record a net's pins, places and masters
 # A resized cell keeps its name and place but not its pin shapes, so the
 # master is part of the record and its nets are routed again.

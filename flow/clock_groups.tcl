@@ -105,13 +105,16 @@ proc regroup_slow_leaves { slow_pins prefix } {
   foreach name [port_register_names] {
     set port_register($name) 1
   }
-  set nets {}
+  set names {}
   foreach iterm $slow_pins {
-    lappend nets [$iterm getNet]
+    lappend names [[$iterm getNet] getName]
   }
   set buffers {}
   set index 0
-  foreach net [lsort -unique $nets] {
+  # By name: the text of a database handle holds the object's address,
+  # which changes from one process to the next
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
     set sinks {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]

@@ -206,7 +206,13 @@ proc size_up_slow_drivers { limit clock } {
     }
   }
   set sized 0
-  foreach cell [lsort -unique $drivers] {
+  # By name, since the text of a handle holds the object's address
+  array set by_name {}
+  foreach cell $drivers {
+    set by_name([get_full_name $cell]) $cell
+  }
+  foreach name [lsort [array names by_name]] {
+    set cell $by_name($name)
     set larger [next_drive [get_property $cell ref_name]]
     if { $larger != "" } {
       replace_cell $cell $larger

@@ -91,6 +91,7 @@ proc stopping_nets { log } {
 proc marker_nets { report } {
   set block [ord::get_db_block]
   set nets {}
+  array set by_name {}
   if { ![file exists $report] } {
     return $nets
   }
@@ -103,10 +104,14 @@ proc marker_nets { report } {
       set net [$block findNet [string map {\\ {}} $name]]
     }
     if { $net != "NULL" && ![$net isSpecial] } {
-      lappend nets $net
+      set by_name([$net getName]) $net
     }
   }
-  return [lsort -unique $nets]
+  # By name, since the text of a handle holds the object's address
+  foreach name [lsort [array names by_name]] {
+    lappend nets $by_name($name)
+  }
+  return $nets
 }
 
 # Take the wires off the nets that cross the given cells on met1 or met2
