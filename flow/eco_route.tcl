@@ -233,3 +233,32 @@ proc antenna_pins { report } {
   }
   return $pins
 }
+
+# Number the antenna diodes 1 to N again, in the order of their numbers
+# The global router's repair names a new diode ANTENNA_ and the count of
+# such instances plus one, and does not check that the name is free. Once
+# an edit round has removed diodes from a buffered pin's net, the count lies
+# below the highest number, the new name is taken, and the repair crashed
+# on the instance it failed to create (the tenth closing run's fifth route
+# session, 4 nets over the rule, 1,470 diodes numbered up to 1,475). Renaming
+# in rising order never meets a taken name, since each number only falls.
+proc close_diode_numbers { } {
+  set block [ord::get_db_block]
+  set numbered {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^ANTENNA_([0-9]+)$} [$inst getName] - number] } {
+      lappend numbered [list $number $inst]
+    }
+  }
+  set next 0
+  set renamed 0
+  foreach item [lsort -integer -index 0 $numbered] {
+    lassign $item number inst
+    incr next
+    if { $number != $next } {
+      $inst rename ANTENNA_$next
+      incr renamed
+    }
+  }
+  puts "Antenna diodes: $next, $renamed of them numbered again"
+}

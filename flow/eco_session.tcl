@@ -104,6 +104,7 @@ if { [llength $nets] == 0 && $antenna_round < $::env(ECO_ANTENNA_ROUNDS) && !$la
     set antenna_nets $violating
     incr antenna_round
     puts "Antenna repair, round $antenna_round"
+    close_diode_numbers
     if { [repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)] } {
       save_session
       exit
