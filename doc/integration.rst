@@ -10,8 +10,8 @@ framing and registers are in the Cunninghamia-MSC interface, and the
 behaviour of clocks, resets and modes in the Cunninghamia-MSC specification
 (Clocks, resets and modes).
 
-The figures below come from the ninth closing run (commit 547a06b,
-recorded in the closing runs' record), whose sign-off timed the final
+The figures below come from the tenth closing run (commits ebe051c and
+6aa3bbe, recorded in the closing runs' record), whose sign-off timed the final
 database of revision A at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with
 extracted parasitics and a 5% OCV derate and ended in SIGNOFF PASS, and
 from the clock-tree report and the views of the same database. The SRAM has only a typical Liberty view, which is
@@ -57,8 +57,8 @@ clock pin inside the block (``-reference_pin``), so they must be read with
 the netlist, not with the model. That register was chosen nearest the mean
 clock arrival at both corners at once, whereas the sign-off chooses one at
 each corner, so port slacks can differ a little from the sign-off's. At
-the slow corner the worst setup slack in the functional mode is +0.012 ns
-with the delivered files, against +0.009 ns in the sign-off.
+the slow corner the worst setup slack in the functional mode is +0.006 ns
+with the delivered files, against +0.004 ns in the sign-off.
 
 Pins
 ----
@@ -93,7 +93,7 @@ straps cross the SRAMs and drop onto their met4 rings, and they are the
 block's supply pins in the abstract. You must connect the chip's grid to
 every met5 strap. The static IR drop of the sign-off run, with every strap
 held at its supply, is 0.13% on VPWR (2.35 mV) and 0.13% on VGND (2.26 mV)
-for 134.4 mW on the workload at tt_025C_1v80.
+for 134.7 mW on the workload at tt_025C_1v80.
 
 Clocks
 ------
@@ -105,15 +105,15 @@ port paths, given as their largest offset from the mean.
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 Clock  func       shift     Corner   Insertion (mean)    Range                Flop skew    Port registers
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
-clk    12.0 ns    40.0 ns   slow     5.249 ns            5.022 to 5.600 ns    0.578 ns     +0.202 ns
-clk                         typical  2.951 ns            -                    -            -
-clk                         fast     1.959 ns            1.866 to 2.083 ns    0.217 ns     +0.057 ns
-hclk   20.0 ns    40.0 ns   slow     1.780 ns            1.717 to 1.830 ns    0.113 ns     -0.063 ns
-hclk                        typical  0.973 ns            -                    -            -
-hclk                        fast     0.642 ns            0.630 to 0.655 ns    0.025 ns     -0.012 ns
+clk    12.0 ns    40.0 ns   slow     5.259 ns            4.987 to 5.629 ns    0.642 ns     +0.214 ns
+clk                         typical  2.955 ns            -                    -            -
+clk                         fast     1.961 ns            1.850 to 2.087 ns    0.238 ns     +0.063 ns
+hclk   20.0 ns    40.0 ns   slow     1.769 ns            1.710 to 1.809 ns    0.099 ns     -0.060 ns
+hclk                        typical  0.966 ns            -                    -            -
+hclk                        fast     0.637 ns            0.626 to 0.647 ns    0.021 ns     -0.011 ns
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 
-The SRAM clock pins lie between -0.119 and +0.227 ns of the clk mean at the
+The SRAM clock pins lie between -0.131 and +0.198 ns of the clk mean at the
 slow corner. Setup uncertainty is 0.36 ns on clk and 0.6 ns on hclk, hold
 uncertainty 0.05 ns. The typical figures are the sign-off's, and the
 others come from the clock-tree report of the same database.
@@ -121,7 +121,7 @@ others come from the clock-tree report of the same database.
 Balance the chip's clock tree so that the registers on the other side of
 each interface see their clock edge at the block's mean arrival. The port
 budgets below count from that arrival, so the clock must reach the clk pin
-5.249 ns (slow) or 1.959 ns (fast) ahead of those registers.
+5.259 ns (slow) or 1.961 ns (fast) ahead of those registers.
 
 Resets
 ------
@@ -204,15 +204,19 @@ the STALLS count differ, as given in the Cunninghamia-MSC specification
 exposure in revision A and 22,746 in revision B.
 
 The patch changes no port, pin, outline, SRAM place or clock buffer, so the
-abstract, the pin sides and the clock figures above hold for both
-revisions. ``make eco-views`` writes the views of revision B from
+abstract and the pin sides hold for both revisions, and the clock figures
+of a revision-B database are those of the revision-A database it was built
+on. The delivered revision-B database was built on the ninth closing run's,
+whose clk mean lies at 5.249 ns (slow) and 1.959 ns (fast), flop skew
+0.578 ns, port registers within 0.202 ns. ``make eco-views`` writes the views of revision B from
 ``build/msc/revision_b`` into ``build/msc/views_revision_b``, as
 ``make views`` does for revision A, and reads them back.
 
 Revision B is not signed off. Its database comes from the ECO stage run on
 a copy of the ninth closing run's final database (run
-``eco_revision_b_output``, stage at commit d9634af), and its sign-off
-fails on these items:
+``eco_revision_b_output``, stage at commit d9634af), the revision-A
+database signed off and released before the tenth closing run's, and its
+sign-off fails on these items:
 
 =====================  ==========================================================
 Check                  Revision B
@@ -249,7 +253,7 @@ sign-off folder.
 What is open
 ------------
 
-Revision A is signed off: every check of the ninth closing run's sign-off
+Revision A is signed off: every check of the tenth closing run's sign-off
 passes, among them setup and hold in both modes at every corner, slew,
 capacitance and fanout, the 150 ps clock slew limit at tt_025C_1v80,
 antennas, DRC, LVS and IR drop.

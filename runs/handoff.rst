@@ -175,6 +175,31 @@ shift, fast     +8.269 / +0.051 ns   +8.268 / +0.051 ns
 The worst setup slack at the slow corner reads 3 ps better with the
 delivered files than in the sign-off. That difference was not traced.
 
+Views of the tenth closing run
+------------------------------
+
+``make views NUM_CORES=1`` ran on the tenth closing run's own build
+(commit 6aa3bbe), whose sign-off passed, and these are the views that the
+integration guide now describes. Every view read back (265 pins in each
+Liberty model, 112,460 instances in the powered netlist, every supply pin
+connected, every port of both SDC files constrained):
+
+==============  ===================  ===================
+Mode, corner    Delivered files      Sign-off
+==============  ===================  ===================
+func, slow      +0.006 / +0.153 ns   +0.004 / +0.153 ns
+func, fast      +3.750 / +0.052 ns   +3.752 / +0.052 ns
+shift, slow     +0.317 / +0.153 ns   +0.316 / +0.153 ns
+shift, fast     +8.263 / +0.052 ns   +8.262 / +0.052 ns
+==============  ===================  ===================
+
+As with the ninth run's views, the worst setup slack at the slow corner
+reads a little better with the delivered files (2 ps here), whose port
+delays count from one reference register for both corners. The excerpts in
+``runs/handoff/revision_a`` now come from this run's sign-off folder::
+
+    scripts/report_excerpts.py build/signoff/msc runs/handoff/revision_a --run "tenth closing run (runs/signoff_closing.rst)"
+
 Views of revision B
 -------------------
 
@@ -210,7 +235,8 @@ folder::
 Not checked
 -----------
 
-The GDS was copied and not read back. Its sha256 (84cac13b for revision A,
-7cea90fe for revision B) is that of the layout the sign-off judged. The
+The GDS was copied and not read back. Its sha256 (3cdf59e3 for revision A
+of the tenth closing run, 7cea90fe for revision B) is that of the layout
+the sign-off judged. The
 powered netlist was not run through LVS. There is no typical view, because
 the flow extracts and models the slow and fast corners only.

@@ -141,7 +141,7 @@ Second closing run
 ==================
 
 One ``make signoff`` from a clean clone of commit b79dd9b (build folder
-/var/cache/msc-rc3, 8 threads, 11:31 to 13:53). It adds the copied clock
+8 threads, 11:31 to 13:53). It adds the copied clock
 gates and spread region roots (runs/clock_gate_copies.rst), and the timing
 ECO stage that reads the route stage's SPEF and repairs setup in the
 functional mode (runs/eco_route.rst). A start from commit 3639764 was
@@ -267,7 +267,7 @@ Third closing run
 =================
 
 One ``make signoff`` from a clean clone of commit aed1251 (build folder
-/var/cache/msc-rc7, 8 threads, from 18:54). It adds the tree stage's leaf
+8 threads, from 18:54). It adds the tree stage's leaf
 regrouping and x2 delay cells with the SRAM pin rule
 (runs/clock_leaf_slew.rst), and the timing ECO with one detailed route per
 session, split buffers and two edit rounds (runs/eco_route.rst). Two
@@ -328,7 +328,7 @@ The final stage then stopped::
 ``insert_buffer`` appends the same number to the buffer's and the net's
 name, and the split buffers used one stem for both. The split nets now have
 a stem of their own (commit 5b3463d), and a fourth closing run from that
-commit was started (/var/cache/msc-rc8, from 20:41).
+commit was started (from 20:41).
 
 To read the block before the fourth run ends, the stopped run was finished
 by hand: the 115 split nets of its ECO database were renamed to the new
@@ -376,7 +376,7 @@ Fourth closing run
 ==================
 
 One ``make signoff`` from a clean clone of commit 5b3463d (build folder
-/var/cache/msc-rc8, 8 threads, 20:41 to 22:40). It differs from the third
+8 threads, 20:41 to 22:40). It differs from the third
 closing run only in the split nets' names.
 
 Stages
@@ -458,7 +458,7 @@ Fifth closing run
 =================
 
 One ``make signoff`` from a clean clone of commit d20fa21 (build folder
-/var/cache/msc-rc9, 8 threads, 00:23 to 02:42). It differs from the fourth
+8 threads, 00:23 to 02:42). It differs from the fourth
 closing run in the route stage's 500 um wire bound, the ECO's chained
 split buffers and its five antenna rounds (runs/route_long_wires.rst).
 
@@ -754,3 +754,125 @@ The ninth run's ECO ran the same repair (flow/eco_session.tcl) on 279,
 antenna repair placing a diode), and this run met it because it had taken
 another path from the clock tree on. The run wrote no final database and
 no sign-off, and revision A stays signed off from the ninth closing run.
+
+Tenth closing run
+=================
+
+One ``make signoff`` on a clean clone (8 threads), the first whose clock
+tree and timing ECO walk their lists by object name. It started at commit
+ebe051c at 11:43 and stopped at 13:57 in the timing ECO on the crash of the
+repeat at 8e9d646. Its cause was then found (below), the fix was pulled into
+the same checkout (commit 6aa3bbe), and ``make signoff`` went on at 14:10.
+The stamps, which hash their inputs' content, kept every stage up to the
+route stage, whose inputs 6aa3bbe does not change, and the timing ECO ran
+again from its first edit round. The base block's final database was
+written at 14:55, and the sign-off and the project's checks ended at 15:20.
+
+Repeatable order
+----------------
+
+regroup_slow_leaves (flow/clock_groups.tcl), the slow-driver sizing of
+flow/eco_fix.tcl, marker_nets of flow/eco_route.tcl and three loops of the
+revision-B edit sorted lists of handles, whose text holds the object's
+address. They now sort by object name. A second clean clone of the same
+commit, run with ``make route`` on 8 threads beside the first, wrote the
+same databases, byte for byte, at every stage up to the route stage::
+
+    stage          sha256 (first 12), both clones
+    synth          f7da0de3773a
+    detail_place   96e5cd70baba
+    spares         06107bbed81c
+    cts            3a967a143115
+    route          8f2a9d8b64b0
+
+The route stage's SPEF files differ only in their ``*DATE`` line, and the
+detailed route took the same 16 rounds to 0 markers in both::
+
+    57343 37974 36090 7984 1557 515 211 106 27 9 4 1 1 1 1 0
+
+The timing ECO, the final stage and the revision-B stage were not run
+twice in this way, so their repeatability rests on the first clone's
+sessions: before and after the fix, its first four route sessions of the
+timing ECO routed the same 434, 1,219, 150 and 26 nets and found the same
+162, 16, 2 and 2 nets over the antenna rule. Up to the spare cells, the
+databases are those of the ninth closing run's; from the clock tree on they
+differ, since the ninth run's order of leaf nets was the order of that
+process's addresses.
+
+The crash in the antenna repair
+-------------------------------
+
+The timing ECO's fifth route session stopped in OpenROAD's antenna repair,
+as the repeat at 8e9d646 had::
+
+    Session 5: 4 nets over the antenna rule, 0 before
+    Antenna repair, round 1
+    [INFO GRT-0012] Found 4 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+     3# grt::RepairAntennas::setDiodeLoc(odb::dbInst*, odb::dbITerm*, ...
+
+Run again from its saved state, the session crashed in the same way, and
+so did ``repair_antennas`` alone on the block as the session's detailed
+route left it. The block held 1,470 diodes numbered up to ANTENNA_1475, since the
+second edit round had buffered two antenna pins and removed six diodes from
+their nets. With every ANTENNA_ diode renamed first, the same repair
+inserted 12 diodes named ANTENNA_1 to ANTENNA_12, so the repair names a new
+diode by the count of such instances plus one, and with gaps in the
+numbers that name was taken and the instance was never created. The route
+session now numbers the diodes 1 to N again before each repair
+(close_diode_numbers in flow/eco_route.tcl). On the same block the repair
+then inserted ANTENNA_1471 to ANTENNA_1482 without a crash, and in the run
+the first three repairs renumbered no diode and the fifth session's 290.
+
+Run
+---
+
+====================  ===========  ============  ===========  ======  ======
+Stage                 utilization  setup (ss)    hold (ff)    slew    cap
+====================  ===========  ============  ===========  ======  ======
+cts                   51.98%       +0.143 ns     +0.046 ns    0       0
+route, global         -            -0.033 ns     +0.040 ns    0       0
+eco_fix, before       -            -0.093 ns     -0.013 ns    13      0
+eco_fix, round 1      -            -0.018 ns     +0.049 ns    6       0
+eco_fix, round 2      -            +0.006 ns     +0.052 ns    4       0
+eco_fix, round 3      -            +0.006 ns     +0.052 ns    0       0
+sign-off              52.68%       +0.004 ns     +0.052 ns    0       0
+====================  ===========  ============  ===========  ======  ======
+
+The ECO's first round sized 106 drivers and split 9 nets with 17 buffers
+(71 cells added, 14 detoured nets given the box of their pins), and its
+antenna rounds went from 162 nets to 16, 2 and 2. The second buffered the
+two pins that diodes could not protect, split 4 nets (8 cells added, 21
+resized) and left 0 antenna nets after one repair. The third resized 4
+cells. Every route session ended with 0 markers.
+
+``signoff run signoff/msc.toml --record``::
+
+    SIGNOFF PASS msc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+==========================  ==========================================
+Figure                      Tenth closing run
+==========================  ==========================================
+setup, ss, func             +0.004 ns (reference bank 1 to feather)
+hold, ff, func              +0.052 ns
+setup, ss, shift            +0.316 ns
+clock slew, tt              123.3 ps (at most 150)
+port registers, ss, clk     0.213 ns from the mean (at most 0.5)
+clock arrival, ss, clk      5.260 ns mean, flop skew 0.642 ns
+slew, ss                    0 pins over
+antenna                     0 nets
+DRC, LVS                    clean
+IR drop                     0.131% on VPWR, 0.125% on VGND
+power (workload, tt)        134.7 mW
+utilization                 48.03% at the floorplan, 52.68% at the end
+==========================  ==========================================
+
+``make signoff`` then ran the project's own checks on the same database:
+all nine scan chains shift through (8 of 666 flops on clk, 1 of 88 on
+hclk), with the same three messages of the SRAM model as the ninth run's,
+the four-state check passes, and the clock-tree report gives the clk mean
+at 5.259 ns (4.987 to 5.629 ns, flop skew 0.642 ns) at the slow corner,
+the SRAM pins within -0.131 and +0.198 ns and the port registers within
+0.214 ns of it. The clock tree stage again added 893 delay cells on clk.
+``make signoff`` went on to the revision-B part; see runs/eco_revision_b.rst.

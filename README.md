@@ -11,8 +11,8 @@ eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
 
 ![Routed msc block](doc/layout_closing_final.png)
 
-The picture (flow/picture.tcl on the final database of the ninth closing
-run, scaled to 800 pixels with ImageMagick's `convert`) shows the four tile
+The picture (flow/picture.tcl on the final database of the tenth closing
+run, scaled to 800 pixels and 64 colours with ImageMagick's `convert`) shows the four tile
 banks with their read ports on the cross-shaped channel, 48 um south of the
 core's centre, the reference banks in the west corners with their read
 ports turned towards the middle of the west side, and the grid banks on the
@@ -26,25 +26,33 @@ design) and revision B (the functional ECO that issues the first pixel of a
 conflicting pair alone). Revision A is signed off. Revision B is not, so
 the block is not signed off in both revisions.
 
-* Revision A: the ninth closing run, one `make signoff` from a clean clone
-  of commit 547a06b on the 8 threads pinned in the flow, ended in
+* Revision A: the tenth closing run, one `make signoff` on a clean clone
+  on the 8 threads pinned in the flow (started at commit ebe051c, resumed
+  at 6aa3bbe after a crash in its timing ECO, with the stages up to the
+  route kept, since their inputs had not changed), ended in
   `SIGNOFF PASS msc: 28 passed`, and the project's own checks passed on the
-  same final database. `signoff run signoff/msc.toml --release` on that
-  build, from commit 56b6e46, passed its release bars
-  (`SIGNOFF PASS msc: 30 passed`, runs/signoff_closing.rst).
-* Revision B: `make eco` ran the ECO stage on a copy of that run's final
-  database (run `eco_revision_b_output`, stage at commit d9634af, 6
+  same final database. It is the first closing run whose flow walks its
+  lists by object name: a second clean clone wrote the same databases,
+  byte for byte, up to the route stage (runs/signoff_closing.rst). The
+  ninth closing run (commit 547a06b), signed off and released before it,
+  came from a process whose clock tree followed that process's memory
+  addresses, so no run can build it again.
+* Revision B: `make eco` ran the ECO stage on a copy of the ninth closing
+  run's final database (run `eco_revision_b_output`, stage at commit d9634af, 6
   threads), and `signoff run signoff/msc_eco.toml` ended in
   `SIGNOFF OPEN msc_eco: 25 passed`, with setup, slew and capacitance,
   antennas and equivalence open. Each miss stands in signoff/pending with
   its figure and cause, so `signoff run signoff/msc_eco.toml --release`
   cannot pass. The stage repeated a hand-run trial of the same sessions
-  byte for byte, in its DEF and netlist.
+  byte for byte, in its DEF and netlist. This revision B is thus built on
+  the ninth run's database, not on the tenth's; the tenth run's
+  `make signoff` went on to revision B, and its result is not in this
+  commit.
 
 ## Targets and results
 
-Revision A's figures come from the ninth closing run (commit 547a06b,
-runs/signoff_closing.rst) and revision B's from the sign-off of the ECO
+Revision A's figures come from the tenth closing run (commits ebe051c and
+6aa3bbe, runs/signoff_closing.rst) and revision B's from the sign-off of the ECO
 run `eco_revision_b_output` (stage at commit d9634af on the ninth run's
 base, runs/eco_revision_b.rst), each with `signoff run` at the kit's
 corners with extracted parasitics and 5% OCV, unless a row names another
@@ -53,13 +61,13 @@ figure that includes it is an estimate.
 
 | Target | Specification | Revision A | Revision B | Met (A / B) |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.009 ns (reference bank 1 read register to the feather output) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | WNS +0.043 ns | yes / yes |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.004 ns (reference bank 1 read register to the feather output) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.052 ns | WNS +0.043 ns | yes / yes |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | yes / yes |
-| scan shift | 25 MHz | setup +0.360 ns, hold met | setup +0.360 ns, hold met | yes / yes |
+| scan shift | 25 MHz | setup +0.316 ns, hold met | setup +0.360 ns, hold met | yes / yes |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | met | yes / yes |
-| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst 0.337 ns at ss | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | yes / no |
-| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 125.0 ps; mean 5.249 ns, flop skew 0.578 ns, SRAM pins within 0.227 ns, port registers within 0.202 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
+| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst 0.334 ns at ss | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | yes / no |
+| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 123.3 ps; mean 5.259 ns, flop skew 0.642 ns, SRAM pins within 0.198 ns, port registers within 0.214 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles | 22,746 cycles | yes / yes |
 | instances | about 38,000 | 40,215 synthesized | 40,293 synthesized | estimate |
 | correlator lanes | 8 to 15 | 8 | 8 | yes / yes |
@@ -74,7 +82,7 @@ figure that includes it is an estimate.
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1% lines, 98.8% branches | yes / yes |
 | mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 control | 30 of 30, 18 of 20 control | yes / yes |
 | four-state, reset | no control output unknown after reset | pass (scripts/four_state.sh) | pass | yes / yes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, from one `make signoff` on a clean clone | SIGNOFF OPEN, 25 passed (every failure on the pending list) | yes / no |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, from one `make signoff` on a clean clone (resumed once, see above) | SIGNOFF OPEN, 25 passed (every failure on the pending list) | yes / no |
 
 ## Status
 
@@ -113,16 +121,14 @@ delivered for planning only.
 
 Known weaknesses: the delay cells of revision A's clock tree are 893 on
 clk, above the few hundred aimed at, and the flop skew after routing is
-0.58 ns against the 0.4 ns aimed at; the routes do not repeat exactly from
-one run to the next on the same thread count (the fifth, seventh and ninth
-closing runs read -0.083, -0.307 and -0.298 ns after the detailed route,
-from the same tree), so a closing run is not a reproduction of another,
-and the clock tree stage walks its regrouped leaf nets in the order of
-their database handles, whose text holds a memory address, so a `make
-signoff` from a clean clone of 8e9d646 left the ninth run's path at that
-stage and then stopped on a crash in OpenROAD's antenna repair during the
-timing ECO (runs/signoff_closing.rst);
-setup holds only +0.009 ns of margin at ss; the Liberty views carry no
+0.64 ns against the 0.4 ns aimed at; the flow was shown to repeat byte for
+byte only up to the route stage (two clean clones of the tenth closing
+run), and the timing ECO, final stage and revision-B stage were not run
+twice from clean clones, although the tenth run's timing ECO routed the
+same nets before and after its fix; OpenROAD's antenna repair names new
+diodes by a count and crashes on a taken name, which the timing ECO now
+avoids by renumbering the diodes (runs/signoff_closing.rst);
+setup holds only +0.004 ns of margin at ss; the Liberty views carry no
 derate; the gate simulations give every flop and latch a 1 ns clock-to-Q
 delay and no other delay, so they check connectivity and reset, and leave
 timing to static analysis; revision B's database was not built by the same
@@ -168,8 +174,9 @@ reset simulation. It then builds revision B and runs
 ABC on the equivalence points that this sign-off leaves undecided
 (`make eco-equiv`), and the scan shift, four-state and floorplan checks on
 the ECO database (`make eco-checks`). The base part took 2 h 10 min on 8
-threads in the ninth closing run, about half of it in routing, the timing
-ECO's route sessions and the sign-off decks, and the ECO stage 2 h 19 min
+threads in the ninth closing run and about 2 h 15 min in the tenth (not
+counting its stopped first timing ECO), about half of it in routing, the
+timing ECO's route sessions and the sign-off decks, and the ECO stage 2 h 19 min
 more on 6 threads in run `eco_revision_b_output`. Each step runs only after the one before it passes, so
 after a failed sign-off run the next targets by hand.
 
