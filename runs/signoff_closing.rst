@@ -876,3 +876,16 @@ at 5.259 ns (4.987 to 5.629 ns, flop skew 0.642 ns) at the slow corner,
 the SRAM pins within -0.131 and +0.198 ns and the port registers within
 0.214 ns of it. The clock tree stage again added 893 delay cells on clk.
 ``make signoff`` went on to the revision-B part; see runs/eco_revision_b.rst.
+
+Release bars of the tenth run
+-----------------------------
+
+``signoff run signoff/msc.toml --release`` ran from the checkout at commit
+2208ce7 on the tenth closing run's build, with the locked limits beside it
+(about 20 minutes, 18 of them in the DRC deck)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1080 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS msc: 30 passed; not applicable: frozen, rebuilt, levels, faults

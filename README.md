@@ -36,7 +36,10 @@ the block is not signed off in both revisions.
   byte for byte, up to the route stage (runs/signoff_closing.rst). The
   ninth closing run (commit 547a06b), signed off and released before it,
   came from a process whose clock tree followed that process's memory
-  addresses, so no run can build it again.
+  addresses, so no run can build it again. `signoff run signoff/msc.toml
+  --release` on the tenth run's build, from commit 2208ce7 with the locked
+  limits beside it, passed its release bars (`SIGNOFF PASS msc: 30
+  passed`).
 * Revision B: `make eco` ran the ECO stage on a copy of the ninth closing
   run's final database (run `eco_revision_b_output`, stage at commit d9634af, 6
   threads), and `signoff run signoff/msc_eco.toml` ended in
