@@ -775,8 +775,10 @@ regroup_slow_leaves (flow/clock_groups.tcl), the slow-driver sizing of
 flow/eco_fix.tcl, marker_nets of flow/eco_route.tcl and three loops of the
 revision-B edit sorted lists of handles, whose text holds the object's
 address. They now sort by object name. A second clean clone of the same
-commit, run with ``make route`` on 8 threads beside the first, wrote the
-same databases, byte for byte, at every stage up to the route stage::
+commit, run on 8 threads beside the first (``make route``, then
+``make final`` at commit 697c23a, whose flow is the same as 6aa3bbe's),
+wrote the same databases, byte for byte, at every stage up to the final
+one::
 
     stage          sha256 (first 12), both clones
     synth          f7da0de3773a
@@ -784,17 +786,19 @@ same databases, byte for byte, at every stage up to the route stage::
     spares         06107bbed81c
     cts            3a967a143115
     route          8f2a9d8b64b0
+    eco_fix        177edf3b3c71
+    final          177edf3b3c71  (DEF fd58178ccb9b, netlist 057367428df1)
 
-The route stage's SPEF files differ only in their ``*DATE`` line, and the
-detailed route took the same 16 rounds to 0 markers in both::
+The SPEF files differ only in their ``*DATE`` line, and the detailed route
+took the same 16 rounds to 0 markers in both::
 
     57343 37974 36090 7984 1557 515 211 106 27 9 4 1 1 1 1 0
 
-The timing ECO, the final stage and the revision-B stage were not run
-twice in this way, so their repeatability rests on the first clone's
-sessions: before and after the fix, its first four route sessions of the
-timing ECO routed the same 434, 1,219, 150 and 26 nets and found the same
-162, 16, 2 and 2 nets over the antenna rule. Up to the spare cells, the
+So ``make`` builds the signed-off revision-A database again from the
+committed files. Before and after the fix, the first clone's first four
+route sessions of the timing ECO also routed the same 434, 1,219, 150 and
+26 nets and found the same 162, 16, 2 and 2 nets over the antenna rule.
+Up to the spare cells, the
 databases are those of the ninth closing run's; from the clock tree on they
 differ, since the ninth run's order of leaf nets was the order of that
 process's addresses.

@@ -33,7 +33,8 @@ the block is not signed off in both revisions.
   `SIGNOFF PASS msc: 28 passed`, and the project's own checks passed on the
   same final database. It is the first closing run whose flow walks its
   lists by object name: a second clean clone wrote the same databases,
-  byte for byte, up to the route stage (runs/signoff_closing.rst). The
+  byte for byte, up to the final one (runs/signoff_closing.rst), so `make`
+  builds this revision A again from the committed files. The
   ninth closing run (commit 547a06b), signed off and released before it,
   came from a process whose clock tree followed that process's memory
   addresses, so no run can build it again. `signoff run signoff/msc.toml
@@ -124,11 +125,9 @@ delivered for planning only.
 
 Known weaknesses: the delay cells of revision A's clock tree are 893 on
 clk, above the few hundred aimed at, and the flop skew after routing is
-0.64 ns against the 0.4 ns aimed at; the flow was shown to repeat byte for
-byte only up to the route stage (two clean clones of the tenth closing
-run), and the timing ECO, final stage and revision-B stage were not run
-twice from clean clones, although the tenth run's timing ECO routed the
-same nets before and after its fix; OpenROAD's antenna repair names new
+0.64 ns against the 0.4 ns aimed at; the revision-B stage was not run
+twice from clean clones on the tenth run's base (the base flow repeats to
+the final database); OpenROAD's antenna repair names new
 diodes by a count and crashes on a taken name, which the timing ECO now
 avoids by renumbering the diodes (runs/signoff_closing.rst);
 setup holds only +0.004 ns of margin at ss; the Liberty views carry no
