@@ -48,10 +48,13 @@ the block is not signed off in both revisions.
   antennas and equivalence open. Each miss stands in signoff/pending with
   its figure and cause, so `signoff run signoff/msc_eco.toml --release`
   cannot pass. The stage repeated a hand-run trial of the same sessions
-  byte for byte, in its DEF and netlist. This revision B is thus built on
-  the ninth run's database, not on the tenth's; the tenth run's
-  `make signoff` went on to revision B, and its result is not in this
-  commit.
+  byte for byte, in its DEF and netlist. This revision B is built on the
+  ninth run's database, not on the tenth's. The tenth run's `make signoff`
+  went on to revision B, but it was stopped during the ECO stage, before
+  any revision-B database or sign-off, so revision B is still to be built
+  and signed off on the tenth run's base (runs/eco_revision_b.rst; its
+  first route read -0.799 ns on the touched nets, against -1.006 ns on the
+  ninth run's base).
 
 ## Targets and results
 
