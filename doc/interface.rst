@@ -25,7 +25,7 @@ s_tile_tvalid           in     1       clk
 s_tile_tready           out    1       clk
 s_tile_tlast            in     1       clk    last beat of a source tile (beat 1,023)
 s_tile_tuser            in     2       clk    bit 0 first tile, bit 1 overlap tile
-s_ref_tdata             in     32      clk    four reference pixels
+s_ref_tdata             in     32      clk    four reference pixels, pixel ``4b + j`` in bits ``8j+7:8j``
 s_ref_tvalid            in     1       clk
 s_ref_tready            out    1       clk
 s_ref_tlast             in     1       clk    last beat of a reference tile (beat 783)
@@ -74,14 +74,13 @@ of each tile and must be 0 on every other beat:
   exposure. Each such tile takes one reference tile. On other columns it is
   ignored.
 
-Each exposure's encoder transfer must come before its first tile.
-
 Reference tiles
 ~~~~~~~~~~~~~~~
 
 A reference tile is the previous exposure's mosaic tile at the overlap
-position, 784 beats, 14 a row, rows 0 to 55. ``s_ref_tlast`` is 1 on beat 783
-only. ``s_ref_tuser`` is 1 on beat 0 of the first reference of an exposure and
+position, 784 beats, 14 a row, rows 0 to 55. Beat ``b`` carries pixels
+``4 (b mod 14)`` to ``4 (b mod 14) + 3`` of row ``b / 14``. ``s_ref_tlast`` is
+1 on beat 783 only. ``s_ref_tuser`` is 1 on beat 0 of the first reference of an exposure and
 0 on every other beat. An exposure takes one reference for each overlap tile,
 in tile order. During an exposure the reference input loads the next
 reference whenever the reference buffer is free: from the start of the
@@ -90,7 +89,10 @@ has issued its last read. An overlap tile's fill waits until its reference
 is complete. A beat with ``s_ref_tuser = 1`` offered while the buffer is
 free after the first overlap tile is held, not loaded: it is the next
 exposure's first reference unless a later overlap tile of this exposure
-comes to wait for a reference, which is then a framing error.
+comes to wait for a reference, which is then a framing error. An exposure
+without overlap tiles loads a first reference offered during it and keeps
+it, without an error, for the next exposure, also when it is still loading
+at the end.
 
 Framing and recovery
 ~~~~~~~~~~~~~~~~~~~~
@@ -125,9 +127,10 @@ Encoder port
 ~~~~~~~~~~~~
 
 ``enc_ready`` is 1 while CTRL.ENABLE is 1, no exposure is active, and the clk
-domain is out of reset. A transfer starts an exposure in that cycle. The
+domain is out of reset. A transfer starts an exposure in that cycle.
+Clearing ENABLE lets an active exposure complete and starts no new one. The
 position must be transferred before its exposure's first tile and first
-reference.
+reference. A beat offered earlier is held until its exposure starts.
 
 Mosaic output
 ~~~~~~~~~~~~~
@@ -188,14 +191,15 @@ Address  Name             Access  Reset        Fields
 0x1014   FLAT_THRESHOLD   RW      2304         19:0
 0x1018   CURVE_THRESHOLD  RW      0            19:0
 0x101C   EXPOSURES        RO      0            exposures completed, aborted ones included
-0x1020   FLAT_TILES       RO      0            overlap tiles found flat
+0x1020   FLAT_TILES       RO      0            overlap tiles found flat since ``rst_n``
 0x1024   ERRORS           RO      0            15:0 tile errors, 31:16 reference errors, each saturating
 0x1028   STALLS           RO      0            stall cycles of the last exposure (cycles with the stall register set)
-0x102C   CYCLES           RO      0            cycles of the last exposure, start to last beat
+0x102C   CYCLES           RO      0            cycles of the last exposure, from its start cycle to the cycle of its
+                                               last beat, both counted
 0x1030   OFFSET0          RO      0            tile row 0 offset of the last exposure: y in 31:16, x in 15:0,
                                                sign-extended, 1/32 pixel
 0x1034   OFFSET1          RO      0            tile row 1
-0x1038   OFFSET2          RO      0            tile row 2
+0x1038   OFFSET2          RO      0            tile row 2; OFFSET0 to OFFSET2 are free after an aborted exposure
 0x103C   IRQ_STATUS       RW1C    0            bit 0 DONE (exposure ended); bit 1 ERROR (exposure aborted)
 =======  ===============  ======  ===========  =============================================================
 
@@ -207,6 +211,7 @@ sets it, unless NEW_SEQUENCE was written since that exposure started.
 ``ahb_irq`` is ``(DONE and DONE_IRQ_ENABLE) or (ERROR and ERROR_IRQ_ENABLE)``,
 registered on hclk after a two-stage synchronizer.
 
+STALLS, CYCLES and OFFSET0 to OFFSET2 are updated when an exposure ends.
 DEBLUR, SCALE, STEP, FLAT_THRESHOLD and CURVE_THRESHOLD are latched when an
 exposure starts. A write to them during an exposure is served at once and
 takes effect from the next exposure.

@@ -222,7 +222,7 @@ OFFSET2.
 Lanes and passes
 ~~~~~~~~~~~~~~~~
 
-The correlator has ``LANES`` lanes (parameter, 8 to 15, default 15). Pass
+The correlator has ``LANES`` lanes (parameter of the top, 8 to 15, default 8). Pass
 ``p`` scores the candidates of rank ``p * LANES`` to ``p * LANES + LANES - 1``.
 Pass 0 takes the deblurred pixels as they are written into the tile buffer.
 Each later pass reads the tile back on tile-buffer port 0, one word a cycle
@@ -446,7 +446,8 @@ clk    clk    12.0 ns      40.0 ns     data path, all SRAMs, registers
 hclk   hclk   20.0 ns      40.0 ns     AHB-Lite side of the bridge
 =====  =====  ===========  ==========  =================================
 
-The clocks are asynchronous. Setup uncertainty is 0.36 ns on clk and 0.6 ns
+The clocks are asynchronous. hclk may run slower than 20.0 ns, which
+changes only the number of AHB wait states. Setup uncertainty is 0.36 ns on clk and 0.6 ns
 on hclk, hold uncertainty 0.05 ns, in both modes.
 
 Each reset asserts asynchronously and releases through a two-stage reset
