@@ -117,9 +117,8 @@ module msc_bridge_core (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state          <= IDLE;
-            acknowledge    <= 1'b0;
-            response_error <= 1'b0;
+            state       <= IDLE;
+            acknowledge <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -147,10 +146,18 @@ module msc_bridge_core (
             endcase
 
             if (finish) begin
-                state          <= ACKNOWLEDGE;
-                acknowledge    <= 1'b1;
-                response_error <= finish_error;
+                state       <= ACKNOWLEDGE;
+                acknowledge <= 1'b1;
             end
+        end
+    end
+
+    // Hold the response through rst_n
+    // The hclk side can still see the acknowledge for two hclk cycles after
+    // rst_n clears it, and must then read the response that went with it.
+    always_ff @(posedge clk) begin
+        if (finish) begin
+            response_error <= finish_error;
         end
     end
 
