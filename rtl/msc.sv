@@ -64,7 +64,11 @@ module msc #(
         .rst_n_out (core_rst_n)
     );
 
-    msc_reset_sync bus_reset (
+    // hresetn is released synchronously to hclk, so one stage cannot go
+    // metastable, and the bus is served from the second hclk edge after it.
+    msc_reset_sync #(
+        .STAGES (1)
+    ) bus_reset (
         .clk       (hclk),
         .rst_n_in  (hresetn),
         .scan_mode (scan_mode),
