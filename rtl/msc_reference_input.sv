@@ -12,6 +12,7 @@ module msc_reference_input (
 
     input  logic        exposure_active,
     input  logic        abort,
+    input  logic        abort_skip,
     input  logic [1:0]  half_free,
     input  logic        fill_done,
     input  logic        fill_done_feather,
@@ -45,6 +46,7 @@ module msc_reference_input (
     buffer_t     buffer;
     logic        buffer_first;
     logic        first_seen;
+    logic        first_skip;
     logic        exposure_active_q;
     logic        drop_run;
     logic [5:0]  load_row;
@@ -89,8 +91,8 @@ module msc_reference_input (
 
     // Classify the head beat
     assign can_start   = mode == RUN && buffer == FREE && exposure_active && !exposure_start && !abort && head_valid;
-    assign start_load  = can_start && (first_seen ? !head_first : head_first);
-    assign first_drop  = can_start && !first_seen && !head_first;
+    assign start_load  = can_start && (first_seen ? !head_first : head_first && !first_skip);
+    assign first_drop  = can_start && !first_seen && (!head_first || first_skip);
     assign later_error = can_start && first_seen && head_first && reference_wanted;
 
     assign load_beat     = start_load || (mode == RUN && buffer == LOADING && !abort && head_valid);
@@ -102,7 +104,7 @@ module msc_reference_input (
     always_comb begin
         case (mode)
             DISCARD: head_take = !exposure_start;
-            RECOVER: head_take = !exposure_start && !head_first;
+            RECOVER: head_take = !exposure_start && (!head_first || first_skip);
             default: head_take = load_beat || first_drop;
         endcase
     end
@@ -116,6 +118,7 @@ module msc_reference_input (
             buffer            <= FREE;
             buffer_first      <= 1'b0;
             first_seen        <= 1'b0;
+            first_skip        <= 1'b0;
             exposure_active_q <= 1'b0;
             drop_run          <= 1'b0;
             load_row          <= 6'd0;
@@ -158,7 +161,7 @@ module msc_reference_input (
             // Track runs of dropped beats, as the tile input does
             if (exposure_start) begin
                 drop_run <= mode == RECOVER && drop_run;
-            end else if (head_valid && head_first && mode != DISCARD) begin
+            end else if (head_valid && head_first && mode != DISCARD && !first_skip) begin
                 drop_run <= 1'b0;
             end else if (first_drop || (mode == RECOVER && head_take)) begin
                 drop_run <= 1'b1;
@@ -201,6 +204,14 @@ module msc_reference_input (
                 if (end_drop && buffer == LOADING) begin
                     mode <= RECOVER;
                 end
+            end
+
+            // Drop the aborted exposure's first reference too if it has not begun
+            // The skip outlasts the start of the next exposure.
+            if (abort && abort_skip && !first_seen) begin
+                first_skip <= 1'b1;
+            end else if (head_valid && head_take && head_first) begin
+                first_skip <= 1'b0;
             end
 
             // Drop the reference and resynchronize after an error

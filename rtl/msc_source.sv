@@ -87,6 +87,7 @@ module msc_source #(
 
     logic             reference_ready;
     logic             reference_abort;
+    logic             abort_skip_reference;
     logic             reference_taken;
     logic             reference_wanted;
     logic [1:0]       load_enable;
@@ -125,6 +126,7 @@ module msc_source #(
         .fill_done_feather      (fill_done_feather),
         .fill_done_offset_valid (fill_done_offset_valid),
         .abort                  (abort),
+        .abort_skip_reference   (abort_skip_reference),
         .tile_error             (tile_error),
         .flat_tile              (flat_tile)
     );
@@ -159,6 +161,7 @@ module msc_source #(
         .s_ref_tuser       (s_ref_tuser),
         .exposure_active   (exposure_active),
         .abort             (abort),
+        .abort_skip        (abort_skip_reference),
         .half_free         (half_free),
         .fill_done         (fill_done),
         .fill_done_feather (fill_done_feather),

@@ -38,6 +38,7 @@ module msc_tile_input (
     output logic        fill_done_feather,
     output logic        fill_done_offset_valid,
     output logic        abort,
+    output logic        abort_skip_reference,
     output logic        tile_error,
     output logic        flat_tile
 );
@@ -58,6 +59,8 @@ module msc_tile_input (
     logic        tile_overlap;
     logic        tile_correlate;
     logic        overlap_seen;
+    logic        overlap_reached;
+    logic        first_skip;
     logic        drop_run;
 
     logic [31:0] head_data;
@@ -74,8 +77,11 @@ module msc_tile_input (
     logic        start_error;
     logic        body_error;
     logic        framing_error;
+    logic        restart;
     logic        first_drop;
     logic        first_misplaced;
+    logic        first_taken;
+    logic        overlap_arrival;
     logic        tile_accept;
     logic        body_take;
     logic        external_abort;
@@ -104,7 +110,9 @@ module msc_tile_input (
     assign resources_ready = half_free[tile_index[0]]
                            && (!head_overlap || (reference_ready && (!has_predecessor || parameters_valid)));
 
-    assign start_error = boundary && head_valid
+    // Drop the aborted exposure's own first beat when it comes after the abort
+    assign first_drop  = boundary && head_valid && mode == WAIT_FIRST && (!head_user[0] || first_skip);
+    assign start_error = boundary && head_valid && !first_drop
                       && ((mode == RUN && head_user[0]) || ((mode == RUN || head_user[0]) && head_last));
     assign body_error  = in_tile && head_valid
                       && (head_user[0] || head_last != (beat_row == 6'd63 && beat_column == 4'd15));
@@ -113,18 +121,22 @@ module msc_tile_input (
     assign external_abort = reference_abort && exposure_active
                          && (mode == WAIT_FIRST || mode == RUN || mode == HOLD);
 
-    assign first_drop  = boundary && head_valid && mode == WAIT_FIRST && !head_user[0];
     assign tile_accept = boundary && head_valid && !start_error && !first_drop && resources_ready && !external_abort;
     assign body_take   = in_tile && head_valid && !body_error;
 
     // Keep a beat for the next exposure only when its first flag is the error
     assign first_misplaced = head_user[0] && !(boundary && mode == WAIT_FIRST);
+    assign restart         = framing_error && first_misplaced;
+
+    // Note what the exposure has met of its own
+    assign first_taken     = head_valid && head_take && head_user[0] && !first_skip;
+    assign overlap_arrival = boundary && head_valid && head_overlap && !first_drop;
 
     // Take, drop or hold the head beat
     always_comb begin
         case (mode)
             DISCARD: head_take = !exposure_start;
-            RECOVER: head_take = !exposure_start && !head_user[0];
+            RECOVER: head_take = !exposure_start && (!head_user[0] || first_skip);
             WAIT_FIRST, RUN: head_take = first_drop || tile_accept || body_take
                                       || (framing_error && !first_misplaced);
             default: head_take = 1'b0;
@@ -157,6 +169,8 @@ module msc_tile_input (
             tile_overlap      <= 1'b0;
             tile_correlate    <= 1'b0;
             overlap_seen      <= 1'b0;
+            overlap_reached   <= 1'b0;
+            first_skip        <= 1'b0;
             drop_run          <= 1'b0;
         end else begin
             exposure_active_q <= exposure_active;
@@ -186,7 +200,7 @@ module msc_tile_input (
             // started in recovery is not counted again by the next exposure.
             if (exposure_start) begin
                 drop_run <= mode == RECOVER && drop_run;
-            end else if (head_valid && head_user[0] && mode != DISCARD) begin
+            end else if (head_valid && head_user[0] && mode != DISCARD && !first_skip) begin
                 drop_run <= 1'b0;
             end else if (first_drop || (mode == RECOVER && head_take)) begin
                 drop_run <= 1'b1;
@@ -202,13 +216,24 @@ module msc_tile_input (
                 end
             end
 
+            if (overlap_arrival) begin
+                overlap_reached <= 1'b1;
+            end
+            if (head_valid && head_take && head_user[0] && first_skip) begin
+                first_skip <= 1'b0;
+            end
+
             // Start, end or abort the exposure
+            // An exposure aborted before it met its own first beat leaves
+            // that beat to be dropped whenever it arrives.
             if (exposure_start) begin
-                mode         <= WAIT_FIRST;
-                tile_index   <= 4'd0;
-                overlap_seen <= 1'b0;
+                mode            <= WAIT_FIRST;
+                tile_index      <= 4'd0;
+                overlap_seen    <= 1'b0;
+                overlap_reached <= 1'b0;
             end else if (framing_error || external_abort) begin
-                mode <= RECOVER;
+                mode       <= RECOVER;
+                first_skip <= mode == WAIT_FIRST && !first_taken;
             end else if (exposure_end && (mode == WAIT_FIRST || mode == RUN)) begin
                 mode <= HOLD;
             end
@@ -230,11 +255,17 @@ module msc_tile_input (
             fill_done_offset_valid <= 1'b0;
             flat_tile              <= 1'b0;
             abort                  <= 1'b0;
+            abort_skip_reference   <= 1'b0;
             tile_error             <= 1'b0;
         end else begin
             fill_done  <= tile_complete && !external_abort;
             flat_tile  <= tile_complete && !external_abort && tile_correlate && correlation_flat;
             abort      <= framing_error || external_abort;
+
+            // Let the reference input drop a first reference that has not begun
+            // A restart of the tile source is taken as a restart of both sources.
+            abort_skip_reference <= (framing_error || external_abort)
+                                  && (overlap_reached || overlap_arrival) && !restart;
             tile_error <= framing_error || (first_drop && !drop_run);
             if (tile_complete) begin
                 fill_done_tile         <= tile_index;
