@@ -61,6 +61,9 @@ module msc_reference_input (
     logic        head_last;
     logic        head_first;
     logic        head_take;
+    logic [1:0]  queue_first;
+    logic [1:0]  queue_last;
+    logic [1:0]  queue_valid;
 
     logic        exposure_start;
     logic        exposure_end;
@@ -71,6 +74,8 @@ module msc_reference_input (
     logic        load_beat;
     logic        load_final;
     logic        framing_error;
+    logic        head_waits;
+    logic        queue_error;
     logic        end_drop;
 
     msc_skid_buffer #(
@@ -78,12 +83,14 @@ module msc_reference_input (
     ) skid (
         .clk       (clk),
         .rst_n     (rst_n),
-        .in_data   ({s_ref_tuser, s_ref_tlast, s_ref_tdata}),
-        .in_valid  (s_ref_tvalid),
-        .in_ready  (s_ref_tready),
-        .out_data  ({head_first, head_last, head_data}),
-        .out_valid (head_valid),
-        .out_ready (head_take)
+        .in_data     ({s_ref_tdata, s_ref_tuser, s_ref_tlast}),
+        .in_valid    (s_ref_tvalid),
+        .in_ready    (s_ref_tready),
+        .out_data    ({head_data, head_first, head_last}),
+        .out_valid   (head_valid),
+        .out_ready   (head_take),
+        .queue_flags ({queue_first[1], queue_last[1], queue_first[0], queue_last[0]}),
+        .queue_valid (queue_valid)
     );
 
     assign exposure_start = exposure_active & ~exposure_active_q;
@@ -98,6 +105,12 @@ module msc_reference_input (
     assign load_beat     = start_load || (mode == RUN && buffer == LOADING && !abort && head_valid);
     assign load_final    = load_row == 6'd55 && load_word == 4'd13;
     assign framing_error = load_beat && head_last != load_final;
+
+    // Check beats 1 and 2 while beat 0 waits for the buffer
+    assign head_waits  = mode == RUN && exposure_active && !exposure_start && !abort && head_valid
+                      && first_seen && !head_first && (buffer == READY || buffer == USED);
+    assign queue_error = head_waits && queue_valid[0]
+                      && (queue_first[0] || queue_last[0] || (queue_valid[1] && (queue_first[1] || queue_last[1])));
 
     assign end_drop = exposure_end && !buffer_first && (buffer == LOADING || buffer == READY);
 
@@ -215,7 +228,7 @@ module msc_reference_input (
             end
 
             // Drop the reference and resynchronize after an error
-            if (framing_error || later_error || abort) begin
+            if (framing_error || later_error || queue_error || abort) begin
                 mode <= RECOVER;
                 if (buffer != USED) begin
                     buffer <= FREE;
@@ -230,8 +243,8 @@ module msc_reference_input (
             reference_error <= 1'b0;
             reference_abort <= 1'b0;
         end else begin
-            reference_error <= framing_error || later_error || end_drop || (first_drop && !drop_run);
-            reference_abort <= (framing_error && exposure_active) || later_error;
+            reference_error <= framing_error || later_error || queue_error || end_drop || (first_drop && !drop_run);
+            reference_abort <= (framing_error && exposure_active) || later_error || queue_error;
         end
     end
 

@@ -1,7 +1,8 @@
 // Stream skid buffer
 
 module msc_skid_buffer #(
-    parameter int WIDTH = 32
+    parameter int WIDTH = 32,
+    parameter int FLAGS = 2
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -12,7 +13,10 @@ module msc_skid_buffer #(
 
     output logic [WIDTH-1:0] out_data,
     output logic             out_valid,
-    input  logic             out_ready
+    input  logic             out_ready,
+
+    output logic [1:0][FLAGS-1:0] queue_flags,
+    output logic [1:0]            queue_valid
 );
 
     logic [WIDTH-1:0] capture_data;
@@ -48,6 +52,12 @@ module msc_skid_buffer #(
     assign count_next = count + 2'(push) - 2'(pop);
     assign out_valid  = count != 2'd0;
     assign out_data   = entry[read_pointer];
+
+    // Show the low bits of the entries behind the head
+    assign queue_flags[0] = entry[read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1][FLAGS-1:0];
+    assign queue_flags[1] = entry[read_pointer == 2'd0 ? 2'd2 : read_pointer - 2'd1][FLAGS-1:0];
+    assign queue_valid[0] = count >= 2'd2;
+    assign queue_valid[1] = count == 2'd3;
 
     // Keep three entries and lower tready early enough to hold every beat
     // that can still arrive

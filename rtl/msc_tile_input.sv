@@ -68,6 +68,9 @@ module msc_tile_input (
     logic        head_last;
     logic [1:0]  head_user;
     logic        head_take;
+    logic [1:0]  queue_first;
+    logic [1:0]  queue_last;
+    logic [1:0]  queue_valid;
 
     logic        exposure_start;
     logic        exposure_end;
@@ -76,6 +79,9 @@ module msc_tile_input (
     logic        resources_ready;
     logic        start_error;
     logic        body_error;
+    logic        head_waits;
+    logic        queue_error;
+    logic        queue_restart;
     logic        framing_error;
     logic        restart;
     logic        first_drop;
@@ -92,12 +98,14 @@ module msc_tile_input (
     ) skid (
         .clk       (clk),
         .rst_n     (rst_n),
-        .in_data   ({s_tile_tuser, s_tile_tlast, s_tile_tdata}),
-        .in_valid  (s_tile_tvalid),
-        .in_ready  (s_tile_tready),
-        .out_data  ({head_user, head_last, head_data}),
-        .out_valid (head_valid),
-        .out_ready (head_take)
+        .in_data     ({s_tile_tuser[1], s_tile_tdata, s_tile_tuser[0], s_tile_tlast}),
+        .in_valid    (s_tile_tvalid),
+        .in_ready    (s_tile_tready),
+        .out_data    ({head_user[1], head_data, head_user[0], head_last}),
+        .out_valid   (head_valid),
+        .out_ready   (head_take),
+        .queue_flags ({queue_first[1], queue_last[1], queue_first[0], queue_last[0]}),
+        .queue_valid (queue_valid)
     );
 
     assign exposure_start = exposure_active & ~exposure_active_q;
@@ -116,7 +124,17 @@ module msc_tile_input (
                       && ((mode == RUN && head_user[0]) || ((mode == RUN || head_user[0]) && head_last));
     assign body_error  = in_tile && head_valid
                       && (head_user[0] || head_last != (beat_row == 6'd63 && beat_column == 4'd15));
-    assign framing_error = start_error | body_error;
+
+    // Check beats 1 and 2 while beat 0 waits for its resources
+    // These beats have left the port already, so waiting for the head to
+    // move would leave their errors unseen for as long as the wait lasts.
+    assign head_waits    = boundary && head_valid && !first_drop && !start_error && !resources_ready;
+    assign queue_error   = head_waits && queue_valid[0]
+                        && (queue_first[0] || queue_last[0] || (queue_valid[1] && (queue_first[1] || queue_last[1])));
+    assign queue_restart = head_waits && queue_valid[0]
+                        && (queue_first[0] || (!queue_last[0] && queue_valid[1] && queue_first[1]));
+
+    assign framing_error = start_error | body_error | queue_error;
 
     assign external_abort = reference_abort && exposure_active
                          && (mode == WAIT_FIRST || mode == RUN || mode == HOLD);
@@ -126,7 +144,7 @@ module msc_tile_input (
 
     // Keep a beat for the next exposure only when its first flag is the error
     assign first_misplaced = head_user[0] && !(boundary && mode == WAIT_FIRST);
-    assign restart         = framing_error && first_misplaced;
+    assign restart         = (framing_error && first_misplaced) || queue_restart;
 
     // Note what the exposure has met of its own
     assign first_taken     = head_valid && head_take && head_user[0] && !first_skip;
