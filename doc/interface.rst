@@ -111,15 +111,49 @@ has ``s_ref_tuser = 0``                                   each run of dropped be
 later overlap tile waits for its reference, and the       reference error; exposure aborted; the beat is
 reference beat 0 offered has ``s_ref_tuser = 1``          kept for the next exposure
 ``s_ref_tlast`` misplaced                                 reference error; exposure aborted if active
+beat 0 of a later reference waits for the buffer, and     reference error; exposure aborted; the beat is
+beat 1 or 2 has ``s_ref_tuser = 1``                       kept for the next exposure
 exposure ends with a later reference loaded or loading    reference error; that reference is dropped
 after an error                                            tile input drops beats up to one with
                                                           ``tuser[0] = 1``; reference input drops beats up
                                                           to one with ``tuser = 1``; each keeps that beat
+exposure aborted before its own tile 0 beat 0 was taken   that beat is dropped too when it comes, with
+or dropped                                                the beats that follow it
+exposure aborted before its first reference began, after  the next first reference is dropped too, also
+one of its overlap tiles reached the tile input, and not  after the next exposure has started
+by ``s_tile_tuser[0] = 1`` on a wrong beat
+exposure aborted before its first reference began and     the next first reference is kept for the next
+before any of its overlap tiles reached the tile input    exposure
 ========================================================  ===============================================
 
 An aborted exposure sends every tile whose fill had completed, in full, then
 ends. The tile that was filling is dropped. The next exposure has no
 predecessor.
+
+A beat is checked when it reaches the head of its input. While beat 0 of a
+tile waits there for its resources, or beat 0 of a later reference waits for
+the reference buffer, the two beats that can be taken behind it are checked
+at once as its beats 1 and 2. ``s_tile_tuser[0] = 1`` on one of them is a
+restart of the tile source, so the waiting beat 0 is dropped with the
+exposure. A framing error aborts the exposure no more than N = 4 clk cycles
+after the beat is taken. A beat taken before its exposure starts, or while
+the tile ahead of it is still being written or correlated, is checked once
+that is over, and the 4 cycles count from then.
+
+The block cannot tell an exposure that aborts before its first reference
+began and before any of its overlap tiles reached the tile input (tile 0
+plain, an error in tile 1, tile 4 an overlap tile) from an exposure without
+references. Your source must therefore offer an exposure's first reference no
+later than its tile 0 when tile 0 is not an overlap tile. The reference input
+can start a first reference from the first cycle after the encoder transfer,
+which is also the first cycle in which the tile input can see a framing
+error of the exposure, and an abort reaches the reference input one cycle
+after the error. A first reference whose beat 0 reaches the head of the
+reference input no later than beat 0 of tile 0 reaches the head of the tile
+input has therefore begun before any abort. This holds when beat 0 is
+transferred no later than beat 0 of tile 0 and no more beats wait ahead of it
+than ahead of tile 0. It does not hold while the reference input is still
+dropping the first reference of an earlier aborted exposure.
 
 Encoder port
 ~~~~~~~~~~~~
@@ -151,8 +185,9 @@ as a single transfer. Every access has wait states while the request crosses
 to clk and back, typically 6 to 9 hclk cycles.
 
 An ERROR response takes two cycles (``ahb_hresp = 1`` with ``ahb_hreadyout``
-at 0, then at 1). A write with an ERROR response changes nothing. These
-get an ERROR response:
+at 0, then at 1). An OKAY response means that the transfer was performed,
+and a write with an ERROR response changes nothing. These get an ERROR
+response:
 
 * a size other than a word, or an unaligned address;
 * an address outside the grid and the register map;

@@ -433,8 +433,10 @@ every unit. The tile being filled is dropped, every tile whose fill has
 completed is warped and sent in full, and the exposure then ends with
 IRQ_STATUS.ERROR set. The fill hold of an overlap tile is released. Both
 inputs then drop beats up to the next first tile and the next first
-reference, which they keep for the next exposure. An aborted exposure leaves
-the next one without a predecessor.
+reference, which they keep for the next exposure. If the aborted exposure
+had not yet met its own first tile or first reference, that one is dropped
+first, as the framing table of the interface description gives. An aborted
+exposure leaves the next one without a predecessor.
 
 Clocks, resets and modes
 ------------------------
@@ -449,10 +451,11 @@ hclk   hclk   20.0 ns      40.0 ns     AHB-Lite side of the bridge
 The clocks are asynchronous. Setup uncertainty is 0.36 ns on clk and 0.6 ns
 on hclk, hold uncertainty 0.05 ns, in both modes.
 
-Each reset asserts asynchronously and releases through a two-stage reset
-synchronizer in its own domain. The bridge crosses between the domains with
-a four-phase request and acknowledge, each through a two-stage synchronizer,
-and the clk domain's reset state reaches the hclk side through a third.
+Each reset asserts asynchronously and releases through a reset synchronizer
+in its own domain, with two stages for rst_n and one for hresetn. The bridge
+crosses between the domains with a four-phase request and acknowledge, each
+through a two-stage synchronizer, and the clk domain's reset state reaches
+the hclk side through a third.
 
 =======  =====================================================================
 Reset    Alone
@@ -465,7 +468,8 @@ rst_n    Clears the whole clk domain: exposure, streams, registers, counters,
 hresetn  Clears the hclk side of the bridge. ``ahb_hreadyout`` is 1 and
          ``ahb_hresp`` OKAY in reset. A transfer whose request reached the
          clk side is performed once and its result dropped. The clk domain
-         runs on.
+         runs on. Must be released synchronously to hclk, just after a
+         rising edge, as AHB-Lite requires.
 =======  =====================================================================
 
 Minimum reset lengths, which cover the reset synchronizers and the
@@ -479,17 +483,19 @@ hresetn  8 clk and 4 hclk cycles     96 ns
 =======  ==========================  ==============
 
 A reset ends when its synchronizer releases, at the second rising edge of
-its clock after the port rises. The first access may be offered in the
-first cycle after that: a stream beat or encoder transfer after ``rst_n``,
-an AHB transfer after ``hresetn``. The ready outputs are registers that the
-reset clears, so ``s_tile_tready``, ``s_ref_tready`` and ``enc_ready`` are 0
-in the first cycle after the release and a beat offered then is taken in a
-later cycle. The AHB slave serves a transfer offered in the first cycle
-with its usual wait states. An AHB address phase in the two hclk cycles
-before, while ``ahb_hreadyout`` is still held at 1 by the reset, is not
-served. An AHB transfer that starts within four hclk cycles after ``rst_n``
-ends may still get an ERROR response, because the hclk side learns of the
-clk domain's release through a synchronizer.
+clk after ``rst_n`` rises and at the first rising edge of hclk after
+``hresetn`` rises. A stream beat or encoder transfer may be offered in the
+first cycle after the release of ``rst_n``. The ready outputs are registers
+that the reset clears, so ``s_tile_tready``, ``s_ref_tready`` and
+``enc_ready`` are 0 in the first cycle after the release and a beat offered
+then is taken in a later cycle. The AHB slave serves an address phase
+sampled at the second rising edge of hclk after ``hresetn`` rises, the first
+that a master released by ``hresetn`` can drive, with its usual wait states
+and an OKAY response. Every transfer after ``hresetn`` is either performed
+with an OKAY response or refused with an ERROR response. An AHB transfer
+that starts within four hclk cycles after ``rst_n`` ends may still get an
+ERROR response, because the hclk side learns of the clk domain's release
+through a synchronizer.
 
 The modes are ``func`` (``scan_mode = 0``, ``scan_en = 0``) and ``shift``
 (``scan_mode = 1``, ``scan_en`` free so that its own paths are timed). In scan
