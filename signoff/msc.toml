@@ -45,7 +45,7 @@ reason = "an AHB-Lite register slave handles each beat of a burst as a single tr
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "rst_n and hresetn assert asynchronously and release through the two-stage reset synchronizer of their own domain"
+reason = "rst_n and hresetn assert asynchronously and release through the reset synchronizer of their own domain, which has two stages for rst_n and one for hresetn, whose release must be synchronous to hclk"
 
 [[crossing]]
 scheme = "other"
@@ -72,4 +72,4 @@ reason = "the address, direction and write data stay constant while the request 
 [[crossing]]
 scheme = "qualified"
 from = ["control.bridge_core.response_error", "control.bridge_core.response_read_data"]
-reason = "the response stays constant while the acknowledge is raised, and the hclk side samples it only after the synchronized acknowledge"
+reason = "the response is written only as the acknowledge rises and no reset clears it, so it stays constant until the next request, and the hclk side samples it only after the synchronized acknowledge"
