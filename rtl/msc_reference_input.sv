@@ -12,6 +12,7 @@ module msc_reference_input (
 
     input  logic        exposure_active,
     input  logic        abort,
+    input  logic        abort_skip,
     input  logic [1:0]  half_free,
     input  logic        fill_done,
     input  logic        fill_done_feather,
@@ -45,6 +46,7 @@ module msc_reference_input (
     buffer_t     buffer;
     logic        buffer_first;
     logic        first_seen;
+    logic        first_skip;
     logic        exposure_active_q;
     logic        drop_run;
     logic [5:0]  load_row;
@@ -59,6 +61,9 @@ module msc_reference_input (
     logic        head_last;
     logic        head_first;
     logic        head_take;
+    logic [1:0]  queue_first;
+    logic [1:0]  queue_last;
+    logic [1:0]  queue_valid;
 
     logic        exposure_start;
     logic        exposure_end;
@@ -69,6 +74,8 @@ module msc_reference_input (
     logic        load_beat;
     logic        load_final;
     logic        framing_error;
+    logic        head_waits;
+    logic        queue_error;
     logic        end_drop;
 
     msc_skid_buffer #(
@@ -76,12 +83,14 @@ module msc_reference_input (
     ) skid (
         .clk       (clk),
         .rst_n     (rst_n),
-        .in_data   ({s_ref_tuser, s_ref_tlast, s_ref_tdata}),
-        .in_valid  (s_ref_tvalid),
-        .in_ready  (s_ref_tready),
-        .out_data  ({head_first, head_last, head_data}),
-        .out_valid (head_valid),
-        .out_ready (head_take)
+        .in_data     ({s_ref_tdata, s_ref_tuser, s_ref_tlast}),
+        .in_valid    (s_ref_tvalid),
+        .in_ready    (s_ref_tready),
+        .out_data    ({head_data, head_first, head_last}),
+        .out_valid   (head_valid),
+        .out_ready   (head_take),
+        .queue_flags ({queue_first[1], queue_last[1], queue_first[0], queue_last[0]}),
+        .queue_valid (queue_valid)
     );
 
     assign exposure_start = exposure_active & ~exposure_active_q;
@@ -89,20 +98,26 @@ module msc_reference_input (
 
     // Classify the head beat
     assign can_start   = mode == RUN && buffer == FREE && exposure_active && !exposure_start && !abort && head_valid;
-    assign start_load  = can_start && (first_seen ? !head_first : head_first);
-    assign first_drop  = can_start && !first_seen && !head_first;
+    assign start_load  = can_start && (first_seen ? !head_first : head_first && !first_skip);
+    assign first_drop  = can_start && !first_seen && (!head_first || first_skip);
     assign later_error = can_start && first_seen && head_first && reference_wanted;
 
     assign load_beat     = start_load || (mode == RUN && buffer == LOADING && !abort && head_valid);
     assign load_final    = load_row == 6'd55 && load_word == 4'd13;
     assign framing_error = load_beat && head_last != load_final;
 
+    // Check beats 1 and 2 while beat 0 waits for the buffer
+    assign head_waits  = mode == RUN && exposure_active && !exposure_start && !abort && head_valid
+                      && first_seen && !head_first && (buffer == READY || buffer == USED);
+    assign queue_error = head_waits && queue_valid[0]
+                      && (queue_first[0] || queue_last[0] || (queue_valid[1] && (queue_first[1] || queue_last[1])));
+
     assign end_drop = exposure_end && !buffer_first && (buffer == LOADING || buffer == READY);
 
     always_comb begin
         case (mode)
             DISCARD: head_take = !exposure_start;
-            RECOVER: head_take = !exposure_start && !head_first;
+            RECOVER: head_take = !exposure_start && (!head_first || first_skip);
             default: head_take = load_beat || first_drop;
         endcase
     end
@@ -116,6 +131,7 @@ module msc_reference_input (
             buffer            <= FREE;
             buffer_first      <= 1'b0;
             first_seen        <= 1'b0;
+            first_skip        <= 1'b0;
             exposure_active_q <= 1'b0;
             drop_run          <= 1'b0;
             load_row          <= 6'd0;
@@ -158,7 +174,7 @@ module msc_reference_input (
             // Track runs of dropped beats, as the tile input does
             if (exposure_start) begin
                 drop_run <= mode == RECOVER && drop_run;
-            end else if (head_valid && head_first && mode != DISCARD) begin
+            end else if (head_valid && head_first && mode != DISCARD && !first_skip) begin
                 drop_run <= 1'b0;
             end else if (first_drop || (mode == RECOVER && head_take)) begin
                 drop_run <= 1'b1;
@@ -203,8 +219,16 @@ module msc_reference_input (
                 end
             end
 
+            // Drop the aborted exposure's first reference too if it has not begun
+            // The skip outlasts the start of the next exposure.
+            if (abort && abort_skip && !first_seen) begin
+                first_skip <= 1'b1;
+            end else if (head_valid && head_take && head_first) begin
+                first_skip <= 1'b0;
+            end
+
             // Drop the reference and resynchronize after an error
-            if (framing_error || later_error || abort) begin
+            if (framing_error || later_error || queue_error || abort) begin
                 mode <= RECOVER;
                 if (buffer != USED) begin
                     buffer <= FREE;
@@ -219,8 +243,8 @@ module msc_reference_input (
             reference_error <= 1'b0;
             reference_abort <= 1'b0;
         end else begin
-            reference_error <= framing_error || later_error || end_drop || (first_drop && !drop_run);
-            reference_abort <= (framing_error && exposure_active) || later_error;
+            reference_error <= framing_error || later_error || queue_error || end_drop || (first_drop && !drop_run);
+            reference_abort <= (framing_error && exposure_active) || later_error || queue_error;
         end
     end
 
