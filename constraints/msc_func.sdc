@@ -139,9 +139,11 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # Resets
-# rst_n and hresetn are asynchronous and reach only their reset synchronizers,
-# or every register of their domain through the scan bypass. Bound them like a
-# crossing, because no clock launches them.
+# rst_n is asynchronous. hresetn asserts asynchronously and is released just
+# after a rising edge of hclk, as AHB-Lite requires. Both reach only their
+# reset synchronizers, or every register of their domain through the scan
+# bypass, and no clock of the block launches them, so they are bounded like a
+# crossing.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 
 # An asynchronous reset has no hold or removal relation to a launch clock.

@@ -29,40 +29,10 @@ foreach inst [$block getInsts] {
 puts [format "SRAM power for IR analysis: %.2f mW each" [expr { $sram_power * 1e3 }]]
 report_power -scene $corner > $dir/power.txt
 
-# Feed each rail over its met5 pins, which cover every strap
+# Feed each rail over its pins at the met5 strap ends
 foreach net {VPWR VGND} voltage {1.8 0.0} {
   set_pdnsim_net_voltage -net $net -voltage $voltage -corner $corner
-  tee -file $dir/ir_${net}_straps.txt "analyze_power_grid -net $net -corner $corner"
-}
-
-# Feed each rail at the two ends of its met5 straps only
-# The pins are rebuilt in this session alone, as the worst case of a feed
-# from the block edge.
-set met5 [[ord::get_db_tech] findLayer met5]
-set half_width [expr { [[$block getCoreArea] dx] / 2 }]
-foreach net {VPWR VGND} {
-  set db_net [$block findNet $net]
-  set bterm [lindex [$db_net getBTerms] 0]
-  foreach bpin [$bterm getBPins] {
-    odb::dbBPin_destroy $bpin
-  }
-  set ends 0
-  foreach swire [$db_net getSWires] {
-    foreach wire [$swire getWires] {
-      if { [$wire isVia] || [$wire getTechLayer] != $met5 || [$wire getDX] < $half_width } {
-        continue
-      }
-      set width [$wire getDY]
-      foreach x [list [$wire xMin] [expr { [$wire xMax] - $width }]] {
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $met5 $x [$wire yMin] [expr { $x + $width }] [$wire yMax]
-        $bpin setPlacementStatus FIRM
-        incr ends
-      }
-    }
-  }
-  puts "$net fed at $ends strap ends"
-  tee -file $dir/ir_${net}_ends.txt "analyze_power_grid -net $net -corner $corner"
+  tee -file $dir/ir_${net}.txt "analyze_power_grid -net $net -corner $corner"
 }
 
 # Estimate congestion by global routing

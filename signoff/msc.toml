@@ -43,9 +43,15 @@ reason = "an AHB-Lite register slave handles each beat of a burst as a single tr
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n and hresetn assert asynchronously and release through the reset synchronizer of their own domain, which has two stages for rst_n and one for hresetn, whose release must be synchronous to hclk"
+reason = "rst_n asserts asynchronously and releases through the two-stage reset synchronizer of the clk domain"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "hresetn asserts asynchronously and, as AHB-Lite requires, is released just after a rising edge of hclk, so its reset synchronizer has one stage, which the reset scheme's two-stage rule cannot describe; the release is bounded by the SDC's 12 ns maximum delay"
 
 [[crossing]]
 scheme = "other"

@@ -49,9 +49,15 @@ reason = "an AHB-Lite register slave handles each beat of a burst as a single tr
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n and hresetn assert asynchronously and release through the two-stage reset synchronizer of their own domain"
+reason = "rst_n asserts asynchronously and releases through the two-stage reset synchronizer of the clk domain"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "hresetn asserts asynchronously and, as AHB-Lite requires, is released just after a rising edge of hclk, so its reset synchronizer has one stage, which the reset scheme's two-stage rule cannot describe; the release is bounded by the SDC's 12 ns maximum delay"
 
 [[crossing]]
 scheme = "other"
@@ -78,7 +84,7 @@ reason = "the address, direction and write data stay constant while the request 
 [[crossing]]
 scheme = "qualified"
 from = ["control.bridge_core.response_error", "control.bridge_core.response_read_data"]
-reason = "the response stays constant while the acknowledge is raised, and the hclk side samples it only after the synchronized acknowledge"
+reason = "the response is written only as the acknowledge rises and no reset clears it, so it stays constant until the next request, and the hclk side samples it only after the synchronized acknowledge"
 
 # ECO against the base block
 # The patch may change logic and placement near the warp engine, so only the
