@@ -128,9 +128,16 @@ exposure aborted before its first reference began and     the next first referen
 before any of its overlap tiles reached the tile input    exposure
 ========================================================  ===============================================
 
-An aborted exposure sends every tile whose fill had completed, in full, then
-ends. The tile that was filling is dropped. The next exposure has no
-predecessor.
+A run of dropped beats ends at the next beat with ``tuser[0] = 1`` (on the
+reference input ``s_ref_tuser = 1``) that the input keeps, or at an exposure
+start. Idle cycles do not end it, and a run that began in recovery after an
+error is not counted again when the next exposure starts.
+
+An aborted exposure sends in full every tile whose fill had completed when
+the abort took effect (its last beat written and, for an overlap tile, its
+correlation ended). It ends at the abort or after the last of those tiles,
+whichever is later, and CYCLES counts to that end. The tile that was filling
+is dropped. The next exposure has no predecessor.
 
 A beat is checked when it reaches the head of its input. While beat 0 of a
 tile waits there for its resources, or beat 0 of a later reference waits for
@@ -271,7 +278,9 @@ reference load against correlator            never together: an overlap tile's f
                                              correlation, waits for its complete reference
 reference load against feather               never together: the next reference loads only once
                                              the overlap tile before has issued its last read
-bridge transfer across ``rst_n``             ERROR response; performed at most once
+bridge transfer across ``rst_n``             ERROR response, unless the clk side had raised its
+                                             response before ``rst_n`` asserted (specification,
+                                             Clocks, resets and modes); performed at most once
 bridge transfer across ``hresetn``           performed at most once; the response is lost with
                                              the reset
 NEW_SEQUENCE during an exposure              applies to the next exposure

@@ -463,7 +463,11 @@ Reset    Alone
 =======  =====================================================================
 rst_n    Clears the whole clk domain: exposure, streams, registers, counters,
          predecessor. A bridge transfer in progress ends with an ERROR
-         response and is performed at most once. Transfers that start
+         response and is performed at most once. If the clk side had
+         already raised the response when rst_n asserted, that response
+         (OKAY with the read data of before the reset, or ERROR) can still
+         reach hclk within about three hclk cycles of the assertion and
+         end the transfer. Transfers that start
          while rst_n is asserted, or within the synchronizer delay after it
          is released, get an ERROR response.
 hresetn  Clears the hclk side of the bridge. ``ahb_hreadyout`` is 1 and
