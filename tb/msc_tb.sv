@@ -275,6 +275,20 @@ module msc_tb;
             fail("ahb_hreadyout is not 1 or ahb_hresp not OKAY with hresetn asserted");
     end
 
+    // Expect every ERROR response in its two-cycle form
+    bit error_first_cycle = 0;
+    always @(posedge hclk) begin
+        if (!hresetn) begin
+            error_first_cycle <= 0;
+        end else begin
+            if (ahb_hresp && ahb_hreadyout && !error_first_cycle)
+                fail($sformatf("ERROR response with hreadyout 1 in its first cycle at %0t", $realtime));
+            if (error_first_cycle && !(ahb_hresp && ahb_hreadyout))
+                fail($sformatf("ERROR response whose second cycle has hresp %0d and hreadyout %0d at %0t", ahb_hresp, ahb_hreadyout, $realtime));
+            error_first_cycle <= ahb_hresp && !ahb_hreadyout;
+        end
+    end
+
     // Expect enc_ready by the second edge after the last beat of a complete exposure
     // The end may be seen only once the pop of that beat is registered, because m_out_tready
     // may take part in the pop alone, so the first edge is allowed but not required.
