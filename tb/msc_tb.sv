@@ -577,7 +577,9 @@ module msc_tb;
                     do @(posedge hclk); while (!ahb_hready && hresetn);
 
                     // Drop an address phase taken while the hclk reset synchronizer still held the slave
-                    unserved = hresetn && bus_edges < 2;
+                    // The slave leaves reset at the first edge after hresetn rises and serves the
+                    // address phase sampled at the second.
+                    unserved = hresetn && bus_edges < 1;
                     for (int beat = 0; beat < request.beats; beat++) begin
                         int status;
                         logic [31:0] read_data = '0;
