@@ -75,7 +75,8 @@
       "+test=bridge",
       "+test=ahb",
       "+test=random +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,6 +42,7 @@ module msc_tb;
     localparam realtime HOLD = 1.0;
     localparam int STROBE_CYCLES = 25000;
     localparam int READY_AFTER_RESET = 4;
+    localparam int ABORT_BOUND = 10;
 
     // Clocks and resets
     real     clk_period  = 12.0;
@@ -145,6 +146,8 @@ module msc_tb;
         logic [31:0] data [$];
         logic [1:0]  user [$];
         bit          last [$];
+        int          watch_beat = -1;
+        longint      watch_taken = -1;
     endclass
 
     class exposure_plan;
@@ -222,6 +225,7 @@ module msc_tb;
     bit             started = 0;
     longint         run_budget = 400000;
     int             checks = 0;
+    string          only_case = "";
 
     // Verdict
 
@@ -384,6 +388,7 @@ module msc_tb;
                     end
                     drive_beat(stream, job.data[beat], job.user[beat], job.last[beat], 1);
                     do @(posedge clk); while (!stream_ready(stream));
+                    if (beat == job.watch_beat) job.watch_taken = cycle;
                     #(HOLD);
                 end
                 drive_beat(stream, '0, '0, 0, 0);
@@ -2423,6 +2428,299 @@ module msc_tb;
             source_gap_percent = 0;
         endtask
 
+        // Recovery after an abort
+
+        function automatic bit case_selected(string name);
+            return only_case == "" || only_case == name;
+        endfunction
+
+        // Plan an exposure whose tile 0 alone overlaps, with a reference of its own
+        function automatic exposure_plan overlap_plan(logic [47:0] position, real world_x);
+            int zero [3] = '{0, 0, 0};
+            exposure_plan plan = new_plan(position);
+            fill_scene(plan, world_x, zero, zero, 0);
+            plan.model.overlap[0] = 1;
+            plan.model.reference[0] = scene_reference(world_x, 0.0);
+            return plan;
+        endfunction
+
+        function automatic exposure_plan plain_plan(logic [47:0] position, real world_x);
+            int zero [3] = '{0, 0, 0};
+            exposure_plan plan = new_plan(position);
+            fill_scene(plan, world_x, zero, zero, 0);
+            return plan;
+        endfunction
+
+        // Run the two exposures after an abort, each from its own tiles and reference
+        // A strobe delay of -1 starts the first of them as soon as the block is ready.
+        task automatic run_own_exposures(exposure_plan aborted, logic [47:0] position, real world_x, int strobe_delay, int count);
+            for (int number = 0; number < count; number++) begin
+                exposure_plan plan = overlap_plan(position + 48'(number * 1000), world_x + 168.0 * number);
+                prepare(plan);
+                if (number == 0 && strobe_delay >= 0) plan.strobe_cycle = aborted.accept_cycle + strobe_delay;
+                run_exposure(plan);
+                $display("exposure %0d: feathered with its own reference and built from its own tiles", plan.number);
+            end
+        endtask
+
+        function automatic string strobe_text(int strobe_delay);
+            if (strobe_delay < 0) return "as soon as the block is ready";
+            return $sformatf("%0d cycles after the aborted one", strobe_delay);
+        endfunction
+
+        // Abort on TLAST at beat 0 of overlap tile 0, with the reference still to come
+        task automatic recovery_tile_error(logic [47:0] position, real world_x, int strobe_delay);
+            exposure_plan plan;
+            $display("recovery: TLAST on beat 0 of overlap tile 0, reference 300 cycles after the strobe, next strobe %s",
+                     strobe_text(strobe_delay));
+            plan = overlap_plan(position, world_x);
+            prepare(plan);
+            run_exposure(plan);
+
+            plan = overlap_plan(position + 48'h100, world_x + 168.0);
+            plan.model.tiles = 0;
+            prepare(plan);
+            cut_stream(plan.tile_jobs[0], 0);
+            plan.reference_jobs[0].delay = 300;
+            plan.sent = 0;
+            plan.aborted = 1;
+            plan.tile_errors = 1;
+            run_exposure(plan);
+            run_own_exposures(plan, position + 48'h1000, world_x + 336.0, strobe_delay, strobe_delay < 0 ? 2 : 1);
+        endtask
+
+        // Abort on TLAST at beat 5 of the first reference, with overlap tile 0 still to come
+        task automatic recovery_reference_error(logic [47:0] position, real world_x, int strobe_delay);
+            exposure_plan plan;
+            $display("recovery: TLAST on beat 5 of the first reference, tile 0 400 cycles after the strobe, next strobe %s",
+                     strobe_text(strobe_delay));
+            plan = overlap_plan(position, world_x);
+            prepare(plan);
+            run_exposure(plan);
+
+            plan = overlap_plan(position + 48'h100, world_x + 168.0);
+            plan.model.tiles = 0;
+            prepare(plan);
+            cut_stream(plan.reference_jobs[0], 5);
+            plan.tile_jobs[0].delay = 400;
+            plan.sent = 0;
+            plan.aborted = 1;
+            plan.reference_errors = 1;
+            run_exposure(plan);
+            run_own_exposures(plan, position + 48'h1000, world_x + 336.0, strobe_delay, strobe_delay < 0 ? 2 : 1);
+        endtask
+
+        // Abort on a reference TLAST while overlap tile 0 waits at the tile input
+        task automatic recovery_waiting_tile(logic [47:0] position, real world_x, int last_beat, bit overlap);
+            exposure_plan plan;
+            string next = "a plain";
+            if (overlap) next = "an overlap";
+            $display("recovery: TLAST on beat %0d of the first reference while tile 0 waits for it, then %s exposure", last_beat, next);
+            plan = overlap_plan(position, world_x);
+            plan.model.tiles = 0;
+            prepare(plan);
+            cut_stream(plan.reference_jobs[0], last_beat);
+            plan.reference_jobs[0].delay = 20;
+            plan.sent = 0;
+            plan.aborted = 1;
+            plan.reference_errors = 1;
+            run_exposure(plan);
+
+            plan = overlap ? overlap_plan(position + 48'h100, world_x + 168.0) : plain_plan(position + 48'h100, world_x + 168.0);
+            prepare(plan);
+            run_exposure(plan);
+            $display("exposure %0d: built from its own tiles and references", plan.number);
+        endtask
+
+        // Abort before the first overlap tile, with the reference of tile 4 offered alongside tile 0
+        // The reference has begun when the error is seen, so it is dropped and the next one kept.
+        task automatic recovery_early_reference(logic [47:0] position, real world_x, int error_tile, int error_beat);
+            int zero [3] = '{0, 0, 0};
+            exposure_plan plan;
+            $display("recovery: TLAST on beat %0d of plain tile %0d, tile 4 overlaps, its reference offered with tile 0",
+                     error_beat, error_tile);
+            plan = new_plan(position);
+            fill_scene(plan, world_x, zero, zero, 0);
+            plan.model.overlap[4] = 1;
+            plan.model.reference[4] = scene_reference(world_x, 56.0);
+            plan.model.tiles = error_tile;
+            prepare(plan);
+            cut_stream(plan.tile_jobs[error_tile], error_beat);
+            plan.tile_jobs[error_tile].watch_beat = error_beat;
+            plan.sent = error_tile;
+            plan.aborted = 1;
+            plan.tile_errors = 1;
+            start_exposure(plan);
+            if (error_tile == 0) expect_prompt_abort(plan, plan.tile_jobs[0], "the beat with TLAST");
+            finish_exposure(plan);
+
+            plan = overlap_plan(position + 48'h100, world_x + 168.0);
+            prepare(plan);
+            run_exposure(plan);
+            $display("exposure %0d: feathered with its own reference", plan.number);
+        endtask
+
+        // Bounded error detection
+
+        // Expect the abort to end the exposure within ABORT_BOUND cycles of the watched beat being taken
+        task automatic expect_prompt_abort(exposure_plan plan, stream_job job, string what);
+            int waited = 0;
+            while (job.watch_taken < 0) begin
+                @(posedge clk);
+                if (++waited > 20000) fail($sformatf("exposure %0d: %s was not taken within 20000 cycles", plan.number, what));
+            end
+            while (!enc_ready) begin
+                @(posedge clk);
+                if (cycle - job.watch_taken > ABORT_BOUND)
+                    fail($sformatf("exposure %0d: enc_ready still 0 %0d cycles after %s was taken, the bound is %0d",
+                                   plan.number, cycle - job.watch_taken, what, ABORT_BOUND));
+            end
+            $display("exposure %0d: aborted, enc_ready back %0d cycles after %s was taken", plan.number, cycle - job.watch_taken, what);
+            checks++;
+        endtask
+
+        task automatic offer_after_beat(stream_job watched, stream_job job, int delay);
+            while (watched.watch_taken < 0) @(posedge clk);
+            repeat (delay) @(posedge clk);
+            reference_queue.push_back(job);
+        endtask
+
+        // Restart both sources while overlap tile 0 waits for its reference
+        task automatic detection_restart(logic [47:0] position, real world_x, int reference_delay);
+            exposure_plan plan;
+            exposure_plan next;
+            stream_job restart;
+            stream_job reference;
+            $display("detection: tile source restarts behind waiting overlap tile 0, next reference %0d cycles later", reference_delay);
+            plan = overlap_plan(position, world_x);
+            plan.model.tiles = 0;
+            prepare(plan);
+            cut_stream(plan.tile_jobs[0], 0);
+            plan.tile_jobs[0].last[0] = 0;
+            plan.sent = 0;
+            plan.aborted = 1;
+            plan.tile_errors = 1;
+
+            // Queue the restarted exposure's tiles right behind beat 0
+            next = overlap_plan(position + 48'h100, world_x + 168.0);
+            next.model.has_predecessor = 0;
+            prepare(next);
+            restart = next.tile_jobs[0];
+            restart.watch_beat = 0;
+            tile_queue.push_back(plan.tile_jobs[0]);
+            foreach (next.tile_jobs[index]) tile_queue.push_back(next.tile_jobs[index]);
+            plan.tile_jobs.delete();
+            plan.reference_jobs.delete();
+            next.tile_jobs.delete();
+            reference = next.reference_jobs.pop_front();
+            reference.gate = 0;
+            fork
+                offer_after_beat(restart, reference, reference_delay);
+            join_none
+
+            start_exposure(plan);
+            expect_prompt_abort(plan, restart, "the restart beat");
+            finish_exposure_with_irq(plan, 1);
+            start_exposure(next);
+            finish_exposure_with_irq(next, 0);
+            $display("exposure %0d: built from its own tiles and reference", next.number);
+        endtask
+
+        // End overlap tile 0 at beat 1 while it waits for a reference that never comes
+        task automatic detection_waiting_tile(logic [47:0] position, real world_x);
+            exposure_plan plan;
+            stream_job bad;
+            $display("detection: TLAST on beat 1 of overlap tile 0 while it waits, no reference");
+            plan = overlap_plan(position, world_x);
+            plan.model.tiles = 0;
+            prepare(plan);
+            cut_stream(plan.tile_jobs[0], 1);
+            bad = plan.tile_jobs[0];
+            bad.watch_beat = 1;
+            plan.reference_jobs.delete();
+            plan.sent = 0;
+            plan.aborted = 1;
+            plan.tile_errors = 1;
+            start_exposure(plan);
+            expect_prompt_abort(plan, bad, "beat 1");
+            finish_exposure_with_irq(plan, 1);
+
+            plan = plain_plan(position + 48'h100, world_x + 168.0);
+            prepare(plan);
+            start_exposure(plan);
+            finish_exposure_with_irq(plan, 0);
+            $display("exposure %0d: complete without the missing reference", plan.number);
+        endtask
+
+        // End the reference of tile 4 at beat 1 while its beat 0 waits behind the reference of tile 0
+        task automatic detection_waiting_reference(logic [47:0] position, real world_x);
+            int zero [3] = '{0, 0, 0};
+            exposure_plan plan;
+            stream_job bad;
+            $display("detection: TLAST on beat 1 of the tile 4 reference while its beat 0 waits for the buffer");
+            plan = new_plan(position);
+            fill_scene(plan, world_x, zero, zero, 0);
+            for (int row = 0; row < 2; row++) begin
+                plan.model.overlap[4 * row] = 1;
+                plan.model.reference[4 * row] = scene_reference(world_x, 56.0 * row);
+            end
+            plan.model.tiles = 0;
+            prepare(plan);
+            cut_stream(plan.reference_jobs[1], 1);
+            bad = plan.reference_jobs[1];
+            bad.watch_beat = 1;
+            plan.sent = 0;
+            plan.aborted = 1;
+            plan.reference_errors = 1;
+            start_exposure(plan);
+            expect_prompt_abort(plan, bad, "beat 1 of the tile 4 reference");
+            finish_exposure_with_irq(plan, 1);
+
+            plan = overlap_plan(position + 48'h100, world_x + 168.0);
+            prepare(plan);
+            start_exposure(plan);
+            finish_exposure_with_irq(plan, 0);
+            $display("exposure %0d: feathered with its own reference", plan.number);
+        endtask
+
+        task automatic test_recovery();
+            int last_beats [3] = '{1, 391, 700};
+            int delays [3] = '{50, 150, 250};
+
+            set_settings(84, -12, 2, 0, 0, 2304, 0);
+            program_registers();
+            load_grid(realistic_grid());
+            if (only_case != "") $display("recovery: case %s alone", only_case);
+
+            if (case_selected("tile_error")) begin
+                recovery_tile_error(48'h21_0000, 0.0, -1);
+                recovery_tile_error(48'h22_0000, 840.0, 700);
+            end
+            if (case_selected("reference_error")) begin
+                recovery_reference_error(48'h23_0000, 1680.0, -1);
+                recovery_reference_error(48'h24_0000, 2520.0, 800);
+            end
+            if (case_selected("waiting_tile")) begin
+                foreach (last_beats[index]) begin
+                    recovery_waiting_tile(48'h25_0000 + 48'(index * 4096), 3360.0 + 336.0 * index, last_beats[index], 0);
+                    recovery_waiting_tile(48'h25_2000 + 48'(index * 4096), 4368.0 + 336.0 * index, last_beats[index], 1);
+                end
+            end
+            if (case_selected("early_reference")) begin
+                recovery_early_reference(48'h26_0000, 5376.0, 1, 300);
+                recovery_early_reference(48'h26_1000, 5712.0, 0, 0);
+            end
+
+            test_ctrl = ENABLE | ERROR_IRQ_ENABLE;
+            write_word(CTRL, test_ctrl);
+            if (case_selected("restart")) begin
+                foreach (delays[index])
+                    detection_restart(48'h27_0000 + 48'(index * 4096), 6048.0 + 336.0 * index, delays[index]);
+            end
+            if (case_selected("waiting_last")) detection_waiting_tile(48'h28_0000, 7056.0);
+            if (case_selected("waiting_reference")) detection_waiting_reference(48'h29_0000, 7392.0);
+        endtask
+
     endclass
 
     // Test selection
@@ -2433,6 +2731,7 @@ module msc_tb;
         int seed = 1;
         void'($value$plusargs("test=%s", test));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("case=%s", only_case));
         random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9E37_79B9);
         if (random_state == 0) random_state = 1;
         #0;
@@ -2475,6 +2774,7 @@ module msc_tb;
             "bridge":       begin run_budget = 100000; environment.test_bridge(); end
             "ahb":          begin run_budget = 600000; environment.test_ahb(); end
             "random":       begin run_budget = 200000; environment.test_random(); end
+            "recovery":     begin run_budget = 1200000; environment.test_recovery(); end
             default:        fail($sformatf("unknown test %s", test));
         endcase
 
