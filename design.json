@@ -76,7 +76,8 @@
       "+test=ahb",
       "+test=random +seed=7",
       "+test=random +seed=8",
-      "+test=recovery"
+      "+test=recovery",
+      "+test=bridge_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2721,6 +2721,103 @@ module msc_tb;
             if (case_selected("waiting_reference")) detection_waiting_reference(48'h29_0000, 7392.0);
         endtask
 
+        // Bridge responses across resets
+
+        // Pulse rst_n at a swept delay after the address phase of a grid write refused during an exposure
+        task automatic refused_write_across_reset(realtime delay, int word, output int status);
+            logic [31:0] old_value = grid_model.word[word];
+            logic [31:0] data = ~old_value;
+            logic [31:0] value;
+            longint accepted;
+
+            // Start an exposure that has no tile yet
+            write_word(CTRL, test_ctrl);
+            encoder_transfer(48'hB0_0000 + 48'(word), accepted);
+
+            fork
+                ahb_transfer(1, 13'(4 * word), data, 3'd2, value, status);
+                begin
+                    do @(posedge hclk); while (!(ahb_hsel && ahb_htrans == NONSEQ && ahb_hready));
+                    #(delay);
+                    pulse_resets(1, 0, minimum_reset);
+                end
+            join
+
+            // Read the word back once the hclk side has seen the clk domain out of reset
+            repeat (8) @(posedge hclk);
+            read_word(13'(4 * word), value);
+            if (status == AHB_OKAY && value === data)
+                fail($sformatf("rst_n %0.1f ns after the address phase: grid write during an exposure got OKAY and was performed", delay));
+            if (status == AHB_OKAY)
+                fail($sformatf("rst_n %0.1f ns after the address phase: grid write got OKAY, word %0d still reads 0x%08h", delay, word, value));
+            if (status != AHB_ERROR)
+                fail($sformatf("rst_n %0.1f ns after the address phase: grid write got response %0d, expected ERROR", delay, status));
+            if (value !== old_value)
+                fail($sformatf("rst_n %0.1f ns after the address phase: grid write got ERROR, word %0d reads 0x%08h, expected 0x%08h",
+                               delay, word, value, old_value));
+            checks++;
+        endtask
+
+        // Release hresetn just after an hclk edge and offer a write whose address phase is sampled at a later edge
+        task automatic write_after_bus_reset(int sample_edge, logic [12:0] address, logic [31:0] data, logic [31:0] wanted, string what);
+            logic [31:0] unused;
+            int status;
+            wait_bus_idle();
+            @(posedge hclk);
+            #(HOLD);
+            hresetn = 0;
+            #(minimum_reset);
+            @(posedge hclk);
+            #(HOLD);
+            hresetn = 1;
+            repeat (sample_edge - 1) @(posedge hclk);
+            #(HOLD);
+            $display("first cycles after hresetn: write of 0x%08h to %s sampled at edge %0d after the release", data, what, sample_edge);
+            ahb_transfer(1, address, data, 3'd2, unused, status, 1);
+            if (status != AHB_OKAY)
+                fail($sformatf("write to %s sampled at edge %0d after hresetn got response %0d, expected OKAY", what, sample_edge, status));
+            note_write(address, data);
+            expect_word(address, wanted, $sformatf("%s written at edge %0d after hresetn", what, sample_edge));
+        endtask
+
+        task automatic test_bridge_reset();
+            int zero [3] = '{0, 0, 0};
+            int status;
+            int refused = 0;
+
+            set_settings(84, -12, 2, 0, 0, 2304, 0);
+            program_registers();
+            load_grid(realistic_grid());
+
+            if (only_case != "") $display("bridge_reset: case %s alone", only_case);
+
+            // Sweep rst_n over a refused grid write in 1 ns steps
+            if (case_selected("refused_write")) begin
+                for (int delay = 0; delay <= 120; delay++) begin
+                    refused_write_across_reset(1.0 * delay, 300 + delay, status);
+                    refused += int'(status == AHB_ERROR);
+                    if (delay % 20 == 19 || delay == 120)
+                        $display("rst_n swept to %0d ns after the address phase of a refused grid write, %0d ERROR responses so far", delay, refused);
+                end
+                program_registers();
+            end
+
+            // Write in the first cycle after hresetn, and in the one after it
+            if (case_selected("first_cycle")) begin
+                write_after_bus_reset(2, DEBLUR, 32'h0123_4567, 32'h0123_4567, "DEBLUR");
+                write_after_bus_reset(3, DEBLUR, 32'h0765_4321, 32'h0765_4321, "DEBLUR");
+                write_word(CTRL, 32'h0);
+                write_after_bus_reset(2, CTRL, ENABLE, ENABLE, "CTRL.ENABLE");
+                repeat (4) @(posedge clk);
+                if (!enc_ready) fail("enc_ready is 0 after CTRL.ENABLE was written in the first cycle after hresetn");
+                write_after_bus_reset(2, 13'(4 * 640), 32'h1234_FEDC, 32'h1234_FEDC, "grid node 640");
+                write_after_bus_reset(3, 13'(4 * 641), 32'h0F0F_F0F0, 32'h0F0F_F0F0, "grid node 641");
+                program_registers();
+            end
+
+            run_exposure(scene_exposure(48'hB8_0000, 0.0, zero, zero, 0));
+        endtask
+
     endclass
 
     // Test selection
@@ -2775,6 +2872,7 @@ module msc_tb;
             "ahb":          begin run_budget = 600000; environment.test_ahb(); end
             "random":       begin run_budget = 200000; environment.test_random(); end
             "recovery":     begin run_budget = 1200000; environment.test_recovery(); end
+            "bridge_reset": begin run_budget = 120000; environment.test_bridge_reset(); end
             default:        fail($sformatf("unknown test %s", test));
         endcase
 
