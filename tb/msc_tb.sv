@@ -2626,10 +2626,11 @@ module msc_tb;
             $display("exposure %0d: built from its own tiles and reference", next.number);
         endtask
 
-        // End overlap tile 0 at beat 1 while it waits for a reference that never comes
+        // End overlap tile 0 at beat 1 while it waits for a reference that has not come
         task automatic detection_waiting_tile(logic [47:0] position, real world_x);
             exposure_plan plan;
             stream_job bad;
+            stream_job missing;
             $display("detection: TLAST on beat 1 of overlap tile 0 while it waits, no reference");
             plan = overlap_plan(position, world_x);
             plan.model.tiles = 0;
@@ -2637,7 +2638,7 @@ module msc_tb;
             cut_stream(plan.tile_jobs[0], 1);
             bad = plan.tile_jobs[0];
             bad.watch_beat = 1;
-            plan.reference_jobs.delete();
+            missing = plan.reference_jobs.pop_front();
             plan.sent = 0;
             plan.aborted = 1;
             plan.tile_errors = 1;
@@ -2650,6 +2651,18 @@ module msc_tb;
             start_exposure(plan);
             finish_exposure_with_irq(plan, 0);
             $display("exposure %0d: complete without the missing reference", plan.number);
+
+            // Send the missing reference late, ahead of the next exposure's own
+            // The aborted exposure had its overlap tile waiting and no reference begun, so the
+            // block must drop the next first reference as that exposure's own.
+            plan = overlap_plan(position + 48'h200, world_x + 336.0);
+            prepare(plan);
+            missing.gate = plan.reference_jobs[0].gate;
+            plan.reference_jobs.push_front(missing);
+            $display("detection: the missing reference comes ahead of exposure %0d's own", plan.number);
+            start_exposure(plan);
+            finish_exposure_with_irq(plan, 0);
+            $display("exposure %0d: feathered with its own reference, the late one dropped without an error", plan.number);
         endtask
 
         // End the reference of tile 4 at beat 1 while its beat 0 waits behind the reference of tile 0
@@ -2717,8 +2730,8 @@ module msc_tb;
                 foreach (delays[index])
                     detection_restart(48'h27_0000 + 48'(index * 4096), 6048.0 + 336.0 * index, delays[index]);
             end
-            if (case_selected("waiting_last")) detection_waiting_tile(48'h28_0000, 7056.0);
             if (case_selected("waiting_reference")) detection_waiting_reference(48'h29_0000, 7392.0);
+            if (case_selected("waiting_last")) detection_waiting_tile(48'h28_0000, 7056.0);
         endtask
 
         // Bridge responses across resets
