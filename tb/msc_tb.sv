@@ -42,7 +42,11 @@ module msc_tb;
     localparam realtime HOLD = 1.0;
     localparam int STROBE_CYCLES = 25000;
     localparam int READY_AFTER_RESET = 4;
-    localparam int ABORT_BOUND = 10;
+
+    // A framing error aborts the exposure at most 4 cycles after its beat is taken
+    // An exposure with no tile to send then ends at once, and enc_ready, a register,
+    // follows one cycle later.
+    localparam int ABORT_BOUND = 4 + 1;
 
     // Clocks and resets
     real     clk_period  = 12.0;
