@@ -75,7 +75,9 @@
       "+test=bridge",
       "+test=ahb",
       "+test=random +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=recovery",
+      "+test=bridge_reset"
     ]
   },
   "spec": "doc/specification.rst",
