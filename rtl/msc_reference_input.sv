@@ -243,7 +243,9 @@ module msc_reference_input (
             reference_error <= 1'b0;
             reference_abort <= 1'b0;
         end else begin
-            reference_error <= framing_error || later_error || queue_error || end_drop || (first_drop && !drop_run);
+            // The aborted exposure's own first reference was counted with the abort
+            reference_error <= framing_error || later_error || queue_error || end_drop
+                            || (first_drop && !drop_run && !(head_first && first_skip));
             reference_abort <= (framing_error && exposure_active) || later_error || queue_error;
         end
     end

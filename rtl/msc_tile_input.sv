@@ -284,7 +284,8 @@ module msc_tile_input (
             // A restart of the tile source is taken as a restart of both sources.
             abort_skip_reference <= (framing_error || external_abort)
                                   && (overlap_reached || overlap_arrival) && !restart;
-            tile_error <= framing_error || (first_drop && !drop_run);
+            // The aborted exposure's own first beat was counted with the abort
+            tile_error <= framing_error || (first_drop && !drop_run && !(head_user[0] && first_skip));
             if (tile_complete) begin
                 fill_done_tile         <= tile_index;
                 fill_done_feather      <= tile_overlap;
