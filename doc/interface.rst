@@ -147,7 +147,11 @@ restart of the tile source, so the waiting beat 0 is dropped with the
 exposure. A framing error aborts the exposure no more than N = 4 clk cycles
 after the beat is taken. A beat taken before its exposure starts, or while
 the tile ahead of it is still being written or correlated, is checked once
-that is over, and the 4 cycles count from then.
+that is over, and the 4 cycles count from then. At eight lanes the
+correlation of an overlap tile ends about 1,030 cycles after its last beat
+(specification, Exposure schedule), so a framing error aborts its exposure
+within about 1,040 cycles of the beat being taken, whatever the other stream
+and the output do.
 
 The block cannot tell an exposure that aborts before its first reference
 began and before any of its overlap tiles reached the tile input (tile 0
