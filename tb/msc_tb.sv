@@ -2536,6 +2536,58 @@ module msc_tb;
             $display("exposure %0d: built from its own tiles and references", plan.number);
         endtask
 
+        // Abort on TLAST at beat 5 of the first reference, with tile 0 held until the next exposure has started
+        // The abort has counted its reference error, so the late tile 0 and the tiles behind it are
+        // dropped as one run that counts no tile error.
+        task automatic recovery_late_tile(logic [47:0] position, real world_x);
+            exposure_plan plan;
+            stream_job late;
+            logic [31:0] errors_before;
+            logic [31:0] errors_after;
+            $display("recovery: TLAST on beat 5 of the first reference, tile 0 held until the next exposure is accepted");
+            read_word(ERRORS, errors_before);
+
+            // Gate the aborted exposure's tiles on the next encoder transfer
+            plan = overlap_plan(position, world_x);
+            plan.model.tiles = 0;
+            prepare(plan);
+            cut_stream(plan.reference_jobs[0], 5);
+            foreach (plan.tile_jobs[index]) plan.tile_jobs[index].gate++;
+            late = plan.tile_jobs[0];
+            late.watch_beat = 0;
+            plan.sent = 0;
+            plan.aborted = 1;
+            plan.reference_errors = 1;
+
+            // Hold tile 0 a further 20 cycles after the transfer
+            // A beat that comes sooner can be dropped in recovery, before the start reaches the tile input.
+            late.delay = 20;
+            run_exposure(plan);
+
+            // Run the next exposure behind the twelve late tiles
+            plan = overlap_plan(position + 48'h100, world_x + 168.0);
+            prepare(plan);
+            run_exposure(plan);
+            if (late.watch_taken <= plan.accept_cycle)
+                fail($sformatf("exposure %0d: the late tile 0 was taken at cycle %0d, before the next exposure started at %0d",
+                               plan.number - 1, late.watch_taken, plan.accept_cycle));
+            $display("exposure %0d: built from its own tiles and reference, the late tile 0 dropped %0d cycles after its start",
+                     plan.number, late.watch_taken - plan.accept_cycle);
+
+            plan = overlap_plan(position + 48'h200, world_x + 336.0);
+            prepare(plan);
+            run_exposure(plan);
+            $display("exposure %0d: built from its own tiles and reference", plan.number);
+
+            // Expect the one reference error of the abort and no tile error
+            read_word(ERRORS, errors_after);
+            if (errors_after[15:0] != errors_before[15:0] || errors_after[31:16] != errors_before[31:16] + 16'd1)
+                fail($sformatf("late tile 0: ERRORS went from 0x%08h to 0x%08h, expected one more reference error and no tile error",
+                               errors_before, errors_after));
+            $display("recovery: ERRORS 0x%08h to 0x%08h, one reference error and no tile error", errors_before, errors_after);
+            checks++;
+        endtask
+
         // Abort before the first overlap tile, with the reference of tile 4 offered alongside tile 0
         // The reference has begun when the error is seen, so it is dropped and the next one kept.
         task automatic recovery_early_reference(logic [47:0] position, real world_x, int error_tile, int error_beat);
@@ -2727,6 +2779,7 @@ module msc_tb;
                 recovery_early_reference(48'h26_0000, 5376.0, 1, 300);
                 recovery_early_reference(48'h26_1000, 5712.0, 0, 0);
             end
+            if (case_selected("late_tile")) recovery_late_tile(48'h2A_0000, 8064.0);
 
             test_ctrl = ENABLE | ERROR_IRQ_ENABLE;
             write_word(CTRL, test_ctrl);
