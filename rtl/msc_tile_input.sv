@@ -284,8 +284,7 @@ module msc_tile_input (
             // A restart of the tile source is taken as a restart of both sources.
             abort_skip_reference <= (framing_error || external_abort)
                                   && (overlap_reached || overlap_arrival) && !restart;
-            // The aborted exposure's own first beat was counted with the abort
-            tile_error <= framing_error || (first_drop && !drop_run && !(head_user[0] && first_skip));
+            tile_error <= framing_error || (first_drop && !drop_run);
             if (tile_complete) begin
                 fill_done_tile         <= tile_index;
                 fill_done_feather      <= tile_overlap;
