@@ -127,9 +127,11 @@ Resets
 ------
 
 rst_n resets the clk domain and hresetn the hclk side of the bridge. Both
-are active low, assert asynchronously and release through a two-stage
-synchronizer of their own domain. The constraints bound each of them to
-12.0 ns from the pin to any register and time no hold on them.
+are active low and assert asynchronously. rst_n releases through a
+two-stage synchronizer. hresetn releases through a one-stage synchronizer,
+so you must release it just after a rising edge of hclk, as AHB-Lite
+requires. The constraints bound each of them to 12.0 ns from the pin to
+any register and time no hold on them.
 
 =======  ==========================  ==============
 Reset    Minimum length              At 12 and 20 ns
