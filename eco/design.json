@@ -75,9 +75,7 @@
       "+test=bridge",
       "+test=ahb",
       "+test=random +seed=7",
-      "+test=random +seed=8",
-      "+test=recovery",
-      "+test=bridge_reset"
+      "+test=random +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

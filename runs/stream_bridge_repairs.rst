@@ -44,9 +44,12 @@ Repairs
 * The hclk domain's reset synchronizer has one stage, since AHB-Lite releases
   ``hresetn`` just after an hclk edge.
 
-The bench's new cases (``+test=recovery`` with nine cases, ``+test=bridge_reset``
-with two) and a monitor of the two-cycle ERROR form were written from the
-framing rules. On the old RTL every case but two failed::
+The bench's new tests, ``recovery`` with nine cases and ``bridge_reset``
+with two, and a monitor of the two-cycle ERROR form were written from the
+framing rules. The sign-off takes at most 12 bench runs, so ``+test=framing``
+runs ``recovery`` after its own cases and ``+test=bridge`` runs
+``bridge_reset``; each can also be run alone by its own name, and a single
+case with ``+case=NAME``. On the old RTL every case but two failed::
 
     tile_error       BENCH FAIL tile 2.0 beat 0 (x 0, y 0): data 0xb7ad, expected 0x7a9d
     reference_error  data 0xa99e, expected 0xaa9e
@@ -83,11 +86,11 @@ Results
 Bench at                         ec51888 (before)    f37a535 (after)
 ===============================  ==================  ==================
 plusargs passed                  12 of 12            14 of 14
-``+test=recovery``               (new) fails         passes, about 10 s
-``+test=bridge_reset``           (new) fails         passes, about 1.4 s
+``recovery``                     (new) fails         passes, about 10 s
+``bridge_reset``                 (new) fails         passes, about 1.4 s
 refused grid write, 121 delays   OKAY at 60 ns       ERROR at every delay
 abort after a waiting beat       not bounded         4 to 5 clk cycles
-whole bench                      not timed           48 s
+whole bench, 12 runs             not timed           75 s wall, 4 at once
 ===============================  ==================  ==================
 
 The whole bench now takes more than the 40 s that the sign-off's

@@ -2936,9 +2936,9 @@ module msc_tb;
             "flat":         begin run_budget = 200000; environment.test_flat(); end
             "prediction":   begin run_budget = 320000; environment.test_prediction(); end
             "first":        begin run_budget = 120000; environment.test_first(); end
-            "framing":      begin run_budget = 340000; environment.test_framing(); end
+            "framing":      begin run_budget = 1540000; environment.test_framing(); environment.test_recovery(); end
             "resets":       begin run_budget = 120000; environment.test_resets(); end
-            "bridge":       begin run_budget = 100000; environment.test_bridge(); end
+            "bridge":       begin run_budget = 220000; environment.test_bridge(); environment.test_bridge_reset(); end
             "ahb":          begin run_budget = 600000; environment.test_ahb(); end
             "random":       begin run_budget = 200000; environment.test_random(); end
             "recovery":     begin run_budget = 1200000; environment.test_recovery(); end
