@@ -496,8 +496,10 @@ that the reset clears, so ``s_tile_tready``, ``s_ref_tready`` and
 then is taken in a later cycle. The AHB slave serves an address phase
 sampled at the second rising edge of hclk after ``hresetn`` rises, the first
 that a master released by ``hresetn`` can drive, with its usual wait states
-and an OKAY response. Every transfer after ``hresetn`` is either performed
-with an OKAY response or refused with an ERROR response. An AHB transfer
+and an OKAY response. From then on every transfer is either performed with
+an OKAY response or refused with an ERROR response. An address phase at the
+first rising edge of hclk after ``hresetn`` rises, which no master released
+by ``hresetn`` can drive, is answered OKAY and not served. An AHB transfer
 that starts within four hclk cycles after ``rst_n`` ends may still get an
 ERROR response, because the hclk side learns of the clk domain's release
 through a synchronizer.
