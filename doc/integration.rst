@@ -75,7 +75,8 @@ Ports                                                    Edge   Layer  Span
 ``ahb_*``, ``enc_*``, hclk, rst_n, hresetn               north  met2   x = 2310 to 2629 um
 clk                                                      north  met2   x = 1606 um
 ``scan_*``                                               south  met2   x = 583 to 914 um
-VPWR, VGND                                               -      met5   horizontal straps, full width
+VPWR, VGND                                               west,  met5   strap ends, see Power
+                                                         east
 =======================================================  =====  =====  ============================
 
 Every output is driven by a register. The constraints assume a
