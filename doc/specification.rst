@@ -429,14 +429,11 @@ next strobe's position. The tile input then drops beats up to a beat with
 ``s_tile_tuser[0] = 1``, which starts tile 0.
 
 A framing error on either stream during an exposure aborts the exposure in
-every unit. The tile being filled is dropped, every tile whose fill has
-completed is warped and sent in full, and the exposure then ends with
-IRQ_STATUS.ERROR set. The fill hold of an overlap tile is released. Both
-inputs then drop beats up to the next first tile and the next first
-reference, which they keep for the next exposure. If the aborted exposure
-had not yet met its own first tile or first reference, that one is dropped
-first, as the framing table of the interface description gives. An aborted
-exposure leaves the next one without a predecessor.
+every unit, and the exposure ends with IRQ_STATUS.ERROR set. The fill hold
+of an overlap tile is released. Which tiles are still sent, which beats
+both inputs drop and which first tile and first reference they keep for
+the next exposure are given in the interface description (Framing and
+recovery). An aborted exposure leaves the next one without a predecessor.
 
 Clocks, resets and modes
 ------------------------
