@@ -136,8 +136,12 @@ Second review
        overlap tile's fill waited for reference rows that never came.
      - serious
      - A framing error on either stream aborts the exposure in every unit,
-       sends the tiles already filled, and resynchronizes both inputs.
-     - ``framing``: reference framing errors
+       sends the tiles already filled, and resynchronizes both inputs to
+       the same next exposure, dropping the aborted exposure's own first
+       tile or first reference where it has not arrived yet.
+     - ``framing``: reference framing errors, and its recovery cases
+       (errors before the exposure met its own first tile or reference,
+       restarts behind a waiting tile, the bound on the abort)
    * - SR5
      - A conflicting pair whose first read took place in the cycle before
        the registered hold set lost its first words while the sink waited.
