@@ -75,8 +75,7 @@ Ports                                                    Edge   Layer  Span
 ``ahb_*``, ``enc_*``, hclk, rst_n, hresetn               north  met2   x = 2310 to 2629 um
 clk                                                      north  met2   x = 1606 um
 ``scan_*``                                               south  met2   x = 583 to 914 um
-VPWR, VGND                                               west,  met5   strap ends, see Power
-                                                         east
+VPWR, VGND                                               -      met5   horizontal straps, see Power
 =======================================================  =====  =====  ============================
 
 Every output is driven by a register. The constraints assume a
@@ -90,11 +89,19 @@ Power
 The block has one supply pair, VPWR (1.8 V nominal) and VGND. Its grid has
 met1 rails of 0.48 um on every cell row, met4 vertical straps of 1.6 um and
 met5 horizontal straps of 4.8 um, both at a pitch of 108.8 um. The met5
-straps cross the SRAMs and drop onto their met4 rings, and they are the
-block's supply pins in the abstract. You must connect the chip's grid to
-every met5 strap. The static IR drop of the sign-off run, with every strap
-held at its supply, is 0.13% on VPWR (2.35 mV) and 0.13% on VGND (2.26 mV)
-for 134.7 mW on the workload at tt_025C_1v80.
+straps cross the SRAMs and drop onto their met4 rings, and in the delivered
+database they are the block's supply pins along their whole length. The
+static IR drop of its sign-off, with every strap held at its supply, is
+0.13% on VPWR (2.35 mV) and 0.13% on VGND (2.26 mV) for 134.7 mW on the
+workload at tt_025C_1v80. The abstract blocks met5 over the whole block, so
+the chip can reach the straps only at their ends on the west and east
+edges, and that figure is too low for such a feed. The flow now runs the
+straps to those edges and puts the pins at their ends only, but no
+database built that way is signed off yet. The flow's own analysis of such
+a routed database (eleventh closing run) gave 4.4% on VPWR and 4.0% on VGND
+at ff_n40C_1v95 with its default activity, 0.286 W in all, about twice the
+workload's power. That analysis fed the west strap ends alone, so the drop
+with both edges connected is lower, but it has not been measured.
 
 Clocks
 ------

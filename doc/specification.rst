@@ -608,7 +608,11 @@ the whole block at about 0.2 W and the grid fed only at the ends of its met5
 straps, the first placed database gave a static drop of 2.7% on each rail
 (run ``keep_size``), so the met5 straps were widened from 3.2 to 4.8 um to
 leave margin for the clock tree. The placed database at eight lanes then
-gave 1.01% on VPWR and 1.05% on VGND (run ``lanes_8``).
+gave 1.01% on VPWR and 1.05% on VGND (run ``lanes_8``). The straps now run
+to the west and east die edges, and the block's supply pins are their ends.
+On the routed database of the eleventh closing run the same analysis gave
+4.4% on VPWR and 4.0% on VGND at 0.286 W, about twice the workload's power,
+with the east pins left out by the analysis.
 
 Clock tree
 ----------

@@ -820,7 +820,7 @@ Run again from its saved state, the session crashed in the same way, and
 so did ``repair_antennas`` alone on the block as the session's detailed
 route left it. The block held 1,470 diodes numbered up to ANTENNA_1475, since the
 second edit round had buffered two antenna pins and removed six diodes from
-their nets. With every ANTENNA_ diode renamed first, the same repair
+their nets. With every ``ANTENNA_`` diode renamed first, the same repair
 inserted 12 diodes named ANTENNA_1 to ANTENNA_12, so the repair names a new
 diode by the count of such instances plus one, and with gaps in the
 numbers that name was taken and the instance was never created. The route
@@ -893,3 +893,94 @@ Release bars of the tenth run
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS msc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Eleventh closing run
+====================
+
+One ``make signoff-run project-checks`` on the checkout at commit f37a535
+(8 threads, from 00:41), the base part of ``make signoff``. It
+differs from the tenth closing run in the RTL repairs of stream recovery,
+the bridge response and the hclk reset release
+(runs/stream_bridge_repairs.rst), and in the power grid's pins. Two
+earlier starts of the same run, at commits 94f6d5f and affa0ae, were
+stopped during synthesis and global placement when the bench found the
+error count fault and the unobservable term; their stages were built again
+from synthesis, since the RTL had changed.
+
+Power-grid feed
+---------------
+
+The tenth run's power-grid stage made every met5 strap a block pin along
+its whole length, and the sign-off's IR check fed each rail over those
+pins. met5 is the top metal, so the chip can reach the straps only where
+they meet the block edge, and that figure (0.131% on VPWR) was about ten
+times too low. The straps now run to the west and east die edges
+(``-extend_to_boundary``), and each rail's pins are 4.8 um squares at those
+ends, 38 a rail::
+
+    VPWR: 38 pins at met5 strap ends
+    VGND: 38 pins at met5 strap ends
+
+The sign-off feeds each net over its block pins on their highest layer, so
+it now feeds the grid at the strap ends only.
+
+Run
+---
+
+====================  ===========  ============  ===========  ======  ======
+Stage                 utilization  setup (ss)    hold (ff)    slew    cap
+====================  ===========  ============  ===========  ======  ======
+floorplan             48.01%       -             -            -       -
+detail_place          51.02%       +0.020 ns     +0.058 ns    0       0
+cts                   52.00%       +0.108 ns     +0.040 ns    4       0
+route, global         -            +0.070 ns     +0.032 ns    -       -
+eco_fix, before       -            +0.222 ns     -0.004 ns    10      1
+====================  ===========  ============  ===========  ======  ======
+
+The placed and routed figures up to the global route are the flow's own,
+with the repair margins; ``eco_fix, before`` is the timing ECO's reading of
+the routed block on the extracted parasitics in the sign-off's modes. The
+detailed route reached 0 markers in 17 rounds (01:37 to about 02:50)::
+
+    56948 38946 35781 6927 1790 779 471 359 346 263 72 23 11 11 1 1 0
+
+The route stage's own summary reads -0.403 ns at ss; its failing endpoints
+are the SCE pins of the predictor's position registers, reached from
+``scan_en`` at the functional period with ``scan_en`` free, which neither
+sign-off mode times.
+
+IR drop with the edge feed
+--------------------------
+
+The sign-off's IR check needs the final database and the workload's power,
+so the edge feed was first judged by the flow's own ``analyze_power_grid``
+on the route stage's database (a session of its own, 4 threads), with the
+placement checks' settings: the ff_n40C_1v95 corner, the timer's default
+activity, and each SRAM at its Liberty power plus the specification's
+6 mW::
+
+    SRAM power for IR analysis: 10.62 mW each
+    Total power      : 2.86e-01 W
+    Worstcase IR drop: 7.92e-02 V     (VPWR)
+    Worstcase IR drop: 7.24e-02 V     (VGND)
+
+That is 4.4% on VPWR and 4.0% on VGND of 1.8 V, above the 3% limit, at
+about twice the workload's power in the tenth run's sign-off (134.7 mW at
+tt_025C_1v80). The drop rises steadily from the west edge (7 to 22 mV) to
+the east edge (44 to 79 mV), as if the grid were fed from the west alone.
+Three more sessions on the same database showed that the analysis does not
+use the east pins::
+
+    pins kept                          worst drop on VPWR
+    all 38                             79.2 mV
+    19 west                            79.2 mV
+    19 east                            12.5 mV, "Using bump pattern ... 140um"
+    19 west, 19 east moved 20 um in    79.2 mV
+
+With the east pins alone it fell back to a pattern of bumps over the whole
+block, and with the west pins present it gave the figure of the west pins
+alone. The cause in ``analyze_power_grid`` was not found. The 4.4% is
+therefore the drop of a feed from the west ends only, an upper bound for the
+feed at both ends. The sign-off's figure, on the final database at the
+workload's power, is not yet measured, and whether the sign-off's IR check
+takes both edges was not seen.

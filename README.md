@@ -19,6 +19,21 @@ ports turned towards the middle of the west side, and the grid banks on the
 north edge. The logic gathers on the west side, round the tile block and in
 the east strip.
 
+## Repairs after Release 1.0
+
+The RTL and the flow now hold repairs of stream recovery after an abort,
+of the bridge's responses around both resets and of the power grid's feed
+(runs/stream_bridge_repairs.rst). The bench checks the RTL repairs, and CI
+passes with all of them, but no layout with them is signed off yet: the eleventh
+closing run, one `make signoff-run project-checks` from commit f37a535,
+was still in its timing ECO when work stopped (runs/signoff_closing.rst).
+So `make` now builds the repaired design, and the delivered databases below
+are those of Release 1.0, built from the RTL and flow before the repairs:
+revision A from commit 6aa3bbe, revision B from the ninth closing run's
+base. Their tile input, reference input and bridge have the faults that
+the repairs mend, and their IR figures feed every met5 strap along its
+whole length, which the chip cannot do.
+
 ## Release 1.0
 
 Release 1.0 delivers both revisions of the block, revision A (the base
@@ -98,8 +113,18 @@ and its hand-off views (`make views`, read back within 3 ps of the
 sign-off), report excerpts (runs/handoff/revision_a) and integration guide
 (doc/integration.rst). Both revisions' cycle traces against the reference
 model, with per-tile stalls, the largest exposure and a digest of each
-output trace, are in runs/cycle_traces.rst. The RTL is frozen at commit
-1fffae0.
+output trace, are in runs/cycle_traces.rst. The RTL was frozen at commit
+1fffae0 and then changed only by the repairs above (commits 24628a8 to
+f37a535), which leave both revisions' cycle traces as they were.
+
+Open: the repairs' layout. The eleventh closing run must finish and sign
+off revision A, and revision B must then be built on it. With the grid fed
+only at the met5 strap ends, the flow's own analysis of the eleventh run's
+routed database gave 4.4% on VPWR and 4.0% on VGND at ff_n40C_1v95 with its
+default activity (0.286 W, about twice the workload's), but it took the
+west pins alone and ignored the east ones, so that is the drop of a feed
+from one edge (runs/signoff_closing.rst). The sign-off's figure, at the
+workload's power on the final database, is not yet measured.
 
 Open: revision B. Its setup miss is structural. Revision B holds the
 coordinate stage and enables the carry registers in the same cycle as the
