@@ -60,9 +60,11 @@ case with ``+case=NAME``. On the old RTL every case but two failed::
     first_cycle      AHB transfer to 0x1008 answered without wait states
 
 ``early_reference`` (the case that the block cannot tell apart, with the
-first reference offered beside tile 0) and ``late_tile`` (the aborted
-exposure's tile 0 arriving after the next exposure started) pass on the old
-RTL as well, and guard the repair. ``resets`` and both ``random`` runs now
+first reference offered beside tile 0) passes on the old RTL as well and
+guards the repair. ``late_tile`` (the aborted exposure's tile 0 arriving
+after the next exposure started) was added later and run only on the
+repaired RTL, before and after commit f37a535, on which it passes both
+times; it was not run on the old RTL. ``resets`` and both ``random`` runs now
 expect the address phase at the second hclk edge after ``hresetn`` to be
 served, so they fail on the old RTL too.
 
