@@ -62,9 +62,10 @@ case with ``+case=NAME``. On the old RTL every case but two failed::
 ``early_reference`` (the case that the block cannot tell apart, with the
 first reference offered beside tile 0) passes on the old RTL as well and
 guards the repair. ``late_tile`` (the aborted exposure's tile 0 arriving
-after the next exposure started) was added later and run only on the
-repaired RTL, before and after commit f37a535, on which it passes both
-times; it was not run on the old RTL. ``resets`` and both ``random`` runs now
+after the next exposure started), added later, fails on the old RTL as the
+others do, run alone from the same bench::
+
+    BENCH FAIL tile 1.0 beat 0 (x 0, y 0): data 0x9f97, expected 0xa097 ``resets`` and both ``random`` runs now
 expect the address phase at the second hclk edge after ``hresetn`` to be
 served, so they fail on the old RTL too.
 
