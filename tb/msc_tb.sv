@@ -2472,11 +2472,18 @@ module msc_tb;
             return $sformatf("%0d cycles after the aborted one", strobe_delay);
         endfunction
 
-        // Abort on TLAST at beat 0 of overlap tile 0, with the reference still to come
-        task automatic recovery_tile_error(logic [47:0] position, real world_x, int strobe_delay);
+        // Abort before the exposure met its own tile 0 or first reference
+        // A tile error cuts tile 0 at beat 0 and delays the reference by 300
+        // cycles. A reference error cuts the reference at beat 5 and delays
+        // tile 0 by 400 cycles.
+        task automatic recovery_first_abort(logic [47:0] position, real world_x, int strobe_delay, bit reference_cut);
             exposure_plan plan;
-            $display("recovery: TLAST on beat 0 of overlap tile 0, reference 300 cycles after the strobe, next strobe %s",
-                     strobe_text(strobe_delay));
+            if (reference_cut)
+                $display("recovery: TLAST on beat 5 of the first reference, tile 0 400 cycles after the strobe, next strobe %s",
+                         strobe_text(strobe_delay));
+            else
+                $display("recovery: TLAST on beat 0 of overlap tile 0, reference 300 cycles after the strobe, next strobe %s",
+                         strobe_text(strobe_delay));
             plan = overlap_plan(position, world_x);
             prepare(plan);
             run_exposure(plan);
@@ -2484,32 +2491,17 @@ module msc_tb;
             plan = overlap_plan(position + 48'h100, world_x + 168.0);
             plan.model.tiles = 0;
             prepare(plan);
-            cut_stream(plan.tile_jobs[0], 0);
-            plan.reference_jobs[0].delay = 300;
+            if (reference_cut) begin
+                cut_stream(plan.reference_jobs[0], 5);
+                plan.tile_jobs[0].delay = 400;
+                plan.reference_errors = 1;
+            end else begin
+                cut_stream(plan.tile_jobs[0], 0);
+                plan.reference_jobs[0].delay = 300;
+                plan.tile_errors = 1;
+            end
             plan.sent = 0;
             plan.aborted = 1;
-            plan.tile_errors = 1;
-            run_exposure(plan);
-            run_own_exposures(plan, position + 48'h1000, world_x + 336.0, strobe_delay, strobe_delay < 0 ? 2 : 1);
-        endtask
-
-        // Abort on TLAST at beat 5 of the first reference, with overlap tile 0 still to come
-        task automatic recovery_reference_error(logic [47:0] position, real world_x, int strobe_delay);
-            exposure_plan plan;
-            $display("recovery: TLAST on beat 5 of the first reference, tile 0 400 cycles after the strobe, next strobe %s",
-                     strobe_text(strobe_delay));
-            plan = overlap_plan(position, world_x);
-            prepare(plan);
-            run_exposure(plan);
-
-            plan = overlap_plan(position + 48'h100, world_x + 168.0);
-            plan.model.tiles = 0;
-            prepare(plan);
-            cut_stream(plan.reference_jobs[0], 5);
-            plan.tile_jobs[0].delay = 400;
-            plan.sent = 0;
-            plan.aborted = 1;
-            plan.reference_errors = 1;
             run_exposure(plan);
             run_own_exposures(plan, position + 48'h1000, world_x + 336.0, strobe_delay, strobe_delay < 0 ? 2 : 1);
         endtask
@@ -2762,12 +2754,12 @@ module msc_tb;
             if (only_case != "") $display("recovery: case %s alone", only_case);
 
             if (case_selected("tile_error")) begin
-                recovery_tile_error(48'h21_0000, 0.0, -1);
-                recovery_tile_error(48'h22_0000, 840.0, 700);
+                recovery_first_abort(48'h21_0000, 0.0, -1, 0);
+                recovery_first_abort(48'h22_0000, 840.0, 700, 0);
             end
             if (case_selected("reference_error")) begin
-                recovery_reference_error(48'h23_0000, 1680.0, -1);
-                recovery_reference_error(48'h24_0000, 2520.0, 800);
+                recovery_first_abort(48'h23_0000, 1680.0, -1, 1);
+                recovery_first_abort(48'h24_0000, 2520.0, 800, 1);
             end
             if (case_selected("waiting_tile")) begin
                 foreach (last_beats[index]) begin
