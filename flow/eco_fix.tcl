@@ -116,7 +116,12 @@ if { $edit_round > 1 } {
 }
 puts "[expr { [llength $antenna_left] / 2 }] pins are over the antenna rule"
 
-if { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && [llength $rerouted] == 0 && [llength $open_clocks] == 0 && [llength $slow_clocks] == 0 && [llength $antenna_left] == 0 } {
+# Keep the block once nothing but slow clock pins is left after a round
+# The first round sizes their drivers and regroups their sinks. In the
+# eleventh closing run the second and third rounds sized no clock driver and
+# added no clock buffer for the 14 pins left, and each round cost a route.
+set settled [expr { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && [llength $rerouted] == 0 && [llength $open_clocks] == 0 && [llength $antenna_left] == 0 }]
+if { $settled && ([llength $slow_clocks] == 0 || $edit_round > 1) } {
   puts "Nothing to fix, the routed block is kept as it is"
   save_stage eco_fix
   write_def $work/msc.def
@@ -409,6 +414,20 @@ foreach name [lsort [array names split_net]] {
   if { !$on_clock && [get_property [lindex $drivers 0] slack_max] < $::env(ECO_SPLIT_SLACK) } {
     continue
   }
+
+  # Leave short data nets to their driver
+  # On a short net the edge is the driver's own, and a buffer only adds its
+  # input to the load. In the eleventh closing run two a2111oi_4 cells each
+  # drove one clkbuf_1 10 um away with a 0.40 ns edge. Each got a buf_8,
+  # which legalization put up to 58 um away, so the edge rose to 0.62 and
+  # 0.83 ns and the path through one of them lost 1.0 ns of setup.
+  set box [[$driver getNet] getTermBBox]
+  set extent [expr { double([$box dx] + [$box dy]) / $dbu }]
+  if { !$on_clock && $extent < $::env(ECO_SPLIT_MIN_SPAN) } {
+    puts [format "Net %s: %.3f ns at its driver %s, pins within %.0f um, not split" $name \
+      [get_property [lindex $drivers 0] slew_max] [[[$driver getInst] getMaster] getName] $extent]
+    continue
+  }
   set first_index $index
 
   # Shrink the dummy loads of a clock net
@@ -431,6 +450,8 @@ foreach name [lsort [array names split_net]] {
     }
     continue
   }
+  puts [format "Net %s: %.3f ns at its driver %s, pins within %.0f um, split" $name \
+    [get_property [lindex $drivers 0] slew_max] [[[$driver getInst] getMaster] getName] $extent]
   set buffer_cell $::env(ECO_SPLIT_BUFFER)
 
   # Buffer each group of loads at its centre
