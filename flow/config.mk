@@ -231,8 +231,10 @@ export ECO_DUMMY_LOAD = sky130_fd_sc_hd__clkinv_1
 export ECO_SPLIT_SLACK = 0.5
 export ECO_SPLIT_SPAN = 300
 # A data net whose pins lie within this half perimeter (um) is not split,
-# since its edge is the driver's own
+# since its edge is the driver's own. Where it still breaks ECO_SLEW_LIMIT,
+# its loads are buffered beside the driver by this small cell.
 export ECO_SPLIT_MIN_SPAN = 100
+export ECO_NEAR_BUFFER = sky130_fd_sc_hd__buf_4
 # A rerouted net whose new guides are longer than this ratio of its old
 # ones, plus the allowance (um), is given the box of its pins, widened by
 # the margin (um), as its guide

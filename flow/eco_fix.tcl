@@ -424,8 +424,22 @@ foreach name [lsort [array names split_net]] {
   set box [[$driver getNet] getTermBBox]
   set extent [expr { double([$box dx] + [$box dy]) / $dbu }]
   if { !$on_clock && $extent < $::env(ECO_SPLIT_MIN_SPAN) } {
-    puts [format "Net %s: %.3f ns at its driver %s, pins within %.0f um, not split" $name \
-      [get_property [lindex $drivers 0] slew_max] [[[$driver getInst] getMaster] getName] $extent]
+    set worst [tcl::mathfunc::max {*}[lmap pin [concat $drivers $loads] { get_property $pin slew_max }]]
+    puts [format "Net %s: %.3f ns at its driver %s, %.3f ns at worst, pins within %.0f um, not split" $name \
+      [get_property [lindex $drivers 0] slew_max] [[[$driver getInst] getMaster] getName] $worst $extent]
+
+    # Buffer the loads beside the driver where the net breaks the limit
+    # In the twelfth closing run an a31oi_4 drove the buf_8 of an earlier
+    # split 53 um away at 0.502 ns. A small buffer beside the driver leaves
+    # it little more than its own output to drive.
+    if { $worst > $::env(ECO_SLEW_LIMIT) } {
+      lassign [$driver getAvgXY] - x y
+      insert_buffer -buffer_cell $::env(ECO_NEAR_BUFFER) -load_pins $loads -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+        -buffer_name eco_near_$index -net_name eco_near_net_$index
+      incr index
+      incr split
+      puts "Net $name: loads buffered beside the driver by $::env(ECO_NEAR_BUFFER)"
+    }
     continue
   }
   set first_index $index
