@@ -10,8 +10,8 @@ framing and registers are in the Cunninghamia-MSC interface, and the
 behaviour of clocks, resets and modes in the Cunninghamia-MSC specification
 (Clocks, resets and modes).
 
-The figures below come from the tenth closing run (commits ebe051c and
-6aa3bbe, recorded in the closing runs' record), whose sign-off timed the final
+The figures below come from the twelfth closing run (commit 2bd429b,
+recorded in the closing runs' record), whose sign-off timed the final
 database of revision A at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with
 extracted parasitics and a 5% OCV derate and ended in SIGNOFF PASS, and
 from the clock-tree report and the views of the same database. The SRAM has only a typical Liberty view, which is
@@ -57,8 +57,10 @@ clock pin inside the block (``-reference_pin``), so they must be read with
 the netlist, not with the model. That register was chosen nearest the mean
 clock arrival at both corners at once, whereas the sign-off chooses one at
 each corner, so port slacks can differ a little from the sign-off's. At
-the slow corner the worst setup slack in the functional mode is +0.006 ns
-with the delivered files, against +0.004 ns in the sign-off.
+the slow corner the worst setup slack in the functional mode was +0.006 ns
+with the tenth closing run's files, against +0.004 ns in its sign-off. The
+views of the twelfth run's database were written, but their read-back
+figures have not been compared with its sign-off.
 
 Pins
 ----
@@ -75,7 +77,8 @@ Ports                                                    Edge   Layer  Span
 ``ahb_*``, ``enc_*``, hclk, rst_n, hresetn               north  met2   x = 2310 to 2629 um
 clk                                                      north  met2   x = 1606 um
 ``scan_*``                                               south  met2   x = 583 to 914 um
-VPWR, VGND                                               -      met5   horizontal straps, see Power
+VPWR, VGND                                               west,  met5   4.8 um squares at the strap
+                                                         east          ends, see Power
 =======================================================  =====  =====  ============================
 
 Every output is driven by a register. The constraints assume a
@@ -89,19 +92,16 @@ Power
 The block has one supply pair, VPWR (1.8 V nominal) and VGND. Its grid has
 met1 rails of 0.48 um on every cell row, met4 vertical straps of 1.6 um and
 met5 horizontal straps of 4.8 um, both at a pitch of 108.8 um. The met5
-straps cross the SRAMs and drop onto their met4 rings, and in the delivered
-database they are the block's supply pins along their whole length. The
-static IR drop of its sign-off, with every strap held at its supply, is
-0.13% on VPWR (2.35 mV) and 0.13% on VGND (2.26 mV) for 134.7 mW on the
-workload at tt_025C_1v80. The abstract blocks met5 over the whole block, so
-the chip can reach the straps only at their ends on the west and east
-edges, and that figure is too low for such a feed. The flow now runs the
-straps to those edges and puts the pins at their ends only, but no
-database built that way is signed off yet. The flow's own analysis of such
-a routed database (eleventh closing run) gave 4.4% on VPWR and 4.0% on VGND
-at ff_n40C_1v95 with its default activity, 0.286 W in all, about twice the
-workload's power. That analysis fed the west strap ends alone, so the drop
-with both edges connected is lower, but it has not been measured.
+straps cross the SRAMs and drop onto their met4 rings, and run to the west
+and east edges of the block. The block's supply pins are 4.8 um squares on
+met5 at those strap ends, 19 on each edge for each rail, because the
+abstract blocks met5 over the whole block and the chip can reach the straps
+only there. Connect every one of them. With each rail fed at its 38 pins,
+the sign-off's static IR drop is 0.58% on VPWR (10.4 mV) and 0.64% on
+VGND (11.6 mV) for 134.3 mW on the workload at tt_025C_1v80, with each SRAM
+at its Liberty power plus 6 mW, and the worst drop lies in the middle of
+the block. The chip's own grid drop up to those pins comes on top, within
+the 3% that the two levels share.
 
 Clocks
 ------
@@ -113,15 +113,15 @@ port paths, given as their largest offset from the mean.
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 Clock  func       shift     Corner   Insertion (mean)    Range                Flop skew    Port registers
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
-clk    12.0 ns    40.0 ns   slow     5.259 ns            4.987 to 5.629 ns    0.642 ns     +0.214 ns
-clk                         typical  2.955 ns            -                    -            -
-clk                         fast     1.961 ns            1.850 to 2.087 ns    0.238 ns     +0.063 ns
-hclk   20.0 ns    40.0 ns   slow     1.769 ns            1.710 to 1.809 ns    0.099 ns     -0.060 ns
-hclk                        typical  0.966 ns            -                    -            -
-hclk                        fast     0.637 ns            0.626 to 0.647 ns    0.021 ns     -0.011 ns
+clk    12.0 ns    40.0 ns   slow     5.480 ns            5.212 to 5.872 ns    0.661 ns     -0.177 ns
+clk                         typical  3.086 ns            -                    -            -
+clk                         fast     2.050 ns            1.929 to 2.192 ns    0.263 ns     +0.077 ns
+hclk   20.0 ns    40.0 ns   slow     1.736 ns            1.691 to 1.760 ns    0.069 ns     -0.045 ns
+hclk                        typical  0.949 ns            -                    -            -
+hclk                        fast     0.628 ns            0.621 to 0.636 ns    0.015 ns     +0.008 ns
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 
-The SRAM clock pins lie between -0.131 and +0.198 ns of the clk mean at the
+The SRAM clock pins lie between -0.110 and +0.096 ns of the clk mean at the
 slow corner. Setup uncertainty is 0.36 ns on clk and 0.6 ns on hclk, hold
 uncertainty 0.05 ns. The typical figures are the sign-off's, and the
 others come from the clock-tree report of the same database.
@@ -129,7 +129,7 @@ others come from the clock-tree report of the same database.
 Balance the chip's clock tree so that the registers on the other side of
 each interface see their clock edge at the block's mean arrival. The port
 budgets below count from that arrival, so the clock must reach the clk pin
-5.259 ns (slow) or 1.961 ns (fast) ahead of those registers.
+5.480 ns (slow) or 2.050 ns (fast) ahead of those registers.
 
 Resets
 ------
@@ -263,7 +263,7 @@ sign-off folder.
 What is open
 ------------
 
-Revision A is signed off: every check of the tenth closing run's sign-off
+Revision A is signed off: every check of the twelfth closing run's sign-off
 passes, among them setup and hold in both modes at every corner, slew,
 capacitance and fanout, the 150 ps clock slew limit at tt_025C_1v80,
 antennas, DRC, LVS and IR drop.

@@ -11,7 +11,7 @@ eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
 
 ![Routed msc block](doc/layout_closing_final.png)
 
-The picture (flow/picture.tcl on the final database of the tenth closing
+The picture (flow/picture.tcl on the final database of the twelfth closing
 run, scaled to 800 pixels and 64 colours with ImageMagick's `convert`) shows the four tile
 banks with their read ports on the cross-shaped channel, 48 um south of the
 core's centre, the reference banks in the west corners with their read
@@ -19,114 +19,88 @@ ports turned towards the middle of the west side, and the grid banks on the
 north edge. The logic gathers on the west side, round the tile block and in
 the east strip.
 
-## Repairs after Release 1.0
+## Status
 
-The RTL and the flow now hold repairs of stream recovery after an abort,
-of the bridge's responses around both resets and of the power grid's feed
-(runs/stream_bridge_repairs.rst). The bench checks the RTL repairs, and CI
-passes with all of them, but no layout with them is signed off yet: the eleventh
-closing run, one `make signoff-run project-checks` from commit f37a535,
-was still in its timing ECO when work stopped (runs/signoff_closing.rst).
-So `make` now builds the repaired design, and the delivered databases below
-are those of Release 1.0, built from the RTL and flow before the repairs:
-revision A from commit 6aa3bbe, revision B from the ninth closing run's
-base. Their tile input, reference input and bridge have the faults that
-the repairs mend, and their IR figures feed every met5 strap along its
+Revision A (the base design) is laid out with the repairs of stream
+recovery after an abort, of the bridge's responses around both resets and
+of the power grid's feed (runs/stream_bridge_repairs.rst), and signed off.
+The twelfth closing run, one `make signoff-run project-checks` at commit
+2bd429b on the 8 threads pinned in the flow, ended in
+`SIGNOFF PASS msc: 29 passed`, and the project's own checks passed on the
+same final database (runs/signoff_closing.rst). It ran in the eleventh
+closing run's build folder (commit f37a535), so make kept that run's stages
+up to the route, whose inputs had not changed, and ran the timing ECO and
+the later stages again. No clean clone has yet built this revision A from
+synthesis to its final database.
+
+Revision B (the functional ECO that issues the first pixel of a conflicting
+pair alone) is not yet laid out on this base. The revision B that is
+delivered is Release 1.0's, built on the ninth closing run's base from the
+RTL before the repairs, and its sign-off ended OPEN. Its misses stand in
+signoff/pending with the figures of that run, so the block is not signed
+off in both revisions.
+
+Release 1.0 delivered revision A from the tenth closing run (commits
+ebe051c and 6aa3bbe, `SIGNOFF PASS msc: 28 passed`, release bars passed at
+commit 2208ce7). That database predates the repairs: its tile input,
+reference input and bridge have the faults that the repairs mend, and its
+IR figures (0.131% on VPWR, 0.125% on VGND) feed every met5 strap along its
 whole length, which the chip cannot do.
-
-## Release 1.0
-
-Release 1.0 delivers both revisions of the block, revision A (the base
-design) and revision B (the functional ECO that issues the first pixel of a
-conflicting pair alone). Revision A is signed off. Revision B is not, so
-the block is not signed off in both revisions.
-
-* Revision A: the tenth closing run, one `make signoff` on a clean clone
-  on the 8 threads pinned in the flow (started at commit ebe051c, resumed
-  at 6aa3bbe after a crash in its timing ECO, with the stages up to the
-  route kept, since their inputs had not changed), ended in
-  `SIGNOFF PASS msc: 28 passed`, and the project's own checks passed on the
-  same final database. It is the first closing run whose flow walks its
-  lists by object name: a second clean clone wrote the same databases,
-  byte for byte, up to the final one (runs/signoff_closing.rst), so `make`
-  builds this revision A again from the committed files. The
-  ninth closing run (commit 547a06b), signed off and released before it,
-  came from a process whose clock tree followed that process's memory
-  addresses, so no run can build it again. `signoff run signoff/msc.toml
-  --release` on the tenth run's build, from commit 2208ce7 with the locked
-  limits beside it, passed its release bars (`SIGNOFF PASS msc: 30
-  passed`).
-* Revision B: `make eco` ran the ECO stage on a copy of the ninth closing
-  run's final database (run `eco_revision_b_output`, stage at commit d9634af, 6
-  threads), and `signoff run signoff/msc_eco.toml` ended in
-  `SIGNOFF OPEN msc_eco: 25 passed`, with setup, slew and capacitance,
-  antennas and equivalence open. Each miss stands in signoff/pending with
-  its figure and cause, so `signoff run signoff/msc_eco.toml --release`
-  cannot pass. The stage repeated a hand-run trial of the same sessions
-  byte for byte, in its DEF and netlist. This revision B is built on the
-  ninth run's database, not on the tenth's. The tenth run's `make signoff`
-  went on to revision B, but it was stopped during the ECO stage, before
-  any revision-B database or sign-off, so revision B is still to be built
-  and signed off on the tenth run's base (runs/eco_revision_b.rst; its
-  first route read -0.799 ns on the touched nets, against -1.006 ns on the
-  ninth run's base).
 
 ## Targets and results
 
-Revision A's figures come from the tenth closing run (commits ebe051c and
-6aa3bbe, runs/signoff_closing.rst) and revision B's from the sign-off of the ECO
+Revision A's figures come from the twelfth closing run (commit 2bd429b,
+runs/signoff_closing.rst) and revision B's from the sign-off of the ECO
 run `eco_revision_b_output` (stage at commit d9634af on the ninth run's
-base, runs/eco_revision_b.rst), each with `signoff run` at the kit's
+base, from the RTL before the repairs, runs/eco_revision_b.rst), each with `signoff run` at the kit's
 corners with extracted parasitics and 5% OCV, unless a row names another
 run. The SRAM has only a typical Liberty view, derated by 10%, so every
 figure that includes it is an estimate.
 
 | Target | Specification | Revision A | Revision B | Met (A / B) |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.004 ns (reference bank 1 read register to the feather output) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.052 ns | WNS +0.043 ns | yes / yes |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.228 ns (reference bank 1 read register to the feather output) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | WNS +0.043 ns | yes / yes |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | yes / yes |
-| scan shift | 25 MHz | setup +0.316 ns, hold met | setup +0.360 ns, hold met | yes / yes |
+| scan shift | 25 MHz | setup +1.365 ns, hold met | setup +0.360 ns, hold met | yes / yes |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | met | yes / yes |
-| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst 0.334 ns at ss | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | yes / no |
-| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 123.3 ps; mean 5.259 ns, flop skew 0.642 ns, SRAM pins within 0.198 ns, port registers within 0.214 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
+| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst 0.370 ns at ss | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | yes / no |
+| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 124.7 ps; mean 5.480 ns, flop skew 0.661 ns, SRAM pins within 0.110 ns, port registers within 0.177 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles | 22,746 cycles | yes / yes |
-| instances | about 38,000 | 40,215 synthesized | 40,293 synthesized | estimate |
+| instances | about 38,000 | 40,217 synthesized | 40,293 synthesized | estimate |
 | correlator lanes | 8 to 15 | 8 | 8 | yes / yes |
-| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um, 48.03% at the floorplan, 52.68% at the end (`make utilization`) | same outline | yes / yes |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.131% VPWR, 0.125% VGND | 0.131% VPWR, 0.125% VGND | yes / yes |
-| power | - | 134.7 mW on the workload at tt_025C_1v80 | 135.2 mW | - |
+| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um, 48.01% at the floorplan, 52.73% at the end (`make utilization`) | same outline | yes / yes |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.578% VPWR, 0.644% VGND, fed at the 38 met5 strap ends of each rail on the west and east edges | 0.131% VPWR, 0.125% VGND, fed along every met5 strap | yes / not judged for an edge feed |
+| power | - | 134.3 mW on the workload at tt_025C_1v80 | 135.2 mW | - |
 | routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 53 antenna nets | yes / no |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | clean | yes / yes |
-| scan | full scan, chains by domain | 8 chains of 666 flops on clk, 1 of 88 on hclk, all shift through (scripts/scan_shift.sh) | 660 to 672 flops on clk, 88 on hclk, all shift through | yes / yes |
+| scan | full scan, chains by domain | 8 chains of 666 or 667 flops on clk, 1 of 87 on hclk, all shift through (scripts/scan_shift.sh) | 660 to 672 flops on clk, 88 on hclk, all shift through | yes / yes |
 | ECO budget | at most 150 added, 300 moved, tree frozen | (base) | 150 added, 151 moved, frozen items pass | - / yes |
 | equivalence | layout netlist against the synthesized one | pass | no register differs, 3 sampler bits undecided at the check's limit, proved by ABC (`make eco-equiv`) | - / no (tool) |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1% lines, 98.8% branches | yes / yes |
-| mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 control | 30 of 30, 18 of 20 control | yes / yes |
+| mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 control | 30 of 30, 18 of 20 control | yes / yes |
 | four-state, reset | no control output unknown after reset | pass (scripts/four_state.sh) | pass | yes / yes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, from one `make signoff` on a clean clone (resumed once, see above) | SIGNOFF OPEN, 25 passed (every failure on the pending list) | yes / no |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, from `make signoff-run project-checks` in the eleventh run's folder (see Status) | SIGNOFF OPEN, 25 passed (every failure on the pending list) | yes / no |
 
-## Status
+## Open items
 
-Closed: revision A, with every target above except the tree's skew aim,
-and its hand-off views (`make views`, read back within 3 ps of the
-sign-off), report excerpts (runs/handoff/revision_a) and integration guide
-(doc/integration.rst). Both revisions' cycle traces against the reference
-model, with per-tile stalls, the largest exposure and a digest of each
-output trace, are in runs/cycle_traces.rst. The RTL was frozen at commit
-1fffae0 and then changed only by the repairs above (commits 24628a8 to
-f37a535), which leave both revisions' cycle traces as they were.
+Closed: revision A with the repairs, with every target above except the
+tree's skew aim, its report excerpts (runs/handoff/revision_a) and the
+integration guide (doc/integration.rst). Both revisions' cycle traces
+against the reference model, with per-tile stalls, the largest exposure
+and a digest of each output trace, are in runs/cycle_traces.rst. The RTL
+was frozen at commit 1fffae0 and then changed only by the repairs (commits
+24628a8 to f37a535), which leave both revisions' cycle traces as they were.
 
-Open: the repairs' layout. The eleventh closing run must finish and sign
-off revision A, and revision B must then be built on it. With the grid fed
-only at the met5 strap ends, the flow's own analysis of the eleventh run's
-routed database gave 4.4% on VPWR and 4.0% on VGND at ff_n40C_1v95 with its
-default activity (0.286 W, about twice the workload's), but it took the
-west pins alone and ignored the east ones, so that is the drop of a feed
-from one edge (runs/signoff_closing.rst). The sign-off's figure, at the
-workload's power on the final database, is not yet measured.
+Open: revision B on the repaired base. Its ECO stage and sign-off
+(`make eco-signoff eco-equiv eco-checks`, 8 threads) ran on the twelfth
+run's final database and ended in `SIGNOFF FAIL msc_eco: 23 passed`, with
+frozen, clocks and goals failed beyond the pending list, and equivalence,
+antennas, setup and slew open; its last route read -1.593 ns of setup on
+the touched nets. Those failures were not read, and signoff/pending still
+holds the figures of Release 1.0's revision B (runs/eco_revision_b.rst).
 
-Open: revision B. Its setup miss is structural. Revision B holds the
+Open: revision B's timing. Its setup miss is structural. Revision B holds the
 coordinate stage and enables the carry registers in the same cycle as the
 conflict check of the pair entering the issue stage, so the entering
 pixel's coordinates, chosen at the pair registers, must cross 770 um to the
@@ -151,14 +125,14 @@ for the 53 antenna nets. The revision-B database,
 GDS, views (`make eco-views`) and excerpts (runs/handoff/revision_b) are
 delivered for planning only.
 
-Known weaknesses: the delay cells of revision A's clock tree are 893 on
+Known weaknesses: the delay cells of revision A's clock tree are 884 on
 clk, above the few hundred aimed at, and the flop skew after routing is
-0.64 ns against the 0.4 ns aimed at; the revision-B stage was not run
-twice from clean clones on the tenth run's base (the base flow repeats to
-the final database); OpenROAD's antenna repair names new
+0.66 ns against the 0.4 ns aimed at; the flow's own IR analysis feeds the
+west strap ends alone and reads several times the sign-off's drop; the twelfth run's revision A was not built again from a clean clone (the
+tenth run's flow repeated byte for byte to its final database); OpenROAD's antenna repair names new
 diodes by a count and crashes on a taken name, which the timing ECO now
 avoids by renumbering the diodes (runs/signoff_closing.rst);
-setup holds only +0.004 ns of margin at ss; the Liberty views carry no
+the Liberty views carry no
 derate; the gate simulations give every flop and latch a 1 ns clock-to-Q
 delay and no other delay, so they check connectivity and reset, and leave
 timing to static analysis; revision B's database was not built by the same
@@ -206,7 +180,9 @@ ABC on the equivalence points that this sign-off leaves undecided
 the ECO database (`make eco-checks`). The base part took 2 h 10 min on 8
 threads in the ninth closing run and about 2 h 15 min in the tenth (not
 counting its stopped first timing ECO), about half of it in routing, the
-timing ECO's route sessions and the sign-off decks, and the ECO stage 2 h 19 min
+timing ECO's route sessions and the sign-off decks. In the eleventh and
+twelfth runs, on a slower machine, the floorplan to the detailed route took
+about 2 h 10 min, the timing ECO 76 minutes and the sign-off run 36 minutes, and the ECO stage 2 h 19 min
 more on 6 threads in run `eco_revision_b_output`. Each step runs only after the one before it passes, so
 after a failed sign-off run the next targets by hand.
 
