@@ -92,7 +92,9 @@ exposure's first reference unless a later overlap tile of this exposure
 comes to wait for a reference, which is then a framing error. An exposure
 without overlap tiles loads a first reference offered during it and keeps
 it, without an error, for the next exposure, also when it is still loading
-at the end.
+at the end. If such an exposure aborts, the reference is kept as well,
+provided that its beat 0 was loaded after the exposure's tile 0 was taken
+(see Framing and recovery).
 
 Framing and recovery
 ~~~~~~~~~~~~~~~~~~~~
@@ -113,12 +115,15 @@ has ``s_ref_tuser = 0``                                   each run of dropped be
 later overlap tile waits for its reference, and the       reference error; exposure aborted; the beat is
 reference beat 0 offered has ``s_ref_tuser = 1``          kept for the next exposure
 ``s_ref_tlast`` misplaced                                 reference error; exposure aborted if active
+``s_ref_tuser = 1`` on a beat after beat 0 of a           reference error; exposure aborted if active;
+reference that is loading                                 the beat is kept for the next exposure
 beat 0 of a later reference waits for the buffer, and     reference error; exposure aborted; the beat is
 beat 1 or 2 has ``s_ref_tuser = 1``                       kept for the next exposure
 exposure ends with a later reference loaded or loading    reference error; that reference is dropped
 after an error                                            tile input drops beats up to one with
                                                           ``tuser[0] = 1``; reference input drops beats up
-                                                          to one with ``tuser = 1``; each keeps that beat
+                                                          to one with ``tuser = 1``, unless it keeps a
+                                                          first reference as below; each keeps that beat
 exposure aborted before its own tile 0 beat 0 was taken   that beat is dropped too when it comes, with
 or dropped                                                the beats that follow it
 exposure aborted before its first reference began, after  the next first reference is dropped too, also
@@ -126,7 +131,19 @@ one of its overlap tiles reached the tile input, and not  after the next exposur
 by ``s_tile_tuser[0] = 1`` on a wrong beat
 exposure aborted before its first reference began and     the next first reference is kept for the next
 before any of its overlap tiles reached the tile input    exposure
+exposure aborted by the tile input while the reference    that reference is kept for the next exposure,
+buffer holds or loads a first reference whose beat 0      and the reference input does not resynchronize
+was loaded after the exposure's tile 0 was taken
 ========================================================  ===============================================
+
+Each input owes at most three first beats to aborted exposures at a time
+(the two rows on beats that are dropped too). Every aborted exposure adds
+one, also while earlier ones are still owed, and each dropped beat with
+``tuser[0] = 1`` (``s_ref_tuser = 1``) pays one. If a fourth exposure
+aborts before the first owed beat has come, its own beat is not owed, and
+the next exposure takes it. If more than three exposures in a row abort
+before you have sent their tile 0 or their first reference, assert
+``rst_n`` before the next encoder transfer.
 
 A run of dropped beats ends at the next beat with ``tuser[0] = 1`` (on the
 reference input ``s_ref_tuser = 1``) that the input keeps, or at an exposure
@@ -163,10 +180,23 @@ which is also the first cycle in which the tile input can see a framing
 error of the exposure, and an abort reaches the reference input one cycle
 after the error. A first reference whose beat 0 reaches the head of the
 reference input no later than beat 0 of tile 0 reaches the head of the tile
-input has therefore begun before any abort. This holds when beat 0 is
-transferred no later than beat 0 of tile 0 and no more beats wait ahead of it
-than ahead of tile 0. It does not hold while the reference input is still
-dropping the first reference of an earlier aborted exposure.
+input has therefore begun before any abort, and no later than tile 0 was
+taken. This holds when beat 0 is transferred no later than beat 0 of tile 0
+and no more beats wait ahead of it than ahead of tile 0. It does not hold
+while the reference input is still dropping the first reference of an
+earlier aborted exposure.
+
+Nor can the block tell from the reference alone whether a first reference
+that was loading or loaded when an exposure aborted is that exposure's own
+or the next one's. It takes one whose beat 0 was loaded no later than the
+cycle in which beat 0 of the exposure's tile 0 was taken as the exposure's
+own, and drops it with the exposure. One loaded later can only be the next
+exposure's, and is kept. This holds for every abort that starts at the tile
+input, also for ``s_tile_tuser[0] = 1`` on a wrong beat. During an exposure
+without overlap tiles, your source must offer the next exposure's first
+reference only after beat 3 of the current exposure's tile 0 has been
+transferred. The tile input holds at most three beats that it has not
+taken, so beat 3 can only be transferred after beat 0 was taken.
 
 Encoder port
 ~~~~~~~~~~~~

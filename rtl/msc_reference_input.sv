@@ -20,6 +20,7 @@ module msc_reference_input (
 
     input  logic        reference_taken,
     input  logic        reference_wanted,
+    input  logic        first_tile_taken,
     output logic        reference_ready,
     output logic        reference_abort,
     output logic        reference_error,
@@ -45,8 +46,10 @@ module msc_reference_input (
     mode_t       mode;
     buffer_t     buffer;
     logic        buffer_first;
+    logic        buffer_next;
     logic        first_seen;
-    logic        first_skip;
+    logic        first_tile_seen;
+    logic [1:0]  skip_count;
     logic        exposure_active_q;
     logic        drop_run;
     logic [5:0]  load_row;
@@ -68,6 +71,13 @@ module msc_reference_input (
     logic        exposure_start;
     logic        exposure_end;
     logic        can_start;
+    logic        skip_pending;
+    logic        skip_used;
+    logic        skip_added;
+    logic        loading_head;
+    logic        restart_error;
+    logic        keep_next;
+    logic        own_error;
     logic        start_load;
     logic        first_drop;
     logic        later_error;
@@ -97,12 +107,17 @@ module msc_reference_input (
     assign exposure_end   = ~exposure_active & exposure_active_q;
 
     // Classify the head beat
-    assign can_start   = mode == RUN && buffer == FREE && exposure_active && !exposure_start && !abort && head_valid;
-    assign start_load  = can_start && (first_seen ? !head_first : head_first && !first_skip);
-    assign first_drop  = can_start && !first_seen && (!head_first || first_skip);
-    assign later_error = can_start && first_seen && head_first && reference_wanted;
+    assign skip_pending = skip_count != 2'd0;
+    assign can_start    = mode == RUN && buffer == FREE && exposure_active && !exposure_start && !abort && head_valid;
+    assign start_load   = can_start && (first_seen ? !head_first : head_first && !skip_pending);
+    assign first_drop   = can_start && !first_seen && (!head_first || skip_pending);
+    assign later_error  = can_start && first_seen && head_first && reference_wanted;
 
-    assign load_beat     = start_load || (mode == RUN && buffer == LOADING && !abort && head_valid);
+    // A first beat inside a reference is a restart of the source, so the
+    // beat stays at the head for the next exposure.
+    assign loading_head  = mode == RUN && buffer == LOADING && !abort && head_valid;
+    assign restart_error = loading_head && head_first;
+    assign load_beat     = start_load || (loading_head && !head_first);
     assign load_final    = load_row == 6'd55 && load_word == 4'd13;
     assign framing_error = load_beat && head_last != load_final;
 
@@ -114,10 +129,20 @@ module msc_reference_input (
 
     assign end_drop = exposure_end && !buffer_first && (buffer == LOADING || buffer == READY);
 
+    // Keep the next exposure's first reference through an abort from the tile input
+    // A first reference that began after the exposure's tile 0 was taken
+    // belongs to the next exposure, because the exposure's own first
+    // reference must begin no later than its tile 0.
+    assign own_error = framing_error || later_error || queue_error || restart_error;
+    assign keep_next = abort && !own_error && buffer_first && buffer_next && (buffer == LOADING || buffer == READY);
+
+    assign skip_used  = head_valid && head_take && head_first && skip_pending;
+    assign skip_added = abort && abort_skip && !first_seen;
+
     always_comb begin
         case (mode)
             DISCARD: head_take = !exposure_start;
-            RECOVER: head_take = !exposure_start && (!head_first || first_skip);
+            RECOVER: head_take = !exposure_start && (!head_first || skip_pending);
             default: head_take = load_beat || first_drop;
         endcase
     end
@@ -130,8 +155,10 @@ module msc_reference_input (
             mode              <= DISCARD;
             buffer            <= FREE;
             buffer_first      <= 1'b0;
+            buffer_next       <= 1'b0;
             first_seen        <= 1'b0;
-            first_skip        <= 1'b0;
+            first_tile_seen   <= 1'b0;
+            skip_count        <= 2'd0;
             exposure_active_q <= 1'b0;
             drop_run          <= 1'b0;
             load_row          <= 6'd0;
@@ -162,9 +189,13 @@ module msc_reference_input (
                 load_address <= 9'd0;
             end
 
+            if (first_tile_taken) begin
+                first_tile_seen <= 1'b1;
+            end
             if (start_load) begin
                 buffer       <= LOADING;
                 buffer_first <= head_first;
+                buffer_next  <= head_first && first_tile_seen;
                 first_seen   <= 1'b1;
             end
             if (load_beat && load_final && !framing_error) begin
@@ -174,7 +205,7 @@ module msc_reference_input (
             // Track runs of dropped beats, as the tile input does
             if (exposure_start) begin
                 drop_run <= mode == RECOVER && drop_run;
-            end else if (head_valid && head_first && mode != DISCARD && !first_skip) begin
+            end else if (head_valid && head_first && mode != DISCARD && !skip_pending) begin
                 drop_run <= 1'b0;
             end else if (first_drop || (mode == RECOVER && head_take)) begin
                 drop_run <= 1'b1;
@@ -202,9 +233,11 @@ module msc_reference_input (
 
             // Follow the exposure
             if (exposure_start) begin
-                mode          <= RUN;
-                first_seen    <= buffer == LOADING || buffer == READY;
-                release_armed <= 1'b0;
+                mode            <= RUN;
+                first_seen      <= buffer == LOADING || buffer == READY;
+                first_tile_seen <= 1'b0;
+                buffer_next     <= 1'b0;
+                release_armed   <= 1'b0;
                 if (buffer == USED) begin
                     buffer <= FREE;
                 end
@@ -220,15 +253,17 @@ module msc_reference_input (
             end
 
             // Drop the aborted exposure's first reference too if it has not begun
-            // The skip outlasts the start of the next exposure.
-            if (abort && abort_skip && !first_seen) begin
-                first_skip <= 1'b1;
-            end else if (head_valid && head_take && head_first) begin
-                first_skip <= 1'b0;
+            // The skips outlast the start of the next exposure, and aborts can
+            // follow each other before the first of those references arrives.
+            // The count holds three.
+            if (skip_added && !skip_used && skip_count != 2'd3) begin
+                skip_count <= skip_count + 2'd1;
+            end else if (skip_used && !skip_added) begin
+                skip_count <= skip_count - 2'd1;
             end
 
             // Drop the reference and resynchronize after an error
-            if (framing_error || later_error || queue_error || abort) begin
+            if (own_error || (abort && !keep_next)) begin
                 mode <= RECOVER;
                 if (buffer != USED) begin
                     buffer <= FREE;
@@ -244,9 +279,9 @@ module msc_reference_input (
             reference_abort <= 1'b0;
         end else begin
             // The aborted exposure's own first reference was counted with the abort
-            reference_error <= framing_error || later_error || queue_error || end_drop
-                            || (first_drop && !drop_run && !(head_first && first_skip));
-            reference_abort <= (framing_error && exposure_active) || later_error || queue_error;
+            reference_error <= own_error || end_drop
+                            || (first_drop && !drop_run && !(head_first && skip_pending));
+            reference_abort <= ((framing_error || restart_error) && exposure_active) || later_error || queue_error;
         end
     end
 

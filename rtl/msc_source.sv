@@ -90,6 +90,7 @@ module msc_source #(
     logic             abort_skip_reference;
     logic             reference_taken;
     logic             reference_wanted;
+    logic             first_tile_taken;
     logic [1:0]       load_enable;
     logic [8:0]       load_address;
     logic [31:0]      load_data;
@@ -110,6 +111,7 @@ module msc_source #(
         .reference_abort        (reference_abort),
         .reference_taken        (reference_taken),
         .reference_wanted       (reference_wanted),
+        .first_tile_taken       (first_tile_taken),
         .beat_valid             (beat_valid),
         .beat_data              (beat_data),
         .beat_row               (beat_row),
@@ -168,6 +170,7 @@ module msc_source #(
         .fill_done_half    (fill_done_tile[0]),
         .reference_taken   (reference_taken),
         .reference_wanted  (reference_wanted),
+        .first_tile_taken  (first_tile_taken),
         .reference_ready   (reference_ready),
         .reference_abort   (reference_abort),
         .reference_error   (reference_error),

@@ -19,6 +19,7 @@ module msc_tile_input (
     input  logic        reference_abort,
     output logic        reference_taken,
     output logic        reference_wanted,
+    output logic        first_tile_taken,
 
     output logic        beat_valid,
     output logic [31:0] beat_data,
@@ -60,7 +61,7 @@ module msc_tile_input (
     logic        tile_correlate;
     logic        overlap_seen;
     logic        overlap_reached;
-    logic        first_skip;
+    logic [1:0]  skip_count;
     logic        drop_run;
 
     logic [31:0] head_data;
@@ -87,6 +88,9 @@ module msc_tile_input (
     logic        first_drop;
     logic        first_misplaced;
     logic        first_taken;
+    logic        skip_pending;
+    logic        skip_used;
+    logic        skip_added;
     logic        overlap_arrival;
     logic        tile_accept;
     logic        body_take;
@@ -119,7 +123,8 @@ module msc_tile_input (
                            && (!head_overlap || (reference_ready && (!has_predecessor || parameters_valid)));
 
     // Drop the aborted exposure's own first beat when it comes after the abort
-    assign first_drop  = boundary && head_valid && mode == WAIT_FIRST && (!head_user[0] || first_skip);
+    assign skip_pending = skip_count != 2'd0;
+    assign first_drop   = boundary && head_valid && mode == WAIT_FIRST && (!head_user[0] || skip_pending);
     assign start_error = boundary && head_valid && !first_drop
                       && ((mode == RUN && head_user[0]) || ((mode == RUN || head_user[0]) && head_last));
     assign body_error  = in_tile && head_valid
@@ -139,6 +144,9 @@ module msc_tile_input (
     assign external_abort = reference_abort && exposure_active
                          && (mode == WAIT_FIRST || mode == RUN || mode == HOLD);
 
+    assign skip_used  = head_valid && head_take && head_user[0] && skip_pending;
+    assign skip_added = (framing_error || external_abort) && !exposure_start && mode == WAIT_FIRST && !first_taken;
+
     assign tile_accept = boundary && head_valid && !start_error && !first_drop && resources_ready && !external_abort;
     assign body_take   = in_tile && head_valid && !body_error;
 
@@ -147,14 +155,14 @@ module msc_tile_input (
     assign restart         = (framing_error && first_misplaced) || queue_restart;
 
     // Note what the exposure has met of its own
-    assign first_taken     = head_valid && head_take && head_user[0] && !first_skip;
+    assign first_taken     = head_valid && head_take && head_user[0] && !skip_pending;
     assign overlap_arrival = boundary && head_valid && head_overlap && !first_drop;
 
     // Take, drop or hold the head beat
     always_comb begin
         case (mode)
             DISCARD: head_take = !exposure_start;
-            RECOVER: head_take = !exposure_start && (!head_user[0] || first_skip);
+            RECOVER: head_take = !exposure_start && (!head_user[0] || skip_pending);
             WAIT_FIRST, RUN: head_take = first_drop || tile_accept || body_take
                                       || (framing_error && !first_misplaced);
             default: head_take = 1'b0;
@@ -171,6 +179,7 @@ module msc_tile_input (
     assign reference_taken   = tile_accept && head_overlap;
     assign correlation_start = tile_accept && head_overlap && has_predecessor;
     assign reference_wanted  = boundary && head_valid && head_overlap && overlap_seen && !start_error;
+    assign first_tile_taken  = tile_accept && mode == WAIT_FIRST;
 
     assign tile_complete = tile_pending && (tile_correlate ? correlation_done : last_written);
 
@@ -188,7 +197,7 @@ module msc_tile_input (
             tile_correlate    <= 1'b0;
             overlap_seen      <= 1'b0;
             overlap_reached   <= 1'b0;
-            first_skip        <= 1'b0;
+            skip_count        <= 2'd0;
             drop_run          <= 1'b0;
         end else begin
             exposure_active_q <= exposure_active;
@@ -218,7 +227,7 @@ module msc_tile_input (
             // started in recovery is not counted again by the next exposure.
             if (exposure_start) begin
                 drop_run <= mode == RECOVER && drop_run;
-            end else if (head_valid && head_user[0] && mode != DISCARD && !first_skip) begin
+            end else if (head_valid && head_user[0] && mode != DISCARD && !skip_pending) begin
                 drop_run <= 1'b0;
             end else if (first_drop || (mode == RECOVER && head_take)) begin
                 drop_run <= 1'b1;
@@ -237,8 +246,14 @@ module msc_tile_input (
             if (overlap_arrival) begin
                 overlap_reached <= 1'b1;
             end
-            if (head_valid && head_take && head_user[0] && first_skip) begin
-                first_skip <= 1'b0;
+            // Count the first beats still owed to aborted exposures
+            // Each exposure aborted before its own tile 0 leaves one first
+            // beat to drop, and aborts can follow each other before the first
+            // of those beats arrives. The count holds three.
+            if (skip_added && !skip_used && skip_count != 2'd3) begin
+                skip_count <= skip_count + 2'd1;
+            end else if (skip_used && !skip_added) begin
+                skip_count <= skip_count - 2'd1;
             end
 
             // Start, end or abort the exposure
@@ -250,8 +265,7 @@ module msc_tile_input (
                 overlap_seen    <= 1'b0;
                 overlap_reached <= 1'b0;
             end else if (framing_error || external_abort) begin
-                mode       <= RECOVER;
-                first_skip <= mode == WAIT_FIRST && !first_taken;
+                mode <= RECOVER;
             end else if (exposure_end && (mode == WAIT_FIRST || mode == RUN)) begin
                 mode <= HOLD;
             end
