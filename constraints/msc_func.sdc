@@ -103,7 +103,10 @@ msc_port_budget $clk_arrival $encoder_budget enc_*
 msc_port_budget $clk_arrival $mosaic_budget m_out_*
 
 # hclk interface
-msc_port_budget $hclk_arrival $bus_budget ahb_*
+# hresetn is released just after a rising edge of hclk, as AHB-Lite requires,
+# and its one-stage synchronizer relies on that, so the release carries the bus
+# budget and is checked for recovery and removal like any hclk input.
+msc_port_budget $hclk_arrival $bus_budget {ahb_* hresetn}
 
 # Test ports
 # Chains 0 to 7 shift on clk and chain 8 on hclk. scan_en and scan_mode reach
@@ -139,12 +142,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # Resets
-# rst_n is asynchronous. hresetn asserts asynchronously and is released just
-# after a rising edge of hclk, as AHB-Lite requires. Both reach only their
-# reset synchronizers, or every register of their domain through the scan
-# bypass, and no clock of the block launches them, so they are bounded like a
-# crossing.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# rst_n is asynchronous. It reaches only its reset synchronizer, or every clk
+# register through the scan bypass, and no clock of the block launches it, so
+# it is bounded like a crossing.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
 
 # An asynchronous reset has no hold or removal relation to a launch clock.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports rst_n]

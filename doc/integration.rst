@@ -136,10 +136,13 @@ Resets
 
 rst_n resets the clk domain and hresetn the hclk side of the bridge. Both
 are active low and assert asynchronously. rst_n releases through a
-two-stage synchronizer. hresetn releases through a one-stage synchronizer,
-so you must release it just after a rising edge of hclk, as AHB-Lite
-requires. The constraints bound each of them to 12.0 ns from the pin to
-any register and time no hold on them.
+two-stage synchronizer, and the constraints bound it to 12.0 ns from the
+pin to any register and time no hold on it. hresetn releases through a
+one-stage synchronizer, so you must release it just after a rising edge of
+hclk, as AHB-Lite requires. Its release is timed as an hclk input with the
+bus budget (see Port budgets), for recovery and removal at that
+synchronizer in the functional mode, and at every hclk register through
+the scan bypass in the shift mode.
 
 =======  ==========================  ==============
 Reset    Minimum length              At 12 and 20 ns
@@ -169,6 +172,7 @@ Ports                                   Clock  func (ns)   shift (ns)
 ``enc_*``                               clk    6.6         10.0
 ``m_out_*``                             clk    5.4         10.0
 ``ahb_*``                               hclk   9.0         10.0
+hresetn (release)                       hclk   9.0         10.0
 ``scan_in[0..7]``, ``scan_out[0..7]``   clk    6.0         10.0
 ``scan_in[8]``, ``scan_out[8]``         hclk   6.0         10.0
 ``scan_en``, ``scan_mode``              both   held at 0   10.0
@@ -181,7 +185,7 @@ Scan and test modes
 -------------------
 
 Every flop is a scan flop on one of nine chains: chains 0 to 7 on clk, of
-666 flops each, and chain 8 on hclk, of 88 flops. ``scan_in[i]`` and
+666 or 667 flops, and chain 8 on hclk, of 87 flops. ``scan_in[i]`` and
 ``scan_out[i]`` are the ends of chain i. No chain mixes clocks, so there
 are no lockup latches.
 
@@ -195,7 +199,7 @@ capture   1            0          capture with the shift mode's constraints
 
 In scan mode the reset synchronizers are bypassed, so the tester drives
 every register's reset from rst_n and hresetn and holds it steady while the
-chains shift. Every clock gate is enabled in scan mode. A chain of 666 flops
+chains shift. Every clock gate is enabled in scan mode. A chain of 667 flops
 shifts in 27 us. All nine chains shift through in the simulation of the
 routed netlist.
 

@@ -471,7 +471,9 @@ hresetn  Clears the hclk side of the bridge. ``ahb_hreadyout`` is 1 and
          ``ahb_hresp`` OKAY in reset. A transfer whose request reached the
          clk side is performed once and its result dropped. The clk domain
          runs on. Must be released synchronously to hclk, just after a
-         rising edge, as AHB-Lite requires.
+         rising edge, as AHB-Lite requires. The release is timed as an
+         hclk input with the bus budget, for recovery and removal at the
+         synchronizer.
 =======  =====================================================================
 
 Minimum reset lengths, which cover the reset synchronizers and the
@@ -603,16 +605,13 @@ horizontal straps, both at a pitch of 108.8 um. The met5 straps cross every
 macro and drop onto its met4 rings. Signals use met1 to met4 only.
 
 Each SRAM is analysed at about 10.6 mW: 4.6 mW from its Liberty (13.8 pJ a
-clock edge on each port at 83.3 MHz) plus the 6 mW that the limits add. With
-the whole block at about 0.2 W and the grid fed only at the ends of its met5
-straps, the first placed database gave a static drop of 2.7% on each rail
-(run ``keep_size``), so the met5 straps were widened from 3.2 to 4.8 um to
-leave margin for the clock tree. The placed database at eight lanes then
-gave 1.01% on VPWR and 1.05% on VGND (run ``lanes_8``). The straps now run
-to the west and east die edges, and the block's supply pins are their ends.
-On the routed database of the eleventh closing run the same analysis gave
-4.4% on VPWR and 4.0% on VGND at 0.286 W, about twice the workload's power,
-with the east pins left out by the analysis.
+clock edge on each port at 83.3 MHz) plus the 6 mW that the limits add. The
+met5 straps are 4.8 um wide and run to the west and east die edges, and the
+block's supply pins are their ends, because the chip can reach met5 only
+there. The sign-off's static IR analysis feeds each rail at those pins
+alone. The drop that it gives on the final database of each revision is in
+the README, and the integration guide gives it with the power that it
+assumes. The history of the strap width and the feed is in the run records.
 
 Clock tree
 ----------

@@ -20,13 +20,14 @@ proc slow_clock_pins { limit } {
 }
 
 # Find the registers on port paths
-# Clock, reset and test-control ports reach every register and carry no
-# port budget of their own, so they are left out.
+# The clock ports, rst_n and the test-control ports reach every register and
+# carry no port budget of their own, so they are left out. hresetn carries the
+# bus budget, and its synchronizer stage is a port register.
 proc port_register_names { } {
   set inputs {}
   set outputs {}
   foreach port [get_ports *] {
-    if { [get_full_name $port] in {clk hclk rst_n hresetn scan_en scan_mode} } {
+    if { [get_full_name $port] in {clk hclk rst_n scan_en scan_mode} } {
       continue
     }
     switch [get_property $port direction] {

@@ -64,8 +64,9 @@ module msc #(
         .rst_n_out (core_rst_n)
     );
 
-    // hresetn is released synchronously to hclk, so one stage cannot go
-    // metastable, and the bus is served from the second hclk edge after it.
+    // hresetn is released just after a rising edge of hclk and is timed as an
+    // hclk input, so one stage cannot go metastable, and the bus is served
+    // from the second hclk edge after the release.
     msc_reset_sync #(
         .STAGES (1)
     ) bus_reset (

@@ -49,12 +49,6 @@ reason = "rst_n asserts asynchronously and releases through the two-stage reset 
 
 [[crossing]]
 scheme = "other"
-from = ["hresetn"]
-modes = ["func"]
-reason = "hresetn asserts asynchronously and, as AHB-Lite requires, is released just after a rising edge of hclk, so its reset synchronizer has one stage, which the reset scheme's two-stage rule cannot describe; the release is bounded by the SDC's 12 ns maximum delay"
-
-[[crossing]]
-scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, so the tester drives the reset of every register directly and holds it steady while the chains shift"
