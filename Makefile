@@ -286,6 +286,7 @@ ci-gate: global_place $(SRAM_LEF_COPY)
 ci-checks: ci-gate
 	openroad -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	openroad -no_splash -no_init -exit tests/cases/macro_turned.tcl 2>&1 | tee $(LOGS)/macro_turned.log
+	openroad -no_splash -no_init -exit tests/cases/chain_on_reset_stage.tcl 2>&1 | tee $(LOGS)/chain_on_reset_stage.log
 	CHECK_DB=$(CI_DB) scripts/scan_shift.sh
 	CHECK_DB=$(CI_DB) scripts/scan_shift.sh --cut-chain 3
 	CHECK_DB=$(CI_DB) scripts/four_state.sh

@@ -9,18 +9,35 @@ module msc_reset_sync #(
     output logic rst_n_out
 );
 
-    logic [STAGES-1:0] stage;
+    logic first_stage;
+    logic last_stage;
 
     always_ff @(posedge clk or negedge rst_n_in) begin
         if (!rst_n_in) begin
-            stage <= '0;
+            first_stage <= 1'b0;
         end else begin
-            stage <= STAGES'({stage, 1'b1});
+            first_stage <= 1'b1;
         end
+    end
+
+    if (STAGES == 1) begin : single
+        assign last_stage = first_stage;
+    end else begin : chain
+        logic [STAGES-2:0] later_stage;
+
+        always_ff @(posedge clk or negedge rst_n_in) begin
+            if (!rst_n_in) begin
+                later_stage <= '0;
+            end else begin
+                later_stage <= (STAGES-1)'({later_stage, first_stage});
+            end
+        end
+
+        assign last_stage = later_stage[STAGES-2];
     end
 
     // Bypass the synchronizer in scan mode so that the reset port controls
     // every register directly during test.
-    assign rst_n_out = scan_mode ? rst_n_in : stage[STAGES-1];
+    assign rst_n_out = scan_mode ? rst_n_in : last_stage;
 
 endmodule
