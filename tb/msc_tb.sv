@@ -147,6 +147,7 @@ module msc_tb;
     class stream_job;
         int gate;
         int delay;
+        int spacing = 1;
         logic [31:0] data [$];
         logic [1:0]  user [$];
         bit          last [$];
@@ -385,6 +386,13 @@ module msc_tb;
                     #(HOLD);
                 end
                 for (int beat = 0; beat < job.data.size(); beat++) begin
+                    if (beat > 0) begin
+                        repeat (job.spacing - 1) begin
+                            drive_beat(stream, '0, '0, 0, 0);
+                            @(posedge clk);
+                            #(HOLD);
+                        end
+                    end
                     while (source_gap_percent > 0 && random_below(100) < source_gap_percent) begin
                         drive_beat(stream, '0, '0, 0, 0);
                         @(posedge clk);
@@ -2582,11 +2590,15 @@ module msc_tb;
 
         // Abort before the first overlap tile, with the reference of tile 4 offered alongside tile 0
         // The reference has begun when the error is seen, so it is dropped and the next one kept.
-        task automatic recovery_early_reference(logic [47:0] position, real world_x, int error_tile, int error_beat);
+        // A spacing above 1 sends the reference at one beat in that many cycles, so it is still loading at the abort.
+        task automatic recovery_early_reference(logic [47:0] position, real world_x, int error_tile, int error_beat, int spacing);
             int zero [3] = '{0, 0, 0};
             exposure_plan plan;
-            $display("recovery: TLAST on beat %0d of plain tile %0d, tile 4 overlaps, its reference offered with tile 0",
-                     error_beat, error_tile);
+            stream_job loading;
+            string rate = "";
+            if (spacing > 1) rate = $sformatf(" at one beat in %0d cycles", spacing);
+            $display("recovery: TLAST on beat %0d of plain tile %0d, tile 4 overlaps, its reference offered with tile 0%s",
+                     error_beat, error_tile, rate);
             plan = new_plan(position);
             fill_scene(plan, world_x, zero, zero, 0);
             plan.model.overlap[4] = 1;
@@ -2595,17 +2607,152 @@ module msc_tb;
             prepare(plan);
             cut_stream(plan.tile_jobs[error_tile], error_beat);
             plan.tile_jobs[error_tile].watch_beat = error_beat;
+            loading = plan.reference_jobs[0];
+            loading.spacing = spacing;
+            loading.watch_beat = 783;
             plan.sent = error_tile;
             plan.aborted = 1;
             plan.tile_errors = 1;
             start_exposure(plan);
             if (error_tile == 0) expect_prompt_abort(plan, plan.tile_jobs[0], "the beat with TLAST");
             finish_exposure(plan);
+            if (spacing > 1 && loading.watch_taken >= 0 && loading.watch_taken < plan.tile_jobs[error_tile].watch_taken)
+                fail($sformatf("exposure %0d: the slow reference had loaded at cycle %0d, before the abort", plan.number, loading.watch_taken));
 
             plan = overlap_plan(position + 48'h100, world_x + 168.0);
             prepare(plan);
             run_exposure(plan);
             $display("exposure %0d: feathered with its own reference", plan.number);
+        endtask
+
+        // Abort two exposures in a row on TLAST at beat 5 of their first references, before the first tile 0 has come
+        // Each reference goes on in full after its early TLAST. Both tile 0s must be dropped when
+        // they come, with the tiles behind them, and count no tile error.
+        task automatic recovery_double_abort_tile(logic [47:0] position, real world_x);
+            exposure_plan plan;
+            stream_job late;
+            longint first_start;
+            $display("recovery: TLAST on beat 5 of the first reference in two exposures in a row, the first tile 0 5200 cycles after its strobe");
+            plan = overlap_plan(position, world_x);
+            prepare(plan);
+            run_exposure(plan);
+
+            for (int number = 1; number <= 2; number++) begin
+                plan = overlap_plan(position + 48'(256 * number), world_x + 168.0 * number);
+                plan.model.tiles = 0;
+                prepare(plan);
+                plan.reference_jobs[0].last[5] = 1;
+                plan.reference_jobs[0].watch_beat = 5;
+                if (number == 1) begin
+                    late = plan.tile_jobs[0];
+                    late.delay = 5200;
+                    late.watch_beat = 0;
+                end
+                plan.sent = 0;
+                plan.aborted = 1;
+                plan.reference_errors = 1;
+                start_exposure(plan);
+                if (number == 1) first_start = plan.accept_cycle;
+                expect_prompt_abort(plan, plan.reference_jobs[0], "beat 5 of the first reference");
+                finish_exposure(plan);
+                if (late.watch_taken >= 0)
+                    fail($sformatf("exposure %0d: the late tile 0 was taken at cycle %0d, before exposure %0d aborted",
+                                   plan.number - number + 1, late.watch_taken, plan.number));
+            end
+            $display("exposure %0d: aborted %0d cycles after exposure %0d started, both tile 0s still to come",
+                     plan.number, cycle - first_start, plan.number - 1);
+            run_own_exposures(plan, position + 48'h1000, world_x + 504.0, -1, 2);
+        endtask
+
+        // Abort two exposures in a row on TLAST at beat 0 of overlap tile 0, before the first reference has come
+        // Each tile 0 goes on in full after its early TLAST, so the second arrives behind the twelve
+        // dropped tiles of the first. Both first references must be dropped when they come.
+        task automatic recovery_double_abort_reference(logic [47:0] position, real world_x);
+            exposure_plan plan;
+            stream_job late;
+            longint first_start;
+            $display("recovery: TLAST on beat 0 of overlap tile 0 in two exposures in a row, the first reference 23700 cycles after its strobe");
+            plan = overlap_plan(position, world_x);
+            prepare(plan);
+            run_exposure(plan);
+
+            for (int number = 1; number <= 2; number++) begin
+                plan = overlap_plan(position + 48'(256 * number), world_x + 168.0 * number);
+                plan.model.tiles = 0;
+                prepare(plan);
+                plan.tile_jobs[0].last[0] = 1;
+                plan.tile_jobs[0].watch_beat = 0;
+                if (number == 1) begin
+                    late = plan.reference_jobs[0];
+                    late.delay = 23700;
+                    late.watch_beat = 0;
+                end
+                plan.sent = 0;
+                plan.aborted = 1;
+                plan.tile_errors = 1;
+                start_exposure(plan);
+                if (number == 1) first_start = plan.accept_cycle;
+                expect_prompt_abort(plan, plan.tile_jobs[0], "beat 0 of tile 0");
+                finish_exposure(plan);
+                if (late.watch_taken >= 0)
+                    fail($sformatf("exposure %0d: the late reference was taken at cycle %0d, before exposure %0d aborted",
+                                   plan.number - number + 1, late.watch_taken, plan.number));
+            end
+            $display("exposure %0d: aborted %0d cycles after exposure %0d started, both first references still to come",
+                     plan.number, cycle - first_start, plan.number - 1);
+            run_own_exposures(plan, position + 48'h1000, world_x + 504.0, -1, 2);
+        endtask
+
+        // Abort an exposure without overlap tiles in tile 6, after it began to load the next exposure's first reference
+        // The reference is offered 1000 cycles after the strobe, long after tile 0 was taken, so the
+        // next exposure must keep it, loaded in full or still loading. With early_next the reference
+        // after it is offered as soon as that next exposure starts.
+        task automatic recovery_kept_reference(logic [47:0] position, real world_x, int spacing, bit early_next);
+            exposure_plan plan;
+            exposure_plan next;
+            stream_job kept;
+            stream_job cut;
+            string offered = "after its own strobe";
+            if (early_next) offered = "as soon as the exposure before starts";
+            $display("recovery: TLAST in tile 6 of an exposure without overlap tiles, the next first reference 1000 cycles after its strobe at one beat in %0d cycles, the following one %s",
+                     spacing, offered);
+            plan = plain_plan(position, world_x);
+            plan.model.tiles = 6;
+            prepare(plan);
+            cut_stream(plan.tile_jobs[6], 300);
+            cut = plan.tile_jobs[6];
+            cut.watch_beat = 300;
+            plan.sent = 6;
+            plan.aborted = 1;
+            plan.tile_errors = 1;
+
+            // Queue the next exposure's first reference behind this strobe
+            next = overlap_plan(position + 48'h100, world_x + 168.0);
+            next.model.has_predecessor = 0;
+            prepare(next);
+            foreach (next.tile_jobs[index]) next.tile_jobs[index].gate++;
+            kept = next.reference_jobs.pop_front();
+            kept.delay = 1000;
+            kept.spacing = spacing;
+            kept.watch_beat = 783;
+            plan.reference_jobs.push_back(kept);
+            if (early_next) plan.reference_jobs.push_back(reference_stream(scene_reference(world_x + 336.0, 0.0), 1, kept.gate + 1));
+            run_exposure(plan);
+
+            // Check that the reference had loaded in full before the abort at full rate alone
+            if ((kept.watch_taken >= 0 && kept.watch_taken < cut.watch_taken) != (spacing == 1))
+                fail($sformatf("exposure %0d: the last beat of the next first reference was taken at cycle %0d and the TLAST of tile 6 at %0d",
+                               plan.number, kept.watch_taken, cut.watch_taken));
+
+            start_exposure(next);
+            finish_exposure(next);
+            $display("exposure %0d: feathered with the first reference that exposure %0d loaded", next.number, plan.number);
+
+            next = overlap_plan(position + 48'h200, world_x + 336.0);
+            prepare(next);
+            if (early_next) next.reference_jobs.delete();
+            run_exposure(next);
+            $display("exposure %0d: feathered with its own reference", next.number);
         endtask
 
         // Bounded error detection
@@ -2744,6 +2891,96 @@ module msc_tb;
             $display("exposure %0d: feathered with its own reference", plan.number);
         endtask
 
+        // Expect the exposure to end within ABORT_BOUND cycles of the watched beat being taken, or after its last tile
+        task automatic expect_abort_end(exposure_plan plan, stream_job job, string what);
+            int waited = 0;
+            while (job.watch_taken < 0) begin
+                @(posedge clk);
+                if (++waited > 20000) fail($sformatf("exposure %0d: %s was not taken within 20000 cycles", plan.number, what));
+            end
+            while (!enc_ready) begin
+                @(posedge clk);
+                if (plan.received == plan.sent && cycle - job.watch_taken > ABORT_BOUND && cycle - plan.last_beat_cycle > 2)
+                    fail($sformatf("exposure %0d: enc_ready still 0 %0d cycles after %s was taken and %0d after the last beat of its %0d tiles, the bound is %0d",
+                                   plan.number, cycle - job.watch_taken, what, cycle - plan.last_beat_cycle, plan.sent, ABORT_BOUND));
+            end
+            $display("exposure %0d: aborted, enc_ready back %0d cycles after %s was taken, %0d after its last beat",
+                     plan.number, cycle - job.watch_taken, what, cycle - plan.last_beat_cycle);
+            checks++;
+        endtask
+
+        task automatic offer_tiles_after_beat(stream_job watched, stream_job jobs [$], int delay);
+            while (watched.watch_taken < 0) @(posedge clk);
+            repeat (delay) @(posedge clk);
+            foreach (jobs[index]) tile_queue.push_back(jobs[index]);
+        endtask
+
+        // Restart the reference source inside the loading reference of tile 4
+        // Beat restart_beat of that reference is beat 0 of the next exposure's first reference, which
+        // must abort the exposure at once and be kept. The tile source restarts after tile 5 or sends
+        // all twelve tiles first. With hold_tiles it pauses after tile 0 until the restart, so the
+        // exposure has no tile left to send and its end shows the abort.
+        task automatic recovery_reference_restart(logic [47:0] position, real world_x, int restart_beat, bit hold_tiles, bit restart_tiles);
+            int zero [3] = '{0, 0, 0};
+            exposure_plan plan;
+            exposure_plan next;
+            stream_job restart;
+            stream_job held [$];
+            string tile_source = "sends its remaining tiles first";
+            if (restart_tiles) tile_source = "restarts after tile 5";
+            if (hold_tiles) tile_source = {tile_source, ", paused after tile 0"};
+            $display("recovery: reference source restarts at beat %0d of the tile 4 reference, tile source %s", restart_beat, tile_source);
+            plan = new_plan(position);
+            fill_scene(plan, world_x, zero, zero, 0);
+            for (int row = 0; row < 2; row++) begin
+                plan.model.overlap[4 * row] = 1;
+                plan.model.reference[4 * row] = scene_reference(world_x, 56.0 * row);
+            end
+            plan.model.tiles = hold_tiles ? 1 : 2;
+            prepare(plan);
+            // Cut the reference of tile 4 before the restart beat
+            while (plan.reference_jobs[1].data.size() > restart_beat) begin
+                void'(plan.reference_jobs[1].data.pop_back());
+                void'(plan.reference_jobs[1].user.pop_back());
+                void'(plan.reference_jobs[1].last.pop_back());
+            end
+            if (restart_tiles) while (plan.tile_jobs.size() > 6) void'(plan.tile_jobs.pop_back());
+            plan.sent = plan.model.tiles;
+            plan.aborted = 1;
+            plan.reference_errors = 1;
+
+            // Queue the next exposure's streams right behind, and the reference after them for its start
+            next = overlap_plan(position + 48'h100, world_x + 168.0);
+            next.model.has_predecessor = 0;
+            prepare(next);
+            restart = next.reference_jobs.pop_front();
+            restart.watch_beat = 0;
+            plan.reference_jobs.push_back(restart);
+            plan.reference_jobs.push_back(reference_stream(scene_reference(world_x + 336.0, 0.0), 1, restart.gate + 1));
+            foreach (next.tile_jobs[index]) plan.tile_jobs.push_back(next.tile_jobs[index]);
+            next.tile_jobs.delete();
+            if (hold_tiles) while (plan.tile_jobs.size() > 1) held.push_front(plan.tile_jobs.pop_back());
+
+            start_exposure(plan);
+            if (hold_tiles) begin
+                fork
+                    offer_tiles_after_beat(restart, held, 20);
+                join_none
+            end
+            expect_abort_end(plan, restart, "the restart beat");
+            finish_exposure(plan);
+
+            start_exposure(next);
+            finish_exposure(next);
+            $display("exposure %0d: feathered with the reference that restarted the source", next.number);
+
+            next = overlap_plan(position + 48'h200, world_x + 336.0);
+            prepare(next);
+            next.reference_jobs.delete();
+            run_exposure(next);
+            $display("exposure %0d: feathered with its own reference", next.number);
+        endtask
+
         task automatic test_recovery();
             int last_beats [3] = '{1, 391, 700};
             int delays [3] = '{50, 150, 250};
@@ -2768,10 +3005,19 @@ module msc_tb;
                 end
             end
             if (case_selected("early_reference")) begin
-                recovery_early_reference(48'h26_0000, 5376.0, 1, 300);
-                recovery_early_reference(48'h26_1000, 5712.0, 0, 0);
+                recovery_early_reference(48'h26_0000, 5376.0, 1, 300, 1);
+                recovery_early_reference(48'h26_1000, 5712.0, 0, 0, 1);
             end
             if (case_selected("late_tile")) recovery_late_tile(48'h2A_0000, 8064.0);
+            if (case_selected("double_abort_tile")) recovery_double_abort_tile(48'h2B_0000, 8736.0);
+            if (case_selected("double_abort_reference")) recovery_double_abort_reference(48'h2C_0000, 9576.0);
+            if (case_selected("kept_reference")) begin
+                recovery_kept_reference(48'h2D_0000, 10416.0, 1, 0);
+                recovery_kept_reference(48'h2D_1000, 10920.0, 13, 0);
+                recovery_kept_reference(48'h2D_2000, 11424.0, 1, 1);
+                recovery_kept_reference(48'h2D_3000, 11928.0, 13, 1);
+            end
+            if (case_selected("dropped_reference")) recovery_early_reference(48'h2E_0000, 12432.0, 1, 300, 13);
 
             test_ctrl = ENABLE | ERROR_IRQ_ENABLE;
             write_word(CTRL, test_ctrl);
@@ -2781,6 +3027,12 @@ module msc_tb;
             end
             if (case_selected("waiting_reference")) detection_waiting_reference(48'h29_0000, 7392.0);
             if (case_selected("waiting_last")) detection_waiting_tile(48'h28_0000, 7056.0);
+            if (case_selected("reference_restart")) begin
+                recovery_reference_restart(48'h2F_0000, 12768.0, 3, 0, 1);
+                recovery_reference_restart(48'h2F_1000, 13272.0, 200, 1, 0);
+                recovery_reference_restart(48'h2F_2000, 13776.0, 602, 1, 1);
+                recovery_reference_restart(48'h2F_3000, 14280.0, 602, 0, 0);
+            end
         endtask
 
         // Bridge responses across resets
@@ -2928,12 +3180,12 @@ module msc_tb;
             "flat":         begin run_budget = 200000; environment.test_flat(); end
             "prediction":   begin run_budget = 320000; environment.test_prediction(); end
             "first":        begin run_budget = 120000; environment.test_first(); end
-            "framing":      begin run_budget = 1540000; environment.test_framing(); environment.test_recovery(); end
+            "framing":      begin run_budget = 2300000; environment.test_framing(); environment.test_recovery(); end
             "resets":       begin run_budget = 120000; environment.test_resets(); end
             "bridge":       begin run_budget = 220000; environment.test_bridge(); environment.test_bridge_reset(); end
             "ahb":          begin run_budget = 600000; environment.test_ahb(); end
             "random":       begin run_budget = 200000; environment.test_random(); end
-            "recovery":     begin run_budget = 1200000; environment.test_recovery(); end
+            "recovery":     begin run_budget = 1900000; environment.test_recovery(); end
             "bridge_reset": begin run_budget = 120000; environment.test_bridge_reset(); end
             default:        fail($sformatf("unknown test %s", test));
         endcase
