@@ -119,6 +119,20 @@ rule, and it passes on the mutant. A copy of the bench with a 36 ns
 ``rst_n`` in that sweep, shorter than the minimum, did not tell the mutant
 apart either.
 
+The arguments were read again against the RTL of commit 601e331, in which
+the mutant check (``signoff run --only mutants``, 262 s) numbers the two
+survivors 102 (``overlap_seen``, msc_tile_input.sv:209) and 103
+(``core_ready``, msc_bridge_core.sv:57). ``msc_bridge_core`` has changed
+since the argument for mutant 100 only in ``response_error``, which is not
+on its path, so that argument stands as written. For mutant 102, the
+reference input's buffer can now also leave LOADING on a first-marked beat
+inside a reference, which moves the input to RECOVER as the other errors
+do, and an abort from the tile input can leave a first reference loading
+or ready, which keeps the buffer from being free. Neither gives a free
+buffer in the RUN mode with ``first_seen`` set before an overlap tile has
+taken a reference, so the argument stands. The monitors below were not
+run again.
+
 To back these arguments, a copy of the RTL was given three monitors that
 print a line in any cycle in which mutant 99, 100 or 110 would act
 differently from the RTL. None printed in the 12 runs, while the framing run
