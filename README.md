@@ -21,17 +21,25 @@ the east strip.
 
 ## Status
 
-Revision A (the base design) is laid out with the repairs of stream
-recovery after an abort, of the bridge's responses around both resets and
-of the power grid's feed (runs/stream_bridge_repairs.rst), and signed off.
+Revision A (the base design) was laid out and signed off with the first
+repairs of stream recovery after an abort, of the bridge's responses around
+both resets and of the power grid's feed (runs/stream_bridge_repairs.rst).
 The twelfth closing run, one `make signoff-run project-checks` at commit
 2bd429b on the 8 threads pinned in the flow, ended in
 `SIGNOFF PASS msc: 29 passed`, and the project's own checks passed on the
-same final database (runs/signoff_closing.rst). It ran in the eleventh
-closing run's build folder (commit f37a535), so make kept that run's stages
-up to the route, whose inputs had not changed, and ran the timing ECO and
-the later stages again. No clean clone has yet built this revision A from
-synthesis to its final database.
+same final database (runs/signoff_closing.rst).
+
+A second set of repairs has since changed the RTL and the constraints: two
+exposures aborted in a row, a next exposure's first reference kept through
+an abort, a restart of the reference source inside a reference, the
+release of `hresetn` timed as an hclk input, and the reset synchronizers'
+first stages named for the scan-end rule (runs/recovery_reset_timing.rst).
+The twelfth run's database predates them, so it no longer matches the RTL,
+and neither revision is laid out with them yet. The thirteenth closing run,
+one `make signoff` from synthesis on these repairs, is described in
+runs/signoff_closing.rst with the stage that it reached. Until it signs off,
+the figures below are the twelfth run's, of the RTL before the second
+repairs.
 
 Revision B (the functional ECO that issues the first pixel of a conflicting
 pair alone) is not yet laid out on this base. The revision B that is
@@ -90,15 +98,21 @@ integration guide (doc/integration.rst). Both revisions' cycle traces
 against the reference model, with per-tile stalls, the largest exposure
 and a digest of each output trace, are in runs/cycle_traces.rst. The RTL
 was frozen at commit 1fffae0 and then changed only by the repairs (commits
-24628a8 to f37a535), which leave both revisions' cycle traces as they were.
+24628a8 to f37a535, and d568a26 to cb659ab), which leave both revisions'
+cycle traces as they were (`make traces` on commit e65953f).
+
+Open: both revisions with the second repairs (see Status).
 
 Open: revision B on the repaired base. Its ECO stage and sign-off
 (`make eco-signoff eco-equiv eco-checks`, 8 threads) ran on the twelfth
-run's final database and ended in `SIGNOFF FAIL msc_eco: 23 passed`, with
-frozen, clocks and goals failed beyond the pending list, and equivalence,
-antennas, setup and slew open; its last route read -1.593 ns of setup on
-the touched nets. Those failures were not read, and signoff/pending still
-holds the figures of Release 1.0's revision B (runs/eco_revision_b.rst).
+run's final database and ended in `SIGNOFF FAIL msc_eco: 23 passed`. Beyond
+the pending list it added 155 cells (150 allowed), 11 clock pins of the
+moved held-pixel registers had up to 176 ps of slew at tt (150 allowed),
+and the frozen check's exception for spare cells matched no change. Setup
+read -1.874 ns at ss, 376 pins were over the slew limit and 42 nets over
+the antenna ratio. Those causes were not traced, since that base predates
+the second repairs, and signoff/pending still holds the figures of
+Release 1.0's revision B (runs/eco_revision_b.rst).
 
 Open: revision B's timing. Its setup miss is structural. Revision B holds the
 coordinate stage and enables the carry registers in the same cycle as the
@@ -137,7 +151,12 @@ derate; the gate simulations give every flop and latch a 1 ns clock-to-Q
 delay and no other delay, so they check connectivity and reset, and leave
 timing to static analysis; revision B's database was not built by the same
 `make signoff` as revision A; the moved held-pixel registers leave their
-enable net 900 um wide behind one a21oi_4 (3.725 ns edge at ss).
+enable net 900 um wide behind one a21oi_4 (3.725 ns edge at ss); each
+stream input holds at most three first beats owed to aborted exposures, so
+a fourth abort in a row before the first of them arrives pairs later
+exposures wrongly until `rst_n` (the interface says so, and no test covers
+the limit); the bench's twelve runs take about 51 s, over the 40 s that
+its configuration gives them.
 
 ## Running it
 
@@ -156,7 +175,7 @@ It runs `signoff run signoff/msc.toml --only lock,design,bench,coverage,mutants`
 copy of revision B (`make eco-ci`), the flow through global placement
 (failing on an unconstrained endpoint, an unmatched constraint, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
-database, the floorplan and scan check with its negative case, the scan
+database, the floorplan and scan check with its negative cases, the scan
 shift and four-state reset checks with theirs, and the failing case of the
 check on undecided equivalence points. `.ci/run` validates both
 sign-off configurations first and prints the count of checks that ran and
