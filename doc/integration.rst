@@ -185,7 +185,7 @@ Scan and test modes
 -------------------
 
 Every flop is a scan flop on one of nine chains: chains 0 to 7 on clk, of
-666 or 667 flops, and chain 8 on hclk, of 87 flops. ``scan_in[i]`` and
+667 flops each, and chain 8 on hclk, of 87 flops. ``scan_in[i]`` and
 ``scan_out[i]`` are the ends of chain i. No chain mixes clocks, so there
 are no lockup latches.
 

@@ -648,7 +648,7 @@ Scan
 
 Every flop is replaced by its scan twin after the floorplan, and the chains
 are stitched by location after global placement. There are nine chains:
-eight on clk of 666 or 667 flops and one on hclk of 87 flops, 5,419 flops in
+eight on clk of 667 flops each and one on hclk of 87 flops, 5,423 flops in
 all. No chain mixes clocks or ends on a synchronizer's first stage. At
 25 MHz a chain of 667 flops shifts in 27 us.
 

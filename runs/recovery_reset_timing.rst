@@ -105,6 +105,12 @@ On the eleventh run's placed database, a chain cut after
     MISS  chain_ends             ... {chain 5: chain stops at core_reset.stage[0]$_DFF_PN0_}
     pass  chain_last_stage       no chain ends on a synchronizer first stage: 0
 
+On the thirteenth run's placed database (8 chains of 667 flops on clk, 87
+on hclk, all checks passing), the new case fails the check as it should::
+
+    case chain_on_reset_stage: disconnecting control.predictor.previous_position\[16\]$_DFF_P_/SCD
+    MISS  chain_last_stage       no chain ends on a synchronizer first stage: 1 {chain 3 ends on core_reset.first_stage$_DFF_PN0_}
+
 Left open
 ---------
 
