@@ -31,6 +31,13 @@ sdc = ["constraints/msc_func.sdc"]
 name = "shift"
 sdc = ["constraints/msc_shift.sdc"]
 
+# hresetn is the AHB-Lite HRESETn, released just after an hclk edge, so its
+# release takes the AHB-Lite input budget of the specification.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
 [[timing.macro_pin]]
 name = ["*macro/addr0*", "*macro/addr1*", "*macro/wmask0*"]
 reason = "the SRAM view limits its address and mask inputs to a 0.04 ns transition, which no sky130hd cell meets at the slow corner, so they are held to the 0.5 ns design limit of the SDC"
