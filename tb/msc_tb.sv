@@ -2625,14 +2625,21 @@ module msc_tb;
             $display("exposure %0d: feathered with its own reference", plan.number);
         endtask
 
-        // Abort two exposures in a row on TLAST at beat 5 of their first references, before the first tile 0 has come
-        // Each reference goes on in full after its early TLAST. Both tile 0s must be dropped when
-        // they come, with the tiles behind them, and count no tile error.
-        task automatic recovery_double_abort_tile(logic [47:0] position, real world_x);
+        // Abort two exposures in a row before the first of their own tile 0s, or first references, has come
+        // With the error on the reference stream, TLAST on beat 5 of each first reference aborts the
+        // exposure, and the first tile 0 comes 5200 cycles after its strobe. With the error on the tile
+        // stream, TLAST on beat 0 of each overlap tile 0 aborts it, and the first reference comes 23700
+        // cycles after its strobe. The erring beats go on in full, and both late tile 0s (first
+        // references) must be dropped when they come, with no error counted for them.
+        task automatic recovery_double_abort(logic [47:0] position, real world_x, bit reference_error);
             exposure_plan plan;
             stream_job late;
             longint first_start;
-            $display("recovery: TLAST on beat 5 of the first reference in two exposures in a row, the first tile 0 5200 cycles after its strobe");
+            string late_item = reference_error ? "tile 0" : "first reference";
+            if (reference_error)
+                $display("recovery: TLAST on beat 5 of the first reference in two exposures in a row, the first tile 0 5200 cycles after its strobe");
+            else
+                $display("recovery: TLAST on beat 0 of overlap tile 0 in two exposures in a row, the first reference 23700 cycles after its strobe");
             plan = overlap_plan(position, world_x);
             prepare(plan);
             run_exposure(plan);
@@ -2641,65 +2648,35 @@ module msc_tb;
                 plan = overlap_plan(position + 48'(256 * number), world_x + 168.0 * number);
                 plan.model.tiles = 0;
                 prepare(plan);
-                plan.reference_jobs[0].last[5] = 1;
-                plan.reference_jobs[0].watch_beat = 5;
+                if (reference_error) begin
+                    plan.reference_jobs[0].last[5] = 1;
+                    plan.reference_jobs[0].watch_beat = 5;
+                    plan.reference_errors = 1;
+                end else begin
+                    plan.tile_jobs[0].last[0] = 1;
+                    plan.tile_jobs[0].watch_beat = 0;
+                    plan.tile_errors = 1;
+                end
                 if (number == 1) begin
-                    late = plan.tile_jobs[0];
-                    late.delay = 5200;
+                    late = reference_error ? plan.tile_jobs[0] : plan.reference_jobs[0];
+                    late.delay = reference_error ? 5200 : 23700;
                     late.watch_beat = 0;
                 end
                 plan.sent = 0;
                 plan.aborted = 1;
-                plan.reference_errors = 1;
                 start_exposure(plan);
                 if (number == 1) first_start = plan.accept_cycle;
-                expect_prompt_abort(plan, plan.reference_jobs[0], "beat 5 of the first reference");
+                if (reference_error)
+                    expect_prompt_abort(plan, plan.reference_jobs[0], "beat 5 of the first reference");
+                else
+                    expect_prompt_abort(plan, plan.tile_jobs[0], "beat 0 of tile 0");
                 finish_exposure(plan);
                 if (late.watch_taken >= 0)
-                    fail($sformatf("exposure %0d: the late tile 0 was taken at cycle %0d, before exposure %0d aborted",
-                                   plan.number - number + 1, late.watch_taken, plan.number));
+                    fail($sformatf("exposure %0d: the late %s was taken at cycle %0d, before exposure %0d aborted",
+                                   plan.number - number + 1, late_item, late.watch_taken, plan.number));
             end
-            $display("exposure %0d: aborted %0d cycles after exposure %0d started, both tile 0s still to come",
-                     plan.number, cycle - first_start, plan.number - 1);
-            run_own_exposures(plan, position + 48'h1000, world_x + 504.0, -1, 2);
-        endtask
-
-        // Abort two exposures in a row on TLAST at beat 0 of overlap tile 0, before the first reference has come
-        // Each tile 0 goes on in full after its early TLAST, so the second arrives behind the twelve
-        // dropped tiles of the first. Both first references must be dropped when they come.
-        task automatic recovery_double_abort_reference(logic [47:0] position, real world_x);
-            exposure_plan plan;
-            stream_job late;
-            longint first_start;
-            $display("recovery: TLAST on beat 0 of overlap tile 0 in two exposures in a row, the first reference 23700 cycles after its strobe");
-            plan = overlap_plan(position, world_x);
-            prepare(plan);
-            run_exposure(plan);
-
-            for (int number = 1; number <= 2; number++) begin
-                plan = overlap_plan(position + 48'(256 * number), world_x + 168.0 * number);
-                plan.model.tiles = 0;
-                prepare(plan);
-                plan.tile_jobs[0].last[0] = 1;
-                plan.tile_jobs[0].watch_beat = 0;
-                if (number == 1) begin
-                    late = plan.reference_jobs[0];
-                    late.delay = 23700;
-                    late.watch_beat = 0;
-                end
-                plan.sent = 0;
-                plan.aborted = 1;
-                plan.tile_errors = 1;
-                start_exposure(plan);
-                if (number == 1) first_start = plan.accept_cycle;
-                expect_prompt_abort(plan, plan.tile_jobs[0], "beat 0 of tile 0");
-                finish_exposure(plan);
-                if (late.watch_taken >= 0)
-                    fail($sformatf("exposure %0d: the late reference was taken at cycle %0d, before exposure %0d aborted",
-                                   plan.number - number + 1, late.watch_taken, plan.number));
-            end
-            $display("exposure %0d: aborted %0d cycles after exposure %0d started, both first references still to come",
-                     plan.number, cycle - first_start, plan.number - 1);
+            $display("exposure %0d: aborted %0d cycles after exposure %0d started, both %ss still to come",
+                     plan.number, cycle - first_start, plan.number - 1, late_item);
             run_own_exposures(plan, position + 48'h1000, world_x + 504.0, -1, 2);
         endtask
 
@@ -3009,8 +2986,8 @@ module msc_tb;
                 recovery_early_reference(48'h26_1000, 5712.0, 0, 0, 1);
             end
             if (case_selected("late_tile")) recovery_late_tile(48'h2A_0000, 8064.0);
-            if (case_selected("double_abort_tile")) recovery_double_abort_tile(48'h2B_0000, 8736.0);
-            if (case_selected("double_abort_reference")) recovery_double_abort_reference(48'h2C_0000, 9576.0);
+            if (case_selected("double_abort_tile")) recovery_double_abort(48'h2B_0000, 8736.0, 1);
+            if (case_selected("double_abort_reference")) recovery_double_abort(48'h2C_0000, 9576.0, 0);
             if (case_selected("kept_reference")) begin
                 recovery_kept_reference(48'h2D_0000, 10416.0, 1, 0);
                 recovery_kept_reference(48'h2D_1000, 10920.0, 13, 0);
