@@ -67,6 +67,11 @@ module msc_reference_input (
     logic [1:0]  queue_first;
     logic [1:0]  queue_last;
     logic [1:0]  queue_valid;
+    logic [1:0]  capture_flags;
+    logic        capture_present;
+    logic [2:0]  offered_firsts;
+    logic [2:0]  visible_firsts;
+    logic        first_leaves;
 
     logic        exposure_start;
     logic        exposure_end;
@@ -100,7 +105,9 @@ module msc_reference_input (
         .out_valid   (head_valid),
         .out_ready   (head_take),
         .queue_flags ({queue_first[1], queue_last[1], queue_first[0], queue_last[0]}),
-        .queue_valid (queue_valid)
+        .queue_valid (queue_valid),
+        .capture_flags   (capture_flags),
+        .capture_present (capture_present)
     );
 
     assign exposure_start = exposure_active & ~exposure_active_q;
@@ -136,8 +143,18 @@ module msc_reference_input (
     assign own_error = framing_error || later_error || queue_error || restart_error;
     assign keep_next = abort && !own_error && buffer_first && buffer_next && (buffer == LOADING || buffer == READY);
 
+    // Count the first beats offered by the time tile 0 was taken
+    // A first beat can wait behind dropped beats or a busy buffer, so the
+    // order of the loads alone does not tell which exposure a reference
+    // belongs to. Beat 0 of tile 0 is taken at least two cycles after its
+    // transfer, so every first reference offered no later than it is in the
+    // capture register, the entries or the buffer by then.
+    assign visible_firsts = 3'(head_valid && head_first) + 3'(queue_valid[0] && queue_first[0])
+                          + 3'(queue_valid[1] && queue_first[1]) + 3'(capture_present && capture_flags[1]);
+    assign first_leaves   = head_valid && head_take && head_first;
+
     assign skip_used  = head_valid && head_take && head_first && skip_pending;
-    assign skip_added = abort && abort_skip && !first_seen;
+    assign skip_added = abort && !first_seen && (abort_skip || offered_firsts > 3'(skip_count));
 
     always_comb begin
         case (mode)
@@ -158,6 +175,7 @@ module msc_reference_input (
             buffer_next       <= 1'b0;
             first_seen        <= 1'b0;
             first_tile_seen   <= 1'b0;
+            offered_firsts    <= 3'd0;
             skip_count        <= 2'd0;
             exposure_active_q <= 1'b0;
             drop_run          <= 1'b0;
@@ -191,11 +209,14 @@ module msc_reference_input (
 
             if (first_tile_taken) begin
                 first_tile_seen <= 1'b1;
+                offered_firsts  <= visible_firsts - 3'(first_leaves);
+            end else if (first_leaves && offered_firsts != 3'd0) begin
+                offered_firsts <= offered_firsts - 3'd1;
             end
             if (start_load) begin
                 buffer       <= LOADING;
                 buffer_first <= head_first;
-                buffer_next  <= head_first && first_tile_seen;
+                buffer_next  <= head_first && first_tile_seen && offered_firsts == 3'd0;
                 first_seen   <= 1'b1;
             end
             if (load_beat && load_final && !framing_error) begin
@@ -236,6 +257,7 @@ module msc_reference_input (
                 mode            <= RUN;
                 first_seen      <= buffer == LOADING || buffer == READY;
                 first_tile_seen <= 1'b0;
+                offered_firsts  <= 3'd0;
                 buffer_next     <= 1'b0;
                 release_armed   <= 1'b0;
                 if (buffer == USED) begin

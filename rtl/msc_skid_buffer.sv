@@ -16,7 +16,9 @@ module msc_skid_buffer #(
     input  logic             out_ready,
 
     output logic [1:0][FLAGS-1:0] queue_flags,
-    output logic [1:0]            queue_valid
+    output logic [1:0]            queue_valid,
+    output logic [FLAGS-1:0]      capture_flags,
+    output logic                  capture_present
 );
 
     logic [WIDTH-1:0] capture_data;
@@ -58,6 +60,10 @@ module msc_skid_buffer #(
     assign queue_flags[1] = entry[read_pointer == 2'd0 ? 2'd2 : read_pointer - 2'd1][FLAGS-1:0];
     assign queue_valid[0] = count >= 2'd2;
     assign queue_valid[1] = count == 2'd3;
+
+    // Show the beat offered in the cycle before, taken or not
+    assign capture_flags   = capture_data[FLAGS-1:0];
+    assign capture_present = capture_valid;
 
     // Keep three entries and lower tready early enough to hold every beat
     // that can still arrive

@@ -109,7 +109,9 @@ module msc_tile_input (
         .out_valid   (head_valid),
         .out_ready   (head_take),
         .queue_flags ({queue_first[1], queue_last[1], queue_first[0], queue_last[0]}),
-        .queue_valid (queue_valid)
+        .queue_valid (queue_valid),
+        .capture_flags   (),
+        .capture_present ()
     );
 
     assign exposure_start = exposure_active & ~exposure_active_q;
