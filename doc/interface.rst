@@ -93,8 +93,8 @@ comes to wait for a reference, which is then a framing error. An exposure
 without overlap tiles loads a first reference offered during it and keeps
 it, without an error, for the next exposure, also when it is still loading
 at the end. If such an exposure aborts, the reference is kept as well,
-provided that its beat 0 was loaded after the exposure's tile 0 was taken
-(see Framing and recovery).
+provided that its beat 0 was offered after beat 0 of the exposure's tile 0
+was taken (see Framing and recovery).
 
 Framing and recovery
 ~~~~~~~~~~~~~~~~~~~~
@@ -129,11 +129,15 @@ or dropped                                                the beats that follow 
 exposure aborted before its first reference began, after  the next first reference is dropped too, also
 one of its overlap tiles reached the tile input, and not  after the next exposure has started
 by ``s_tile_tuser[0] = 1`` on a wrong beat
+exposure aborted before its first reference began, after  the next first reference is dropped too, also
+its tile 0 was taken, and with that reference's beat 0    after the next exposure has started
+offered by then
 exposure aborted before its first reference began and     the next first reference is kept for the next
-before any of its overlap tiles reached the tile input    exposure
+before any of its overlap tiles reached the tile input,   exposure
+in every other case
 exposure aborted by the tile input while the reference    that reference is kept for the next exposure,
 buffer holds or loads a first reference whose beat 0      and the reference input does not resynchronize
-was loaded after the exposure's tile 0 was taken
+was offered after the exposure's tile 0 was taken
 ========================================================  ===============================================
 
 Each input owes at most three first beats to aborted exposures at a time
@@ -171,32 +175,27 @@ within about 1,040 cycles of the beat being taken, whatever the other stream
 and the output do.
 
 The block cannot tell an exposure that aborts before its first reference
-began and before any of its overlap tiles reached the tile input (tile 0
-plain, an error in tile 1, tile 4 an overlap tile) from an exposure without
+was offered and before any of its overlap tiles reached the tile input (tile
+0 plain, an error in tile 1, tile 4 an overlap tile) from an exposure without
 references. Your source must therefore offer an exposure's first reference no
-later than its tile 0 when tile 0 is not an overlap tile. The reference input
-can start a first reference from the first cycle after the encoder transfer,
-which is also the first cycle in which the tile input can see a framing
-error of the exposure, and an abort reaches the reference input one cycle
-after the error. A first reference whose beat 0 reaches the head of the
-reference input no later than beat 0 of tile 0 reaches the head of the tile
-input has therefore begun before any abort, and no later than tile 0 was
-taken. This holds when beat 0 is transferred no later than beat 0 of tile 0
-and no more beats wait ahead of it than ahead of tile 0. It does not hold
-while the reference input is still dropping the first reference of an
-earlier aborted exposure.
+later than its tile 0 when tile 0 is not an overlap tile.
 
-Nor can the block tell from the reference alone whether a first reference
-that was loading or loaded when an exposure aborted is that exposure's own
-or the next one's. It takes one whose beat 0 was loaded no later than the
-cycle in which beat 0 of the exposure's tile 0 was taken as the exposure's
-own, and drops it with the exposure. One loaded later can only be the next
-exposure's, and is kept. This holds for every abort that starts at the tile
-input, also for ``s_tile_tuser[0] = 1`` on a wrong beat. During an exposure
-without overlap tiles, your source must offer the next exposure's first
-reference only after beat 3 of the current exposure's tile 0 has been
-transferred. The tile input holds at most three beats that it has not
-taken, so beat 3 can only be transferred after beat 0 was taken.
+The reference input decides whether a first reference belongs to an
+exposure by the cycle in which it was offered, counted against the cycle in
+which beat 0 of the exposure's tile 0 is taken. A first reference offered
+before that cycle is the exposure's own, also while it waits behind the
+beats of an earlier reference that are being dropped. If the exposure aborts
+before the reference has begun, the reference is dropped when it comes. If
+it is loading or loaded at an abort that starts at the tile input (also
+``s_tile_tuser[0] = 1`` on a wrong beat), it is dropped with the exposure. A
+first reference offered later can only be the next exposure's and is kept.
+Beat 0 of tile 0 is taken at least two cycles after it was transferred, so
+a first reference offered no later than beat 0 of tile 0 is always the
+exposure's own. During an exposure without overlap tiles, your source must
+offer the next exposure's first reference only after beat 3 of the current
+exposure's tile 0 has been transferred. The tile input holds at most three
+beats that it has not taken, so beat 3 can only be transferred after beat 0
+was taken.
 
 Encoder port
 ~~~~~~~~~~~~
