@@ -102,8 +102,11 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # Spare cells
 # Each region gets the same set, placed in the least dense window near the
-# median of its cells.
-export SPARE_CELLS = mux2_1 4 nand2_1 4 nor2_1 4 a21oi_1 3 inv_2 3 sdfrtp_1 2
+# median of its cells. The counts follow the revision-B patch's own gates
+# (about 60 mux2, 50 nand2, 26 inverters, 17 nor2 and 11 a21oi): with four
+# mux2 and four nand2 a region, the patch on the thirteenth closing run's
+# route added 167 cells against the 150 allowed.
+export SPARE_CELLS = mux2_1 10 nand2_1 9 nor2_1 6 a21oi_1 4 inv_2 6 sdfrtp_1 2
 export SPARE_REGIONS = issue warp?issue* coordinate warp?coordinate* output warp?output_buffer*
 export SPARE_BIN = 10
 export SPARE_RADIUS = 250
