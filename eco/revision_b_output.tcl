@@ -30,6 +30,9 @@ set hold_margin $::env(REVB_HOLD_MARGIN)
 # 780 um away through the slow output of sedfxtp_4. Such a register moves
 # beside its load when its input keeps REVB_MOVE_SLACK, and takes the leaf
 # near its new place that best balances its slacks, as in the sizing rounds.
+# Its own leaf is judged by its edge too, since the move lengthens that
+# leaf's wire (on the twelfth closing run's base, held-pixel registers moved
+# 780 um on their own leaves had 176 ps of clock slew at the typical corner).
 # It is stitched after a sink of that leaf whose own next link is near too.
 functional_mode 1
 set moved {}
@@ -72,7 +75,7 @@ foreach inst $new_flops {
   set best {}
   foreach leaf_name [lsort [array names leaf_reference]] {
     lassign $leaf_reference($leaf_name) distance net flop
-    set option [leaf_option $flop $net $late $early [list $setup_in $hold_in $setup_out $hold_out] $distance $current]
+    set option [leaf_option $flop $net $late $early [list $setup_in $hold_in $setup_out $hold_out] $distance $current 1]
     if { $option == "" } {
       continue
     }

@@ -382,6 +382,78 @@ proc touched_timing { net_names } {
   return [list $setup_worst $hold_worst $scan_hold_worst $misses $pins]
 }
 
+# Put delay cells in front of the loads that miss hold
+# repair_timing -hold inserts up to a hundred buffers whatever its
+# -max_buffer_percent, which took the twelfth closing run's patch to 155
+# added cells. Here each net with failing loads takes one cell in front of
+# them, worst net first, while the room lasts. The cell grows from buf_1
+# through the delay gates until hold is met, unless setup at those loads
+# would then fail. Hold is read with scan_en free, which covers the shift
+# paths. Returns the new cells' names.
+proc repair_hold_within { room } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set masters {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 \
+    sky130_fd_sc_hd__dlygate4sd3_1}
+  functional_mode 0
+  array set loads {}
+  array set worst {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0.0 -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set slack [get_property $path_end slack]
+    lappend loads($net) $pin
+    if { ![info exists worst($net)] || $slack < $worst($net) } {
+      set worst($net) $slack
+    }
+  }
+  set order [lsort -real -index 1 [lmap net [array names worst] { list $net $worst($net) }]]
+  puts "[llength $order] nets with loads under 0 ns of hold slack, room for $room cells"
+  set added {}
+  foreach item $order {
+    lassign $item net slack
+    if { [llength $added] >= $room } {
+      puts [format "No room left for net %s (hold %.3f ns)" $net $slack]
+      continue
+    }
+    set x 0
+    set y 0
+    foreach pin $loads($net) {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - px py
+      incr x $px
+      incr y $py
+    }
+    set count [llength $loads($net)]
+    set buffer [insert_buffer -buffer_cell [lindex $masters 0] -load_pins $loads($net) \
+      -location [list [expr { double($x) / $count / $dbu }] [expr { double($y) / $count / $dbu }]] \
+      -buffer_name eco_hold_ -net_name eco_hold_net_]
+    set name [get_full_name $buffer]
+    lappend added $name
+    set kept [lindex $masters 0]
+    foreach master [lrange $masters 1 end] {
+      functional_mode 0
+      set hold_now [tcl::mathfunc::min {*}[lmap pin $loads($net) { get_property $pin slack_min }]]
+      if { $hold_now >= 0.01 } {
+        break
+      }
+      replace_cell $buffer $master
+      functional_mode 1
+      set setup_now [tcl::mathfunc::min {*}[lmap pin $loads($net) { get_property $pin slack_max }]]
+      if { $setup_now < 0 } {
+        replace_cell $buffer $kept
+        break
+      }
+      set kept $master
+    }
+    functional_mode 0
+    set hold_now [tcl::mathfunc::min {*}[lmap pin $loads($net) { get_property $pin slack_min }]]
+    puts [format "Net %s: %d loads, hold %.3f ns, %s in front of them, now %.3f ns" $net $count $slack \
+      $kept $hold_now]
+  }
+  functional_mode 0
+  return $added
+}
+
 # Report the worst paths through the touched pins
 proc report_touched_paths { pins file } {
   functional_mode 1
@@ -830,6 +902,13 @@ proc leaf_slew { net extra } {
   return [expr { $slew + 22.0 / $drive * ($added + $extra) }]
 }
 
+# Estimate the load (pF) that a register adds to a leaf at this distance
+# (database units) from the leaf's nearest sink
+proc leaf_load { distance } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr { 0.002 + 0.0002 * $distance / double($dbu) }]
+}
+
 # Collect the base sinks of every leaf, and the new registers on each leaf
 # Returns {x y net root flop} for every base scan flop.
 proc collect_leaves { } {
@@ -867,10 +946,10 @@ proc collect_leaves { } {
 # Returns the balanced setup slack, the shifts of the late and early
 # arrivals and the load that the register adds, or nothing where the leaf
 # is full, its edge would pass the limit or a hold slack would drop under the
-# margin. The register's current leaf is not held to its capacity.
-proc leaf_option { flop net late early slacks distance { current "" } } {
+# margin. The register's current leaf is not held to its capacity, and its
+# edge is judged only for a register that moves.
+proc leaf_option { flop net late early slacks distance { current "" } { moving 0 } } {
   global leaf_slew_limit hold_margin
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign $slacks setup_in hold_in setup_out hold_out
   lassign [clock_arrivals $flop] leaf_late leaf_early
   if { ![string is double -strict $leaf_late] || ![string is double -strict $leaf_early] } {
@@ -878,8 +957,11 @@ proc leaf_option { flop net late early slacks distance { current "" } } {
   }
   set shift [expr { $leaf_late - $late }]
   set early_shift [expr { $leaf_early - $early }]
-  set load [expr { 0.002 + 0.0002 * $distance / double($dbu) }]
-  if { $net != $current && ([leaf_capacity $net] == 0 || [leaf_slew $net $load] > $leaf_slew_limit) } {
+  set load [leaf_load $distance]
+  if { $net != $current && [leaf_capacity $net] == 0 } {
+    return ""
+  }
+  if { ($net != $current || $moving) && [leaf_slew $net $load] > $leaf_slew_limit } {
     return ""
   }
   if { ($early_shift > 0 && $hold_in - $early_shift < $hold_margin) \

@@ -70,28 +70,18 @@ if { [llength $releafed] } {
     $setup $hold $scan_hold]
 }
 
-# Repair hold with delay buffers
-# Each buffer counts as an added cell, so this runs only where a touched
-# pin misses hold.
-array set existing {}
-foreach inst [$block getInsts] {
-  set existing([$inst getName]) 1
-}
+# Repair hold with delay cells, within the budget
+# Each cell counts as an added cell, so this runs only where a pin misses
+# hold.
 set present 0
 foreach name $revb_state(added) {
   if { [$block findInst $name] != "NULL" } {
     incr present
   }
 }
-if { ($hold < 0 || $scan_hold < 0) && $present < $::env(REVB_CELL_BUDGET) } {
-  repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -max_buffer_percent [expr { 100.0 * ($::env(REVB_CELL_BUDGET) - $present) / [llength [$block getInsts]] }]
-}
 set hold_buffers {}
-foreach inst [$block getInsts] {
-  if { ![info exists existing([$inst getName])] } {
-    lappend hold_buffers [$inst getName]
-  }
+if { $hold < 0 || $scan_hold < 0 } {
+  set hold_buffers [repair_hold_within [expr { $::env(REVB_CELL_BUDGET) - $present }]]
 }
 lappend revb_state(added) {*}$hold_buffers
 puts "[llength $hold_buffers] hold buffers added"
