@@ -72,6 +72,7 @@ module msc_reference_input (
     logic [2:0]  offered_firsts;
     logic [2:0]  visible_firsts;
     logic        first_leaves;
+    logic        own_offered;
 
     logic        exposure_start;
     logic        exposure_end;
@@ -148,13 +149,16 @@ module msc_reference_input (
     // order of the loads alone does not tell which exposure a reference
     // belongs to. Beat 0 of tile 0 is taken at least two cycles after its
     // transfer, so every first reference offered no later than it is in the
-    // capture register, the entries or the buffer by then.
+    // capture register, the entries or the buffer by then. Before tile 0 is
+    // taken, the next exposure's first reference cannot have been offered,
+    // so an abort then counts the first beats that it sees.
     assign visible_firsts = 3'(head_valid && head_first) + 3'(queue_valid[0] && queue_first[0])
                           + 3'(queue_valid[1] && queue_first[1]) + 3'(capture_present && capture_flags[1]);
     assign first_leaves   = head_valid && head_take && head_first;
 
     assign skip_used  = head_valid && head_take && head_first && skip_pending;
-    assign skip_added = abort && !first_seen && (abort_skip || offered_firsts > 3'(skip_count));
+    assign own_offered = (first_tile_seen ? offered_firsts : visible_firsts) > 3'(skip_count);
+    assign skip_added  = abort && !first_seen && (abort_skip || own_offered);
 
     always_comb begin
         case (mode)

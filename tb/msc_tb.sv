@@ -2732,6 +2732,124 @@ module msc_tb;
             $display("exposure %0d: feathered with its own reference", next.number);
         endtask
 
+        // Abort an exposure whose first reference waits behind a dropped one
+        // The exposure before aborts on beat 0 of overlap tile 0 and sends its first reference after its
+        // tiles, where it is dropped at one beat a cycle. A delay of 13217 cycles ends it in the cycle of
+        // the next encoder transfer, 14001 cycles after its own. The next exposure has plain tile 0 and
+        // overlap tile 4, and offers its first reference with tile 0. The reference input takes no beat
+        // in the start cycle, so that reference reaches its head a cycle after tile 0 reaches the tile
+        // input. This race needs the dropped reference to end within about a cycle of the transfer, so the
+        // end is swept from three cycles before it to three after. TLAST on beat 0 of tile 0 aborts the
+        // exposure before its first reference begins. The exposure after must be feathered with its own
+        // reference every time.
+        task automatic recovery_raced_reference(logic [47:0] position, real world_x, int error_tile, int error_beat);
+            int zero [3] = '{0, 0, 0};
+            exposure_plan aborted;
+            exposure_plan raced;
+            exposure_plan plan;
+            stream_job dropped;
+            stream_job first;
+            stream_job erring;
+            stream_job held [$];
+            longint tile_offered;
+            longint first_offered;
+            $display("recovery: TLAST on beat %0d of tile %0d, its first reference offered with plain tile 0 behind a dropped reference",
+                     error_beat, error_tile);
+            for (int shift = -3; shift <= 3; shift++) begin
+                logic [47:0] base = position + 48'((shift + 3) * 4096);
+                real x = world_x + 504.0 * (shift + 3);
+
+                // Abort on beat 0 of overlap tile 0
+                aborted = overlap_plan(base, x);
+                aborted.model.tiles = 0;
+                prepare(aborted);
+                aborted.tile_jobs[0].last[0] = 1;
+                aborted.tile_jobs[0].watch_beat = 0;
+                dropped = aborted.reference_jobs[0];
+                dropped.delay = 13217 + shift;
+                dropped.watch_beat = 783;
+                aborted.sent = 0;
+                aborted.aborted = 1;
+                aborted.tile_errors = 1;
+                start_exposure(aborted);
+                expect_prompt_abort(aborted, aborted.tile_jobs[0], "beat 0 of tile 0");
+                finish_exposure(aborted);
+
+                // Send tile 0 and the erring tile alone
+                raced = new_plan(base + 48'h100);
+                fill_scene(raced, x + 168.0, zero, zero, 0);
+                raced.model.overlap[4] = 1;
+                raced.model.reference[4] = scene_reference(x + 168.0, 56.0);
+                raced.model.tiles = error_tile;
+                prepare(raced);
+                while (raced.tile_jobs.size() > error_tile + 1) void'(raced.tile_jobs.pop_back());
+                cut_stream(raced.tile_jobs[error_tile], error_beat);
+                erring = raced.tile_jobs[error_tile];
+                erring.watch_beat = error_beat;
+                first = raced.reference_jobs[0];
+                first.watch_beat = 783;
+                raced.sent = error_tile;
+                raced.aborted = 1;
+                raced.tile_errors = 1;
+
+                // Hold the tiles for a dropped reference that ends after the transfer
+                // They are queued half a cycle after the edge that takes its last beat, so the tile source
+                // offers tile 0 in the cycle in which the reference source offers the first reference.
+                if (shift > 0) begin
+                    held = raced.tile_jobs;
+                    raced.tile_jobs.delete();
+                    fork
+                        begin
+                            while (dropped.watch_taken < 0) begin
+                                @(posedge clk);
+                                #(HOLD / 2.0);
+                            end
+                            foreach (held[index]) tile_queue.push_back(held[index]);
+                        end
+                    join_none
+                end
+
+                // Start 14001 cycles after the aborted exposure
+                // The transfer is taken two cycles after the strobe cycle.
+                raced.strobe_cycle = aborted.accept_cycle + 13999;
+
+                // Note when tile 0 and the first reference are offered
+                tile_offered = -1;
+                first_offered = -1;
+                fork
+                    begin
+                        while (cycle < raced.strobe_cycle) @(posedge clk);
+                        while (tile_offered < 0 || first_offered < 0) begin
+                            @(posedge clk);
+                            if (tile_offered < 0 && s_tile_tvalid && s_tile_tuser[0]) tile_offered = cycle;
+                            if (first_offered < 0 && s_ref_tvalid && s_ref_tuser) first_offered = cycle;
+                        end
+                    end
+                join_none
+                start_exposure(raced);
+                finish_exposure(raced);
+
+                // Check the timing that the race needs
+                if (raced.accept_cycle - aborted.accept_cycle != 14001 || dropped.watch_taken - raced.accept_cycle < shift
+                    || dropped.watch_taken - raced.accept_cycle > shift + 1)
+                    fail($sformatf("exposure %0d: started %0d cycles after exposure %0d, the last beat of the dropped reference taken %0d cycles after the start",
+                                   raced.number, raced.accept_cycle - aborted.accept_cycle, aborted.number, dropped.watch_taken - raced.accept_cycle));
+                if (tile_offered != first_offered)
+                    fail($sformatf("exposure %0d: tile 0 offered at cycle %0d and its first reference at %0d", raced.number, tile_offered, first_offered));
+                if (error_tile > 0 && (first.watch_taken < 0 || first.watch_taken > erring.watch_taken))
+                    fail($sformatf("exposure %0d: the last beat of the first reference was taken at cycle %0d, TLAST of tile %0d at %0d",
+                                   raced.number, first.watch_taken, error_tile, erring.watch_taken));
+                $display("exposure %0d: last beat of the dropped reference taken in cycle %0d of the exposure, tile 0 and the first reference offered in cycle %0d",
+                         raced.number, dropped.watch_taken - raced.accept_cycle, tile_offered - raced.accept_cycle);
+
+                plan = overlap_plan(base + 48'h200, x + 336.0);
+                prepare(plan);
+                run_exposure(plan);
+                $display("exposure %0d: feathered with its own reference", plan.number);
+            end
+            run_own_exposures(plan, position + 48'h8000, world_x + 3528.0, -1, 1);
+        endtask
+
         // Bounded error detection
 
         // Expect the abort to end the exposure within ABORT_BOUND cycles of the watched beat being taken
@@ -3009,6 +3127,10 @@ module msc_tb;
                 recovery_reference_restart(48'h2F_1000, 13272.0, 200, 1, 0);
                 recovery_reference_restart(48'h2F_2000, 13776.0, 602, 1, 1);
                 recovery_reference_restart(48'h2F_3000, 14280.0, 602, 0, 0);
+            end
+            if (case_selected("raced_reference")) begin
+                recovery_raced_reference(48'h34_0000, 15120.0, 1, 450);
+                recovery_raced_reference(48'h35_0000, 19152.0, 0, 0);
             end
         endtask
 
