@@ -129,9 +129,9 @@ or dropped                                                the beats that follow 
 exposure aborted before its first reference began, after  the next first reference is dropped too, also
 one of its overlap tiles reached the tile input, and not  after the next exposure has started
 by ``s_tile_tuser[0] = 1`` on a wrong beat
-exposure aborted before its first reference began, after  the next first reference is dropped too, also
-its tile 0 was taken, and with that reference's beat 0    after the next exposure has started
-offered by then
+exposure aborted before its first reference began,        the next first reference is dropped too, also
+with that reference's beat 0 offered before tile 0 was    after the next exposure has started
+taken, or before the abort if tile 0 was not taken
 exposure aborted before its first reference began and     the next first reference is kept for the next
 before any of its overlap tiles reached the tile input,   exposure
 in every other case
@@ -182,11 +182,12 @@ later than its tile 0 when tile 0 is not an overlap tile.
 
 The reference input decides whether a first reference belongs to an
 exposure by the cycle in which it was offered, counted against the cycle in
-which beat 0 of the exposure's tile 0 is taken. A first reference offered
-before that cycle is the exposure's own, also while it waits behind the
-beats of an earlier reference that are being dropped. If the exposure aborts
-before the reference has begun, the reference is dropped when it comes. If
-it is loading or loaded at an abort that starts at the tile input (also
+which beat 0 of the exposure's tile 0 is taken, or against the abort if
+tile 0 was not taken. A first reference offered before that cycle is the
+exposure's own, also while it waits behind the beats of an earlier
+reference that are being dropped. If the exposure aborts before the
+reference has begun, the reference is dropped when it comes. If it is
+loading or loaded at an abort that starts at the tile input (also
 ``s_tile_tuser[0] = 1`` on a wrong beat), it is dropped with the exposure. A
 first reference offered later can only be the next exposure's and is kept.
 Beat 0 of tile 0 is taken at least two cycles after it was transferred, so
