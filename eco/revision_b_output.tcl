@@ -176,7 +176,7 @@ if { [llength $placed] } {
 }
 set changed [unroute_changed $signatures]
 puts "[llength $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $dir/congestion_output.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $dir/congestion_output.rpt
 puts "[guide_detoured_nets $changed $lengths] detoured nets given the box of their pins as guide"
 
 # Hand the block to the route sessions

@@ -90,7 +90,7 @@ puts "[llength $hold_buffers] hold buffers added"
 legalize_cells [lmap name [concat $sized $hold_buffers] { $block findInst $name }]
 set changed [unroute_changed $signatures]
 puts "[llength $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $dir/congestion_size_$revb_state(size_round).rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $dir/congestion_size_$revb_state(size_round).rpt
 puts "[guide_detoured_nets $changed $lengths] detoured nets given the box of their pins as guide"
 
 # Hand the block to the route sessions
