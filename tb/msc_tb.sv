@@ -153,6 +153,7 @@ module msc_tb;
         bit          last [$];
         int          watch_beat = -1;
         longint      watch_taken = -1;
+        longint      first_taken = -1;
     endclass
 
     class exposure_plan;
@@ -400,6 +401,7 @@ module msc_tb;
                     end
                     drive_beat(stream, job.data[beat], job.user[beat], job.last[beat], 1);
                     do @(posedge clk); while (!stream_ready(stream));
+                    if (beat == 0) job.first_taken = cycle;
                     if (beat == job.watch_beat) job.watch_taken = cycle;
                     #(HOLD);
                 end
@@ -2625,29 +2627,36 @@ module msc_tb;
             $display("exposure %0d: feathered with its own reference", plan.number);
         endtask
 
-        // Abort two exposures in a row before the first of their own tile 0s, or first references, has come
+        // Abort exposures in a row before the first of their own tile 0s, or first references, has come
         // With the error on the reference stream, TLAST on beat 5 of each first reference aborts the
-        // exposure, and the first tile 0 comes 5200 cycles after its strobe. With the error on the tile
-        // stream, TLAST on beat 0 of each overlap tile 0 aborts it, and the first reference comes 23700
-        // cycles after its strobe. The erring beats go on in full, and both late tile 0s (first
-        // references) must be dropped when they come, with no error counted for them.
-        task automatic recovery_double_abort(logic [47:0] position, real world_x, bit reference_error);
+        // exposure, and the tile 0s come late. With the error on the tile stream, TLAST on beat 0 of
+        // each overlap tile 0 aborts it, and the first references come late. The erring beats go on in
+        // full, and the late items follow 20 cycles after the next exposure has started. The first
+        // three are owed and must be dropped with no error counted for them. A fourth is not owed, so
+        // the next exposure must take it as its own. Without whole_streams an aborted exposure sends
+        // its tile 0 alone.
+        task automatic recovery_repeated_abort(logic [47:0] position, real world_x, bit reference_error, int aborts, bit whole_streams);
             exposure_plan plan;
+            exposure_plan next;
             stream_job late;
             longint first_start;
             string late_item = reference_error ? "tile 0" : "first reference";
+            string tiles = whole_streams ? "" : ", tile 0 alone";
             if (reference_error)
-                $display("recovery: TLAST on beat 5 of the first reference in two exposures in a row, the first tile 0 5200 cycles after its strobe");
+                $display("recovery: TLAST on beat 5 of the first reference in %0d exposures in a row%s, the tile 0s after the next start",
+                         aborts, tiles);
             else
-                $display("recovery: TLAST on beat 0 of overlap tile 0 in two exposures in a row, the first reference 23700 cycles after its strobe");
+                $display("recovery: TLAST on beat 0 of overlap tile 0 in %0d exposures in a row%s, the first references after the next start",
+                         aborts, tiles);
             plan = overlap_plan(position, world_x);
             prepare(plan);
             run_exposure(plan);
 
-            for (int number = 1; number <= 2; number++) begin
+            for (int number = 1; number <= aborts; number++) begin
                 plan = overlap_plan(position + 48'(256 * number), world_x + 168.0 * number);
                 plan.model.tiles = 0;
                 prepare(plan);
+                if (!whole_streams) while (plan.tile_jobs.size() > 1) void'(plan.tile_jobs.pop_back());
                 if (reference_error) begin
                     plan.reference_jobs[0].last[5] = 1;
                     plan.reference_jobs[0].watch_beat = 5;
@@ -2657,9 +2666,12 @@ module msc_tb;
                     plan.tile_jobs[0].watch_beat = 0;
                     plan.tile_errors = 1;
                 end
+
+                // Hold the first late item, and every one queued behind it, until the next start
                 if (number == 1) begin
                     late = reference_error ? plan.tile_jobs[0] : plan.reference_jobs[0];
-                    late.delay = reference_error ? 5200 : 23700;
+                    late.gate += aborts;
+                    late.delay = 20;
                     late.watch_beat = 0;
                 end
                 plan.sent = 0;
@@ -2675,27 +2687,55 @@ module msc_tb;
                     fail($sformatf("exposure %0d: the late %s was taken at cycle %0d, before exposure %0d aborted",
                                    plan.number - number + 1, late_item, late.watch_taken, plan.number));
             end
-            $display("exposure %0d: aborted %0d cycles after exposure %0d started, both %ss still to come",
-                     plan.number, cycle - first_start, plan.number - 1, late_item);
-            run_own_exposures(plan, position + 48'h1000, world_x + 504.0, -1, 2);
+            $display("exposure %0d: aborted %0d cycles after exposure %0d started, all %0d %ss still to come",
+                     plan.number, cycle - first_start, plan.number - aborts + 1, aborts, late_item);
+            if (aborts <= 3) begin
+                run_own_exposures(plan, position + 48'h1000, world_x + 168.0 * (aborts + 1), -1, 2);
+                return;
+            end
+
+            // Build the next exposure around the late item of the last aborted one
+            next = overlap_plan(position + 48'h1000, world_x + 168.0 * (aborts + 1));
+            if (reference_error) next.model.raw[0] = plan.model.raw[0];
+            else next.model.reference[0] = plan.model.reference[0];
+            prepare(next);
+            if (reference_error) void'(next.tile_jobs.pop_front());
+            else next.reference_jobs.delete();
+            run_exposure(next);
+            if (late.watch_taken < next.accept_cycle)
+                fail($sformatf("exposure %0d: the late %s of exposure %0d was taken at cycle %0d, before the start at %0d",
+                               next.number, late_item, plan.number - aborts + 1, late.watch_taken, next.accept_cycle));
+            $display("exposure %0d: took the %s of exposure %0d as its own, three being owed", next.number, late_item, plan.number);
+            run_own_exposures(next, position + 48'h2000, world_x + 168.0 * (aborts + 2), -1, 1);
         endtask
 
         // Abort an exposure without overlap tiles in tile 6, after it began to load the next exposure's first reference
-        // The reference is offered 1000 cycles after the strobe, long after tile 0 was taken, so the
-        // next exposure must keep it, loaded in full or still loading. With early_next the reference
-        // after it is offered as soon as that next exposure starts.
-        task automatic recovery_kept_reference(logic [47:0] position, real world_x, int spacing, bit early_next);
+        // The reference is offered lead cycles after tile 0 of the aborted exposure. The next exposure
+        // must keep it, loaded in full or still loading, when its beat 0 was loaded after that tile 0
+        // was taken, and must otherwise be feathered with a first reference of its own. Both inputs
+        // take a beat at the head in the cycle it arrives there, so a lead of 1 is the first that keeps
+        // the reference. With early_next the reference after it is offered as soon as that next
+        // exposure starts.
+        task automatic recovery_kept_reference(logic [47:0] position, real world_x, int lead, int spacing, bit early_next);
             exposure_plan plan;
             exposure_plan next;
-            stream_job kept;
+            stream_job first;
+            stream_job offered;
             stream_job cut;
-            string offered = "after its own strobe";
-            if (early_next) offered = "as soon as the exposure before starts";
-            $display("recovery: TLAST in tile 6 of an exposure without overlap tiles, the next first reference 1000 cycles after its strobe at one beat in %0d cycles, the following one %s",
-                     spacing, offered);
+            bit keep = lead > 0;
+            int settle = lead < 20 ? 20 : 0;
+            string offered_next = "after its own strobe";
+            if (early_next) offered_next = "as soon as the exposure before starts";
+            $display("recovery: TLAST in tile 6 of an exposure without overlap tiles, the next first reference %0d cycles after its tile 0 at one beat in %0d cycles, the following one %s",
+                     lead, spacing, offered_next);
             plan = plain_plan(position, world_x);
             plan.model.tiles = 6;
             prepare(plan);
+
+            // Send tile 0 20 cycles after the strobe when the reference comes close to it
+            // Both beats then reach their heads after the start, where neither input takes a beat.
+            first = plan.tile_jobs[0];
+            first.delay = settle;
             cut_stream(plan.tile_jobs[6], 300);
             cut = plan.tile_jobs[6];
             cut.watch_beat = 300;
@@ -2704,26 +2744,37 @@ module msc_tb;
             plan.tile_errors = 1;
 
             // Queue the next exposure's first reference behind this strobe
+            // A reference that is dropped with the abort is replaced by another one, so that feathering
+            // with the dropped one shows in the output.
             next = overlap_plan(position + 48'h100, world_x + 168.0);
             next.model.has_predecessor = 0;
+            offered = reference_stream(next.model.reference[0], 1, first.gate);
+            if (!keep) next.model.reference[0] = scene_reference(world_x + 252.0, 0.0);
             prepare(next);
             foreach (next.tile_jobs[index]) next.tile_jobs[index].gate++;
-            kept = next.reference_jobs.pop_front();
-            kept.delay = 1000;
-            kept.spacing = spacing;
-            kept.watch_beat = 783;
-            plan.reference_jobs.push_back(kept);
-            if (early_next) plan.reference_jobs.push_back(reference_stream(scene_reference(world_x + 336.0, 0.0), 1, kept.gate + 1));
+            if (keep) next.reference_jobs.delete();
+            else next.reference_jobs[0].gate++;
+            offered.delay = settle + lead;
+            offered.spacing = spacing;
+            offered.watch_beat = 783;
+            plan.reference_jobs.push_back(offered);
+            if (early_next) plan.reference_jobs.push_back(reference_stream(scene_reference(world_x + 336.0, 0.0), 1, offered.gate + 1));
             run_exposure(plan);
 
-            // Check that the reference had loaded in full before the abort at full rate alone
-            if ((kept.watch_taken >= 0 && kept.watch_taken < cut.watch_taken) != (spacing == 1))
+            // Check the lead at the ports, and that the reference had loaded in full before the abort at full rate alone
+            if (offered.first_taken - first.first_taken != lead)
+                fail($sformatf("exposure %0d: the next first reference began at cycle %0d, %0d after its tile 0, not %0d",
+                               plan.number, offered.first_taken, offered.first_taken - first.first_taken, lead));
+            if ((offered.watch_taken >= 0 && offered.watch_taken < cut.watch_taken) != (spacing == 1))
                 fail($sformatf("exposure %0d: the last beat of the next first reference was taken at cycle %0d and the TLAST of tile 6 at %0d",
-                               plan.number, kept.watch_taken, cut.watch_taken));
+                               plan.number, offered.watch_taken, cut.watch_taken));
 
             start_exposure(next);
             finish_exposure(next);
-            $display("exposure %0d: feathered with the first reference that exposure %0d loaded", next.number, plan.number);
+            if (keep)
+                $display("exposure %0d: feathered with the first reference that exposure %0d loaded", next.number, plan.number);
+            else
+                $display("exposure %0d: feathered with its own reference, the one that exposure %0d loaded dropped", next.number, plan.number);
 
             next = overlap_plan(position + 48'h200, world_x + 336.0);
             prepare(next);
@@ -3104,13 +3155,22 @@ module msc_tb;
                 recovery_early_reference(48'h26_1000, 5712.0, 0, 0, 1);
             end
             if (case_selected("late_tile")) recovery_late_tile(48'h2A_0000, 8064.0);
-            if (case_selected("double_abort_tile")) recovery_double_abort(48'h2B_0000, 8736.0, 1);
-            if (case_selected("double_abort_reference")) recovery_double_abort(48'h2C_0000, 9576.0, 0);
+            if (case_selected("double_abort_tile")) recovery_repeated_abort(48'h2B_0000, 8736.0, 1, 2, 1);
+            if (case_selected("double_abort_reference")) recovery_repeated_abort(48'h2C_0000, 9576.0, 0, 2, 1);
+            if (case_selected("triple_abort_tile")) recovery_repeated_abort(48'h30_0000, 14784.0, 1, 3, 0);
+            if (case_selected("triple_abort_reference")) recovery_repeated_abort(48'h31_0000, 15624.0, 0, 3, 0);
+            if (case_selected("fourth_abort_tile")) recovery_repeated_abort(48'h32_0000, 16464.0, 1, 4, 0);
+            if (case_selected("fourth_abort_reference")) recovery_repeated_abort(48'h33_0000, 17472.0, 0, 4, 0);
             if (case_selected("kept_reference")) begin
-                recovery_kept_reference(48'h2D_0000, 10416.0, 1, 0);
-                recovery_kept_reference(48'h2D_1000, 10920.0, 13, 0);
-                recovery_kept_reference(48'h2D_2000, 11424.0, 1, 1);
-                recovery_kept_reference(48'h2D_3000, 11928.0, 13, 1);
+                recovery_kept_reference(48'h2D_0000, 10416.0, 1000, 1, 0);
+                recovery_kept_reference(48'h2D_1000, 10920.0, 1000, 13, 0);
+                recovery_kept_reference(48'h2D_2000, 11424.0, 1000, 1, 1);
+                recovery_kept_reference(48'h2D_3000, 11928.0, 1000, 13, 1);
+            end
+            if (case_selected("reference_edge")) begin
+                recovery_kept_reference(48'h34_0000, 18480.0, -1, 1, 0);
+                recovery_kept_reference(48'h34_1000, 18984.0, 0, 1, 0);
+                recovery_kept_reference(48'h34_2000, 19488.0, 1, 1, 0);
             end
             if (case_selected("dropped_reference")) recovery_early_reference(48'h2E_0000, 12432.0, 1, 300, 13);
 
@@ -3279,12 +3339,12 @@ module msc_tb;
             "flat":         begin run_budget = 200000; environment.test_flat(); end
             "prediction":   begin run_budget = 320000; environment.test_prediction(); end
             "first":        begin run_budget = 120000; environment.test_first(); end
-            "framing":      begin run_budget = 2300000; environment.test_framing(); environment.test_recovery(); end
+            "framing":      begin run_budget = 2600000; environment.test_framing(); environment.test_recovery(); end
             "resets":       begin run_budget = 120000; environment.test_resets(); end
             "bridge":       begin run_budget = 220000; environment.test_bridge(); environment.test_bridge_reset(); end
             "ahb":          begin run_budget = 600000; environment.test_ahb(); end
             "random":       begin run_budget = 200000; environment.test_random(); end
-            "recovery":     begin run_budget = 1900000; environment.test_recovery(); end
+            "recovery":     begin run_budget = 2300000; environment.test_recovery(); end
             "bridge_reset": begin run_budget = 120000; environment.test_bridge_reset(); end
             default:        fail($sformatf("unknown test %s", test));
         endcase
