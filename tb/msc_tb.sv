@@ -759,6 +759,12 @@ module msc_tb;
             for (int word = 0; word < GRID_WORDS; word++) grid_model.word[word] = grid.word[word];
         endtask
 
+        function automatic bit grid_holds(distortion_grid grid);
+            for (int word = 0; word < GRID_WORDS; word++)
+                if (grid_model.word[word] !== grid.word[word]) return 0;
+            return 1;
+        endfunction
+
         task automatic verify_grid(string what);
             int status;
             for (int word = 0; word < GRID_WORDS; word += 4) begin
@@ -2494,9 +2500,13 @@ module msc_tb;
             else
                 $display("recovery: TLAST on beat 0 of overlap tile 0, reference 300 cycles after the strobe, next strobe %s",
                          strobe_text(strobe_delay));
-            plan = overlap_plan(position, world_x);
-            prepare(plan);
-            run_exposure(plan);
+
+            // Give the aborted exposure a predecessor, unless the case before has left one
+            if (!previous.valid || sequence_break) begin
+                plan = overlap_plan(position, world_x);
+                prepare(plan);
+                run_exposure(plan);
+            end
 
             plan = overlap_plan(position + 48'h100, world_x + 168.0);
             plan.model.tiles = 0;
@@ -2648,9 +2658,13 @@ module msc_tb;
             else
                 $display("recovery: TLAST on beat 0 of overlap tile 0 in %0d exposures in a row%s, the first references after the next start",
                          aborts, tiles);
-            plan = overlap_plan(position, world_x);
-            prepare(plan);
-            run_exposure(plan);
+
+            // Give the aborted exposure a predecessor, unless the case before has left one
+            if (!previous.valid || sequence_break) begin
+                plan = overlap_plan(position, world_x);
+                prepare(plan);
+                run_exposure(plan);
+            end
 
             for (int number = 1; number <= aborts; number++) begin
                 plan = overlap_plan(position + 48'(256 * number), world_x + 168.0 * number);
@@ -3133,7 +3147,7 @@ module msc_tb;
 
             set_settings(84, -12, 2, 0, 0, 2304, 0);
             program_registers();
-            load_grid(realistic_grid());
+            if (!grid_holds(realistic_grid())) load_grid(realistic_grid());
             if (only_case != "") $display("recovery: case %s alone", only_case);
 
             if (case_selected("tile_error")) begin
@@ -3339,12 +3353,12 @@ module msc_tb;
             "flat":         begin run_budget = 200000; environment.test_flat(); end
             "prediction":   begin run_budget = 320000; environment.test_prediction(); end
             "first":        begin run_budget = 120000; environment.test_first(); end
-            "framing":      begin run_budget = 2600000; environment.test_framing(); environment.test_recovery(); end
+            "framing":      begin run_budget = 2300000; environment.test_framing(); environment.test_recovery(); end
             "resets":       begin run_budget = 120000; environment.test_resets(); end
             "bridge":       begin run_budget = 220000; environment.test_bridge(); environment.test_bridge_reset(); end
             "ahb":          begin run_budget = 600000; environment.test_ahb(); end
             "random":       begin run_budget = 200000; environment.test_random(); end
-            "recovery":     begin run_budget = 2300000; environment.test_recovery(); end
+            "recovery":     begin run_budget = 1900000; environment.test_recovery(); end
             "bridge_reset": begin run_budget = 120000; environment.test_bridge_reset(); end
             default:        fail($sformatf("unknown test %s", test));
         endcase
