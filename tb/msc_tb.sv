@@ -2728,24 +2728,25 @@ module msc_tb;
             run_own_exposures(next, position + 48'h2000, world_x + 168.0 * (aborts + 2), -1, 1);
         endtask
 
-        // Abort an exposure without overlap tiles in tile 6, after it began to load the next exposure's first reference
-        // The reference is offered lead cycles after tile 0 of the aborted exposure. The next exposure
-        // must keep it, loaded in full or still loading, when its beat 0 was loaded after that tile 0
-        // was taken, and must otherwise be feathered with a first reference of its own. Both inputs
-        // take a beat at the head in the cycle it arrives there, so a lead of 1 is the first that keeps
-        // the reference. With early_next the reference after it is offered as soon as that next
-        // exposure starts.
+        // Abort an exposure without overlap tiles in tile 6 while it loads a first reference
+        // The reference is transferred lead cycles after beat 0 of tile 0, which is taken at least two
+        // cycles after its own transfer. A lead of 1 or less is therefore offered before tile 0 is
+        // taken, so the reference is the aborted exposure's own and the next exposure must be feathered
+        // with one of its own. A reference offered after beat 3 of tile 0 was transferred must be kept
+        // for the next exposure, loaded in full or still loading. The ports decide no lead between
+        // these, so such a run fails. With early_next the reference after it is offered as soon as
+        // that next exposure starts.
         task automatic recovery_kept_reference(logic [47:0] position, real world_x, int lead, int spacing, bit early_next);
             exposure_plan plan;
             exposure_plan next;
             stream_job first;
             stream_job offered;
             stream_job cut;
-            bit keep = lead > 0;
+            bit keep = lead > 1;
             int settle = lead < 20 ? 20 : 0;
             string offered_next = "after its own strobe";
             if (early_next) offered_next = "as soon as the exposure before starts";
-            $display("recovery: TLAST in tile 6 of an exposure without overlap tiles, the next first reference %0d cycles after its tile 0 at one beat in %0d cycles, the following one %s",
+            $display("recovery: TLAST in tile 6 of an exposure without overlap tiles, a first reference %0d cycles after its tile 0 at one beat in %0d cycles, the following one %s",
                      lead, spacing, offered_next);
             plan = plain_plan(position, world_x);
             plan.model.tiles = 6;
@@ -2755,6 +2756,7 @@ module msc_tb;
             // Both beats then reach their heads after the start, where neither input takes a beat.
             first = plan.tile_jobs[0];
             first.delay = settle;
+            first.watch_beat = 3;
             cut_stream(plan.tile_jobs[6], 300);
             cut = plan.tile_jobs[6];
             cut.watch_beat = 300;
@@ -2781,9 +2783,13 @@ module msc_tb;
             run_exposure(plan);
 
             // Check the lead at the ports, and that the reference had loaded in full before the abort at full rate alone
+            // A kept reference close to tile 0 must come in the first cycle after beat 3 of tile 0.
             if (offered.first_taken - first.first_taken != lead)
-                fail($sformatf("exposure %0d: the next first reference began at cycle %0d, %0d after its tile 0, not %0d",
+                fail($sformatf("exposure %0d: the first reference began at cycle %0d, %0d after its tile 0, not %0d",
                                plan.number, offered.first_taken, offered.first_taken - first.first_taken, lead));
+            if (keep && (offered.first_taken <= first.watch_taken || (settle > 0 && offered.first_taken != first.watch_taken + 1)))
+                fail($sformatf("exposure %0d: the first reference began at cycle %0d and beat 3 of tile 0 was transferred at %0d",
+                               plan.number, offered.first_taken, first.watch_taken));
             if ((offered.watch_taken >= 0 && offered.watch_taken < cut.watch_taken) != (spacing == 1))
                 fail($sformatf("exposure %0d: the last beat of the next first reference was taken at cycle %0d and the TLAST of tile 6 at %0d",
                                plan.number, offered.watch_taken, cut.watch_taken));
@@ -3190,6 +3196,7 @@ module msc_tb;
                 recovery_kept_reference(48'h34_0000, 18480.0, -1, 1, 0);
                 recovery_kept_reference(48'h34_1000, 18984.0, 0, 1, 0);
                 recovery_kept_reference(48'h34_2000, 19488.0, 1, 1, 0);
+                recovery_kept_reference(48'h34_3000, 19992.0, 4, 1, 0);
             end
             if (case_selected("dropped_reference")) recovery_early_reference(48'h2E_0000, 12432.0, 1, 300, 13);
 
