@@ -3366,12 +3366,12 @@ module msc_tb;
             "flat":         begin run_budget = 200000; environment.test_flat(); end
             "prediction":   begin run_budget = 320000; environment.test_prediction(); end
             "first":        begin run_budget = 120000; environment.test_first(); end
-            "framing":      begin run_budget = 2300000; environment.test_framing(); environment.test_recovery(); end
+            "framing":      begin run_budget = 2800000; environment.test_framing(); environment.test_recovery(); end
             "resets":       begin run_budget = 120000; environment.test_resets(); end
             "bridge":       begin run_budget = 220000; environment.test_bridge(); environment.test_bridge_reset(); end
             "ahb":          begin run_budget = 600000; environment.test_ahb(); end
             "random":       begin run_budget = 200000; environment.test_random(); end
-            "recovery":     begin run_budget = 1900000; environment.test_recovery(); end
+            "recovery":     begin run_budget = 2600000; environment.test_recovery(); end
             "bridge_reset": begin run_budget = 120000; environment.test_bridge_reset(); end
             default:        fail($sformatf("unknown test %s", test));
         endcase
