@@ -29,17 +29,23 @@ The twelfth closing run, one `make signoff-run project-checks` at commit
 `SIGNOFF PASS msc: 29 passed`, and the project's own checks passed on the
 same final database (runs/signoff_closing.rst).
 
-A second set of repairs has since changed the RTL and the constraints: two
-exposures aborted in a row, a next exposure's first reference kept through
-an abort, a restart of the reference source inside a reference, the
-release of `hresetn` timed as an hclk input, and the reset synchronizers'
-first stages named for the scan-end rule (runs/recovery_reset_timing.rst).
-The twelfth run's database predates them, so it no longer matches the RTL,
-and neither revision is laid out with them yet. The thirteenth closing run,
-one `make signoff` from synthesis on these repairs, is described in
-runs/signoff_closing.rst with the stage that it reached. Until it signs off,
-the figures below are the twelfth run's, of the RTL before the second
-repairs.
+Two more sets of repairs have since changed the RTL and the constraints.
+The second covers two exposures aborted in a row, a next exposure's first
+reference kept through an abort, a restart of the reference source inside
+a reference, the release of `hresetn` timed as an hclk input, and the reset
+synchronizers' first stages named for the scan-end rule
+(runs/recovery_reset_timing.rst). The third makes the reference input
+judge a first reference by the cycle in which it was offered, not by the
+cycle in which it loaded, so that a reference that waits behind the
+dropped beats of an earlier one still belongs to its own exposure
+(runs/first_reference_offer.rst). The twelfth run's database predates
+both, so it no longer matches the RTL. The thirteenth closing run, with
+the second set only, was stopped in its timing ECO when the third set
+came. The fourteenth closing run, one `make signoff` from synthesis with
+all three sets and 111 spare cells for revision B, is described in
+runs/signoff_closing.rst with the stage that it reached. Until a run signs
+off, the figures below are the twelfth run's, of the RTL before the
+second and third repairs.
 
 Revision B (the functional ECO that issues the first pixel of a conflicting
 pair alone) is not yet laid out on this base. The revision B that is
@@ -101,7 +107,7 @@ was frozen at commit 1fffae0 and then changed only by the repairs (commits
 24628a8 to f37a535, and d568a26 to cb659ab), which leave both revisions'
 cycle traces as they were (`make traces` on commit e65953f).
 
-Open: both revisions with the second repairs (see Status).
+Open: both revisions with the second and third repairs (see Status).
 
 Open: revision B on the repaired base. Its ECO stage and sign-off
 (`make eco-signoff eco-equiv eco-checks`, 8 threads) ran on the twelfth
@@ -110,9 +116,17 @@ the pending list it added 155 cells (150 allowed), 11 clock pins of the
 moved held-pixel registers had up to 176 ps of slew at tt (150 allowed),
 and the frozen check's exception for spare cells matched no change. Setup
 read -1.874 ns at ss, 376 pins were over the slew limit and 42 nets over
-the antenna ratio. Those causes were not traced, since that base predates
-the second repairs, and signoff/pending still holds the figures of
-Release 1.0's revision B (runs/eco_revision_b.rst).
+the antenna ratio. The stage's hold repair now stays within the budget, a
+new register joins a clock leaf only while its predicted edge stays within
+0.2 ns at ss, and the incremental global routes allow congestion. A trial
+of the stage on the thirteenth run's route (before its timing ECO, 4
+threads) added 167 cells before its fanout buffers with the 60 spares of
+that base, and its first incremental global route stopped with GRT-0232
+until congestion was allowed. The spares are now 111, in the proportions of
+the patch's gates, so the fourteenth run is the first base with them; the
+trial was stopped in its first detailed route to leave the cores to that
+run. signoff/pending still holds the figures of Release 1.0's revision B
+(runs/eco_revision_b.rst).
 
 Open: revision B's timing. Its setup miss is structural. Revision B holds the
 coordinate stage and enables the carry registers in the same cycle as the
@@ -154,9 +168,12 @@ timing to static analysis; revision B's database was not built by the same
 enable net 900 um wide behind one a21oi_4 (3.725 ns edge at ss); each
 stream input holds at most three first beats owed to aborted exposures, so
 a fourth abort in a row before the first of them arrives pairs later
-exposures wrongly until `rst_n` (the interface says so, and no test covers
-the limit); the bench's twelve runs take about 51 s, over the 40 s that
-its configuration gives them.
+exposures wrongly until `rst_n` (the interface says so, and the framing
+run tests three and four aborts in a row); the bench's twelve runs take
+about 55 s on a loaded machine, over the 40 s that the sign-off's bench
+check asks for; a count of offered first references taken one or two
+cycles late would pass the bench, because the ports do not decide leads
+of two and three cycles over tile 0.
 
 ## Running it
 
