@@ -75,6 +75,11 @@ ends, so the failures are the wrong pairing and nothing else.
 Not checked
 -----------
 
-The mutants and coverage of the new count were not run before this record
-was written, and no layout holds the repair yet. The runs of the bench now
-take well over the 40 s that the sign-off's bench check asks for.
+In a clean clone of commit f57c292, ``make ci`` (4 threads, empty home
+folder) passed 14 checks in 31 minutes: coverage 3 of 3 items and mutants
+30 of 30 caught in all, 18 of 20 in the control draw, with the survivors
+of before (runs/mutants.rst). The bench's runs took 51 s there, over the
+40 s that the sign-off's bench check asks for. A count taken one or two
+cycles late would pass the bench, because the ports do not decide a first
+reference offered two or three cycles after tile 0. No sign-off of a
+layout with the repair exists yet.

@@ -133,6 +133,15 @@ buffer in the RUN mode with ``first_seen`` set before an overlap tile has
 taken a reference, so the argument stands. The monitors below were not
 run again.
 
+In a clean clone of commit f57c292 (``make ci``, 4 threads, 288 s for the
+mutant check) the same two survive, now numbered 102
+(``overlap_seen``, msc_tile_input.sv:211) and 103 (``core_ready``,
+msc_bridge_core.sv:57), with 30 of 30 caught in all and 18 of 20 in the
+control draw. The reference input's count of offered first beats changes
+only which first reference an abort drops or keeps and how many first
+beats are owed. It neither frees the buffer nor sets ``first_seen``, so the
+argument for mutant 102 stands, and the bridge is unchanged.
+
 To back these arguments, a copy of the RTL was given three monitors that
 print a line in any cycle in which mutant 99, 100 or 110 would act
 differently from the RTL. None printed in the 12 runs, while the framing run
