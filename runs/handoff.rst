@@ -200,6 +200,11 @@ delays count from one reference register for both corners. The excerpts in
 
     scripts/report_excerpts.py build/signoff/msc runs/handoff/revision_a --run "tenth closing run (runs/signoff_closing.rst)"
 
+They were written again from the fourteenth closing run's sign-off folder,
+whose run failed on its electrical group only, with ``--run "fourteenth
+closing run (runs/signoff_closing.rst)"``. That run's views (``make
+views``) were not written.
+
 Views of revision B
 -------------------
 

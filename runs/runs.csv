@@ -69,4 +69,4 @@ closing_10,real,signoff,,52.68,543226,0.004,0.000,0.052,0,0,"tenth closing run (
 closing_11,real,eco_fix,,52.00,506413,-0.247,0.000,0.051,0,0,"eleventh closing run (make signoff-run project-checks at commit f37a535, 8 threads): stream-recovery, bridge and hclk-reset repairs, supply pins at the met5 strap ends; detailed route 0 markers in 17 rounds; timing ECO read +0.222 ns before its first edit round, +0.198 ns before its second and -0.033 ns before its third, and -0.247 ns setup (hold +0.051 ns, 4 slew) after the third, every route 0 markers and 0 antenna nets; stopped before the final stage, no sign-off; flow IR analysis of the routed database 4.4% VPWR and 4.0% VGND at ff, 0.286 W, with the east pins ignored (runs/signoff_closing.rst)"
 closing_12,real,signoff,,52.73,546138,0.228,0.000,0.051,0,0,"twelfth closing run (make signoff-run project-checks at commit 2bd429b, 8 threads, in the eleventh run's folder, stages up to route kept since their inputs were unchanged): timing ECO with short nets left unsplit and a buf_4 beside the driver of a short net over the slew limit, +0.229 ns setup and 0 slew after two edit rounds, every route 0 markers; SIGNOFF PASS (29 passed), IR 0.578% VPWR and 0.644% VGND fed at the met5 strap ends; project checks pass (runs/signoff_closing.rst)"
 closing_13,real,route,,52.01,,-0.004,,0.019,0,0,"thirteenth closing run (make signoff at commit cb659ab, 8 threads, empty build folder): second recovery repairs, hresetn release timed against hclk, reset synchronizer first stages renamed; global route 0 overflow, +0.043 ns setup and +0.034 ns hold after repair; detailed route 0 markers in 16 rounds; extracted before the timing ECO -0.004 ns setup, +0.019 ns hold, 35 slew and 2 capacitance misses; utilization is the tree stage's; timing ECO in its first edit round (antenna nets 165, then 16 after a 1,379-net session) when it was stopped because the reference input changed again, no sign-off (runs/signoff_closing.rst)"
-closing_14,real,route,,52.00,,0.009,,0.040,0,,"fourteenth closing run (make signoff with the flow inputs of commit 8ce4be0, 8 threads, empty build folder): all three repair sets, 111 spares; detail_place +0.036 ns, -0.128 ns hold; tree +0.123 ns, +0.043 ns, 765 delay cells on clk; global route 0 overflow, +0.009 ns setup, +0.040 ns hold, 35 slew misses; utilization is the tree stage's; detailed route running when this row was written (runs/signoff_closing.rst)"
+closing_14,real,signoff,,52.75,547082,0.022,0.000,0.048,0,0,"fourteenth closing run (make signoff with the flow inputs of commit 8ce4be0, 8 threads, empty build folder): all three repair sets, 111 spares; tree +0.123 ns, +0.043 ns, 765 delay cells on clk; global route 0 overflow; detailed route 0 markers in 9 rounds; timing ECO three edit rounds, every route 0 markers, 5 slew and 1 capacitance misses left; SIGNOFF FAIL (28 passed, electrical: 5 pins up to 0.512 ns, an SRAM output at 52.85 fF with 32 diodes), IR 0.567% VPWR and 0.630% VGND; project checks pass (runs/signoff_closing.rst)"

@@ -11,7 +11,7 @@ eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
 
 ![Routed msc block](doc/layout_closing_final.png)
 
-The picture (flow/picture.tcl on the final database of the twelfth closing
+The picture (flow/picture.tcl on the final database of the fourteenth closing
 run, scaled to 800 pixels and 64 colours with ImageMagick's `convert`) shows the four tile
 banks with their read ports on the cross-shaped channel, 48 um south of the
 core's centre, the reference banks in the west corners with their read
@@ -42,13 +42,19 @@ dropped beats of an earlier one still belongs to its own exposure
 both, so it no longer matches the RTL. The thirteenth closing run, with
 the second set only, was stopped in its timing ECO when the third set
 came. The fourteenth closing run, one `make signoff` from synthesis with
-all three sets and 111 spare cells for revision B, is described in
-runs/signoff_closing.rst with the stage that it reached. Until a run signs
-off, the figures below are the twelfth run's, of the RTL before the
-second and third repairs.
+all three sets and 111 spare cells for revision B, ended in
+`SIGNOFF FAIL msc: 28 passed; failed: electrical`: 5 pins are 12 ps or
+less over the 0.5 ns slew limit at ss, and one SRAM output drives 32
+antenna diodes that the timing ECO's antenna rounds added, 52.85 fF against
+its 27.56 fF limit. Every other group passed, among them setup (+0.022 ns
+at ss), hold (+0.048 ns at ff), IR, antenna, DRC and LVS, and the
+project's own checks passed on the same database. The two misses stand in
+signoff/pending, so revision A is not signed off; the figures below are
+this run's.
 
 Revision B (the functional ECO that issues the first pixel of a conflicting
-pair alone) is not yet laid out on this base. The revision B that is
+pair alone) is being laid out on this base: its edit took 129 spare and
+dead cells and added 104, within the ECO's 150. The revision B that is
 delivered is Release 1.0's, built on the ninth closing run's base from the
 RTL before the repairs, and its sign-off ended OPEN. Its misses stand in
 signoff/pending with the figures of that run, so the block is not signed
@@ -63,51 +69,55 @@ whole length, which the chip cannot do.
 
 ## Targets and results
 
-Revision A's figures come from the twelfth closing run (commit 2bd429b,
-runs/signoff_closing.rst) and revision B's from the sign-off of the ECO
-run `eco_revision_b_output` (stage at commit d9634af on the ninth run's
-base, from the RTL before the repairs, runs/eco_revision_b.rst), each with `signoff run` at the kit's
-corners with extracted parasitics and 5% OCV, unless a row names another
-run. The SRAM has only a typical Liberty view, derated by 10%, so every
-figure that includes it is an estimate.
+Revision A's figures come from the fourteenth closing run (`make signoff`
+from an empty build folder with the flow inputs of commit 8ce4be0, which
+hold every repair, runs/signoff_closing.rst) and revision B's from the
+sign-off of the ECO run `eco_revision_b_output` (stage at commit d9634af on
+the ninth run's base, from the RTL before the repairs,
+runs/eco_revision_b.rst), each with `signoff run` at the kit's corners with
+extracted parasitics and 5% OCV, unless a row names another run. The SRAM
+has only a typical Liberty view, derated by 10%, so every figure that
+includes it is an estimate.
 
 | Target | Specification | Revision A | Revision B | Met (A / B) |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.228 ns (reference bank 1 read register to the feather output) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.051 ns | WNS +0.043 ns | yes / yes |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.022 ns (sampler row register to an interpolated pixel register) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.048 ns | WNS +0.043 ns | yes / yes |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | yes / yes |
-| scan shift | 25 MHz | setup +1.365 ns, hold met | setup +0.360 ns, hold met | yes / yes |
+| scan shift | 25 MHz | setup +0.545 ns, hold met | setup +0.360 ns, hold met | yes / yes |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | met | yes / yes |
-| slew, capacitance | SDC limits (0.5 ns) | no pin over at any corner, worst 0.370 ns at ss | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | yes / no |
-| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 124.7 ps; mean 5.480 ns, flop skew 0.661 ns, SRAM pins within 0.110 ns, port registers within 0.177 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
+| slew, capacitance | SDC limits (0.5 ns) | 5 pins over the slew limit at ss (worst 0.512 ns), 1 SRAM output over its capacitance limit at every corner (52.85 fF at ss against 27.56 fF), both on the pending list | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | no / no |
+| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 121.3 ps; mean 5.160 ns, flop skew 0.644 ns, SRAM pins within 0.161 ns, port registers within 0.143 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles | 22,746 cycles | yes / yes |
-| instances | about 38,000 | 40,217 synthesized | 40,293 synthesized | estimate |
+| instances | about 38,000 | 40,334 synthesized | 40,293 synthesized | estimate |
 | correlator lanes | 8 to 15 | 8 | 8 | yes / yes |
-| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um, 48.01% at the floorplan, 52.73% at the end (`make utilization`) | same outline | yes / yes |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.578% VPWR, 0.644% VGND, fed at the 38 met5 strap ends of each rail on the west and east edges | 0.131% VPWR, 0.125% VGND, fed along every met5 strap | yes / not judged for an edge feed |
+| outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um, 48.04% at the floorplan, 52.75% at the end (`make utilization`) | same outline | yes / yes |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.567% VPWR, 0.630% VGND, fed at the 38 met5 strap ends of each rail on the west and east edges | 0.131% VPWR, 0.125% VGND, fed along every met5 strap | yes / not judged for an edge feed |
 | power | - | 134.3 mW on the workload at tt_025C_1v80 | 135.2 mW | - |
 | routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 53 antenna nets | yes / no |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | clean | yes / yes |
-| scan | full scan, chains by domain | 8 chains of 666 or 667 flops on clk, 1 of 87 on hclk, all shift through (scripts/scan_shift.sh) | 660 to 672 flops on clk, 88 on hclk, all shift through | yes / yes |
+| scan | full scan, chains by domain | 8 chains of 667 or 668 flops on clk, 1 of 87 on hclk, all shift through (scripts/scan_shift.sh) | 660 to 672 flops on clk, 88 on hclk, all shift through | yes / yes |
 | ECO budget | at most 150 added, 300 moved, tree frozen | (base) | 150 added, 151 moved, frozen items pass | - / yes |
 | equivalence | layout netlist against the synthesized one | pass | no register differs, 3 sampler bits undecided at the check's limit, proved by ABC (`make eco-equiv`) | - / no (tool) |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1% lines, 98.8% branches | yes / yes |
 | mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 control | 30 of 30, 18 of 20 control | yes / yes |
 | four-state, reset | no control output unknown after reset | pass (scripts/four_state.sh) | pass | yes / yes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, from `make signoff-run project-checks` in the eleventh run's folder (see Status) | SIGNOFF OPEN, 25 passed (every failure on the pending list) | yes / no |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, electrical failed (now on the pending list, see Status) | SIGNOFF OPEN, 25 passed (every failure on the pending list) | no / no |
 
 ## Open items
 
-Closed: revision A with the repairs, with every target above except the
-tree's skew aim, its report excerpts (runs/handoff/revision_a) and the
-integration guide (doc/integration.rst). Both revisions' cycle traces
-against the reference model, with per-tile stalls, the largest exposure
-and a digest of each output trace, are in runs/cycle_traces.rst. The RTL
-was frozen at commit 1fffae0 and then changed only by the repairs (commits
-24628a8 to f37a535, and d568a26 to cb659ab), which leave both revisions'
-cycle traces as they were (`make traces` on commit e65953f).
+Closed: both revisions' cycle traces against the reference model, with
+per-tile stalls, the largest exposure and a digest of each output trace, in
+runs/cycle_traces.rst. The RTL was frozen at commit 1fffae0 and then
+changed only by the repairs (commits 24628a8 to f37a535, d568a26 to
+cb659ab, and 58c1e0a and 8ce4be0), which left both revisions' cycle traces
+as they were up to cb659ab (`make traces` on commit e65953f); the traces
+were not run again on the third repairs.
 
-Open: both revisions with the second and third repairs (see Status).
+Open: revision A's two electrical misses on the fourteenth run (see
+Status). The report excerpts (runs/handoff/revision_a) come from that
+run; its hand-off views were not written, and the integration guide's
+figures (doc/integration.rst) are still the twelfth run's.
 
 Open: revision B on the repaired base. Its ECO stage and sign-off
 (`make eco-signoff eco-equiv eco-checks`, 8 threads) ran on the twelfth
