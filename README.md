@@ -163,18 +163,21 @@ for the 53 antenna nets. The revision-B database,
 GDS, views (`make eco-views`) and excerpts (runs/handoff/revision_b) are
 delivered for planning only.
 
-Known weaknesses: the delay cells of revision A's clock tree are 884 on
+Known weaknesses: the delay cells of revision A's clock tree are 765 on
 clk, above the few hundred aimed at, and the flop skew after routing is
-0.66 ns against the 0.4 ns aimed at; the flow's own IR analysis feeds the
-west strap ends alone and reads several times the sign-off's drop; the twelfth run's revision A was not built again from a clean clone (the
-tenth run's flow repeated byte for byte to its final database); OpenROAD's antenna repair names new
+0.64 ns against the 0.4 ns aimed at; the flow's own IR analysis feeds the
+west strap ends alone and reads several times the sign-off's drop; the
+fourteenth run's revision A was not built a second time to compare its
+databases (the tenth run's flow repeated byte for byte to its final
+database); the timing ECO's antenna rounds pile diodes onto nets that
+they find again (32 on one SRAM output net); OpenROAD's antenna repair names new
 diodes by a count and crashes on a taken name, which the timing ECO now
 avoids by renumbering the diodes (runs/signoff_closing.rst);
 the Liberty views carry no
 derate; the gate simulations give every flop and latch a 1 ns clock-to-Q
 delay and no other delay, so they check connectivity and reset, and leave
-timing to static analysis; revision B's database was not built by the same
-`make signoff` as revision A; the moved held-pixel registers leave their
+timing to static analysis; the delivered revision B's database was not
+built by the same `make signoff` as revision A; the moved held-pixel registers leave their
 enable net 900 um wide behind one a21oi_4 (3.725 ns edge at ss); each
 stream input holds at most three first beats owed to aborted exposures, so
 a fourth abort in a row before the first of them arrives pairs later
