@@ -110,9 +110,8 @@ Closed: both revisions' cycle traces against the reference model, with
 per-tile stalls, the largest exposure and a digest of each output trace, in
 runs/cycle_traces.rst. The RTL was frozen at commit 1fffae0 and then
 changed only by the repairs (commits 24628a8 to f37a535, d568a26 to
-cb659ab, and 58c1e0a and 8ce4be0), which left both revisions' cycle traces
-as they were up to cb659ab (`make traces` on commit e65953f); the traces
-were not run again on the third repairs.
+cb659ab, and 58c1e0a and 8ce4be0), which leave both revisions' cycle
+traces as they were (`make traces` on commit 5b72bca).
 
 Open: revision A's two electrical misses on the fourteenth run (see
 Status). The report excerpts (runs/handoff/revision_a) come from that
