@@ -45,7 +45,7 @@ came. The fourteenth closing run, one `make signoff` from synthesis with
 all three sets and 111 spare cells for revision B, ended in
 `SIGNOFF FAIL msc: 28 passed; failed: electrical`: 5 pins are 12 ps or
 less over the 0.5 ns slew limit at ss, and one SRAM output drives 32
-antenna diodes that the timing ECO's antenna rounds added, 52.85 fF against
+antenna diodes that the route stage's antenna repair added, 52.85 fF against
 its 27.56 fF limit. Every other group passed, among them setup (+0.022 ns
 at ss), hold (+0.048 ns at ff), IR, antenna, DRC and LVS, and the
 project's own checks passed on the same database. The two misses stand in
@@ -168,8 +168,8 @@ clk, above the few hundred aimed at, and the flop skew after routing is
 west strap ends alone and reads several times the sign-off's drop; the
 fourteenth run's revision A was not built a second time to compare its
 databases (the tenth run's flow repeated byte for byte to its final
-database); the timing ECO's antenna rounds pile diodes onto nets that
-they find again (32 on one SRAM output net); OpenROAD's antenna repair names new
+database); the route stage's antenna repair on the global routes piles
+diodes onto some nets (32 on one SRAM output net of 15 um); OpenROAD's antenna repair names new
 diodes by a count and crashes on a taken name, which the timing ECO now
 avoids by renumbering the diodes (runs/signoff_closing.rst);
 the Liberty views carry no
