@@ -212,10 +212,12 @@ export ECO_CLOCK_SLEW_SLOW = 0.20
 # routed. In the fourth closing run the third antenna round of the second
 # edit round left one net (19, 3, then 1 nets a round). A third edit round
 # mends what the second one's repairs leave, and buffers the pins that its
-# antenna rounds could not bring under the rule.
+# antenna rounds could not bring under the rule. In the fourteenth closing
+# run the third edit round still left 5 pins up to 12 ps over the slew
+# limit, so a fourth may follow.
 export ECO_ANTENNA_ROUNDS = 5
 export ECO_MARKER_ROUNDS = 4
-export ECO_EDIT_ROUNDS = 3
+export ECO_EDIT_ROUNDS = 4
 # Input pins that the antenna rounds leave over the rule are buffered in the
 # next edit round by this cell, whose input has a large gate area
 export ECO_ANTENNA_BUFFER = sky130_fd_sc_hd__buf_16

@@ -562,6 +562,34 @@ foreach { net iterm } $antenna_left {
 functional_mode 0
 puts "Buffered $antenna_buffers pins over the antenna rule, and removed $antenna_diodes diodes of their nets"
 
+# Take the diodes off the nets over their capacitance limit
+# The route stage's antenna repair works on the global routes, whose
+# detours can be far longer than the detailed wire. In the fourteenth
+# closing run it put 32 diodes on a 15 um net from an SRAM output to its
+# read register, 52.85 fF against the pin's 27.56 fF at sign-off. The net
+# loses its wires with its diodes, and the antenna rounds after the route
+# put back the diodes that its detailed wire needs.
+set capacitance_diodes 0
+sta::with_output_to_variable limits { report_check_types -max_capacitance -violators }
+foreach line [split $limits \n] {
+  if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  foreach diode [$net getITerms] {
+    set inst [$diode getInst]
+    if { [[$inst getMaster] getName] == $::env(DIODE_CELL) } {
+      odb::dbInst_destroy $inst
+      incr capacitance_diodes
+    }
+  }
+}
+puts "Removed $capacitance_diodes diodes of nets over their capacitance limit"
+
 # Repair setup by sizing and hold by delay buffers
 # Setup moves that make nets (buffering, cloning, buffer removal) are left
 # out for the same reason. A hold buffer goes beside its load, so its new

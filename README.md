@@ -50,7 +50,10 @@ its 27.56 fF limit. Every other group passed, among them setup (+0.022 ns
 at ss), hold (+0.048 ns at ff), IR, antenna, DRC and LVS, and the
 project's own checks passed on the same database. The two misses stand in
 signoff/pending, so revision A is not signed off; the figures below are
-this run's.
+this run's. The timing ECO has since been changed to mend both misses (the
+diodes of a net over its capacitance limit come off, and a fourth edit
+round may follow), and that change has not been run yet: the next
+`make signoff` runs the timing ECO again from the kept route database.
 
 Revision B (the functional ECO that issues the first pixel of a conflicting
 pair alone) is being laid out on this base: its edit took 129 spare and
