@@ -184,8 +184,9 @@ In the shift mode ``scan_mode`` is held at 1 and ``scan_en`` is bounded to
 Scan and test modes
 -------------------
 
-Every flop is a scan flop on one of nine chains: chains 0 to 7 on clk, of
-667 flops each, and chain 8 on hclk, of 87 flops. ``scan_in[i]`` and
+Every flop but the six spare flops (inputs tied, kept for ECOs) is a scan
+flop on one of nine chains: chains 0 to 7 on clk, of 667 or 668 flops, and
+chain 8 on hclk, of 87 flops, 5,426 flops in all. ``scan_in[i]`` and
 ``scan_out[i]`` are the ends of chain i. No chain mixes clocks, so there
 are no lockup latches.
 
@@ -199,9 +200,9 @@ capture   1            0          capture with the shift mode's constraints
 
 In scan mode the reset synchronizers are bypassed, so the tester drives
 every register's reset from rst_n and hresetn and holds it steady while the
-chains shift. Every clock gate is enabled in scan mode. A chain of 667 flops
-shifts in 27 us. All nine chains shift through in the simulation of the
-routed netlist.
+chains shift. Every clock gate is enabled in scan mode. The longest chain,
+of 668 flops, shifts in 27 us. All nine chains shift through in the
+simulation of the routed netlist.
 
 Revisions
 ---------

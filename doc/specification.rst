@@ -648,9 +648,9 @@ Scan
 
 Every flop is replaced by its scan twin after the floorplan, and the chains
 are stitched by location after global placement. There are nine chains:
-eight on clk of 667 flops each and one on hclk of 87 flops, 5,423 flops in
-all. No chain mixes clocks or ends on a synchronizer's first stage. At
-25 MHz a chain of 667 flops shifts in 27 us.
+eight on clk of 667 or 668 flops and one on hclk of 87 flops, 5,426 flops
+in all. No chain mixes clocks or ends on a synchronizer's first stage. At
+25 MHz the longest chain, of 668 flops, shifts in 27 us.
 
 Sizing
 ------
