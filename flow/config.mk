@@ -231,8 +231,10 @@ export ECO_SIZE_ROUNDS = 4
 # and loads, if it has this much setup slack (ns) for the buffers' delay
 export ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 # A clock net over the limit keeps its buffers, and the tree's dummy loads on
-# it are shrunk to this cell
+# it are shrunk to this cell. A clock net over the limit without dummy loads
+# gets this buffer halfway between its driver and its loads.
 export ECO_DUMMY_LOAD = sky130_fd_sc_hd__clkinv_1
+export ECO_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_16
 export ECO_SPLIT_SLACK = 0.5
 export ECO_SPLIT_SPAN = 300
 # A data net whose pins lie within this half perimeter (um) is not split,

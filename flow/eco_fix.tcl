@@ -461,7 +461,22 @@ foreach name [lsort [array names split_net]] {
     }
     if { $index > $first_index } {
       incr split
+      continue
     }
+
+    # Repeat a clock wire that has no dummy load to shrink
+    # In the fourteenth and fifteenth closing runs the region net clk_region_3
+    # ran about 990 um from its clkbuf_16 root to the region's first buffer,
+    # under the tree's wire-length bound, and read 0.51 ns there at ss after
+    # routing. A clock buffer halfway cuts the wire in two.
+    lassign [$driver getAvgXY] - x y
+    lassign [pin_centre $loads] cx cy
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_REPEATER) -load_pins $loads \
+      -location [list [expr { ($x + $cx) / 2.0 / $dbu }] [expr { ($y + $cy) / 2.0 / $dbu }]] \
+      -buffer_name eco_clock_repeat_$index -net_name eco_clock_repeat_net_$index
+    incr index
+    incr split
+    puts "Net $name: clock wire repeated halfway by $::env(ECO_CLOCK_REPEATER)"
     continue
   }
   puts [format "Net %s: %.3f ns at its driver %s, pins within %.0f um, split" $name \

@@ -14,6 +14,9 @@ CHECKS = {
     "hold": ("hold", "output_hold", "removal"),
 }
 RAILS = ("VPWR", "VGND")
+# hresetn releases through one synchronizer stage, so its recovery and
+# removal there are listed even where another path is the worst
+RELEASE_ENDPOINT = "bus_reset.first_stage"
 
 
 def fail(message):
@@ -55,6 +58,19 @@ def worst_paths(path):
     return worst
 
 
+def release_slacks(path, side):
+    """Recovery or removal slack at the hresetn synchronizer, from the endpoint table"""
+    kind = "recovery" if side == "setup" else "removal"
+    rows = []
+    for line in read(path).splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack" and len(fields) >= 7 and fields[2] == kind and fields[5].startswith(RELEASE_ENDPOINT):
+            rows.append((float(fields[4]), fields[6], fields[5]))
+    if not rows:
+        fail(f"{path} has no {kind} slack at {RELEASE_ENDPOINT}")
+    return kind, rows
+
+
 def timing(run, folder, report):
     items = {}
     for item in report["checks"].get("slack", {}).get("items", []):
@@ -78,6 +94,11 @@ def timing(run, folder, report):
                 lines.append(f"  worst path of each group in {rpt.relative_to(folder)}:")
                 for group, (slack, start, end) in sorted(worst_paths(rpt).items(), key=lambda entry: entry[1][0]):
                     lines.append(f"  {slack:9.4f}  {group:<12} {start} to {end}")
+                table = folder / "timing" / mode / corner / "sta.tsv"
+                kind, rows = release_slacks(table, side)
+                lines.append(f"  {kind} at the hresetn synchronizer in {table.relative_to(folder)}:")
+                for slack, start, end in rows:
+                    lines.append(f"  {slack:9.4f}  {kind:<12} {start} to {end}")
                 lines.append("")
     return lines
 
