@@ -239,6 +239,8 @@ signoff-run: gds
 project-checks: gds utilization
 	CHECK_DB=$(FINAL_DB) scripts/scan_shift.sh
 	CHECK_DB=$(FINAL_DB) scripts/four_state.sh
+	PLACED_DB=$(FINAL_DB) FLOORPLAN_DB=$(BUILD_DIR)/floorplan/msc.odb \
+	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
 	$(MAKE) --no-print-directory clock-report
 
 # Checks on the placed block

@@ -10,11 +10,13 @@ framing and registers are in the Cunninghamia-MSC interface, and the
 behaviour of clocks, resets and modes in the Cunninghamia-MSC specification
 (Clocks, resets and modes).
 
-The figures below come from the twelfth closing run (commit 2bd429b,
-recorded in the closing runs' record), whose sign-off timed the final
-database of revision A at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with
-extracted parasitics and a 5% OCV derate and ended in SIGNOFF PASS, and
-from the clock-tree report and the views of the same database. The SRAM has only a typical Liberty view, which is
+The figures below come from the fifteenth closing run (the flow inputs of
+commit f07a4b3, recorded in the closing runs' record), whose sign-off
+timed the final database of revision A at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 with extracted parasitics and a 5% OCV derate, and from the
+clock-tree report and the views of the same database. That database holds
+every repair of the RTL, and its sign-off ended OPEN on one slew miss (see
+What is open). The SRAM has only a typical Liberty view, which is
 derated by 10% at every corner, so every figure with an SRAM in its path is
 an estimate.
 
@@ -57,10 +59,8 @@ clock pin inside the block (``-reference_pin``), so they must be read with
 the netlist, not with the model. That register was chosen nearest the mean
 clock arrival at both corners at once, whereas the sign-off chooses one at
 each corner, so port slacks can differ a little from the sign-off's. At
-the slow corner the worst setup slack in the functional mode was +0.006 ns
-with the tenth closing run's files, against +0.004 ns in its sign-off. The
-views of the twelfth run's database were written, but their read-back
-figures have not been compared with its sign-off.
+the slow corner the worst setup slack in the functional mode read back
+from the fifteenth run's files is +0.030 ns, the same as in its sign-off.
 
 Pins
 ----
@@ -97,8 +97,8 @@ and east edges of the block. The block's supply pins are 4.8 um squares on
 met5 at those strap ends, 19 on each edge for each rail, because the
 abstract blocks met5 over the whole block and the chip can reach the straps
 only there. Connect every one of them. With each rail fed at its 38 pins,
-the sign-off's static IR drop is 0.58% on VPWR (10.4 mV) and 0.64% on
-VGND (11.6 mV) for 134.3 mW on the workload at tt_025C_1v80, with each SRAM
+the sign-off's static IR drop is 0.57% on VPWR (10.2 mV) and 0.63% on
+VGND (11.3 mV) for 134.3 mW on the workload at tt_025C_1v80, with each SRAM
 at its Liberty power plus 6 mW, and the worst drop lies in the middle of
 the block. The chip's own grid drop up to those pins comes on top, within
 the 3% that the two levels share.
@@ -113,15 +113,15 @@ port paths, given as their largest offset from the mean.
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 Clock  func       shift     Corner   Insertion (mean)    Range                Flop skew    Port registers
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
-clk    12.0 ns    40.0 ns   slow     5.480 ns            5.212 to 5.872 ns    0.661 ns     -0.177 ns
-clk                         typical  3.086 ns            -                    -            -
-clk                         fast     2.050 ns            1.929 to 2.192 ns    0.263 ns     +0.077 ns
-hclk   20.0 ns    40.0 ns   slow     1.736 ns            1.691 to 1.760 ns    0.069 ns     -0.045 ns
-hclk                        typical  0.949 ns            -                    -            -
-hclk                        fast     0.628 ns            0.621 to 0.636 ns    0.015 ns     +0.008 ns
+clk    12.0 ns    40.0 ns   slow     5.159 ns            4.893 to 5.531 ns    0.638 ns     -0.143 ns
+clk                         typical  2.906 ns            -                    -            -
+clk                         fast     1.929 ns            1.813 to 2.045 ns    0.232 ns     +0.044 ns
+hclk   20.0 ns    40.0 ns   slow     1.775 ns            1.725 to 1.864 ns    0.139 ns     +0.089 ns
+hclk                        typical  0.970 ns            -                    -            -
+hclk                        fast     0.639 ns            0.617 to 0.682 ns    0.065 ns     +0.043 ns
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 
-The SRAM clock pins lie between -0.110 and +0.096 ns of the clk mean at the
+The SRAM clock pins lie between -0.161 and +0.165 ns of the clk mean at the
 slow corner. Setup uncertainty is 0.36 ns on clk and 0.6 ns on hclk, hold
 uncertainty 0.05 ns. The typical figures are the sign-off's, and the
 others come from the clock-tree report of the same database.
@@ -129,7 +129,7 @@ others come from the clock-tree report of the same database.
 Balance the chip's clock tree so that the registers on the other side of
 each interface see their clock edge at the block's mean arrival. The port
 budgets below count from that arrival, so the clock must reach the clk pin
-5.480 ns (slow) or 2.050 ns (fast) ahead of those registers.
+5.159 ns (slow) or 1.929 ns (fast) ahead of those registers.
 
 Resets
 ------
@@ -142,7 +142,9 @@ one-stage synchronizer, so you must release it just after a rising edge of
 hclk, as AHB-Lite requires. Its release is timed as an hclk input with the
 bus budget (see Port budgets), for recovery and removal at that
 synchronizer in the functional mode, and at every hclk register through
-the scan bypass in the shift mode.
+the scan bypass in the shift mode. At ``bus_reset.first_stage`` the
+sign-off reads a recovery slack of +9.134 ns at the slow corner and a
+removal slack of +0.174 ns at the fast corner.
 
 =======  ==========================  ==============
 Reset    Minimum length              At 12 and 20 ns
@@ -202,7 +204,8 @@ In scan mode the reset synchronizers are bypassed, so the tester drives
 every register's reset from rst_n and hresetn and holds it steady while the
 chains shift. Every clock gate is enabled in scan mode. The longest chain,
 of 668 flops, shifts in 27 us. All nine chains shift through in the
-simulation of the routed netlist.
+simulation of the routed netlist, and no chain ends on a synchronizer's
+first stage (the floorplan and scan check on the final database).
 
 Revisions
 ---------
@@ -249,10 +252,22 @@ equivalence            3 sampler bits undecided at the check's limit, proved
 =====================  ==========================================================
 
 Hold (+0.043 ns at ff_n40C_1v95), clock slew (143.7 ps at tt_025C_1v80),
-the shift mode, the port budgets, IR drop (0.131%), DRC and LVS pass, and
-the nine scan chains hold 660 to 672 flops on clk and 88 on hclk. Do not
-tape out revision B from this database. Use its views only to plan the
-block's second stepping.
+the shift mode, the port budgets, DRC and LVS pass, and the nine scan
+chains hold 660 to 672 flops on clk and 88 on hclk. Three checks of
+revision A are missing on this database, because it predates them:
+
+- Its IR drop (0.131% on VPWR, 0.125% on VGND) feeds every met5 strap along
+  its whole length. Fed at the strap ends, as the chip must feed it, it was
+  not analysed.
+- It has a two-stage ``hresetn`` synchronizer and the constraints from
+  before the release was timed, so its sign-off shows no recovery or
+  removal at ``bus_reset.first_stage``.
+- The scan-end rule was not checked on it, since its synchronizers' first
+  flops predate the names that the check matches.
+
+Its RTL also lacks every repair of stream recovery and of the bridge's
+responses around the resets. Do not tape out revision B from this
+database. Use its views only to plan the block's second stepping.
 
 Timing and IR excerpts
 ----------------------
@@ -268,14 +283,21 @@ sign-off folder.
 What is open
 ------------
 
-Revision A is signed off: every check of the twelfth closing run's sign-off
-passes, among them setup and hold in both modes at every corner, slew,
-capacitance and fanout, the 150 ps clock slew limit at tt_025C_1v80,
-antennas, DRC, LVS and IR drop.
+Revision A is not signed off. Its sign-off passes every check but one,
+among them setup and hold in both modes at every corner, capacitance and
+fanout, the 150 ps clock slew limit at tt_025C_1v80, antennas, DRC, LVS and
+IR drop. One pin is over the 0.5 ns slew limit at ss_100C_1v60: the input
+of ``clkbuf_0_clk_region_3``, at 0.511 ns, at the end of a 990 um clock
+wire. The timing ECO has been changed to buffer such a wire and has not
+been run to a sign-off since. The last revision-A database that signed
+off, the twelfth closing run's (commit 2bd429b), lacks the later repairs
+of stream recovery, the timed ``hresetn`` release and the scan-end names.
 
 Revision B is open: its sign-off fails on setup, slew and capacitance,
-antennas and the three undecided equivalence points given in Revisions.
-The setup miss is structural. Revision B holds the coordinate stage in the
-same cycle as the conflict check of the pair entering the issue stage, and
-the registered look-ahead that would end that path needs more cells than
-the ECO's budget of 150 leaves.
+antennas and the three undecided equivalence points given in Revisions,
+and the three checks listed there are missing. The setup miss is
+structural. Revision B holds the coordinate stage in the same cycle as the
+conflict check of the pair entering the issue stage, and the registered
+look-ahead that would end that path needs more cells than the ECO's budget
+of 150 leaves. A trial of the ECO stage on the fifteenth run's routed
+revision A missed setup on that path by about 2 ns.

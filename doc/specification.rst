@@ -662,9 +662,12 @@ sustained workload from 21,179 to 22,764 cycles, within the 25,000 of a
 strobe period. A resynthesis of the warp engine alone counted about 125
 cells for revision B (a leftover pixel register, the lane shifts and the
 packer). On the routed block, the cones of the registers that revision B
-changes need 204 cells. The ECO stage takes 75 of them from the spares and
-from gates that the patch leaves without loads, and adds 146 cells (126 for
-the patch, 20 for register copies and buffers), within the ECO's 150. That
+changes need 204 to 236 cells, depending on the base. The ECO stage takes
+as many as it can from the spares (111 in the base that the flow builds)
+and from gates that the patch leaves without loads (129 on the fifteenth
+closing run's base), and adds the rest
+with register copies and buffers, within the ECO's 150 (150 in the
+delivered revision B, 142 in the trial on the fifteenth run's base). That
 leaves no room for the second conflict check of a registered look-ahead, so
 revision B's stepper hold follows the conflict in the same cycle and misses
 setup at the slow corner (runs/eco_revision_b.rst).

@@ -70,3 +70,4 @@ closing_11,real,eco_fix,,52.00,506413,-0.247,0.000,0.051,0,0,"eleventh closing r
 closing_12,real,signoff,,52.73,546138,0.228,0.000,0.051,0,0,"twelfth closing run (make signoff-run project-checks at commit 2bd429b, 8 threads, in the eleventh run's folder, stages up to route kept since their inputs were unchanged): timing ECO with short nets left unsplit and a buf_4 beside the driver of a short net over the slew limit, +0.229 ns setup and 0 slew after two edit rounds, every route 0 markers; SIGNOFF PASS (29 passed), IR 0.578% VPWR and 0.644% VGND fed at the met5 strap ends; project checks pass (runs/signoff_closing.rst)"
 closing_13,real,route,,52.01,,-0.004,,0.019,0,0,"thirteenth closing run (make signoff at commit cb659ab, 8 threads, empty build folder): second recovery repairs, hresetn release timed against hclk, reset synchronizer first stages renamed; global route 0 overflow, +0.043 ns setup and +0.034 ns hold after repair; detailed route 0 markers in 16 rounds; extracted before the timing ECO -0.004 ns setup, +0.019 ns hold, 35 slew and 2 capacitance misses; utilization is the tree stage's; timing ECO in its first edit round (antenna nets 165, then 16 after a 1,379-net session) when it was stopped because the reference input changed again, no sign-off (runs/signoff_closing.rst)"
 closing_14,real,signoff,,52.75,547082,0.022,0.000,0.048,0,0,"fourteenth closing run (make signoff with the flow inputs of commit 8ce4be0, 8 threads, empty build folder): all three repair sets, 111 spares; tree +0.123 ns, +0.043 ns, 765 delay cells on clk; global route 0 overflow; detailed route 0 markers in 9 rounds; timing ECO three edit rounds, every route 0 markers, 5 slew and 1 capacitance misses left; SIGNOFF FAIL (28 passed, electrical: 5 pins up to 0.512 ns, an SRAM output at 52.85 fF with 32 diodes), IR 0.567% VPWR and 0.630% VGND; project checks pass (runs/signoff_closing.rst)"
+closing_15,real,signoff,,52.75,547028,0.030,0.000,0.050,0,0,"fifteenth closing run (make signoff with the flow inputs of commit f07a4b3, 8 threads, empty build folder, continued by make signoff-run project-checks from the final stage): stages to the detailed route as in the fourteenth run; timing ECO removed the SRAM output's 32 diodes, four edit rounds, every route 0 markers, 1 slew miss left; SIGNOFF OPEN (28 passed, electrical open: clkbuf_0_clk_region_3/A 0.511 ns at ss on a 990 um clock region net), IR 0.567% VPWR and 0.629% VGND at the strap ends; project checks and floorplan check pass (runs/signoff_closing.rst)"

@@ -1,18 +1,18 @@
 name,figure,value
 msc,bench_exposure_cycles,22764
-msc,cell_area_um2,547082
+msc,cell_area_um2,547028
 msc,core_area_um2,5.44709e+06
 msc,die_area_um2,5.54956e+06
-msc,excepted_endpoints,19128
+msc,excepted_endpoints,19126
 msc,exceptions,11
-msc,hold_slack_ns,0.047643
+msc,hold_slack_ns,0.049836
 msc,max_delays_ns,52
 msc,period_ns,12
-msc,power_mw,134.292
-msc,setup_slack_ns,0.021766
+msc,power_mw,134.294
+msc,setup_slack_ns,0.029562
 msc,synth_cells,40334
-msc,timed_endpoints,31686
-msc,wire_length_um,2.92458e+06
+msc,timed_endpoints,31685
+msc,wire_length_um,2.92327e+06
 msc_eco,bench_exposure_cycles,22746
 msc_eco,cell_area_um2,548444
 msc_eco,core_area_um2,5.44709e+06

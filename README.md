@@ -11,7 +11,7 @@ eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
 
 ![Routed msc block](doc/layout_closing_final.png)
 
-The picture (flow/picture.tcl on the final database of the fourteenth closing
+The picture (flow/picture.tcl on the final database of the fifteenth closing
 run, scaled to 800 pixels and 64 colours with ImageMagick's `convert`) shows the four tile
 banks with their read ports on the cross-shaped channel, 48 um south of the
 core's centre, the reference banks in the west corners with their read
@@ -21,59 +21,44 @@ the east strip.
 
 ## Status
 
-Revision A (the base design) was laid out and signed off with the first
-repairs of stream recovery after an abort, of the bridge's responses around
-both resets and of the power grid's feed (runs/stream_bridge_repairs.rst).
-The twelfth closing run, one `make signoff-run project-checks` at commit
-2bd429b on the 8 threads pinned in the flow, ended in
-`SIGNOFF PASS msc: 29 passed`, and the project's own checks passed on the
-same final database (runs/signoff_closing.rst).
-
-Two more sets of repairs have since changed the RTL and the constraints.
-The second covers two exposures aborted in a row, a next exposure's first
-reference kept through an abort, a restart of the reference source inside
-a reference, the release of `hresetn` timed as an hclk input, and the reset
-synchronizers' first stages named for the scan-end rule
-(runs/recovery_reset_timing.rst). The third makes the reference input
-judge a first reference by the cycle in which it was offered, not by the
-cycle in which it loaded, so that a reference that waits behind the
-dropped beats of an earlier one still belongs to its own exposure
-(runs/first_reference_offer.rst). The twelfth run's database predates
-both, so it no longer matches the RTL. The thirteenth closing run, with
-the second set only, was stopped in its timing ECO when the third set
-came. The fourteenth closing run, one `make signoff` from synthesis with
-all three sets and 111 spare cells for revision B, ended in
-`SIGNOFF FAIL msc: 28 passed; failed: electrical`: 5 pins are 12 ps or
-less over the 0.5 ns slew limit at ss, and one SRAM output drives 32
-antenna diodes that the route stage's antenna repair added, 52.85 fF against
-its 27.56 fF limit. Every other group passed, among them setup (+0.022 ns
-at ss), hold (+0.048 ns at ff), IR, antenna, DRC and LVS, and the
-project's own checks passed on the same database. The two misses stand in
-signoff/pending, so revision A is not signed off; the figures below are
-this run's. The timing ECO has since been changed to mend both misses (the
-diodes of a net over its capacitance limit come off, and a fourth edit
-round may follow), and that change has not been run yet: the next
+Revision A (the base design) is delivered from the fifteenth closing run,
+one `make signoff` from an empty build folder with the flow inputs of
+commit f07a4b3, which hold every repair of stream recovery, the bridge's
+responses around both resets, the timed `hresetn` release and the scan-end
+names (runs/recovery_reset_timing.rst, runs/first_reference_offer.rst).
+Its sign-off ended `SIGNOFF OPEN msc: 28 passed; open: electrical`, so it
+is not signed off. One pin is over the 0.5 ns slew limit at ss: the input
+of the buffer that begins clock region 3 reads 0.511 ns at the end of a
+990 um clock wire that neither the tree nor the timing ECO buffered. The
+miss stands in signoff/pending. Every other group passed, and the
+project's checks passed on the same database (runs/signoff_closing.rst).
+The timing ECO now puts a clock buffer halfway on such a wire
+(commit 5c9cd9d). That change has been seen to insert the buffer on this
+net in an edit session, and has not been run to a sign-off. The next
 `make signoff` runs the timing ECO again from the kept route database.
 
-Revision B (the functional ECO that issues the first pixel of a conflicting
-pair alone) is being laid out on this base: its edit took 129 spare and
-dead cells and added 104, within the ECO's 150. The revision B that is
-delivered is Release 1.0's, built on the ninth closing run's base from the
-RTL before the repairs, and its sign-off ended OPEN. Its misses stand in
-signoff/pending with the figures of that run, so the block is not signed
-off in both revisions.
+The last revision-A database that signed off is the twelfth closing run's
+(`SIGNOFF PASS msc: 29 passed`, commit 2bd429b). It lacks the repairs of
+commits d568a26 (two or three aborts in a row, a next exposure's first
+reference kept through an abort, a restart of the reference source inside
+a reference), 81a9e9b (the `hresetn` release timed as an hclk input),
+cb659ab (the synchronizers' first stages named for the scan-end rule), and
+58c1e0a and 8ce4be0 (a first reference judged by the cycle of its offer).
 
-Release 1.0 delivered revision A from the tenth closing run (commits
-ebe051c and 6aa3bbe, `SIGNOFF PASS msc: 28 passed`, release bars passed at
-commit 2208ce7). That database predates the repairs: its tile input,
-reference input and bridge have the faults that the repairs mend, and its
-IR figures (0.131% on VPWR, 0.125% on VGND) feed every met5 strap along its
-whole length, which the chip cannot do.
+Revision B (the functional ECO that issues the first pixel of a conflicting
+pair alone) is delivered from Release 1.0, built on the ninth closing
+run's base from the RTL before every repair, and its sign-off ended OPEN
+with the misses in signoff/pending. It has not been laid out on a repaired
+base that signed off. A trial of the ECO stage on the fifteenth run's route
+database read about -2 ns of setup on the touched nets after each route,
+against the -0.211 ns of Release 1.0's revision B
+(runs/eco_revision_b.rst). The block is therefore not signed off in either
+revision.
 
 ## Targets and results
 
-Revision A's figures come from the fourteenth closing run (`make signoff`
-from an empty build folder with the flow inputs of commit 8ce4be0, which
+Revision A's figures come from the fifteenth closing run (`make signoff`
+from an empty build folder with the flow inputs of commit f07a4b3, which
 hold every repair, runs/signoff_closing.rst) and revision B's from the
 sign-off of the ECO run `eco_revision_b_output` (stage at commit d9634af on
 the ninth run's base, from the RTL before the repairs,
@@ -84,28 +69,29 @@ includes it is an estimate.
 
 | Target | Specification | Revision A | Revision B | Met (A / B) |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.022 ns (sampler row register to an interpolated pixel register) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.048 ns | WNS +0.043 ns | yes / yes |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.030 ns (sampler row register to an interpolated pixel register) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.050 ns | WNS +0.043 ns | yes / yes |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | yes / yes |
-| scan shift | 25 MHz | setup +0.545 ns, hold met | setup +0.360 ns, hold met | yes / yes |
+| scan shift | 25 MHz | setup +0.543 ns, hold met | setup +0.360 ns, hold met | yes / yes |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | met | yes / yes |
-| slew, capacitance | SDC limits (0.5 ns) | 5 pins over the slew limit at ss (worst 0.512 ns), 1 SRAM output over its capacitance limit at every corner (52.85 fF at ss against 27.56 fF), both on the pending list | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | no / no |
-| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 121.3 ps; mean 5.160 ns, flop skew 0.644 ns, SRAM pins within 0.161 ns, port registers within 0.143 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
+| slew, capacitance | SDC limits (0.5 ns) | 1 pin over the slew limit at ss (clkbuf_0_clk_region_3/A, 0.511 ns, on the pending list), capacitance met | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | no / no |
+| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 121.4 ps; mean 5.159 ns, flop skew 0.638 ns, SRAM pins within 0.165 ns, port registers within 0.143 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles | 22,746 cycles | yes / yes |
 | instances | about 38,000 | 40,334 synthesized | 40,293 synthesized | estimate |
 | correlator lanes | 8 to 15 | 8 | 8 | yes / yes |
 | outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um, 48.04% at the floorplan, 52.75% at the end (`make utilization`) | same outline | yes / yes |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.567% VPWR, 0.630% VGND, fed at the 38 met5 strap ends of each rail on the west and east edges | 0.131% VPWR, 0.125% VGND, fed along every met5 strap | yes / not judged for an edge feed |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.567% VPWR, 0.629% VGND, fed at the 38 met5 strap ends of each rail on the west and east edges | 0.131% VPWR, 0.125% VGND, fed along every met5 strap; not analysed fed at the strap ends (on the pending list) | yes / no |
+| `hresetn` release | AHB-Lite budget of 9 ns, hold at the fast corner | recovery +9.134 ns at ss, removal +0.174 ns at ff, at `bus_reset.first_stage` (runs/handoff/revision_a) | two-stage synchronizer, release not timed (on the pending list) | yes / no |
 | power | - | 134.3 mW on the workload at tt_025C_1v80 | 135.2 mW | - |
 | routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 53 antenna nets | yes / no |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | clean | yes / yes |
-| scan | full scan, chains by domain | 8 chains of 667 or 668 flops on clk, 1 of 87 on hclk, all shift through (scripts/scan_shift.sh) | 660 to 672 flops on clk, 88 on hclk, all shift through | yes / yes |
+| scan | full scan, chains by domain | 8 chains of 667 or 668 flops on clk, 1 of 87 on hclk, all shift through (scripts/scan_shift.sh); no chain ends on a synchronizer's first stage (scripts/check_floorplan.tcl) | 660 to 672 flops on clk, 88 on hclk, all shift through; scan-end rule not checked (on the pending list) | yes / no (scan-end rule unchecked) |
 | ECO budget | at most 150 added, 300 moved, tree frozen | (base) | 150 added, 151 moved, frozen items pass | - / yes |
 | equivalence | layout netlist against the synthesized one | pass | no register differs, 3 sampler bits undecided at the check's limit, proved by ABC (`make eco-equiv`) | - / no (tool) |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1% lines, 98.8% branches | yes / yes |
 | mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 control | 30 of 30, 18 of 20 control | yes / yes |
 | four-state, reset | no control output unknown after reset | pass (scripts/four_state.sh) | pass | yes / yes |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, electrical failed (now on the pending list, see Status) | SIGNOFF OPEN, 25 passed (every failure on the pending list) | no / no |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, electrical open (see Status) | SIGNOFF OPEN, 25 passed (every failure on the pending list) | no / no |
 
 ## Open items
 
@@ -116,29 +102,25 @@ changed only by the repairs (commits 24628a8 to f37a535, d568a26 to
 cb659ab, and 58c1e0a and 8ce4be0), which leave both revisions' cycle
 traces as they were (`make traces` on commit 5b72bca).
 
-Open: revision A's two electrical misses on the fourteenth run (see
-Status). The report excerpts (runs/handoff/revision_a) come from that
-run; its hand-off views were not written, and the integration guide's
-figures (doc/integration.rst) are still the twelfth run's.
+Open: revision A's slew miss on the fifteenth run (see Status). The report
+excerpts (runs/handoff/revision_a) and the figures of the integration
+guide (doc/integration.rst) come from that run's database, whose hand-off
+views `make views` wrote and read back.
 
-Open: revision B on the repaired base. Its ECO stage and sign-off
-(`make eco-signoff eco-equiv eco-checks`, 8 threads) ran on the twelfth
-run's final database and ended in `SIGNOFF FAIL msc_eco: 23 passed`. Beyond
-the pending list it added 155 cells (150 allowed), 11 clock pins of the
-moved held-pixel registers had up to 176 ps of slew at tt (150 allowed),
-and the frozen check's exception for spare cells matched no change. Setup
-read -1.874 ns at ss, 376 pins were over the slew limit and 42 nets over
-the antenna ratio. The stage's hold repair now stays within the budget, a
-new register joins a clock leaf only while its predicted edge stays within
-0.2 ns at ss, and the incremental global routes allow congestion. A trial
-of the stage on the thirteenth run's route (before its timing ECO, 4
-threads) added 167 cells before its fanout buffers with the 60 spares of
-that base, and its first incremental global route stopped with GRT-0232
-until congestion was allowed. The spares are now 111, in the proportions of
-the patch's gates, so the fourteenth run is the first base with them; the
-trial was stopped in its first detailed route to leave the cores to that
-run. signoff/pending still holds the figures of Release 1.0's revision B
-(runs/eco_revision_b.rst).
+Open: revision B on the repaired base. The last complete stage and sign-off
+on a repaired base (the twelfth run's) ended in `SIGNOFF FAIL msc_eco: 23
+passed`, with 155 cells added, 11 clock pins over 150 ps at tt and setup
+at -1.874 ns. The stage has since been changed for the hold budget, the
+clock leaves and congested incremental routes, and the base has 111
+spares. Its trial on the fifteenth run's route database stayed within the
+budget (142 cells added before the output session) and hung a spare flop
+on the one leaf that loses all its sinks, but read -2.085 ns on the
+touched nets after the first route and -2.344 ns after the third, and was
+stopped in its output session without a database (runs/eco_revision_b.rst).
+The delivered revision B stays Release 1.0's. Its IR drop was not analysed
+fed at the strap ends, its sign-off has no timed `hresetn` release, and
+the scan-end rule was not checked on it. These stand in signoff/pending
+as the project's own rows, beside the misses of its sign-off.
 
 Open: revision B's timing. Its setup miss is structural. Revision B holds the
 coordinate stage and enables the carry registers in the same cycle as the
@@ -167,12 +149,17 @@ delivered for planning only.
 
 Known weaknesses: the delay cells of revision A's clock tree are 765 on
 clk, above the few hundred aimed at, and the flop skew after routing is
-0.64 ns against the 0.4 ns aimed at; the flow's own IR analysis feeds the
+0.638 ns against the 0.4 ns aimed at; the flow's own IR analysis feeds the
 west strap ends alone and reads several times the sign-off's drop; the
-fourteenth run's revision A was not built a second time to compare its
-databases (the tenth run's flow repeated byte for byte to its final
-database); the route stage's antenna repair on the global routes piles
-diodes onto some nets (32 on one SRAM output net of 15 um); OpenROAD's antenna repair names new
+fifteenth run repeated the fourteenth run's figures up to the detailed
+route, but its databases were not compared byte for byte (the tenth run's
+flow repeated byte for byte to its final database); the route stage's
+antenna repair on the global routes piles diodes onto some nets (32 on one
+SRAM output net of 15 um, which the timing ECO now takes off); the clock
+buffer that the timing ECO now puts halfway on a long clock wire shifts
+the registers behind it, which only the later edit rounds see;
+the bench's sixteen runs take about 45 to 55 s, over the 40 s that the
+sign-off's bench check asks for; OpenROAD's antenna repair names new
 diodes by a count and crashes on a taken name, which the timing ECO now
 avoids by renumbering the diodes (runs/signoff_closing.rst);
 the Liberty views carry no
@@ -184,9 +171,7 @@ enable net 900 um wide behind one a21oi_4 (3.725 ns edge at ss); each
 stream input holds at most three first beats owed to aborted exposures, so
 a fourth abort in a row before the first of them arrives pairs later
 exposures wrongly until `rst_n` (the interface says so, and the framing
-run tests three and four aborts in a row); the bench's twelve runs take
-about 55 s on a loaded machine, over the 40 s that the sign-off's bench
-check asks for; a count of offered first references taken one or two
+run tests three and four aborts in a row); a count of offered first references taken one or two
 cycles late would pass the bench, because the ports do not decide leads
 of two and three cycles over tile 0.
 
@@ -223,18 +208,19 @@ Every run uses the 8 threads pinned in flow/config.mk.
 `signoff run signoff/msc.toml --record` (figures into runs/signoff.csv),
 and then the project's own checks on the final database: the clock-tree
 figures (`make clock-report`), utilization at the floorplan and at the end
-(`make utilization`), the scan shift through every chain and the four-state
-reset simulation. It then builds revision B and runs
+(`make utilization`), the scan shift through every chain, the four-state
+reset simulation, and the floorplan and scan check (among its items the
+scan-end rule). It then builds revision B and runs
 `signoff run signoff/msc_eco.toml --record` on it (`make eco-signoff`),
 ABC on the equivalence points that this sign-off leaves undecided
 (`make eco-equiv`), and the scan shift, four-state and floorplan checks on
 the ECO database (`make eco-checks`). The base part took 2 h 10 min on 8
 threads in the ninth closing run and about 2 h 15 min in the tenth (not
 counting its stopped first timing ECO), about half of it in routing, the
-timing ECO's route sessions and the sign-off decks. In the eleventh and
-twelfth runs, on a slower machine, the floorplan to the detailed route took
-about 2 h 10 min, the timing ECO 76 minutes and the sign-off run 36 minutes, and the ECO stage 2 h 19 min
-more on 6 threads in run `eco_revision_b_output`. Each step runs only after the one before it passes, so
+timing ECO's route sessions and the sign-off decks. In the fifteenth run,
+synthesis to the detailed route took 2 h, the timing ECO 2 h 33 min in
+four edit rounds and the sign-off run 37 minutes. The ECO stage took 2 h
+19 min more on 6 threads in run `eco_revision_b_output`. Each step runs only after the one before it passes, so
 after a failed sign-off run the next targets by hand.
 
 `make eco-rtl`, `make eco-synth`, `make eco` and `make eco-gds` build
