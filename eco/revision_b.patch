@@ -309,10 +309,9 @@ diff -ruN a/rtl/msc_issue.sv b/rtl/msc_issue.sv
 -            stall_coordinate    <= !stall_coordinate && stall_set;
 -            stall_issue         <= !stall_issue && stall_set;
 +            stall_issue <= stall_set;
-         end
-     end
- 
--    assign stall_cycle = stall_issue;
++        end
++    end
++
 +    assign stall_cycle         = stall_issue;
 +    assign stall_stepper       = carry_valid && entering && single;
 +    assign stall_interpolation = stall_stepper;
@@ -324,9 +323,10 @@ diff -ruN a/rtl/msc_issue.sv b/rtl/msc_issue.sv
 +            carry_valid <= 1'b0;
 +        end else if (entering) begin
 +            carry_valid <= carry_valid ^ single;
-+        end
-+    end
-+
+         end
+     end
+ 
+-    assign stall_cycle = stall_issue;
 +    // The leftover registers are read only while carry_valid is set, so they
 +    // load in every cycle that the stage is not held. Their enable then does
 +    // not wait for the conflict check.
@@ -427,7 +427,7 @@ diff -ruN a/rtl/msc_issue.sv b/rtl/msc_issue.sv
          end
      end
  
-@@ -197,12 +221,13 @@
+@@ -197,20 +221,32 @@
      end
  
      // Output buffer credits and hold
@@ -435,14 +435,37 @@ diff -ruN a/rtl/msc_issue.sv b/rtl/msc_issue.sv
      localparam int COUNT_WIDTH = $clog2(CREDITS + 1);
  
      logic [COUNT_WIDTH-1:0] credits;
-     logic [COUNT_WIDTH-1:0] credits_next;
- 
+-    logic [COUNT_WIDTH-1:0] credits_next;
+-
 -    assign credits_next = credits - COUNT_WIDTH'(entering) + COUNT_WIDTH'(credit_return);
-+    assign credits_next = credits - COUNT_WIDTH'(entering && (carry_valid || !single)) + COUNT_WIDTH'(credit_return);
++    logic [COUNT_WIDTH-1:0] credits_kept;
++    logic [COUNT_WIDTH-1:0] credits_taken;
++    logic                   taking;
++    logic                   split;
++    logic                   taken;
++
++    // Work out both counts ahead of the conflict check
++    // The check is the longest path of the stage, so its result only selects
++    // between the count with and without the credit.
++    assign credits_kept  = credits + COUNT_WIDTH'(credit_return);
++    assign credits_taken = credits_kept - 1'b1;
++    assign taking        = entering && (carry_valid || entry_pair);
++    assign split         = !carry_valid && conflict;
++    assign taken         = taking && !split;
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -218,17 +243,15 @@
+             credits <= COUNT_WIDTH'(CREDITS);
+             hold    <= 1'b0;
+         end else begin
+-            credits <= credits_next;
+-            hold    <= credits_next == '0;
++            credits <= taken ? credits_taken : credits_kept;
++            hold    <= taken ? credits_kept == COUNT_WIDTH'(1) : !(|credits_kept);
+         end
+     end
+ 
+@@ -218,17 +254,15 @@
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              read_valid    <= 1'b0;
