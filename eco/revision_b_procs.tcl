@@ -562,9 +562,11 @@ proc guide_lengths { } {
 # pins round a bank's corner, and the timing ECO would keep their guides (74
 # nets on the fourth closing run's base). Such a net gets the box less the
 # gcells inside each macro, which leaves the router the way round the
-# corner. A box that a macro spans from side to side, within a gcell, would
-# fall apart, and a net on a macro pin needs the gcells at the macro's edge,
-# so those nets keep their guides.
+# corner. The pieces that hold the pins must join up, since a macro that
+# spans the box from side to side leaves two pieces apart, and a net on a
+# macro pin needs the gcells at the macro's edge, so such nets keep their
+# guides. A net in a channel beside a bank then gets the channel, where it
+# was kept before only because the bank reached across its box.
 proc guide_detoured_nets { names lengths } {
   array set length_before $lengths
   set block [ord::get_db_block]
@@ -628,13 +630,14 @@ proc guide_detoured_nets { names lengths } {
       if { $mx0 >= $x1 || $mx1 <= $x0 || $my0 >= $y1 || $my1 <= $y0 } {
         continue
       }
-      if { ($mx0 <= $x0 && $mx1 >= $x1) || ($my0 <= $y0 && $my1 >= $y1) } {
-        set kept 1
-      }
       set pieces [concat {*}[lmap piece $pieces { cut_box $piece $inner }]]
     }
+    if { !$kept } {
+      set pieces [joined_pieces $pieces [pin_points $net]]
+      set kept [expr { [llength $pieces] == 0 }]
+    }
     if { $kept } {
-      puts [format "Net %s: guides of %.0f um against %.0f um, kept, since a macro lies across its pins" $name \
+      puts [format "Net %s: guides of %.0f um against %.0f um, kept, since a macro parts its pins" $name \
         [expr { $length / $dbu }] [expr { $reference / $dbu }]]
       continue
     }
@@ -656,6 +659,75 @@ proc guide_detoured_nets { names lengths } {
   }
   puts "$cornered of them round a macro"
   return $detoured
+}
+
+# Centres of a net's pins
+proc pin_points { net } {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  return $points
+}
+
+# Keep the boxes joined to those that hold the pins
+# Two boxes join where they overlap or share a side of some length. The
+# result is empty when a pin lies in no box or the pins' boxes stay apart.
+proc joined_pieces { pieces points } {
+  set count [llength $pieces]
+  for { set index 0 } { $index < $count } { incr index } {
+    set group($index) $index
+  }
+  for { set first 0 } { $first < $count } { incr first } {
+    lassign [lindex $pieces $first] ax0 ay0 ax1 ay1
+    for { set second [expr { $first + 1 }] } { $second < $count } { incr second } {
+      lassign [lindex $pieces $second] bx0 by0 bx1 by1
+      set overlap_x [expr { min($ax1, $bx1) - max($ax0, $bx0) }]
+      set overlap_y [expr { min($ay1, $by1) - max($ay0, $by0) }]
+      if { ($overlap_x > 0 && $overlap_y >= 0) || ($overlap_x >= 0 && $overlap_y > 0) } {
+        set from $group($second)
+        set to $group($first)
+        foreach index [array names group] {
+          if { $group($index) == $from } {
+            set group($index) $to
+          }
+        }
+      }
+    }
+  }
+  set groups {}
+  foreach point $points {
+    lassign $point px py
+    set found -1
+    for { set index 0 } { $index < $count } { incr index } {
+      lassign [lindex $pieces $index] x0 y0 x1 y1
+      if { $px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1 } {
+        set found $group($index)
+        break
+      }
+    }
+    if { $found < 0 } {
+      return {}
+    }
+    if { [lsearch -exact $groups $found] < 0 } {
+      lappend groups $found
+    }
+  }
+  if { [llength $groups] != 1 } {
+    return {}
+  }
+  set joined {}
+  for { set index 0 } { $index < $count } { incr index } {
+    if { $group($index) == [lindex $groups 0] } {
+      lappend joined [lindex $pieces $index]
+    }
+  }
+  return $joined
 }
 
 # Snap a coordinate to the gcell line below it, or above it
