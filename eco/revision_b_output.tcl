@@ -17,7 +17,6 @@ set signatures [net_signatures]
 set lengths [guide_lengths]
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
-set leaf_slew_limit 0.2
 array set leaf_added {}
 set leaves [collect_leaves]
 set skew_reach [expr { round($::env(REVB_SKEW_REACH) * $dbu) }]

@@ -947,31 +947,97 @@ proc restitch { inst flop } {
   [$inst findITerm SCE] connect [[$flop findITerm SCE] getNet]
 }
 
-# Predict the edge of a leaf's buffer with more sinks
+# Predict the edge at the clock pins of a leaf with more sinks
 # The capacity by drive alone let a clkbuf_16 leaf take three registers
 # 200 um from its sinks, enough for a 0.19 ns edge at the typical corner. The
 # slope is about that of the kit's clock buffers at the slow corner (22/N ns
 # per pF for drive N), and a register adds its clock pin and 0.2 fF for each
-# um from the leaf's nearest sink. The limit of 0.2 ns at the slow corner
-# stands for 120 ps at the typical one, where the tree's limit is 150 ps.
+# um from the leaf's nearest sink. The prediction starts from the leaf's
+# slowest clock pin, not from its buffer's output: a leaf whose far sinks
+# already stood near the limit passed on its buffer's edge, and a held-pixel
+# register moved onto it saw 159 ps at the typical corner. Each leaf is read
+# once, before the session's own changes, which leaf_added then counts.
+# Clock pins are held to ECO_CLOCK_SLEW_SLOW at the slow corner, as in the
+# timing ECO, which stands for the tree's limit of 150 ps at the typical one.
+set leaf_slew_limit $::env(ECO_CLOCK_SLEW_SLOW)
+array set leaf_edge {}
+
 proc leaf_slew { net extra } {
-  global leaf_added
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    }
-  }
-  if { $driver == "" || ![regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] - drive] } {
-    return 1e30
-  }
-  set slew [get_property [sta_pin [$driver getInst] [[$driver getMTerm] getName]] slew_max]
-  if { ![string is double -strict $slew] } {
-    return 1e30
-  }
+  global leaf_added leaf_edge
   set name [$net getName]
+  if { ![info exists leaf_edge($name)] } {
+    set leaf_edge($name) [leaf_pin_edge $net]
+  }
+  lassign $leaf_edge($name) slew drive
+  if { $drive == 0 } {
+    return 1e30
+  }
   set added [expr { [info exists leaf_added($name)] ? $leaf_added($name) : 0.0 }]
   return [expr { $slew + 22.0 / $drive * ($added + $extra) }]
+}
+
+# Read the slowest edge at a leaf's buffer output and clock pins, and the
+# buffer's drive
+proc leaf_pin_edge { net } {
+  set driver ""
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [[$iterm getMTerm] getSigType] != "CLOCK" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { ![string is double -strict $slew] } {
+      return {0 0}
+    }
+    set slowest [expr { max($slowest, $slew) }]
+  }
+  if { $driver == "" || ![regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] - drive] } {
+    return {0 0}
+  }
+  return [list $slowest $drive]
+}
+
+# List the clock pins over the limit at the slow corner on the given nets
+# that clock a new register
+# The base block has a few clock pins over this limit that meet the tree's
+# own at the typical corner, so only the leaves that the patch loads count.
+proc slow_leaf_pins { net_names } {
+  global leaf_slew_limit revb_state
+  set block [ord::get_db_block]
+  array set new_register {}
+  foreach name $revb_state(registers) {
+    set new_register($name) 1
+  }
+  set slow {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if { [info exists new_register([[$iterm getInst] getName])] } {
+        set loaded 1
+      }
+    }
+    if { !$loaded } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] != "CLOCK" \
+        || [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      set slew [get_property [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]] slew_max]
+      if { [string is double -strict $slew] && $slew > $leaf_slew_limit } {
+        lappend slow [list [$iterm getName] $slew $name]
+      }
+    }
+  }
+  return $slow
 }
 
 # Estimate the load (pF) that a register adds to a leaf at this distance
@@ -1012,6 +1078,60 @@ proc collect_leaves { } {
     }
   }
   return $leaves
+}
+
+# Give the distance from a leaf's nearest sink at which a register ends up
+# A register farther than REVB_LEAF_REACH from its leaf's nearest sink moves
+# to half that distance, so a leaf is judged by the load that it then takes.
+proc placed_distance { distance } {
+  global leaf_reach
+  return [expr { $distance > $leaf_reach ? $leaf_reach / 2 : $distance }]
+}
+
+proc move_towards { inst flop distance } {
+  global leaf_reach
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  lassign [$flop getLocation] fx fy
+  set share [expr { 0.5 * $leaf_reach / $distance }]
+  $inst setLocation [expr { round($fx + ($x - $fx) * $share) }] [expr { round($fy + ($y - $fy) * $share) }]
+  puts [format "Register %s moves %.1f um towards the sinks of %s" [$inst getName] \
+    [expr { (1.0 - $share) * $distance / $dbu }] [[[flop_clock_pin $flop] getNet] getName]]
+}
+
+# Find the nearest leaf of a register's clock that keeps the edge limit and
+# the hold margin once the register stands beside it
+# Returns the distance, the leaf, its sink nearest to the register and the
+# leaf's judgement, or nothing.
+proc leaf_within_limit { inst current late early slacks } {
+  global leaves
+  set root [clock_root $current]
+  lassign [$inst getLocation] x y
+  array set nearest {}
+  foreach leaf $leaves {
+    lassign $leaf lx ly net leaf_root flop
+    if { $leaf_root != $root || $net == $current } {
+      continue
+    }
+    set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+    set name [$net getName]
+    if { ![info exists nearest($name)] || $distance < [lindex $nearest($name) 0] } {
+      set nearest($name) [list $distance $net $flop]
+    }
+  }
+  set best ""
+  foreach name [lsort [array names nearest]] {
+    lassign $nearest($name) distance net flop
+    if { $best != "" && $distance >= [lindex $best 0] } {
+      continue
+    }
+    set option [leaf_option $flop $net $late $early $slacks [placed_distance $distance] $current]
+    if { $option == "" || [leaf_link $net $inst] == "" } {
+      continue
+    }
+    set best [list $distance $net $flop $option]
+  }
+  return $best
 }
 
 # Judge a leaf for a new register by the leaf's sink nearest to it

@@ -98,6 +98,10 @@ foreach name $revb_state(rerouted) {
   }
 }
 lassign [touched_timing $rerouted] setup_worst hold_worst scan_hold_worst misses pins
+foreach item [slow_leaf_pins $rerouted] {
+  lassign $item pin slew net
+  lappend misses [format "%s clock pin slew %.3f ns over %.3f ns on %s" $pin $slew $leaf_slew_limit $net]
+}
 foreach line $misses {
   puts "Touched pin over its limit: $line"
 }

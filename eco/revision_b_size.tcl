@@ -87,7 +87,7 @@ lappend revb_state(added) {*}$hold_buffers
 puts "[llength $hold_buffers] hold buffers added"
 
 # Legalize the sized cells and take the wires off their nets
-legalize_cells [lmap name [concat $sized $hold_buffers] { $block findInst $name }]
+legalize_cells [concat [lmap name [concat $sized $hold_buffers] { $block findInst $name }] $moved_registers]
 set changed [unroute_changed $signatures]
 puts "[llength $changed] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $dir/congestion_size_$revb_state(size_round).rpt

@@ -13,7 +13,6 @@
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Leaf edges predicted so far
-set leaf_slew_limit 0.2
 array set leaf_added {}
 
 # Collect the base sinks of every leaf, and the new registers on each leaf
@@ -21,8 +20,22 @@ set leaves [collect_leaves]
 
 set dbu [$block getDbUnitsPerMicron]
 set skew_reach [expr { round($::env(REVB_SKEW_REACH) * $dbu) }]
+set leaf_reach [expr { round($::env(REVB_LEAF_REACH) * $dbu) }]
 set hold_margin $::env(REVB_HOLD_MARGIN)
 functional_mode 1
+
+# Take the new registers off leaves with a clock pin over the limit
+# Such a register takes another leaf whatever its slacks, where one keeps
+# the predicted edge and the hold margin. Without one near it, it moves
+# towards the nearest such leaf, since a register 377 um from its leaf's
+# nearest sink raised that leaf's clock pins from 0.146 ns to 0.249 ns at
+# the slow corner, and the register's own to 0.269 ns.
+array set slow_leaf {}
+foreach item [slow_leaf_pins $revb_state(rerouted)] {
+  lassign $item pin slew net
+  set slow_leaf($net) 1
+  puts [format "Clock pin %s: %.3f ns on %s" $pin $slew $net]
+}
 set critical {}
 foreach inst $new_flops {
   set current [[$inst findITerm CLK] getNet]
@@ -31,11 +44,12 @@ foreach inst $new_flops {
   }
   lassign [register_slacks $inst] setup_in hold_in setup_out hold_out
   set worst [expr { min($setup_in, $setup_out) }]
-  if { $worst < $::env(REVB_SETUP_MARGIN) } {
+  if { $worst < $::env(REVB_SETUP_MARGIN) || [info exists slow_leaf([$current getName])] } {
     lappend critical [list $worst $inst]
   }
 }
 set releafed {}
+set moved_registers {}
 foreach item [lsort -real -index 0 $critical] {
   set inst [lindex $item 1]
   lassign [register_slacks $inst] setup_in hold_in setup_out hold_out
@@ -59,6 +73,9 @@ foreach item [lsort -real -index 0 $critical] {
     }
   }
   set best [list [expr { min($setup_in, $setup_out) }] "" 0 0]
+  if { [info exists slow_leaf([$current getName])] } {
+    set best [list -1e30 "" 0 0]
+  }
   foreach name [lsort [array names leaf_reference]] {
     lassign $leaf_reference($name) distance net flop
     set option [leaf_option $flop $net $late $early [list $setup_in $hold_in $setup_out $hold_out] $distance]
@@ -68,6 +85,19 @@ foreach item [lsort -real -index 0 $critical] {
     lassign $option candidate shift early_shift load
     if { $candidate > [lindex $best 0] + 0.05 && [leaf_link $net $inst] != "" } {
       set best [list $candidate $net $shift $early_shift $load]
+    }
+  }
+  if { [lindex $best 1] == "" && [info exists slow_leaf([$current getName])] } {
+    set far [leaf_within_limit $inst $current $late $early [list $setup_in $hold_in $setup_out $hold_out]]
+    if { $far != "" } {
+      lassign $far distance net flop option
+      lassign $option candidate shift early_shift load
+      set best [list $candidate $net $shift $early_shift $load]
+      if { $distance > $leaf_reach } {
+        move_towards $inst $flop $distance
+        $inst setPlacementStatus PLACED
+        lappend moved_registers $inst
+      }
     }
   }
   lassign $best predicted net shift early_shift load
