@@ -300,8 +300,8 @@ structural. Revision B holds the coordinate stage in the same cycle as the
 conflict check of the pair entering the issue stage, and the registered
 look-ahead that would end that path needs more cells than the ECO's budget
 of 150 leaves. A trial of the ECO stage on the fifteenth run's routed
-revision A missed setup on that path by about 2 ns. Built by
-``make signoff`` on the current base, revision B also missed the 150 ps
-clock slew limit at tt_025C_1v80 on one held-pixel register (159.23 ps).
-The ECO stage has been changed to keep its new registers within the
-limit, and that change has not yet been run to a sign-off.
+revision A missed setup on that path by about 2 ns. Built on the current
+base (run eco_revision_b_leaf_edge), revision B keeps the 150 ps clock
+slew limit at tt_025C_1v80 (134.66 ps) and misses setup by 1.787 ns, and
+its scan chains are less even than the floorplan check allows (659 to 674
+flops on clk).

@@ -71,3 +71,5 @@ closing_12,real,signoff,,52.73,546138,0.228,0.000,0.051,0,0,"twelfth closing run
 closing_13,real,route,,52.01,,-0.004,,0.019,0,0,"thirteenth closing run (make signoff at commit cb659ab, 8 threads, empty build folder): second recovery repairs, hresetn release timed against hclk, reset synchronizer first stages renamed; global route 0 overflow, +0.043 ns setup and +0.034 ns hold after repair; detailed route 0 markers in 16 rounds; extracted before the timing ECO -0.004 ns setup, +0.019 ns hold, 35 slew and 2 capacitance misses; utilization is the tree stage's; timing ECO in its first edit round (antenna nets 165, then 16 after a 1,379-net session) when it was stopped because the reference input changed again, no sign-off (runs/signoff_closing.rst)"
 closing_14,real,signoff,,52.75,547082,0.022,0.000,0.048,0,0,"fourteenth closing run (make signoff with the flow inputs of commit 8ce4be0, 8 threads, empty build folder): all three repair sets, 111 spares; tree +0.123 ns, +0.043 ns, 765 delay cells on clk; global route 0 overflow; detailed route 0 markers in 9 rounds; timing ECO three edit rounds, every route 0 markers, 5 slew and 1 capacitance misses left; SIGNOFF FAIL (28 passed, electrical: 5 pins up to 0.512 ns, an SRAM output at 52.85 fF with 32 diodes), IR 0.567% VPWR and 0.630% VGND; project checks pass (runs/signoff_closing.rst)"
 closing_15,real,signoff,,52.75,547028,0.030,0.000,0.050,0,0,"fifteenth closing run (make signoff with the flow inputs of commit f07a4b3, 8 threads, empty build folder, continued by make signoff-run project-checks from the final stage): stages to the detailed route as in the fourteenth run; timing ECO removed the SRAM output's 32 diodes, four edit rounds, every route 0 markers, 1 slew miss left; SIGNOFF OPEN (28 passed, electrical open: clkbuf_0_clk_region_3/A 0.511 ns at ss on a 990 um clock region net), IR 0.567% VPWR and 0.629% VGND at the strap ends; project checks and floorplan check pass (runs/signoff_closing.rst)"
+rebuild_daf3749,real,signoff,,,547130,0.032,0.000,0.050,,0,"revision A rebuilt by make gds from an empty build folder with the flow inputs of commit daf3749 (those of the sixteenth closing run), 8 threads, about 4.8 h to the final database, as the base of eco_revision_b_leaf_edge; signoff run signoff/msc.toml: SIGNOFF FAIL (29 passed), electrical failing only because nothing fails under the pending row msc:electrical:*; clock slew 121.3 ps at tt; project checks not run (runs/eco_revision_b.rst)"
+eco_revision_b_leaf_edge,real,eco_revision_b,,,549577,-1.787,-9.211,0.031,,0,"make eco with the stage of commit ab4cd91 on rebuild_daf3749's final database (8 threads; sessions 8 to 10 run by the stage's session loop from the state on disk after a machine stop) and make eco-signoff: ten sessions, no clock pin over 0.20 ns at ss after the first sizing round, last route -1.779 ns on the touched nets, 127 cells added, 212 moved; clock slew 134.66 ps at tt (0 of 5442 over); SIGNOFF FAIL (25 passed) on the stale clock slew row alone, with slack (7 endpoints), electrical (402 slew, 8 cap), antenna (55 nets) and equiv (10 bits, equal by make eco-equiv) open; scan shift and four-state pass, floorplan check misses chain balance (659 to 674) (runs/eco_revision_b.rst)"

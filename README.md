@@ -117,14 +117,14 @@ budget (142 cells added before the output session) and hung a spare flop
 on the one leaf that loses all its sinks, but read -2.085 ns on the
 touched nets after the first route and -2.344 ns after the third, and was
 stopped in its output session without a database (runs/eco_revision_b.rst).
-`make signoff` on commit daf3749 built revision B on that commit's base
-and failed one item outside the pending list as well: one clock pin at
-159.23 ps against the 150 ps clock slew limit at tt
-(`warp.feather.held_pixel[7]`), on a leaf that the stage had knowingly
-loaded past its edge limit. The stage now keeps new registers on leaves
-within that limit and moves them off any leaf that a route puts over it
-(commit ab4cd91). That change has been run through its first routes, not
-to a sign-off, so the miss stands in signoff/pending with its figure
+Built from an empty build folder on the current flow inputs, as
+`make signoff` builds it (run eco_revision_b_leaf_edge), revision B keeps
+the 150 ps clock slew limit at tt (134.66 ps, no clock pin over), with 127 cells
+added and 212 moved. Its sign-off is open on setup (-1.787 ns, 7
+endpoints), slew and capacitance (402 and 8 pins at ss), antennas (55 nets)
+and 10 undecided equivalence bits, which `make eco-equiv` proves equal, and
+its floorplan check misses on scan chain balance (659 to 674 flops on clk
+against a spread of at most 13). These stand in signoff/pending
 (runs/eco_revision_b.rst).
 The delivered revision B stays Release 1.0's. Its IR drop was not analysed
 fed at the strap ends, its sign-off has no timed `hresetn` release, and
