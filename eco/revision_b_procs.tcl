@@ -948,15 +948,12 @@ proc restitch { inst flop } {
 }
 
 # Predict the edge at the clock pins of a leaf with more sinks
-# The capacity by drive alone let a clkbuf_16 leaf take three registers
-# 200 um from its sinks, enough for a 0.19 ns edge at the typical corner. The
-# slope is about that of the kit's clock buffers at the slow corner (22/N ns
-# per pF for drive N), and a register adds its clock pin and 0.2 fF for each
-# um from the leaf's nearest sink. The prediction starts from the leaf's
-# slowest clock pin, not from its buffer's output: a leaf whose far sinks
-# already stood near the limit passed on its buffer's edge, and a held-pixel
-# register moved onto it saw 159 ps at the typical corner. Each leaf is read
-# once, before the session's own changes, which leaf_added then counts.
+# The slope is about that of the kit's clock buffers at the slow corner
+# (22/N ns per pF for drive N), and a register adds its clock pin and 0.2 fF
+# for each um from the leaf's nearest sink. The prediction starts from the
+# leaf's slowest clock pin, because its far sinks can stand near the limit
+# while the buffer's own output is fast. Each leaf is read once, before the
+# session's own changes, which leaf_added then counts.
 # Clock pins are held to ECO_CLOCK_SLEW_SLOW at the slow corner, as in the
 # timing ECO, which stands for the tree's limit of 150 ps at the typical one.
 set leaf_slew_limit $::env(ECO_CLOCK_SLEW_SLOW)

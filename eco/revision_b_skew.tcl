@@ -27,9 +27,8 @@ functional_mode 1
 # Take the new registers off leaves with a clock pin over the limit
 # Such a register takes another leaf whatever its slacks, where one keeps
 # the predicted edge and the hold margin. Without one near it, it moves
-# towards the nearest such leaf, since a register 377 um from its leaf's
-# nearest sink raised that leaf's clock pins from 0.146 ns to 0.249 ns at
-# the slow corner, and the register's own to 0.269 ns.
+# towards the nearest such leaf, because a register far from its leaf's
+# sinks slows every clock pin of that leaf.
 array set slow_leaf {}
 foreach item [slow_leaf_pins $revb_state(rerouted)] {
   lassign $item pin slew net
