@@ -24,14 +24,16 @@ REVB_INPUTS = eco/revision_b.tcl eco/revision_b_route.tcl eco/revision_b_size.tc
 # y), and is then moved to that cell's place
 export REVB_SPARE_REACH ?= 3000
 # A new register farther than this from the nearest sink of its clock (um,
-# in x plus y) moves towards it, and a new register joins the shortest
-# chain among the links this much farther than its nearest one
+# in x plus y) moves towards it
 export REVB_LEAF_REACH ?= 100
 # A critical new register may take another leaf of its clock with a sink
 # this near (um, in x plus y), keeping this hold slack (ns) at the fast
 # corner
 export REVB_SKEW_REACH ?= 250
 export REVB_HOLD_MARGIN ?= 0.1
+# A register that is stitched, in the edit or again after it takes another
+# leaf, joins the shortest chain among the links up to this much farther
+# (um) than its nearest one
 export REVB_CHAIN_REACH ?= 400
 # A load behind a base repeater chain this close to the conflict cone's gate
 # that drives the chain (um, in x plus y) takes that gate's net directly
@@ -165,8 +167,7 @@ eco-equiv:
 	scripts/equiv_rest.sh $(SIGNOFF_REVB)/equiv/abc.rest.aig 2>&1 | tee $(LOGS)/equiv_rest.log
 
 # The floorplan check holds the SRAMs to their places and orientations, and
-# the chains to their flops, on the patched block as well. It runs last,
-# because the patch leaves the chains less even than the check allows.
+# the chains to their flops and balance, on the patched block as well.
 eco-checks: eco-gds
 	CHECK_DB=$(REVB_DIR)/msc.odb CHECK_SUFFIX=_eco scripts/scan_shift.sh
 	CHECK_DB=$(REVB_DIR)/msc.odb CHECK_SUFFIX=_eco scripts/four_state.sh

@@ -98,7 +98,7 @@ foreach inst $new_flops {
   }
   set leaf_name [$net getName]
   set leaf_added($leaf_name) [expr { ([info exists leaf_added($leaf_name)] ? $leaf_added($leaf_name) : 0.0) + $load }]
-  set link [leaf_link $net $inst 1]
+  set link [balanced_leaf_link $net $inst 1]
   if { $link != "" } {
     restitch $inst [lindex $link 1]
   }
@@ -110,6 +110,7 @@ foreach inst $new_flops {
 functional_mode 0
 check_scan_chains
 puts "[llength $moved] new registers move beside their loads"
+puts "Scan chains: [join [scan_chain_lengths] { }] flops"
 
 # Buffer the overloaded new registers that start failing paths
 # A register counts when the slew at its output is over the sizing target.

@@ -868,14 +868,14 @@ proc sequential_sinks { net } {
   return $sinks
 }
 
-# Find the link after a base sink of a leaf whose next link is a direct scan
-# input
+# Find the links after the base sinks of a leaf whose next link is a direct
+# scan input, nearest first
 # With a weight, the distance to the sink's next link counts as well, since
 # the register will drive that link.
-proc leaf_link { net inst { next_weight 0 } } {
+proc leaf_links { net inst { next_weight 0 } } {
   global is_new
   lassign [$inst getLocation] x y
-  set best ""
+  set links {}
   foreach iterm [$net getITerms] {
     set flop [$iterm getInst]
     if { ![$iterm isInputSignal] || ![is_scan_flop $flop] || [info exists is_new([$flop getName])] \
@@ -897,11 +897,73 @@ proc leaf_link { net inst { next_weight 0 } } {
       lassign [[[lindex $next 0] getInst] getLocation] nx ny
       set distance [expr { $distance + $next_weight * (abs($nx - $x) + abs($ny - $y)) }]
     }
-    if { $best == "" || $distance < [lindex $best 0] } {
-      set best [list $distance $flop [lindex $next 0]]
+    lappend links [list $distance $flop [lindex $next 0]]
+  }
+  return [lsort -real -index 0 $links]
+}
+
+proc leaf_link { net inst { next_weight 0 } } {
+  return [lindex [leaf_links $net $inst $next_weight] 0]
+}
+
+# Count the flops of each scan chain, and note the chain of each flop
+proc scan_chain_lengths { } {
+  global chain_of
+  array unset chain_of
+  set block [ord::get_db_block]
+  set lengths {}
+  set total_chains [expr { $::env(SCAN_CHAINS_CLK) + $::env(SCAN_CHAINS_HCLK) }]
+  for { set index 0 } { $index < $total_chains } { incr index } {
+    set length 0
+    set loads [scan_loads [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    while { [llength $loads] == 1 && ![string match "*dbBTerm" [lindex $loads 0]] } {
+      set flop [lindex $loads 0]
+      set chain_of([$flop getName]) $index
+      incr length
+      set loads [scan_loads [[$flop findITerm Q] getNet]]
+    }
+    lappend lengths $length
+  }
+  return $lengths
+}
+
+# Find the link of a leaf for a register that is stitched again
+# Of the links within REVB_CHAIN_REACH of the nearest, the register takes
+# the one whose chain is shortest once it has joined, where a link in its
+# own chain leaves that chain as long as it is. The nearest link alone would
+# lengthen whichever chain happens to pass the leaf, and the chains must
+# stay within the scan plan's balance.
+proc balanced_leaf_link { net inst { next_weight 0 } } {
+  global chain_of
+  set links [leaf_links $net $inst $next_weight]
+  if { [llength $links] == 0 } {
+    return ""
+  }
+  set lengths [scan_chain_lengths]
+  set own ""
+  if { [info exists chain_of([$inst getName])] } {
+    set own $chain_of([$inst getName])
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr { [lindex $links 0 0] + $::env(REVB_CHAIN_REACH) * $dbu }]
+  set best ""
+  foreach link $links {
+    if { [lindex $link 0] > $limit } {
+      break
+    }
+    set name [[lindex $link 1] getName]
+    if { ![info exists chain_of($name)] } {
+      continue
+    }
+    set length [lindex $lengths $chain_of($name)]
+    if { $chain_of($name) != $own } {
+      incr length
+    }
+    if { $best == "" || $length < [lindex $best 0] } {
+      set best [list $length {*}$link]
     }
   }
-  return $best
+  return [lrange $best 1 end]
 }
 
 # Take a register out of its chain and stitch it in after another flop

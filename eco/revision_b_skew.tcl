@@ -7,9 +7,10 @@
 # REVB_SKEW_REACH whose arrival best balances the setup slacks of its input
 # and output, while its hold slacks at the fast corner keep
 # REVB_HOLD_MARGIN. It is then stitched again after a sink of its new leaf,
-# so that both its scan neighbours share its clock edge. The placement
-# estimate put the output paths of carry_valid 1.3 ns above their routed
-# slack, so the choice is made here on the routed parasitics.
+# so that both its scan neighbours share its clock edge, in the chain that
+# keeps the chains even. The placement estimate put the output paths of
+# carry_valid 1.3 ns above their routed slack, so the choice is made here on
+# the routed parasitics.
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Leaf edges predicted so far
@@ -111,7 +112,7 @@ foreach item [lsort -real -index 0 $critical] {
   incr new_sinks([$current getName]) -1
   set name [$net getName]
   set leaf_added($name) [expr { ([info exists leaf_added($name)] ? $leaf_added($name) : 0.0) + $load }]
-  lassign [leaf_link $net $inst] distance flop next
+  lassign [balanced_leaf_link $net $inst] distance flop next
   restitch $inst $flop
   lappend releafed $inst
   puts [format "Register %s moves from %s to %s (%+.3f ns slow, %+.3f ns fast): input %.3f ns, output %.3f ns, now %.3f ns, chained after %s" \
@@ -120,3 +121,4 @@ foreach item [lsort -real -index 0 $critical] {
 functional_mode 0
 check_scan_chains
 puts "[llength $releafed] new registers take another leaf"
+puts "Scan chains: [join [scan_chain_lengths] { }] flops"
