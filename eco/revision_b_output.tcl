@@ -32,7 +32,8 @@ set hold_margin $::env(REVB_HOLD_MARGIN)
 # Its own leaf is judged by its edge too, since the move lengthens that
 # leaf's wire (on the twelfth closing run's base, held-pixel registers moved
 # 780 um on their own leaves had 176 ps of clock slew at the typical corner).
-# It is stitched after a sink of that leaf whose own next link is near too.
+# It is stitched after a sink of that leaf whose own next link is near too,
+# and only a leaf with such a link that keeps the chains even is taken.
 functional_mode 1
 set moved {}
 foreach inst $new_flops {
@@ -75,7 +76,7 @@ foreach inst $new_flops {
   foreach leaf_name [lsort [array names leaf_reference]] {
     lassign $leaf_reference($leaf_name) distance net flop
     set option [leaf_option $flop $net $late $early [list $setup_in $hold_in $setup_out $hold_out] $distance $current 1]
-    if { $option == "" } {
+    if { $option == "" || [balanced_leaf_link $net $inst 1 [list $load_x $load_y]] == "" } {
       continue
     }
     lassign $option candidate shift early_shift load
@@ -84,7 +85,7 @@ foreach inst $new_flops {
     }
   }
   if { $best == "" } {
-    puts [format "Register %s stays: no leaf of its clock near its load" $name]
+    puts [format "Register %s stays: no leaf of its clock near its load keeps its limits and the chains" $name]
     continue
   }
   lassign $best predicted net shift load

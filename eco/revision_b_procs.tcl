@@ -871,10 +871,14 @@ proc sequential_sinks { net } {
 # Find the links after the base sinks of a leaf whose next link is a direct
 # scan input, nearest first
 # With a weight, the distance to the sink's next link counts as well, since
-# the register will drive that link.
-proc leaf_links { net inst { next_weight 0 } } {
+# the register will drive that link. The distances count from the register,
+# or from the place given, where it is about to move.
+proc leaf_links { net inst { next_weight 0 } { place "" } } {
   global is_new
-  lassign [$inst getLocation] x y
+  if { $place == "" } {
+    set place [$inst getLocation]
+  }
+  lassign $place x y
   set links {}
   foreach iterm [$net getITerms] {
     set flop [$iterm getInst]
@@ -929,20 +933,23 @@ proc scan_chain_lengths { } {
 
 # Find the link of a leaf for a register that is stitched again
 # Of the links within REVB_CHAIN_REACH of the nearest, the register takes
-# the one whose chain is shortest once it has joined, where a link in its
-# own chain leaves that chain as long as it is. The nearest link alone would
-# lengthen whichever chain happens to pass the leaf, and the chains must
-# stay within the scan plan's balance.
-proc balanced_leaf_link { net inst { next_weight 0 } } {
+# the one whose chain is shortest once it has joined. A link in its own
+# chain leaves that chain as long as it is, and a link whose chain would
+# then be longer than the register's own chain is now is refused, so the
+# spread of the chains never grows. Returns nothing where the leaf has no
+# such link.
+proc balanced_leaf_link { net inst { next_weight 0 } { place "" } } {
   global chain_of
-  set links [leaf_links $net $inst $next_weight]
+  set links [leaf_links $net $inst $next_weight $place]
   if { [llength $links] == 0 } {
     return ""
   }
   set lengths [scan_chain_lengths]
   set own ""
+  set limit_length 1000000
   if { [info exists chain_of([$inst getName])] } {
     set own $chain_of([$inst getName])
+    set limit_length [lindex $lengths $own]
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set limit [expr { [lindex $links 0 0] + $::env(REVB_CHAIN_REACH) * $dbu }]
@@ -959,7 +966,7 @@ proc balanced_leaf_link { net inst { next_weight 0 } } {
     if { $chain_of($name) != $own } {
       incr length
     }
-    if { $best == "" || $length < [lindex $best 0] } {
+    if { $length <= $limit_length && ($best == "" || $length < [lindex $best 0]) } {
       set best [list $length {*}$link]
     }
   }
@@ -1159,10 +1166,11 @@ proc move_towards { inst flop distance } {
 }
 
 # Find the nearest leaf of a register's clock that keeps the edge limit and
-# the hold margin once the register stands beside it
+# the hold margin once the register stands beside it, and by default the
+# chain balance as well
 # Returns the distance, the leaf, its sink nearest to the register and the
 # leaf's judgement, or nothing.
-proc leaf_within_limit { inst current late early slacks } {
+proc leaf_within_limit { inst current late early slacks { balanced 1 } } {
   global leaves
   set root [clock_root $current]
   lassign [$inst getLocation] x y
@@ -1185,7 +1193,11 @@ proc leaf_within_limit { inst current late early slacks } {
       continue
     }
     set option [leaf_option $flop $net $late $early $slacks [placed_distance $distance] $current]
-    if { $option == "" || [leaf_link $net $inst] == "" } {
+    if { $option == "" } {
+      continue
+    }
+    set link [expr { $balanced ? [balanced_leaf_link $net $inst] : [leaf_link $net $inst] }]
+    if { $link == "" } {
       continue
     }
     set best [list $distance $net $flop $option]

@@ -83,12 +83,15 @@ foreach item [lsort -real -index 0 $critical] {
       continue
     }
     lassign $option candidate shift early_shift load
-    if { $candidate > [lindex $best 0] + 0.05 && [leaf_link $net $inst] != "" } {
+    if { $candidate > [lindex $best 0] + 0.05 && [balanced_leaf_link $net $inst] != "" } {
       set best [list $candidate $net $shift $early_shift $load]
     }
   }
   if { [lindex $best 1] == "" && [info exists slow_leaf([$current getName])] } {
     set far [leaf_within_limit $inst $current $late $early [list $setup_in $hold_in $setup_out $hold_out]]
+    if { $far == "" } {
+      set far [leaf_within_limit $inst $current $late $early [list $setup_in $hold_in $setup_out $hold_out] 0]
+    }
     if { $far != "" } {
       lassign $far distance net flop option
       lassign $option candidate shift early_shift load
@@ -112,7 +115,12 @@ foreach item [lsort -real -index 0 $critical] {
   incr new_sinks([$current getName]) -1
   set name [$net getName]
   set leaf_added($name) [expr { ([info exists leaf_added($name)] ? $leaf_added($name) : 0.0) + $load }]
-  lassign [balanced_leaf_link $net $inst] distance flop next
+  set link [balanced_leaf_link $net $inst]
+  if { $link == "" } {
+    set link [leaf_link $net $inst]
+    puts "Register [$inst getName] leaves a slow leaf for one without a link that keeps the chains even"
+  }
+  lassign $link distance flop next
   restitch $inst $flop
   lappend releafed $inst
   puts [format "Register %s moves from %s to %s (%+.3f ns slow, %+.3f ns fast): input %.3f ns, output %.3f ns, now %.3f ns, chained after %s" \
