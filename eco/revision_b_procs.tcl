@@ -466,30 +466,37 @@ proc report_touched_paths { pins file } {
 # Each group is cut in two across its longer side until it is small enough.
 # The cut goes into the widest gap that needs no more groups than an even
 # cut would. Halved by count, the loads of carry_valid gave one copy three
-# muxes of the issue stage and eleven loads 500 to 700 um away.
+# muxes of the issue stage and eleven loads 500 to 700 um away. A gap wider
+# than REVB_FAR_LOAD is cut even where it costs a group, and a group of any
+# size that spans one is cut there as well, since a single distant load
+# puts its whole wire on the group's driver.
 # Takes and returns lists of {x y item}.
 proc point_groups { points size } {
   set count [llength $points]
-  if { $count <= $size } {
+  if { $count < 2 } {
     return [list $points]
   }
+  set far [expr { $::env(REVB_FAR_LOAD) * [[ord::get_db_block] getDbUnitsPerMicron] }]
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
   set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
   set sorted [lsort -integer -index $index $points]
   set groups [expr { ($count + $size - 1) / $size }]
-  set cut [expr { $count / 2 }]
+  set cut 0
   set widest -1
   for { set i 1 } { $i < $count } { incr i } {
-    if { ($i + $size - 1) / $size + ($count - $i + $size - 1) / $size > $groups } {
+    set gap [expr { [lindex $sorted $i $index] - [lindex $sorted $i-1 $index] }]
+    if { ($i + $size - 1) / $size + ($count - $i + $size - 1) / $size > $groups && $gap <= $far } {
       continue
     }
-    set gap [expr { [lindex $sorted $i $index] - [lindex $sorted $i-1 $index] }]
     if { $gap > $widest } {
       set widest $gap
       set cut $i
     }
+  }
+  if { $cut == 0 } {
+    return [list $points]
   }
   return [concat [point_groups [lrange $sorted 0 $cut-1] $size] [point_groups [lrange $sorted $cut end] $size]]
 }
