@@ -10,15 +10,14 @@ framing and registers are in the Cunninghamia-MSC interface, and the
 behaviour of clocks, resets and modes in the Cunninghamia-MSC specification
 (Clocks, resets and modes).
 
-The figures below come from the fifteenth closing run (the flow inputs of
-commit f07a4b3, recorded in the closing runs' record), whose sign-off
-timed the final database of revision A at ss_100C_1v60, tt_025C_1v80 and
-ff_n40C_1v95 with extracted parasitics and a 5% OCV derate, and from the
-clock-tree report and the views of the same database. That database holds
-every repair of the RTL, and its sign-off ended OPEN on one slew miss (see
-What is open). The SRAM has only a typical Liberty view, which is
-derated by 10% at every corner, so every figure with an SRAM in its path is
-an estimate.
+The figures below come from the seventeenth closing run (commit e440343,
+recorded in the closing runs' record), whose sign-off timed the final
+database of revision A at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with
+extracted parasitics and a 5% OCV derate, and from the clock-tree report
+and the views of the same database. That database holds every repair of
+the RTL, and its sign-off ended ``SIGNOFF PASS``. The SRAM has only a
+typical Liberty view, which is derated by 10% at every corner, so every
+figure with an SRAM in its path is an estimate.
 
 Views
 -----
@@ -60,7 +59,8 @@ the netlist, not with the model. That register was chosen nearest the mean
 clock arrival at both corners at once, whereas the sign-off chooses one at
 each corner, so port slacks can differ a little from the sign-off's. At
 the slow corner the worst setup slack in the functional mode read back
-from the fifteenth run's files is +0.030 ns, the same as in its sign-off.
+from the seventeenth run's files is +0.033 ns, against +0.032 ns in its
+sign-off.
 
 Pins
 ----
@@ -113,15 +113,15 @@ port paths, given as their largest offset from the mean.
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 Clock  func       shift     Corner   Insertion (mean)    Range                Flop skew    Port registers
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
-clk    12.0 ns    40.0 ns   slow     5.159 ns            4.893 to 5.531 ns    0.638 ns     -0.143 ns
-clk                         typical  2.906 ns            -                    -            -
-clk                         fast     1.929 ns            1.813 to 2.045 ns    0.232 ns     +0.044 ns
-hclk   20.0 ns    40.0 ns   slow     1.775 ns            1.725 to 1.864 ns    0.139 ns     +0.089 ns
+clk    12.0 ns    40.0 ns   slow     5.163 ns            4.897 to 5.530 ns    0.633 ns     +0.133 ns
+clk                         typical  2.910 ns            -                    -            -
+clk                         fast     1.932 ns            1.817 to 2.056 ns    0.239 ns     +0.042 ns
+hclk   20.0 ns    40.0 ns   slow     1.776 ns            1.727 to 1.864 ns    0.137 ns     +0.088 ns
 hclk                        typical  0.970 ns            -                    -            -
-hclk                        fast     0.639 ns            0.617 to 0.682 ns    0.065 ns     +0.043 ns
+hclk                        fast     0.639 ns            0.618 to 0.682 ns    0.064 ns     +0.043 ns
 =====  =========  ========  =======  ==================  ===================  ===========  ==============
 
-The SRAM clock pins lie between -0.161 and +0.165 ns of the clk mean at the
+The SRAM clock pins lie between -0.170 and +0.133 ns of the clk mean at the
 slow corner. Setup uncertainty is 0.36 ns on clk and 0.6 ns on hclk, hold
 uncertainty 0.05 ns. The typical figures are the sign-off's, and the
 others come from the clock-tree report of the same database.
@@ -129,7 +129,7 @@ others come from the clock-tree report of the same database.
 Balance the chip's clock tree so that the registers on the other side of
 each interface see their clock edge at the block's mean arrival. The port
 budgets below count from that arrival, so the clock must reach the clk pin
-5.159 ns (slow) or 1.929 ns (fast) ahead of those registers.
+5.163 ns (slow) or 1.932 ns (fast) ahead of those registers.
 
 Resets
 ------
@@ -143,7 +143,7 @@ hclk, as AHB-Lite requires. Its release is timed as an hclk input with the
 bus budget (see Port budgets), for recovery and removal at that
 synchronizer in the functional mode, and at every hclk register through
 the scan bypass in the shift mode. At ``bus_reset.first_stage`` the
-sign-off reads a recovery slack of +9.134 ns at the slow corner and a
+sign-off reads a recovery slack of +9.133 ns at the slow corner and a
 removal slack of +0.174 ns at the fast corner.
 
 =======  ==========================  ==============
@@ -224,50 +224,46 @@ exposure in revision A and 22,746 in revision B.
 The patch changes no port, pin, outline, SRAM place or clock buffer, so the
 abstract and the pin sides hold for both revisions, and the clock figures
 of a revision-B database are those of the revision-A database it was built
-on. The delivered revision-B database was built on the ninth closing run's,
-whose clk mean lies at 5.249 ns (slow) and 1.959 ns (fast), flop skew
-0.578 ns, port registers within 0.202 ns. ``make eco-views`` writes the views of revision B from
+on. ``make eco-views`` writes the views of revision B from
 ``build/msc/revision_b`` into ``build/msc/views_revision_b``, as
 ``make views`` does for revision A, and reads them back.
 
-Revision B is not signed off. Its database comes from the ECO stage run on
-a copy of the ninth closing run's final database (run
-``eco_revision_b_output``, stage at commit d9634af), the revision-A
-database signed off and released before the tenth closing run's, and its
-sign-off fails on these items:
+Revision B is not signed off. The last revision-B layout that finished
+with every repair is run ``eco_revision_b_leaf_edge`` (the ECO stage of
+commit ab4cd91 on a revision A with the flow inputs of commit daf3749, as
+``make signoff`` builds it). Its sign-off fails on these items:
 
 =====================  ==========================================================
-Check                  Revision B
+Check                  Revision B (run eco_revision_b_leaf_edge)
 =====================  ==========================================================
-setup, ss_100C_1v60    -0.211 ns on 4 endpoints, from a carry_valid copy
-                       through the conflict check to the credit count, and
-                       from a held-pixel register to two feather output
-                       registers (-0.013 ns)
-slew and capacitance   230 pins over 0.5 ns at ss (worst 3.725 ns, the held
-                       pixels' enable net), 5 over capacitance, on nets that
-                       the patch stretches up to 1,200 um
-antenna                53 nets over the ratio
-equivalence            3 sampler bits undecided at the check's limit, proved
+setup, ss_100C_1v60    -1.787 ns on 7 endpoints, from ``sample_pair`` to a
+                       ``sample_odd`` register
+slew and capacitance   402 pins over 0.5 ns at ss, 8 over capacitance, on nets
+                       that the patch stretches across the block
+antenna                55 nets over the ratio
+equivalence            10 sampler bits undecided at the check's limit, proved
                        equal by the project's ABC run
+scan chains            clk chains of 659 to 674 flops, against a spread of at
+                       most 13 in the floorplan check
 =====================  ==========================================================
 
-Hold (+0.043 ns at ff_n40C_1v95), clock slew (143.7 ps at tt_025C_1v80),
-the shift mode, the port budgets, DRC and LVS pass, and the nine scan
-chains hold 660 to 672 flops on clk and 88 on hclk. Three checks of
-revision A are missing on this database, because it predates them:
+Hold (+0.031 ns at ff_n40C_1v95), clock slew (134.66 ps at
+tt_025C_1v80), the ECO's budget (127 cells added, 212 moved), DRC, LVS,
+IR drop and routing pass, and the scan shift and four-state checks pass.
+No views were written from that database. The ECO stage has since been
+changed for the chain balance and for the placement of the conflict
+check's late loop, and has not yet run on a final revision-A database.
 
-- Its IR drop (0.131% on VPWR, 0.125% on VGND) feeds every met5 strap along
-  its whole length. Fed at the strap ends, as the chip must feed it, it was
-  not analysed.
-- It has a two-stage ``hresetn`` synchronizer and the constraints from
-  before the release was timed, so its sign-off shows no recovery or
-  removal at ``bus_reset.first_stage``.
-- The scan-end rule was not checked on it, since its synchronizers' first
-  flops predate the names that the check matches.
-
-Its RTL also lacks every repair of stream recovery and of the bridge's
-responses around the resets. Do not tape out revision B from this
-database. Use its views only to plan the block's second stepping.
+The revision-B views and excerpts delivered with Release 1.0 come from run
+``eco_revision_b_output`` (stage at commit d9634af on the ninth closing
+run's base). That database is built from the RTL before every repair of
+stream recovery and of the bridge's responses around the resets, has a
+two-stage ``hresetn`` synchronizer with an untimed release, was analysed
+for IR drop only with every met5 strap fed along its whole length, and
+was not checked for the scan-end rule. Its sign-off fails on setup
+(-0.211 ns), slew and capacitance (230 and 5 pins), antennas (53 nets)
+and 3 undecided equivalence points. Do not tape out revision B from
+either database. Use the views only to plan the block's second stepping.
 
 Timing and IR excerpts
 ----------------------
@@ -283,25 +279,14 @@ sign-off folder.
 What is open
 ------------
 
-Revision A is not signed off. Its sign-off passes every check but one,
-among them setup and hold in both modes at every corner, capacitance and
-fanout, the 150 ps clock slew limit at tt_025C_1v80, antennas, DRC, LVS and
-IR drop. One pin is over the 0.5 ns slew limit at ss_100C_1v60: the input
-of ``clkbuf_0_clk_region_3``, at 0.511 ns, at the end of a 990 um clock
-wire. The timing ECO has been changed to buffer such a wire and has not
-been run to a sign-off since. The last revision-A database that signed
-off, the twelfth closing run's (commit 2bd429b), lacks the later repairs
-of stream recovery, the timed ``hresetn`` release and the scan-end names.
+Revision A is signed off, and nothing of it is open.
 
 Revision B is open: its sign-off fails on setup, slew and capacitance,
-antennas and the three undecided equivalence points given in Revisions,
-and the three checks listed there are missing. The setup miss is
+antennas and the undecided equivalence points given in Revisions, and its
+scan chains miss the floorplan check's balance. The setup miss is
 structural. Revision B holds the coordinate stage in the same cycle as the
 conflict check of the pair entering the issue stage, and the registered
 look-ahead that would end that path needs more cells than the ECO's budget
-of 150 leaves. A trial of the ECO stage on the fifteenth run's routed
-revision A missed setup on that path by about 2 ns. Built on the current
-base (run eco_revision_b_leaf_edge), revision B keeps the 150 ps clock
-slew limit at tt_025C_1v80 (134.66 ps) and misses setup by 1.787 ns, and
-its scan chains are less even than the floorplan check allows (659 to 674
-flops on clk).
+of 150 leaves. The ECO stage has been changed to keep the chains even and
+to keep the conflict check's late loop together, which has not yet been
+run to a sign-off.

@@ -73,3 +73,7 @@ closing_14,real,signoff,,52.75,547082,0.022,0.000,0.048,0,0,"fourteenth closing 
 closing_15,real,signoff,,52.75,547028,0.030,0.000,0.050,0,0,"fifteenth closing run (make signoff with the flow inputs of commit f07a4b3, 8 threads, empty build folder, continued by make signoff-run project-checks from the final stage): stages to the detailed route as in the fourteenth run; timing ECO removed the SRAM output's 32 diodes, four edit rounds, every route 0 markers, 1 slew miss left; SIGNOFF OPEN (28 passed, electrical open: clkbuf_0_clk_region_3/A 0.511 ns at ss on a 990 um clock region net), IR 0.567% VPWR and 0.629% VGND at the strap ends; project checks and floorplan check pass (runs/signoff_closing.rst)"
 rebuild_daf3749,real,signoff,,,547130,0.032,0.000,0.050,,0,"revision A rebuilt by make gds from an empty build folder with the flow inputs of commit daf3749 (those of the sixteenth closing run), 8 threads, about 4.8 h to the final database, as the base of eco_revision_b_leaf_edge; signoff run signoff/msc.toml: SIGNOFF FAIL (29 passed), electrical failing only because nothing fails under the pending row msc:electrical:*; clock slew 121.3 ps at tt; project checks not run (runs/eco_revision_b.rst)"
 eco_revision_b_leaf_edge,real,eco_revision_b,,,549577,-1.787,-9.211,0.031,,0,"make eco with the stage of commit ab4cd91 on rebuild_daf3749's final database (8 threads; sessions 8 to 10 run by the stage's session loop from the state on disk after a machine stop) and make eco-signoff: ten sessions, no clock pin over 0.20 ns at ss after the first sizing round, last route -1.779 ns on the touched nets, 127 cells added, 212 moved; clock slew 134.66 ps at tt (0 of 5442 over); SIGNOFF FAIL (25 passed) on the stale clock slew row alone, with slack (7 endpoints), electrical (402 slew, 8 cap), antenna (55 nets) and equiv (10 bits, equal by make eco-equiv) open; scan shift and four-state pass, floorplan check misses chain balance (659 to 674) (runs/eco_revision_b.rst)"
+closing_17,real,signoff,,52.75,547127,0.032,0.000,0.050,0,0,"seventeenth closing run (make gds from an empty build folder at commit e440343, flow inputs of daf3749, 8 threads, then make signoff-run project-checks): SIGNOFF PASS msc: 29 passed, with the pending row of the clock-tree slew removed; 0 slew pins over, clock slew 121.3 ps at tt, IR 0.566%/0.627% at the strap ends, 134.3 mW; scan shift, four-state, floorplan check (35 passed) and clock report pass; the timing ECO's session loop was stopped by mistake after its fifth session and continued from its saved state (runs/signoff_closing.rst)"
+eco_revision_b_trial_chain,real,eco_revision_b,,,,-2.693,,0.031,,,"trial of the revision-B stage of commit 60cab7e on a copy of closing_17's route database (6 threads): edit chains 668 to 670, first route -2.693 ns on the touched nets (carry_valid loop across the block twice), first sizing round chains 662 to 674; stopped in the second route (runs/eco_revision_b.rst)"
+eco_revision_b_trial_late,real,eco_revision_b,,,,-0.989,,0.031,,,"as eco_revision_b_trial_chain with the stage of commit 94841b6 and the late D gates of new registers at the check: carry_valid and its copies at x = 1597 to 1625 um, first route -0.989 ns (sample_odd copy with a load 1,700 um away), first sizing round chains 668 to 670; stopped in the second route (runs/eco_revision_b.rst)"
+eco_revision_b_trial_groups,real,eco_revision_b,,,,-0.613,,0.028,,,"as eco_revision_b_trial_late with distant loads grouped apart (stage of commit 5c557b8): placement estimate +0.181 ns, first route -0.613 ns (carry_y0 to the credit count), -0.165 ns after the first sizing round, chains 668 to 670; stopped in the second route to free the cores for the stage on closing_17's final database (runs/eco_revision_b.rst)"

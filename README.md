@@ -11,8 +11,8 @@ eight 512 x 32 SRAM macros, clocked at 83.3 MHz (12.0 ns) at the slow corner.
 
 ![Routed msc block](doc/layout_closing_final.png)
 
-The picture (flow/picture.tcl on the final database of the fifteenth closing
-run, scaled to 800 pixels and 64 colours with ImageMagick's `convert`) shows the four tile
+The picture (flow/picture.tcl on the final database of the seventeenth
+closing run, scaled to 800 pixels and 64 colours with ImageMagick's `convert`) shows the four tile
 banks with their read ports on the cross-shaped channel, 48 um south of the
 core's centre, the reference banks in the west corners with their read
 ports turned towards the middle of the west side, and the grid banks on the
@@ -21,47 +21,54 @@ the east strip.
 
 ## Status
 
-Revision A (the base design) is delivered from the fifteenth closing run,
-one `make signoff` from an empty build folder with the flow inputs of
-commit f07a4b3, which hold every repair of stream recovery, the bridge's
-responses around both resets, the timed `hresetn` release and the scan-end
-names (runs/recovery_reset_timing.rst, runs/first_reference_offer.rst).
-Its sign-off ended `SIGNOFF OPEN msc: 28 passed; open: electrical`, so it
-is not signed off. One pin is over the 0.5 ns slew limit at ss: the input
-of the buffer that begins clock region 3 reads 0.511 ns at the end of a
-990 um clock wire that neither the tree nor the timing ECO buffered. The
-miss stands in signoff/pending. Every other group passed, and the
-project's checks passed on the same database (runs/signoff_closing.rst).
-The timing ECO now puts a clock buffer halfway on such a wire
-(commit 5c9cd9d). That change has been seen to insert the buffer on this
-net in an edit session, and has not been run to a sign-off. The next
-`make signoff` runs the timing ECO again from the kept route database.
-
-The last revision-A database that signed off is the twelfth closing run's
-(`SIGNOFF PASS msc: 29 passed`, commit 2bd429b). It lacks the repairs of
-commits d568a26 (two or three aborts in a row, a next exposure's first
-reference kept through an abort, a restart of the reference source inside
-a reference), 81a9e9b (the `hresetn` release timed as an hclk input),
-cb659ab (the synchronizers' first stages named for the scan-end rule), and
-58c1e0a and 8ce4be0 (a first reference judged by the cycle of its offer).
+Revision A (the base design) is signed off. It is delivered from the
+seventeenth closing run, `make gds` from an empty build folder at commit
+e440343 (whose flow inputs are those of commit daf3749 and of today's
+tree), followed by `make signoff-run project-checks` on the same database.
+Those inputs hold every repair of stream recovery, the bridge's responses
+around both resets, the timed `hresetn` release and the scan-end names
+(runs/recovery_reset_timing.rst, runs/first_reference_offer.rst), and the
+timing ECO's clock buffer on long clock wires. The sign-off ended
+`SIGNOFF PASS msc: 29 passed`, and the project's checks passed on the
+same database (runs/signoff_closing.rst). Its report excerpts are in
+runs/handoff/revision_a, and `make views` wrote and read back its hand-off
+views.
 
 Revision B (the functional ECO that issues the first pixel of a conflicting
-pair alone) is delivered from Release 1.0, built on the ninth closing
-run's base from the RTL before every repair, and its sign-off ended OPEN
-with the misses in signoff/pending. It has not been laid out on a repaired
-base that signed off. A trial of the ECO stage on the fifteenth run's route
-database read about -2 ns of setup on the touched nets after each route,
-against the -0.211 ns of Release 1.0's revision B
-(runs/eco_revision_b.rst). The block is therefore not signed off in either
-revision.
+pair alone) is not signed off. The last revision-B layout that finished
+with every repair is run `eco_revision_b_leaf_edge`: the ECO stage of
+commit ab4cd91 on a revision A with the flow inputs of commit daf3749
+(run `rebuild_daf3749`), as `make signoff` builds it. Its sign-off failed
+on setup (-1.787 ns at ss, 7 endpoints), slew and capacitance (402 and 8
+pins at ss), antennas (55 nets) and 10 equivalence points that the tool
+left undecided and ABC proves equal, and its clk scan chains (659 to 674
+flops) are less even than the floorplan check allows. Each of these is
+worse than in Release 1.0. No views or excerpts were written from it. The
+stage has since been changed so that a register stitched again keeps the
+chains even (commits 60cab7e and 94841b6) and so that the late carry_valid
+loop stays beside the conflict check and a distant load gets a register
+copy of its own (commit 5c557b8). On the seventeenth run's route
+database these changes took the touched nets from -2.693 to -0.613 ns at
+the first route (runs/eco_revision_b.rst). They have not yet been run to a
+sign-off.
+
+The revision-B views and excerpts in runs/handoff/revision_b and the
+Revision B column below are Release 1.0's (run `eco_revision_b_output`,
+stage at commit d9634af on the ninth closing run's base). That database is
+built from the RTL before every repair, so it lacks the repairs of commits
+24628a8, affa0ae, f37a535, 910c2e2, f0e045a, 0dc5692, d568a26, 81a9e9b,
+cb659ab, 58c1e0a and 8ce4be0. Its IR drop fed at the strap ends, a timed
+`hresetn` release and the scan-end rule were never checked on it, and it
+serves for planning only. The block is therefore signed off in revision A
+and not in revision B.
 
 ## Targets and results
 
-Revision A's figures come from the fifteenth closing run (`make signoff`
-from an empty build folder with the flow inputs of commit f07a4b3, which
-hold every repair, runs/signoff_closing.rst) and revision B's from the
-sign-off of the ECO run `eco_revision_b_output` (stage at commit d9634af on
-the ninth run's base, from the RTL before the repairs,
+Revision A's figures come from the seventeenth closing run (`make gds`
+from an empty build folder at commit e440343 and `make signoff-run
+project-checks`, runs/signoff_closing.rst) and revision B's from the
+sign-off of Release 1.0's ECO run `eco_revision_b_output` (stage at commit
+d9634af on the ninth run's base, from the RTL before the repairs,
 runs/eco_revision_b.rst), each with `signoff run` at the kit's corners with
 extracted parasitics and 5% OCV, unless a row names another run. The SRAM
 has only a typical Liberty view, derated by 10%, so every figure that
@@ -69,19 +76,19 @@ includes it is an estimate.
 
 | Target | Specification | Revision A | Revision B | Met (A / B) |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.030 ns (sampler row register to an interpolated pixel register) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.032 ns (sampler row register to an interpolated pixel register) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
 | hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.050 ns | WNS +0.043 ns | yes / yes |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | yes / yes |
-| scan shift | 25 MHz | setup +0.543 ns, hold met | setup +0.360 ns, hold met | yes / yes |
+| scan shift | 25 MHz | setup +0.555 ns, hold met | setup +0.360 ns, hold met | yes / yes |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | met | yes / yes |
-| slew, capacitance | SDC limits (0.5 ns) | 1 pin over the slew limit at ss (clkbuf_0_clk_region_3/A, 0.511 ns, on the pending list), capacitance met | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | no / no |
-| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 121.4 ps; mean 5.159 ns, flop skew 0.638 ns, SRAM pins within 0.165 ns, port registers within 0.143 ns of the mean (`make clock-report`) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
+| slew, capacitance | SDC limits (0.5 ns) | 0 pins over at every corner (worst 0.400 ns at ss), capacitance met | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | yes / no |
+| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 121.3 ps; mean 5.163 ns, flop skew 0.633 ns, SRAM pins within 0.170 ns, port registers within 0.134 ns of the mean (`make clock-report`, sign-off) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles | 22,746 cycles | yes / yes |
 | instances | about 38,000 | 40,334 synthesized | 40,293 synthesized | estimate |
 | correlator lanes | 8 to 15 | 8 | 8 | yes / yes |
 | outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um, 48.04% at the floorplan, 52.75% at the end (`make utilization`) | same outline | yes / yes |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.567% VPWR, 0.629% VGND, fed at the 38 met5 strap ends of each rail on the west and east edges | 0.131% VPWR, 0.125% VGND, fed along every met5 strap; not analysed fed at the strap ends (on the pending list) | yes / no |
-| `hresetn` release | AHB-Lite budget of 9 ns, hold at the fast corner | recovery +9.134 ns at ss, removal +0.174 ns at ff, at `bus_reset.first_stage` (runs/handoff/revision_a) | two-stage synchronizer, release not timed (on the pending list) | yes / no |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.566% VPWR, 0.627% VGND, fed at the 38 met5 strap ends of each rail on the west and east edges | 0.131% VPWR, 0.125% VGND, fed along every met5 strap; not analysed fed at the strap ends (on the pending list) | yes / no |
+| `hresetn` release | AHB-Lite budget of 9 ns, hold at the fast corner | recovery +9.133 ns at ss, removal +0.174 ns at ff, at `bus_reset.first_stage` (runs/handoff/revision_a) | two-stage synchronizer, release not timed (on the pending list) | yes / no |
 | power | - | 134.3 mW on the workload at tt_025C_1v80 | 135.2 mW | - |
 | routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 53 antenna nets | yes / no |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | clean | yes / yes |
@@ -91,7 +98,7 @@ includes it is an estimate.
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1% lines, 98.8% branches | yes / yes |
 | mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 control | 30 of 30, 18 of 20 control | yes / yes |
 | four-state, reset | no control output unknown after reset | pass (scripts/four_state.sh) | pass | yes / yes |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, electrical open (see Status) | SIGNOFF OPEN, 25 passed (every failure on the pending list) | no / no |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 25 passed (every failure on the pending list of Release 1.0) | yes / no |
 
 ## Open items
 
@@ -102,70 +109,35 @@ changed only by the repairs (commits 24628a8 to f37a535, d568a26 to
 cb659ab, and 58c1e0a and 8ce4be0), which leave both revisions' cycle
 traces as they were (`make traces` on commit 5b72bca).
 
-Open: revision A's slew miss on the fifteenth run (see Status). The report
-excerpts (runs/handoff/revision_a) and the figures of the integration
-guide (doc/integration.rst) come from that run's database, whose hand-off
-views `make views` wrote and read back.
-
-Open: revision B on the repaired base. The last complete stage and sign-off
-on a repaired base (the twelfth run's) ended in `SIGNOFF FAIL msc_eco: 23
-passed`, with 155 cells added, 11 clock pins over 150 ps at tt and setup
-at -1.874 ns. The stage has since been changed for the hold budget, the
-clock leaves and congested incremental routes, and the base has 111
-spares. Its trial on the fifteenth run's route database stayed within the
-budget (142 cells added before the output session) and hung a spare flop
-on the one leaf that loses all its sinks, but read -2.085 ns on the
-touched nets after the first route and -2.344 ns after the third, and was
-stopped in its output session without a database (runs/eco_revision_b.rst).
-Built from an empty build folder on the current flow inputs, as
-`make signoff` builds it (run eco_revision_b_leaf_edge), revision B keeps
-the 150 ps clock slew limit at tt (134.66 ps, no clock pin over), with 127 cells
-added and 212 moved. Its sign-off is open on setup (-1.787 ns, 7
-endpoints), slew and capacitance (402 and 8 pins at ss), antennas (55 nets)
-and 10 undecided equivalence bits, which `make eco-equiv` proves equal, and
-its floorplan check misses on scan chain balance (659 to 674 flops on clk
-against a spread of at most 13). These stand in signoff/pending
-(runs/eco_revision_b.rst).
-The delivered revision B stays Release 1.0's. Its IR drop was not analysed
-fed at the strap ends, its sign-off has no timed `hresetn` release, and
-the scan-end rule was not checked on it. These stand in signoff/pending
-as the project's own rows, beside the misses of its sign-off.
-
-Open: revision B's timing. Its setup miss is structural. Revision B holds the
-coordinate stage and enables the carry registers in the same cycle as the
-conflict check of the pair entering the issue stage, so the entering
-pixel's coordinates, chosen at the pair registers, must cross 770 um to the
-check, and its result must cross back to the credit count, the coordinate
-stage's clock gates and the stepper's counters. The registered look-ahead
-of the specification would end it, but it needs a second conflict check,
-and the ECO uses all of its 150 cells. Four attempts took the
-stage's best route from -37.9 ns to -1.352 ns (register copies and sizing,
-pin boxes for detoured nets, buffers beside distant base drivers, the entry
-muxes behind the pair registers' repair chains). Two more placed the
-conflict check's new gates beside the check (-1.255 ns, but over the clock
-slew limit). The seventh kept the repair buffers that the patch had
-bypassed on the feather's output registers and chose the clock leaves of
-the new registers by drive and by routed slack (-0.921 ns, clock slew
-met), and the eighth moved the entry muxes that feed only the check beside
-it (-0.711 ns). The ninth moved the held-pixel registers beside the
-feather's beat muxes, put the last four cells as buffers behind the
-overloaded register copies and sized the base cells of the failing paths
-once (run `eco_revision_b_output`): setup is -0.211 ns on 4 endpoints at
-sign-off. The budget leaves no buffers for the slew misses and no diodes
-for the 53 antenna nets. The revision-B database,
-GDS, views (`make eco-views`) and excerpts (runs/handoff/revision_b) are
-delivered for planning only.
+Open: revision B's sign-off. Its misses stand in signoff/pending at the
+figures of run `eco_revision_b_leaf_edge` (see Status), and the floorplan
+check's chain balance stands there as a project row. The setup miss is
+structural. Revision B holds the coordinate stage and enables the carry
+registers in the same cycle as the conflict check of the pair entering the
+issue stage, so the entering pixel's coordinates, chosen at the pair
+registers, must reach the check, and its result must cross back to the
+credit count, the coordinate stage's clock gates and the stepper's
+counters, several hundred um away. The registered look-ahead of the
+specification would end it, but it needs a second conflict check, and the
+ECO's budget of 150 cells leaves no room for one. The stage therefore
+copies the loaded new registers, places the conflict check's gates and the
+late gates behind them beside their deepest inputs, moves failing
+registers beside their loads and sizes the touched cells, and the budget
+leaves no buffers for the slew misses and no diodes for the antenna nets.
+The revision-B database, GDS, views (`make eco-views`) and excerpts
+(runs/handoff/revision_b) of Release 1.0 are delivered for planning only.
 
 Known weaknesses: the delay cells of revision A's clock tree are 765 on
 clk, above the few hundred aimed at, and the flop skew after routing is
-0.638 ns against the 0.4 ns aimed at; the flow's own IR analysis feeds the
+0.633 ns against the 0.4 ns aimed at; the flow's own IR analysis feeds the
 west strap ends alone and reads several times the sign-off's drop; the
-fifteenth run repeated the fourteenth run's figures up to the detailed
-route, but its databases were not compared byte for byte (the tenth run's
-flow repeated byte for byte to its final database); the route stage's
+seventeenth run repeated the fourteenth and fifteenth runs' figures up to
+the detailed route, but its databases were not compared byte for byte
+with those of run `rebuild_daf3749` (the tenth run's flow repeated byte for
+byte to its final database); the route stage's
 antenna repair on the global routes piles diodes onto some nets (32 on one
-SRAM output net of 15 um, which the timing ECO now takes off); the clock
-buffer that the timing ECO now puts halfway on a long clock wire shifts
+SRAM output net of 15 um, which the timing ECO takes off); the clock
+buffer that the timing ECO puts halfway on a long clock wire shifts
 the registers behind it, which only the later edit rounds see;
 the bench's sixteen runs take about 45 to 55 s, over the 40 s that the
 sign-off's bench check asks for; OpenROAD's antenna repair names new
@@ -174,9 +146,10 @@ avoids by renumbering the diodes (runs/signoff_closing.rst);
 the Liberty views carry no
 derate; the gate simulations give every flop and latch a 1 ns clock-to-Q
 delay and no other delay, so they check connectivity and reset, and leave
-timing to static analysis; the delivered revision B's database was not
-built by the same `make signoff` as revision A; the moved held-pixel registers leave their
-enable net 900 um wide behind one a21oi_4 (3.725 ns edge at ss); each
+timing to static analysis; Release 1.0's revision-B database was not
+built by the same `make signoff` as revision A, and its moved held-pixel
+registers leave their enable net 900 um wide behind one a21oi_4 (3.725 ns
+edge at ss); each
 stream input holds at most three first beats owed to aborted exposures, so
 a fourth abort in a row before the first of them arrives pairs later
 exposures wrongly until `rst_n` (the interface says so, and the framing
@@ -223,13 +196,10 @@ scan-end rule). It then builds revision B and runs
 `signoff run signoff/msc_eco.toml --record` on it (`make eco-signoff`),
 ABC on the equivalence points that this sign-off leaves undecided
 (`make eco-equiv`), and the scan shift, four-state and floorplan checks on
-the ECO database (`make eco-checks`). The base part took 2 h 10 min on 8
-threads in the ninth closing run and about 2 h 15 min in the tenth (not
-counting its stopped first timing ECO), about half of it in routing, the
-timing ECO's route sessions and the sign-off decks. In the fifteenth run,
-synthesis to the detailed route took 2 h, the timing ECO 2 h 33 min in
-four edit rounds and the sign-off run 37 minutes. The ECO stage took 2 h
-19 min more on 6 threads in run `eco_revision_b_output`. Each step runs only after the one before it passes, so
+the ECO database (`make eco-checks`). In the seventeenth closing run on 8
+threads, synthesis to the detailed route took 47 minutes, the timing ECO
+about 1 h in three edit rounds, and the sign-off run 17 minutes. The ECO
+stage took 2 h 19 min more on 6 threads in run `eco_revision_b_output`. Each step runs only after the one before it passes, so
 after a failed sign-off run the next targets by hand.
 
 `make eco-rtl`, `make eco-synth`, `make eco` and `make eco-gds` build
