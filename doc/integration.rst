@@ -228,42 +228,34 @@ on. ``make eco-views`` writes the views of revision B from
 ``build/msc/revision_b`` into ``build/msc/views_revision_b``, as
 ``make views`` does for revision A, and reads them back.
 
-Revision B is not signed off. The last revision-B layout that finished
-with every repair is run ``eco_revision_b_leaf_edge`` (the ECO stage of
-commit ab4cd91 on a revision A with the flow inputs of commit daf3749, as
-``make signoff`` builds it). Its sign-off fails on these items:
+Revision B is not signed off. Its database comes from run
+``eco_revision_b_closing_17``, the ECO stage of commit 5c557b8 on the
+seventeenth closing run's final database, and its clock figures are
+therefore those above. Its sign-off passes setup (+0.005 ns at
+ss_100C_1v60), hold (+0.040 ns at ff_n40C_1v95), the shift mode, the port
+budgets, the clock slew (124.0 ps at tt_025C_1v80), IR drop fed at the
+strap ends (0.58% on VPWR, 0.64% on VGND), the ECO's budget (126 cells
+added, 160 moved), DRC and LVS, and the nine scan chains hold 668 to 670
+flops on clk and 87 on hclk. It fails on these items:
 
 =====================  ==========================================================
-Check                  Revision B (run eco_revision_b_leaf_edge)
+Check                  Revision B
 =====================  ==========================================================
-setup, ss_100C_1v60    -1.787 ns on 7 endpoints, from ``sample_pair`` to a
-                       ``sample_odd`` register
-slew and capacitance   402 pins over 0.5 ns at ss, 8 over capacitance, on nets
-                       that the patch stretches across the block
-antenna                55 nets over the ratio
+slew and capacitance   406 pins over 0.5 ns at ss (worst 3.62 ns, the D net of
+                       the three sample_odd registers), 8 over capacitance, on
+                       nets that the patch stretches across the block
+antenna                65 nets over the ratio
 equivalence            10 sampler bits undecided at the check's limit, proved
                        equal by the project's ABC run
-scan chains            clk chains of 659 to 674 flops, against a spread of at
-                       most 13 in the floorplan check
 =====================  ==========================================================
 
-Hold (+0.031 ns at ff_n40C_1v95), clock slew (134.66 ps at
-tt_025C_1v80), the ECO's budget (127 cells added, 212 moved), DRC, LVS,
-IR drop and routing pass, and the scan shift and four-state checks pass.
-No views were written from that database. The ECO stage has since been
-changed for the chain balance and for the placement of the conflict
-check's late loop, and has not yet run on a final revision-A database.
+Do not tape out revision B from this database. Use its views to plan the
+block's second stepping.
 
-The revision-B views and excerpts delivered with Release 1.0 come from run
-``eco_revision_b_output`` (stage at commit d9634af on the ninth closing
-run's base). That database is built from the RTL before every repair of
-stream recovery and of the bridge's responses around the resets, has a
-two-stage ``hresetn`` synchronizer with an untimed release, was analysed
-for IR drop only with every met5 strap fed along its whole length, and
-was not checked for the scan-end rule. Its sign-off fails on setup
-(-0.211 ns), slew and capacitance (230 and 5 pins), antennas (53 nets)
-and 3 undecided equivalence points. Do not tape out revision B from
-either database. Use the views only to plan the block's second stepping.
+The revision-B database of Release 1.0 (run ``eco_revision_b_output``,
+stage at commit d9634af on the ninth closing run's base) is superseded. It
+is built from the RTL before every repair of stream recovery and of the
+bridge's responses around the resets.
 
 Timing and IR excerpts
 ----------------------
@@ -281,12 +273,9 @@ What is open
 
 Revision A is signed off, and nothing of it is open.
 
-Revision B is open: its sign-off fails on setup, slew and capacitance,
-antennas and the undecided equivalence points given in Revisions, and its
-scan chains miss the floorplan check's balance. The setup miss is
-structural. Revision B holds the coordinate stage in the same cycle as the
-conflict check of the pair entering the issue stage, and the registered
-look-ahead that would end that path needs more cells than the ECO's budget
-of 150 leaves. The ECO stage has been changed to keep the chains even and
-to keep the conflict check's late loop together, which has not yet been
-run to a sign-off.
+Revision B is open: its sign-off fails on slew and capacitance, antennas
+and the undecided equivalence points given in Revisions. Its setup holds
+by a small margin, because revision B holds the coordinate stage in the
+same cycle as the conflict check of the pair entering the issue stage,
+and the registered look-ahead that would end that path needs more cells
+than the ECO's budget of 150 leaves.

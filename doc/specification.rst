@@ -662,12 +662,11 @@ sustained workload from 21,179 to 22,764 cycles, within the 25,000 of a
 strobe period. A resynthesis of the warp engine alone counted about 125
 cells for revision B (a leftover pixel register, the lane shifts and the
 packer). On the routed block, the cones of the registers that revision B
-changes need 204 to 236 cells, depending on the base. The ECO stage takes
-as many as it can from the spares (111 in the base that the flow builds)
-and from gates that the patch leaves without loads (129 on the fifteenth
-closing run's base), and adds the rest
-with register copies and buffers, within the ECO's 150 (150 in the
-delivered revision B, 142 in the trial on the fifteenth run's base). That
-leaves no room for the second conflict check of a registered look-ahead, so
-revision B's stepper hold follows the conflict in the same cycle and misses
-setup at the slow corner (runs/eco_revision_b.rst).
+changes need 204 to 236 cells, depending on the base (210 on the base that
+the flow builds). The ECO stage takes as many as it can from the spares
+(111 in that base) and from gates that the patch leaves without loads, and
+adds the rest with register copies and buffers, within the ECO's 150 (126
+in the delivered revision B). That leaves no room for the second conflict
+check of a registered look-ahead, so revision B's stepper hold follows the
+conflict in the same cycle, and its setup at the slow corner holds by a
+small margin (runs/eco_revision_b.rst).

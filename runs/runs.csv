@@ -77,3 +77,4 @@ closing_17,real,signoff,,52.75,547127,0.032,0.000,0.050,0,0,"seventeenth closing
 eco_revision_b_trial_chain,real,eco_revision_b,,,,-2.693,,0.031,,,"trial of the revision-B stage of commit 60cab7e on a copy of closing_17's route database (6 threads): edit chains 668 to 670, first route -2.693 ns on the touched nets (carry_valid loop across the block twice), first sizing round chains 662 to 674; stopped in the second route (runs/eco_revision_b.rst)"
 eco_revision_b_trial_late,real,eco_revision_b,,,,-0.989,,0.031,,,"as eco_revision_b_trial_chain with the stage of commit 94841b6 and the late D gates of new registers at the check: carry_valid and its copies at x = 1597 to 1625 um, first route -0.989 ns (sample_odd copy with a load 1,700 um away), first sizing round chains 668 to 670; stopped in the second route (runs/eco_revision_b.rst)"
 eco_revision_b_trial_groups,real,eco_revision_b,,,,-0.613,,0.028,,,"as eco_revision_b_trial_late with distant loads grouped apart (stage of commit 5c557b8): placement estimate +0.181 ns, first route -0.613 ns (carry_y0 to the credit count), -0.165 ns after the first sizing round, chains 668 to 670; stopped in the second route to free the cores for the stage on closing_17's final database (runs/eco_revision_b.rst)"
+eco_revision_b_closing_17,real,eco_revision_b,,52.79,549118,0.005,0.000,0.040,,0,"make eco with the stage of commit 5c557b8 on closing_17's final database (8 threads, 1 h 39 min) and make eco-signoff: ten sessions, touched nets -0.846 ns at the first route and +0.005 ns after the final sizing round; 126 cells added, 160 moved; setup +0.005 ns, hold +0.040 ns, clock slew 123.96 ps at tt, chains 668 to 670; open: 406 slew and 8 capacitance pins at ss, 65 antenna nets, 10 equiv bits (equal by make eco-equiv); scan shift, four-state and floorplan check pass; views written (runs/eco_revision_b.rst)"

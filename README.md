@@ -23,8 +23,8 @@ the east strip.
 
 Revision A (the base design) is signed off. It is delivered from the
 seventeenth closing run, `make gds` from an empty build folder at commit
-e440343 (whose flow inputs are those of commit daf3749 and of today's
-tree), followed by `make signoff-run project-checks` on the same database.
+e440343 (whose base-stage inputs are those of commit daf3749 and of the
+current tree), followed by `make signoff-run project-checks` on the same database.
 Those inputs hold every repair of stream recovery, the bridge's responses
 around both resets, the timed `hresetn` release and the scan-end names
 (runs/recovery_reset_timing.rst, runs/first_reference_offer.rst), and the
@@ -35,70 +35,65 @@ runs/handoff/revision_a, and `make views` wrote and read back its hand-off
 views.
 
 Revision B (the functional ECO that issues the first pixel of a conflicting
-pair alone) is not signed off. The last revision-B layout that finished
-with every repair is run `eco_revision_b_leaf_edge`: the ECO stage of
-commit ab4cd91 on a revision A with the flow inputs of commit daf3749
-(run `rebuild_daf3749`), as `make signoff` builds it. Its sign-off failed
-on setup (-1.787 ns at ss, 7 endpoints), slew and capacitance (402 and 8
-pins at ss), antennas (55 nets) and 10 equivalence points that the tool
-left undecided and ABC proves equal, and its clk scan chains (659 to 674
-flops) are less even than the floorplan check allows. Each of these is
-worse than in Release 1.0. No views or excerpts were written from it. The
-stage has since been changed so that a register stitched again keeps the
-chains even (commits 60cab7e and 94841b6) and so that the late carry_valid
-loop stays beside the conflict check and a distant load gets a register
-copy of its own (commit 5c557b8). On the seventeenth run's route
-database these changes took the touched nets from -2.693 to -0.613 ns at
-the first route (runs/eco_revision_b.rst). They have not yet been run to a
-sign-off.
+pair alone) is laid out with every repair and is not signed off. It is
+delivered from run `eco_revision_b_closing_17`: `make eco` with the ECO
+stage of commit 5c557b8 on the seventeenth closing run's signed-off final
+database, then `make eco-signoff eco-equiv eco-checks eco-views`. Its
+sign-off ended `SIGNOFF OPEN msc_eco: 27 passed; open: equiv, antenna,
+electrical`, with setup +0.005 ns at ss, hold +0.040 ns at ff, 126 cells
+added and 160 moved. Open are 406 pins over the slew limit and 8 over
+capacitance at ss, 65 antenna nets and 10 equivalence points that the tool
+leaves undecided and ABC proves equal. These stand in signoff/pending.
+Release 1.0's setup miss (-0.211 ns) is gone, but the other four figures
+are worse than Release 1.0's (230, 5, 53 and 3). The project's checks
+passed on the same database, among them chain balance (668 to 670 flops
+on clk), and its excerpts are in runs/handoff/revision_b
+(runs/eco_revision_b.rst).
 
-The revision-B views and excerpts in runs/handoff/revision_b and the
-Revision B column below are Release 1.0's (run `eco_revision_b_output`,
-stage at commit d9634af on the ninth closing run's base). That database is
-built from the RTL before every repair, so it lacks the repairs of commits
-24628a8, affa0ae, f37a535, 910c2e2, f0e045a, 0dc5692, d568a26, 81a9e9b,
-cb659ab, 58c1e0a and 8ce4be0. Its IR drop fed at the strap ends, a timed
-`hresetn` release and the scan-end rule were never checked on it, and it
-serves for planning only. The block is therefore signed off in revision A
-and not in revision B.
+Release 1.0's revision B (run `eco_revision_b_output`, stage at commit
+d9634af on the ninth closing run's base) is superseded. It is built from
+the RTL before every repair, so it lacks the repairs of commits 24628a8,
+affa0ae, f37a535, 910c2e2, f0e045a, 0dc5692, d568a26, 81a9e9b, cb659ab,
+58c1e0a and 8ce4be0, and its IR drop fed at the strap ends, a timed
+`hresetn` release and the scan-end rule were never checked on it. The
+block is therefore signed off in revision A and not in revision B.
 
 ## Targets and results
 
 Revision A's figures come from the seventeenth closing run (`make gds`
 from an empty build folder at commit e440343 and `make signoff-run
-project-checks`, runs/signoff_closing.rst) and revision B's from the
-sign-off of Release 1.0's ECO run `eco_revision_b_output` (stage at commit
-d9634af on the ninth run's base, from the RTL before the repairs,
-runs/eco_revision_b.rst), each with `signoff run` at the kit's corners with
-extracted parasitics and 5% OCV, unless a row names another run. The SRAM
-has only a typical Liberty view, derated by 10%, so every figure that
+project-checks`, runs/signoff_closing.rst) and revision B's from run
+`eco_revision_b_closing_17` on that run's final database
+(runs/eco_revision_b.rst), each with `signoff run` at the kit's corners
+with extracted parasitics and 5% OCV, unless a row names another run. The
+SRAM has only a typical Liberty view, derated by 10%, so every figure that
 includes it is an estimate.
 
 | Target | Specification | Revision A | Revision B | Met (A / B) |
 |---|---|---|---|---|
-| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.032 ns (sampler row register to an interpolated pixel register) | setup WNS -0.211 ns, 4 endpoints (carry_valid copy through the conflict check to the credit count's hold register) | yes / no |
-| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.050 ns | WNS +0.043 ns | yes / yes |
+| clk at ss_100C_1v60 | 12.0 ns, setup uncertainty 0.36 ns | setup WNS +0.032 ns (sampler row register to an interpolated pixel register) | setup WNS +0.005 ns (sampler pixel register to a feather output register) | yes / yes |
+| hold at ff_n40C_1v95 | met, uncertainty 50 ps | WNS +0.050 ns | WNS +0.040 ns | yes / yes |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | yes / yes |
-| scan shift | 25 MHz | setup +0.555 ns, hold met | setup +0.360 ns, hold met | yes / yes |
+| scan shift | 25 MHz | setup +0.555 ns, hold met | setup +0.549 ns, hold met | yes / yes |
 | port budgets | 4.8, 6.6, 5.4 and 9 ns | met | met | yes / yes |
-| slew, capacitance | SDC limits (0.5 ns) | 0 pins over at every corner (worst 0.400 ns at ss), capacitance met | 230 pins over the slew limit at ss (worst 3.725 ns), 5 over capacitance | yes / no |
-| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 121.3 ps; mean 5.163 ns, flop skew 0.633 ns, SRAM pins within 0.170 ns, port registers within 0.134 ns of the mean (`make clock-report`, sign-off) | tree frozen; clock slew 143.7 ps; port registers within 0.209 ns | yes (skew aim of 0.4 ns missed) / yes |
+| slew, capacitance | SDC limits (0.5 ns) | 0 pins over at every corner (worst 0.400 ns at ss), capacitance met | 406 pins over the slew limit at ss (worst 3.622 ns), 8 over capacitance | yes / no |
+| clock tree | trunk from the die centre, 150 ps clock slew at tt | clock slew 121.3 ps; mean 5.163 ns, flop skew 0.633 ns, SRAM pins within 0.170 ns, port registers within 0.134 ns of the mean (`make clock-report`, sign-off) | tree frozen; clock slew 124.0 ps; port registers within 0.143 ns | yes (skew aim of 0.4 ns missed) / yes |
 | exposure, sustained workload | at most 25,000 cycles | 22,764 cycles | 22,746 cycles | yes / yes |
-| instances | about 38,000 | 40,334 synthesized | 40,293 synthesized | estimate |
+| instances | about 38,000 | 40,334 synthesized | 40,387 synthesized | estimate |
 | correlator lanes | 8 to 15 | 8 | 8 | yes / yes |
 | outline | 1.25 : 1, 48% utilization, die at most 5,560,000 um2 | die 2631.42 x 2108.96 um, 48.04% at the floorplan, 52.75% at the end (`make utilization`) | same outline | yes / yes |
-| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.566% VPWR, 0.627% VGND, fed at the 38 met5 strap ends of each rail on the west and east edges | 0.131% VPWR, 0.125% VGND, fed along every met5 strap; not analysed fed at the strap ends (on the pending list) | yes / no |
-| `hresetn` release | AHB-Lite budget of 9 ns, hold at the fast corner | recovery +9.133 ns at ss, removal +0.174 ns at ff, at `bus_reset.first_stage` (runs/handoff/revision_a) | two-stage synchronizer, release not timed (on the pending list) | yes / no |
-| power | - | 134.3 mW on the workload at tt_025C_1v80 | 135.2 mW | - |
-| routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 53 antenna nets | yes / no |
+| static IR drop | at most 3% per rail, SRAM at 6 mW more | 0.566% VPWR, 0.627% VGND, fed at the 38 met5 strap ends of each rail on the west and east edges | 0.575% VPWR, 0.638% VGND, fed at the strap ends | yes / yes |
+| `hresetn` release | AHB-Lite budget of 9 ns, hold at the fast corner | recovery +9.133 ns at ss, removal +0.174 ns at ff, at `bus_reset.first_stage` (runs/handoff/revision_a) | recovery +9.133 ns at ss, removal +0.174 ns at ff (runs/handoff/revision_b) | yes / yes |
+| power | - | 134.3 mW on the workload at tt_025C_1v80 | 134.9 mW | - |
+| routing | met1 to met4, no overflow, no marker, no antenna | 0 overflow, 0 markers, 0 antenna nets | 0 markers, 65 antenna nets | yes / no |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | clean | yes / yes |
-| scan | full scan, chains by domain | 8 chains of 667 or 668 flops on clk, 1 of 87 on hclk, all shift through (scripts/scan_shift.sh); no chain ends on a synchronizer's first stage (scripts/check_floorplan.tcl) | 660 to 672 flops on clk, 88 on hclk, all shift through; scan-end rule not checked (on the pending list) | yes / no (scan-end rule unchecked) |
-| ECO budget | at most 150 added, 300 moved, tree frozen | (base) | 150 added, 151 moved, frozen items pass | - / yes |
-| equivalence | layout netlist against the synthesized one | pass | no register differs, 3 sampler bits undecided at the check's limit, proved by ABC (`make eco-equiv`) | - / no (tool) |
+| scan | full scan, chains by domain | 8 chains of 667 or 668 flops on clk, 1 of 87 on hclk, all shift through (scripts/scan_shift.sh); no chain ends on a synchronizer's first stage (scripts/check_floorplan.tcl) | 668 to 670 flops on clk, 87 on hclk, all shift through; no chain ends on a synchronizer's first stage | yes / yes |
+| ECO budget | at most 150 added, 300 moved, tree frozen | (base) | 126 added, 160 moved, frozen items pass | - / yes |
+| equivalence | layout netlist against the synthesized one | pass | no register differs, 10 sampler bits undecided at the check's limit, proved by ABC (`make eco-equiv`) | - / no (tool) |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1% lines, 98.8% branches | yes / yes |
 | mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 control | 30 of 30, 18 of 20 control | yes / yes |
 | four-state, reset | no control output unknown after reset | pass (scripts/four_state.sh) | pass | yes / yes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 25 passed (every failure on the pending list of Release 1.0) | yes / no |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 27 passed (every failure on the pending list) | yes / no |
 
 ## Open items
 
@@ -109,23 +104,20 @@ changed only by the repairs (commits 24628a8 to f37a535, d568a26 to
 cb659ab, and 58c1e0a and 8ce4be0), which leave both revisions' cycle
 traces as they were (`make traces` on commit 5b72bca).
 
-Open: revision B's sign-off. Its misses stand in signoff/pending at the
-figures of run `eco_revision_b_leaf_edge` (see Status), and the floorplan
-check's chain balance stands there as a project row. The setup miss is
-structural. Revision B holds the coordinate stage and enables the carry
-registers in the same cycle as the conflict check of the pair entering the
-issue stage, so the entering pixel's coordinates, chosen at the pair
-registers, must reach the check, and its result must cross back to the
-credit count, the coordinate stage's clock gates and the stepper's
-counters, several hundred um away. The registered look-ahead of the
-specification would end it, but it needs a second conflict check, and the
-ECO's budget of 150 cells leaves no room for one. The stage therefore
-copies the loaded new registers, places the conflict check's gates and the
-late gates behind them beside their deepest inputs, moves failing
-registers beside their loads and sizes the touched cells, and the budget
-leaves no buffers for the slew misses and no diodes for the antenna nets.
-The revision-B database, GDS, views (`make eco-views`) and excerpts
-(runs/handoff/revision_b) of Release 1.0 are delivered for planning only.
+Open: revision B's slew, capacitance, antenna and equivalence figures,
+which stand in signoff/pending above the figures of Release 1.0. The patch
+gives base registers and its own gates loads across the block, and its
+worst slew nets are the D net of the three sample_odd registers (3.6 ns at
+ss, one register standing beside a load 1,700 um from the others) and the
+net that feeds `issue_full` and the carry_valid loop's gates (3.1 ns). The
+stage sizes the drivers of slow touched nets up to their largest drive,
+spends its cells on timing and runs no antenna repair, so 24 of the
+ECO's 150 cells are left and no slow net gets a buffer. The setup of the
+conflict check's loop holds only by the final sizing round's margin
+(+0.005 ns at sign-off), because revision B holds the coordinate stage in
+the same cycle as the conflict check of the pair entering the issue stage,
+and the registered look-ahead of the specification needs more cells than
+the budget leaves.
 
 Known weaknesses: the delay cells of revision A's clock tree are 765 on
 clk, above the few hundred aimed at, and the flop skew after routing is
@@ -146,10 +138,7 @@ avoids by renumbering the diodes (runs/signoff_closing.rst);
 the Liberty views carry no
 derate; the gate simulations give every flop and latch a 1 ns clock-to-Q
 delay and no other delay, so they check connectivity and reset, and leave
-timing to static analysis; Release 1.0's revision-B database was not
-built by the same `make signoff` as revision A, and its moved held-pixel
-registers leave their enable net 900 um wide behind one a21oi_4 (3.725 ns
-edge at ss); each
+timing to static analysis; each
 stream input holds at most three first beats owed to aborted exposures, so
 a fourth abort in a row before the first of them arrives pairs later
 exposures wrongly until `rst_n` (the interface says so, and the framing
@@ -199,7 +188,8 @@ ABC on the equivalence points that this sign-off leaves undecided
 the ECO database (`make eco-checks`). In the seventeenth closing run on 8
 threads, synthesis to the detailed route took 47 minutes, the timing ECO
 about 1 h in three edit rounds, and the sign-off run 17 minutes. The ECO
-stage took 2 h 19 min more on 6 threads in run `eco_revision_b_output`. Each step runs only after the one before it passes, so
+stage took 1 h 39 min more in run `eco_revision_b_closing_17`, and its
+sign-off 20 minutes. Each step runs only after the one before it passes, so
 after a failed sign-off run the next targets by hand.
 
 `make eco-rtl`, `make eco-synth`, `make eco` and `make eco-gds` build
